@@ -1,0 +1,438 @@
+=====================================================
+Dombay-FXR 400G FlexO-x-DSH receive frame parser
+=====================================================
+
+1. Design
+=========
+
+Dombay-FXR is the receive frame parser of a 400G FlexO-x-DSH interface in
+ASAP7 at a 1.0 GHz core clock. It takes the four decoded lanes of the oFEC
+decoder, one per FlexO instance, and delivers four OTUC slices of 128-bit
+words to the OTN framer. Each lane is 160 bits plus valid with its own
+forwarded clock.
+
+The lane logic is one hardened partition, ``fxr_lane``, placed four times
+as ``u_lane0`` to ``u_lane3`` in the top level ``fxr_top``. A partition
+captures its lane, crosses it into the core clock through a flip-flop FIFO,
+finds the 10-bit symbol boundary, locks the instance's alignment markers,
+strips markers and padding and packs the payload into 128-bit words. The top
+deskews the four instances in SRAM buffers, de-interleaves their words into
+slice order, re-expands the compacted tributary slots with an 80-entry slot
+map, inserts fill for unused slots and drives the four slices. An AHB-Lite
+slave holds the map, lock status and error counters.
+
+The planned size is about 24,000 cells per partition and 17,000 cells of top
+logic, 113,000 placed cells in all, with 16 SRAMs.
+
+2. Frame format
+===============
+
+2.1 Bit order
+-------------
+
+Each lane is a serial stream cut into 160-bit words. Bit ``i`` of the lane
+word captured on forwarded-clock cycle ``n`` is stream bit ``160n + i``, so
+bit 0 is the earliest. A symbol is 10 bits, and a frame's symbol ``k``
+occupies stream bits ``10k`` to ``10k + 9`` counted from the frame start,
+with its bit 0 first. A frame may start at any bit of a lane word. Once the
+lane is aligned, frame bit ``b`` is bit ``b mod 160`` of aligned word
+``b div 160``.
+
+2.2 Frame and multiframe
+------------------------
+
+The frame parameters are listed in the table below.
+
+=============================  ============================================
+Item                           Value
+=============================  ============================================
+Frame length                   65,792 symbols, 4,112 aligned lane words
+Alignment marker (AM)          symbols 0 to 95, aligned words 0 to 5
+Padding (PAD)                  symbols 96 to 127, aligned words 6 and 7
+Payload                        symbols 128 to 65,791, 656,640 bits
+Packed payload words           5,130 words of 128 bits per frame
+Multiframe                     an even frame then an odd frame
+Compacted words a multiframe   41,040 (4 instances x 2 frames x 5,130)
+Lane rate                      664 MHz x 160 bits = 106.24 Gb/s
+=============================  ============================================
+
+Packed word ``j`` of a frame (``j`` = 0 to 5,129) holds payload bits
+``128j`` to ``128j + 127``, which are frame bits ``1280 + 128j`` onward.
+Bit ``b`` of the packed word is payload bit ``128j + b``.
+
+2.3 Alignment marker
+--------------------
+
+The AM fields are given in the table below. Bits are frame bits, LSB first.
+
+=================  ============  ==========================================
+Field              Frame bits    Content
+=================  ============  ==========================================
+Signature          0 to 39       ``40'h3A_C5F6_2897``, bit 0 of the value
+                                 is frame bit 0
+Instance           40 to 41      FlexO instance number, 0 to 3
+Parity             42            0 in the even frame, 1 in the odd frame
+Reserved           43 to 959     zero when sent, ignored when received
+PAD                960 to 1279   zero when sent, ignored when received
+=================  ============  ==========================================
+
+2.4 Instances and slices
+------------------------
+
+The four instances carry one compacted stream, word by word in turn.
+Compacted word ``k`` of a multiframe (``k`` = 0 to 41,039) is packed word
+``k div 4`` of instance ``k mod 4``, counted from the first payload word of
+the even frame. Packed word ``w`` of an instance's multiframe is word ``w``
+of its even frame for ``w`` < 5,130 and word ``w - 5,130`` of its odd
+frame otherwise.
+
+The output is four full OTUC slices. An output cycle carries slot ``t``
+(0 to 19) of all four slices, and slot cycles repeat 0 to 19. The slot map
+holds one in-use bit for each (slice, slot). At each slot ``t`` the in-use
+slots take the next compacted words in slice order 0 to 3, and a slot not
+in use carries fill. A multiframe holds ``41,040 / N`` slot cycles, where
+``N`` is the number of in-use slots, so ``N`` must divide 41,040. The slot
+counters restart at slot 0 with the first compacted word of every
+multiframe. Sub-rates follow from the map alone: 40 slots give 200G, 60
+give 300G and 80 give 400G.
+
+2.5 Lane valid pattern
+----------------------
+
+A lane carries a valid word on a share ``N / 80`` of its forwarded-clock
+cycles. Over any run of ``W`` consecutive forwarded-clock cycles the number
+of valid cycles must not exceed ``W x N / 80 + 24``. This bounds the
+backlog that a burst leaves in the deskew buffers to 30 packed words, which
+together with 100 ns of lane skew fits the 128-word buffer at every rate
+(section 7.2). At 400G every cycle is valid.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The design has six clock roots and two modes, listed in the table below.
+
+===========  ==============  ==================  ===========  ============
+Clock        Top port        Partition port      Func period  Shift period
+===========  ==============  ==================  ===========  ============
+Core         ``core_clk``    ``core_clk``        1.000 ns     10 ns
+Lane i       ``lclk0..3``    ``lclk``            1.506 ns     10 ns
+Bus          ``hclk``        none                2.500 ns     10 ns
+===========  ==============  ==================  ===========  ============
+
+The three clock groups are asynchronous to each other, and the four lane
+clocks are asynchronous to each other. Each lane clock runs at 664 MHz with
+at most 100 ppm of error. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
+``scan_en`` are 1, every clock runs at 100 MHz, and the reset synchronizers
+are bypassed so that the reset ports reach the flip-flops directly.
+
+3.2 Reset ports
+---------------
+
+Every reset port is active low and every functional flip-flop takes its
+reset synchronously. The reset ports are handled as follows.
+
+==============  =========  ================================================
+Port            Domain     Handling
+==============  =========  ================================================
+``core_rst_n``  core       both edges through a two-stage synchronizer
+``lrst<i>_n``   lane i     both edges through a two-stage synchronizer in
+                           the lane clock, and a second one in the core
+                           clock
+``hresetn``     bus        the bus logic is in reset while ``hresetn`` and
+                           its two-stage synchronized copy are both low, so
+                           reset is entered two cycles late and left at
+                           once; the core has its own synchronized copy
+==============  =========  ================================================
+
+Because assertion also passes a synchronizer, no flip-flop and no clock-gate
+enable ever samples a reset edge that is asynchronous to its clock. Every
+clock-gate enable is forced on while its domain is in reset.
+
+3.3 Minimum reset lengths
+-------------------------
+
+Each reset must be held low for at least the cycles below, counted on
+running clocks. A clock that stops during a reset does not count the cycles
+while stopped.
+
+==============  ===========================================================
+Port            Minimum low time
+==============  ===========================================================
+``core_rst_n``  16 cycles of ``core_clk``
+``lrst<i>_n``   16 cycles of ``lclk<i>`` and 16 cycles of ``core_clk``
+``hresetn``     8 cycles of ``hclk`` (20 ``core_clk`` cycles follow)
+==============  ===========================================================
+
+3.4 Reset of one domain alone
+-----------------------------
+
+The effect of each reset on its own is given below. No port accepts a
+transfer while the logic behind it is in reset.
+
+Core reset.
+  Every core-domain register is cleared. Each lane FIFO is emptied by the
+  two-sided clear of section 4.3, and every lane returns to hunting. The
+  active slot map becomes invalid and the output stays stopped, with
+  ``STATUS.MAP_VALID`` low, until a new commit is accepted. A pending
+  commit is cancelled (``COMMIT.CANCELLED`` is set) and a ``COMMIT`` write
+  while the core is in reset ends with an ERROR response. Bus reads and
+  writes of core-domain registers end with an ERROR response while the core
+  is in reset. Counters restart from zero.
+
+Lane reset.
+  The lane's capture and write side are cleared. The core side takes it as
+  an immediate loss of lock of that lane (counted), empties the FIFO by the
+  two-sided clear, and the top stops the output and flushes its buffers. The
+  other lanes keep their lock. The output restarts at the next multiframe
+  that all four instances hold after the lane locks again.
+
+Bus reset.
+  The bus registers (shadow maps, ``COMMIT`` status bits) return to their
+  reset values. Traffic, the active maps, lock and the core counters are
+  untouched. A pending commit is either completed whole by the core or
+  cancelled, never torn or started by the reset. The slave serves a
+  transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+
+4. Partition ``fxr_lane``
+=========================
+
+4.1 Units
+---------
+
+The units follow the data flow from west to east.
+
+======================  ===========  =====================================
+Unit                    Clock        Function
+======================  ===========  =====================================
+``fxr_lane_capture``    lclk         161 capture flip-flops at the west
+                                     pins; the 160 data flip-flops are
+                                     gated by the lane valid, the valid
+                                     flip-flop is not
+``fxr_lane_fifo``       lclk, core   ``FIFO_DEPTH`` x 160 flip-flop FIFO,
+                                     cyclic Gray pointers, one clock gate
+                                     per entry
+``fxr_lane_hunt``       core         signature compare at all 160 bit
+                                     offsets, pipelined
+``fxr_lane_lock``       core         frame counter, AM check, lock and
+                                     loss of lock, instance and parity
+``fxr_lane_align``      core         160-position shifter on a 320-bit
+                                     window
+``fxr_lane_pack``       core         AM and PAD removal, 160-to-128
+                                     gearbox, frame-start and parity tags
+``fxr_lane_reset``      lclk, core   reset synchronizers and the FIFO's
+                                     two-sided clear
+======================  ===========  =====================================
+
+4.2 Capture and FIFO
+--------------------
+
+The capture flip-flops take ``lane_data`` and ``lane_valid`` on the rising
+edge of ``lclk``. A captured valid word is written into the FIFO on the next
+``lclk`` edge, and words without valid are dropped. The FIFO holds
+``FIFO_DEPTH`` words (6 to 12, chosen after the first synthesis). Its
+pointers count modulo ``2 x FIFO_DEPTH`` in a cyclic Gray code made of the
+middle ``2 x FIFO_DEPTH`` codes of the reflected Gray code of the next
+power of two, so exactly one bit changes at every step including the wrap.
+Each pointer crosses to the other clock through a two-stage synchronizer.
+
+The core side reads at most four words in any five consecutive core cycles,
+which keeps the gearbox from overrunning (160 x 4 = 128 x 5). Because a lane
+writes at most 0.664 words per nanosecond and the core reads up to 0.8, the
+FIFO cannot overflow while both sides run.
+
+4.3 Two-sided clear
+-------------------
+
+After a lane reset or a core reset, each side holds the FIFO empty until the
+other side reports, through a synchronizer, that it has cleared on its own
+clock. The core side raises a clear request, held while its own reset or the
+lane reset (seen through the core-clock synchronizer) lasts and until the
+write side acknowledges. The write side, on seeing the request, holds its
+pointer at zero, writes nothing and raises its acknowledge. The core side
+then drops the request, the write side drops the acknowledge and starts
+writing, and the core side resumes reading when it sees the acknowledge
+fall. A lane reset seen by the core restarts the handshake. If ``lclk``
+stops during a lane reset, the core side waits in the handshake until the
+clock runs again and the write side has cleared.
+
+4.4 Hunt and lock
+-----------------
+
+The hunt searches the 320-bit window made of the newest FIFO word above the
+previous one for the signature at each bit offset 0 to 159, and takes the
+lowest matching offset as a candidate frame start. Only words read from the
+FIFO count; gaps in the valid pattern do not.
+
+=================  ========================================================
+Event              Action
+=================  ========================================================
+Candidate found    The lane records offset, instance and parity and counts
+                   4,112 words to the next expected AM
+Confirmation       Lock is declared if the signature is found there at the
+                   same offset with the same instance and the other parity;
+                   otherwise the hunt restarts
+AM check (locked)  At every expected AM the signature at the locked offset,
+                   the instance and the expected parity are compared. Any
+                   disagreement is one AM error (``st_am_error``)
+Loss of lock       Three AM errors in a row, 8,192 core cycles without a
+                   word, or a lane reset (``st_lock_lost``)
+=================  ========================================================
+
+Once locked, the lane takes instance and parity from its own tracked state:
+the parity toggles at every frame whatever the received bit says, and a good
+AM clears the error count. A lane whose AM names another instance than the
+one it is wired for still locks at the partition. The top treats it as not
+in service and counts the mismatch.
+
+4.5 Align and pack
+------------------
+
+The shifter delivers aligned words starting at the locked offset. From the
+confirmation AM onward the pack unit drops aligned words 0 to 7 of each
+frame and packs words 8 to 4,111 into 5,130 words of 128 bits. The first
+packed word of a frame carries ``pk_sof``, and every word carries ``pk_odd``
+from the tracked parity. A frame cut short by a loss of lock is not
+completed.
+
+5. Top ``fxr_top``
+==================
+
+5.1 Units
+---------
+
+The top's units are listed in data-flow order.
+
+=====================  =====  ============================================
+Unit                   Count  Function
+=====================  =====  ============================================
+``fxr_deskew``         4      writes the instance's packed words into a
+                              128 x 128 buffer (two SRAMs), records the
+                              address of each frame's first payload word
+``fxr_deskew_ctrl``    1      starts the reads when all four instances hold
+                              an even frame start, reports skew overflow
+``fxr_expand``         1      slot-time counter and map, takes 0 to 4
+                              compacted words a cycle from the rotating
+                              instance head, 512-bit crossbar to the slices
+``fxr_reasm``          4      128 x 128 reassembly buffer (two SRAMs),
+                              map ring, fill insertion, output register
+``fxr_out_ctrl``       1      slot position and the common advance of the
+                              four slices
+``fxr_regs``           1      AHB-Lite slave, shadow map, commit handshake,
+                              status and counter reads
+``fxr_stats``          1      core-domain error counters, read by snapshot
+=====================  =====  ============================================
+
+5.2 Service, start and flush
+----------------------------
+
+Lane ``i`` is in service while its ``st_lock`` is high and its
+``st_instance`` equals ``i``. The output runs in three states.
+
+=========  ================================================================
+State      Behaviour
+=========  ================================================================
+Stopped    Buffers are empty. Left when every lane is in service and the
+           active map is valid.
+Sync       Each deskew buffer keeps the words from its latest even-frame
+           start. When all four hold one, the distributor starts there.
+Running    The distributor and the read side move the words to the slices.
+=========  ================================================================
+
+The output is stopped after the word in flight and every buffer is flushed
+when a lane leaves service, a deskew buffer overflows (including a buffer
+that fills in Sync, which is a skew overflow), a reassembly buffer
+overflows, or an instance's next word is not its even-frame start when the
+distributor begins a multiframe (alignment error). Each cause is counted.
+The output then restarts from Stopped.
+
+5.3 Distributor
+---------------
+
+The distributor advances one slot time per cycle at most. At slot ``t`` it
+needs one compacted word for each in-use bit of column ``t`` of the active
+map, taken from the instance heads in turn starting at the rotating head
+``h``, and it waits until all of them are in the deskew buffers. The words
+go to the in-use slices in order 0 to 3, so each slice buffer gets at most
+one word a cycle. After 41,040 words the multiframe ends. A commit that is
+pending is then loaded as the active map, and the distributor sends the map
+it uses for the new multiframe down the crossbar pipeline as a start tag.
+
+5.4 Read side
+-------------
+
+The read side holds one slot position for all four slices and a 20-bit map
+ring for each. It advances when every slice whose current slot is in use has
+a word waiting, and each advance is one output cycle. After 41,040 words the
+read side waits for the next start tag and loads all four rings from it
+together before it tests readiness again. A pending map is released to the
+bus only when the read side has loaded it.
+
+5.5 Slot map commit
+-------------------
+
+A map written over the bus takes effect at a multiframe start. Software
+writes the four shadow map registers and then ``COMMIT``. A commit whose
+in-use count does not divide 41,040 (for example 50, 64 or 79) is refused at
+once, ``COMMIT.REFUSED`` is set and the old map stays. Divisors of 41,040 up
+to 80 are accepted: 1 to 6, 8 to 10, 12, 15, 16, 18 to 20, 24, 27, 30, 36,
+38, 40, 45, 48, 54, 57, 60, 72, 76 and 80. An accepted commit is pending
+until the read side has loaded it. While the output is stopped the map
+becomes active at once.
+
+6. Pipeline and latency
+=======================
+
+The lane-pin to slice-output latency is at most 28 core cycles with no lane
+skew and no contention. It is measured from the ``lclk0`` edge that
+captures the first payload word of an even frame to the ``core_clk`` edge
+that presents ``slice0_start``. The budget is given below.
+
+==================================================  ===========
+Stage                                               Core cycles
+==================================================  ===========
+Capture, FIFO write and pointer synchronizer        5
+FIFO read, hunt and lock tags, alignment            3
+Strip, gearbox, partition output register           3
+Top input register, deskew write and read           3
+Crossbar pipeline                                   3
+Reassembly write and read, fill, output register    4
+Total                                               21
+==================================================  ===========
+
+7. Memories and sizes
+=====================
+
+7.1 SRAMs
+---------
+
+All 16 memories are the kit's ``fakeregfile_128x64`` (8.36 um x 33.6 um,
+one write and one read port, every signal pin on the west edge on M4), both
+ports on ``core_clk``, each behind the wrapper ``fxr_sram_128x64``. The
+project has its own simulation model of the macro, since the kit's model
+lacks its pins. A read returns the word written before the read's cycle;
+a read and a write of one address in one cycle never happen in this design,
+and would return the old word. The Liberty view is typical only, so the
+macros carry a 10% derate and every figure that rests on them is an
+estimate.
+
+=====================  =====  ========================================
+Instance               Count  Role
+=====================  =====  ========================================
+``u_deskew<i>.u_ram<j>``   8      deskew buffer of instance i, half j
+``u_reasm<s>.u_ram<j>``    8      reassembly buffer of slice s, half j
+=====================  =====  ========================================
+
+7.2 Deskew buffer depth
+-----------------------
+
+A deskew buffer holds 128 packed words. At 400G one instance delivers
+0.828 words per core cycle, so 100 ns of lane skew needs 83 words. The
+burst limit of section 2.5 adds at most 24 x 1.25 = 30 words at a sub-rate,
+where the skew is fewer words (62 at 300G, 41 at 200G). The worst case is
+92 words at 300G, which leaves 36 words for the pipeline.
