@@ -1,0 +1,178 @@
+=====================================================
+Dombay-FXR design review
+=====================================================
+
+1. Scope
+========
+
+The plan was reviewed against the statement of work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across the boundaries and corners, the clock and power plans, and the
+design's own hazards. Every fault below was shown by a failing case and is
+fixed in the specification (Dombay-FXR 400G FlexO-x-DSH receive frame
+parser). The last column names the test or run that covers it. Bench runs
+are named as the top bench names them (``test=...``).
+
+2. Findings on the plan
+=======================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The valid capture flop sat behind the clock gate that valid
+       drives. At 300G (valid 1,1,1,0) the gated valid flop keeps 1 and
+       the FIFO writes the third word again; the frame never locks, and
+       when traffic stops the last word is written on every edge.
+     - high
+     - Only the 160 data flops are gated. The valid flop, the pointers
+       and every pipeline valid bit are on ungated branches.
+     - Bench runs ``test=rate200`` and ``test=rate300`` with irregular
+       valid patterns, ``test=idle``, and the four-state reset check with
+       the lanes idle.
+   * - 2
+     - Reflected Gray pointers modulo 12 change three bits at the wrap
+       (11 to 0) at depth 6, so the core can read stale entries.
+     - high
+     - Cyclic Gray code of length ``2 x FIFO_DEPTH`` from the middle of
+       the reflected code.
+     - Formal proof of the one-bit step and wrap for every depth from 6
+       to 12 (``make formal``), and the benches at the chosen depth.
+   * - 3
+     - A commit arriving in the five cycles between the distributor's and
+       the read side's multiframe start was loaded by the read sides only.
+     - medium
+     - The distributor sends its map down the crossbar pipeline with a
+       start tag; the read side loads only that copy, and the commit is
+       released when the read side has loaded it.
+     - Bench run ``test=mapchange`` with a commit in each cycle of the
+       gap.
+   * - 4
+     - Depths above 8 did not fit the lane strip, the capture column or a
+       1,600-flop chain.
+     - medium
+     - The strip width follows the depth, capture flops stand in two
+       columns, and the partition has four chains.
+     - The CI floorplan and scan check, and the scan shift simulation.
+   * - 5
+     - A release synchronizer on ``hresetn`` dropped the first two AHB
+       transfers after a bus reset.
+     - high
+     - The bus logic leaves reset at once when ``hresetn`` rises.
+     - Bench run ``test=bus_reset`` with a write and read-back in the
+       first cycle after release.
+   * - 6
+     - A lane reset alone left the lane locked on a broken stream, and
+       with the lane clock stopped the core re-read stale entries.
+     - high
+     - A lane reset is an immediate loss of lock, and the FIFO is
+       cleared by a two-sided handshake.
+     - Bench run ``test=lane_reset`` (alone in mid-traffic, clock stopped
+       during reset) and the partition bench.
+   * - 7
+     - A bus reset during a commit could tear the active map, or start a
+       commit of the reset-value map.
+     - high
+     - Level handshake, the core's own synchronized view of the bus
+       reset, and no request taken while it shows the bus in reset.
+     - Bench run ``test=bus_reset`` with ``hresetn`` asserted in each
+       cycle of a commit handshake.
+   * - 8
+     - A 79-slot map slips at every multiframe restart.
+     - medium
+     - A commit whose in-use count does not divide 41,040 is refused.
+     - Bench run ``test=mapchange`` with maps of 50 and 79 slots.
+   * - 9
+     - Gated flops missed their synchronous reset while idle.
+     - medium
+     - Every gate enable is forced on in reset; control flops are
+       ungated.
+     - The four-state reset check with the lanes idle, and a reset in
+       ``test=idle``.
+   * - 10
+     - The core clock cap and skew did not close under 5% OCV.
+     - high
+     - Late-derated worst-sink budgets split between the levels, and a
+       long common trunk with the gates at its end.
+     - The clock script across both levels on the final layouts, and
+       flat timing.
+   * - 11
+     - The 120 ps lane spread was not divided between the levels.
+     - medium
+     - Measured end to end at the top, 45 ps for the partition.
+     - The per-lane capture skew report at both levels.
+
+The lesser points were also taken into the plan. The latency table counts
+three crossbar registers. SRAM hold is 55 ps plus 8 ps of uncertainty. A
+bus read of a core-domain register ends with an ERROR response when the
+core is in reset or silent for 64 cycles (bench run ``test=bus_reset``). A
+lane carrying the wrong instance number is counted and not locked (bench
+run ``test=lock``). The idle ratio is measured at the slow and the typical
+corner.
+
+3. Second review
+================
+
+A second reading of the plan found the cases below. The outcome column
+says how the design stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12
+     - An asynchronous reset assertion reached synchronously reset flops
+       and clock-gate enables as data, so ``slice0_valid`` could go
+       metastable when ``core_rst_n`` fell alone; ``hresetn`` drove the
+       bus flops directly.
+     - high
+     - Both edges of the core and lane resets pass the two-stage
+       synchronizer. The bus logic enters reset only when ``hresetn``
+       and its synchronized copy are both low, and leaves it at once.
+     - The sign-off crossing check (reset scheme) on the final netlist,
+       and bench run ``test=min_reset``.
+   * - 13
+     - Bursty sub-rate traffic: 300 valid words then 300 idle cycles at
+       200G leave 149 words in a 128-word deskew buffer.
+     - high
+     - The interface specification bounds the burst (section 2.5 of the
+       plan), which with 100 ns of skew fits the buffer at every rate.
+     - Bench runs ``test=rate200`` and ``test=rate300`` with bursts at
+       the limit and 100 ns of skew.
+   * - 14
+     - At a map change in which a slice drops out of use, the read side
+       waited for a word from a slice that no longer receives any.
+     - high
+     - Only slices whose current slot is in use must have a word
+       waiting; at the multiframe end the read side waits for the start
+       tag and loads all four rings together.
+     - Bench run ``test=mapchange`` (slots 0 to 14 of every slice, then
+       all of slices 0 and 1).
+   * - 15
+     - A single bit error in an AM's parity or instance field restarted
+       the slot counters or dropped lock on all four lanes.
+     - medium
+     - Once locked, parity and instance come from tracked state, and a
+       disagreeing AM is one AM error; lock falls after three in a row.
+     - Bench run ``test=lock`` and the partition bench.
+   * - 16
+     - The active map after a core reset alone was undefined, so a
+       200G stream could be spread over four slices.
+     - medium
+     - A core reset invalidates the active map and cancels a pending
+       commit; the output stays stopped until a new commit, and commits
+       during the core reset get an ERROR response.
+     - Bench run ``test=core_reset``.
