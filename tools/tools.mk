@@ -1,0 +1,66 @@
+# ============================================================================
+# tools.mk : commands of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+SYNTH_TOOL  ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+SYNTH_EFFORT ?= medium
+SIGNOFF_DIR  ?= /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,OUT_DIR,SOURCES,SDC,PARAMETERS,MACRO_LIBS)
+define synthesize
+@mkdir -p $(2)
+@echo "synthesis: $(1) into $(2)"
+@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
+SYNTH_PARAMS='$(5)' SYNTH_MACRO_LIBS='$(6)' \
+SYNTH_LIBS='$(KIT_LIBS_SS)' SYNTH_LEFS='$(KIT_LEFS)' \
+SYNTH_DONT_USE='$(KIT_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
+SYNTH_EFFORT='$(SYNTH_EFFORT)' SIGNOFF_SDC_DIR='$(SIGNOFF_DIR)' \
+$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -30 $(2)/synth.log; exit 1; }
+@grep -E 'FLOW-040|PROOF-001' $(2)/synth.log || true
+endef
+
+# $(call reference,TOP,OUT_FILE,SOURCES,PARAMETERS,REMOVED_PORTS)
+define reference
+@echo "reference: $(1) into $(2)"
+@$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(KIT_LIBS_SS),--lib $(lib)) \
+  $(foreach p,$(4),-G $(p)) $(foreach p,$(5),--remove-port $(p)) \
+  --findings $(2).findings -o $(2) $(3) > $(2).log 2>&1 \
+  || { tail -30 $(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG): one stage in a fresh session; the stage's
+# settings come from the environment that the caller exports.
+define layout
+@echo "layout: $(1), log $(2)"
+@$(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+  || { tail -40 $(2); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence,WORK_DIR,JOB): the checker refuses inputs in its own
+# folder and paths through links, so it runs in the real folder with the
+# inputs one level below.
+define equivalence
+@echo "equivalence: $(1)/$(2)"
+@cd $$(realpath $(1)) && $(EQUIV_TOOL) --config $(2) > eqcheck.log 2>&1; \
+  status=$$?; tail -20 $$(realpath $(1))/eqcheck.log; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,FILE_LIST,TOP,SEED,EXTRA)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
