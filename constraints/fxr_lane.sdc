@@ -1,0 +1,162 @@
+# ============================================================================
+# fxr_lane.sdc : lane partition constraints, modes func and shift
+# ============================================================================
+
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+# FXR_MODE selects the mode: func (default) or shift.
+if {[info exists ::FXR_MODE]} {
+  set fxr_mode $::FXR_MODE
+} elseif {[info exists ::env(FXR_MODE)]} {
+  set fxr_mode $::env(FXR_MODE)
+} else {
+  set fxr_mode func
+}
+if {$fxr_mode ni {func shift}} {
+  error "fxr_lane.sdc: unknown mode $fxr_mode"
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$fxr_mode eq "func"} {
+  set core_period 1000
+  set lane_period 1506
+} else {
+  set core_period 10000
+  set lane_period 10000
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name lclk     -period $lane_period [get_ports lclk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 45 [get_clocks lclk]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk lclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+set scan_ports [get_ports {scan_en scan_mode}]
+if {$fxr_mode eq "func"} {
+  # Functional mode: scan shift and the reset bypass are off
+  set_case_analysis 0 $scan_ports
+} else {
+  # Shift mode: every flop shifts and the resets bypass their synchronizers
+  set_case_analysis 1 $scan_ports
+}
+
+# ============================================================================
+# Drivers, loads and variation
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Lane interface (lclk)
+# ============================================================================
+
+set lane_inputs [get_ports {lane_data[*] lane_valid}]
+
+if {$fxr_mode eq "func"} {
+  # Against lclk at the pin: the top's window of 450 ps either side of the
+  # edge, narrowed by 30 ps either side for the top's mismatch
+  set_input_delay -clock lclk -max 1086 $lane_inputs
+  set_input_delay -clock lclk -min 420  $lane_inputs
+} else {
+  set_input_delay -clock lclk -max 3000 $lane_inputs
+  set_input_delay -clock lclk -min 0    $lane_inputs
+}
+
+# ============================================================================
+# Core side (core_clk)
+# ============================================================================
+
+# Budgets count from the mean arrival of core_clk at the registers.
+source /opt/signoff/sdc.tcl
+
+set core_outputs [get_ports {pk_data[*] pk_valid pk_sof pk_odd st_*}]
+set core_mean    [at_mean_arrival core_clk]
+
+if {$fxr_mode eq "func"} {
+  # The top's half of the cycle: its wire, input buffer, setup and skew
+  set_output_delay {*}$core_mean -max 500 $core_outputs
+  set_output_delay {*}$core_mean -min 0   $core_outputs
+} else {
+  set_output_delay {*}$core_mean -max 3000 $core_outputs
+  set_output_delay {*}$core_mean -min 0    $core_outputs
+}
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# Chains 0 and 1 shift on lclk, chains 2 and 3 on core_clk.
+set lane_scan_in   [get_ports {scan_in[0] scan_in[1]}]
+set lane_scan_out  [get_ports {scan_out[0] scan_out[1]}]
+set core_scan_in   [get_ports {scan_in[2] scan_in[3]}]
+set core_scan_out  [get_ports {scan_out[2] scan_out[3]}]
+set lane_mean      [at_mean_arrival lclk]
+
+if {$fxr_mode eq "func"} {
+  set lane_scan_delay [expr {ceil(0.3 * $lane_period)}]
+  set core_scan_delay [expr {ceil(0.3 * $core_period)}]
+} else {
+  set lane_scan_delay 3000
+  set core_scan_delay 3000
+}
+
+set_input_delay  {*}$lane_mean -max $lane_scan_delay $lane_scan_in
+set_input_delay  {*}$lane_mean -min 0                $lane_scan_in
+set_output_delay {*}$lane_mean -max $lane_scan_delay $lane_scan_out
+set_output_delay {*}$lane_mean -min 0                $lane_scan_out
+set_input_delay  {*}$core_mean -max $core_scan_delay $core_scan_in
+set_input_delay  {*}$core_mean -min 0                $core_scan_in
+set_output_delay {*}$core_mean -max $core_scan_delay $core_scan_out
+set_output_delay {*}$core_mean -min 0                $core_scan_out
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Both resets are asserted and released asynchronously and pass a
+# two-stage synchronizer in every domain that they reach (lrst_n in lclk
+# and in core_clk, core_rst_n in core_clk). The bound of one core period
+# keeps the two copies of lrst_n within a cycle of each other.
+set reset_ports [get_ports {lrst_n core_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# Asynchronous inputs: no hold relation to any clock
+set_false_path -hold -from $reset_ports
+
+# ============================================================================
+# Crossings between lclk and core_clk
+# ============================================================================
+
+# The two clocks are asynchronous. Every crossing is bounded by one core
+# period, the shorter clock, so that a Gray pointer's bits reach their
+# synchronizer within one read cycle, and so that a FIFO word settles before
+# the write pointer that announces it has passed two core_clk stages.
+set lane_to_core_from [get_cells {*wr_gray* *wr_ack* *g_entry*word_q*}]
+set lane_to_core_to   [get_cells {*u_wr_gray_sync*sync_meta* *u_ack_sync*sync_meta* *rd_data_q*}]
+set core_to_lane_from [get_cells {*rd_gray_q* *req_q*}]
+set core_to_lane_to   [get_cells {*u_rd_gray_sync*sync_meta* *u_req_sync*sync_meta*}]
+
+set_max_delay $core_period -ignore_clock_latency \
+  -from $lane_to_core_from -to $lane_to_core_to
+set_max_delay $core_period -ignore_clock_latency \
+  -from $core_to_lane_from -to $core_to_lane_to
+
+# Asynchronous clocks: a hold check between them has no meaning
+set_false_path -hold -from $lane_to_core_from -to $lane_to_core_to
+set_false_path -hold -from $core_to_lane_from -to $core_to_lane_to
