@@ -207,6 +207,9 @@ module fxr_lane_fifo #(
   wire [ADDR_BITS-1:0] rd_addr_next = rd_wrap ? {ADDR_BITS{1'b0}} : rd_addr + 1'b1;
   wire                 rd_lap_next  = rd_lap ^ rd_wrap;
 
+  // The jump to zero at the start of a clear can reach the write side as a
+  // torn code for a cycle. At worst it misjudges full once before it sees
+  // the request, and the clear discards that write.
   always @(posedge core_clk) begin
     if (lane_down) begin
       rd_addr     <= {ADDR_BITS{1'b0}};
