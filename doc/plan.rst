@@ -216,7 +216,7 @@ Unit                    Clock        Function
                                      flip-flop is not
 ``fxr_lane_fifo``       lclk, core   ``FIFO_DEPTH`` x 160 flip-flop FIFO,
                                      cyclic Gray pointers, one clock gate
-                                     per entry
+                                     per entry, the two-sided clear
 ``fxr_lane_hunt``       core         signature compare at all 160 bit
                                      offsets, pipelined
 ``fxr_lane_lock``       core         frame counter, AM check, lock and
@@ -225,8 +225,9 @@ Unit                    Clock        Function
                                      window
 ``fxr_lane_pack``       core         AM and PAD removal, 160-to-128
                                      gearbox, frame-start and parity tags
-``fxr_lane_reset``      lclk, core   reset synchronizers and the FIFO's
-                                     two-sided clear
+``fxr_lane_reset``      lclk, core   reset synchronizers of both domains
+                                     and the core-clock view of the lane
+                                     reset
 ======================  ===========  =====================================
 
 4.2 Capture and FIFO
