@@ -1,0 +1,198 @@
+// ============================================================================
+// fxr_deskew.v : instance deskew buffer, 128 x 128 words
+// ============================================================================
+
+module fxr_deskew (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
+  input  wire [127:0] pk_data,
+  input  wire         pk_valid,
+  input  wire         pk_sof,
+  input  wire         pk_odd,
+  input  wire         flush,
+  input  wire         sync,
+  input  wire         take,
+  output wire         word_ready,
+  output wire         head_start,
+  output reg          start_held,
+  output reg          overflow,
+  output reg  [127:0] read_data
+);
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  reg  [7:0]   write_pointer;
+  reg  [7:0]   read_pointer;
+  reg  [127:0] input_data;
+  reg          write_enable;
+  reg  [6:0]   write_address;
+  wire         input_clk;
+
+  wire       full       = (write_pointer[7] != read_pointer[7]) & (write_pointer[6:0] == read_pointer[6:0]);
+  wire       accept     = pk_valid & ~flush & ~full;
+  wire       even_start = accept & pk_sof & ~pk_odd;
+  wire [7:0] write_next = write_pointer + {7'd0, accept};
+
+  // Input register
+  fxr_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (pk_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always @(posedge input_clk) begin
+    input_data <= pk_data;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept) begin
+      write_address <= write_pointer[6:0];
+    end
+  end
+
+  // The pointer counts a word as held from the cycle it enters the input
+  // register, so a read can be issued one cycle after the SRAM write
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      write_pointer <= 8'd0;
+    end else begin
+      write_pointer <= write_next;
+    end
+  end
+
+  // A write into a full buffer is dropped, because it would land on the
+  // address of the oldest unread word
+  always @(posedge clk) begin
+    if (rst) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= pk_valid & ~flush & full;
+    end
+  end
+
+  // ==========================================================================
+  // Latest frame start
+  // ==========================================================================
+
+  reg       start_valid;
+  reg [6:0] start_address;
+  reg       start_odd;
+
+  wire start_read = take & (read_pointer[6:0] == start_address);
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      start_valid <= 1'b0;
+    end else if (accept & pk_sof) begin
+      start_valid <= 1'b1;
+    end else if (start_read) begin
+      start_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept & pk_sof) begin
+      start_address <= write_pointer[6:0];
+      start_odd     <= pk_odd;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      start_held <= 1'b0;
+    end else if (sync & even_start) begin
+      start_held <= 1'b1;
+    end
+  end
+
+  assign head_start = start_valid & ~start_odd & (start_address == read_pointer[6:0]);
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  reg       read_enable;
+  reg [6:0] read_address;
+  reg       read_pending;
+  wire      read_clk;
+
+  assign word_ready = (write_pointer != read_pointer);
+
+  // Until an even start is held in Sync, the buffer is kept empty
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      read_pointer <= 8'd0;
+    end else if (sync & ~start_held) begin
+      read_pointer <= even_start ? write_pointer : write_next;
+    end else if (take) begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_enable  <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      read_enable  <= take;
+      read_pending <= read_enable;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take) begin
+      read_address <= read_pointer[6:0];
+    end
+  end
+
+  // ==========================================================================
+  // Buffer
+  // ==========================================================================
+
+  wire [127:0] ram_data;
+
+  fxr_sram_128x64 u_ram0 (
+    .clk     (clk),
+    .wr_en   (write_enable),
+    .wr_addr (write_address),
+    .wr_data (input_data[63:0]),
+    .rd_en   (read_enable),
+    .rd_addr (read_address),
+    .rd_data (ram_data[63:0])
+  );
+
+  fxr_sram_128x64 u_ram1 (
+    .clk     (clk),
+    .wr_en   (write_enable),
+    .wr_addr (write_address),
+    .wr_data (input_data[127:64]),
+    .rd_en   (read_enable),
+    .rd_addr (read_address),
+    .rd_data (ram_data[127:64])
+  );
+
+  // Read data register, first crossbar stage
+  fxr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    read_data <= ram_data;
+  end
+
+endmodule
