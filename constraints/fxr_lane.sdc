@@ -147,10 +147,10 @@ set_false_path -hold -from $reset_ports
 # period, the shorter clock, so that a Gray pointer's bits reach their
 # synchronizer within one read cycle, and so that a FIFO word settles before
 # the write pointer that announces it has passed two core_clk stages.
-set lane_to_core_from [get_cells {*wr_gray* *wr_ack* *g_entry*word_q*}]
-set lane_to_core_to   [get_cells {*u_wr_gray_sync*sync_meta* *u_ack_sync*sync_meta* *rd_data_q*}]
-set core_to_lane_from [get_cells {*rd_gray_q* *req_q*}]
-set core_to_lane_to   [get_cells {*u_rd_gray_sync*sync_meta* *u_req_sync*sync_meta*}]
+set lane_to_core_from [get_cells {*.wr_gray* *.wr_ack* *.g_entry*.word_q*}]
+set lane_to_core_to   [get_cells {*.u_wr_gray_sync.sync_meta* *.u_ack_sync.sync_meta* *.rd_data_q*}]
+set core_to_lane_from [get_cells {*.rd_gray_q* *.req_q*}]
+set core_to_lane_to   [get_cells {*.u_rd_gray_sync.sync_meta* *.u_req_sync.sync_meta*}]
 
 set_max_delay $core_period -ignore_clock_latency \
   -from $lane_to_core_from -to $lane_to_core_to

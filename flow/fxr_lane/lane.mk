@@ -40,3 +40,69 @@ $(LANE_NETLIST): $(LANE_SYNTH)/synth.done
 .PHONY: lane-synth
 lane-synth: $(LANE_NETLIST)
 	@python3 scripts/cell_summary.py $(LANE_NETLIST) $(KIT_CELL_LEFS) | tee $(LANE_SYNTH)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and saves its own, so a
+# change restarts the flow at the first stage whose inputs changed.
+LANE_REPORTS := $(LANE_BUILD)/reports
+LANE_LOGS    := $(LANE_BUILD)/logs
+LANE_TCL     := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(LANE_FLOW)/config.tcl $(LANE_SDC)
+
+LANE_ENV = FLOW_DESIGN=fxr_lane FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(LANE_FLOW) \
+  FLOW_CONFIG=$(LANE_FLOW)/config.tcl FLOW_SDC=$(LANE_SDC) \
+  FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS)' \
+  FLOW_LIBS='$(KIT_LIBS_SS)' FLOW_RC_TCL='$(KIT_RC_TCL)' \
+  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS)
+
+# $(call lane_stage,NAME,INPUT,SCRIPT)
+define lane_stage
+@mkdir -p $(LANE_REPORTS)
+$(call layout,$(3),$(LANE_LOGS)/$(1).log,$(LANE_ENV) FLOW_IN=$(2) FLOW_OUT=$(LANE_BUILD)/$(1).odb)
+endef
+
+$(LANE_BUILD)/%.sha: FORCE
+	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*))
+
+LANE_STAGE_FILES_1_floorplan := $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pdn.tcl
+
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_BUILD)/1_floorplan.sha
+	$(call lane_stage,1_floorplan,$(LANE_NETLIST),$(LANE_FLOW)/floorplan.tcl)
+
+.PHONY: lane-floorplan
+lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
+	@cat $(LANE_REPORTS)/floorplan.txt
+
+LANE_STAGE_FILES_2_scan    := $(LANE_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl
+LANE_STAGE_FILES_3_gplace  := $(LANE_FLOW)/gplace.tcl
+LANE_STAGE_FILES_4_stitch  := $(LANE_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
+LANE_STAGE_FILES_5_place   := $(LANE_FLOW)/dplace.tcl
+
+$(LANE_BUILD)/2_scan.odb: $(LANE_BUILD)/1_floorplan.odb $(LANE_BUILD)/2_scan.sha
+	$(call lane_stage,2_scan,$<,$(LANE_FLOW)/scan.tcl)
+
+$(LANE_BUILD)/3_gplace.odb: $(LANE_BUILD)/2_scan.odb $(LANE_BUILD)/3_gplace.sha
+	$(call lane_stage,3_gplace,$<,$(LANE_FLOW)/gplace.tcl)
+
+$(LANE_BUILD)/4_stitch.odb: $(LANE_BUILD)/3_gplace.odb $(LANE_BUILD)/4_stitch.sha
+	$(call lane_stage,4_stitch,$<,$(LANE_FLOW)/stitch.tcl)
+
+$(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_stitch.odb $(LANE_BUILD)/5_place.sha
+	$(call lane_stage,5_place,$<,$(LANE_FLOW)/dplace.tcl)
+
+$(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v: $(LANE_BUILD)/5_place.odb
+	@test -f $@
+
+.PHONY: lane-place
+lane-place: $(LANE_BUILD)/5_place.def
+
+# ----------------------------------------------------------------------------
+# Placed timing
+# ----------------------------------------------------------------------------
+$(LANE_REPORTS)/timing_5_place.txt: $(LANE_BUILD)/5_place.odb $(FLOW_LIB)/timing.tcl
+	$(call layout,$(FLOW_LIB)/timing.tcl,$(LANE_LOGS)/timing.log,$(LANE_ENV) FLOW_IN=$<)
+
+.PHONY: lane-timing
+lane-timing: $(LANE_REPORTS)/timing_5_place.txt
+	@sed -n '1,14p' $<

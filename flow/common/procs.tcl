@@ -1,0 +1,198 @@
+# ============================================================================
+# procs.tcl : design queries shared by the layout stages
+# ============================================================================
+
+namespace eval fxr {}
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+proc fxr::dbu {microns} {
+  set per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {round($microns * $per_um)}]
+}
+
+proc fxr::um {dbu} {
+  set per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double($dbu) / $per_um}]
+}
+
+proc fxr::snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+proc fxr::is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc fxr::is_clock_gate {inst} {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+# The scan flop that replaces a plain flop of the same drive and flavour;
+# empty for any other cell.
+proc fxr::scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} {
+    return "SDFHx${drive}_ASAP7_75t_${flavour}"
+  }
+  return ""
+}
+
+proc fxr::master_area_um2 {master} {
+  return [expr {[fxr::um [$master getWidth]] * [fxr::um [$master getHeight]]}]
+}
+
+# Area of the given instances, counting each plain flop as its scan twin.
+proc fxr::cell_area_um2 {insts} {
+  set db   [ord::get_db]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set twin   [fxr::scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {$area + [fxr::master_area_um2 $master]}]
+  }
+  return $area
+}
+
+proc fxr::core_insts {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+proc fxr::net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+# The clock port that reaches the instance's clock pin, through clock gates,
+# buffers and inverters; empty if none does.
+proc fxr::clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$iterm ne "" && $depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    set driver [fxr::net_driver $net]
+    if {[lindex $driver 0] eq "port"} {
+      return [lindex $driver 1]
+    }
+    if {[lindex $driver 0] ne "pin"} {
+      return ""
+    }
+    set cell [[lindex $driver 1] getInst]
+    set name [[$cell getMaster] getName]
+    if {[regexp {^ICG} $name]} {
+      set iterm [$cell findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      set iterm [$cell findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Registers and clock gates of one clock port.
+proc fxr::domain_insts {port} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {([fxr::is_register $inst] || [fxr::is_clock_gate $inst]) && [fxr::clock_root $inst] eq $port} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# The flop that each port reaches at a D pin, directly or through at most
+# two cells (a port buffer and a reset term); one flop a port, in the order
+# of the ports.
+proc fxr::port_flops {port_names} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name $port_names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "fxr::port_flops: port $name has no net"
+    }
+    set found {}
+    set nets  [list [$bterm getNet]]
+    for {set level 0} {$level < 3 && ![llength $found]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[fxr::is_register $inst]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              lappend found $inst
+            }
+          } elseif {![fxr::is_clock_gate $inst]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $found] != 1} {
+      error "fxr::port_flops: port $name reaches [llength $found] flops"
+    }
+    lappend flops [lindex $found 0]
+  }
+  return $flops
+}
+
+# The buffer that buffer_ports put on an input port.
+proc fxr::port_buffer {port_name} {
+  set net   [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set loads [$net getITerms]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[$first getMaster] getName]]} {
+    error "fxr::port_buffer: port $port_name is not buffered"
+  }
+  return $first
+}
+
+# Port names of the design, buses in bit order.
+proc fxr::bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc fxr::write_report {file text} {
+  set handle [open $file w]
+  puts $handle $text
+  close $handle
+}

@@ -1,0 +1,85 @@
+# ============================================================================
+# config.tcl : fxr_lane layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set fp_utilization  0.59
+set fp_aspect       4.0
+set fp_site         asap7sc7p5t
+set fp_row_height   0.270
+set fp_site_width   0.054
+# Four rows and twenty sites between die and core hold the pin escapes
+set fp_margin_y     1.080
+set fp_margin_x     1.080
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer       M4
+set pin_track_start 0.012
+set pin_track_pitch 0.048
+set pin_size        {0.240 0.024}
+
+# West edge, north to south: lane bits 0 to 159 in order, with the lane
+# clock, valid and reset between bits 79 and 80.
+set pins_west [concat \
+  [fxr::bus_bits lane_data 80] \
+  {lane_valid lclk lrst_n} \
+  [lrange [fxr::bus_bits lane_data 160] 80 end]]
+
+# East edge, north to south: packed bits 0 to 63, status, core clock,
+# reset and scan in the middle, then packed bits 64 to 127.
+set pins_east [concat \
+  [fxr::bus_bits pk_data 64] \
+  {pk_valid pk_sof pk_odd st_lock st_instance[0] st_instance[1] st_am_error st_lock_lost} \
+  {core_clk core_rst_n scan_en scan_mode} \
+  [fxr::bus_bits scan_in 4] \
+  [fxr::bus_bits scan_out 4] \
+  [lrange [fxr::bus_bits pk_data 128] 64 end]]
+
+# ----------------------------------------------------------------------------
+# Lane-clock strip
+# ----------------------------------------------------------------------------
+set strip_clock      lclk
+set strip_region     lane_strip
+set capture_ports    [concat [fxr::bus_bits lane_data 160] lane_valid]
+set capture_columns  2
+set port_buffer      BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set pdn_rail_width    0.018
+set pdn_strap_pitch   5.400
+set pdn_m5_width      0.120
+set pdn_m5_spacing    0.072
+set pdn_m5_offset     0.300
+set pdn_m6_width      0.288
+set pdn_m6_spacing    0.096
+set pdn_m6_offset     0.513
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_bottom      M2
+set route_top         M6
+set route_clock_bottom M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.65
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chain number and clock port; each chain shifts on one clock alone.
+set scan_chains       {{0 lclk} {1 lclk} {2 core_clk} {3 core_clk}}
+set scan_max_length   1600
+set scan_out_buffer   BUFx2_ASAP7_75t_R
+# First stages of synchronizers, which no chain may end on
+set scan_sync_first   {*sync_meta*}
