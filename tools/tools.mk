@@ -39,11 +39,12 @@ endef
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# $(call layout,SCRIPT,LOG): one stage in a fresh session; the stage's
-# settings come from the environment that the caller exports.
+# $(call layout,SCRIPT,LOG,ENVIRONMENT): one stage in a fresh session; the
+# stage's settings come from the environment words.
 define layout
 @echo "layout: $(1), log $(2)"
-@$(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+@mkdir -p $(dir $(2))
+@$(3) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -40 $(2); exit 1; }
 endef
 
