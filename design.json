@@ -1,0 +1,39 @@
+{
+  "top": "fxr_top",
+  "files": [
+    "rtl/common/fxr_sync.v",
+    "rtl/common/fxr_reset_sync.v",
+    "rtl/common/fxr_clock_gate.v",
+    "rtl/common/fxr_sram_128x64.v",
+    "rtl/lane/fxr_lane.v",
+    "rtl/top/fxr_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lclk0", "period_ns": 1.506, "target_ns": 1.506},
+    {"port": "lclk1", "period_ns": 1.506, "target_ns": 1.506},
+    {"port": "lclk2", "period_ns": 1.506, "target_ns": 1.506},
+    {"port": "lclk3", "period_ns": 1.506, "target_ns": 1.506},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lrst0_n", "active": "low", "sync": false},
+    {"port": "lrst1_n", "active": "low", "sync": false},
+    {"port": "lrst2_n", "active": "low", "sync": false},
+    {"port": "lrst3_n", "active": "low", "sync": false},
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    {"name": "fakeregfile_128x64", "model": ["sim/fakeregfile_128x64.v"]},
+    {"name": "fxr_lane"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/fxr_top/top.mk", "sdc": ["constraints/fxr_top.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
