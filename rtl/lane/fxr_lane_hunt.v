@@ -1,0 +1,192 @@
+// ============================================================================
+// fxr_lane_hunt.v : alignment marker search at every bit offset
+// ============================================================================
+
+module fxr_lane_hunt (
+  input  wire         core_clk,
+  input  wire         data_clk,
+  input  wire         core_rst,
+  input  wire         lane_down,
+  input  wire [159:0] rd_data,
+  input  wire         rd_valid,
+  output wire [159:0] prev_word,
+  output wire         aligned_valid,
+  output wire         pipe_busy,
+  output wire         hunt_found,
+  output wire [7:0]   hunt_offset,
+  output wire [1:0]   hunt_instance,
+  output wire         hunt_parity
+);
+
+  localparam [39:0] SIGNATURE = 40'h3A_C5F6_2897;
+
+  // ==========================================================================
+  // Window
+  // ==========================================================================
+
+  wire word = rd_valid & ~lane_down;
+
+  reg [159:0] prev_q;
+  reg         have_prev_q;
+
+  always @(posedge data_clk) begin
+    if (word)
+      prev_q <= rd_data;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst | lane_down)
+      have_prev_q <= 1'b0;
+    else if (word)
+      have_prev_q <= 1'b1;
+  end
+
+  wire         window_valid = word & have_prev_q;
+
+  assign prev_word = prev_q;
+
+  // Stage valids
+  reg stage1_valid_q;
+  reg stage2_valid_q;
+
+  always @(posedge core_clk) begin
+    if (core_rst | lane_down) begin
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= window_valid;
+      stage2_valid_q <= stage1_valid_q;
+    end
+  end
+
+  assign aligned_valid = stage2_valid_q;
+  assign pipe_busy     = stage1_valid_q | stage2_valid_q;
+
+  // ==========================================================================
+  // Stage 1: signature compare
+  // ==========================================================================
+
+  // The last offset reaches window bit 198
+  wire [198:0] window = {rd_data[38:0], prev_q};
+  wire [159:0] match;
+
+  genvar offset;
+  generate
+    for (offset = 0; offset < 160; offset = offset + 1) begin : g_match
+      assign match[offset] = (window[offset +: 40] == SIGNATURE);
+    end
+  endgenerate
+
+  reg [159:0] match_q;
+  reg [119:0] low_q;
+
+  always @(posedge data_clk) begin
+    match_q <= match;
+    low_q   <= prev_q[159:40];
+  end
+
+  // Instance and parity of offset i are window bits i + 40 to i + 42. The
+  // upper 42 of those need no copy, because the word that made the window
+  // valid has just been loaded into prev_q.
+  wire [161:0] tag_bits = {prev_q[41:0], low_q};
+
+  // ==========================================================================
+  // Stage 2: lowest match in each group of 16
+  // ==========================================================================
+
+  wire [9:0]  group_any;
+  wire [39:0] group_index;
+  wire [29:0] group_tag;
+
+  genvar group;
+  genvar position;
+  generate
+    for (group = 0; group < 10; group = group + 1) begin : g_group
+      wire [15:0] hits = match_q[16*group +: 16];
+      wire [17:0] tags = tag_bits[16*group +: 18];
+      wire [15:0] first;
+
+      for (position = 0; position < 16; position = position + 1) begin : g_first
+        assign first[position] = hits[position] & ~|(hits & ((16'd1 << position) - 16'd1));
+      end
+
+      reg [3:0] index;
+      reg [2:0] tag;
+      integer   bit_index;
+
+      always @* begin
+        index = 4'd0;
+        tag   = 3'd0;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+          if (first[bit_index]) begin
+            index = index | bit_index[3:0];
+            tag   = tag | tags[bit_index +: 3];
+          end
+        end
+      end
+
+      assign group_any[group]          = |hits;
+      assign group_index[4*group +: 4] = index;
+      assign group_tag[3*group +: 3]   = tag;
+    end
+  endgenerate
+
+  reg [9:0]  group_any_q;
+  reg [39:0] group_index_q;
+  reg [29:0] group_tag_q;
+
+  always @(posedge data_clk) begin
+    group_any_q   <= group_any;
+    group_index_q <= group_index;
+    group_tag_q   <= group_tag;
+  end
+
+  // ==========================================================================
+  // Stage 3: lowest group
+  // ==========================================================================
+
+  wire [9:0] first_group;
+
+  generate
+    for (group = 0; group < 10; group = group + 1) begin : g_first_group
+      assign first_group[group] = group_any_q[group] & ~|(group_any_q & ((10'd1 << group) - 10'd1));
+    end
+  endgenerate
+
+  reg [7:0] found_offset;
+  reg [2:0] found_tag;
+  integer   group_number;
+
+  always @* begin
+    found_offset = 8'd0;
+    found_tag    = 3'd0;
+    for (group_number = 0; group_number < 10; group_number = group_number + 1) begin
+      if (first_group[group_number]) begin
+        found_offset = found_offset | {group_number[3:0], group_index_q[4*group_number +: 4]};
+        found_tag    = found_tag | group_tag_q[3*group_number +: 3];
+      end
+    end
+  end
+
+  reg       found_q;
+  reg [7:0] offset_q;
+  reg [2:0] tag_q;
+
+  always @(posedge core_clk) begin
+    if (core_rst | lane_down)
+      found_q <= 1'b0;
+    else
+      found_q <= stage2_valid_q & |group_any_q;
+  end
+
+  always @(posedge data_clk) begin
+    offset_q <= found_offset;
+    tag_q    <= found_tag;
+  end
+
+  assign hunt_found    = found_q;
+  assign hunt_offset   = offset_q;
+  assign hunt_instance = tag_q[1:0];
+  assign hunt_parity   = tag_q[2];
+
+endmodule

@@ -1,0 +1,99 @@
+// ============================================================================
+// fxr_lane_pack.v : 160-to-128 gearbox and packed word output
+// ============================================================================
+
+module fxr_lane_pack (
+  input  wire         core_clk,
+  input  wire         data_clk,
+  input  wire         core_rst,
+  input  wire         enable,
+  input  wire         in_valid,
+  input  wire         in_first,
+  input  wire         in_odd,
+  input  wire [159:0] in_data,
+  output wire         drain,
+  output wire [127:0] pk_data,
+  output wire         pk_valid,
+  output wire         pk_sof,
+  output wire         pk_odd
+);
+
+  // ==========================================================================
+  // Gearbox
+  // ==========================================================================
+
+  // Counted in 32-bit granules, a word brings 5 and takes out 4. With at
+  // most four words in any five cycles the residue never exceeds 7. The
+  // fill level is one-hot because it selects every granule of the joint.
+  reg [7:0]   fill_q;
+  reg [223:0] residue_q;
+
+  wire [351:0] residue_wide = {128'd0, residue_q};
+  wire [351:0] data_wide    = {192'd0, in_data};
+
+  // Residue granules first, then the new word
+  reg [351:0] joined;
+  integer     held;
+
+  always @* begin
+    joined = 352'd0;
+    for (held = 0; held < 8; held = held + 1) begin
+      if (fill_q[held])
+        joined = joined | (residue_wide & ~({352{1'b1}} << (32 * held))) | (data_wide << (32 * held));
+    end
+  end
+
+  wire whole    = |fill_q[7:4];
+  wire out_valid = in_valid | whole;
+
+  always @(posedge core_clk) begin
+    if (core_rst | ~enable)
+      fill_q <= 8'd1;
+    else if (in_valid)
+      fill_q <= {fill_q[6:0], 1'b0};
+    else if (whole)
+      fill_q <= {4'd0, fill_q[7:4]};
+  end
+
+  always @(posedge data_clk) begin
+    if (out_valid)
+      residue_q <= joined[351:128];
+  end
+
+  assign drain = whole;
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  reg [127:0] pk_data_q;
+  reg         pk_valid_q;
+  reg         pk_sof_q;
+  reg         pk_odd_q;
+
+  // A frame starts with an empty residue, so its first word is the first
+  // output of its first payload word. The residue is empty again by the end
+  // of the next marker word, when the tracked parity flips, so in_odd is
+  // right for every word.
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      pk_data_q  <= 128'd0;
+      pk_valid_q <= 1'b0;
+      pk_sof_q   <= 1'b0;
+      pk_odd_q   <= 1'b0;
+    end else begin
+      pk_valid_q <= out_valid & enable;
+      if (out_valid & enable) begin
+        pk_data_q <= joined[127:0];
+        pk_sof_q  <= in_valid & in_first;
+        pk_odd_q  <= in_odd;
+      end
+    end
+  end
+
+  assign pk_data  = pk_data_q;
+  assign pk_valid = pk_valid_q;
+  assign pk_sof   = pk_sof_q;
+  assign pk_odd   = pk_odd_q;
+
+endmodule
