@@ -6,64 +6,95 @@ TOP_BUILD   := $(BUILD)/fxr_top
 TOP_FLOW    := flow/fxr_top
 TOP_SDC     := constraints/fxr_top.sdc
 TOP_NETLIST ?= $(BUILD)/synth/fxr_top/fxr_top.v
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_LOGS    := $(TOP_BUILD)/logs
 
-# The partition's abstract and slow-corner timing view
+# The partition's abstract and its slow-corner timing view
 TOP_LANE_LEF ?= $(BUILD)/fxr_lane/fxr_lane.lef
 TOP_LANE_LIB ?= $(BUILD)/fxr_lane/fxr_lane_slow.lib
 
-# Each layout stage reads its settings from the environment
-TOP_STAGES := $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/placed.def
-$(TOP_STAGES): export FXR_PLATFORM = $(PLATFORM_DIR)
-$(TOP_STAGES): export FXR_OUT      = $(TOP_BUILD)
-$(TOP_STAGES): export FXR_THREADS  = $(THREADS)
-$(TOP_STAGES): export FXR_NETLIST  = $(TOP_NETLIST)
-$(TOP_STAGES): export FXR_SDC      = $(TOP_SDC)
-$(TOP_STAGES): export FXR_LANE_LEF = $(TOP_LANE_LEF)
-$(TOP_STAGES): export FXR_LANE_LIB = $(TOP_LANE_LIB)
-$(TOP_BUILD)/placed.def: private export FXR_START_DB = $(TOP_BUILD)/floorplan.odb
+TOP_TCL := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(TOP_FLOW)/config.tcl $(TOP_SDC)
+
+TOP_ENV = FLOW_DESIGN=fxr_top FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(TOP_FLOW) \
+  FLOW_CONFIG=$(TOP_FLOW)/config.tcl FLOW_SDC=$(TOP_SDC) \
+  FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' \
+  FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(wildcard $(TOP_LANE_LIB))' FLOW_RC_TCL='$(KIT_RC_TCL)' \
+  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(TOP_REPORTS)
+
+# $(call top_stage,NAME,INPUT,SCRIPT)
+define top_stage
+@mkdir -p $(TOP_REPORTS)
+$(call layout,$(3),$(TOP_LOGS)/$(1).log,$(TOP_ENV) FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1).odb)
+endef
 
 # ----------------------------------------------------------------------------
-# Floorplan
+# Layout stages
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/floorplan.sha: FORCE
-	@$(call stamp,$@,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl,$(PLATFORM_DIR))
+# Each stage reads the database of the one before and saves its own, so a
+# change restarts the flow at the first stage whose inputs changed.
+$(TOP_BUILD)/%.sha: FORCE
+	@$(call stamp,$@,$(TOP_TCL) $(TOP_STAGE_FILES_$*),$(TOP_STAGE_SETTINGS_$*))
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
-	$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
+TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_NETLIST) $(TOP_LANE_LEF)
+TOP_STAGE_FILES_2_scan         = $(TOP_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl
+TOP_STAGE_FILES_3_gplace       = $(TOP_FLOW)/gplace.tcl $(wildcard $(TOP_LANE_LIB))
+TOP_STAGE_FILES_4_stitch       = $(TOP_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
+TOP_STAGE_FILES_5_place        = $(TOP_FLOW)/dplace.tcl
+TOP_STAGE_SETTINGS_1_floorplan = $(PLATFORM_DIR)
 
-.PHONY: top-floorplan
-top-floorplan: $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sha
+	$(call top_stage,1_floorplan,$(TOP_NETLIST),$(TOP_FLOW)/floorplan.tcl)
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/2_scan.sha
+	$(call top_stage,2_scan,$<,$(TOP_FLOW)/scan.tcl)
+
+$(TOP_BUILD)/3_gplace.odb: $(TOP_BUILD)/2_scan.odb $(TOP_BUILD)/3_gplace.sha
+	$(call top_stage,3_gplace,$<,$(TOP_FLOW)/gplace.tcl)
+
+$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/3_gplace.odb $(TOP_BUILD)/4_stitch.sha
+	$(call top_stage,4_stitch,$<,$(TOP_FLOW)/stitch.tcl)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_stitch.odb $(TOP_BUILD)/5_place.sha
+	$(call top_stage,5_place,$<,$(TOP_FLOW)/dplace.tcl)
+
+$(TOP_BUILD)/5_place.def $(TOP_BUILD)/5_place.v: $(TOP_BUILD)/5_place.odb
+	@test -f $@
+
+.PHONY: top-floorplan top-place
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+	@cat $(TOP_REPORTS)/floorplan.txt
+
+top-place: $(TOP_BUILD)/5_place.def
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placed timing
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/place.sha: FORCE
-	@$(call stamp,$@,$(wildcard $(TOP_LANE_LIB)) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl,)
+$(TOP_REPORTS)/timing_5_place.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.tcl
+	$(call layout,$(TOP_FLOW)/timing.tcl,$(TOP_LOGS)/timing.log,$(TOP_ENV) FLOW_IN=$<)
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.sha
-	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log)
-
-.PHONY: top-place
-top-place: $(TOP_BUILD)/placed.def
+.PHONY: top-timing
+top-timing: $(TOP_REPORTS)/timing_5_place.txt
+	@sed -n '1,18p' $<
 
 # ----------------------------------------------------------------------------
-# Checks and picture
+# Early sign-off, bench checks and picture
 # ----------------------------------------------------------------------------
-.PHONY: top-early
-top-early: $(TOP_BUILD)/placed.def
-	signoff run signoff/fxr_top.toml --early $(TOP_BUILD)/placed.def
+# Until the partition's own views are built, -D points sign-off at others
+TOP_SIGNOFF_VIEWS = -D lane_lef=$(TOP_LANE_LEF) -D lane_lib=$(basename $(TOP_LANE_LIB:_slow.lib=.lib))
 
-.PHONY: top-bench-check
+.PHONY: top-early top-bench-check
+top-early: $(TOP_BUILD)/5_place.def
+	signoff run signoff/fxr_top.toml --early $< $(TOP_SIGNOFF_VIEWS)
+
 top-bench-check:
 	signoff run signoff/fxr_top.toml --only lock,design,bench
 
-runs/fxr_top_placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
-	FXR_PLATFORM=$(PLATFORM_DIR) FXR_LANE_LEF=$(TOP_LANE_LEF) FXR_DEF=$< FXR_PICTURE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+runs/fxr_top_placed.png: $(TOP_BUILD)/5_place.def $(TOP_FLOW)/picture.tcl
+	FXR_PLATFORM=$(PLATFORM_DIR) FXR_LANE_LEF=$(TOP_LANE_LEF) FXR_DEF=$< FXR_PICTURE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 
-.PHONY: top-image
+.PHONY: top-image clean-top
 top-image: runs/fxr_top_placed.png
 
-.PHONY: clean-top
 clean-top:
 	rm -rf $(TOP_BUILD)

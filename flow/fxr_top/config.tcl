@@ -1,0 +1,76 @@
+# ============================================================================
+# config.tcl : fxr_top layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Cells, SRAMs and partition outlines fill 53% of the core, at 1.7:1
+set fp_utilization  0.53
+set fp_aspect       1.7
+set fp_site         asap7sc7p5t
+set fp_row_height   0.270
+set fp_site_width   0.054
+set fp_margin       1.080
+
+# Partition column on the west edge, with plain channels between partitions
+# and a strip for the lane port buffers west of it
+set lane_channel    8.0
+set port_strip      5.4
+
+# SRAM pairs: the deskew pairs east of their partition, the reassembly
+# pairs near the east edge in front of the output registers
+set pair_channel    10.0
+set deskew_gap      5.4
+set output_strip    10.8
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_side  M4
+set pin_layer_north M5
+set slice_pin_pitch 0.288
+
+# North edge, west to east: partition scan inputs, bus inputs, the core
+# clock and reset in the middle, bus outputs, then scan outputs
+set pins_north [concat \
+  [fxr::bus_bits scan_in 20] {scan_en scan_mode hclk hresetn hsel hready hwrite} \
+  [fxr::bus_bits htrans 2] [fxr::bus_bits hsize 3] [fxr::bus_bits haddr 12] [fxr::bus_bits hwdata 32] \
+  {core_clk core_rst_n hreadyout hresp} [fxr::bus_bits hrdata 32] [fxr::bus_bits scan_out 20]]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+set port_buffer     BUFx4_ASAP7_75t_R
+# Lane port buffers in two columns, at these distances from the core edge
+set lane_buffer_columns {0.54 2.70}
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set tap_halo_x      1.08
+set tap_halo_y      0.54
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_bottom       M2
+set route_top          M7
+set route_clock_bottom M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.62
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 15 run inside the partitions and reach the ports through the
+# RTL. The top adds three core chains and one bus chain.
+set scan_chains       {{16 core_clk} {17 core_clk} {18 core_clk} {19 hclk}}
+set scan_max_length   1600
+set scan_out_buffer   BUFx4_ASAP7_75t_R
+set scan_sync_first   {*sync_meta*}

@@ -1,0 +1,65 @@
+# ============================================================================
+# timing.tcl : fxr_top placed timing at the slow corner, by clock
+# ============================================================================
+
+source $env(FLOW_COMMON)/setup.tcl
+
+estimate_parasitics -placement
+
+set report $env(FLOW_REPORTS)/timing_[file rootname [file tail $env(FLOW_IN)]].txt
+
+# ----------------------------------------------------------------------------
+# Slack by capturing clock
+# ----------------------------------------------------------------------------
+# Endpoints are every register input and partition pin of the clock, and
+# the outputs that it times
+proc slack_summary {clock side} {
+  set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list $worst $total $failing [llength $paths]]
+}
+
+set lines {}
+lappend lines [format "%-10s %-6s %10s %12s %8s %10s" clock check "worst ps" "total ps" failing endpoints]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  foreach side {max min} {
+    lassign [slack_summary $clock $side] worst total failing count
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    if {$worst eq ""} {
+      lappend lines [format "%-10s %-6s %10s %12s %8d %10d" $clock $check none - 0 0]
+    } else {
+      lappend lines [format "%-10s %-6s %10.1f %12.1f %8d %10d" $clock $check $worst $total $failing $count]
+    }
+  }
+}
+
+lappend lines ""
+lappend lines "worst setup slack [format %.1f [worst_slack -max]] ps"
+lappend lines "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
+lappend lines "worst hold slack [format %.1f [worst_slack -min]] ps (ideal clocks)"
+
+fxr::write_report $report [join $lines "\n"]
+puts [join $lines "\n"]
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  report_checks -path_delay max -to [get_clocks $clock] -group_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
