@@ -182,3 +182,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# hresetn also reaches the core, through the core's own synchronizer and,
+# in shift mode, straight past it. The bound counts from the hclk edge, so it
+# holds the port's input delay plus one core period.
+set_max_delay [expr {$bus_delay + 1000}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
