@@ -46,13 +46,16 @@ module fxr_regs (
   localparam [5:0]  WORD_SNAPSHOT = 6'h20;
   localparam [1:0]  WORDS_COUNTER = 2'h3;
 
-  function [6:0] count_ones;
-    input [79:0] bits;
-    integer index;
+  function [4:0] count_slice;
+    input [19:0] bits;
+    integer group;
+    reg [2:0] partial;
     begin
-      count_ones = 7'd0;
-      for (index = 0; index < 80; index = index + 1)
-        count_ones = count_ones + {6'd0, bits[index]};
+      count_slice = 5'd0;
+      for (group = 0; group < 5; group = group + 1) begin
+        partial     = {2'd0, bits[4*group]} + {2'd0, bits[4*group+1]} + {2'd0, bits[4*group+2]} + {2'd0, bits[4*group+3]};
+        count_slice = count_slice + {2'd0, partial};
+      end
     end
   endfunction
 
@@ -163,7 +166,7 @@ module fxr_regs (
   reg  [1:0] map_index;
   reg        register_request;
   reg        request_abandoned;
-  reg [31:0] core_read_data;
+  reg [19:0] core_read_data;
   wire       core_answer;
   wire       core_fault;
   wire [31:0] bus_read_data;
@@ -201,7 +204,7 @@ module fxr_regs (
           core_wait      <= 1'b0;
           response_ready <= 1'b1;
           if (~core_write)
-            response_data <= core_read_data;
+            response_data <= {12'd0, core_read_data};
         end else if (core_fault) begin
           core_wait      <= 1'b0;
           response_error <= 1'b1;
@@ -285,7 +288,12 @@ module fxr_regs (
     end
   endgenerate
 
-  assign in_use_next = count_ones(shadow_next);
+  // The count is corrected by the written slice alone, which keeps hwdata
+  // off a full 80-bit count on its way to the read data register
+  wire [19:0] slice_written = shadow_map[20*map_index +: 20];
+  wire [6:0]  in_use_other  = in_use_count - {2'd0, count_slice(slice_written)};
+
+  assign in_use_next = map_write ? in_use_other + {2'd0, count_slice(hwdata[19:0])} : in_use_count;
 
   // Commit events
   wire commit_asked   = commit_write & hwdata[0];
@@ -398,7 +406,7 @@ module fxr_regs (
   // Core register access
   // ==========================================================================
 
-  reg  [31:0] core_value;
+  reg  [19:0] core_value;
   reg         snapshot_pulse;
   wire [79:0] active_shifted  = active_map >> (20 * request_word[1:0]);
   wire [239:0] counter_shifted = counter_values >> {request_word[3:0], 4'd0};
@@ -406,19 +414,19 @@ module fxr_regs (
 
   always @(*) begin
     if (request_word == WORD_STATUS)
-      core_value = {13'd0, commit_wait, map_valid, running, st_instance, st_lock, in_service};
+      core_value = {1'b0, commit_wait, map_valid, running, st_instance, st_lock, in_service};
     else if (request_word[5:2] == WORDS_ACTIVE)
-      core_value = {12'd0, active_shifted[19:0]};
+      core_value = active_shifted[19:0];
     else if (request_word[5:4] == WORDS_COUNTER)
-      core_value = {16'd0, counter_shifted[15:0]};
+      core_value = {4'd0, counter_shifted[15:0]};
     else
-      core_value = 32'd0;
+      core_value = 20'd0;
   end
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       register_ack   <= 1'b0;
-      core_read_data <= 32'd0;
+      core_read_data <= 20'd0;
       snapshot_pulse <= 1'b0;
     end else begin
       snapshot_pulse <= register_take & request_write & (request_word == WORD_SNAPSHOT);
