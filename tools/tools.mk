@@ -56,8 +56,8 @@ endef
 # inputs one level below.
 define equivalence
 @echo "equivalence: $(1)/$(2)"
-@cd $$(realpath $(1)) && $(EQUIV_TOOL) --config $(2) > eqcheck.log 2>&1; \
-  status=$$?; tail -20 $$(realpath $(1))/eqcheck.log; exit $$status
+@work=$$(realpath $(1)) && cd $$work && $(EQUIV_TOOL) --config $(2) > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' $$work/eqcheck.log || tail -20 $$work/eqcheck.log; exit $$status
 endef
 
 # ----------------------------------------------------------------------------
