@@ -3,6 +3,7 @@
 # ============================================================================
 
 SHELL       := /bin/bash
+comma       := ,
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 

@@ -130,12 +130,16 @@ set_output_delay {*}$core_mean -min 0                $core_scan_out
 # Resets
 # ============================================================================
 
+# Every bound below is one functional core period, the shorter clock, in
+# both modes, since it holds the layout and not a mode's timing.
+set crossing_bound 1000
+
 # Both resets are asserted and released asynchronously and pass a
 # two-stage synchronizer in every domain that they reach (lrst_n in lclk
-# and in core_clk, core_rst_n in core_clk). The bound of one core period
-# keeps the two copies of lrst_n within a cycle of each other.
+# and in core_clk, core_rst_n in core_clk).
 set reset_ports [get_ports {lrst_n core_rst_n}]
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# Asynchronous inputs: the bound keeps both copies of lrst_n within a cycle
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # Asynchronous inputs: no hold relation to any clock
 set_false_path -hold -from $reset_ports
 
@@ -143,20 +147,22 @@ set_false_path -hold -from $reset_ports
 # Crossings between lclk and core_clk
 # ============================================================================
 
-# The two clocks are asynchronous. Every crossing is bounded by one core
-# period, the shorter clock, so that a Gray pointer's bits reach their
-# synchronizer within one read cycle, and so that a FIFO word settles before
-# the write pointer that announces it has passed two core_clk stages.
+# The two clocks are asynchronous to each other.
 set lane_to_core_from [get_cells {*.wr_gray* *.wr_ack* *.g_entry*.word_q*}]
 set lane_to_core_to   [get_cells {*.u_wr_gray_sync.sync_meta* *.u_ack_sync.sync_meta* *.rd_data_q*}]
 set core_to_lane_from [get_cells {*.rd_gray_q* *.req_q*}]
 set core_to_lane_to   [get_cells {*.u_rd_gray_sync.sync_meta* *.u_req_sync.sync_meta*}]
 
-set_max_delay $core_period -ignore_clock_latency \
+# Write pointer, acknowledge and FIFO words into the core: the pointer's
+# bits reach their synchronizer within one read cycle, and a word settles
+# before the pointer that announces it has passed two core_clk stages
+set_max_delay $crossing_bound -ignore_clock_latency \
   -from $lane_to_core_from -to $lane_to_core_to
-set_max_delay $core_period -ignore_clock_latency \
+# Read pointer and clear request into the lane clock, bounded alike
+set_max_delay $crossing_bound -ignore_clock_latency \
   -from $core_to_lane_from -to $core_to_lane_to
 
 # Asynchronous clocks: a hold check between them has no meaning
 set_false_path -hold -from $lane_to_core_from -to $lane_to_core_to
+# Asynchronous clocks: a hold check between them has no meaning
 set_false_path -hold -from $core_to_lane_from -to $core_to_lane_to

@@ -48,3 +48,6 @@ SRAM_LEF  := $(KIT_LEF_DIR)/$(SRAM_NAME).lef
 # set-reset flop have no scan twin, and scan flops and clock gates come only
 # from the scan swap and the RTL's wrappers.
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG*
+
+# Layout may size scan flops but never brings back a plain flop.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQN* ICG*

@@ -34,6 +34,7 @@ if {![info exists flow_late_sdc]} {
   read_sdc $env(FLOW_SDC)
 }
 source $env(FLOW_RC_TCL)
+set_dont_use $env(FLOW_DONT_USE)
 
 # Own procedures, then the block's settings, which use them
 source [file join [file dirname [info script]] procs.tcl]

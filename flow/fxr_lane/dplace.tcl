@@ -22,4 +22,4 @@ check_placement -verbose
 set stage [file rootname $env(FLOW_OUT)]
 write_db      $env(FLOW_OUT)
 write_def     $stage.def
-write_verilog $stage.v
+write_verilog -remove_cells [list $tap_master] $stage.v

@@ -53,7 +53,7 @@ LANE_TCL     := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(LANE_FLOW)/config.
 LANE_ENV = FLOW_DESIGN=fxr_lane FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(LANE_FLOW) \
   FLOW_CONFIG=$(LANE_FLOW)/config.tcl FLOW_SDC=$(LANE_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS)' \
-  FLOW_LIBS='$(KIT_LIBS_SS)' FLOW_RC_TCL='$(KIT_RC_TCL)' \
+  FLOW_LIBS='$(KIT_LIBS_SS)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
   FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS)
 
 # $(call lane_stage,NAME,INPUT,SCRIPT)
@@ -63,7 +63,7 @@ $(call layout,$(3),$(LANE_LOGS)/$(1).log,$(LANE_ENV) FLOW_IN=$(2) FLOW_OUT=$(LAN
 endef
 
 $(LANE_BUILD)/%.sha: FORCE
-	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*))
+	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*),$(LAYOUT_DONT_USE))
 
 LANE_STAGE_FILES_1_floorplan := $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pdn.tcl
 
@@ -106,3 +106,42 @@ $(LANE_REPORTS)/timing_5_place.txt: $(LANE_BUILD)/5_place.odb $(FLOW_LIB)/timing
 .PHONY: lane-timing
 lane-timing: $(LANE_REPORTS)/timing_5_place.txt
 	@sed -n '1,14p' $<
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed, scan-stitched netlist with the RTL
+# ----------------------------------------------------------------------------
+# The scan outputs leave both designs; scan_en is held at 0 by the job.
+LANE_EQ := $(LANE_BUILD)/eq
+
+$(LANE_EQ)/in/ref.v: $(LANE_SYNTH)/inputs.sha
+	@mkdir -p $(@D)
+	$(call reference,fxr_lane,$@,$(LANE_SOURCES),$(LANE_PARAMS),scan_out)
+
+$(LANE_EQ)/in/net.v: $(LANE_BUILD)/5_place.v scripts/drop_ports.py
+	@mkdir -p $(@D)
+	python3 scripts/drop_ports.py $< fxr_lane scan_out > $@
+	rm -rf $(LANE_EQ)/in/stages && cp -r $(LANE_SYNTH)/run/stages $(LANE_EQ)/in/stages
+
+$(LANE_EQ)/job.yaml: tools/eq_fxr_lane.yaml flow/common/kit.mk
+	@mkdir -p $(@D)
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(KIT_LIBS_SS),'$(lib)')))|" $< > $@
+
+$(LANE_EQ)/passed: $(LANE_EQ)/in/ref.v $(LANE_EQ)/in/net.v $(LANE_EQ)/job.yaml
+	@rm -f $@
+	$(call equivalence,$(LANE_EQ),job.yaml)
+	@touch $@
+
+.PHONY: lane-eq
+lane-eq: $(LANE_EQ)/passed
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed partition
+# ----------------------------------------------------------------------------
+LANE_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS)' CHECK_CONFIG=$(LANE_FLOW)/config.tcl \
+  CHECK_PROCS=$(FLOW_LIB)/procs.tcl
+
+.PHONY: lane-check
+lane-check: $(LANE_BUILD)/5_place.def
+	@$(LANE_CHECK_ENV) CHECK_DEF=$< openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl 2>&1 | tee $(LANE_REPORTS)/check_floorplan.txt \
+	  | grep -E '^(PASS|FAIL)|CHECK'

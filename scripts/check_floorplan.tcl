@@ -1,0 +1,270 @@
+# ============================================================================
+# check_floorplan.tcl : placed partition against floorplan and scan targets
+# ============================================================================
+
+# Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
+# CHECK_CONFIG (the block's layout settings) and CHECK_PROCS in the
+# environment. Prints one line an item and exits 1 if any item fails or
+# cannot be judged.
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+set target_utilization   0.59
+set utilization_window   0.06
+set target_aspect        4.0
+set aspect_window        0.5
+set target_chains        4
+set target_chain_clocks  {lclk lclk core_clk core_clk}
+set target_chain_max     1600
+set target_top_layer     M6
+set target_pin_layer     M4
+set target_supply_layer  M6
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set failures 0
+proc verdict {item ok text} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $item $text]
+  } else {
+    puts [format "FAIL  %-22s %s" $item $text]
+    incr failures
+  }
+}
+
+proc run_checks {} {
+  global env failures
+  global target_utilization utilization_window target_aspect aspect_window
+  global target_chains target_chain_clocks target_chain_max
+  global target_top_layer target_pin_layer target_supply_layer
+
+  foreach lef $env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $env(CHECK_DEF)
+  source $env(CHECK_PROCS)
+  uplevel #0 [list source $env(CHECK_CONFIG)]
+  foreach name {fp_utilization fp_aspect route_top pin_layer scan_chains scan_max_length
+                pins_west pins_east strip_region capture_ports capture_columns scan_sync_first} {
+    upvar #0 $name $name
+  }
+
+  set block  [ord::get_db_block]
+  set tech   [ord::get_db_tech]
+  set die    [$block getDieArea]
+  set core   [$block getCoreArea]
+
+  # --------------------------------------------------------------------------
+  # Settings of the flow
+  # --------------------------------------------------------------------------
+  verdict settings [expr {abs($fp_utilization - $target_utilization) < 1e-6
+                          && abs($fp_aspect - $target_aspect) < 1e-6
+                          && $route_top eq $target_top_layer
+                          && $pin_layer eq $target_pin_layer
+                          && $scan_max_length <= $target_chain_max
+                          && [llength $scan_chains] == $target_chains}] \
+    "utilization $fp_utilization, aspect $fp_aspect, top layer $route_top, $scan_max_length flops a chain at most"
+
+  # --------------------------------------------------------------------------
+  # Outline and utilization
+  # --------------------------------------------------------------------------
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
+    [format "die %.2f x %.2f um, %.2f:1" [fxr::um [$die dx]] [fxr::um [$die dy]] $aspect]
+
+  set cell_area 0.0
+  set unplaced  0
+  set outside   0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" && [$master getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [fxr::master_area_um2 $master]}]
+    if {![$inst isPlaced]} {
+      incr unplaced
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+        [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      incr outside
+    }
+  }
+  set core_area   [expr {[fxr::um [$core dx]] * [fxr::um [$core dy]]}]
+  set utilization [expr {$cell_area / $core_area}]
+  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_window}] \
+    [format "%.1f%% of %.1f um2 (target %.0f%%)" [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+  verdict placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
+
+  # Keep-outs: nothing in the margin between core and die
+  verdict keep_out [expr {$outside == 0}] "$outside cells outside the core"
+
+  # --------------------------------------------------------------------------
+  # Lane strip and capture columns
+  # --------------------------------------------------------------------------
+  set region [$block findRegion $strip_region]
+  if {$region eq "NULL"} {
+    verdict lane_strip 0 "no region $strip_region"
+  } else {
+    set box   [lindex [$region getBoundaries] 0]
+    set count 0
+    set stray 0
+    foreach inst [fxr::domain_insts lclk] {
+      incr count
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax]} {
+        incr stray
+      }
+    }
+    verdict lane_strip [expr {$count > 0 && $stray == 0}] \
+      [format "%d lclk registers and gates, %d outside the strip of %.2f um" $count $stray [fxr::um [$box getDX]]]
+  }
+
+  set flops [fxr::port_flops $capture_ports]
+  set columns {}
+  set worst_offset 0.0
+  foreach flop $flops port $capture_ports {
+    dict set columns [lindex [$flop getLocation] 0] 1
+    set pin [[$block findBTerm $port] getBBox]
+    set offset [expr {abs(([$pin yMin] + [$pin yMax]) / 2 - ([[$flop getBBox] yMin] + [[$flop getBBox] yMax]) / 2)}]
+    set worst_offset [expr {max($worst_offset, [fxr::um $offset])}]
+  }
+  set west_edge [lindex [lsort -integer [dict keys $columns]] end]
+  verdict capture_columns [expr {[dict size $columns] == $capture_columns
+                                 && [fxr::um [expr {$west_edge - [$core xMin]}]] < 5.0}] \
+    [format "%d capture flops in %d columns, at most %.2f um from their pins' rows" \
+      [llength $flops] [dict size $columns] $worst_offset]
+
+  # --------------------------------------------------------------------------
+  # Pin sides, order and layers
+  # --------------------------------------------------------------------------
+  foreach {side names edge} [list west $pins_west [$die xMin] east $pins_east [$die xMax]] {
+    set wrong {}
+    set last  ""
+    set order 1
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend wrong $name
+        continue
+      }
+      set pin [$bterm getBBox]
+      if {[$pin xMin] != $edge && [$pin xMax] != $edge} {
+        lappend wrong $name
+      }
+      set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      if {$layer ne $target_pin_layer} {
+        lappend wrong "$name ($layer)"
+      }
+      if {$last ne "" && [$pin yMin] >= $last} {
+        set order 0
+      }
+      set last [$pin yMin]
+    }
+    verdict pins_$side [expr {![llength $wrong] && $order}] \
+      "[llength $names] pins, north to south in order: [expr {$order ? "yes" : "no"}]; off the edge or layer: [lrange $wrong 0 4]"
+  }
+
+  # --------------------------------------------------------------------------
+  # Routing layers
+  # --------------------------------------------------------------------------
+  set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
+  set high {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        set layer [$wire getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+          lappend high "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  set supply_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $target_supply_layer} {
+            incr supply_pins
+          }
+        }
+      }
+    }
+  }
+  verdict routing_layers [expr {![llength $high] && $supply_pins > 0}] \
+    "grid and pins at $target_top_layer or below; $supply_pins supply pin shapes on $target_supply_layer; above: [lrange $high 0 2]"
+
+  # --------------------------------------------------------------------------
+  # Scan chains, traced from each scan input
+  # --------------------------------------------------------------------------
+  set on_chain {}
+  set index 0
+  foreach chain $scan_chains clock $target_chain_clocks {
+    set chain_index [lindex $chain 0]
+    set net    [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+    set length 0
+    set clocks {}
+    set last   ""
+    set ends   ""
+    while {$net ne "NULL" && $length <= $target_chain_max + 1} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[regexp {^SDF} [[$inst getMaster] getName]] && $pin eq "SI"} {
+          incr length
+          dict set on_chain [$inst getName] $chain_index
+          dict set clocks [fxr::clock_root $inst] 1
+          set last [$inst getName]
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A" && $last ne ""} {
+          set out [[$inst findITerm Y] getNet]
+          foreach bterm [$out getBTerms] {
+            set ends [$bterm getName]
+          }
+          if {$ends ne ""} {
+            break
+          }
+          set next $out
+        }
+      }
+      if {$ends ne ""} {
+        break
+      }
+      set net $next
+    }
+    set ok [expr {$ends eq "scan_out\[$chain_index\]" && $length > 0 && $length <= $target_chain_max
+                  && [dict keys $clocks] eq [list $clock] && ![string match $scan_sync_first $last]}]
+    verdict chain_$chain_index $ok \
+      "$length flops on [dict keys $clocks] (target $clock), ends at [expr {$ends eq "" ? "nothing" : $ends}] after $last"
+    incr index
+  }
+
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set plain 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+      incr plain
+    }
+  }
+  verdict chain_cover [expr {$scan_flops == [dict size $on_chain] && $plain == 0}] \
+    "[dict size $on_chain] of $scan_flops scan flops on a chain, $plain plain flops"
+}
+
+if {[catch run_checks message]} {
+  verdict check 0 "could not run: $message"
+}
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
