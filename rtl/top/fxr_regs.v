@@ -89,10 +89,11 @@ module fxr_regs (
   );
 
   // Reset is entered only once the synchronized copy is low as well, so the
-  // shadow map and the request flops clear at least two hclk periods (5 ns)
+  // shadow map and the request flops clear at least 5 ns (two hclk periods)
   // after hresetn falls. The core sees the fall through its own synchronizer
-  // within 3 ns and takes no request from then on, so it never copies a map
-  // that is being cleared. Release follows the port, which the fabric drives
+  // within 3 ns and takes no request after that. The 2 ns between them
+  // covers the bound on the map's crossing, so a map is never copied while it
+  // is being cleared. Release follows the port, which the fabric drives
   // synchronously, so the first cycle after release is served.
   assign bus_reset = scan_mode ? ~hresetn : (~hresetn & ~hresetn_delayed);
 
