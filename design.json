@@ -5,35 +5,112 @@
     "rtl/common/fxr_reset_sync.v",
     "rtl/common/fxr_clock_gate.v",
     "rtl/common/fxr_sram_128x64.v",
+    "rtl/lane/fxr_lane_capture.v",
+    "rtl/lane/fxr_lane_fifo.v",
+    "rtl/lane/fxr_lane_reset.v",
+    "rtl/lane/fxr_lane_hunt.v",
+    "rtl/lane/fxr_lane_lock.v",
+    "rtl/lane/fxr_lane_align.v",
+    "rtl/lane/fxr_lane_pack.v",
     "rtl/lane/fxr_lane.v",
+    "rtl/top/fxr_deskew.v",
+    "rtl/top/fxr_deskew_ctrl.v",
+    "rtl/top/fxr_expand.v",
+    "rtl/top/fxr_reasm.v",
+    "rtl/top/fxr_out_ctrl.v",
+    "rtl/top/fxr_regs.v",
+    "rtl/top/fxr_stats.v",
     "rtl/top/fxr_top.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lclk0", "period_ns": 1.506, "target_ns": 1.506},
-    {"port": "lclk1", "period_ns": 1.506, "target_ns": 1.506},
-    {"port": "lclk2", "period_ns": 1.506, "target_ns": 1.506},
-    {"port": "lclk3", "period_ns": 1.506, "target_ns": 1.506},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lclk0",
+      "period_ns": 1.506,
+      "target_ns": 1.506
+    },
+    {
+      "port": "lclk1",
+      "period_ns": 1.506,
+      "target_ns": 1.506
+    },
+    {
+      "port": "lclk2",
+      "period_ns": 1.506,
+      "target_ns": 1.506
+    },
+    {
+      "port": "lclk3",
+      "period_ns": 1.506,
+      "target_ns": 1.506
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lrst0_n", "active": "low", "sync": false},
-    {"port": "lrst1_n", "active": "low", "sync": false},
-    {"port": "lrst2_n", "active": "low", "sync": false},
-    {"port": "lrst3_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "lrst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lrst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lrst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lrst3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": null,
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
-    {"name": "fakeregfile_128x64", "model": ["sim/fakeregfile_128x64.v"]},
-    {"name": "fxr_lane"}
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "sim/fakeregfile_128x64.v"
+      ]
+    },
+    {
+      "name": "fxr_lane"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/fxr_top/top.mk", "sdc": ["constraints/fxr_top.sdc"]},
+  "flow": {
+    "config": "flow/fxr_top/top.mk",
+    "sdc": [
+      "constraints/fxr_top.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,10 +6,12 @@ include = "signoff/fxr_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# The partition's views, which a run can point elsewhere with -D
+# The netlist and the partition's views, which a run can point elsewhere
+# with -D
 [vars]
-lane_lef = "build/fxr_lane/fxr_lane.lef"
-lane_lib = "build/fxr_lane/fxr_lane"
+top_synth = "build/synth/fxr_top/fxr_top.v"
+lane_lef  = "build/fxr_lane/fxr_lane.lef"
+lane_lib  = "build/fxr_lane/fxr_lane"
 
 # ============================================================================
 # Modes
@@ -30,8 +32,8 @@ vars = { FXR_MODE = "shift" }
 # ============================================================================
 
 [files]
-synth = "build/fxr_top/synth.v"
-def   = "build/fxr_top/placed.def"
+synth = "$top_synth"
+def   = "build/fxr_top/5_place.def"
 
 # ============================================================================
 # Macros
@@ -45,6 +47,33 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fxr_lane"
 lef  = "$lane_lef"
 lib  = { slow = "${lane_lib}_slow.lib", typical = "${lane_lib}_typical.lib", fast = "${lane_lib}_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_request", "u_regs.register_request", "u_regs.commit_ack", "u_regs.commit_busy", "u_regs.core_ready", "u_regs.register_ack"]
+reason = "request and acknowledge levels between hclk and core_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.shadow_map", "u_regs.request_word", "u_regs.request_write", "u_regs.core_read_data"]
+reason = "map, register word and read data are held stable from before the request or acknowledge is raised until it is seen back"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+to     = ["u_core_reset.u_sync.sync_meta", "u_regs.u_hresetn_core_sync.sync_meta"]
+modes  = ["func"]
+reason = "the core reset and the core's view of the bus reset pass two-stage synchronizers in core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lrst*_n"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lrst_n"]
+reason = "each partition synchronizes its core and lane resets in every clock they reach, which its own sign-off checks"
 
 # ============================================================================
 # Scan
