@@ -45,6 +45,9 @@ set rtl_options [list -top $top]
 foreach parameter $env(SYNTH_PARAMS) {
   lappend rtl_options -parameter $parameter
 }
+foreach box $env(SYNTH_BLACKBOXES) {
+  lappend rtl_options -blackbox $box
+}
 read_rtl {*}$rtl_options {*}$sources
 
 # The constraints read the sign-off helper for their port budgets.
