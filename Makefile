@@ -56,6 +56,32 @@ help:
 	@echo "Top fxr_top:"
 	@echo "  make top-synth       synthesis of the top at the slow corner"
 
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+# The partitions stay black boxes, timed by their own view once
+# TOP_LANE_LIB names it; the SRAMs are timed by the kit's typical view.
+TOP_SYNTH    := $(BUILD)/synth/fxr_top
+TOP_SDC      ?= constraints/fxr_top.sdc
+TOP_LANE_LIB ?=
+TOP_SOURCES   = $(COMMON_RTL) $(SRAM_RTL) $(LANE_RTL) $(TOP_RTL)
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	@$(call stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(wildcard $(TOP_LANE_LIB)) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(KIT_DONT_USE) $(SYNTH_EFFORT))
+
+$(TOP_SYNTH)/synth.done: $(TOP_SYNTH)/inputs.sha
+	$(call synthesize,fxr_top,$(TOP_SYNTH)/run,$(TOP_SOURCES),$(TOP_SDC),,$(wildcard $(TOP_LANE_LIB)) $(SRAM_LIB),fxr_lane)
+	@cmp -s $(TOP_SYNTH)/run/fxr_top.v $(TOP_SYNTH)/fxr_top.v || cp $(TOP_SYNTH)/run/fxr_top.v $(TOP_SYNTH)/fxr_top.v
+	@cp $(TOP_SYNTH)/run/cells.txt $(TOP_SYNTH)/run/area.txt $(TOP_SYNTH)/
+	@touch $@
+
+$(TOP_SYNTH)/fxr_top.v: $(TOP_SYNTH)/synth.done
+	@test -f $@
+
+.PHONY: top-synth
+top-synth: $(TOP_SYNTH)/fxr_top.v
+	@python3 scripts/cell_summary.py $< $(KIT_CELL_LEFS) $(SRAM_LEF) | tee $(TOP_SYNTH)/summary.txt
+
 .PHONY: clean-lane
 clean-lane:
 	rm -rf $(BUILD)/fxr_lane $(BUILD)/synth/fxr_lane
