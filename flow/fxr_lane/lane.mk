@@ -145,3 +145,41 @@ lane-check: $(LANE_BUILD)/5_place.def
 	@$(LANE_CHECK_ENV) CHECK_DEF=$< openroad -exit -no_init -no_splash \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(LANE_REPORTS)/check_floorplan.txt \
 	  | grep -E '^(PASS|FAIL)|CHECK'
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# Abstract and timing views of the placed partition, one corner a session.
+# Until the partition is routed they rest on estimated wires and ideal
+# clocks, and every top figure that uses them is an estimate.
+LANE_VIEW_LIBS_slow    = $(KIT_LIBS_SS)
+LANE_VIEW_LIBS_typical = $(KIT_LIBS_TT)
+LANE_VIEW_LIBS_fast    = $(KIT_LIBS_FF)
+
+$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
+	$(call layout,$(LANE_FLOW)/views.tcl,$(LANE_LOGS)/views_$*.log,$(LANE_ENV) \
+	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD))
+
+$(LANE_BUILD)/fxr_lane.lef: $(LANE_BUILD)/fxr_lane_slow.lib
+	@test -f $@
+
+.PHONY: lane-views
+lane-views: $(LANE_BUILD)/fxr_lane.lef $(LANE_BUILD)/fxr_lane_typical.lib $(LANE_BUILD)/fxr_lane_fast.lib
+
+# ----------------------------------------------------------------------------
+# Early sign-off, picture and CI
+# ----------------------------------------------------------------------------
+.PHONY: lane-early
+lane-early: $(LANE_BUILD)/5_place.def
+	signoff run signoff/fxr_lane.toml --early $<
+
+$(LANE_REPORTS)/placed.png: $(LANE_BUILD)/5_place.def scripts/layout_image.py
+	IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ klayout -zz -r scripts/layout_image.py
+
+.PHONY: lane-image
+lane-image: $(LANE_REPORTS)/placed.png
+
+# Placement, floorplan and scan check, placed timing and equivalence: what
+# CI runs on every landing, in a few minutes.
+.PHONY: ci-flow
+ci-flow: lane-place lane-check lane-timing lane-eq

@@ -1,0 +1,17 @@
+# ============================================================================
+# views.tcl : fxr_lane abstract and timing view of one corner
+# ============================================================================
+
+# One corner a session, since a session with several gives every view the
+# slow corner's clock-to-output.
+set ::FXR_VIEW 1
+source $env(FLOW_COMMON)/setup.tcl
+
+estimate_parasitics -placement
+
+set corner $env(FLOW_CORNER)
+write_timing_model -library_name fxr_lane_$corner $env(FLOW_VIEWS)/fxr_lane_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $env(FLOW_VIEWS)/fxr_lane.lef
+}
