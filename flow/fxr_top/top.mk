@@ -18,7 +18,7 @@ TOP_TCL := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(TOP_FLOW)/config.tcl $(
 TOP_ENV = FLOW_DESIGN=fxr_top FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(TOP_FLOW) \
   FLOW_CONFIG=$(TOP_FLOW)/config.tcl FLOW_SDC=$(TOP_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' \
-  FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(wildcard $(TOP_LANE_LIB))' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
+  FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(TOP_LANE_LIB)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
   FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(TOP_REPORTS)
 
 # $(call top_stage,NAME,INPUT,SCRIPT)
@@ -35,14 +35,14 @@ endef
 $(TOP_BUILD)/%.sha: FORCE
 	@$(call stamp,$@,$(TOP_TCL) $(TOP_STAGE_FILES_$*),$(TOP_STAGE_SETTINGS_$*) $(LAYOUT_DONT_USE))
 
-TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_NETLIST) $(TOP_LANE_LEF)
+TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_STAGE_FILES_2_scan         = $(TOP_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl
-TOP_STAGE_FILES_3_gplace       = $(TOP_FLOW)/gplace.tcl $(wildcard $(TOP_LANE_LIB))
+TOP_STAGE_FILES_3_gplace       = $(TOP_FLOW)/gplace.tcl
 TOP_STAGE_FILES_4_stitch       = $(TOP_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
 TOP_STAGE_FILES_5_place        = $(TOP_FLOW)/dplace.tcl
 TOP_STAGE_SETTINGS_1_floorplan = $(PLATFORM_DIR)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sha
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_BUILD)/1_floorplan.sha
 	$(call top_stage,1_floorplan,$(TOP_NETLIST),$(TOP_FLOW)/floorplan.tcl)
 
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/2_scan.sha
