@@ -2,15 +2,12 @@
 # ============================================================================
 # reset_check.sh : four-state reset check of partition and top
 # ============================================================================
-#
-# Usage: scripts/reset_check.sh [RTL_ROOT]
-#   RTL_ROOT          tree holding rtl/ and sim/ (default: this checkout)
-#   RESET_CHECK_DIR   work folder (default: build/reset_check)
-#   RESET_CHECK_SEED  simulator seed (default: 1)
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+# Another tree with rtl/ and sim/, such as a patched copy, can stand in
 rtl_root=$(cd "${1:-$root}" && pwd)
 work=${RESET_CHECK_DIR:-$root/build/reset_check}
 seed=${RESET_CHECK_SEED:-1}

@@ -2,18 +2,11 @@
 # ============================================================================
 # scan_shift.py : shift simulation through every scan chain
 # ============================================================================
-"""Shift a pattern through every chain of a netlist and check its length.
-
-The chain description has one line a chain: scan-in port, scan-out port,
-length, and optionally the clock port and the count of inversions along the
-chain, in either order. Lines starting with # are ignored.
+"""Chain description: one line a chain with the scan-in port, the scan-out
+port and the length, then optionally the clock port and the number of
+inversions along the chain. Lines starting with # are ignored.
 
     scan_in[0]   scan_out[0]     733  lclk        733
-
-Only the chain's own clock pulses while it is checked, with scan_mode and
-scan_en held at 1. Each chain must show unknown values for exactly `length`
-clocks and then the pattern, inverted when the inversion count is odd. A
-chain with no stated inversion count may have either polarity.
 """
 
 import argparse
