@@ -7,6 +7,11 @@ source $env(FLOW_COMMON)/setup.tcl
 # ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
+# Each SRAM's write mask is tied high on all 64 bits, so every constant
+# load gets a tie cell of its own beside it rather than a buffer tree from
+# one shared tie
+repair_tie_fanout -separation 0.3
+
 # The scan enable is constant in the functional mode, yet fans out to every
 # scan flop, so its net is repaired too
 estimate_parasitics -placement
