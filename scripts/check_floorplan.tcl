@@ -224,7 +224,7 @@ proc run_checks {} {
           set next [[$inst findITerm QN] getNet]
           break
         }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A" && $last ne ""} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
           set out [[$inst findITerm Y] getNet]
           foreach bterm [$out getBTerms] {
             set ends [$bterm getName]

@@ -3,9 +3,12 @@
 # ============================================================================
 
 # Needs from the block's settings: scan_chains, scan_max_length,
-# scan_out_buffer, scan_sync_first.
+# scan_port_buffer, scan_sync_first.
 
 set block [ord::get_db_block]
+if {![info exists scan_port_buffer]} {
+  set scan_port_buffer $scan_out_buffer
+}
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -65,6 +68,16 @@ proc stitch_net {block iterm name} {
     $iterm connect $net
   }
   return $net
+}
+
+# A new port buffer goes a few microns inside its pin; detailed placement
+# legalizes it.
+proc stitch_place_near {inst port} {
+  set pin_box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set core    [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin] + [fxr::dbu 3.0]), [$core xMax] - [fxr::dbu 3.0])}]
+  $inst setLocation $x [$pin_box yMin]
+  $inst setPlacementStatus PLACED
 }
 
 proc stitch_port_net {block port} {
@@ -137,8 +150,14 @@ dict for {clock indexes} $chains_of {
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
 
-    # Scan input to the first flop, each QN to the next SI
-    set previous [stitch_port_net $block "scan_in\[$index\]"]
+    # Scan input through a buffer of its own to the first flop, each QN to
+    # the next SI
+    set in_net [stitch_port_net $block "scan_in\[$index\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_in_buffer_$index"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $previous
+    stitch_place_near $buffer "scan_in\[$index\]"
     foreach flop $order {
       [$flop findITerm SI] connect $previous
       set previous [stitch_net $block [$flop findITerm QN] "[$flop getName]_scan_q"]
@@ -163,12 +182,10 @@ dict for {clock indexes} $chains_of {
         }
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
-    set pin_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
-    $buffer setLocation [expr {[$pin_box xMin] - [fxr::dbu 3.0]}] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
+    stitch_place_near $buffer "scan_out\[$index\]"
 
     set length [llength $order]
     lappend description [format "%-12s %-13s %6d  %-9s %6d" "scan_in\[$index\]" "scan_out\[$index\]" $length $clock $length]

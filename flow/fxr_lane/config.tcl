@@ -80,6 +80,6 @@ set place_density     0.65
 # Chain number and clock port; each chain shifts on one clock alone.
 set scan_chains       {{0 lclk} {1 lclk} {2 core_clk} {3 core_clk}}
 set scan_max_length   1600
-set scan_out_buffer   BUFx2_ASAP7_75t_R
+set scan_port_buffer  BUFx2_ASAP7_75t_R
 # First stages of synchronizers, which no chain may end on
 set scan_sync_first   {*sync_meta*}

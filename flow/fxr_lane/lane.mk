@@ -173,8 +173,15 @@ lane-views: $(LANE_BUILD)/fxr_lane.lef $(LANE_BUILD)/fxr_lane_typical.lib $(LANE
 lane-early: $(LANE_BUILD)/5_place.def
 	signoff run signoff/fxr_lane.toml --early $<
 
+# Registers coloured by unit, from west to east: capture, FIFO entries, FIFO
+# read side, hunt, lock, align and pack; other cells grey, taps blue.
+LANE_IMAGE_GROUPS := u_capture=00a0a0 u_fifo.g_entry=008000 u_fifo=80c000 \
+  u_reset=000000 u_data_gate=000000 u_hunt=e03030 u_lock=c000c0 \
+  u_align=ff9000 u_pack=2060ff
+
 $(LANE_REPORTS)/placed.png: $(LANE_BUILD)/5_place.def scripts/layout_image.py
-	IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ klayout -zz -r scripts/layout_image.py
+	IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_GROUPS='$(LANE_IMAGE_GROUPS)' \
+	  klayout -zz -r scripts/layout_image.py
 
 .PHONY: lane-image
 lane-image: $(LANE_REPORTS)/placed.png
