@@ -16,4 +16,4 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $::env(FXR_PICTURE)
+save_image -width 1200 {*}$hidden $::env(FXR_PICTURE)

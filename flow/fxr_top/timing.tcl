@@ -46,7 +46,25 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
 }
 
+# Standard cells without taps, and their share of the core with the macros
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [fxr::master_area_um2 $master]}]
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    incr cells
+    set cell_area [expr {$cell_area + [fxr::master_area_um2 $master]}]
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[fxr::um [$core dx]] * [fxr::um [$core dy]]}]
+
 lappend lines ""
+lappend lines [format "standard cells %d, %.1f um2; utilization with macros %.1f%%" \
+  $cells $cell_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 lappend lines "worst setup slack [format %.1f [worst_slack -max]] ps"
 lappend lines "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
 lappend lines "worst hold slack [format %.1f [worst_slack -min]] ps (ideal clocks)"
