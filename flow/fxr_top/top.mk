@@ -89,9 +89,14 @@ top-early: $(TOP_BUILD)/5_place.def
 top-bench-check:
 	signoff run signoff/fxr_top.toml --only lock,design,bench
 
-runs/fxr_top_placed.png: $(TOP_BUILD)/5_place.def $(TOP_FLOW)/picture.tcl
-	FXR_PLATFORM=$(PLATFORM_DIR) FXR_LANE_LEF=$(TOP_LANE_LEF) FXR_DEF=$< FXR_PICTURE=$(abspath $@) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+# Registers are coloured by unit: deskew red, distributor blue, reassembly
+# green, output control purple, bus registers orange, counters brown
+TOP_IMAGE_GROUPS := u_deskew=e41a1c u_expand=377eb8 u_reasm=4daf4a u_out_ctrl=984ea3 \
+  u_regs=ff7f00 u_stats=a65628 u_core_reset=f781bf
+
+runs/fxr_top_placed.png: $(TOP_BUILD)/5_place.def scripts/layout_image.py
+	IMAGE_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1400 \
+	  IMAGE_GROUPS='$(TOP_IMAGE_GROUPS)' klayout -zz -r scripts/layout_image.py
 
 .PHONY: top-image clean-top
 top-image: runs/fxr_top_placed.png
