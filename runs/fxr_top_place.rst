@@ -62,6 +62,12 @@ Tie cells                              2       1,028
 4. Not checked
 ==============
 
+A trial global route of this placement on M2 to M7 used 9.2% of the
+tracks and left one gcell edge one track over, near the third deskew pair::
+
+  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (124.3, 52.4) (126.5, 54.7) um: 92% of what detailed routing can fill
+
 No clock tree was built, so hold slack, the lane capture spread and the
 port budgets against the mean clock arrival are not yet meaningful. Routing,
 extraction and the fast corner were not run. Sign-off's early checks pass
