@@ -2,9 +2,9 @@
 # fxr_top.sdc : top-level constraints, functional and scan shift modes
 # ============================================================================
 
-# FXR_MODE selects func or shift. The layout flow leaves it unset, which
-# gives the functional clocks with scan_en and scan_mode free, so that shift
-# paths get hold repair along with the functional ones.
+# FXR_MODE (func or shift) comes from sign-off's modes and from the layout
+# flow. Left unset, it gives the functional clocks with scan_en and
+# scan_mode free, so that shift paths are repaired along with the others.
 if {[info exists ::env(FXR_MODE)]} {
   set fxr_mode $::env(FXR_MODE)
 } elseif {[info exists ::FXR_MODE]} {
@@ -164,8 +164,8 @@ for {set chain 0} {$chain < 20} {incr chain} {
 # ============================================================================
 
 # core_rst_n and the lane resets are asynchronous and pass a two-stage
-# synchronizer in every domain they reach; the bound keeps the raw edge
-# within one core cycle of the first stage.
+# synchronizer in every domain they reach. The bound keeps the raw edge
+# within one core cycle of each first stage.
 set async_resets [get_ports {core_rst_n lrst0_n lrst1_n lrst2_n lrst3_n}]
 set_max_delay 1000 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
