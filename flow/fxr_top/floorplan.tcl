@@ -75,7 +75,12 @@ foreach lane {0 1 2 3} {
 }
 lappend gaps [list $core_bottom $gap_top]
 
-set site       [[lindex [$db getLibs] 0] findSite $fp_site]
+foreach lib [$db getLibs] {
+  if {[$lib findSite $fp_site] ne "NULL"} {
+    set site [$lib findSite $fp_site]
+    break
+  }
+}
 set west_sites [expr {round(($lane_left - $core_left) / $fp_site_width)}]
 set east_sites [expr {round(($core_right - $lane_right) / $fp_site_width)}]
 foreach gap $gaps {
