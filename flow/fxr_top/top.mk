@@ -77,6 +77,24 @@ top-timing: $(TOP_REPORTS)/timing_5_place.txt
 	@sed -n '1,18p' $<
 
 # ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Partition chain k of u_lane<i> is top chain 4i+k, on lclk<i> or core_clk;
+# the top's own chains follow as the stitching listed them
+$(TOP_REPORTS)/scan_chains_all.txt: $(LANE_BUILD)/reports/scan_chains.txt $(TOP_BUILD)/5_place.odb
+	@{ echo "# scan_in     scan_out      length  clock     inversions"; \
+	  for lane in 0 1 2 3; do \
+	    awk -v lane=$$lane '!/^#/ && NF { match($$1, /[0-9]+/); chain = 4 * lane + substr($$1, RSTART, RLENGTH); \
+	      clock = ($$4 == "lclk") ? "lclk" lane : $$4; \
+	      printf "scan_in[%d]  scan_out[%d]  %6d  %-9s %6d\n", chain, chain, $$3, clock, $$5 }' $<; \
+	  done; grep -v '^#' $(TOP_REPORTS)/scan_chains.txt; } > $@
+
+.PHONY: top-scan
+top-scan: $(TOP_REPORTS)/scan_chains_all.txt $(TOP_BUILD)/5_place.v $(LANE_BUILD)/5_place.v
+	python3 scripts/scan_shift.py --top fxr_top --chains $< --netlist $(TOP_BUILD)/5_place.v \
+	  --netlist $(LANE_BUILD)/5_place.v --model sim/fakeregfile_128x64.v --work $(TOP_BUILD)/scan_shift
+
+# ----------------------------------------------------------------------------
 # Early sign-off, bench checks and picture
 # ----------------------------------------------------------------------------
 # Until the partition's own views are built, -D points sign-off at others
