@@ -29,18 +29,18 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": {
-      "basic":         "+test=basic +seed=1",
-      "rate300":       "+test=rate300 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "rate200":       "+test=rate200 +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "hunt":          "+test=hunt +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "am_errors":     "+test=am_errors +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "idle_loss":     "+test=idle_loss +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "lane_reset":    "+test=lane_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "core_reset":    "+test=core_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "clock_stop":    "+test=clock_stop +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "random_start":  "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "random_start2": "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "ratio":         "+test=ratio +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
+      "basic": "+test=basic +seed=1",
+      "rates": "+test=rates +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "hunt": "+test=hunt +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "am_errors": "+test=am_errors +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "idle_loss": "+test=idle_loss +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "lane_reset": "+test=lane_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "core_reset": "+test=core_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "clock_stop": "+test=clock_stop +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "random_start": "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "offsets_even": "+test=offsets_even +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "offsets_odd": "+test=offsets_odd +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+      "ratio": "+test=ratio +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
     }
   },
   "spec": "doc/plan.rst",

@@ -80,7 +80,6 @@ module fxr_lane_tb;
   int unsigned random_state = 32'h1234_5678;
   int unsigned run_seed     = 32'd1;
   string       test_name    = "basic";
-  integer      failures     = 0;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -106,7 +105,6 @@ module fxr_lane_tb;
 
   task automatic fail(input string message);
     $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
-    failures = failures + 1;
     $fatal(1, "bench stopped on the first failure");
   endtask
 
@@ -117,6 +115,7 @@ module fxr_lane_tb;
   real lane_period   = 1.506;
   bit  clocks_ready  = 1'b0;
   bit  lane_clock_on = 1'b1;
+  real watchdog_ns   = 400000.0;
 
   initial begin : core_clock
     wait (clocks_ready);
@@ -143,8 +142,10 @@ module fxr_lane_tb;
   bit       frame_parity   [FRAME_SLOTS];
   integer   frame_fault    [FRAME_SLOTS];
   bit       frame_noise    [FRAME_SLOTS];
+  bit       frame_decoy    [FRAME_SLOTS];
   integer   frame_stream   [FRAME_SLOTS];
   realtime  frame_am_time  [FRAME_SLOTS];
+  realtime  frame_sof_time [FRAME_SLOTS];
   bit       frame_am_seen  [FRAME_SLOTS];
 
   function automatic logic [127:0] packed_word(input integer frame, input integer index);
@@ -179,9 +180,7 @@ module fxr_lane_tb;
     if (word >= HEADER_WORDS)
       return payload_slice(frame, word);
     value = frame_noise[slot] ? noise_word(frame, word) : '0;
-    // A second signature later in the same lane word must lose to the true
-    // one. It is kept out of faulty AMs, where a hunt could confirm on it.
-    if (word == 0 && frame_noise[slot] && frame_fault[slot] == FAULT_NONE && stream_offset <= 70)
+    if (word == 0 && frame_decoy[slot])
       value[89:50] = SIGNATURE;
     if (word == 0) begin
       value[39:0]  = SIGNATURE;
@@ -216,6 +215,7 @@ module fxr_lane_tb;
   logic [159:0] previous_aligned = '0;
   bit           am_in_next_word  = 1'b0;
   integer       am_next_frame    = -1;
+  bit           sof_in_next_word = 1'b0;
   integer       fault_plan [$];
 
   // Valid pattern: a bucket of N/80 words a cycle holding at most the burst limit
@@ -227,6 +227,7 @@ module fxr_lane_tb;
   // What the word on the pins carries
   bit           driven_am        = 1'b0;
   integer       driven_am_frame  = -1;
+  bit           driven_sof       = 1'b0;
 
   // Reset release is done by the driver, so the first word follows at once
   bit           lane_release     = 1'b0;
@@ -244,6 +245,7 @@ module fxr_lane_tb;
     current_frame    = -1;
     current_word     = 0;
     am_in_next_word  = 1'b0;
+    sof_in_next_word = 1'b0;
   endfunction
 
   function automatic void begin_frame();
@@ -260,6 +262,10 @@ module fxr_lane_tb;
     frame_fault[slot]    = FAULT_NONE;
     if (fault_plan.size() > 0)
       frame_fault[slot] = fault_plan.pop_front();
+
+    // A second signature later in the same lane word must lose to the true
+    // one. It is kept out of faulty AMs, where a hunt could confirm on it.
+    frame_decoy[slot] = stream_noise && frame_fault[slot] == FAULT_NONE && stream_offset <= 70;
     stream_parity = ~stream_parity;
   endfunction
 
@@ -291,7 +297,8 @@ module fxr_lane_tb;
   task automatic drive_lane_word();
     logic [159:0] aligned;
     logic [319:0] joined;
-    driven_am = 1'b0;
+    driven_am  = 1'b0;
+    driven_sof = 1'b0;
     if (lane_release) begin
       lane_release      = 1'b0;
       lrst_n            = 1'b1;
@@ -308,7 +315,18 @@ module fxr_lane_tb;
       driven_am       = 1'b1;
       driven_am_frame = am_next_frame;
     end
+    if (sof_in_next_word) begin
+      sof_in_next_word = 1'b0;
+      driven_sof       = 1'b1;
+    end
     aligned = next_aligned();
+    if (preamble_left == 0 && current_word == HEADER_WORDS + 1) begin
+      // Bits 0 to 127 of the payload make its first packed word
+      if (stream_offset + 128 <= 160)
+        driven_sof = 1'b1;
+      else
+        sof_in_next_word = 1'b1;
+    end
     if (preamble_left == 0 && current_word == 1) begin
       // Bits 0 to 42 of the frame decide the AM
       if (stream_offset + 43 <= 160) begin
@@ -368,6 +386,8 @@ module fxr_lane_tb;
     integer slot;
     if (lrst_n && lane_valid)
       last_word_time = $realtime;
+    if (lrst_n && lane_valid && driven_sof)
+      frame_sof_time[current_frame % FRAME_SLOTS] = $realtime;
     if (lrst_n && lane_valid && driven_am) begin
       slot = driven_am_frame % FRAME_SLOTS;
       frame_am_time[slot] = $realtime;
@@ -411,6 +431,7 @@ module fxr_lane_tb;
   integer  words_checked    = 0;
   integer  frames_checked   = 0;
   integer  lock_instance    = 0;
+  real     latency_worst    = 0.0;
 
   task automatic check_lock_rise();
     integer confirm;
@@ -457,6 +478,8 @@ module fxr_lane_tb;
       fail($sformatf("frame %0d word %0d: pk_data %h, expected %h", expect_frame, expect_word, pk_data, expected));
     if (pk_sof !== (expect_word == 0))
       fail($sformatf("frame %0d word %0d: pk_sof %b", expect_frame, expect_word, pk_sof));
+    if (expect_word == 0 && ($realtime - frame_sof_time[slot]) / core_period > latency_worst)
+      latency_worst = ($realtime - frame_sof_time[slot]) / core_period;
     if (pk_odd !== frame_parity[slot])
       fail($sformatf("frame %0d word %0d: pk_odd %b, frame parity %b", expect_frame, expect_word, pk_odd, frame_parity[slot]));
     words_checked = words_checked + 1;
@@ -727,15 +750,20 @@ module fxr_lane_tb;
     wait_words(2 * PACKED_WORDS + 100);
   endtask
 
-  task automatic test_rate(input integer slots);
-    rate_slots   = slots;
+  // 300G-like then 200G-like valid patterns, each across a frame boundary
+  task automatic test_rates();
+    rate_slots   = 60;
     send_percent = 85;
     stream_noise = 1'b1;
     power_up();
     wait_lock();
     wait_words(PACKED_WORDS + 700);
+    rate_slots = 40;
+    lane_reset(-1, 0.0);
+    wait_lock();
+    wait_words(PACKED_WORDS + 700);
     send_percent = 100;
-    wait_words(PACKED_WORDS);
+    wait_words(1000);
   endtask
 
   // Single faults of each kind, two in a row, then three in a row
@@ -851,6 +879,25 @@ module fxr_lane_tb;
     wait_words(PACKED_WORDS + 50);
   endtask
 
+  // Locks at every even or every odd offset, in steps across the hunt's
+  // groups and the shifter, each checked for a short run of words
+  task automatic test_offsets(input integer first);
+    stream_noise     = 1'b1;
+    instance_changes = 1'b1;
+    forced_offset    = first;
+    watchdog_ns      = 1500000.0;
+    power_up();
+    wait_lock();
+    repeat (79) begin
+      wait_words(20 + random_below(100));
+      forced_offset = (forced_offset + 82) % 160;
+      #(core_period * real'(random_below(1000)) / 1000.0);
+      lane_reset(-1, 0.0);
+      wait_lock();
+    end
+    wait_words(300);
+  endtask
+
   // Each reset alone and both together, at their minimum, at random points
   task automatic test_random_start();
     instance_changes = 1'b1;
@@ -894,11 +941,10 @@ module fxr_lane_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
-  real watchdog_ns = 400000.0;
-
   initial begin : watchdog
     wait (clocks_ready);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(1000.0);
     fail("watchdog: the run did not end");
   end
 
@@ -917,8 +963,7 @@ module fxr_lane_tb;
 
     case (test_name)
       "basic":        test_basic();
-      "rate300":      test_rate(60);
-      "rate200":      test_rate(40);
+      "rates":        test_rates();
       "am_errors":    test_am_errors();
       "hunt":         test_hunt();
       "idle_loss":    test_idle_loss();
@@ -926,6 +971,8 @@ module fxr_lane_tb;
       "core_reset":   test_core_reset();
       "clock_stop":   test_clock_stop();
       "random_start": test_random_start();
+      "offsets_even": test_offsets(0);
+      "offsets_odd":  test_offsets(1);
       "ratio":        test_ratio();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -936,6 +983,7 @@ module fxr_lane_tb;
       fail("nothing was checked");
     $display("[%0.1f ns] %0d locks, %0d losses, %0d AM errors, %0d packed words, %0d whole frames",
              $realtime, locks_seen, losses_seen, am_errors_seen, words_checked, frames_checked);
+    $display("FIGURE lane_to_pk_cycles %0d", $rtoi(latency_worst + 0.999));
     $display("BENCH PASS");
     $finish;
   end
