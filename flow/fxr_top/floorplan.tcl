@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set column_height [expr {4 * $lane_height + 3 * $lane_channel}]
+# Partition pitch and channels are whole rows, so that every partition sits
+# on a row edge
+set channel       [fxr::snap $lane_channel $fp_row_height]
+set lane_pitch    [expr {[fxr::snap $lane_height $fp_row_height] + $channel}]
+set column_height [expr {3 * $lane_pitch + $lane_height}]
 set core_area     [expr {($cell_area + $macro_area) / $fp_utilization}]
 set core_height   [expr {max(sqrt($core_area / $fp_aspect), $column_height + 2 * $fp_row_height)}]
 set core_height   [fxr::snap $core_height $fp_row_height]
@@ -57,8 +61,7 @@ set lane_right [expr {$lane_left + $lane_width}]
 set column_top [expr {$core_top - [fxr::snap [expr {($core_height - $column_height) / 2}] $fp_row_height]}]
 
 foreach lane {0 1 2 3} {
-  set bottom [expr {$column_top - ($lane + 1) * $lane_height - $lane * $lane_channel}]
-  set bottom [expr {$core_bottom + [fxr::snap [expr {$bottom - $core_bottom}] $fp_row_height]}]
+  set bottom [expr {$column_top - $lane_height - $lane * $lane_pitch}]
   place_macro -macro_name u_lane$lane -location [list $lane_left $bottom] -orientation R0 -exact
   set lane_bottom($lane) $bottom
 }

@@ -77,6 +77,17 @@ top-timing: $(TOP_REPORTS)/timing_5_place.txt
 	@sed -n '1,18p' $<
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+TOP_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' CHECK_CONFIG=$(TOP_FLOW)/config.tcl \
+  CHECK_PROCS=$(FLOW_LIB)/procs.tcl
+
+.PHONY: top-check
+top-check: $(TOP_BUILD)/5_place.def
+	@$(TOP_CHECK_ENV) CHECK_DEF=$< openroad -exit -no_init -no_splash \
+	  $(TOP_FLOW)/check.tcl 2>&1 | tee $(TOP_REPORTS)/check_floorplan.txt | grep -E '^(PASS|FAIL)|CHECK'
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 # Partition chain k of u_lane<i> is top chain 4i+k, on lclk<i> or core_clk;

@@ -1,0 +1,315 @@
+# ============================================================================
+# check.tcl : placed top against its floorplan and scan targets
+# ============================================================================
+
+# Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
+# CHECK_CONFIG (the top's layout settings) and CHECK_PROCS in the
+# environment. Prints one line an item and exits 1 if any item fails or
+# cannot be judged.
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+set target_utilization  0.53
+set utilization_window  0.06
+set target_aspect       1.7
+set aspect_window       0.1
+set target_channel      8.0
+set most_channel        10.0
+set target_pair_channel 10.0
+set target_top_layer    M7
+set target_chain_max    1600
+set target_chains       {16 core_clk 17 core_clk 18 core_clk 19 hclk}
+set tolerance           0.06
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set failures 0
+proc verdict {item ok text} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $item $text]
+  } else {
+    puts [format "FAIL  %-22s %s" $item $text]
+    incr failures
+  }
+}
+
+proc box_um {box} {
+  return [list [fxr::um [$box xMin]] [fxr::um [$box yMin]] [fxr::um [$box xMax]] [fxr::um [$box yMax]]]
+}
+
+# The flop whose SI a net feeds, directly or through scan port buffers
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set flop [next_flop [[$inst findITerm Y] getNet]]
+      if {$flop ne ""} {
+        return $flop
+      }
+    }
+  }
+  return ""
+}
+
+# True when the net reaches the port, through scan port buffers
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc run_checks {} {
+  global env
+  global target_utilization utilization_window target_aspect aspect_window target_channel most_channel
+  global target_pair_channel target_top_layer target_chain_max target_chains tolerance
+
+  foreach lef $env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $env(CHECK_DEF)
+  source $env(CHECK_PROCS)
+  uplevel #0 [list source $env(CHECK_CONFIG)]
+  foreach name {fp_utilization fp_aspect lane_channel pair_channel route_top pin_layer_side pin_layer_north scan_chains scan_max_length} {
+    upvar #0 $name $name
+  }
+
+  set block [ord::get_db_block]
+  lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
+  lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
+
+  # --------------------------------------------------------------------------
+  # Settings
+  # --------------------------------------------------------------------------
+  verdict settings/utilization [expr {abs($fp_utilization - $target_utilization) < 0.005}] "flow aims at $fp_utilization"
+  verdict settings/aspect [expr {abs($fp_aspect - $target_aspect) < 0.005}] "flow aims at $fp_aspect"
+  verdict settings/channel [expr {abs($lane_channel - $target_channel) < 0.005}] "partition channel $lane_channel um"
+  verdict settings/top_layer [expr {$route_top eq $target_top_layer}] "signal routing up to $route_top"
+  verdict settings/chains [expr {[join $scan_chains] eq $target_chains && $scan_max_length <= $target_chain_max}] \
+    "chains $scan_chains, at most $scan_max_length flops"
+
+  # --------------------------------------------------------------------------
+  # Outline
+  # --------------------------------------------------------------------------
+  set cell_area 0.0
+  set macro_area 0.0
+  set lanes {}
+  set srams {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "fxr_lane"} {
+      dict set lanes [$inst getName] $inst
+    } elseif {[$master getName] eq "fakeregfile_128x64"} {
+      regexp {^(u_(?:deskew|reasm)\d)[./]u_ram(\d)} [$inst getName] -> owner half
+      dict set srams $owner $half $inst
+    }
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [fxr::master_area_um2 $master]}]
+    } else {
+      set cell_area [expr {$cell_area + [fxr::master_area_um2 $master]}]
+    }
+  }
+  set core_width  [expr {$core_right - $core_left}]
+  set core_height [expr {$core_top - $core_bottom}]
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  verdict outline/utilization [expr {abs($utilization - $target_utilization) <= $utilization_window}] \
+    [format "%.1f%% of the core (%.1f%% plus or minus %.0f)" [expr {100 * $utilization}] \
+      [expr {100 * $target_utilization}] [expr {100 * $utilization_window}]]
+  verdict outline/aspect [expr {abs($core_width / $core_height - $target_aspect) <= $aspect_window}] \
+    [format "core %.1f x %.1f um, %.2f:1" $core_width $core_height [expr {$core_width / $core_height}]]
+
+  # --------------------------------------------------------------------------
+  # Partitions
+  # --------------------------------------------------------------------------
+  verdict partitions/count [expr {[dict size $lanes] == 4}] "[dict size $lanes] of 4"
+  if {[dict size $lanes] != 4} {
+    return
+  }
+  set previous_bottom $core_top
+  set column_left ""
+  set channels {}
+  foreach lane {0 1 2 3} {
+    set inst [dict get $lanes u_lane$lane]
+    lassign [box_um [$inst getBBox]] left bottom right top
+    set column_ok [expr {$column_left eq "" || abs($left - $column_left) < $tolerance}]
+    set column_left $left
+    verdict partitions/u_lane$lane [expr {$column_ok && $top <= $previous_bottom + $tolerance && [$inst getOrient] eq "R0"}] \
+      [format "at (%.2f, %.2f), %s" $left $bottom [$inst getOrient]]
+    if {$lane > 0} {
+      lappend channels [expr {$previous_bottom - $top}]
+    }
+    set previous_bottom $bottom
+    set lane_box($lane) [list $left $bottom $right $top]
+  }
+  # Channels are whole rows, so the plan's 8 um comes out at up to one row more
+  set channel_ok [expr {[tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] < 0.01}]
+  foreach gap $channels {
+    set channel_ok [expr {$channel_ok && $gap >= $target_channel - 0.01 && $gap < $target_channel + 0.28 && $gap <= $most_channel}]
+  }
+  verdict partitions/channels $channel_ok "[join [lmap gap $channels { format %.2f $gap }] {, }] um"
+
+  # Keep-outs: a blockage over every channel, and no cell in any
+  set blocked 0
+  set intruders 0
+  foreach lane {1 2 3} {
+    lassign $lane_box([expr {$lane - 1}]) left bottom right
+    lassign $lane_box($lane) - - - top
+    foreach blockage [$block getBlockages] {
+      lassign [box_um [$blockage getBBox]] b_left b_bottom b_right b_top
+      if {$b_left <= $left + $tolerance && $b_right >= $right - $tolerance && $b_bottom <= $top + $tolerance && $b_top >= $bottom - $tolerance} {
+        incr blocked
+        break
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [box_um [$inst getBBox]] c_left c_bottom c_right c_top
+      if {$c_right > $left && $c_left < $right && $c_top > $top && $c_bottom < $bottom} {
+        incr intruders
+      }
+    }
+  }
+  verdict partitions/keepouts [expr {$blocked == 3 && $intruders == 0}] "$blocked of 3 channels blocked, $intruders cells inside"
+
+  # --------------------------------------------------------------------------
+  # SRAMs
+  # --------------------------------------------------------------------------
+  set pairs 0
+  foreach owner [lsort [dict keys $srams]] {
+    set west [dict get $srams $owner 0]
+    set east [dict get $srams $owner 1]
+    lassign [box_um [$west getBBox]] w_left w_bottom w_right w_top
+    lassign [box_um [$east getBBox]] e_left e_bottom e_right e_top
+    set facing [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && abs($w_bottom - $e_bottom) < $tolerance}]
+    set channel [expr {$e_left - $w_right}]
+    set centre [expr {($w_bottom + $w_top) / 2}]
+    regexp {u_(deskew|reasm)(\d)} $owner -> kind index
+    if {$kind eq "deskew"} {
+      lassign $lane_box($index) l_left l_bottom l_right l_top
+      set placed [expr {$w_left >= $l_right && $centre > $l_bottom && $centre < $l_top}]
+      set where "east of u_lane$index at its height"
+    } else {
+      set band_top [expr {$core_top - $index * $core_height / 4}]
+      set band_bottom [expr {$band_top - $core_height / 4}]
+      set placed [expr {$centre > $band_bottom && $centre < $band_top && $core_right - $e_right < 0.1 * $core_width}]
+      set where "in band $index near the east edge"
+    }
+    set ok [expr {$facing && abs($channel - $target_pair_channel) < 0.1 && $placed}]
+    verdict srams/$owner $ok [format "%s %s, %s %s, channel %.2f um, %s" \
+      [[$west getMaster] getName] [$west getOrient] [[$east getMaster] getName] [$east getOrient] $channel $where]
+    incr pairs
+  }
+  verdict srams/count [expr {$pairs == 8}] "$pairs of 8 pairs"
+
+  # --------------------------------------------------------------------------
+  # Pins
+  # --------------------------------------------------------------------------
+  set misplaced {}
+  set lane_pins 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [box_um [$bterm getBBox]] left bottom right top
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set layer [$layer getName]
+    set y [expr {($bottom + $top) / 2}]
+    if {[regexp {^(?:lane(\d)_|lclk(\d)$|lrst(\d)_n$)} $name -> a b c]} {
+      set lane "$a$b$c"
+      set ok [expr {$left <= $die_left + $tolerance && $layer eq $pin_layer_side}]
+      # The partition pin that the port feeds, directly or through its buffer
+      set inside ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "fxr_lane"} {
+          set inside $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "A"} {
+          foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq "fxr_lane"} {
+              set inside $load
+            }
+          }
+        }
+      }
+      if {$inside eq "" || [[$inside getInst] getName] ne "u_lane$lane"} {
+        set ok 0
+      } else {
+        set pin_box [[$inside getMTerm] getBBox]
+        set pin_y [expr {[lindex $lane_box($lane) 1] + [fxr::um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+        set ok [expr {$ok && abs($pin_y - $y) < 0.1}]
+      }
+      incr lane_pins
+    } elseif {[regexp {^slice(\d)_} $name -> slice]} {
+      set band_top [expr {$core_top - $slice * $core_height / 4}]
+      set ok [expr {$right >= $die_right - $tolerance && $y <= $band_top && $y >= $band_top - $core_height / 4 && $layer eq $pin_layer_side}]
+    } else {
+      set ok [expr {$top >= $die_top - $tolerance && $left > [lindex $lane_box(0) 2] && $layer eq $pin_layer_north}]
+    }
+    if {!$ok} {
+      lappend misplaced $name
+    }
+  }
+  verdict pins/sides [expr {[llength $misplaced] == 0}] \
+    "lane pins west beside their partition pin ($lane_pins), slices east in their bands, the rest north; misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
+
+  # --------------------------------------------------------------------------
+  # Routing layers
+  # --------------------------------------------------------------------------
+  set high {}
+  set top_level [[[ord::get_db_tech] findLayer $target_top_layer] getRoutingLevel]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high [$net getName]
+        break
+      }
+    }
+  }
+  verdict routing/top_layer [expr {[llength $high] == 0}] "[llength $high] signal nets above $target_top_layer"
+
+  # --------------------------------------------------------------------------
+  # Scan chains
+  # --------------------------------------------------------------------------
+  foreach {chain clock} $target_chains {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clocks {}
+    set seen {}
+    while {[set flop [next_flop $net]] ne "" && ![dict exists $seen $flop]} {
+      dict set seen $flop 1
+      incr length
+      dict set clocks [fxr::clock_root $flop] 1
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} break
+    }
+    set closed [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$chain\]"]}]
+    set ok [expr {$closed && $length > 0 && $length <= $target_chain_max && [dict keys $clocks] eq $clock}]
+    verdict scan/chain$chain $ok "$length flops on [join [dict keys $clocks] {, }], [expr {$closed ? {ends at} : {does not reach}}] scan_out\[$chain\]"
+  }
+}
+
+if {[catch run_checks message]} {
+  verdict run 0 "the check could not finish: $message"
+}
+puts [expr {$failures ? "CHECK FAIL ($failures)" : "CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
