@@ -15,7 +15,8 @@ wires and ideal clocks.
 The floorplan came out as planned. The core is 255.0 um x 150.1 um (1.70:1),
 sized from 53.0% of cells, SRAMs and partition outlines. The partitions are
 112.1 um x 29.7 um, which is smaller than the plan's first estimate, so the
-die is narrower than the 306 um that the plan derived.
+die is narrower than the 306 um that the plan derived. The channels between
+partitions are 8.1 um, since the partitions stand on whole rows.
 
 2. Results
 ==========
@@ -26,23 +27,26 @@ Slack by capturing clock after detailed placement is given below
 ==========  ============  ============  ===========
 Clock       Setup WNS ps  Setup TNS ps  Hold WNS ps
 ==========  ============  ============  ===========
-core_clk    156.2         0.0           39.3
-hclk        336.1         0.0           35.7
-lclk0..3    200.3         0.0           135.5
+core_clk    143.0         0.0           33.8
+hclk        323.3         0.0           36.8
+lclk0..3    200.3         0.0           135.1
 ==========  ============  ============  ===========
 
-The worst core path is a saturating error counter in ``fxr_stats``, which
-has 156 ps to spare::
+The worst core path is the read pointer of a deskew buffer, through the
+comparison that starts the reads, with 143 ps to spare::
 
-  Startpoint: u_stats.g_counter[4].live[1]$_DFFE_PP_
-  Endpoint: u_stats.g_counter[4].live[13]$_DFFE_PP_
-     3    1.6   18.9   41.1  562.5 v _19160_/Y (OR2x2_ASAP7_75t_R)
-                             781.6   data arrival time
-                             937.8   data required time
+  Startpoint: u_deskew1.read_pointer[7]$_DFFE_PP_
+  Endpoint: u_deskew1.read_pointer[6]$_DFFE_PP_
+     3    2.2   22.3   43.7  631.3 v _21066_/Y (OR2x2_ASAP7_75t_R)
+                             796.9   data arrival time
+                             939.9   data required time
 
-The placed top holds 20,959 standard cells (3,112 um2) and reaches 54.7%
+The placed top holds 20,287 standard cells (3,026 um2) and reaches 54.4%
 utilization with the macros. The four top chains hold 1,492, 1,492 and
-1,491 core flops and 162 bus flops.
+1,491 core flops and 162 bus flops. ``make top-scan`` shifts all twenty
+chains, the partitions' sixteen through the top's ports, in the simulator
+on the placed netlists, and ``make top-check`` passes every floorplan and
+scan item.
 
 3. Tie cells
 ============
