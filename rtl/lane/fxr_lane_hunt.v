@@ -110,24 +110,15 @@ module fxr_lane_hunt (
         assign first[position] = hits[position] & ~|(hits & ((16'd1 << position) - 16'd1));
       end
 
-      reg [3:0] index;
-      reg [2:0] tag;
-      integer   bit_index;
-
-      always @* begin
-        index = 4'd0;
-        tag   = 3'd0;
-        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
-          if (first[bit_index]) begin
-            index = index | bit_index[3:0];
-            tag   = tag | tags[bit_index +: 3];
-          end
-        end
-      end
-
-      assign group_any[group]          = |hits;
-      assign group_index[4*group +: 4] = index;
-      assign group_tag[3*group +: 3]   = tag;
+      // One-hot to binary, and the three tag bits under the lowest hit
+      assign group_any[group]            = |hits;
+      assign group_index[4*group]        = |(first & 16'hAAAA);
+      assign group_index[4*group + 1]    = |(first & 16'hCCCC);
+      assign group_index[4*group + 2]    = |(first & 16'hF0F0);
+      assign group_index[4*group + 3]    = |(first & 16'hFF00);
+      assign group_tag[3*group]          = |(first & tags[15:0]);
+      assign group_tag[3*group + 1]      = |(first & tags[16:1]);
+      assign group_tag[3*group + 2]      = |(first & tags[17:2]);
     end
   endgenerate
 
@@ -145,28 +136,43 @@ module fxr_lane_hunt (
   // Stage 3: lowest group
   // ==========================================================================
 
-  wire [9:0] first_group;
+  wire [9:0]  first_group;
+  wire [39:0] chosen_index;
+  wire [29:0] chosen_tag;
 
   generate
     for (group = 0; group < 10; group = group + 1) begin : g_first_group
-      assign first_group[group] = group_any_q[group] & ~|(group_any_q & ((10'd1 << group) - 10'd1));
+      assign first_group[group]        = group_any_q[group] & ~|(group_any_q & ((10'd1 << group) - 10'd1));
+      assign chosen_index[4*group +: 4] = {4{first_group[group]}} & group_index_q[4*group +: 4];
+      assign chosen_tag[3*group +: 3]   = {3{first_group[group]}} & group_tag_q[3*group +: 3];
     end
   endgenerate
 
-  reg [7:0] found_offset;
-  reg [2:0] found_tag;
-  integer   group_number;
+  // Group number in the upper offset bits, OR of the chosen fields below
+  wire [7:0] found_offset;
+  wire [2:0] found_tag;
 
-  always @* begin
-    found_offset = 8'd0;
-    found_tag    = 3'd0;
-    for (group_number = 0; group_number < 10; group_number = group_number + 1) begin
-      if (first_group[group_number]) begin
-        found_offset = found_offset | {group_number[3:0], group_index_q[4*group_number +: 4]};
-        found_tag    = found_tag | group_tag_q[3*group_number +: 3];
+  assign found_offset[4] = |(first_group & 10'h2AA);
+  assign found_offset[5] = |(first_group & 10'h0CC);
+  assign found_offset[6] = |(first_group & 10'h0F0);
+  assign found_offset[7] = |(first_group & 10'h300);
+
+  generate
+    for (position = 0; position < 4; position = position + 1) begin : g_offset
+      wire [9:0] column;
+      for (group = 0; group < 10; group = group + 1) begin : g_column
+        assign column[group] = chosen_index[4*group + position];
       end
+      assign found_offset[position] = |column;
     end
-  end
+    for (position = 0; position < 3; position = position + 1) begin : g_tag
+      wire [9:0] column;
+      for (group = 0; group < 10; group = group + 1) begin : g_column
+        assign column[group] = chosen_tag[3*group + position];
+      end
+      assign found_tag[position] = |column;
+    end
+  endgenerate
 
   reg       found_q;
   reg [7:0] offset_q;

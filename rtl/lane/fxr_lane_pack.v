@@ -77,18 +77,24 @@ module fxr_lane_pack (
   // right for every word.
   always @(posedge core_clk) begin
     if (core_rst) begin
-      pk_data_q  <= 128'd0;
       pk_valid_q <= 1'b0;
       pk_sof_q   <= 1'b0;
       pk_odd_q   <= 1'b0;
     end else begin
       pk_valid_q <= out_valid & enable;
-      if (out_valid & enable) begin
-        pk_data_q <= joined[127:0];
-        pk_sof_q  <= in_valid & in_first;
-        pk_odd_q  <= in_odd;
-      end
+      pk_sof_q   <= in_valid & in_first & enable;
+      pk_odd_q   <= in_odd;
     end
+  end
+
+  // The data register loads every cycle, without an enable, to keep the
+  // output valid off a 128-bit select. Its inputs hold while the lane is
+  // idle, so it toggles only with traffic.
+  always @(posedge core_clk) begin
+    if (core_rst)
+      pk_data_q <= 128'd0;
+    else
+      pk_data_q <= joined[127:0];
   end
 
   assign pk_data  = pk_data_q;
