@@ -110,7 +110,6 @@ module fxr_lane #(
   fxr_lane_hunt u_hunt (
     .core_clk      (core_clk),
     .data_clk      (data_clk),
-    .core_rst      (core_rst),
     .lane_down     (lane_down),
     .rd_data       (rd_data),
     .rd_valid      (rd_valid),

@@ -5,7 +5,6 @@
 module fxr_lane_hunt (
   input  wire         core_clk,
   input  wire         data_clk,
-  input  wire         core_rst,
   input  wire         lane_down,
   input  wire [159:0] rd_data,
   input  wire         rd_valid,
@@ -24,24 +23,24 @@ module fxr_lane_hunt (
   // Window
   // ==========================================================================
 
-  wire word = rd_valid & ~lane_down;
-
+  // The FIFO holds lane_down through a core reset as well, so it clears
+  // every control flop here
   reg [159:0] prev_q;
   reg         have_prev_q;
 
   always @(posedge data_clk) begin
-    if (word)
+    if (rd_valid)
       prev_q <= rd_data;
   end
 
   always @(posedge core_clk) begin
-    if (core_rst | lane_down)
+    if (lane_down)
       have_prev_q <= 1'b0;
-    else if (word)
+    else if (rd_valid)
       have_prev_q <= 1'b1;
   end
 
-  wire         window_valid = word & have_prev_q;
+  wire         window_valid = rd_valid & have_prev_q;
 
   assign prev_word = prev_q;
 
@@ -50,7 +49,7 @@ module fxr_lane_hunt (
   reg stage2_valid_q;
 
   always @(posedge core_clk) begin
-    if (core_rst | lane_down) begin
+    if (lane_down) begin
       stage1_valid_q <= 1'b0;
       stage2_valid_q <= 1'b0;
     end else begin
@@ -179,7 +178,7 @@ module fxr_lane_hunt (
   reg [2:0] tag_q;
 
   always @(posedge core_clk) begin
-    if (core_rst | lane_down)
+    if (lane_down)
       found_q <= 1'b0;
     else
       found_q <= stage2_valid_q & |group_any_q;

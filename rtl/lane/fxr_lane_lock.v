@@ -32,19 +32,17 @@ module fxr_lane_lock (
   // Idle timer
   // ==========================================================================
 
-  wire word = rd_valid & ~lane_down;
-
   reg [12:0] idle_q;
 
   always @(posedge core_clk) begin
-    if (core_rst | word)
+    if (core_rst | rd_valid)
       idle_q <= 13'd0;
     else if (~&idle_q)
       idle_q <= idle_q + 13'd1;
   end
 
   // High in the 8,192nd cycle in a row without a word
-  wire timeout = ~word & (&idle_q);
+  wire timeout = ~rd_valid & (&idle_q);
 
   // ==========================================================================
   // State
@@ -86,6 +84,7 @@ module fxr_lane_lock (
   wire am_error   = am_check & ~am_ok;
   wire lose_am    = am_error & (errors_q == 2'd2);
 
+  // lane_down also covers a core reset
   wire drop       = lane_down | timeout | lose_am;
 
   // ==========================================================================
@@ -93,7 +92,7 @@ module fxr_lane_lock (
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    if (core_rst | drop) begin
+    if (drop) begin
       candidate_q <= 1'b0;
       locked_q    <= 1'b0;
     end else if (candidate) begin
@@ -149,7 +148,7 @@ module fxr_lane_lock (
 
   // Marker errors in a row
   always @(posedge core_clk) begin
-    if (core_rst | ~locked_q)
+    if (~locked_q)
       errors_q <= 2'd0;
     else if (am_check)
       errors_q <= am_ok ? 2'd0 : errors_q + 2'd1;

@@ -47,7 +47,7 @@ module fxr_lane_pack (
   wire out_valid = in_valid | whole;
 
   always @(posedge core_clk) begin
-    if (core_rst | ~enable)
+    if (~enable)
       fill_q <= 8'd1;
     else if (in_valid)
       fill_q <= {fill_q[6:0], 1'b0};
@@ -87,14 +87,11 @@ module fxr_lane_pack (
     end
   end
 
-  // The data register loads every cycle, without an enable, to keep the
-  // output valid off a 128-bit select. Its inputs hold while the lane is
-  // idle, so it toggles only with traffic.
+  // The data register loads every cycle, without an enable or reset, to
+  // keep the output valid off a 128-bit select. Its inputs hold while the
+  // lane is idle, so it toggles only with traffic.
   always @(posedge core_clk) begin
-    if (core_rst)
-      pk_data_q <= 128'd0;
-    else
-      pk_data_q <= joined[127:0];
+    pk_data_q <= joined[127:0];
   end
 
   assign pk_data  = pk_data_q;
