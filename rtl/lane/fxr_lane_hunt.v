@@ -40,7 +40,7 @@ module fxr_lane_hunt (
       have_prev_q <= 1'b1;
   end
 
-  wire         window_valid = rd_valid & have_prev_q;
+  wire window_valid = rd_valid & have_prev_q;
 
   assign prev_word = prev_q;
 

@@ -24,7 +24,7 @@ module fxr_lane_pack (
 
   // Counted in 32-bit granules, a word brings 5 and takes out 4. With at
   // most four words in any five cycles the residue never exceeds 7. The
-  // fill level is one-hot because it selects every granule of the joint.
+  // fill level is one-hot because it selects every granule of the joined word.
   reg [7:0]   fill_q;
   reg [223:0] residue_q;
 
