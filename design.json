@@ -87,9 +87,35 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fxr_top_tb",
+    "files": [
+      "tb/fxr_tb_clock.sv",
+      "tb/fxr_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": {
+      "workload": "+test=workload +seed=1",
+      "rate200": "+test=rate200 +seed=2",
+      "rate300": "+test=rate300 +seed=3",
+      "mapchange": "+test=mapchange +seed=4",
+      "mapsweep": "+test=mapsweep +seed=5",
+      "lock": "+test=lock +seed=6",
+      "lane_reset": "+test=lane_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "core_reset": "+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "bus_reset": "+test=bus_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "min_reset": "+test=min_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "idle": "+test=idle +seed=11"
+    }
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/fxr_model.py",
   "macros": [
     {
       "name": "fakeregfile_128x64",
