@@ -1,0 +1,77 @@
+=====================================================
+First placement of fxr_lane
+=====================================================
+
+1. Run
+======
+
+The partition was synthesized at the slow corner and placed with
+``make ci-flow`` at ``FIFO_DEPTH`` 8, the RTL's present default. The flow
+sized the outline from the synthesized area at 59% and 4:1, put the pins
+in order on their edges, held the lane-clock registers in a strip along the
+west edge, swapped every flop for its scan flop, placed the 161 capture
+flops in two columns beside their pins, stitched four chains by location
+and legalized. Slacks are taken at SS with placed wires, ideal clocks, 5%
+OCV and the specification's uncertainty.
+
+2. Results
+==========
+
+Slack by capturing clock after detailed placement is given below
+(``reports/timing_5_place.txt``).
+
+==========  ============  ============  ===========
+Clock       Setup WNS ps  Setup TNS ps  Hold WNS ps
+==========  ============  ============  ===========
+core_clk    256.4         0.0           18.4
+lclk        207.3         0.0           64.0
+==========  ============  ============  ===========
+
+The outputs have 262 ps to spare against their 500 ps budget, and the
+bounded crossings 637 ps. The worst lane path is the valid flop's reset
+term, and every capture data bit arrives at the same time, since each flop
+sits in the row of its pin::
+
+  u_capture.valid_q$_SDFF_PP0_/D     1412.05 1204.75  207.30 (MET)
+  u_capture.data_q[10]$_DFF_P_/D     1420.96 1114.39  306.57 (MET)
+  u_capture.data_q[139]$_DFF_P_/D    1420.96 1114.39  306.57 (MET)
+
+The placed partition holds 10,530 cells (1,849 um2, 99.7% RVT and no
+SLVT) in a die of 112.1 um x 29.7 um at 61.4% utilization. The floorplan
+check passes every item, and the placed, stitched netlist is proved equal
+to the RTL with ``scan_en`` held at 0.
+
+3. Faults found on the way
+==========================
+
+The constraints were first read before the scan swap. The swap rebuilds
+every flop under its own name, so the timer dropped each crossing
+exception as its registers went, and the crossings were timed as
+synchronous paths. The scan stage now reads the constraints after the
+swap.
+
+The first placement let repair use the kit's smallest cells, which
+synthesis bars (``HB1xp67`` on the scan outputs). Layout now bars the same
+cells and any plain flop.
+
+The scan inputs had no port buffer, because they drove nothing when the
+ports were buffered, and the first flop of each chain then sat on the pin.
+Stitching now puts a buffer on each scan input as on each scan output. The
+table below compares the two placements.
+
+=====================================  ==========  ==========
+Figure                                 Before      After
+=====================================  ==========  ==========
+core_clk hold WNS, ideal clocks        -9.1 ps     18.4 ps
+Hold endpoints failing                 2           0
+Cells from barred masters              4           0
+=====================================  ==========  ==========
+
+4. Not checked
+==============
+
+No clock tree was built, so hold slack, the capture spread, insertion and
+skew, and the port budgets against the mean clock arrival are not yet
+meaningful. Routing, extraction and the fast corner were not run, so the
+timing views given to the top are estimates. Sign-off's early checks pass on
+this DEF (PARTIAL, nothing failing).
