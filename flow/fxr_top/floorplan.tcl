@@ -163,13 +163,17 @@ foreach lane {0 1 2 3} {
   }
 }
 
-# Slice pins fill the middle of their band on the east edge, in bit order
+# Slice pins fill the middle of their band on the east edge, in bit order,
+# closer than the set pitch where a band is too short for it
+set slice_pins 131
+set track_pitch 0.048
+set pitch [expr {min($slice_pin_pitch, floor(0.95 * $band_height / ($slice_pins - 1) / $track_pitch) * $track_pitch)}]
 foreach slice {0 1 2 3} {
   set names [concat [fxr::bus_bits slice${slice}_data 128] slice${slice}_valid slice${slice}_start slice${slice}_fill]
-  set y [expr {$band_centre($slice) + ([llength $names] - 1) * $slice_pin_pitch / 2}]
+  set y [expr {$band_centre($slice) + ([llength $names] - 1) * $pitch / 2}]
   foreach name $names {
     place_pin -pin_name $name -layer $pin_layer_side -location [list $die_width $y] -force_to_die_boundary
-    set y [expr {$y - $slice_pin_pitch}]
+    set y [expr {$y - $pitch}]
   }
 }
 
