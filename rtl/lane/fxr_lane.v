@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fxr_lane #(
-  parameter FIFO_DEPTH = 8
+  parameter FIFO_DEPTH = 12
 ) (
   input  wire         lclk,
   input  wire         lrst_n,
