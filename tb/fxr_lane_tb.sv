@@ -204,6 +204,8 @@ module fxr_lane_tb;
   integer       stream_number    = 0;
   integer       stream_offset    = 0;
   integer       forced_offset    = -1;
+  bit           tail_mark        = 1'b0;
+  bit           head_mark        = 1'b0;
   integer       stream_instance  = 0;
   bit           instance_changes = 1'b0;
   bit           stream_parity    = 1'b0;
@@ -339,6 +341,10 @@ module fxr_lane_tb;
     end
     joined           = {aligned, previous_aligned};
     lane_data        = joined[160 - stream_offset +: 160];
+    if (tail_mark)
+      lane_data[159:130] = SIGNATURE[29:0];
+    if (head_mark && preamble_left > 0)
+      lane_data[9:0] = SIGNATURE[39:30];
     lane_valid       = 1'b1;
     previous_aligned = aligned;
   endtask
@@ -415,9 +421,16 @@ module fxr_lane_tb;
   // ==========================================================================
   // Output checker
   // ==========================================================================
+  // Clock edges seen while each reset is low
+  integer  lane_edges_low      = 0;
+  integer  core_edges_low      = 0;
+  integer  core_edges_in_reset = 0;
+
   bit      checking         = 1'b0;
   bit      core_in_reset    = 1'b1;
   integer  core_reset_age   = 0;
+  bit      lock_at_core_reset = 1'b0;
+  bit      lock_at_lane_reset = 1'b0;
   integer  after_release    = 0;
   bit      was_locked       = 1'b0;
   bit      was_am_error     = 1'b0;
@@ -498,6 +511,13 @@ module fxr_lane_tb;
     if (!core_rst_n) begin
       core_in_reset  = 1'b1;
       core_reset_age = core_reset_age + 1;
+
+      // Both edges of a reset pass two synchronizer stages first
+      if (core_reset_age == 1)
+        lock_at_core_reset = was_locked;
+      if (checking && !scan_mode && lock_at_core_reset && core_edges_in_reset <= 2 && st_lock !== 1'b1)
+        fail("the core reset acted before its synchronizer");
+
       after_release  = 0;
       if (loss_armed)
         losses_expected = losses_expected - 1;
@@ -532,6 +552,9 @@ module fxr_lane_tb;
       fail("X or Z on st_instance while locked");
     if (pk_valid && $isunknown({pk_sof, pk_odd, pk_data}))
       fail("X or Z on a packed word");
+
+    if (!lrst_n && !scan_mode && lock_at_lane_reset && core_edges_low <= 2 && st_lock !== 1'b1)
+      fail("the lane reset reached the core before its synchronizer");
 
     // Pulses
     if (st_am_error && was_am_error)
@@ -604,8 +627,6 @@ module fxr_lane_tb;
   // ==========================================================================
   // Reset pulses
   // ==========================================================================
-  integer lane_edges_low = 0;
-  integer core_edges_low = 0;
 
   always @(posedge lclk) begin
     if (!lrst_n)
@@ -615,11 +636,13 @@ module fxr_lane_tb;
   always @(posedge core_clk) begin
     if (!lrst_n)
       core_edges_low = core_edges_low + 1;
+    core_edges_in_reset = core_rst_n ? 0 : core_edges_in_reset + 1;
   end
 
   // Lane reset for the minimum count of running edges of both clocks
   task automatic lane_reset(input integer stop_after, input real stop_ns);
-    if (st_lock === 1'b1 && core_rst_n)
+    lock_at_lane_reset = st_lock === 1'b1 && core_rst_n;
+    if (lock_at_lane_reset)
       arm_loss($realtime, $realtime + LOSS_LATENCY * core_period, "lane reset");
     else
       loss_maybe_until = $realtime + LOSS_LATENCY * core_period;
@@ -863,6 +886,21 @@ module fxr_lane_tb;
         fault_plan = '{faults[index]};
       wait_lock();
     end
+    wait_words(500);
+
+    // Every word before a lane reset ends with the head of a signature and
+    // the first words after it start with the tail, so a hunt that joins
+    // a word from before the reset to one after it finds a false marker
+    forced_offset = 0;
+    lane_reset(-1, 0.0);
+    tail_mark = 1'b1;
+    repeat (300) @(negedge lclk);
+    forced_offset = 40 + random_below(80);
+    head_mark     = 1'b1;
+    lane_reset(-1, 0.0);
+    tail_mark     = 1'b0;
+    wait_lock();
+    head_mark     = 1'b0;
     wait_words(PACKED_WORDS + 50);
   endtask
 
@@ -919,6 +957,15 @@ module fxr_lane_tb;
     join
     relock_earliest = lane_release_time > relock_earliest ? lane_release_time : relock_earliest;
     relock_latest   = relock_earliest + CORE_RESTART * core_period;
+    wait_lock();
+    wait_words(100 + random_below(2000));
+
+    // Scan capture mode, where the reset ports reach the flops directly
+    scan_mode = 1'b1;
+    core_reset(RESET_EDGES);
+    wait_lock();
+    wait_words(100 + random_below(2000));
+    lane_reset(-1, 0.0);
     wait_lock();
     wait_words(PACKED_WORDS + 50);
   endtask
