@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # Another tree with rtl/ and sim/, such as a patched copy, can stand in
 rtl_root=$(cd "${1:-$root}" && pwd)
 work=${RESET_CHECK_DIR:-$root/build/reset_check}
-seed=${RESET_CHECK_SEED:-1}
+seeds=${RESET_CHECK_SEEDS:-1 2 3}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -18,10 +18,10 @@ work=$(cd "$work" && pwd)
 # One design: file list, simulation through the tools' make include, verdict
 # ----------------------------------------------------------------------------
 check() {
-  local name=$1 top=$2 bench=$3
-  shift 3
-  local list=$work/$name.f
-  local log=$work/$name.log
+  local name=$1 top=$2 bench=$3 seed=$4
+  shift 4
+  local list=$work/$name.$seed.f
+  local log=$work/$name.$seed.log
 
   # The bench goes first so that its time unit holds for the RTL
   printf '%s\n' "$root/scripts/$bench" > "$list"
@@ -50,7 +50,7 @@ EOF
     tail -5 "$log"
     return 1
   fi
-  echo "$verdict"
+  echo "$verdict, seed $seed"
   case "$verdict" in
     "RESET CHECK PASS"*) return 0 ;;
     *)                   return 1 ;;
@@ -62,13 +62,15 @@ EOF
 # ----------------------------------------------------------------------------
 failed=0
 
-check fxr_lane reset_check_lane reset_check_lane.sv \
-  rtl/common/fxr_sync.v rtl/common/fxr_reset_sync.v rtl/common/fxr_clock_gate.v \
-  sim/ICGx1_ASAP7_75t_R.v 'rtl/lane/*.v' || failed=1
+for seed in $seeds; do
+  check fxr_lane reset_check_lane reset_check_lane.sv $seed \
+    rtl/common/fxr_sync.v rtl/common/fxr_reset_sync.v rtl/common/fxr_clock_gate.v \
+    sim/ICGx1_ASAP7_75t_R.v 'rtl/lane/*.v' || failed=1
 
-check fxr_top reset_check_top reset_check_top.sv \
-  'rtl/common/*.v' sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v \
-  'rtl/lane/*.v' 'rtl/top/*.v' || failed=1
+  check fxr_top reset_check_top reset_check_top.sv $seed \
+    'rtl/common/*.v' sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v \
+    'rtl/lane/*.v' 'rtl/top/*.v' || failed=1
+done
 
 if [ $failed -ne 0 ]; then
   echo "RESET CHECK FAIL"

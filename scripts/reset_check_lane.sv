@@ -58,14 +58,17 @@ module reset_check_lane;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real lane_phase = 0.31;
+  // Phases and release points follow the simulator's seed
+  function automatic real fraction(input real span);
+    return span * real'($urandom % 1000) / 1000.0;
+  endfunction
 
   initial begin
     forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
-    #(lane_phase);
+    #(fraction(LANE_PERIOD));
     forever #(LANE_PERIOD / 2.0) lclk = ~lclk;
   end
 
@@ -78,14 +81,14 @@ module reset_check_lane;
     fork
       begin
         repeat (RESET_EDGES) @(posedge core_clk);
-        #0.2 core_rst_n = 1'b1;
+        #(fraction(CORE_PERIOD)) core_rst_n = 1'b1;
       end
       begin
         fork
           repeat (RESET_EDGES) @(posedge lclk);
           repeat (RESET_EDGES) @(posedge core_clk);
         join
-        #0.3 lrst_n = 1'b1;
+        #(fraction(LANE_PERIOD)) lrst_n = 1'b1;
       end
     join
     released = 1'b1;

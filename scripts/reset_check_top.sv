@@ -18,9 +18,8 @@ module reset_check_top;
   localparam integer BUS_SETTLE   = 4;
   localparam integer REPORT_LIMIT = 20;
 
-  // Lane clocks apart in phase and by a picosecond in period
+  // Lane clocks a picosecond apart in period
   localparam real LANE_PERIOD [4] = '{1.506, 1.505, 1.507, 1.506};
-  localparam real LANE_PHASE  [4] = '{0.11, 0.53, 0.97, 1.29};
 
   // ==========================================================================
   // Design
@@ -97,18 +96,23 @@ module reset_check_top;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // Phases and release points follow the simulator's seed
+  function automatic real fraction(input real span);
+    return span * real'($urandom % 1000) / 1000.0;
+  endfunction
+
   initial begin
     forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
-    #0.4;
+    #(fraction(BUS_PERIOD));
     forever #(BUS_PERIOD / 2.0) hclk = ~hclk;
   end
 
   for (genvar lane = 0; lane < 4; lane = lane + 1) begin : lane_clock
     initial begin
-      #(LANE_PHASE[lane]);
+      #(fraction(LANE_PERIOD[lane]));
       forever #(LANE_PERIOD[lane] / 2.0) lclk[lane] = ~lclk[lane];
     end
   end
@@ -120,7 +124,7 @@ module reset_check_top;
 
   initial begin
     repeat (RESET_EDGES) @(posedge core_clk);
-    #0.2 core_rst_n = 1'b1;
+    #(fraction(CORE_PERIOD)) core_rst_n = 1'b1;
     released = released + 1;
   end
 
@@ -137,7 +141,7 @@ module reset_check_top;
         repeat (RESET_EDGES) @(posedge lclk[lane]);
         repeat (RESET_EDGES) @(posedge core_clk);
       join
-      #0.3 lrst_n[lane] = 1'b1;
+      #(fraction(LANE_PERIOD[lane])) lrst_n[lane] = 1'b1;
       released = released + 1;
     end
   end
