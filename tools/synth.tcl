@@ -54,6 +54,12 @@ read_rtl {*}$rtl_options {*}$sources
 set FXR_MODE func
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $sdc_file
 
+# Nets that the block keeps apart, such as the outputs of reset bypass
+# multiplexers, so that a constant on the select cuts the bypass in timing.
+if {[info exists env(SYNTH_KEEP_NETS)] && $env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $env(SYNTH_KEEP_NETS)]
+}
+
 # Instantiated clock gates stay even where their enable is constant.
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {

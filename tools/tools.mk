@@ -13,12 +13,12 @@ SIGNOFF_DIR  ?= /opt/signoff
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,TOP,OUT_DIR,SOURCES,SDC,PARAMETERS,MACRO_LIBS,BLACKBOXES)
+# $(call synthesize,TOP,OUT_DIR,SOURCES,SDC,PARAMETERS,MACRO_LIBS,BLACKBOXES,KEEP_NETS)
 define synthesize
 @mkdir -p $(2)
 @echo "synthesis: $(1) into $(2)"
 @SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
-SYNTH_PARAMS='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_BLACKBOXES='$(7)' \
+SYNTH_PARAMS='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_KEEP_NETS='$(8)' \
 SYNTH_LIBS='$(KIT_LIBS_SS)' SYNTH_LEFS='$(KIT_LEFS)' \
 SYNTH_DONT_USE='$(KIT_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
 SYNTH_EFFORT='$(SYNTH_EFFORT)' SIGNOFF_SDC_DIR='$(SIGNOFF_DIR)' \
