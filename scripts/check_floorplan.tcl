@@ -35,6 +35,36 @@ proc verdict {item ok text} {
   }
 }
 
+# The next scan flop (its SI pin) or scan output behind a net, through the
+# buffers and inverter pairs that repair may have put in between.
+proc scan_successor {net} {
+  set paths [list [list $net 0]]
+  for {set depth 0} {$depth < 8 && [llength $paths]} {incr depth} {
+    set next {}
+    foreach path $paths {
+      lassign $path current inverters
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName] $inverters]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        set pin  [[$iterm getMTerm] getName]
+        if {[regexp {^SDF} $name] && $pin eq "SI"} {
+          return [list flop $inst $inverters]
+        }
+        if {[regexp {^(BUF|HB|INV)} $name] && $pin eq "A"} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$inverters + [regexp {^INV} $name]}]]
+        }
+      }
+    }
+    set paths $next
+  }
+  return {}
+}
+
 proc run_checks {} {
   global env failures
   global target_utilization utilization_window target_aspect aspect_window
@@ -211,39 +241,28 @@ proc run_checks {} {
     set clocks {}
     set last   ""
     set ends   ""
+    set inversions 0
     while {$net ne "NULL" && $length <= $target_chain_max + 1} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        if {[regexp {^SDF} [[$inst getMaster] getName]] && $pin eq "SI"} {
-          incr length
-          dict set on_chain [$inst getName] $chain_index
-          dict set clocks [fxr::clock_root $inst] 1
-          set last [$inst getName]
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
-          set out [[$inst findITerm Y] getNet]
-          foreach bterm [$out getBTerms] {
-            set ends [$bterm getName]
-          }
-          if {$ends ne ""} {
-            break
-          }
-          set next $out
-        }
+      lassign [scan_successor $net] kind found inverters
+      set net "NULL"
+      if {$kind ne ""} {
+        incr inversions $inverters
       }
-      if {$ends ne ""} {
-        break
+      if {$kind eq "flop"} {
+        incr length
+        incr inversions
+        dict set on_chain [$found getName] $chain_index
+        dict set clocks [fxr::clock_root $found] 1
+        set last [$found getName]
+        set net [[$found findITerm QN] getNet]
+      } elseif {$kind eq "port"} {
+        set ends $found
       }
-      set net $next
     }
     set ok [expr {$ends eq "scan_out\[$chain_index\]" && $length > 0 && $length <= $target_chain_max
                   && [dict keys $clocks] eq [list $clock] && ![string match $scan_sync_first $last]}]
     verdict chain_$chain_index $ok \
-      "$length flops on [dict keys $clocks] (target $clock), ends at [expr {$ends eq "" ? "nothing" : $ends}] after $last"
+      "$length flops on [dict keys $clocks] (target $clock), $inversions inversions, ends at [expr {$ends eq "" ? "nothing" : $ends}] after $last"
     incr index
   }
 

@@ -18,18 +18,22 @@ LANE_PARAMS := FIFO_DEPTH=$(FIFO_DEPTH)
 endif
 
 LANE_SOURCES  = $(COMMON_RTL) $(LANE_RTL)
+
+# Outputs of the resets' scan bypass multiplexers, kept apart in synthesis
+# and rebuilt as plain AND-OR in the scan stage (flow/common/reset_bypass.tcl)
+LANE_RESET_NETS := lane_rst core_rst lane_rst_core
 LANE_NETLIST := $(LANE_SYNTH)/fxr_lane.v
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 $(LANE_SYNTH)/inputs.sha: FORCE
-	@$(call stamp,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(LANE_PARAMS) $(KIT_DONT_USE) $(SYNTH_EFFORT))
+	@$(call stamp,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(LANE_PARAMS) $(KIT_DONT_USE) $(SYNTH_EFFORT) $(LANE_RESET_NETS))
 
 # The netlist is replaced only when its text changes, so that a comment in
 # the RTL restarts nothing after synthesis.
 $(LANE_SYNTH)/synth.done: $(LANE_SYNTH)/inputs.sha
-	$(call synthesize,fxr_lane,$(LANE_SYNTH)/run,$(LANE_SOURCES),$(LANE_SDC),$(LANE_PARAMS),)
+	$(call synthesize,fxr_lane,$(LANE_SYNTH)/run,$(LANE_SOURCES),$(LANE_SDC),$(LANE_PARAMS),,,$(LANE_RESET_NETS))
 	@cmp -s $(LANE_SYNTH)/run/fxr_lane.v $(LANE_NETLIST) || cp $(LANE_SYNTH)/run/fxr_lane.v $(LANE_NETLIST)
 	@cp $(LANE_SYNTH)/run/cells.txt $(LANE_SYNTH)/run/area.txt $(LANE_SYNTH)/
 	@touch $@
@@ -54,7 +58,7 @@ LANE_ENV = FLOW_DESIGN=fxr_lane FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(LANE_FLOW) 
   FLOW_CONFIG=$(LANE_FLOW)/config.tcl FLOW_SDC=$(LANE_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS)' \
   FLOW_LIBS='$(KIT_LIBS_SS)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
-  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS)
+  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS) FLOW_RESET_NETS='$(LANE_RESET_NETS)' 
 
 # $(call lane_stage,NAME,INPUT,SCRIPT)
 define lane_stage
@@ -74,7 +78,7 @@ $(LANE_BUILD)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_BUILD)/1_floorplan.sha
 lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
 	@cat $(LANE_REPORTS)/floorplan.txt
 
-LANE_STAGE_FILES_2_scan    := $(LANE_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl
+LANE_STAGE_FILES_2_scan    := $(LANE_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl $(FLOW_LIB)/reset_bypass.tcl
 LANE_STAGE_FILES_3_gplace  := $(LANE_FLOW)/gplace.tcl
 LANE_STAGE_FILES_4_stitch  := $(LANE_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
 LANE_STAGE_FILES_5_place   := $(LANE_FLOW)/dplace.tcl

@@ -8,9 +8,10 @@ source $env(FLOW_COMMON)/setup.tcl
 set block [ord::get_db_block]
 
 # ============================================================================
-# Scan flops
+# Scan flops and reset bypass
 # ============================================================================
 
+source $env(FLOW_COMMON)/reset_bypass.tcl
 source $env(FLOW_COMMON)/scan_swap.tcl
 
 set ::FXR_MODE func
