@@ -16,24 +16,24 @@ The outline follows the synthesized netlist. Each flop is counted as the
 scan flop that replaces it after the floorplan, the core is sized for 59%
 utilization at 4:1, and the height is rounded up to whole rows (0.27 um)
 and the width to whole sites (0.054 um). Four rows and twenty sites between
-core and die hold the pin escapes. The figures at ``FIFO_DEPTH`` 8 are
-given in the table below.
+core and die hold the pin escapes. The figures at ``FIFO_DEPTH`` 12, the
+RTL's default, are given in the table below.
 
 =================================  ==================
 Item                               Value
 =================================  ==================
-Cell area, scan flops counted      1,786 um2
-Core (width x height)              109.94 x 27.54 um
-Die (width x height)               112.10 x 29.70 um
-Cells after placement              10,530
-Utilization after placement        61.4%
-Lane-clock strip width             33.0 um
+Cell area, scan flops counted      2,053 um2
+Core (width x height)              117.18 x 29.70 um
+Die (width x height)               119.34 x 31.86 um
+Cells after placement              11,404
+Utilization after placement        61.3%
+Lane-clock strip width             44.0 um
 =================================  ==================
 
 The lane-clock strip holds every ``lclk`` register and clock gate: the 161
 capture flops, the ``FIFO_DEPTH`` x 160 FIFO entries and the write side.
 Its width is the area of these cells over 59% of the core height, so it
-grows with the depth by about 3.6 um an entry at this height. The 161
+grows with the depth by about 3.3 um an entry at this height. The 161
 capture flops stand in two columns against the west edge, each in the row
 of its own pin, with its port buffer between pin and flop. The core logic
 follows the data eastward (FIFO read side, hunt, lock and align, pack),
@@ -167,19 +167,20 @@ stage inverts). The four chains are stitched by location after global
 placement, each on one clock, and none ends on a synchronizer's first
 stage. Each chain runs west through its half of the domain and back east,
 so that both of its ports are on the east edge. The chains at
-``FIFO_DEPTH`` 8 are listed below.
+``FIFO_DEPTH`` 12 are listed below.
 
-=============  ==============  ==========  ======  ===========
-Scan input     Scan output     Clock       Flops   Inversions
-=============  ==============  ==========  ======  ===========
-``scan_in[0]``  ``scan_out[0]``  ``lclk``      731     731
-``scan_in[1]``  ``scan_out[1]``  ``lclk``      731     731
-``scan_in[2]``  ``scan_out[2]``  ``core_clk``  746     746
-``scan_in[3]``  ``scan_out[3]``  ``core_clk``  745     745
-=============  ==============  ==========  ======  ===========
+==============  ===============  ============  =====  ==========
+Scan input      Scan output      Clock         Flops  Inversions
+==============  ===============  ============  =====  ==========
+``scan_in[0]``  ``scan_out[0]``  ``lclk``      1,053  1,053
+``scan_in[1]``  ``scan_out[1]``  ``lclk``      1,053  1,053
+``scan_in[2]``  ``scan_out[2]``  ``core_clk``  750    750
+``scan_in[3]``  ``scan_out[3]``  ``core_clk``  749    749
+==============  ===============  ============  =====  ==========
 
-The lane chains hold about 91 + 80 x ``FIFO_DEPTH`` flops each, so a depth of 12
-gives about 1,051, within the 1,600 of a chain.
+The lane chains hold about 93 + 80 x ``FIFO_DEPTH`` flops each, within the
+1,600 of a chain at every depth from 6 to 12. Repair may put inverter pairs
+into a chain, which leave the count of inversions odd or even as listed.
 
 6. Hand-off views
 =================

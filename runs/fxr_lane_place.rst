@@ -6,7 +6,7 @@ First placement of fxr_lane
 ======
 
 The partition was synthesized at the slow corner and placed with
-``make ci-flow`` at ``FIFO_DEPTH`` 8, the RTL's present default. The flow
+``make ci-flow`` at ``FIFO_DEPTH`` 12, the RTL's default. The flow
 sized the outline from the synthesized area at 59% and 4:1, put the pins
 in order on their edges, held the lane-clock registers in a strip along the
 west edge, swapped every flop for its scan flop, placed the 161 capture
@@ -23,21 +23,22 @@ Slack by capturing clock after detailed placement is given below
 ==========  ============  ============  ===========
 Clock       Setup WNS ps  Setup TNS ps  Hold WNS ps
 ==========  ============  ============  ===========
-core_clk    256.4         0.0           18.4
-lclk        207.3         0.0           64.0
+core_clk    273.1         0.0           18.3
+lclk        177.9         0.0           61.2
 ==========  ============  ============  ===========
 
-The outputs have 262 ps to spare against their 500 ps budget, and the
-bounded crossings 637 ps. The worst lane path is the valid flop's reset
+The outputs have 266 ps to spare against their 500 ps budget, and the
+bounded crossings 648 ps. The worst lane path is the valid flop's reset
 term, and every capture data bit arrives at the same time, since each flop
 sits in the row of its pin::
 
-  u_capture.valid_q$_SDFF_PP0_/D     1412.05 1204.75  207.30 (MET)
-  u_capture.data_q[10]$_DFF_P_/D     1420.96 1114.39  306.57 (MET)
-  u_capture.data_q[139]$_DFF_P_/D    1420.96 1114.39  306.57 (MET)
+  u_capture.valid_q$_SDFF_PP0_/D     1404.39 1226.46  177.94 (MET)
+  u_capture.data_q[104]$_DFF_P_/D    1420.96 1114.39  306.57 (MET)
+  u_capture.data_q[116]$_DFF_P_/D    1420.96 1114.39  306.57 (MET)
 
-The placed partition holds 10,530 cells (1,849 um2, 99.7% RVT and no
-SLVT) in a die of 112.1 um x 29.7 um at 61.4% utilization. The floorplan
+The placed partition holds 11,404 cells (2,120 um2, 99.6% RVT and no
+SLVT) in a die of 119.3 um x 31.9 um at 61.3% utilization. The whole flow,
+from synthesis to the equivalence proof, takes about 20 seconds. The floorplan
 check passes every item, and the placed, stitched netlist is proved equal
 to the RTL with ``scan_en`` held at 0.
 
@@ -57,7 +58,7 @@ cells and any plain flop.
 The scan inputs had no port buffer, because they drove nothing when the
 ports were buffered, and the first flop of each chain then sat on the pin.
 Stitching now puts a buffer on each scan input as on each scan output. The
-table below compares the two placements.
+table below compares the two placements, both at depth 8.
 
 =====================================  ==========  ==========
 Figure                                 Before      After
@@ -66,6 +67,17 @@ core_clk hold WNS, ideal clocks        -9.1 ps     18.4 ps
 Hold endpoints failing                 2           0
 Cells from barred masters              4           0
 =====================================  ==========  ==========
+
+Synthesis maps the scan bypass multiplexer of the lane reset as an
+``OA222`` whose third term is the consensus of the other two. With
+``scan_mode`` held at 0 that term still lets ``lrst_n`` reach the FIFO's
+clock-gate enables and the write side, so sign-off's crossing check failed::
+
+  fail reset/lrst_n: lrst_n reaches u_capture.u_data_gate.u_icg.ENA, which is no flip-flop
+
+The scan stage now rebuilds each multiplexer selected by ``scan_mode`` as
+the plain ``OA22`` or ``AO22`` and keeps it, and the equivalence proof
+covers the change. The crossing check then passes 7 of 7 items.
 
 4. Not checked
 ==============
