@@ -79,7 +79,24 @@ The scan stage now rebuilds each multiplexer selected by ``scan_mode`` as
 the plain ``OA22`` or ``AO22`` and keeps it, and the equivalence proof
 covers the change. The crossing check then passes 7 of 7 items.
 
-4. Not checked
+4. Checks seen to fail
+======================
+
+Each check of the flow was run once on a bad input. The floorplan check
+was given a copy of the DEF with ``lane_data[5]`` moved to the east edge,
+and a DEF that does not exist::
+
+  FAIL  pins_west              163 pins, north to south in order: yes; off the edge or layer: {lane_data[5]}
+  FAIL  check                  could not run: ORD-0003
+
+Its chain trace also failed on the real layout before it followed the
+inverter pairs that repair puts into a chain, which showed that it does
+not pass a chain it cannot follow. The equivalence check was given a copy
+of the placed netlist with ``pk_data[0]`` and ``pk_data[1]`` swapped, and
+ended without a proof (exit 2), which fails ``make lane-eq``. It did not
+find the counterexample itself, even with the resets named.
+
+5. Not checked
 ==============
 
 No clock tree was built, so hold slack, the capture spread, insertion and
