@@ -133,7 +133,32 @@ pending
 Writes to read-only registers are ignored and end OKAY. IDLE and BUSY
 transfers end OKAY with no wait state.
 
-5.2 Register map
+5.2 Commit and request handshakes
+---------------------------------
+
+The commit handshake uses levels only, so that no reset can read as a new
+commit. The bus raises its request only while both core-side levels (busy
+and acknowledge) read low, so a commit written after a bus reset that cut
+short an offer stays ``PENDING`` until the core has finished the old one.
+The shadow flip-flops clear at least 5 ns after ``hresetn`` falls, and the
+core stops taking requests within 3 ns of it, so the core never copies a
+map that a reset is changing.
+
+A core-register request that timed out stays raised, with its address held,
+until the core answers or is reset, so a late answer never completes a later
+transfer. A ``SNAPSHOT`` write that timed out because the core clock stopped
+is therefore carried out when the clock runs again. Writes to read-only
+core-domain registers pass through the handshake, take wait states and get
+ERROR during a core reset. The window after a core reset and before
+``CORE_READY`` rises counts as reset. Any ``COMMIT`` write, even one that
+only clears status bits, gets ERROR while a commit is pending or the core
+is in reset. ``hrdata`` is zero for writes and ERROR responses.
+
+The bus-domain registers answer with no wait state. A core-domain access
+takes three or four wait states when the handshake is idle and five or six
+when it follows another core-domain access.
+
+5.3 Register map
 ----------------
 
 The registers are listed below. Reset values are zero unless stated.

@@ -285,6 +285,14 @@ Loss of lock       Three AM errors in a row, 8,192 core cycles without a
                    word, or a lane reset (``st_lock_lost``)
 =================  ========================================================
 
+A candidate whose confirmation fails is dropped, and the word that failed
+is searched at once as the next candidate. When lock is lost at the third AM
+error, that word is not searched and the hunt resumes with the next word.
+The idle timeout fires in the 8,192nd consecutive core cycle without a word
+and also drops a pending candidate. ``st_am_error`` pulses for the third
+error and ``st_lock_lost`` follows one cycle later, in the first cycle in
+which ``st_lock`` reads low. A core reset gives no ``st_lock_lost`` pulse.
+
 Once locked, the lane takes instance and parity from its own tracked state:
 the parity toggles at every frame whatever the received bit says, and a good
 AM clears the error count. A lane whose AM names another instance than the
@@ -298,8 +306,11 @@ The shifter delivers aligned words starting at the locked offset. From the
 confirmation AM onward the pack unit drops aligned words 0 to 7 of each
 frame and packs words 8 to 4,111 into 5,130 words of 128 bits. The first
 packed word of a frame carries ``pk_sof``, and every word carries ``pk_odd``
-from the tracked parity. A frame cut short by a loss of lock is not
-completed.
+from the tracked parity. The last packed word of a frame can leave in the
+cycle of the next AM and is sent even if that AM costs the lock. A frame
+cut short by a loss of lock is not completed: when the FIFO's clear starts,
+``pk_valid`` and ``st_lock`` fall on the next edge and words already read
+are dropped.
 
 5. Top ``fxr_top``
 ==================
