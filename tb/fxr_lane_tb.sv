@@ -188,10 +188,10 @@ module fxr_lane_tb;
       value[42]    = frame_parity[slot];
       flip = integer'(mix(run_seed + unsigned'(frame)) % 40);
       case (frame_fault[slot])
-        FAULT_SIGNATURE: value[flip]           = ~value[flip];
-        FAULT_INSTANCE:  value[40 + flip % 2]  = ~value[40 + flip % 2];
-        FAULT_PARITY:    value[42]             = ~value[42];
-        default:         value[42]             = value[42];
+        FAULT_SIGNATURE: value[flip]          = ~value[flip];
+        FAULT_INSTANCE:  value[40 + flip % 2] = ~value[40 + flip % 2];
+        FAULT_PARITY:    value[42]            = ~value[42];
+        default:         ;
       endcase
     end
     return value;
