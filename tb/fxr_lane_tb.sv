@@ -444,6 +444,7 @@ module fxr_lane_tb;
   integer  words_checked    = 0;
   integer  frames_checked   = 0;
   integer  lock_instance    = 0;
+  integer  instance_due     = 0;
   real     latency_worst    = 0.0;
 
   task automatic check_lock_rise();
@@ -527,6 +528,8 @@ module fxr_lane_tb;
       expect_frame    = -1;
       pulse_due       = 1'b0;
       fall_due        = 1'b0;
+      lock_instance   = 0;
+      instance_due    = 0;
       if (checking && core_reset_age >= RESET_SETTLE
           && (pk_valid !== 1'b0 || st_lock !== 1'b0 || st_am_error !== 1'b0 || st_lock_lost !== 1'b0))
         fail("outputs not low while the core is in reset");
@@ -610,9 +613,17 @@ module fxr_lane_tb;
     if (am_errors_armed > 0 && $realtime > am_error_until)
       fail("AM error not reported in time");
 
-    // Status and data
+    // Status and data. Unlocked, st_instance holds the last locked instance,
+    // and may take the next one up to two cycles ahead of st_lock.
     if (st_lock && st_instance !== lock_instance[1:0])
       fail($sformatf("st_instance changed to %0d while locked", st_instance));
+    if (!st_lock && !core_in_reset && st_instance !== lock_instance[1:0]) begin
+      instance_due = instance_due + 1;
+      if (instance_due > 2)
+        fail($sformatf("st_instance %0d while unlocked, the last lock had %0d", st_instance, lock_instance));
+    end else begin
+      instance_due = 0;
+    end
     if (pk_valid)
       check_packed_word();
 
