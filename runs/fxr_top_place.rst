@@ -12,9 +12,9 @@ clocks. The SRAMs have a typical view only and carry the 10% derate. Every
 slack below is therefore an estimate, taken at the slow corner with placed
 wires and ideal clocks.
 
-The floorplan came out as planned. The core is 255.0 um x 150.1 um (1.70:1),
+The floorplan came out as planned. The core is 266.3 um x 157.1 um (1.69:1),
 sized from 53.0% of cells, SRAMs and partition outlines. The partitions are
-112.1 um x 29.7 um, which is smaller than the plan's first estimate, so the
+119.3 um x 31.9 um at a FIFO depth of 12, which is smaller than the plan's first estimate, so the
 die is narrower than the 306 um that the plan derived. The channels between
 partitions are 8.1 um, since the partitions stand on whole rows.
 
@@ -27,21 +27,20 @@ Slack by capturing clock after detailed placement is given below
 ==========  ============  ============  ===========
 Clock       Setup WNS ps  Setup TNS ps  Hold WNS ps
 ==========  ============  ============  ===========
-core_clk    143.0         0.0           33.8
-hclk        323.3         0.0           36.8
-lclk0..3    200.3         0.0           135.1
+core_clk    144.2         0.0           25.9
+hclk        255.7         0.0           33.8
+lclk0..3    170.9         0.0           131.5
 ==========  ============  ============  ===========
 
 The worst core path is the read pointer of a deskew buffer, through the
-comparison that starts the reads, with 143 ps to spare::
+comparison that starts the reads, with 144 ps to spare::
 
-  Startpoint: u_deskew1.read_pointer[7]$_DFFE_PP_
-  Endpoint: u_deskew1.read_pointer[6]$_DFFE_PP_
-     3    2.2   22.3   43.7  631.3 v _21066_/Y (OR2x2_ASAP7_75t_R)
-                             796.9   data arrival time
-                             939.9   data required time
+  Startpoint: u_deskew0.read_pointer[4]$_DFFE_PP_
+  Endpoint: u_deskew0.read_pointer[7]$_DFFE_PP_
+                             794.0   data arrival time
+                             938.2   data required time
 
-The placed top holds 20,287 standard cells (3,026 um2) and reaches 54.4%
+The placed top holds 21,153 standard cells (3,085 um2) and reaches 54.5%
 utilization with the macros. The four top chains hold 1,492, 1,492 and
 1,491 core flops and 162 bus flops. ``make top-scan`` shifts all twenty
 chains, the partitions' sixteen through the top's ports, in the simulator
@@ -66,11 +65,11 @@ Tie cells                              2       1,028
 4. Not checked
 ==============
 
-A trial global route of this placement on M2 to M7 used 9.2% of the
-tracks and left one gcell edge one track over, near the third deskew pair::
+A trial global route of this placement on M2 to M7 used 8.4% of the
+tracks and ended with no overflow. Its tightest spot lies beside the third
+deskew pair::
 
-  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (124.3, 52.4) (126.5, 54.7) um: 92% of what detailed routing can fill
+  [INFO GRT-9011] Tightest area (136.8, 52.4) (139.1, 54.7) um: 93% of what detailed routing can fill
 
 No clock tree was built, so hold slack, the lane capture spread and the
 port budgets against the mean clock arrival are not yet meaningful. Routing,
