@@ -10,8 +10,9 @@ module fxr_deskew (
   input  wire         pk_valid,
   input  wire         pk_sof,
   input  wire         pk_odd,
-  input  wire         flush,
-  input  wire         sync,
+  input  wire         clear,
+  input  wire         active,
+  input  wire         distribute,
   input  wire         take,
   output wire         word_ready,
   output wire         head_start,
@@ -32,7 +33,7 @@ module fxr_deskew (
   wire         input_clk;
 
   wire       full       = (write_pointer[7] != read_pointer[7]) & (write_pointer[6:0] == read_pointer[6:0]);
-  wire       accept     = pk_valid & ~flush & ~full;
+  wire       accept     = pk_valid & ~clear & ~full;
   wire       even_start = accept & pk_sof & ~pk_odd;
   wire [7:0] write_next = write_pointer + {7'd0, accept};
 
@@ -65,7 +66,7 @@ module fxr_deskew (
   // The pointer counts a word as held from the cycle it enters the input
   // register, so a read can be issued one cycle after the SRAM write
   always @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | clear) begin
       write_pointer <= 8'd0;
     end else begin
       write_pointer <= write_next;
@@ -73,12 +74,16 @@ module fxr_deskew (
   end
 
   // A write into a full buffer is dropped, because it would land on the
-  // address of the oldest unread word
+  // address of the oldest unread word. While the output is stopped the
+  // buffer lets go of its start instead.
+  wire blocked = pk_valid & ~clear & full;
+  wire drop_start = blocked & ~active;
+
   always @(posedge clk) begin
     if (rst) begin
       overflow <= 1'b0;
     end else begin
-      overflow <= pk_valid & ~flush & full;
+      overflow <= blocked & active;
     end
   end
 
@@ -93,7 +98,7 @@ module fxr_deskew (
   wire start_read = take & (read_pointer[6:0] == start_address);
 
   always @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | clear) begin
       start_valid <= 1'b0;
     end else if (accept & pk_sof) begin
       start_valid <= 1'b1;
@@ -110,10 +115,12 @@ module fxr_deskew (
   end
 
   always @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | clear) begin
       start_held <= 1'b0;
-    end else if (sync & even_start) begin
+    end else if (~distribute & even_start) begin
       start_held <= 1'b1;
+    end else if (drop_start) begin
+      start_held <= 1'b0;
     end
   end
 
@@ -130,12 +137,15 @@ module fxr_deskew (
 
   assign word_ready = (write_pointer != read_pointer);
 
-  // Until an even start is held in Sync, the buffer is kept empty
+  // Until the distributor starts, the buffer keeps only the words from the
+  // latest even-frame start
   always @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | clear) begin
       read_pointer <= 8'd0;
-    end else if (sync & ~start_held) begin
-      read_pointer <= even_start ? write_pointer : write_next;
+    end else if (~distribute & even_start) begin
+      read_pointer <= write_pointer;
+    end else if (~distribute & (~start_held | drop_start)) begin
+      read_pointer <= write_next;
     end else if (take) begin
       read_pointer <= read_pointer + 8'd1;
     end

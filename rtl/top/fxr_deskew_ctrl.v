@@ -13,8 +13,9 @@ module fxr_deskew_ctrl (
   input  wire [3:0] reasm_overflow,
   input  wire       align_error,
   output reg  [3:0] in_service,
+  output wire [3:0] clear,
+  output wire       active,
   output wire       flush,
-  output wire       sync,
   output wire       running,
   output wire       distribute,
   output reg        skew_ovf,
@@ -29,19 +30,23 @@ module fxr_deskew_ctrl (
   reg [1:0] state;
 
   // Service
+  wire [3:0] service_now;
+
+  assign service_now[0] = st_lock[0] & (st_instance[1:0] == 2'd0);
+  assign service_now[1] = st_lock[1] & (st_instance[3:2] == 2'd1);
+  assign service_now[2] = st_lock[2] & (st_instance[5:4] == 2'd2);
+  assign service_now[3] = st_lock[3] & (st_instance[7:6] == 2'd3);
+
   always @(posedge clk) begin
     if (rst) begin
       in_service <= 4'd0;
     end else begin
-      in_service[0] <= st_lock[0] & (st_instance[1:0] == 2'd0);
-      in_service[1] <= st_lock[1] & (st_instance[3:2] == 2'd1);
-      in_service[2] <= st_lock[2] & (st_instance[5:4] == 2'd2);
-      in_service[3] <= st_lock[3] & (st_instance[7:6] == 2'd3);
+      in_service <= service_now;
     end
   end
 
   // Stop causes
-  wire active     = (state == SYNC) | (state == RUNNING);
+  wire sync       = (state == SYNC);
   wire skew_stop  = |deskew_overflow;
   wire reasm_stop = |reasm_overflow;
   wire stop       = ~&in_service | skew_stop | reasm_stop | align_error;
@@ -59,10 +64,25 @@ module fxr_deskew_ctrl (
     end
   end
 
+  assign active     = sync | running;
   assign flush      = (state == STOPPED);
-  assign sync       = (state == SYNC);
   assign running    = (state == RUNNING);
   assign distribute = running | (sync & &start_held);
+
+  // Deskew buffers are emptied once at a stop, and held empty while their
+  // lane is out of service. The lane's own lock is used, not the registered
+  // copy, so that a frame start in the first locked cycle is kept.
+  reg stop_pulse;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stop_pulse <= 1'b0;
+    end else begin
+      stop_pulse <= active & stop;
+    end
+  end
+
+  assign clear = {4{stop_pulse}} | ~service_now;
 
   // Event pulses, one for each stop
   always @(posedge clk) begin

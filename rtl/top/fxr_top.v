@@ -174,7 +174,8 @@ module fxr_top (
   // ==========================================================================
 
   wire         flush;
-  wire         sync;
+  wire [3:0]   clear;
+  wire         active;
   wire         running;
   wire         distribute;
   wire [3:0]   take;
@@ -192,8 +193,9 @@ module fxr_top (
     .pk_valid   (pk_valid[0]),
     .pk_sof     (pk_sof[0]),
     .pk_odd     (pk_odd[0]),
-    .flush      (flush),
-    .sync       (sync),
+    .clear      (clear[0]),
+    .active     (active),
+    .distribute (distribute),
     .take       (take[0]),
     .word_ready (word_ready[0]),
     .head_start (head_start[0]),
@@ -210,8 +212,9 @@ module fxr_top (
     .pk_valid   (pk_valid[1]),
     .pk_sof     (pk_sof[1]),
     .pk_odd     (pk_odd[1]),
-    .flush      (flush),
-    .sync       (sync),
+    .clear      (clear[1]),
+    .active     (active),
+    .distribute (distribute),
     .take       (take[1]),
     .word_ready (word_ready[1]),
     .head_start (head_start[1]),
@@ -228,8 +231,9 @@ module fxr_top (
     .pk_valid   (pk_valid[2]),
     .pk_sof     (pk_sof[2]),
     .pk_odd     (pk_odd[2]),
-    .flush      (flush),
-    .sync       (sync),
+    .clear      (clear[2]),
+    .active     (active),
+    .distribute (distribute),
     .take       (take[2]),
     .word_ready (word_ready[2]),
     .head_start (head_start[2]),
@@ -246,8 +250,9 @@ module fxr_top (
     .pk_valid   (pk_valid[3]),
     .pk_sof     (pk_sof[3]),
     .pk_odd     (pk_odd[3]),
-    .flush      (flush),
-    .sync       (sync),
+    .clear      (clear[3]),
+    .active     (active),
+    .distribute (distribute),
     .take       (take[3]),
     .word_ready (word_ready[3]),
     .head_start (head_start[3]),
@@ -275,8 +280,9 @@ module fxr_top (
     .reasm_overflow  (reasm_overflow),
     .align_error     (align_error),
     .in_service      (in_service),
+    .clear           (clear),
+    .active          (active),
     .flush           (flush),
-    .sync            (sync),
     .running         (running),
     .distribute      (distribute),
     .skew_ovf        (skew_ovf),
