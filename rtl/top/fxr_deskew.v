@@ -76,7 +76,7 @@ module fxr_deskew (
   // A write into a full buffer is dropped, because it would land on the
   // address of the oldest unread word. While the output is stopped the
   // buffer lets go of its start instead.
-  wire blocked = pk_valid & ~clear & full;
+  wire blocked    = pk_valid & ~clear & full;
   wire drop_start = blocked & ~active;
 
   always @(posedge clk) begin
