@@ -349,12 +349,18 @@ Lane ``i`` is in service while its ``st_lock`` is high and its
 =========  ================================================================
 State      Behaviour
 =========  ================================================================
-Stopped    Buffers are empty. Left when every lane is in service and the
-           active map is valid.
+Stopped    Each deskew buffer is emptied once at the stop and kept empty
+           while its lane is out of service; a lane in service keeps the
+           words from its latest even-frame start. Left when every lane
+           is in service and the active map is valid.
 Sync       Each deskew buffer keeps the words from its latest even-frame
            start. When all four hold one, the distributor starts there.
 Running    The distributor and the read side move the words to the slices.
 =========  ================================================================
+
+A write into a full buffer is dropped and counted as an overflow, so an
+SRAM address is never read and written in one cycle. A buffer that fills
+while the output is stopped only drops its frame start.
 
 The output is stopped after the word in flight and every buffer is flushed
 when a lane leaves service, a deskew buffer overflows (including a buffer
@@ -371,7 +377,10 @@ needs one compacted word for each in-use bit of column ``t`` of the active
 map, taken from the instance heads in turn starting at the rotating head
 ``h``, and it waits until all of them are in the deskew buffers. The words
 go to the in-use slices in order 0 to 3, so each slice buffer gets at most
-one word a cycle. After 41,040 words the multiframe ends. A commit that is
+one word a cycle. The multiframe ends after slot 19 of the slot cycle that
+carries the 41,040th word, so its trailing fill slots are sent. At each
+multiframe start the distributor waits until all four instances have a word
+and checks all four heads together before the first slot. A commit that is
 pending is then loaded as the active map, and the distributor sends the map
 it uses for the new multiframe down the crossbar pipeline as a start tag.
 
@@ -394,8 +403,10 @@ in-use count does not divide 41,040 (for example 50, 64 or 79) is refused at
 once, ``COMMIT.REFUSED`` is set and the old map stays. Divisors of 41,040 up
 to 80 are accepted: 1 to 6, 8 to 10, 12, 15, 16, 18 to 20, 24, 27, 30, 36,
 38, 40, 45, 48, 54, 57, 60, 72, 76 and 80. An accepted commit is pending
-until the read side has loaded it. While the output is stopped the map
-becomes active at once.
+until the read side has loaded it. While the distributor has not started
+(Stopped, or Sync before all four instances hold a start) the map becomes
+active at once. ``MAP_VALID``, the ``ACTIVE`` registers and the release of
+``PENDING`` follow the read side's load of the start tag.
 
 6. Pipeline and latency
 =======================
