@@ -29,6 +29,9 @@ if {[file extension $flow_input] eq ".v"} {
 # ----------------------------------------------------------------------------
 # A stage that rebuilds registers reads the constraints after that, since
 # an exception on a register that is gone is dropped.
+if {[info exists env(FLOW_CLOCKS_BUILT)] && $env(FLOW_CLOCKS_BUILT)} {
+  set ::clock_tree_built 1
+}
 if {![info exists flow_late_sdc]} {
   set ::FXR_MODE func
   read_sdc $env(FLOW_SDC)

@@ -47,6 +47,9 @@ set strip_region     lane_strip
 set capture_ports    [concat [fxr::bus_bits lane_data 160] lane_valid]
 set capture_columns  2
 set port_buffer      BUFx2_ASAP7_75t_R
+# The RTL's clock gates are the smallest; each drives a column of up to 160
+# flops through its subtree, so it is taken at the strongest single size.
+set clock_gate_master ICGx5_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Taps and power grid
@@ -73,6 +76,14 @@ set route_clock_bottom M4
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.65
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set cts_wire_layer    M5
+set cts_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set cts_max_skew      40
+set cts_hold_margin   10
 
 # ----------------------------------------------------------------------------
 # Scan

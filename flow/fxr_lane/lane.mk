@@ -101,6 +101,23 @@ $(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v: $(LANE_BUILD)/5_place.odb
 .PHONY: lane-place
 lane-place: $(LANE_BUILD)/5_place.def
 
+# Clock trees, beyond the placement that CI checks
+LANE_STAGE_FILES_6_cts := $(LANE_FLOW)/cts.tcl $(FLOW_LIB)/clock_report.tcl
+
+$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/6_cts.sha
+	$(call lane_stage,6_cts,$<,$(LANE_FLOW)/cts.tcl)
+
+$(LANE_BUILD)/6_cts.def $(LANE_BUILD)/6_cts.v: $(LANE_BUILD)/6_cts.odb
+	@test -f $@
+
+$(LANE_REPORTS)/timing_6_cts.txt: $(LANE_BUILD)/6_cts.odb $(FLOW_LIB)/timing.tcl
+	$(call layout,$(FLOW_LIB)/timing.tcl,$(LANE_LOGS)/timing_6_cts.log,$(LANE_ENV) FLOW_IN=$< FLOW_CLOCKS_BUILT=1)
+
+.PHONY: lane-cts
+lane-cts: $(LANE_REPORTS)/timing_6_cts.txt
+	@cat $(LANE_REPORTS)/clocks_6_cts.txt
+	@sed -n '1,11p' $<
+
 # ----------------------------------------------------------------------------
 # Placed timing
 # ----------------------------------------------------------------------------

@@ -14,6 +14,14 @@ set block [ord::get_db_block]
 source $env(FLOW_COMMON)/reset_bypass.tcl
 source $env(FLOW_COMMON)/scan_swap.tcl
 
+# Clock gates at full strength
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+foreach inst [$block getInsts] {
+  if {[fxr::is_clock_gate $inst] && ![$inst swapMaster $gate_master]} {
+    error "scan: clock gate [$inst getName] keeps [[$inst getMaster] getName]"
+  }
+}
+
 set ::FXR_MODE func
 read_sdc $env(FLOW_SDC)
 
@@ -65,6 +73,7 @@ proc place_fixed {inst row x} {
 }
 
 set taken {}
+set slot  {}
 foreach flop $capture_flops buffer $capture_buffers port $capture_ports {
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -85,6 +94,7 @@ foreach flop $capture_flops buffer $capture_buffers port $capture_ports {
         place_fixed $buffer $row [expr {$buffer_x0 + $column * $buffer_width}]
         place_fixed $flop   $row [expr {$flop_x0 + $column * $flop_width}]
         dict set taken $row_index,$column 1
+        dict set slot [$flop getName] [list $row_index $column]
         set placed 1
         break
       }
@@ -96,5 +106,98 @@ foreach flop $capture_flops buffer $capture_buffers port $capture_ports {
 }
 
 puts "capture columns: [llength $capture_flops] flops in $capture_columns columns"
+
+# ============================================================================
+# FIFO entry columns
+# ============================================================================
+
+# Entry k of the FIFO stands in its own pair of columns east of the capture
+# flops, each flop in the row and half of the capture flop that feeds it.
+# Every entry's clock gate then drives one compact column, which keeps the
+# lane tree short, and every captured bit runs straight east along its row
+# to its entries and on to the read multiplexer.
+
+# The capture flop behind a D pin, through buffers and inverters
+proc feeding_capture {flop slot} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    lassign [fxr::net_driver $net] kind driver
+    if {$kind ne "pin"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $slot [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Entry gates, in the order of their names, with the flops behind them
+set entries {}
+set gates {}
+foreach inst [fxr::domain_insts $strip_clock] {
+  if {[fxr::is_clock_gate $inst]} {
+    lappend gates [list [$inst getName] $inst]
+  }
+}
+foreach pair [lsort -dictionary -index 0 $gates] {
+  set gate [lindex $pair 1]
+  set members {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[fxr::is_register $inst]} {
+      set source [feeding_capture $inst $slot]
+      if {$source eq ""} {
+        set members {}
+        break
+      }
+      lappend members [list $inst $source]
+    }
+  }
+  if {[llength $members]} {
+    lappend entries $members
+  }
+}
+
+# Taps in each row, which the columns step over
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend taps [expr {([$box yMin] - $core_y0) / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set entry_x0 [expr {$flop_x0 + $capture_columns * $flop_width}]
+set cursor   {}
+set column   0
+foreach members $entries {
+  foreach pair $members {
+    lassign $pair flop source
+    lassign [dict get $slot $source] row_index half
+    set x [expr {$entry_x0 + ($column + $half) * $flop_width}]
+    if {[dict exists $cursor $row_index]} {
+      set x [expr {max($x, [dict get $cursor $row_index])}]
+    }
+    if {[dict exists $taps $row_index]} {
+      foreach span [dict get $taps $row_index] {
+        lassign $span tap_x0 tap_x1
+        if {$x < $tap_x1 && $x + [[$flop getMaster] getWidth] > $tap_x0} {
+          set x $tap_x1
+        }
+      }
+    }
+    place_fixed $flop [lindex $rows $row_index] $x
+    dict set cursor $row_index [expr {$x + [[$flop getMaster] getWidth]}]
+  }
+  incr column $capture_columns
+}
+
+puts "FIFO entry columns: [llength $entries] entries"
 
 write_db $env(FLOW_OUT)
