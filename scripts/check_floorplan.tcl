@@ -169,6 +169,39 @@ proc run_checks {} {
     [format "%d capture flops in %d columns, at most %.2f um from their pins' rows" \
       [llength $flops] [dict size $columns] $worst_offset]
 
+  # Each lane-clock gate drives one pair of columns: its capture flops or
+  # its FIFO entry
+  set widest 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+    }
+  }
+  set limit [expr {($capture_columns + 1) * $widest}]
+  set gates 0
+  set wide  {}
+  foreach gate [fxr::domain_insts lclk] {
+    if {![fxr::is_clock_gate $gate]} {
+      continue
+    }
+    set xs {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[fxr::is_register [$iterm getInst]]} {
+        lappend xs [[[$iterm getInst] getBBox] xMin]
+      }
+    }
+    if {[llength $xs] < 100} {
+      continue
+    }
+    incr gates
+    set xs [lsort -integer $xs]
+    if {[lindex $xs end] - [lindex $xs 0] > $limit} {
+      lappend wide [$gate getName]
+    }
+  }
+  verdict gate_columns [expr {$gates > 0 && ![llength $wide]}] \
+    "$gates lane-clock gates with a column pair each; wider: [lrange $wide 0 2]"
+
   # --------------------------------------------------------------------------
   # Pin sides, order and layers
   # --------------------------------------------------------------------------
