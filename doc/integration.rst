@@ -35,7 +35,11 @@ capture flops, the ``FIFO_DEPTH`` x 160 FIFO entries and the write side.
 Its width is the area of these cells over 59% of the core height, so it
 grows with the depth by about 3.3 um an entry at this height. The 161
 capture flops stand in two columns against the west edge, each in the row
-of its own pin, with its port buffer between pin and flop. The core logic
+of its own pin, with its port buffer between pin and flop. Each FIFO entry
+stands in a pair of columns east of them, each flop in the row of the
+capture flop that feeds it, so that the entry's clock gate (taken at
+``ICGx5``) drives one compact column and every captured bit runs straight
+east along its row. The core logic
 follows the data eastward (FIFO read side, hunt, lock and align, pack),
 which placement reaches from the connections alone. No further guide was
 needed.
@@ -139,6 +143,11 @@ Clock                    Insertion at most    Skew        Other
 ``lclk``                 260 ps               80 ps       period 1,506 ps,
                                                           uncertainty 45 ps
 =======================  ===================  ==========  =================
+
+The first trees reach 192 ps (``core_clk``) and 258 ps (``lclk``, at the
+capture flops), with estimated wires at the slow corner. Until the lane
+valid flop loses the reset gate in front of it, the capture spread over the
+161 inputs is 151 ps, against 9 ps over the 160 data bits.
 
 The two clocks are asynchronous. Every path between them is bounded by one
 core period (1,000 ps, the shorter clock) with

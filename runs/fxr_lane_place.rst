@@ -10,7 +10,8 @@ The partition was synthesized at the slow corner and placed with
 sized the outline from the synthesized area at 59% and 4:1, put the pins
 in order on their edges, held the lane-clock registers in a strip along the
 west edge, swapped every flop for its scan flop, placed the 161 capture
-flops in two columns beside their pins, stitched four chains by location
+flops in two columns beside their pins and each FIFO entry in a column
+pair of its own, stitched four chains by location
 and legalized. Slacks are taken at SS with placed wires, ideal clocks, 5%
 OCV and the specification's uncertainty.
 
@@ -23,20 +24,20 @@ Slack by capturing clock after detailed placement is given below
 ==========  ============  ============  ===========
 Clock       Setup WNS ps  Setup TNS ps  Hold WNS ps
 ==========  ============  ============  ===========
-core_clk    273.1         0.0           18.3
-lclk        177.9         0.0           61.2
+core_clk    256.1         0.0           18.1
+lclk        179.4         0.0           61.7
 ==========  ============  ============  ===========
 
-The outputs have 266 ps to spare against their 500 ps budget, and the
-bounded crossings 648 ps. The worst lane path is the valid flop's reset
+The outputs have 273 ps to spare against their 500 ps budget, and the
+bounded crossings 641 ps. The worst lane path is the valid flop's reset
 term, and every capture data bit arrives at the same time, since each flop
 sits in the row of its pin::
 
-  u_capture.valid_q$_SDFF_PP0_/D     1404.39 1226.46  177.94 (MET)
+  u_capture.valid_q$_SDFF_PP0_/D     1405.03 1225.62  179.41 (MET)
   u_capture.data_q[104]$_DFF_P_/D    1420.96 1114.39  306.57 (MET)
   u_capture.data_q[116]$_DFF_P_/D    1420.96 1114.39  306.57 (MET)
 
-The placed partition holds 11,404 cells (2,120 um2, 99.6% RVT and no
+The placed partition holds 11,379 cells (2,119 um2, 99.8% RVT and no
 SLVT) in a die of 119.3 um x 31.9 um at 61.3% utilization. The whole flow,
 from synthesis to the equivalence proof, takes about 20 seconds. The floorplan
 check passes every item, and the placed, stitched netlist is proved equal

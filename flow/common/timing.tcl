@@ -64,7 +64,8 @@ foreach {name side} {outputs max crossings max} {
 lappend lines ""
 lappend lines "worst setup slack [format %.1f [worst_slack -max]] ps"
 lappend lines "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
-lappend lines "worst hold slack [format %.1f [worst_slack -min]] ps (ideal clocks)"
+set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+lappend lines "worst hold slack [format %.1f [worst_slack -min]] ps ($clocks)"
 
 fxr::write_report $report [join $lines "\n"]
 puts [join $lines "\n"]
