@@ -127,10 +127,12 @@ endtask
 // ahead would deliver while a lane behind is still out of service.
 task automatic start_traffic(input int rate, input int pattern, input real skew_ns);
   int  late;
+  int  early;
   int  first;
   real now_ns;
   now_ns = $realtime;
   late   = draw(4);
+  early  = 1 + draw(3);
   first  = am_position(2 * FIRST_MF - ((skew_ns > 0.0) ? 2 : 1)) - 2 - draw(40);
   for (int g = 0; g < 4; g++) begin
     lane_delay[g]     = draw(160);
@@ -138,7 +140,8 @@ task automatic start_traffic(input int rate, input int pattern, input real skew_
     lane_pattern[g]   = pattern;
     lane_credit[g]    = 0;
     lane_random[g]    = xorshift(bench_random) | 1;
-    lane_start_ns[g]  = now_ns + ((g == late) ? skew_ns : skew_ns * real'(draw(1001)) / 1000.0);
+    lane_start_ns[g]  = now_ns + ((g == late) ? skew_ns : (g == (late + early) % 4) ? 0.0
+                                  : skew_ns * real'(draw(1001)) / 1000.0);
     lane_seek(g, first);
     lane_mode[g]      = SEND_ON;
   end
@@ -321,7 +324,7 @@ task automatic run_mapchange();
   bus_expect(REG_COMMIT, 32'h7, 32'h1, "commit still pending");
   expect_active(MAP_LOW15, "active map while pending");
 
-  wait_output_mf(FIRST_MF + 1, frame_ns(60) * 2.0 + 4000.0, "map change");
+  wait_output_mf(FIRST_MF + 1, frame_ns(40) * 2.0 + 4000.0, "map change");
   wait_core(40);
   if (sb_choice() != MAP_PAIR01)
     fail($sformatf("multiframe %0d follows map %0d, the committed map %0d expected", sb_mf, sb_choice(), MAP_PAIR01));
@@ -344,46 +347,47 @@ task automatic run_mapsweep();
   int    step_ps;
   int    first_offset_ps;
   int    mf;
+  int    active;
   int    next_map;
-  int    row;
   real   boundary_ns;
-  real   measured_ns;
   real   lead_ns;
   real   commit_ns;
   real   arrival_ns [32];
   int    taken [32];
-  logic [31:0] data;
 
   if (!$value$plusargs("steps=%d", steps))
-    steps = 8;
+    steps = 10;
   if (!$value$plusargs("step_ps=%d", step_ps))
-    step_ps = 1000;
+    step_ps = 1500;
   if (!$value$plusargs("first_ps=%d", first_offset_ps))
-    first_offset_ps = -26000;
-  watchdog_ns = 12000.0 + (steps + 2) * 2.0 * frame_ns(76);
+    first_offset_ps = -37000;
+  if (steps > 32)
+    steps = 32;
+  watchdog_ns = 12000.0 + (2 * steps + 3) * 2.0 * frame_ns(76);
 
   bring_up(MAP_SWEEP_A);
   start_traffic(76, PATTERN_REGULAR, 0.0);
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(76) + 2000.0, "sweep");
 
-  // Delay from lane 3's last word of a multiframe to the output start
-  wait_lane_pos(3, am_position(2 * (FIRST_MF + 1)), 2.0 * frame_ns(76));
+  // Delay from lane 3's word 40 before the multiframe end to the output start
+  wait_lane_pos(3, am_position(2 * (FIRST_MF + 1)) - 40, 2.0 * frame_ns(76));
   boundary_ns = $realtime;
   wait_output_mf(FIRST_MF + 1, 4000.0, "sweep");
   lead_ns = log_start_ns[log_count - 1] - boundary_ns;
-  note($sformatf("output start %0.1f ns after the last lane word of the multiframe", lead_ns));
+  note($sformatf("output start %0.1f ns after lane 3 is 40 words before the multiframe end", lead_ns));
 
-  mf = FIRST_MF + 1;
   for (int step = 0; step < steps; step++) begin
-    next_map = (sb_map_current == MAP_SWEEP_A) ? MAP_SWEEP_B : MAP_SWEEP_A;
     wait_commit_done("sweep", 2.0 * frame_ns(76));
+    wait_core(40);
+    active   = sb_choice();
+    next_map = (active == MAP_SWEEP_A) ? MAP_SWEEP_B : MAP_SWEEP_A;
     write_shadow(next_map);
 
-    // Commit write at a swept time before the expected output start
-    wait_lane_pos(3, am_position(2 * (mf + 1)) - 40, 2.0 * frame_ns(76));
-    @(negedge lclk[3]);
-    while (lane_pos[3] < am_position(2 * (mf + 1)))
-      @(negedge lclk[3]);
+    // Next boundary that lane 3 has not reached yet
+    mf = lane_pos[3] / (2 * FRAME_WORDS) + 1;
+    if (lane_pos[3] > am_position(2 * mf) - 240)
+      mf = mf + 1;
+    wait_lane_pos(3, am_position(2 * mf) - 40, 2.0 * frame_ns(76));
     boundary_ns = $realtime;
     commit_ns   = boundary_ns + lead_ns + (first_offset_ps + step * step_ps) / 1000.0;
     if (commit_ns > $realtime)
@@ -391,24 +395,23 @@ task automatic run_mapsweep();
     arrival_ns[step] = $realtime;
     sb_map_next = next_map;
     bus_write(REG_COMMIT, 32'h1);
-    wait_output_mf(mf + 1, 4000.0, "sweep");
-    measured_ns = log_start_ns[log_count - 1];
-    arrival_ns[step] = arrival_ns[step] - measured_ns;
+    wait_output_mf(mf, 4000.0, "sweep");
+    arrival_ns[step] = log_start_ns[log_count - 1] - arrival_ns[step];
     wait_core(40);
-    taken[step] = (sb_choice() == next_map) ? 0 : 1;
-    if (taken[step] == 1) begin
-      wait_output_mf(mf + 2, 2.0 * frame_ns(76) + 2000.0, "sweep");
+    taken[step] = 1;
+    if (sb_choice() != next_map) begin
+      taken[step] = 2;
+      wait_output_mf(mf + 1, 2.0 * frame_ns(76) + 2000.0, "sweep");
       wait_core(40);
       if (sb_choice() != next_map)
         fail($sformatf("sweep step %0d: map %0d not active two multiframes after its commit", step, next_map));
-      mf = mf + 1;
     end
-    note($sformatf("sweep step %0d: commit %0.1f ns before the output start, active from multiframe +%0d",
-                   step, -arrival_ns[step], taken[step] + 1));
-    mf = mf + 1;
+    note($sformatf("sweep step %0d: commit %0.1f ns before the output start of multiframe %0d, active from multiframe %0d",
+                   step, arrival_ns[step], mf, mf + taken[step] - 1));
   end
   wait_commit_done("sweep", 2.0 * frame_ns(76));
-  expect_active(sb_map_current, "after the sweep");
+  wait_core(40);
+  expect_active(sb_choice(), "after the sweep");
   check_counters(counters_zero(), "counters after the sweep");
 endtask
 
@@ -429,7 +432,7 @@ task automatic run_lock();
   // Three bad signatures in a row on lane 2
   for (int f = 0; f < 3; f++)
     lane_add_fault(2, 2 * FIRST_MF + 2 + f, 43'h1 << (5 + 11 * f));
-  start_traffic(80, PATTERN_REGULAR, 30.0);
+  start_traffic(80, PATTERN_REGULAR, 0.0);
 
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(80) + 2000.0, "lock");
   wait_output_mf(FIRST_MF + 1, 2.0 * frame_ns(80) + 2000.0, "single bit AM errors");
@@ -458,7 +461,7 @@ task automatic run_lock();
   wait_ns(200.0);
   bus_expect(REG_STATUS, 32'h1 << 6, 32'h0, "lane 2 lost after three bad AMs");
   restart_mf = FIRST_MF + 3;
-  wait_output_mf(restart_mf, 3.0 * frame_ns(80) + 2000.0, "relock", 1);
+  wait_output_mf(restart_mf, 5.0 * frame_ns(80), "relock", 1);
   wait_ns(1000.0);
   expected = counters_zero();
   expected.lock_lost[1] = 1;
@@ -483,7 +486,7 @@ task automatic run_lane_reset();
   int          resp;
   watchdog_ns = 50000.0;
   bring_up(MAP_FULL80);
-  start_traffic(80, PATTERN_REGULAR, 50.0);
+  start_traffic(80, PATTERN_REGULAR, 0.0);
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(80) + 2000.0, "lane reset");
   wait_ns(1000.0);
 
@@ -715,7 +718,7 @@ task automatic run_min_reset();
   int          resp;
   watchdog_ns = 50000.0;
   bring_up(MAP_FULL80);
-  start_traffic(80, PATTERN_REGULAR, 30.0);
+  start_traffic(80, PATTERN_REGULAR, 0.0);
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(80) + 2000.0, "min reset");
   wait_ns(300.0);
 

@@ -241,7 +241,7 @@ task automatic sb_sample(input logic [127:0] data [4], input logic [3:0] valid,
     if (!sb_alive[c])
       continue;
     expected_slot(sb_cand[c], sb_slot, sb_k[c], exp_fill, ks, used);
-    agrees[c] = exp_fill == fill && sb_k[c] < MULTIFRAME_WORDS;
+    agrees[c] = exp_fill == fill && sb_k[c] + used <= MULTIFRAME_WORDS;
     if (agrees[c] && chosen < 0)
       chosen = c;
   end
