@@ -194,8 +194,9 @@ into a chain, which leave the count of inversions odd or even as listed.
 6. Hand-off views
 =================
 
-The views below are built by ``make lane-views`` and ``make lane-place``
-into ``build/fxr_lane/``. The top's flow reads them from there.
+The views below are built by ``make lane-views`` (from the partition with
+its clock trees) and ``make lane-place`` into ``build/fxr_lane/``. The
+top's flow reads them from there.
 
 ===============================  ==========================================
 File                             Contents
@@ -214,5 +215,4 @@ File                             Contents
 Each timing view is written in a session of its own, from the constraints
 without the input driver (``FXR_VIEW`` set), because the driver would
 count into every arc. Until the partition is routed, the views rest on
-estimated wires and ideal clocks, so every top-level figure that uses them
-is an estimate.
+estimated wires, so every top-level figure that uses them is an estimate.

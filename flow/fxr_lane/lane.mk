@@ -170,16 +170,17 @@ lane-check: $(LANE_BUILD)/5_place.def
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# Abstract and timing views of the placed partition, one corner a session.
-# Until the partition is routed they rest on estimated wires and ideal
-# clocks, and every top figure that uses them is an estimate.
+# Abstract and timing views of the partition with its clock trees, one
+# corner a session. Until the partition is routed they rest on estimated
+# wires, and every top figure that uses them is an estimate.
 LANE_VIEW_LIBS_slow    = $(KIT_LIBS_SS)
 LANE_VIEW_LIBS_typical = $(KIT_LIBS_TT)
 LANE_VIEW_LIBS_fast    = $(KIT_LIBS_FF)
 
-$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
+$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
 	$(call layout,$(LANE_FLOW)/views.tcl,$(LANE_LOGS)/views_$*.log,$(LANE_ENV) \
-	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD))
+	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD) \
+	  FLOW_CLOCKS_BUILT=1)
 
 $(LANE_BUILD)/fxr_lane.lef: $(LANE_BUILD)/fxr_lane_slow.lib
 	@test -f $@
