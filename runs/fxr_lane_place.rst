@@ -103,5 +103,6 @@ find the counterexample itself, even with the resets named.
 No clock tree was built, so hold slack, the capture spread, insertion and
 skew, and the port budgets against the mean clock arrival are not yet
 meaningful. Routing, extraction and the fast corner were not run, so the
-timing views given to the top are estimates. Sign-off's early checks pass on
-this DEF (PARTIAL, nothing failing).
+timing views given to the top are estimates. On this DEF sign-off's early
+checks pass (PARTIAL, nothing failing), and so do its lock, design, bench,
+size, structure, equiv, rtl and crossings checks.
