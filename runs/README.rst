@@ -1,10 +1,22 @@
+=====================================================
+Dombay-FXR runs
+=====================================================
+
+1. Table of runs
+================
+
+Each run that decided something is listed below, with its record. Slacks
+are at the slow corner with 5% OCV and uncertainty. Until a clock tree is
+built, hold is taken with ideal clocks and says little. WNS is the worst
+setup slack over all path groups, outputs and bounded crossings included.
+
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC         Cell area um2
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 ``fxr_lane_depth.rst``  synthesis    n/a     n/a     n/a      n/a       not routed  1,790
 ``fxr_lane_place.rst``  placed       179.4   0.0     18.1     0.097     not routed  2,119
 ``fxr_lane_cts.rst``    clock trees  258.7   0.0     14.3     0.097     not routed  2,159
-``fxr_top_place.rst``   placed       156.2   0.0     35.7     n/a       not routed  3,112
+``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end.
