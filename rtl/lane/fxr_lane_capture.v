@@ -28,14 +28,13 @@ module fxr_lane_capture (
     data_q <= lane_data;
   end
 
-  // Valid flop on the ungated clock
+  // Valid flop on the ungated clock. It has no reset, like the data flops,
+  // so no reset gate sits in front of it and all 161 inputs see the same
+  // path. The FIFO masks its write enable with the lane reset instead.
   reg valid_q;
 
   always @(posedge lclk) begin
-    if (lane_rst)
-      valid_q <= 1'b0;
-    else
-      valid_q <= lane_valid;
+    valid_q <= lane_valid;
   end
 
   assign cap_data  = data_q;
