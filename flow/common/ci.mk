@@ -1,0 +1,28 @@
+# ============================================================================
+# ci.mk : checks run on every landing
+# ============================================================================
+
+include formal/formal.mk
+
+CI_OUT := $(BUILD)/signoff
+
+# Partition views are not built in CI, so the top's early run judges no
+# partition paths
+CI_TOP_NO_VIEWS := -D lane_lef=$(BUILD)/none/fxr_lane.lef \
+                   -D lane_lib=$(BUILD)/none/fxr_lane \
+                   -D lane_gds=$(BUILD)/none/fxr_lane.gds
+
+.PHONY: ci ci-function ci-early
+
+# Function of both levels from the sources
+ci-function:
+	signoff run signoff/fxr_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fxr_lane-function
+	signoff run signoff/fxr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fxr_top-function
+
+# Constraints of both levels: the placed partition and the synthesized top
+ci-early: lane-place top-synth
+	signoff run signoff/fxr_lane.toml --early $(LANE_BUILD)/5_place.def --out $(CI_OUT)/ci-fxr_lane-early
+	signoff run signoff/fxr_top.toml --early $(TOP_SYNTH)/fxr_top.v $(CI_TOP_NO_VIEWS) --out $(CI_OUT)/ci-fxr_top-early
+
+ci: formal ci-function ci-flow ci-early
+	@echo "ci: every step passed"
