@@ -12,11 +12,13 @@ CI_TOP_NO_VIEWS := -D lane_lef=$(BUILD)/none/fxr_lane.lef \
                    -D lane_lib=$(BUILD)/none/fxr_lane \
                    -D lane_gds=$(BUILD)/none/fxr_lane.gds
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function-lane ci-function-top ci-early
 
 # Function of both levels from the sources
-ci-function:
+ci-function-lane:
 	signoff run signoff/fxr_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fxr_lane-function
+
+ci-function-top:
 	signoff run signoff/fxr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fxr_top-function
 
 # Constraints of both levels: the placed partition and the synthesized top
@@ -24,5 +26,5 @@ ci-early: lane-place top-synth
 	signoff run signoff/fxr_lane.toml --early $(LANE_BUILD)/5_place.def --out $(CI_OUT)/ci-fxr_lane-early
 	signoff run signoff/fxr_top.toml --early $(TOP_SYNTH)/fxr_top.v $(CI_TOP_NO_VIEWS) --out $(CI_OUT)/ci-fxr_top-early
 
-ci: formal ci-function ci-flow ci-early
+ci: formal ci-function-lane ci-function-top ci-flow ci-early
 	@echo "ci: every step passed"
