@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : Dombay-FXR build, from RTL to placed layout
+# Makefile : Dombay-FXR build, from RTL to GDS and sign-off
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -44,17 +44,25 @@ include $(sort $(wildcard flow/*/*.mk))
 .PHONY: help
 help:
 	@echo "Partition fxr_lane:"
-	@echo "  make lane-synth      synthesis at the slow corner"
-	@echo "  make lane-floorplan  outline, pins, strips, taps and power grid"
-	@echo "  make lane-place      scan swap, placement, scan stitch, DEF"
-	@echo "  make lane-timing     placed timing at the slow corner"
-	@echo "  make lane-check      floorplan and scan targets of the placed design"
-	@echo "  make lane-eq         equivalence of the placed netlist with the RTL"
-	@echo "  make lane-early      sign-off's early checks on the placed DEF"
-	@echo "  make lane-image      picture of the placed partition"
-	@echo "  make ci-flow         placement, checks and equivalence for CI"
+	@echo "  make lane-synth          synthesis at the slow corner"
+	@echo "  make lane-floorplan      outline, pins, strips, taps and power grid"
+	@echo "  make lane-place          scan swap, placement, scan stitch, DEF"
+	@echo "  make lane-timing         placed timing at the slow corner"
+	@echo "  make lane-check          floorplan and scan targets of the placed design"
+	@echo "  make lane-eq             equivalence of the placed netlist with the RTL"
+	@echo "  make lane-early          sign-off's early checks on the placed DEF"
+	@echo "  make lane-image          picture of the placed partition"
+	@echo "  make lane-cts            clock trees, repair at the slow and fast corners"
+	@echo "  make lane-route          global and detailed routing, filler, final DEF"
+	@echo "  make lane-final-timing   extracted timing by mode and corner, clock figures"
+	@echo "  make lane-gds            GDS with the kit's cells merged"
+	@echo "  make lane-views          LEF abstract and Liberty views of the routed partition"
+	@echo "  make lane-handoff        hand-off set in build/handoff/fxr_lane"
+	@echo "  make lane-routed-image   picture of the routed partition"
+	@echo "  make lane-signoff        partition from its sources to GDS, then the whole sign-off"
+	@echo "  make ci-flow             placement, checks and equivalence for CI"
 	@echo "Top fxr_top:"
-	@echo "  make top-synth       synthesis of the top at the slow corner"
+	@echo "  make top-synth           synthesis of the top at the slow corner"
 
 # ----------------------------------------------------------------------------
 # Top synthesis

@@ -44,6 +44,8 @@ set pins_east [concat \
 # ----------------------------------------------------------------------------
 set strip_clock      lclk
 set strip_region     lane_strip
+# Registers whose read multiplexer stands in the strip with them
+set strip_read_sources {u_fifo.g_entry*}
 set capture_ports    [concat [fxr::bus_bits lane_data 160] lane_valid]
 set capture_columns  2
 set port_buffer      BUFx2_ASAP7_75t_R
@@ -83,7 +85,22 @@ set place_density     0.65
 set cts_wire_layer    M5
 set cts_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set cts_max_skew      40
+set cts_setup_margin  20
 set cts_hold_margin   10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+# Signals from M2 up, with pin access on M1; M6 also holds the supply pins.
+set grt_adjustment    0.25
+set grt_setup_margin  15
+set grt_hold_margin   8
+set route_iterations  64
+# Each flavour's own, since a row takes the well implants of its cells
+set fill_masters      {}
+foreach flavour {R L SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # ----------------------------------------------------------------------------
 # Scan

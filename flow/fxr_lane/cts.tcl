@@ -2,7 +2,62 @@
 # cts.tcl : fxr_lane clock trees and repair behind them
 # ============================================================================
 
+set flow_late_sdc 1
 source $env(FLOW_COMMON)/setup.tcl
+source $env(FLOW_BLOCK)/corners.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Lane strip
+# ----------------------------------------------------------------------------
+# The strip fences out every cell that is not its member, so the trees'
+# buffers and later repair cells would stand east of it, far from the
+# registers that they drive. Its registers are placed and its columns fixed
+# by now, so the fence is taken away.
+set region [$block findRegion $strip_region]
+foreach group [$region getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $region
+
+# ----------------------------------------------------------------------------
+# Capture port buffers
+# ----------------------------------------------------------------------------
+# Each capture flop's port buffer must drive that flop alone. lane_valid
+# also feeds the data gate's enable term, which placement puts far east, and
+# that wire made valid 28 ps later than the data bits. Such loads move
+# behind a buffer of their own beside the port buffer.
+set side_buffers {}
+foreach port $capture_ports flop [fxr::port_flops $capture_ports] {
+  set driver [fxr::port_buffer $port]
+  set net [[$driver findITerm Y] getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $flop} {
+      lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $others]} {
+    continue
+  }
+  set name [string map {[ _ ] _} $port]_side
+  set side_buffer [insert_buffer -buffer_cell $port_buffer -load_pins $others \
+    -buffer_name $name -net_name $name]
+  set_dont_touch $side_buffer
+  set inst [$block findInst [get_full_name $side_buffer]]
+  set box  [$driver getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+  lappend side_buffers $inst
+}
+puts "capture port buffers: [llength $side_buffers] split"
+
+# Repair moves cells for wire, so the new buffers are held where they land
+detailed_placement
+foreach inst $side_buffers {
+  $inst setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -16,10 +71,10 @@ set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
-# Repair and legalize
+# Repair and legalize, slow and fast corners
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
@@ -28,8 +83,10 @@ check_placement -verbose
 # Results
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-set clock_report_file $env(FLOW_REPORTS)/clocks_6_cts.txt
-source $env(FLOW_COMMON)/clock_report.tcl
+report_clock_skew -corner slow -digits 1
+report_clock_skew -hold -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 set stage [file rootname $env(FLOW_OUT)]
 write_db      $env(FLOW_OUT)

@@ -69,22 +69,64 @@ foreach bterm [$block getBTerms] {
 # The lclk registers (capture flops, FIFO entries, write pointer and their
 # clock gates) are held in a strip along the west edge, so that the lane
 # tree stays short and apart from core_clk logic. Its width follows the
-# FIFO depth through the area of these cells at the starting utilization.
+# FIFO depth through the area of these cells and the read multiplexer at
+# the starting utilization.
 set lane_insts   [fxr::domain_insts $strip_clock]
-set strip_area   [fxr::cell_area_um2 $lane_insts]
+
+# The FIFO's read multiplexer joins the strip, so that the entries of a bit
+# meet beside them and only the multiplexer's outputs cross to the core
+# logic. Left outside, every entry's word ran to the strip's east edge, and
+# global routing overflowed the horizontal layers there.
+proc read_cone {sources} {
+  set cone  {}
+  set front $sources
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          if {[$load isOutputSignal] || [fxr::is_register $cell] || [fxr::is_clock_gate $cell]
+              || [dict exists $cone [$cell getName]]} {
+            continue
+          }
+          dict set cone [$cell getName] $cell
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $cone]
+}
+
+set read_sources {}
+foreach inst $lane_insts {
+  foreach pattern $strip_read_sources {
+    if {[fxr::is_register $inst] && [string match $pattern [$inst getName]]} {
+      lappend read_sources $inst
+      break
+    }
+  }
+}
+set read_insts [read_cone $read_sources]
+set strip_area [expr {[fxr::cell_area_um2 $lane_insts] + [fxr::cell_area_um2 $read_insts]}]
 set strip_width  [fxr::snap [expr {$strip_area / ($fp_utilization * $core_height)}] $fp_site_width]
 set strip_x0     $fp_margin_x
 set strip_x1     [expr {$fp_margin_x + $strip_width}]
 
-# Inclusive region: lclk cells stay inside, and the FIFO's read multiplexer
-# may still move in beside the entries that it reads.
+# The region fences the strip for placement: its members stay inside and
+# every other cell stays out.
 set region [odb::dbRegion_create $block $strip_region]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
   [fxr::dbu $strip_x0] [fxr::dbu $fp_margin_y] \
   [fxr::dbu $strip_x1] [fxr::dbu [expr {$fp_margin_y + $core_height}]]
 set group [odb::dbGroup_create $region $strip_region]
-foreach inst $lane_insts {
+foreach inst [concat $lane_insts $read_insts] {
   $group addInst $inst
 }
 
@@ -111,7 +153,8 @@ fxr::write_report $env(FLOW_REPORTS)/floorplan.txt [join [list \
   [format "%-28s %10.3f" "die width um" $die_width] \
   [format "%-28s %10.3f" "die height um" $die_height] \
   [format "%-28s %10d" "lclk registers and gates" [llength $lane_insts]] \
-  [format "%-28s %10.1f" "lclk cell area um2" $strip_area] \
+  [format "%-28s %10d" "read multiplexer cells" [llength $read_insts]] \
+  [format "%-28s %10.1f" "strip cell area um2" $strip_area] \
   [format "%-28s %10.3f" "lane strip width um" $strip_width] \
   ] "\n"]
 

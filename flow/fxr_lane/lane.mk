@@ -1,5 +1,5 @@
 # ============================================================================
-# lane.mk : partition fxr_lane from synthesis to placed DEF
+# lane.mk : partition fxr_lane from synthesis to GDS and sign-off
 # ============================================================================
 
 LANE_BUILD := $(BUILD)/fxr_lane
@@ -58,12 +58,18 @@ LANE_ENV = FLOW_DESIGN=fxr_lane FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(LANE_FLOW) 
   FLOW_CONFIG=$(LANE_FLOW)/config.tcl FLOW_SDC=$(LANE_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS)' \
   FLOW_LIBS='$(KIT_LIBS_SS)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
-  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS) FLOW_RESET_NETS='$(LANE_RESET_NETS)' 
+  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS) FLOW_RESET_NETS='$(LANE_RESET_NETS)' \
+  FLOW_RCX_RULES='$(KIT_RCX_RULES)'
 
-# $(call lane_stage,NAME,INPUT,SCRIPT)
+# Stages from the clock trees on time the slow and the fast corner in one
+# session: the common setup then reads no Liberty, and corners.tcl does.
+LANE_CORNER_ENV = $(LANE_ENV) FLOW_LIBS= FLOW_DONT_USE= FLOW_LIBS_SLOW='$(KIT_LIBS_SS)' \
+  FLOW_LIBS_FAST='$(KIT_LIBS_FF)' FLOW_CORNER_DONT_USE='$(LAYOUT_DONT_USE)'
+
+# $(call lane_stage,NAME,INPUT,SCRIPT[,ENVIRONMENT])
 define lane_stage
 @mkdir -p $(LANE_REPORTS)
-$(call layout,$(3),$(LANE_LOGS)/$(1).log,$(LANE_ENV) FLOW_IN=$(2) FLOW_OUT=$(LANE_BUILD)/$(1).odb)
+$(call layout,$(3),$(LANE_LOGS)/$(1).log,$(or $(4),$(LANE_ENV)) FLOW_IN=$(2) FLOW_OUT=$(LANE_BUILD)/$(1).odb)
 endef
 
 $(LANE_BUILD)/%.sha: FORCE
@@ -102,10 +108,10 @@ $(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v: $(LANE_BUILD)/5_place.odb
 lane-place: $(LANE_BUILD)/5_place.def
 
 # Clock trees, beyond the placement that CI checks
-LANE_STAGE_FILES_6_cts := $(LANE_FLOW)/cts.tcl $(FLOW_LIB)/clock_report.tcl
+LANE_STAGE_FILES_6_cts := $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/corners.tcl $(FLOW_LIB)/clock_report.tcl
 
 $(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/6_cts.sha
-	$(call lane_stage,6_cts,$<,$(LANE_FLOW)/cts.tcl)
+	$(call lane_stage,6_cts,$<,$(LANE_FLOW)/cts.tcl,$(LANE_CORNER_ENV))
 
 $(LANE_BUILD)/6_cts.def $(LANE_BUILD)/6_cts.v: $(LANE_BUILD)/6_cts.odb
 	@test -f $@
@@ -113,10 +119,79 @@ $(LANE_BUILD)/6_cts.def $(LANE_BUILD)/6_cts.v: $(LANE_BUILD)/6_cts.odb
 $(LANE_REPORTS)/timing_6_cts.txt: $(LANE_BUILD)/6_cts.odb $(FLOW_LIB)/timing.tcl
 	$(call layout,$(FLOW_LIB)/timing.tcl,$(LANE_LOGS)/timing_6_cts.log,$(LANE_ENV) FLOW_IN=$< FLOW_CLOCKS_BUILT=1)
 
+LANE_CLOCK_TCL := $(LANE_FLOW)/clocks.tcl $(FLOW_LIB)/clock_report.tcl
+
+$(LANE_REPORTS)/clocks_6_cts.txt: $(LANE_BUILD)/6_cts.odb $(LANE_CLOCK_TCL)
+	$(call layout,$(LANE_FLOW)/clocks.tcl,$(LANE_LOGS)/clocks_6_cts.log,$(LANE_ENV) \
+	  FLOW_IN=$< FLOW_CLOCKS_BUILT=1 FLOW_CLOCK_REPORT=$@)
+
 .PHONY: lane-cts
-lane-cts: $(LANE_REPORTS)/timing_6_cts.txt
+lane-cts: $(LANE_REPORTS)/timing_6_cts.txt $(LANE_REPORTS)/clocks_6_cts.txt
 	@cat $(LANE_REPORTS)/clocks_6_cts.txt
 	@sed -n '1,11p' $<
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+# The router runs on ROUTE_THREADS, the other stages on THREADS.
+ROUTE_THREADS ?= 8
+
+LANE_STAGE_FILES_7_grt    := $(LANE_FLOW)/grt.tcl $(LANE_FLOW)/corners.tcl
+LANE_STAGE_FILES_8_route  := $(LANE_FLOW)/route.tcl $(LANE_FLOW)/corners.tcl
+LANE_STAGE_FILES_9_final  := $(LANE_FLOW)/finish.tcl $(LANE_FLOW)/corners.tcl
+
+$(LANE_BUILD)/7_grt.odb: $(LANE_BUILD)/6_cts.odb $(LANE_BUILD)/7_grt.sha
+	$(call lane_stage,7_grt,$<,$(LANE_FLOW)/grt.tcl,$(LANE_CORNER_ENV))
+
+$(LANE_BUILD)/8_route.odb: override THREADS = $(ROUTE_THREADS)
+$(LANE_BUILD)/8_route.odb: $(LANE_BUILD)/7_grt.odb $(LANE_BUILD)/8_route.sha
+	$(call lane_stage,8_route,$<,$(LANE_FLOW)/route.tcl,$(LANE_CORNER_ENV))
+
+$(LANE_BUILD)/9_final.odb: $(LANE_BUILD)/8_route.odb $(LANE_BUILD)/9_final.sha
+	$(call lane_stage,9_final,$<,$(LANE_FLOW)/finish.tcl,$(LANE_CORNER_ENV))
+
+$(LANE_BUILD)/9_final.def $(LANE_BUILD)/9_final.v $(LANE_BUILD)/9_final.spef: $(LANE_BUILD)/9_final.odb
+	@test -f $@
+
+.PHONY: lane-route
+lane-route: $(LANE_BUILD)/9_final.def
+
+# Extracted timing of the final layout, one mode a session
+$(LANE_REPORTS)/timing_final_%.txt: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/report.tcl
+	$(call layout,$(LANE_FLOW)/report.tcl,$(LANE_LOGS)/report_$*.log,$(LANE_CORNER_ENV) \
+	  FLOW_IN=$< FLOW_SPEF=$(LANE_BUILD)/9_final.spef FLOW_MODE=$*)
+
+$(LANE_REPORTS)/clocks_final.txt: $(LANE_BUILD)/9_final.odb $(LANE_CLOCK_TCL)
+	$(call layout,$(LANE_FLOW)/clocks.tcl,$(LANE_LOGS)/clocks_final.log,$(LANE_ENV) \
+	  FLOW_IN=$< FLOW_SPEF=$(LANE_BUILD)/9_final.spef FLOW_CLOCKS_BUILT=1 FLOW_CLOCK_REPORT=$@)
+
+.PHONY: lane-final-timing
+lane-final-timing: $(LANE_REPORTS)/timing_final_func.txt $(LANE_REPORTS)/timing_final_shift.txt \
+  $(LANE_REPORTS)/clocks_final.txt
+	@for mode in func shift; do sed -n '1,7p' $(LANE_REPORTS)/timing_final_$$mode.txt; done
+	@sed -n '1,6p' $(LANE_REPORTS)/clocks_final.txt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout streams the final DEF and merges the kit's cell layouts. The
+# technology file names its LEFs relative to the DEF's folder, so it is
+# written there.
+LANE_GDS     := $(LANE_BUILD)/fxr_lane.gds
+LANE_KIT_GDS := $(foreach tag,$(KIT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(LANE_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(LANE_BUILD) > $(LANE_LOGS)/klayout_tech.log 2>&1
+
+$(LANE_GDS): $(LANE_BUILD)/9_final.def $(LANE_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=fxr_lane -rd in_def=$< -rd in_files='$(LANE_KIT_GDS)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_LOGS)/gds.log 2>&1 || { tail -20 $(LANE_LOGS)/gds.log; exit 1; }
+	@! grep -q ERROR $(LANE_LOGS)/gds.log || { grep ERROR $(LANE_LOGS)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: lane-gds
+lane-gds: $(LANE_GDS)
 
 # ----------------------------------------------------------------------------
 # Placed timing
@@ -168,25 +243,42 @@ lane-check: $(LANE_BUILD)/5_place.def
 	  | grep -E '^(PASS|FAIL)|CHECK'
 
 # ----------------------------------------------------------------------------
-# Views for the top
+# Views for the top and the hand-off set
 # ----------------------------------------------------------------------------
-# Abstract and timing views of the partition with its clock trees, one
-# corner a session. Until the partition is routed they rest on estimated
-# wires, and every top figure that uses them is an estimate.
+# Abstract and timing views of the routed partition on its extracted
+# parasitics, one corner a session.
 LANE_VIEW_LIBS_slow    = $(KIT_LIBS_SS)
 LANE_VIEW_LIBS_typical = $(KIT_LIBS_TT)
 LANE_VIEW_LIBS_fast    = $(KIT_LIBS_FF)
 
-$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
+$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
 	$(call layout,$(LANE_FLOW)/views.tcl,$(LANE_LOGS)/views_$*.log,$(LANE_ENV) \
-	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD) \
-	  FLOW_CLOCKS_BUILT=1)
+	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(LANE_BUILD)/9_final.spef \
+	  FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
 
 $(LANE_BUILD)/fxr_lane.lef: $(LANE_BUILD)/fxr_lane_slow.lib
 	@test -f $@
 
 .PHONY: lane-views
 lane-views: $(LANE_BUILD)/fxr_lane.lef $(LANE_BUILD)/fxr_lane_typical.lib $(LANE_BUILD)/fxr_lane_fast.lib
+
+# Constraints of each mode as the final layout reads them
+$(LANE_BUILD)/fxr_lane_%.sdc: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/write_sdc.tcl $(LANE_SDC)
+	$(call layout,$(LANE_FLOW)/write_sdc.tcl,$(LANE_LOGS)/sdc_$*.log,$(LANE_ENV) \
+	  FLOW_IN=$< FLOW_MODE=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
+
+LANE_HANDOFF       := $(BUILD)/handoff/fxr_lane
+LANE_HANDOFF_FILES := fxr_lane.gds fxr_lane.lef fxr_lane_slow.lib fxr_lane_typical.lib \
+  fxr_lane_fast.lib fxr_lane_func.sdc fxr_lane_shift.sdc
+
+.PHONY: lane-handoff
+lane-handoff: $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_BUILD)/9_final.v $(LANE_BUILD)/9_final.spef
+	@mkdir -p $(LANE_HANDOFF)
+	cp $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_HANDOFF)/
+	cp $(LANE_BUILD)/9_final.v $(LANE_HANDOFF)/fxr_lane.v
+	cp $(LANE_BUILD)/9_final.spef $(LANE_HANDOFF)/fxr_lane.spef
+	cp $(LANE_REPORTS)/scan_chains.txt $(LANE_HANDOFF)/
+	@ls -l $(LANE_HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Early sign-off, picture and CI
@@ -207,6 +299,25 @@ $(LANE_REPORTS)/placed.png: $(LANE_BUILD)/5_place.def scripts/layout_image.py
 
 .PHONY: lane-image
 lane-image: $(LANE_REPORTS)/placed.png
+
+# Routing layers M2 to M6 of the final layout
+$(LANE_REPORTS)/routed.png: $(LANE_GDS) $(LANE_FLOW)/routed_image.py
+	IMAGE_GDS=$< IMAGE_PNG=$@ klayout -zz -r $(LANE_FLOW)/routed_image.py
+
+.PHONY: lane-routed-image
+lane-routed-image: $(LANE_REPORTS)/routed.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The partition from its sources to GDS and the hand-off set, then the whole
+# sign-off in a folder of its own. Its verdict is the last line.
+LANE_SIGNOFF := $(BUILD)/signoff/fxr_lane
+SIGNOFF_JOBS ?= 4
+
+.PHONY: lane-signoff
+lane-signoff: lane-handoff lane-final-timing
+	signoff run signoff/fxr_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF)
 
 # Placement, floorplan and scan check, placed timing and equivalence: what
 # CI runs on every landing, in a few minutes.

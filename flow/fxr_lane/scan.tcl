@@ -173,14 +173,79 @@ foreach inst [$block getInsts] {
   }
 }
 
-set entry_x0 [expr {$flop_x0 + $capture_columns * $flop_width}]
+# Upright supply straps, whose via stacks reach down to the rails
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Pins that the router reaches within a small span of the flop (SE runs
+# over nearly the whole cell and is left out)
+set flop_master [[lindex [lindex $entries 0 0] 0] getMaster]
+set pin_spans {}
+foreach mterm [$flop_master getMTerms] {
+  set box [$mterm getBBox]
+  if {[$mterm getSigType] eq "SIGNAL" && [$box getDX] < [$flop_master getWidth] / 2} {
+    lappend pin_spans [list [$box xMin] [$box xMax]]
+  }
+}
+
+# True if a strap's vias would stand over a pin of a pair starting at x
+proc pair_blocked {x} {
+  global straps pin_spans flop_width capture_columns
+  set margin [fxr::dbu 0.05]
+  for {set half 0} {$half < $capture_columns} {incr half} {
+    foreach span $pin_spans {
+      set pin_x0 [expr {$x + $half * $flop_width + [lindex $span 0] - $margin}]
+      set pin_x1 [expr {$x + $half * $flop_width + [lindex $span 1] + $margin}]
+      foreach strap $straps {
+        if {$pin_x0 < [lindex $strap 1] && $pin_x1 > [lindex $strap 0]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The pairs are spread evenly over the strip, and the gaps between them
+# hold the read multiplexer beside the entries that it reads. A pair moves
+# by whole sites, never past half its gap, until no strap stands over the
+# flops' data and clock pins, which the router could not reach there.
+set strip_box   [lindex [[$block findRegion $strip_region] getBoundaries] 0]
+set site_width  [fxr::dbu $fp_site_width]
+set entry_x0    [expr {$flop_x0 + $capture_columns * $flop_width}]
+set entry_pitch [expr {([$strip_box xMax] - $entry_x0) / max(1, [llength $entries])}]
+set entry_pitch [expr {max($capture_columns * $flop_width, $entry_pitch / $site_width * $site_width)}]
+set max_shift   [expr {($entry_pitch - $capture_columns * $flop_width) / 2 / $site_width}]
 set cursor   {}
 set column   0
+set blocked  0
 foreach members $entries {
+  set pair_x [expr {$entry_x0 + $column * $entry_pitch}]
+  for {set step 0} {$step <= $max_shift} {incr step} {
+    if {![pair_blocked [expr {$pair_x + $step * $site_width}]]} {
+      set pair_x [expr {$pair_x + $step * $site_width}]
+      break
+    }
+    if {![pair_blocked [expr {$pair_x - $step * $site_width}]]} {
+      set pair_x [expr {$pair_x - $step * $site_width}]
+      break
+    }
+  }
+  if {$step > $max_shift} {
+    incr blocked
+  }
   foreach pair $members {
     lassign $pair flop source
     lassign [dict get $slot $source] row_index half
-    set x [expr {$entry_x0 + ($column + $half) * $flop_width}]
+    set x [expr {$pair_x + $half * $flop_width}]
     if {[dict exists $cursor $row_index]} {
       set x [expr {max($x, [dict get $cursor $row_index])}]
     }
@@ -195,9 +260,12 @@ foreach members $entries {
     place_fixed $flop [lindex $rows $row_index] $x
     dict set cursor $row_index [expr {$x + [[$flop getMaster] getWidth]}]
   }
-  incr column $capture_columns
+  incr column
 }
 
-puts "FIFO entry columns: [llength $entries] entries"
+puts "FIFO entry columns: [llength $entries] entries, [format %.3f [fxr::um $entry_pitch]] um apart, $blocked under a strap"
+if {$blocked} {
+  error "scan: $blocked FIFO entries have a strap over their pins"
+}
 
 write_db $env(FLOW_OUT)

@@ -3,11 +3,12 @@
 # ============================================================================
 
 # One corner a session, since a session with several gives every view the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. The constraints leave out the input
+# driver, which would count into every arc (FXR_VIEW).
 set ::FXR_VIEW 1
 source $env(FLOW_COMMON)/setup.tcl
 
-estimate_parasitics -placement
+read_spef $env(FLOW_SPEF)
 
 set corner $env(FLOW_CORNER)
 write_timing_model -library_name fxr_lane_$corner $env(FLOW_VIEWS)/fxr_lane_$corner.lib
