@@ -6,12 +6,15 @@ include = "signoff/fxr_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# The netlist and the partition's views, which a run can point elsewhere
-# with -D
+# The netlist, the layout and the partition's views, which a run can point
+# elsewhere with -D
 [vars]
 top_synth = "build/synth/fxr_top/fxr_top.v"
+top_def   = "build/fxr_top/10_final.def"
+top_gds   = "build/fxr_top/fxr_top.gds"
 lane_lef  = "build/fxr_lane/fxr_lane.lef"
 lane_lib  = "build/fxr_lane/fxr_lane"
+lane_gds  = "build/fxr_lane/fxr_lane.gds"
 
 # ============================================================================
 # Modes
@@ -33,7 +36,8 @@ vars = { FXR_MODE = "shift" }
 
 [files]
 synth = "$top_synth"
-def   = "build/fxr_top/5_place.def"
+def   = "$top_def"
+gds   = "$top_gds"
 
 # ============================================================================
 # Macros
@@ -46,6 +50,7 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "fxr_lane"
 lef  = "$lane_lef"
+gds  = "$lane_gds"
 lib  = { slow = "${lane_lib}_slow.lib", typical = "${lane_lib}_typical.lib", fast = "${lane_lib}_fast.lib" }
 
 # ============================================================================

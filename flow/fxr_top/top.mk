@@ -67,6 +67,98 @@ top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-place: $(TOP_BUILD)/5_place.def
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# These stages time hold at the fast corner as well, with the partition's
+# fast view, and extracted stages read the kit's extraction rules.
+TOP_LANE_FAST_LIB ?= $(BUILD)/fxr_lane/fxr_lane_fast.lib
+
+TOP_BACK_ENV = $(TOP_ENV) FLOW_FAST_LIBS='$(KIT_LIBS_FF) $(SRAM_LIB) $(TOP_LANE_FAST_LIB)' \
+  FLOW_RCX_RULES=$(KIT_RCX_RULES) FLOW_CTS_OPTIONS='$(TOP_CTS_OPTIONS)'
+
+# Options that the layout tool takes beyond OpenROAD's, kept apart here
+# until tools.mk carries them: the tree builder otherwise spends skew on
+# timing without a bound
+TOP_CTS_OPTIONS ?= -max_skew 20
+
+TOP_BACK_TCL := $(TOP_FLOW)/backend.tcl
+
+# $(call top_back_stage,NAME,INPUT,SCRIPT)
+define top_back_stage
+@mkdir -p $(TOP_REPORTS)
+$(call layout,$(3),$(TOP_LOGS)/$(1).log,$(TOP_BACK_ENV) FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1).odb)
+endef
+
+TOP_STAGE_FILES_6_cts      = $(TOP_FLOW)/cts.tcl $(TOP_BACK_TCL) $(TOP_LANE_FAST_LIB)
+TOP_STAGE_FILES_7_grt      = $(TOP_FLOW)/grt.tcl $(TOP_BACK_TCL)
+TOP_STAGE_FILES_8_route    = $(TOP_FLOW)/route.tcl $(TOP_BACK_TCL)
+TOP_STAGE_FILES_9_eco      = $(TOP_FLOW)/eco.tcl $(TOP_BACK_TCL)
+TOP_STAGE_FILES_10_final   = $(TOP_FLOW)/finish.tcl
+TOP_STAGE_SETTINGS_6_cts   = $(TOP_CTS_OPTIONS)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/6_cts.sha
+	$(call top_back_stage,6_cts,$<,$(TOP_FLOW)/cts.tcl)
+
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/7_grt.sha
+	$(call top_back_stage,7_grt,$<,$(TOP_FLOW)/grt.tcl)
+
+# The router takes eight threads
+$(TOP_BUILD)/8_route.odb: THREADS := 8
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb $(TOP_BUILD)/8_route.sha
+	$(call top_back_stage,8_route,$<,$(TOP_FLOW)/route.tcl)
+
+$(TOP_BUILD)/9_eco.odb: THREADS := 8
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/9_eco.sha
+	$(call top_back_stage,9_eco,$<,$(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/10_final.sha
+	$(call top_back_stage,10_final,$<,$(TOP_FLOW)/finish.tcl)
+
+$(TOP_BUILD)/10_final.def $(TOP_BUILD)/10_final.v: $(TOP_BUILD)/10_final.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The final DEF streamed with the kit's cells and the partition's own GDS.
+# The SRAM has no layout and stays an empty cell.
+TOP_LANE_GDS ?= $(BUILD)/fxr_lane/fxr_lane.gds
+KIT_GDS      := $(foreach tag,$(KIT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(TOP_BUILD)/fxr_top.gds: $(TOP_BUILD)/10_final.def $(TOP_LANE_GDS) $(TOP_FLOW)/stream.py
+	@STREAM_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' STREAM_DEF=$< STREAM_GDS=$@ \
+	  STREAM_CELLS='$(KIT_GDS) $(TOP_LANE_GDS)' STREAM_EMPTY='$(SRAM_NAME)' \
+	  STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r $(TOP_FLOW)/stream.py \
+	  > $(TOP_LOGS)/stream.log 2>&1 || { tail -20 $(TOP_LOGS)/stream.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+# Arrivals at the slow corner against the clock budgets, on any stage from
+# the tree on: make top-clocks TOP_CLOCK_STAGE=8_route
+TOP_CLOCK_STAGE ?= 6_cts
+
+$(TOP_REPORTS)/clocks_%.txt: $(TOP_BUILD)/%.odb $(TOP_FLOW)/clocks.tcl
+	$(call layout,$(TOP_FLOW)/clocks.tcl,$(TOP_LOGS)/clocks_$*.log,$(TOP_BACK_ENV) FLOW_IN=$<)
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-clocks
+top-cts: $(TOP_BUILD)/6_cts.odb
+	@sed -n '1,/^$$/p' $(TOP_REPORTS)/6_cts.txt
+
+top-grt: $(TOP_BUILD)/7_grt.odb
+	@sed -n '1,/^$$/p' $(TOP_REPORTS)/7_grt.txt
+
+top-route: $(TOP_BUILD)/9_eco.odb
+	@sed -n '1,/^$$/p' $(TOP_REPORTS)/9_eco.txt
+
+top-final: $(TOP_BUILD)/10_final.def
+
+top-gds: $(TOP_BUILD)/fxr_top.gds
+
+top-clocks: $(TOP_REPORTS)/clocks_$(TOP_CLOCK_STAGE).txt
+	@sed -n '1,/^$$/p' $<
+
+# ----------------------------------------------------------------------------
 # Placed timing
 # ----------------------------------------------------------------------------
 $(TOP_REPORTS)/timing_5_place.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.tcl
