@@ -9,8 +9,7 @@ CI_OUT := $(BUILD)/signoff
 # Partition views are not built in CI, so the top's early run judges no
 # partition paths
 CI_TOP_NO_VIEWS := -D lane_lef=$(BUILD)/none/fxr_lane.lef \
-                   -D lane_lib=$(BUILD)/none/fxr_lane \
-                   -D lane_gds=$(BUILD)/none/fxr_lane.gds
+                   -D lane_lib=$(BUILD)/none/fxr_lane
 
 .PHONY: ci ci-function-lane ci-function-top ci-early
 
