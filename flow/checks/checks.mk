@@ -1,0 +1,163 @@
+# ============================================================================
+# checks.mk : own sign-off checks of what sign-off leaves out
+# ============================================================================
+
+# Included ahead of the kit and level includes, so every variable here is
+# expanded late, in recipes.
+CHECK_BUILD   = $(BUILD)/checks
+CHECK_SCRIPTS = scripts/checks
+CHECK_STA    ?= sta
+CHECK_TOP    := fxr_top
+CHECK_BLOCK  := fxr_lane
+
+# ----------------------------------------------------------------------------
+# Final layouts
+# ----------------------------------------------------------------------------
+# Netlist, DEF and parasitics of each level as sign-off exports them. Point
+# CHECK_LANE_OUT or CHECK_TOP_OUT elsewhere, or name single files, to check
+# another layout.
+CHECK_LANE_OUT     ?= $(BUILD)/signoff/fxr_lane
+CHECK_TOP_OUT      ?= $(BUILD)/signoff/fxr_top
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_OUT)/layout/final.v
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_OUT)/layout/final.v
+CHECK_LANE_DEF     ?= $(CHECK_LANE_OUT)/layout/final.def
+CHECK_TOP_DEF      ?= $(CHECK_TOP_OUT)/layout/final.def
+CHECK_LANE_SPEF    ?= $(CHECK_LANE_OUT)/parasitics/CORNER.spef
+CHECK_TOP_SPEF     ?= $(CHECK_TOP_OUT)/parasitics/CORNER.spef
+CHECK_LANE_SYNTH   ?= $(BUILD)/synth/fxr_lane/fxr_lane.v
+CHECK_TOP_SYNTH    ?= $(BUILD)/synth/fxr_top/fxr_top.v
+
+# The partition's timing views, for the top timed alone
+CHECK_LANE_VIEW    ?= $(BUILD)/fxr_lane/fxr_lane_CORNER.lib
+CHECK_VIEW_NAME_SS := slow
+CHECK_VIEW_NAME_TT := typical
+CHECK_VIEW_NAME_FF := fast
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+# The kit's clock gate carries a when condition on its clock arc that the
+# timer reads as no edge once ENA or SE is held, which leaves the gated
+# registers without a clock. The checks read copies of the sequential
+# libraries without it, the same copies that sign-off times with.
+CHECK_LIB_DIR = $(CHECK_BUILD)/liberty
+check_seq_libs = $(filter %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(KIT_LIBS_$(1)))
+check_libs = $(filter-out $(call check_seq_libs,$(1)),$(KIT_LIBS_$(1))) \
+  $(addprefix $(CHECK_LIB_DIR)/,$(notdir $(call check_seq_libs,$(1)))) $(SRAM_LIB)
+
+.PHONY: check-liberty
+check-liberty:
+	@mkdir -p $(CHECK_LIB_DIR)
+	@for lib in $(call check_seq_libs,SS) $(call check_seq_libs,TT) $(call check_seq_libs,FF); do \
+	  copy=$(CHECK_LIB_DIR)/$$(basename $$lib); \
+	  [ -s $$copy ] && [ $$copy -nt $$lib ] && continue; \
+	  awk '/timing_type : combinational/ { clock_arc = 1; print; next } \
+	       clock_arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { clock_arc = 0; next } \
+	       { clock_arc = 0; print }' $$lib > $$copy.new && mv $$copy.new $$copy || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Timing sessions
+# ----------------------------------------------------------------------------
+CHECK_STA_ENV = CHECK_TOP=$(CHECK_TOP) CHECK_BLOCK=$(CHECK_BLOCK) CHECK_THREADS=$(THREADS) \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_BLOCK_NETLIST=$(CHECK_LANE_NETLIST) \
+  CHECK_TOP_SDC=$(TOP_SDC) CHECK_BLOCK_SDC_FILE=$(LANE_SDC) \
+  $(foreach corner,SS TT FF, \
+    CHECK_LIBS_$(corner)='$(call check_libs,$(corner))' \
+    CHECK_TOP_SPEF_$(corner)=$(subst CORNER,$(corner),$(CHECK_TOP_SPEF)) \
+    CHECK_BLOCK_SPEF_$(corner)=$(subst CORNER,$(corner),$(CHECK_LANE_SPEF)) \
+    CHECK_BLOCK_VIEW_$(corner)=$(subst CORNER,$(CHECK_VIEW_NAME_$(corner)),$(CHECK_LANE_VIEW)))
+
+# $(call check_sta,NAME): one timing check, its report in the build folder
+define check_sta
+@mkdir -p $(CHECK_BUILD)
+@$(CHECK_STA_ENV) $(CHECK_STA) -no_splash -exit $(CHECK_SCRIPTS)/$(1).tcl 2>&1 \
+  | tee $(CHECK_BUILD)/$(1).log | grep -E '^(CHECK|  FAIL|  Error|[a-z_]+: )' || true
+@grep -qE '^CHECK $(1) (PASS|N/A)' $(CHECK_BUILD)/$(1).log
+endef
+
+.PHONY: check-flat_timing check-lane_capture_skew check-core_clock check-clock_slew
+check-flat_timing: check-liberty
+	$(call check_sta,flat_timing)
+
+check-lane_capture_skew: check-liberty
+	$(call check_sta,lane_capture_skew)
+
+check-core_clock: check-liberty
+	$(call check_sta,core_clock)
+
+check-clock_slew: check-liberty
+	$(call check_sta,clock_slew)
+
+# ----------------------------------------------------------------------------
+# Layout files
+# ----------------------------------------------------------------------------
+.PHONY: check-utilization check-slvt_share
+check-utilization:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 $(CHECK_SCRIPTS)/utilization.py --lef $(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF) \
+	  --level fxr_lane 59 $(CHECK_LANE_SYNTH) $(CHECK_LANE_DEF) \
+	  --level fxr_top 53 $(CHECK_TOP_SYNTH) $(CHECK_TOP_DEF) | tee $(CHECK_BUILD)/utilization.log
+
+check-slvt_share:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 $(CHECK_SCRIPTS)/slvt_share.py --level fxr_lane $(CHECK_LANE_DEF) \
+	  --level fxr_top $(CHECK_TOP_DEF) | tee $(CHECK_BUILD)/slvt_share.log
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset
+# ----------------------------------------------------------------------------
+# The chains are as the top's placement stitched and described them
+CHECK_CHAINS ?= $(TOP_REPORTS)/scan_chains_all.txt
+
+.PHONY: check-scan_shift check-reset
+check-scan_shift:
+	@mkdir -p $(CHECK_BUILD)
+	@test -f $(CHECK_CHAINS) || { echo "no chain description $(CHECK_CHAINS)"; \
+	  echo "CHECK scan_shift FAIL error=unreadable" | tee $(CHECK_BUILD)/scan_shift.log; exit 1; }
+	@python3 scripts/scan_shift.py --top fxr_top --chains $(CHECK_CHAINS) \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) \
+	  --model sim/fakeregfile_128x64.v --work $(CHECK_BUILD)/scan_shift > $(CHECK_BUILD)/scan_shift.raw 2>&1; \
+	  status=$$?; tail -3 $(CHECK_BUILD)/scan_shift.raw; \
+	  if [ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(CHECK_BUILD)/scan_shift.raw; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "CHECK scan_shift $$verdict chains=$$(grep -vc '^#' $(CHECK_CHAINS))" | tee $(CHECK_BUILD)/scan_shift.log; \
+	  [ $$verdict = PASS ]
+
+check-reset:
+	@mkdir -p $(CHECK_BUILD)
+	@RESET_CHECK_DIR=$(abspath $(CHECK_BUILD))/reset_check scripts/reset_check.sh > $(CHECK_BUILD)/reset.raw 2>&1; \
+	  status=$$?; tail -3 $(CHECK_BUILD)/reset.raw; \
+	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "CHECK reset $$verdict seeds=$${RESET_CHECK_SEEDS:-3}" | tee $(CHECK_BUILD)/reset.log; \
+	  [ $$verdict = PASS ]
+
+# ----------------------------------------------------------------------------
+# All own checks, and sign-off with them
+# ----------------------------------------------------------------------------
+OWN_CHECKS := utilization slvt_share clock_slew flat_timing lane_capture_skew core_clock \
+  idle_power scan_shift reset
+
+# Every check runs even after one fails; the summary lists each verdict.
+.PHONY: own-checks
+own-checks:
+	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECK_BUILD)/$(check).log)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	echo "== summary"; \
+	for check in $(OWN_CHECKS); do \
+	  grep -h "^CHECK $$check " $(CHECK_BUILD)/$$check.log 2>/dev/null || echo "CHECK $$check FAIL error=no_verdict"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Sign-off of both levels on their final layouts, then the own checks. The
+# layouts come first; every step runs, and any failure fails the target.
+.PHONY: signoff-levels
+signoff-levels:
+	@failed=""; \
+	signoff run signoff/fxr_lane.toml -j $(THREADS) || failed="$$failed fxr_lane"; \
+	signoff run signoff/fxr_top.toml -j $(THREADS) || failed="$$failed fxr_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -1,0 +1,158 @@
+# ============================================================================
+# lane_capture_skew.tcl : lane capture spread, insertion and skew
+# ============================================================================
+
+source [file join [file dirname [info script]] sta_design.tcl]
+
+# ----------------------------------------------------------------------------
+# Limits of the specification, in ps at the slow corner
+# ----------------------------------------------------------------------------
+set limit(flat,spread)     120.0
+set limit(flat,insertion)  350.0
+set limit(flat,skew)        80.0
+set limit(block,nominal)    45.0
+set limit(block,insertion) 260.0
+set limit(block,skew)       80.0
+
+set capture_flops 161
+
+# Clock port and lane ports of each lane, at each level
+set lanes(flat) {}
+foreach lane {0 1 2 3} {
+  lappend lanes(flat) lclk$lane [list "lane${lane}_data\[*\]" lane${lane}_valid]
+}
+set lanes(block) [list lclk {lane_data[*] lane_valid}]
+
+# ----------------------------------------------------------------------------
+# Measurement
+# ----------------------------------------------------------------------------
+# Path delays from the lane ports to their capture flops' D pins, late or
+# early, one search for the whole lane: {port {delay data_pin clock_pin}}.
+# A search frees the paths of the one before, so each is read at once.
+proc capture_paths {ports side} {
+  set found {}
+  set paths [find_timing_paths -from $ports -path_delay $side \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin eq "" || ![check::is_register $clock_pin]} {
+      continue
+    }
+    set points [get_property $path points]
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set port [get_full_name [get_property $path startpoint]]
+    dict lappend found $port [list $delay [get_property $path endpoint] $clock_pin]
+  }
+  return $found
+}
+
+# Data-minus-clock arrival over the lane's capture flops: its spread (the
+# latest data against the earliest clock less the earliest data against
+# the latest clock), the latest clock and the skew among the clock pins.
+# Each port must reach exactly one flop.
+proc measure_lane {clock patterns} {
+  set ports [get_ports $patterns]
+  set root  [sta::get_port_pin [get_ports $clock]]
+  set late  [capture_paths $ports max]
+  set early [capture_paths $ports min]
+  set high ""
+  set low ""
+  set clock_pins {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {![dict exists $late $name] || [llength [dict get $late $name]] != 1} {
+      error "$name does not reach exactly one capture flop"
+    }
+    lassign [lindex [dict get $late $name] 0] data_late data_pin clock_pin
+    lassign [lindex [dict get $early $name] 0] data_early
+    set clock_late  [expr {[check::late $clock_pin] - [check::late $root]}]
+    set clock_early [expr {[check::early $clock_pin] - [check::early $root]}]
+    set up   [expr {$data_late - $clock_early}]
+    set down [expr {$data_early - $clock_late}]
+    set high [expr {$high eq "" ? $up : max($high, $up)}]
+    set low  [expr {$low eq "" ? $down : min($low, $down)}]
+    lappend clock_pins $clock_pin
+  }
+  set insertion [tcl::mathfunc::max {*}[lmap pin $clock_pins {expr {[check::late $pin] - [check::late $root]}}]]
+  lassign [check::clock_tree $clock] order parent sinks
+  set skew [check::tree_skew $order $parent $clock_pins]
+  return [list [llength $ports] [expr {$high - $low}] $insertion $skew]
+}
+
+proc without_derates {} {
+  foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+  }
+}
+
+# ----------------------------------------------------------------------------
+# One level
+# ----------------------------------------------------------------------------
+if {[info exists ::env(CHECK_SESSION)]} {
+  check::read_design
+  set kind [lindex $::env(CHECK_SESSION) 0]
+
+  set words {}
+  set measured {}
+  foreach {clock patterns} $lanes($kind) {
+    lassign [measure_lane $clock $patterns] count spread insertion skew
+    dict set measured $clock [list $count $spread $insertion $skew]
+  }
+
+  # The partition's share of the spread is nominal, without the derates
+  without_derates
+  foreach {clock patterns} $lanes($kind) {
+    lassign [dict get $measured $clock] count spread insertion skew
+    lassign [measure_lane $clock $patterns] - nominal
+    puts [format "  %-6s %-6s %3d capture flops: spread %6.1f ps (nominal %6.1f), insertion %6.1f ps, skew %6.1f ps" \
+      $kind $clock $count $spread $nominal $insertion $skew]
+    lappend words ${clock}_count=$count ${clock}_spread=$spread ${clock}_nominal=$nominal \
+      ${clock}_insertion=$insertion ${clock}_skew=$skew
+  }
+  check::result {*}$words
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Whole lane from the top pins, and the partition at its own pins
+# ----------------------------------------------------------------------------
+puts "lane_capture_skew: for every lane input, its path delay to the capture flop's D pin minus the lane"
+puts "  clock's arrival at that flop, both from their own pins, at SS in the functional mode with"
+puts "  propagated clocks. Spread is the latest data against the earliest clock less the earliest data"
+puts "  against the latest clock (5% OCV; nominal without it); insertion is the latest late clock arrival"
+puts "  and skew the tree skew with the common path's pessimism removed. End to end in the top with the"
+puts "  partition linked flat, and the partition alone at its own pins."
+
+set sessions [list [check::session flat SS func] [check::session block SS func]]
+if {[catch {check::run_sessions [info script] $sessions} results]} {
+  puts "lane_capture_skew: $results"
+  puts "CHECK lane_capture_skew FAIL error=session"
+  exit 1
+}
+
+set failed 0
+set worst {}
+foreach kind {flat block} {
+  set words [dict get $results "$kind SS func"]
+  foreach {clock patterns} $lanes($kind) {
+    if {[dict get $words ${clock}_count] != $capture_flops} {
+      puts "  FAIL  $kind $clock has [dict get $words ${clock}_count] capture flops, not $capture_flops"
+      set failed 1
+    }
+    foreach figure {spread nominal insertion skew} {
+      set value [dict get $words ${clock}_$figure]
+      dict set worst $kind,$figure [expr {[dict exists $worst $kind,$figure] ? max([dict get $worst $kind,$figure], $value) : $value}]
+      if {[info exists limit($kind,$figure)] && $value > $limit($kind,$figure)} {
+        puts [format "  FAIL  %s %s %s %.1f ps over %.0f ps" $kind $clock $figure $value $limit($kind,$figure)]
+        set failed 1
+      }
+    }
+  }
+}
+
+set verdict [expr {$failed ? "FAIL" : "PASS"}]
+puts [format "CHECK lane_capture_skew %s spread_ps=%.1f insertion_ps=%.1f skew_ps=%.1f partition_nominal_spread_ps=%.1f partition_insertion_ps=%.1f" \
+  $verdict [dict get $worst flat,spread] [dict get $worst flat,insertion] [dict get $worst flat,skew] \
+  [dict get $worst block,nominal] [dict get $worst block,insertion]]
+exit $failed
