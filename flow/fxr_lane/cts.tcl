@@ -60,6 +60,23 @@ foreach inst $side_buffers {
 }
 
 # ----------------------------------------------------------------------------
+# Core clock trunk
+# ----------------------------------------------------------------------------
+# The root gate and the free branch of core_clk both start at the pin, so
+# no cell of their paths is common and the 5% derates fall on all of both.
+# A trunk buffer beside the pin feeds them both, and its delay is then
+# common to every pair of core registers.
+set pin_box [[$block findBTerm core_clk] getBBox]
+set trunk [insert_buffer -buffer_cell $cts_trunk_buffer -net [get_nets -of_objects [get_ports core_clk]] \
+  -buffer_name core_clk_trunk -net_name core_clk_trunk]
+set_dont_touch $trunk
+set trunk [$block findInst [get_full_name $trunk]]
+$trunk setLocation [expr {[$pin_box xMin] - [fxr::dbu $cts_trunk_inset]}] [$pin_box yMin]
+$trunk setPlacementStatus PLACED
+detailed_placement
+$trunk setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the trees' trunks will run.

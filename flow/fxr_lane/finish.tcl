@@ -29,6 +29,5 @@ write_verilog -remove_cells [concat $fill_masters $tap_master] $stage.v
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-set_extraction_rules_file $env(FLOW_RCX_RULES)
-extract_parasitics
+extract_parasitics -ext_model_file $env(FLOW_RCX_RULES)
 write_spef $stage.spef

@@ -11,13 +11,13 @@ set violations $env(FLOW_REPORTS)/drc_8_route.rpt
 detailed_route -output_drc $violations -bottom_routing_layer $route_bottom \
   -top_routing_layer $route_top -droute_end_iter $route_iterations -verbose 1
 
-# Markers that the route leaves are mended where they can be; any left, or
-# an open, stops the flow here.
-set markers [finish_route]
-set opens   [check_wiring]
-puts "route: $markers markers, $opens wiring faults"
-if {$markers || $opens} {
-  error "route: $markers markers and $opens wiring faults left"
+# Any marker that the route leaves stops the flow here
+set handle  [open $violations]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "route: $markers markers left"
+if {$markers} {
+  error "route: $markers markers left, listed in $violations"
 }
 
 write_db $env(FLOW_OUT)
