@@ -106,5 +106,5 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/fxr_lane/fxr_lane.v"
-def   = "build/fxr_lane/9_final.def"
+def   = "build/fxr_lane/10_eco.def"
 gds   = "build/fxr_lane/fxr_lane.gds"

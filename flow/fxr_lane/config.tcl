@@ -98,6 +98,8 @@ set grt_adjustment    0.25
 set grt_setup_margin  15
 set grt_hold_margin   8
 set route_iterations  64
+set eco_setup_margin  20
+set eco_hold_margin   15
 # Each flavour's own, since a row takes the well implants of its cells
 set fill_masters      {}
 foreach flavour {R L SL} {

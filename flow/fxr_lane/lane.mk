@@ -156,14 +156,32 @@ $(LANE_BUILD)/9_final.def $(LANE_BUILD)/9_final.v $(LANE_BUILD)/9_final.spef: $(
 .PHONY: lane-route
 lane-route: $(LANE_BUILD)/9_final.def
 
-# Extracted timing of the final layout, one mode a session
-$(LANE_REPORTS)/timing_final_%.txt: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/report.tcl
-	$(call layout,$(LANE_FLOW)/report.tcl,$(LANE_LOGS)/report_$*.log,$(LANE_CORNER_ENV) \
-	  FLOW_IN=$< FLOW_SPEF=$(LANE_BUILD)/9_final.spef FLOW_MODE=$*)
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Repair on the routed layout and its extracted wires, routed again where
+# cells changed. Its layout is the final one, which every later step reads.
+LANE_STAGE_FILES_10_eco := $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/corners.tcl
+LANE_FINAL := $(LANE_BUILD)/10_eco
 
-$(LANE_REPORTS)/clocks_final.txt: $(LANE_BUILD)/9_final.odb $(LANE_CLOCK_TCL)
+$(LANE_BUILD)/10_eco.odb: override THREADS = $(ROUTE_THREADS)
+$(LANE_BUILD)/10_eco.odb: $(LANE_BUILD)/9_final.odb $(LANE_BUILD)/10_eco.sha
+	$(call lane_stage,10_eco,$<,$(LANE_FLOW)/eco.tcl,$(LANE_CORNER_ENV) FLOW_SPEF=$(LANE_BUILD)/9_final.spef)
+
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_FINAL).odb
+	@test -f $@
+
+.PHONY: lane-eco
+lane-eco: $(LANE_FINAL).def
+
+# Extracted timing of the final layout, one mode a session
+$(LANE_REPORTS)/timing_final_%.txt: $(LANE_FINAL).odb $(LANE_FLOW)/report.tcl
+	$(call layout,$(LANE_FLOW)/report.tcl,$(LANE_LOGS)/report_$*.log,$(LANE_CORNER_ENV) \
+	  FLOW_IN=$< FLOW_SPEF=$(LANE_FINAL).spef FLOW_MODE=$*)
+
+$(LANE_REPORTS)/clocks_final.txt: $(LANE_FINAL).odb $(LANE_CLOCK_TCL)
 	$(call layout,$(LANE_FLOW)/clocks.tcl,$(LANE_LOGS)/clocks_final.log,$(LANE_ENV) \
-	  FLOW_IN=$< FLOW_SPEF=$(LANE_BUILD)/9_final.spef FLOW_CLOCKS_BUILT=1 FLOW_CLOCK_REPORT=$@)
+	  FLOW_IN=$< FLOW_SPEF=$(LANE_FINAL).spef FLOW_CLOCKS_BUILT=1 FLOW_CLOCK_REPORT=$@)
 
 .PHONY: lane-final-timing
 lane-final-timing: $(LANE_REPORTS)/timing_final_func.txt $(LANE_REPORTS)/timing_final_shift.txt \
@@ -184,7 +202,7 @@ $(LANE_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KIT_LEFS) --reference-dir $(LANE_BUILD) > $(LANE_LOGS)/klayout_tech.log 2>&1
 
-$(LANE_GDS): $(LANE_BUILD)/9_final.def $(LANE_BUILD)/klayout.lyt
+$(LANE_GDS): $(LANE_FINAL).def $(LANE_BUILD)/klayout.lyt
 	klayout -zz -rd design_name=fxr_lane -rd in_def=$< -rd in_files='$(LANE_KIT_GDS)' \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_LOGS)/gds.log 2>&1 || { tail -20 $(LANE_LOGS)/gds.log; exit 1; }
@@ -251,9 +269,9 @@ LANE_VIEW_LIBS_slow    = $(KIT_LIBS_SS)
 LANE_VIEW_LIBS_typical = $(KIT_LIBS_TT)
 LANE_VIEW_LIBS_fast    = $(KIT_LIBS_FF)
 
-$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
+$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_FINAL).odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
 	$(call layout,$(LANE_FLOW)/views.tcl,$(LANE_LOGS)/views_$*.log,$(LANE_ENV) \
-	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(LANE_BUILD)/9_final.spef \
+	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(LANE_FINAL).spef \
 	  FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
 
 $(LANE_BUILD)/fxr_lane.lef: $(LANE_BUILD)/fxr_lane_slow.lib
@@ -263,7 +281,7 @@ $(LANE_BUILD)/fxr_lane.lef: $(LANE_BUILD)/fxr_lane_slow.lib
 lane-views: $(LANE_BUILD)/fxr_lane.lef $(LANE_BUILD)/fxr_lane_typical.lib $(LANE_BUILD)/fxr_lane_fast.lib
 
 # Constraints of each mode as the final layout reads them
-$(LANE_BUILD)/fxr_lane_%.sdc: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/write_sdc.tcl $(LANE_SDC)
+$(LANE_BUILD)/fxr_lane_%.sdc: $(LANE_FINAL).odb $(LANE_FLOW)/write_sdc.tcl $(LANE_SDC)
 	$(call layout,$(LANE_FLOW)/write_sdc.tcl,$(LANE_LOGS)/sdc_$*.log,$(LANE_ENV) \
 	  FLOW_IN=$< FLOW_MODE=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
 
@@ -272,11 +290,11 @@ LANE_HANDOFF_FILES := fxr_lane.gds fxr_lane.lef fxr_lane_slow.lib fxr_lane_typic
   fxr_lane_fast.lib fxr_lane_func.sdc fxr_lane_shift.sdc
 
 .PHONY: lane-handoff
-lane-handoff: $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_BUILD)/9_final.v $(LANE_BUILD)/9_final.spef
+lane-handoff: $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_FINAL).v $(LANE_FINAL).spef
 	@mkdir -p $(LANE_HANDOFF)
 	cp $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_HANDOFF)/
-	cp $(LANE_BUILD)/9_final.v $(LANE_HANDOFF)/fxr_lane.v
-	cp $(LANE_BUILD)/9_final.spef $(LANE_HANDOFF)/fxr_lane.spef
+	cp $(LANE_FINAL).v $(LANE_HANDOFF)/fxr_lane.v
+	cp $(LANE_FINAL).spef $(LANE_HANDOFF)/fxr_lane.spef
 	cp $(LANE_REPORTS)/scan_chains.txt $(LANE_HANDOFF)/
 	@ls -l $(LANE_HANDOFF)
 
