@@ -17,9 +17,12 @@ Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC     
 ``fxr_lane_place.rst``  placed       179.4   0.0     18.1     0.097     not routed  2,119
 ``fxr_lane_cts.rst``    clock trees  258.7   0.0     14.3     0.097     not routed  2,159
 ``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
+``fxr_top_route.rst``   routed       193.4   0.0     -177.0   0         0           3,319
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 
-Overflow is the global placement's density overflow at its end.
+Overflow is the global placement's density overflow at its end, and for a
+routed run the global route's. DRC counts the router's markers. The routed
+top's hold figure is the shift mode's, at the lane inputs.
 
 2. Pictures
 ===========
@@ -28,4 +31,6 @@ Overflow is the global placement's density overflow at its end.
 Registers are coloured by unit: capture flops teal, FIFO entries dark
 green, the FIFO's read side light green, hunt red, lock magenta, align
 orange and pack blue. Other cells are grey and taps blue.
-``fxr_top_placed.png`` shows the placed top.
+``fxr_top_placed.png`` shows the placed top. ``fxr_top_routed.png`` shows
+the routed top, M3 to M7 each in its own colour, with the partitions and
+SRAMs outlined. The supply rails and mesh are left out.

@@ -70,47 +70,68 @@ proc fxr::arrival_range {pins} {
   return [list $earliest $latest]
 }
 
-# Output of the last cell that every sink of the port passes: the end of
-# the common trunk
-proc fxr::trunk_end {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set end ""
+# Output pins on the way from a clock pin back to its port, nearest first
+proc fxr::clock_path {pin} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] name term
+  set iterm [[$block findInst $name] findITerm $term]
+  set path {}
   while {1} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} {
-      return $end
+    set driver [fxr::net_driver [$iterm getNet]]
+    if {[lindex $driver 0] ne "pin"} {
+      return $path
     }
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      return $end
-    }
-    set end [$inst getName]/Y
-    set net [[$inst findITerm Y] getNet]
+    set cell [[lindex $driver 1] getInst]
+    lappend path [$cell getName]/[[[lindex $driver 1] getMTerm] getName]
+    set iterm [$cell findITerm [expr {[fxr::is_clock_gate $cell] ? "CLK" : "A"}]]
   }
 }
 
-# Insertion of a partition's own core tree, from its timing view
-proc fxr::partition_insertion {} {
-  foreach lib $::env(FLOW_LIBS) {
-    if {[string match *fxr_lane* $lib]} {
-      set text [read [set handle [open $lib]]]
-      close $handle
-      set start [string first {pin ("core_clk")} $text]
-      if {$start < 0} {
-        set start [string first {pin("core_clk")} $text]
-      }
-      set stop [string first "\n    pin" $text [expr {$start + 10}]]
-      set block [string range $text $start $stop]
-      set insertion 0.0
-      foreach {- values} [regexp -all -inline {max_clock_tree_path;.*?values\("([^"]*)"\)} [string map {" :" ";"} $block]] {
-        foreach value [split $values ", "] {
-          if {$value ne ""} {
-            set insertion [expr {max($insertion, $value)}]
-          }
-        }
-      }
-      return $insertion
+# Skew between the latest late and the earliest early sink, less the
+# pessimism of the path that they share
+proc fxr::pair_skew {pins} {
+  set latest ""
+  set earliest ""
+  foreach pin $pins {
+    if {$latest eq "" || [fxr::late $pin] > [fxr::late $latest]} {
+      set latest $pin
     }
+    if {$earliest eq "" || [fxr::early $pin] < [fxr::early $earliest]} {
+      set earliest $pin
+    }
+  }
+  set common ""
+  set early_path [fxr::clock_path $earliest]
+  foreach point [fxr::clock_path $latest] {
+    if {[lsearch -exact $early_path $point] >= 0} {
+      set common $point
+      break
+    }
+  }
+  set pessimism [expr {$common eq "" ? 0.0 : [fxr::late $common] - [fxr::early $common]}]
+  return [list [expr {[fxr::late $latest] - [fxr::early $earliest] - $pessimism}] $latest $earliest $common]
+}
+
+# Insertion of a partition's own core tree, from its timing view: the
+# first row of the min or max tree path, at the given slew of its pin
+proc fxr::partition_insertion {side slew} {
+  foreach lib $::env(FLOW_LIBS) {
+    if {![string match *fxr_lane* $lib]} continue
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    regexp {index_1\("([^"]*)"\)} [string range $text [string first "template_2" $text] end] -> slews
+    set start [string first {pin("core_clk")} $text]
+    set block [string range $text $start [string first "\n    pin(" $text [expr {$start + 10}]]]
+    regexp "${side}_clock_tree_path;.*?values\\(\"(\[^\"\]*)\"" $block -> values
+    set slews  [split $slews ,]
+    set values [split $values ,]
+    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+    set low  [lindex $slews [expr {$index - 1}]]
+    set high [lindex $slews $index]
+    set share [expr {min(1.0, max(0.0, ($slew - $low) / ($high - $low)))}]
+    set first [lindex $values [expr {$index - 1}]]
+    return [expr {$first + $share * ([lindex $values $index] - $first)}]
   }
   return 0.0
 }
@@ -129,22 +150,28 @@ proc fxr::clock_lines {} {
         lappend all {*}$pins
       }
     }
-    set trunk [fxr::trunk_end $port]
-    if {[llength $all] && $trunk ne ""} {
-      lassign [fxr::arrival_range $all] earliest latest
-      set common [expr {[fxr::late $trunk] - [fxr::early $trunk]}]
-      lappend lines [format "%-9s %-10s %6s %9.1f %9.1f %9.1f  common trunk to %s, pessimism %.1f removed" \
-        $port top-sinks "" $earliest $latest [expr {$latest - $earliest - $common}] $trunk $common]
+    if {[llength $all] > 1} {
+      lassign [fxr::pair_skew $all] skew latest earliest common
+      lappend lines [format "%-9s %-10s %6s %29.1f  %s late, %s early, shared to %s" \
+        $port top-skew "" $skew $latest $earliest $common]
     }
   }
 
   # The partitions' flops: pin arrival and the view's own insertion
-  set insertion [fxr::partition_insertion]
-  set pins [lmap lane {0 1 2 3} { set pin u_lane$lane/core_clk }]
-  lassign [fxr::arrival_range $pins] earliest latest
+  set earliest 1e9
+  set latest  -1e9
+  set pin_latest -1e9
+  foreach lane {0 1 2 3} {
+    set pin [get_pins u_lane$lane/core_clk]
+    set late  [fxr::late u_lane$lane/core_clk]
+    set early [fxr::early u_lane$lane/core_clk]
+    set pin_latest [expr {max($pin_latest, $late)}]
+    set latest   [expr {max($latest, $late + [fxr::partition_insertion max [get_property $pin slew_max_rise]])}]
+    set earliest [expr {min($earliest, $early + [fxr::partition_insertion min [get_property $pin slew_min_rise]])}]
+  }
   lappend lines ""
-  lappend lines [format "core_clk to the latest partition pin %.1f ps, partition insertion %.1f ps, its flops from %.1f to %.1f ps" \
-    $latest $insertion [expr {$earliest + $insertion}] [expr {$latest + $insertion}]]
+  lappend lines [format "core_clk to the latest partition pin %.1f ps; the partitions' flops from %.1f to %.1f ps" \
+    $pin_latest $earliest $latest]
 
   # Lane clock and data from the top pins to the partition pins; the input
   # delays are taken off the data arrivals

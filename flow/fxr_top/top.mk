@@ -131,6 +131,12 @@ $(TOP_BUILD)/fxr_top.gds: $(TOP_BUILD)/10_final.def $(TOP_LANE_GDS) $(TOP_FLOW)/
 	  STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r $(TOP_FLOW)/stream.py \
 	  > $(TOP_LOGS)/stream.log 2>&1 || { tail -20 $(TOP_LOGS)/stream.log; exit 1; }
 
+# Picture of the routed top: M3 to M7 by colour, macros outlined
+runs/fxr_top_routed.png: $(TOP_BUILD)/10_final.def $(TOP_FLOW)/picture.py
+	PICTURE_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_MACROS='fxr_lane $(SRAM_NAME)' PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  klayout -zz -r $(TOP_FLOW)/picture.py
+
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
@@ -141,7 +147,7 @@ TOP_CLOCK_STAGE ?= 6_cts
 $(TOP_REPORTS)/clocks_%.txt: $(TOP_BUILD)/%.odb $(TOP_FLOW)/clocks.tcl
 	$(call layout,$(TOP_FLOW)/clocks.tcl,$(TOP_LOGS)/clocks_$*.log,$(TOP_BACK_ENV) FLOW_IN=$<)
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-clocks
+.PHONY: top-cts top-grt top-route top-final top-gds top-clocks top-routed-image
 top-cts: $(TOP_BUILD)/6_cts.odb
 	@sed -n '1,/^$$/p' $(TOP_REPORTS)/6_cts.txt
 
@@ -154,6 +160,8 @@ top-route: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/10_final.def
 
 top-gds: $(TOP_BUILD)/fxr_top.gds
+
+top-routed-image: runs/fxr_top_routed.png
 
 top-clocks: $(TOP_REPORTS)/clocks_$(TOP_CLOCK_STAGE).txt
 	@sed -n '1,/^$$/p' $<
