@@ -94,17 +94,26 @@ set cts_hold_margin   10
 # Routing and finish
 # ----------------------------------------------------------------------------
 # Signals from M2 up, with pin access on M1; M6 also holds the supply pins.
-set grt_adjustment    0.25
+# Global routing takes every track of a layer, since the detailed router
+# closes the partition without the reserve that a cut in capacity keeps.
+set grt_adjustment    0.0
 set grt_setup_margin  15
 set grt_hold_margin   8
 set route_iterations  64
-set eco_setup_margin  20
-set eco_hold_margin   15
-# Each flavour's own, since a row takes the well implants of its cells
+
+# Each flavour's own filler, since a row takes the well implants of its cells
 set fill_masters      {}
 foreach flavour {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Hold is padded to 15 ps at the fast corner, since flat timing at the top
+# reads a partition's hold some 5 ps worse than the partition alone.
+set eco_setup_margin  20
+set eco_hold_margin   15
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -320,7 +320,7 @@ lane-image: $(LANE_REPORTS)/placed.png
 
 # Routing layers M2 to M6 of the final layout
 $(LANE_REPORTS)/routed.png: $(LANE_GDS) $(LANE_FLOW)/routed_image.py
-	IMAGE_GDS=$< IMAGE_PNG=$@ klayout -zz -r $(LANE_FLOW)/routed_image.py
+	IMAGE_GDS=$< IMAGE_PNG=$@ IMAGE_WIDTH=1600 klayout -zz -r $(LANE_FLOW)/routed_image.py
 
 .PHONY: lane-routed-image
 lane-routed-image: $(LANE_REPORTS)/routed.png
