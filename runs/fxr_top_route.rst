@@ -101,11 +101,14 @@ Shift-mode hold fails at every lane input::
 
 In shift mode the lane inputs take 0 ps of minimum input delay, and the
 partition's view asks up to 227 ps of hold at its lane pins, its capture
-flops being clocked through its own lane tree. Delay cells on these paths
-would break the lane window and the matched port buffers in the functional
-mode. In shift mode the capture flops take their scan input, so the lane
-data reach no flop that samples them. The fix belongs to the constraints:
-a shift-mode hold exception from the lane inputs, with that reason.
+flops being clocked through its own lane tree. Sign-off keeps the hold
+check of a clocked port, so no exception can stand in. Delay cells at the
+top would also break the matched port buffers and the lane window in the
+functional mode. The partition's constraints time its lane inputs in the
+same way in shift mode, so its own sign-off meets the same miss. The delay
+belongs in the partition, the same on every lane input so that the
+capture spread holds, where its 420 ps of functional hold margin leaves
+room.
 
 The static drop is 3.46% against the top's 2.0%, at the SRAMs of the
 first reassembly pair::

@@ -66,8 +66,14 @@ global_route -end_incremental
 puts "eco: [dict size $touched] nets rerouted"
 
 if {[dict size $touched]} {
-  detailed_route -output_drc $env(FLOW_REPORTS)/drc_9_eco.rpt -bottom_routing_layer $route_bottom \
+  set violations $env(FLOW_REPORTS)/drc_9_eco.rpt
+  detailed_route -output_drc $violations -bottom_routing_layer $route_bottom \
     -top_routing_layer $route_top -droute_end_iter 64 -verbose 1
+  set markers [regexp -all -line {^violation type:} [read [set handle [open $violations]]]]
+  close $handle
+  if {$markers > 0} {
+    error "eco: $markers markers in $violations"
+  }
 }
 write_db $env(FLOW_OUT)
 

@@ -39,3 +39,10 @@ check_placement -verbose
 fxr::parasitics global_routing
 fxr::stage_report 7_grt
 write_db $env(FLOW_OUT)
+
+# Detailed routing starts only from a layout that nearly meets setup: a
+# miss of more than 5% of the core period is mended at placement first
+set worst [worst_slack -max]
+if {$worst < -50} {
+  error "grt: worst setup slack [format %.1f $worst] ps, too far from met to route"
+}

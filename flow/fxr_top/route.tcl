@@ -12,9 +12,15 @@ set violations $env(FLOW_REPORTS)/drc_8_route.rpt
 detailed_route -output_drc $violations -bottom_routing_layer $route_bottom \
   -top_routing_layer $route_top -droute_end_iter 64 -verbose 1
 
-# The database and DEF are saved before extraction, which drops the
-# router's patches
+# The database is saved before extraction, which drops the router's
+# patches, and the stage fails on any marker that the router left
 write_db $env(FLOW_OUT)
+set markers [regexp -all -line {^violation type:} [read [set handle [open $violations]]]]
+close $handle
+puts "route: $markers markers left"
+if {$markers > 0} {
+  error "route: $markers markers in $violations"
+}
 
 fxr::parasitics extracted
 fxr::stage_report 8_route
