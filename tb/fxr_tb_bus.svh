@@ -111,7 +111,10 @@ task automatic bus_transfer(input bit write, input logic [11:0] addr, input logi
                             input logic [2:0] size, output logic [31:0] rdata, output int resp,
                             input bit at_once = 1'b0);
   string what;
-  what = $sformatf("%s 0x%03h", write ? "write" : "read", addr);
+  if (write)
+    what = $sformatf("write 0x%03h", addr);
+  else
+    what = $sformatf("read 0x%03h", addr);
   if (!at_once)
     @(negedge hclk);
   hsel   = 1'b1;

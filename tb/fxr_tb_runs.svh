@@ -10,6 +10,10 @@
 // even AM of multiframe 1 and the output starts there
 localparam int FIRST_MF = 1;
 
+// STATUS is printed when it changes, for a run given +trace
+bit          trace_status;
+logic [31:0] traced_status;
+
 function automatic int draw(input int span);
   return int'(xorshift(bench_random) % 32'(span));
 endfunction
@@ -173,10 +177,6 @@ task automatic wait_output_mf(input int mf, input real limit_ns, input string wh
   else
     note($sformatf("%s: multiframe %0d starts", what, sb_mf));
 endtask
-
-// Prints STATUS when it changes, for a run given +trace
-bit          trace_status;
-logic [31:0] traced_status;
 
 task automatic status_trace();
   logic [31:0] data;
@@ -356,11 +356,11 @@ task automatic run_mapsweep();
   int    taken [32];
 
   if (!$value$plusargs("steps=%d", steps))
-    steps = 10;
+    steps = 9;
   if (!$value$plusargs("step_ps=%d", step_ps))
-    step_ps = 1500;
+    step_ps = 2000;
   if (!$value$plusargs("first_ps=%d", first_offset_ps))
-    first_offset_ps = -37000;
+    first_offset_ps = -33500;
   if (steps > 32)
     steps = 32;
   watchdog_ns = 12000.0 + (2 * steps + 3) * 2.0 * frame_ns(76);

@@ -177,7 +177,7 @@ task automatic sb_find_mf(input int k, input logic [127:0] data);
         log_mf[log_count - 1] = mf;
       return;
     end
-  fail($sformatf("first word after a start agrees no multiframe (k %0d, data %032h)", k, data));
+  fail($sformatf("first word after a start fits no multiframe (k %0d, data %032h)", k, data));
 endtask
 
 // ----------------------------------------------------------------------------

@@ -149,13 +149,13 @@ module fxr_top_tb;
                 {slice_start[3], slice_start[2], slice_start[1], slice_start[0]},
                 {slice_fill[3], slice_fill[2], slice_fill[1], slice_fill[0]});
 
+  int unsigned bench_random;
+
   `include "fxr_tb_runs.svh"
 
   // ==========================================================================
   // Main
   // ==========================================================================
-
-  int unsigned bench_random;
 
   initial begin
     int seed;
@@ -186,13 +186,18 @@ module fxr_top_tb;
     bus_errors_seen = 0;
     bus_max_waits   = 0;
 
+    // The last entry of each table keeps a marker if its file is missing or short
+    map_table[MAPS - 1] = {80{1'b1}};
+    schedule_table[ACCEPTED_MAPS * SCHEDULE_CYCLES - 1] = {72{1'b1}};
+    digest_table[ACCEPTED_MAPS * DIGEST_MULTIFRAMES - 1] = {32{1'b1}};
+    lane_table[LANE_RECORDS * (LANE_RECORD_WORDS + 1) - 1] = {160{1'b1}};
     $readmemh("tests/cases/maps.hex", map_table);
     $readmemh("tests/cases/schedule.hex", schedule_table);
     $readmemh("tests/cases/digests.hex", digest_table);
     $readmemh("tests/cases/lane_words.hex", lane_table);
-    if (map_table[MAPS - 1] === 'x || digest_table[ACCEPTED_MAPS * DIGEST_MULTIFRAMES - 1] === 'x
-        || schedule_table[ACCEPTED_MAPS * SCHEDULE_CYCLES - 1] === 'x
-        || lane_table[LANE_RECORDS * (LANE_RECORD_WORDS + 1) - 1] === 'x)
+    if (map_table[MAPS - 1] === {80{1'b1}} || schedule_table[ACCEPTED_MAPS * SCHEDULE_CYCLES - 1] === {72{1'b1}}
+        || digest_table[ACCEPTED_MAPS * DIGEST_MULTIFRAMES - 1] === {32{1'b1}}
+        || lane_table[LANE_RECORDS * (LANE_RECORD_WORDS + 1) - 1] === {160{1'b1}})
       fail("a model file under tests/cases is missing or short");
     sb_self_check();
 
