@@ -16,13 +16,18 @@ Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC     
 ``fxr_lane_depth.rst``  synthesis    n/a     n/a     n/a      n/a       not routed  1,790
 ``fxr_lane_place.rst``  placed       179.4   0.0     18.1     0.097     not routed  2,119
 ``fxr_lane_cts.rst``    clock trees  258.7   0.0     14.3     0.097     not routed  2,159
+``fxr_lane_route.rst``  routed, ECO  281.4   0.0     20.0     0         0           2,180
+``fxr_lane_final.rst``  sign-off     229.7   0.0     -183.0   0         0           2,180
 ``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
 ``fxr_top_route.rst``   routed       193.4   0.0     -177.0   0         0           3,319
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
 routed run the global route's. DRC counts the router's markers. The routed
-top's hold figure is the shift mode's, at the lane inputs.
+top's hold figure is the shift mode's, at the lane inputs. The routed
+partition's row gives functional hold at the fast corner, and its sign-off
+row the worst over both modes, which is also the shift mode's at the lane
+inputs (19.5 ps in the functional mode).
 
 2. Pictures
 ===========
@@ -31,6 +36,9 @@ top's hold figure is the shift mode's, at the lane inputs.
 Registers are coloured by unit: capture flops teal, FIFO entries dark
 green, the FIFO's read side light green, hunt red, lock magenta, align
 orange and pack blue. Other cells are grey and taps blue.
+``fxr_lane_routed.png`` shows the routed partition, with M2 blue, M3 red,
+M4 green, M5 orange and M6 purple. The lane strip in the west carries most
+of its wire east on M6.
 ``fxr_top_placed.png`` shows the placed top. ``fxr_top_routed.png`` shows
 the routed top, M3 to M7 each in its own colour, with the partitions and
 SRAMs outlined. The supply rails and mesh are left out.
