@@ -14,11 +14,3 @@ if {[info exists env(FLOW_SPEF)]} {
 
 set clock_report_file $env(FLOW_CLOCK_REPORT)
 source $env(FLOW_COMMON)/clock_report.tcl
-
-# Skew between registers that share a path, with the common path's
-# pessimism removed
-with_output_to_variable skew { report_clock_skew -digits 1 }
-set handle [open $clock_report_file a]
-puts $handle "\n$skew"
-close $handle
-puts $skew

@@ -100,8 +100,6 @@ check_placement -verbose
 # Results
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_clock_skew -corner slow -digits 1
-report_clock_skew -hold -corner fast -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -33,6 +33,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_clock_skew -corner slow -digits 1
 
 write_db $env(FLOW_OUT)
