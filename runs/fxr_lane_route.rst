@@ -17,10 +17,11 @@ sign-off figure is named.
 =================
 
 The first global route overflowed the horizontal layers over the whole
-lane strip, with 50,745 tracks over the capacity that a 25% reserve leaves::
-
-  [WARNING GRT-9012] 30% of the die asks for more than detailed routing can
-  fill, up to 229% near (34.2, 5.7) um.
+lane strip, with 50,745 tracks over the capacity that a 25% reserve leaves.
+M2, M4 and M6 were 71% to 82% used over the die, 30% of the die asked for
+more than the detailed router could lay, and the worst gcells near
+(34.2, 5.7) um for 229%. The router's log lines of this and the later
+routes are kept with the tools (``tools/logs/fxr_lane_route.log``).
 
 The FIFO's read multiplexer (960 cells, ``OA332`` and ``AND4`` per bit)
 stood east of the strip, because the strip's region keeps every cell that
@@ -32,13 +33,9 @@ The scan stage spreads the twelve entry pairs evenly over the strip, 3.94 um
 apart, so that each bit's multiplexer stands in the gaps beside its
 entries and only its output leaves the strip.
 
-The first detailed route on that floorplan ended with 83 markers, all on M4
-at x = 28.4 um beside VSS::
-
-  Violations left: 32 Lef58EolKeepOut on M4, 24 Short on M4, 11 Corner
-  Spacing on M4, 9 Lef58SpacingEndOfLine on M4, 4 Short on M2, ...
-
-There the via stacks of an M5 strap pair stood over the D and SI pins of
+The first detailed route on that floorplan ended with 83 markers, 76 of
+them end-of-line, short and corner spacing errors on M4 at x = 28.4 um
+beside VSS. There the via stacks of an M5 strap pair stood over the D and SI pins of
 the column of entry 6, which the router could not reach. Each entry pair
 now moves by whole sites, within half its gap, until no strap stands over
 those pins. The route then closes without a marker in about 6 s.
