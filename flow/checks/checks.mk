@@ -105,6 +105,17 @@ check-slvt_share:
 	  --level fxr_top $(CHECK_TOP_DEF) | tee $(CHECK_BUILD)/slvt_share.log
 
 # ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+# Sign-off's own power check, run through its power variants in
+# signoff/*_power.toml and *_idle.toml, twice a corner for each level.
+.PHONY: check-idle_power
+check-idle_power:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 $(CHECK_SCRIPTS)/idle_power.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --threads $(THREADS) --work $(CHECK_BUILD)/idle_power | tee $(CHECK_BUILD)/idle_power.log
+
+# ----------------------------------------------------------------------------
 # Scan shift and four-state reset
 # ----------------------------------------------------------------------------
 # The chains are as the top's placement stitched and described them

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ============================================================================
+# idle_power.py : idle over full-load standard-cell power, by corner
+# ============================================================================
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+IDLE_LIMIT_PCT = 15.0
+
+# Sign-off variants of each level: the power one takes a whole bench run,
+# the idle one only the idle run's quiet window, which that run prints
+POWER_CONFIGS = {"lane": "signoff/fxr_lane_power.toml", "top": "signoff/fxr_top_power.toml"}
+IDLE_CONFIGS = {"lane": "signoff/fxr_lane_idle.toml", "top": "signoff/fxr_top_idle.toml"}
+IDLE_RUN = "idle"
+BENCH_RUNS = {"workload": "workload", "idle": IDLE_RUN}
+
+
+def fail(message):
+    print(f"idle_power: {message}")
+    print("CHECK idle_power FAIL error=unreadable")
+    sys.exit(1)
+
+
+# ============================================================================
+# Partition under the top's bench
+# ============================================================================
+def write_lane_design(path, instance):
+    """The partition's design file with the top's bench around one copy."""
+    top = json.loads(Path("design.json").read_text())
+    lane = json.loads(Path("designs/fxr_lane.json").read_text())
+    defined = {}
+    for name in lane["files"]:
+        for module in re.findall(r"^\s*module\s+(\w+)", Path(name).read_text(), re.M):
+            defined[module] = name
+    if lane["top"] not in defined:
+        fail(f"no file of designs/fxr_lane.json defines {lane['top']}")
+
+    # The rest of the RTL: the top's files less the partition's own folder
+    own_folder = str(Path(defined[lane["top"]]).parent) + "/"
+    rest = [name for name in top["files"] if not name.startswith(own_folder)]
+    bench = dict(top["bench"])
+    bench["files"] = rest + bench["files"]
+    bench["instance"] = instance
+    bench["plusargs"] = {run: top["bench"]["plusargs"][run] for run in set(BENCH_RUNS.values())}
+    lane["bench"] = bench
+    path.write_text(json.dumps(lane, indent=2) + "\n")
+
+
+def lane_copies(top_def):
+    text = Path(top_def).read_text()
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"{top_def}: no COMPONENTS section")
+    return len(re.findall(r"^\s*-\s+\S+\s+fxr_lane\b", section.group(1), re.M))
+
+
+# ============================================================================
+# Sign-off runs
+# ============================================================================
+def run_power(level, run, corner, arguments, work):
+    out = work / f"{level}_{run}_{corner}"
+    config = IDLE_CONFIGS[level] if BENCH_RUNS[run] == IDLE_RUN else POWER_CONFIGS[level]
+    command = ["signoff", "run", config, "--only", "power", "--out", str(out),
+               "-j", str(arguments.cores), "-D", f"power_run={BENCH_RUNS[run]}", "-D", f"power_corner={corner}"]
+    if level == "lane":
+        command += ["-D", f"power_design={work / 'fxr_lane_power.json'}", "-D", f"lane_def={arguments.lane_def}"]
+    else:
+        command += ["-D", f"top_def={arguments.top_def}"]
+    log = work / f"{level}_{run}_{corner}.log"
+    with open(log, "w") as handle:
+        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+    return level, run, corner, out, log, status
+
+
+def standard_cell_mw(out, log, status):
+    """Total power less macros and pads, from a passed power check."""
+    report = out / "report.json"
+    if status != 0 or not report.is_file():
+        tail = log.read_text().strip().splitlines()[-3:] if log.is_file() else []
+        raise RuntimeError(f"{out.name}: sign-off's power check did not pass ({' / '.join(tail)})")
+    check = json.loads(report.read_text())["checks"].get("power", {})
+    if check.get("status") != "pass":
+        raise RuntimeError(f"{out.name}: power check {check.get('status')}")
+    figures = {name: value["value"] for name, value in check["figures"].items()}
+    macro = figures.get("macro_power_mw", 0.0) + figures.get("pad_power_mw", 0.0)
+    return figures["power_mw"] - macro, figures["power_mw"], macro
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle over full-load standard-cell power.")
+    parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT"])
+    parser.add_argument("--work", default="build/checks/idle_power")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--idle-run", default=IDLE_RUN, help="bench run taken as idle")
+    arguments = parser.parse_args()
+    BENCH_RUNS["idle"] = arguments.idle_run
+
+    for path in (arguments.lane_def, arguments.top_def):
+        if not Path(path).is_file():
+            fail(f"no file {path}")
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    write_lane_design(work / "fxr_lane_power.json", "dut.u_lane0")
+    copies = lane_copies(arguments.top_def)
+    if copies == 0:
+        fail(f"{arguments.top_def} places no fxr_lane")
+
+    print("idle_power: standard-cell power (total less macros and pads) from sign-off's own power check, on")
+    window = "its quiet window after bring-up" if BENCH_RUNS["idle"] == IDLE_RUN else "whole run"
+    print(f"  the final netlists with extracted parasitics, for the top's bench runs '{BENCH_RUNS['workload']}'"
+          f" (whole run) and '{BENCH_RUNS['idle']}'")
+    print(f"  ({window}). The top counts its own cells; the partition runs under the top's bench as u_lane0")
+    print(f"  and counts {copies} times. The ratio is idle over full load at each corner.")
+
+    # Two sign-off runs side by side, each with half the threads
+    arguments.cores = max(1, arguments.threads // 2)
+    jobs = [(level, run, corner) for corner in arguments.corners for run in BENCH_RUNS for level in ("top", "lane")]
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        results = list(pool.map(lambda job: run_power(*job, arguments, work), jobs))
+
+    power = {}
+    errors = []
+    for level, run, corner, out, log, status in results:
+        try:
+            power[(level, run, corner)] = standard_cell_mw(out, log, status)
+        except (RuntimeError, KeyError, ValueError) as error:
+            errors.append(str(error))
+    for error in errors:
+        print(f"  {error}")
+    if errors:
+        print("CHECK idle_power FAIL error=power_run")
+        sys.exit(1)
+
+    failed = False
+    figures = []
+    for corner in arguments.corners:
+        total = {}
+        for run in BENCH_RUNS:
+            top_cells, top_all, top_macros = power[("top", run, corner)]
+            lane_cells = power[("lane", run, corner)][0]
+            total[run] = top_cells + copies * lane_cells
+            print(f"  {corner} {run:<8} top cells {top_cells:8.3f} mW (macros {top_macros:.3f} mW left out),"
+                  f" partition {lane_cells:7.3f} mW x {copies}, total {total[run]:8.3f} mW")
+        ratio = 100.0 * total["idle"] / total["workload"]
+        verdict = "PASS" if ratio <= IDLE_LIMIT_PCT else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"  {verdict}  {corner}: idle is {ratio:.1f}% of full load (limit {IDLE_LIMIT_PCT:.0f}%)")
+        figures.append(f"ratio_{corner}_pct={ratio:.1f}")
+        figures.append(f"idle_{corner}_mw={total['idle']:.3f}")
+        figures.append(f"load_{corner}_mw={total['workload']:.3f}")
+
+    print(f"CHECK idle_power {'FAIL' if failed else 'PASS'} " + " ".join(figures))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,10 @@
+# ============================================================================
+# fxr_top_idle.toml : top power in the idle run's quiet window
+# ============================================================================
+
+include = "signoff/fxr_top_power.toml"
+
+# The idle run prints the ends of its window, after bring-up
+[power]
+from_ns = "idle_start_ns"
+to_ns   = "idle_end_ns"
