@@ -5,6 +5,7 @@
 module fxr_stats (
   input  wire         core_clk,
   input  wire         core_rst,
+  input  wire         scan_en,
   input  wire         snapshot,
   input  wire [3:0]   lock_lost,
   input  wire [3:0]   am_error,
@@ -42,6 +43,29 @@ module fxr_stats (
   assign events = {align_err, reasm_ovf, skew_ovf, mismatch, am_error, lock_lost};
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // The counters move only on an event, a snapshot or the reset, so both
+  // banks sit behind gates that stay shut while the block is idle
+  wire live_clk;
+  wire held_clk;
+
+  fxr_clock_gate u_live_gate (
+    .clk         (core_clk),
+    .enable      (core_rst | snapshot | (|events)),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  fxr_clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (core_rst | snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  // ==========================================================================
   // Counters
   // ==========================================================================
 
@@ -53,16 +77,20 @@ module fxr_stats (
       reg [15:0] live;
       reg [15:0] held;
 
-      always @(posedge core_clk) begin
-        if (core_rst) begin
+      always @(posedge live_clk) begin
+        if (core_rst)
           live <= 16'd0;
-          held <= 16'd0;
-        end else if (snapshot) begin
+        else if (snapshot)
           live <= {15'd0, events[counter]};
-          held <= live;
-        end else if (events[counter] & (live != 16'hFFFF)) begin
+        else if (events[counter] & (live != 16'hFFFF))
           live <= live + 16'd1;
-        end
+      end
+
+      always @(posedge held_clk) begin
+        if (core_rst)
+          held <= 16'd0;
+        else if (snapshot)
+          held <= live;
       end
 
       assign counter_values[16*counter +: 16] = held;

@@ -480,6 +480,7 @@ module fxr_top (
   fxr_stats u_stats (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .snapshot       (snapshot),
     .lock_lost      (st_lock_lost),
     .am_error       (st_am_error),
