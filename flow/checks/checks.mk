@@ -118,14 +118,23 @@ check-idle_power:
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset
 # ----------------------------------------------------------------------------
-# The chains are as the top's placement stitched and described them
-CHECK_CHAINS ?= $(TOP_REPORTS)/scan_chains_all.txt
+# The chains as each level's stitching last described them. Partition
+# chain k of u_lane<i> is top chain 4i+k, and the top's own chains follow.
+CHECK_LANE_CHAINS ?= $(LANE_BUILD)/reports/scan_chains.txt
+CHECK_TOP_CHAINS  ?= $(TOP_REPORTS)/scan_chains.txt
+CHECK_CHAINS       = $(CHECK_BUILD)/scan_chains.txt
 
 .PHONY: check-scan_shift check-reset
 check-scan_shift:
 	@mkdir -p $(CHECK_BUILD)
-	@test -f $(CHECK_CHAINS) || { echo "no chain description $(CHECK_CHAINS)"; \
+	@test -f $(CHECK_LANE_CHAINS) -a -f $(CHECK_TOP_CHAINS) || { echo "no chain description"; \
 	  echo "CHECK scan_shift FAIL error=unreadable" | tee $(CHECK_BUILD)/scan_shift.log; exit 1; }
+	@{ echo "# scan_in     scan_out      length  clock     inversions"; \
+	  for lane in 0 1 2 3; do \
+	    awk -v lane=$$lane '!/^#/ && NF { match($$1, /[0-9]+/); chain = 4 * lane + substr($$1, RSTART, RLENGTH); \
+	      clock = ($$4 == "lclk") ? "lclk" lane : $$4; \
+	      printf "scan_in[%d]  scan_out[%d]  %6d  %-9s %6d\n", chain, chain, $$3, clock, $$5 }' $(CHECK_LANE_CHAINS); \
+	  done; grep -v '^#' $(CHECK_TOP_CHAINS); } > $(CHECK_CHAINS)
 	@python3 scripts/scan_shift.py --top fxr_top --chains $(CHECK_CHAINS) \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) \
 	  --model sim/fakeregfile_128x64.v --work $(CHECK_BUILD)/scan_shift > $(CHECK_BUILD)/scan_shift.raw 2>&1; \
@@ -139,7 +148,7 @@ check-reset:
 	@RESET_CHECK_DIR=$(abspath $(CHECK_BUILD))/reset_check scripts/reset_check.sh > $(CHECK_BUILD)/reset.raw 2>&1; \
 	  status=$$?; tail -3 $(CHECK_BUILD)/reset.raw; \
 	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "CHECK reset $$verdict seeds=$${RESET_CHECK_SEEDS:-3}" | tee $(CHECK_BUILD)/reset.log; \
+	  echo "CHECK reset $$verdict runs=$$(grep -c '^RESET CHECK PASS fxr_' $(CHECK_BUILD)/reset.raw)" | tee $(CHECK_BUILD)/reset.log; \
 	  [ $$verdict = PASS ]
 
 # ----------------------------------------------------------------------------
