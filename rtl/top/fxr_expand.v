@@ -89,15 +89,41 @@ module fxr_expand (
 
   always @(posedge clk) begin
     if (rst | flush) begin
-      head       <= 2'd0;
+      head  <= 2'd0;
+      first <= 1'b1;
+    end else if (advance) begin
+      head  <= head + column_count[1:0];
+      first <= last;
+    end
+  end
+
+  // A flush clears the counters in its first cycle, and they keep those
+  // values to its end, so the gate is shut for the rest of a flush
+  reg  flush_held;
+  wire count_clk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flush_held <= 1'b0;
+    end else begin
+      flush_held <= flush;
+    end
+  end
+
+  fxr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst | advance | (flush & ~flush_held)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
+    if (rst | flush) begin
       slot       <= 20'd1;
       word_count <= 16'd0;
-      first      <= 1'b1;
     end else if (advance) begin
-      head       <= head + column_count[1:0];
       slot       <= slot_next;
       word_count <= last ? 16'd0 : count_next;
-      first      <= last;
     end
   end
 
@@ -128,7 +154,29 @@ module fxr_expand (
     end
   end
 
+  // While idle the distributor map follows the active map, so it needs an
+  // edge only on a commit, one cycle after the active map changes, or on
+  // the first idle cycle
+  reg  idle_held;
+  wire distributor_clk;
+  wire active_clk;
+
   always @(posedge clk) begin
+    if (rst) begin
+      idle_held <= 1'b0;
+    end else begin
+      idle_held <= idle;
+    end
+  end
+
+  fxr_clock_gate u_distributor_gate (
+    .clk         (clk),
+    .enable      (rst | (advance & last) | (idle & (commit_now | commit_done | ~idle_held))),
+    .test_enable (scan_en),
+    .gated_clk   (distributor_clk)
+  );
+
+  always @(posedge distributor_clk) begin
     if (rst) begin
       distributor_map <= 80'd0;
     end else if (idle) begin
@@ -168,13 +216,26 @@ module fxr_expand (
     if (rst) begin
       commit_done <= 1'b0;
       map_valid   <= 1'b0;
-      active_map  <= 80'd0;
     end else begin
       commit_done <= commit_now | read_commit;
       if (commit_now | read_commit) begin
-        map_valid  <= 1'b1;
-        active_map <= commit_map;
+        map_valid <= 1'b1;
       end
+    end
+  end
+
+  fxr_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (rst | commit_now | read_commit),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always @(posedge active_clk) begin
+    if (rst) begin
+      active_map <= 80'd0;
+    end else if (commit_now | read_commit) begin
+      active_map <= commit_map;
     end
   end
 
@@ -199,7 +260,18 @@ module fxr_expand (
   reg [2:0] tag_pipe;
   reg [2:0] commit_pipe;
 
-  always @(posedge clk) begin
+  // The selects matter only beside a valid bit, so they move only while a
+  // word is in the pipeline
+  wire select_clk;
+
+  fxr_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (rst | advance | (|valid_issue) | (|valid_ram)),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always @(posedge select_clk) begin
     select_issue <= select_now;
     select_ram   <= select_issue;
     select_data  <= select_ram;
