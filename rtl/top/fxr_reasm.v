@@ -60,7 +60,16 @@ module fxr_reasm (
     end
   end
 
-  always @(posedge clk) begin
+  wire write_address_clk;
+
+  fxr_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always @(posedge write_address_clk) begin
     if (accept) begin
       write_address <= write_pointer[6:0];
     end
@@ -78,25 +87,52 @@ module fxr_reasm (
   // Map ring
   // ==========================================================================
 
-  reg  [19:0] ring;
+  reg         ring_current;
+  reg  [18:0] ring_rest;
   reg  [19:0] ring_waiting;
+  wire [19:0] ring        = {ring_rest, ring_current};
   wire [19:0] ring_loaded = start_tag ? start_ring : ring_waiting;
   wire [19:0] ring_next   = load    ? ring_loaded :
                             advance ? {ring[0], ring[19:1]} :
                                       ring;
+  wire        waiting_clk;
+  wire        ring_clk;
 
   // The tag can arrive while the last slot cycle is still being read
-  always @(posedge clk) begin
+  fxr_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (start_tag | rst),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always @(posedge waiting_clk) begin
     if (start_tag) begin
       ring_waiting <= start_ring;
     end
   end
 
+  // Bit 0 drives in_use to the slot control, so it stays on the free clock
+  fxr_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (load | advance | rst),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always @(posedge ring_clk) begin
+    if (rst) begin
+      ring_rest <= 19'd0;
+    end else begin
+      ring_rest <= ring_next[19:1];
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
-      ring <= 20'd0;
+      ring_current <= 1'b0;
     end else begin
-      ring <= ring_next;
+      ring_current <= ring_next[0];
     end
   end
 
@@ -128,7 +164,16 @@ module fxr_reasm (
     end
   end
 
-  always @(posedge clk) begin
+  wire read_address_clk;
+
+  fxr_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always @(posedge read_address_clk) begin
     if (take) begin
       read_address <= read_pointer[6:0];
     end
