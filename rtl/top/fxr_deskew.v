@@ -57,7 +57,16 @@ module fxr_deskew (
     end
   end
 
-  always @(posedge clk) begin
+  wire write_address_clk;
+
+  fxr_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always @(posedge write_address_clk) begin
     if (accept) begin
       write_address <= write_pointer[6:0];
     end
@@ -94,6 +103,7 @@ module fxr_deskew (
   reg       start_valid;
   reg [6:0] start_address;
   reg       start_odd;
+  wire      start_clk;
 
   wire start_read = take & (read_pointer[6:0] == start_address);
 
@@ -107,7 +117,14 @@ module fxr_deskew (
     end
   end
 
-  always @(posedge clk) begin
+  fxr_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      ((accept & pk_sof) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always @(posedge start_clk) begin
     if (accept & pk_sof) begin
       start_address <= write_pointer[6:0];
       start_odd     <= pk_odd;
@@ -134,6 +151,7 @@ module fxr_deskew (
   reg [6:0] read_address;
   reg       read_pending;
   wire      read_clk;
+  wire      read_address_clk;
 
   assign word_ready = (write_pointer != read_pointer);
 
@@ -161,7 +179,14 @@ module fxr_deskew (
     end
   end
 
-  always @(posedge clk) begin
+  fxr_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always @(posedge read_address_clk) begin
     if (take) begin
       read_address <= read_pointer[6:0];
     end
