@@ -5,6 +5,7 @@
 module fxr_out_ctrl (
   input  wire       clk,
   input  wire       rst,
+  input  wire       scan_en,
   input  wire       flush,
   input  wire [3:0] ready,
   input  wire [3:0] in_use,
@@ -41,18 +42,45 @@ module fxr_out_ctrl (
   // Multiframe position
   always @(posedge clk) begin
     if (rst | flush) begin
-      reading    <= 1'b0;
-      first      <= 1'b0;
+      reading <= 1'b0;
+      first   <= 1'b0;
+    end else if (load) begin
+      reading <= 1'b1;
+      first   <= 1'b1;
+    end else if (advance) begin
+      reading <= ~last;
+      first   <= 1'b0;
+    end
+  end
+
+  // A flush clears the counters in its first cycle, and they keep those
+  // values to its end, so the gate is shut for the rest of a flush
+  reg  flush_held;
+  wire count_clk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flush_held <= 1'b0;
+    end else begin
+      flush_held <= flush;
+    end
+  end
+
+  fxr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst | load | advance | (flush & ~flush_held)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
+    if (rst | flush) begin
       slot       <= 5'd0;
       word_count <= 16'd0;
     end else if (load) begin
-      reading    <= 1'b1;
-      first      <= 1'b1;
       slot       <= 5'd0;
       word_count <= 16'd0;
     end else if (advance) begin
-      reading    <= ~last;
-      first      <= 1'b0;
       slot       <= (slot == 5'd19) ? 5'd0 : slot + 5'd1;
       word_count <= count_next;
     end

@@ -428,6 +428,7 @@ module fxr_top (
   fxr_out_ctrl u_out_ctrl (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .flush        (flush),
     .ready        (ready),
     .in_use       (in_use),
