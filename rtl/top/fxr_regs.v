@@ -182,7 +182,6 @@ module fxr_regs (
     if (bus_reset) begin
       response_ready <= 1'b1;
       response_error <= 1'b0;
-      response_data  <= 32'd0;
       core_wait      <= 1'b0;
       wait_count     <= 6'd0;
       core_word      <= 6'd0;
@@ -204,8 +203,6 @@ module fxr_regs (
         if (core_answer) begin
           core_wait      <= 1'b0;
           response_ready <= 1'b1;
-          if (~core_write)
-            response_data <= {12'd0, core_read_data};
         end else if (core_fault) begin
           core_wait      <= 1'b0;
           response_error <= 1'b1;
@@ -215,7 +212,6 @@ module fxr_regs (
       end else begin
         response_error <= 1'b0;
         if (accept) begin
-          response_data <= 32'd0;
           if (address_error) begin
             response_ready <= 1'b0;
             response_error <= 1'b1;
@@ -229,10 +225,34 @@ module fxr_regs (
             commit_write <= hwrite & select_commit;
             map_write    <= hwrite & select_map;
             map_index    <= word[1:0];
-            if (~hwrite)
-              response_data <= bus_read_data;
           end
         end
+      end
+    end
+  end
+
+  // Read data changes only at an accepted transfer or a core answer
+  wire response_clk;
+
+  fxr_clock_gate u_response_gate (
+    .clk         (hclk),
+    .enable      (bus_reset | accept | core_answer),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk) begin
+    if (bus_reset) begin
+      response_data <= 32'd0;
+    end else if (response_ready | ~response_error) begin
+      if (core_wait) begin
+        if (core_answer & ~core_write)
+          response_data <= {12'd0, core_read_data};
+      end else if (accept) begin
+        if (~address_error & ~select_core & ~hwrite)
+          response_data <= bus_read_data;
+        else
+          response_data <= 32'd0;
       end
     end
   end
@@ -247,6 +267,7 @@ module fxr_regs (
 
   reg  [5:0] request_word;
   reg        request_write;
+  wire       request_clk;
   wire       request_free  = ~register_request & ~register_ack_bus;
   wire       request_start = request_free & ((accept & ~address_error & select_core) | (core_wait & ~core_fault));
 
@@ -256,17 +277,30 @@ module fxr_regs (
     if (bus_reset) begin
       register_request  <= 1'b0;
       request_abandoned <= 1'b0;
-      request_word      <= 6'd0;
-      request_write     <= 1'b0;
     end else if (request_start) begin
       register_request <= 1'b1;
-      request_word     <= core_wait ? core_word : word;
-      request_write    <= core_wait ? core_write : hwrite;
     end else if (register_request & (register_ack_bus | ~core_ready_bus)) begin
       register_request  <= 1'b0;
       request_abandoned <= 1'b0;
     end else if (register_request & core_fault) begin
       request_abandoned <= 1'b1;
+    end
+  end
+
+  fxr_clock_gate u_request_gate (
+    .clk         (hclk),
+    .enable      (bus_reset | request_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    if (bus_reset) begin
+      request_word  <= 6'd0;
+      request_write <= 1'b0;
+    end else if (request_start) begin
+      request_word  <= core_wait ? core_word : word;
+      request_write <= core_wait ? core_write : hwrite;
     end
   end
 
@@ -281,6 +315,7 @@ module fxr_regs (
   reg         refused;
   reg         cancelled;
   reg         commit_request;
+  wire        shadow_clk;
 
   genvar slice;
   generate
@@ -316,19 +351,33 @@ module fxr_regs (
 
   always @(posedge hclk) begin
     if (bus_reset) begin
-      shadow_map     <= 80'd0;
-      in_use_count   <= 7'd0;
       pending        <= 1'b0;
       refused        <= 1'b0;
       cancelled      <= 1'b0;
       commit_request <= 1'b0;
     end else begin
-      shadow_map     <= shadow_next;
-      in_use_count   <= in_use_next;
       pending        <= pending_next;
       refused        <= refused_next;
       cancelled      <= cancelled_next;
       commit_request <= commit_request_next;
+    end
+  end
+
+  // The shadow map and its count change only on a MAP write
+  fxr_clock_gate u_shadow_gate (
+    .clk         (hclk),
+    .enable      (bus_reset | map_write),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always @(posedge shadow_clk) begin
+    if (bus_reset) begin
+      shadow_map   <= 80'd0;
+      in_use_count <= 7'd0;
+    end else begin
+      shadow_map   <= shadow_next;
+      in_use_count <= in_use_next;
     end
   end
 
@@ -382,21 +431,35 @@ module fxr_regs (
   // ==========================================================================
 
   reg  [79:0] commit_copy;
+  wire        copy_clk;
   wire        commit_take = core_ready & commit_request_core & ~bus_down & ~commit_busy;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       commit_busy <= 1'b0;
       commit_ack  <= 1'b0;
-      commit_copy <= 80'd0;
     end else if (commit_take) begin
       commit_busy <= 1'b1;
-      commit_copy <= shadow_map;
     end else if (commit_busy & ~commit_ack & commit_done) begin
       commit_ack <= 1'b1;
     end else if (commit_ack & ~commit_request_core) begin
       commit_busy <= 1'b0;
       commit_ack  <= 1'b0;
+    end
+  end
+
+  fxr_clock_gate u_copy_gate (
+    .clk         (core_clk),
+    .enable      (core_rst | commit_take),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always @(posedge copy_clk) begin
+    if (core_rst) begin
+      commit_copy <= 80'd0;
+    end else if (commit_take) begin
+      commit_copy <= shadow_map;
     end
   end
 
@@ -409,6 +472,7 @@ module fxr_regs (
 
   reg  [19:0] core_value;
   reg         snapshot_pulse;
+  wire        core_read_clk;
   wire [79:0] active_shifted  = active_map >> (20 * request_word[1:0]);
   wire [239:0] counter_shifted = counter_values >> {request_word[3:0], 4'd0};
   wire        register_take   = core_ready & register_request_core & ~bus_down & ~register_ack;
@@ -427,16 +491,29 @@ module fxr_regs (
   always @(posedge core_clk) begin
     if (core_rst) begin
       register_ack   <= 1'b0;
-      core_read_data <= 20'd0;
       snapshot_pulse <= 1'b0;
     end else begin
       snapshot_pulse <= register_take & request_write & (request_word == WORD_SNAPSHOT);
       if (register_take) begin
-        register_ack   <= 1'b1;
-        core_read_data <= core_value;
+        register_ack <= 1'b1;
       end else if (~register_request_core) begin
         register_ack <= 1'b0;
       end
+    end
+  end
+
+  fxr_clock_gate u_core_read_gate (
+    .clk         (core_clk),
+    .enable      (core_rst | register_take),
+    .test_enable (scan_en),
+    .gated_clk   (core_read_clk)
+  );
+
+  always @(posedge core_read_clk) begin
+    if (core_rst) begin
+      core_read_data <= 20'd0;
+    end else if (register_take) begin
+      core_read_data <= core_value;
     end
   end
 
