@@ -981,6 +981,14 @@ module fxr_lane_tb;
     wait_words(PACKED_WORDS + 50);
   endtask
 
+  task automatic lane_burst(input real period, input integer cycles);
+    real normal;
+    normal      = lane_period;
+    lane_period = period;
+    repeat (cycles) @(negedge lclk);
+    lane_period = normal;
+  endtask
+
   // Lane clock periods across the FIFO, changed while locked
   task automatic test_ratio();
     real periods [8] = '{1.506, 1.505, 1.507, 1.5, 2.0, 3.0, 1.733, 4.567};
@@ -990,7 +998,18 @@ module fxr_lane_tb;
       lane_period = periods[index];
       wait_words(900 + random_below(400));
     end
-    lane_period  = 1.506;
+    lane_period = 1.506;
+
+    // Short stretches of a lane clock faster than the core build a backlog
+    // of five or more words in the FIFO, so the read limiter must space the
+    // reads for the gearbox. They stay short enough to keep the FIFO from
+    // filling, where words would be dropped.
+    repeat (6) begin
+      wait_words(200 + random_below(400));
+      lane_burst(0.9 + real'(random_below(80)) / 1000.0, 16);
+    end
+    wait_words(300);
+
     rate_slots   = 60;
     send_percent = 90;
     wait_words(1000);
