@@ -202,11 +202,11 @@ $(LANE_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KIT_LEFS) --reference-dir $(LANE_BUILD) > $(LANE_LOGS)/klayout_tech.log 2>&1
 
-$(LANE_GDS): $(LANE_FINAL).def $(LANE_BUILD)/klayout.lyt
-	klayout -zz -rd design_name=fxr_lane -rd in_def=$< -rd in_files='$(LANE_KIT_GDS)' \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_LOGS)/gds.log 2>&1 || { tail -20 $(LANE_LOGS)/gds.log; exit 1; }
-	@! grep -q ERROR $(LANE_LOGS)/gds.log || { grep ERROR $(LANE_LOGS)/gds.log; rm -f $@; exit 1; }
+$(LANE_GDS): $(LANE_FINAL).def $(LANE_BUILD)/klayout.lyt $(LANE_FLOW)/gds_merge.py
+	GDS_TECH=$(LANE_BUILD)/klayout.lyt GDS_DEF=$< GDS_CELLS='$(LANE_KIT_GDS)' GDS_TOP=fxr_lane \
+	  GDS_OUT=$@ klayout -zz -r $(LANE_FLOW)/gds_merge.py > $(LANE_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LANE_LOGS)/gds.log
 
 .PHONY: lane-gds
 lane-gds: $(LANE_GDS)
