@@ -15,6 +15,7 @@ module fxr_lane_tb;
   localparam [39:0]  SIGNATURE    = 40'h3A_C5F6_2897;
   localparam integer IDLE_LIMIT   = 8192;
   localparam integer RESET_EDGES  = 16;
+  localparam integer SYNC_STAGES  = 2;
   localparam integer FRAME_SLOTS  = 256;
   localparam integer BURST_LIMIT  = 24;
 
@@ -447,6 +448,11 @@ module fxr_lane_tb;
   integer  instance_due     = 0;
   real     latency_worst    = 0.0;
 
+  // Core edge on which a reset port low clears the core flops
+  function automatic integer reset_edge();
+    return scan_mode ? 1 : SYNC_STAGES + 1;
+  endfunction
+
   task automatic check_lock_rise();
     integer confirm;
     integer candidate;
@@ -513,11 +519,14 @@ module fxr_lane_tb;
       core_in_reset  = 1'b1;
       core_reset_age = core_reset_age + 1;
 
-      // Both edges of a reset pass two synchronizer stages first
+      // Both edges of a reset pass two synchronizer stages first, so st_lock
+      // clears on the third core edge, or on the first one in scan mode
       if (core_reset_age == 1)
         lock_at_core_reset = was_locked;
-      if (checking && !scan_mode && lock_at_core_reset && core_edges_in_reset <= 2 && st_lock !== 1'b1)
+      if (checking && !scan_mode && lock_at_core_reset && core_edges_in_reset <= SYNC_STAGES && st_lock !== 1'b1)
         fail("the core reset acted before its synchronizer");
+      if (checking && lock_at_core_reset && core_edges_in_reset >= reset_edge() && st_lock !== 1'b0)
+        fail($sformatf("st_lock still high %0d core edges into the core reset", core_edges_in_reset));
 
       after_release  = 0;
       if (loss_armed)
@@ -556,8 +565,10 @@ module fxr_lane_tb;
     if (pk_valid && $isunknown({pk_sof, pk_odd, pk_data}))
       fail("X or Z on a packed word");
 
-    if (!lrst_n && !scan_mode && lock_at_lane_reset && core_edges_low <= 2 && st_lock !== 1'b1)
+    if (!lrst_n && !scan_mode && lock_at_lane_reset && core_edges_low <= SYNC_STAGES && st_lock !== 1'b1)
       fail("the lane reset reached the core before its synchronizer");
+    if (!lrst_n && lock_at_lane_reset && core_edges_low >= reset_edge() && st_lock !== 1'b0)
+      fail($sformatf("st_lock still high %0d core edges into the lane reset", core_edges_low));
 
     // Pulses
     if (st_am_error && was_am_error)
