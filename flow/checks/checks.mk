@@ -174,10 +174,14 @@ own-checks:
 
 # Sign-off of both levels on their final layouts, then the own checks. The
 # layouts come first; every step runs, and any failure fails the target.
+# Only the line that calls make again holds $(MAKE), because make -n runs
+# such a line, and a sign-off run empties its folder first.
+CHECK_FAILED = $(CHECK_BUILD)/signoff_failed
+
 .PHONY: signoff-levels
 signoff-levels:
-	@failed=""; \
-	signoff run signoff/fxr_lane.toml -j $(THREADS) || failed="$$failed fxr_lane"; \
-	signoff run signoff/fxr_top.toml -j $(THREADS) || failed="$$failed fxr_top"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	@mkdir -p $(CHECK_BUILD) && rm -f $(CHECK_FAILED)
+	@signoff run signoff/fxr_lane.toml -j $(THREADS) || echo fxr_lane >> $(CHECK_FAILED)
+	@signoff run signoff/fxr_top.toml -j $(THREADS) || echo fxr_top >> $(CHECK_FAILED)
+	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(CHECK_FAILED)
+	@! test -f $(CHECK_FAILED) || { echo "sign-off failed: $$(cat $(CHECK_FAILED))"; exit 1; }
