@@ -81,6 +81,15 @@ to     = ["u_lane*.core_rst_n", "u_lane*.lrst_n"]
 reason = "each partition synchronizes its core and lane resets in every clock they reach, which its own sign-off checks"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave tells a transfer from IDLE and BUSY by htrans[1] alone, and no writable register holds a bit above 19 (MAP0 to MAP3 hold 20 bits, COMMIT three), so hwdata[31:20] is never stored"
+
+# ============================================================================
 # Scan
 # ============================================================================
 

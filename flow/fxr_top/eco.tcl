@@ -12,6 +12,16 @@ set block [ord::get_db_block]
 # Repair on extracted wires
 # ============================================================================
 
+# The routed tree is evened out again on its extracted wires, where the
+# layout tool has a command for it, since routing spreads the tree's skew
+# by some 25 ps. That command routes and extracts its own changes.
+fxr::parasitics extracted
+if {$env(FLOW_CLOCK_REPAIR) ne ""} {
+  {*}$env(FLOW_CLOCK_REPAIR) -extract_args [list -ext_model_file $env(FLOW_RCX_RULES)] \
+    -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
+  fxr::parasitics extracted
+}
+
 # Each cell's master, place and nets before the repair, to find the nets
 # whose pins change
 proc cell_state {inst} {
@@ -27,7 +37,6 @@ foreach inst [$block getInsts] {
 
 # Only what fails is repaired, so that a design that meets its limits
 # keeps its wires
-fxr::parasitics extracted
 global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} {

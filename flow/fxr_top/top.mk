@@ -74,12 +74,15 @@ top-place: $(TOP_BUILD)/5_place.def
 TOP_LANE_FAST_LIB ?= $(BUILD)/fxr_lane/fxr_lane_fast.lib
 
 TOP_BACK_ENV = $(TOP_ENV) FLOW_FAST_LIBS='$(KIT_LIBS_FF) $(SRAM_LIB) $(TOP_LANE_FAST_LIB)' \
-  FLOW_RCX_RULES=$(KIT_RCX_RULES) FLOW_CTS_OPTIONS='$(TOP_CTS_OPTIONS)'
+  FLOW_RCX_RULES=$(KIT_RCX_RULES) FLOW_CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
+  FLOW_CLOCK_REPAIR='$(TOP_CLOCK_REPAIR)'
 
-# Options that the layout tool takes beyond OpenROAD's, kept apart here
-# until tools.mk carries them: the tree builder otherwise spends skew on
-# timing without a bound
-TOP_CTS_OPTIONS ?= -max_skew 20
+# Options and a command that the layout tool has beyond OpenROAD's, kept
+# apart here until tools.mk carries them. The tree builder otherwise spends
+# skew on timing without a bound, and the routed tree is evened out again
+# on extracted wires (empty: the ECO stage leaves the tree as routed).
+TOP_CTS_OPTIONS  ?= -max_skew 20
+TOP_CLOCK_REPAIR ?= repair_clock_tree -max_skew 10 -no_timing -rounds 3
 
 TOP_BACK_TCL := $(TOP_FLOW)/backend.tcl
 
@@ -95,6 +98,7 @@ TOP_STAGE_FILES_8_route    = $(TOP_FLOW)/route.tcl $(TOP_BACK_TCL)
 TOP_STAGE_FILES_9_eco      = $(TOP_FLOW)/eco.tcl $(TOP_BACK_TCL)
 TOP_STAGE_FILES_10_final   = $(TOP_FLOW)/finish.tcl
 TOP_STAGE_SETTINGS_6_cts   = $(TOP_CTS_OPTIONS)
+TOP_STAGE_SETTINGS_9_eco   = $(TOP_CLOCK_REPAIR)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/6_cts.sha
 	$(call top_back_stage,6_cts,$<,$(TOP_FLOW)/cts.tcl)
