@@ -205,6 +205,7 @@ module fxr_lane_tb;
   integer       stream_number    = 0;
   integer       stream_offset    = 0;
   integer       forced_offset    = -1;
+  integer       forced_tags      = -1;
   bit           tail_mark        = 1'b0;
   bit           head_mark        = 1'b0;
   integer       stream_instance  = 0;
@@ -243,6 +244,10 @@ module fxr_lane_tb;
     if (instance_changes)
       stream_instance = random_below(4);
     stream_parity    = next_random() % 2 == 1;
+    if (forced_tags >= 0) begin
+      stream_instance = forced_tags % 4;
+      stream_parity   = forced_tags / 4 == 1;
+    end
     preamble_left    = 100 + random_below(60);
     previous_aligned = {next_random(), next_random(), next_random(), next_random(), next_random()};
     current_frame    = -1;
@@ -940,17 +945,26 @@ module fxr_lane_tb;
   endtask
 
   // Locks at every even or every odd offset, in steps across the hunt's
-  // groups and the shifter, each checked for a short run of words
+  // groups and the shifter, each checked for a short run of words. Each
+  // offset is locked with instance 3 and a candidate of odd parity, so a
+  // tag bit that the hunt loses at one offset fails there. One more lock
+  // in each group of 16 offsets, with instance 0 and even parity, fails on
+  // a tag bit that a group holds high.
   task automatic test_offsets(input integer first);
     stream_noise     = 1'b1;
-    instance_changes = 1'b1;
     forced_offset    = first;
-    watchdog_ns      = 1500000.0;
+    forced_tags      = 7;
+    watchdog_ns      = 1700000.0;
     power_up();
     wait_lock();
-    repeat (79) begin
+    for (integer step = 1; step < 90; step = step + 1) begin
       wait_words(20 + random_below(100));
-      forced_offset = (forced_offset + 82) % 160;
+      if (step < 80) begin
+        forced_offset = (forced_offset + 82) % 160;
+      end else begin
+        forced_offset = 16 * (step - 80) + first + 2 * random_below(8);
+        forced_tags   = 0;
+      end
       #(core_period * real'(random_below(1000)) / 1000.0);
       lane_reset(-1, 0.0);
       wait_lock();
