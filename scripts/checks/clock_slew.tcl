@@ -66,16 +66,24 @@ proc mentions_clock_limit {sdc} {
   return 0
 }
 
-set kinds {}
-if {[mentions_clock_limit [check::setting CHECK_TOP_SDC]]} {
-  lappend kinds flat
-}
-if {[mentions_clock_limit [check::setting CHECK_BLOCK_SDC_FILE]]} {
-  lappend kinds block
+if {[catch {
+  set top_sdc   [check::setting CHECK_TOP_SDC]
+  set block_sdc [check::setting CHECK_BLOCK_SDC_FILE]
+  set kinds {}
+  if {[mentions_clock_limit $top_sdc]} {
+    lappend kinds flat
+  }
+  if {[mentions_clock_limit $block_sdc]} {
+    lappend kinds block
+  }
+} message]} {
+  puts "clock_slew: $message"
+  puts "CHECK clock_slew FAIL error=unreadable"
+  exit 1
 }
 if {![llength $kinds]} {
-  puts "clock_slew: neither [check::setting CHECK_TOP_SDC] nor [check::setting CHECK_BLOCK_SDC_FILE] sets\
-set_max_transition -clock_path, so no clock slew limit applies"
+  puts "clock_slew: neither $top_sdc nor $block_sdc sets set_max_transition -clock_path, so no clock\
+slew limit applies"
   puts "CHECK clock_slew N/A reason=no_clock_path_limit_in_the_constraints"
   exit 0
 }
@@ -84,15 +92,18 @@ puts "clock_slew: the largest slew (rise or fall, late) at every pin that each l
 puts "  its port through buffers, gates and muxes, sinks included, at each corner and mode with the"
 puts "  final parasitics; a level is measured where its own constraints set the limit ([join $kinds {, }])."
 
-set sessions {}
-foreach kind $kinds {
-  foreach mode [check::setting CHECK_MODES "func shift"] {
-    foreach corner [check::setting CHECK_CORNERS "SS TT FF"] {
-      lappend sessions [check::session $kind $corner $mode]
+set code [catch {
+  set sessions {}
+  foreach kind $kinds {
+    foreach mode [check::setting CHECK_MODES "func shift"] {
+      foreach corner [check::setting CHECK_CORNERS "SS TT FF"] {
+        lappend sessions [check::session $kind $corner $mode]
+      }
     }
   }
-}
-if {[catch {check::run_sessions [info script] $sessions} results]} {
+  check::run_sessions [info script] $sessions
+} results]
+if {$code} {
   puts "clock_slew: $results"
   puts "CHECK clock_slew FAIL error=session"
   exit 1

@@ -73,8 +73,8 @@ puts "  the functional mode with propagated clocks; skew is the tree skew among 
 puts "  path's pessimism removed. Both levels with the partition linked flat, the top alone (partitions by"
 puts "  their timing view, whose clock pin is a sink) and the partition alone."
 
-set sessions [list [check::session flat SS func] [check::session top SS func] [check::session block SS func]]
-if {[catch {check::run_sessions [info script] $sessions} results]} {
+set kinds {flat top block}
+if {[catch {check::run_sessions [info script] [lmap kind $kinds {check::session $kind SS func}]} results]} {
   puts "core_clock: $results"
   puts "CHECK core_clock FAIL error=session"
   exit 1

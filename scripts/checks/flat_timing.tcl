@@ -50,14 +50,16 @@ puts "flat_timing: the top's netlist with every copy of the partition linked in,
 puts "  (the partition's by read_spef -path for each copy), the top's constraints with the partition's"
 puts "  own exceptions applied inside each copy, propagated clocks; one session for each mode and corner"
 
-set sessions {}
-foreach mode [check::setting CHECK_MODES "func shift"] {
-  foreach corner [check::setting CHECK_CORNERS "SS FF"] {
-    lappend sessions [check::session flat $corner $mode]
+set code [catch {
+  set sessions {}
+  foreach mode [check::setting CHECK_MODES "func shift"] {
+    foreach corner [check::setting CHECK_CORNERS "SS FF"] {
+      lappend sessions [check::session flat $corner $mode]
+    }
   }
-}
-
-if {[catch {check::run_sessions [info script] $sessions} results]} {
+  check::run_sessions [info script] $sessions
+} results]
+if {$code} {
   puts "flat_timing: $results"
   puts "CHECK flat_timing FAIL error=session"
   exit 1

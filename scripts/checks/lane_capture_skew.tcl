@@ -124,8 +124,7 @@ puts "  against the latest clock (5% OCV; nominal without it); insertion is the 
 puts "  and skew the tree skew with the common path's pessimism removed. End to end in the top with the"
 puts "  partition linked flat, and the partition alone at its own pins."
 
-set sessions [list [check::session flat SS func] [check::session block SS func]]
-if {[catch {check::run_sessions [info script] $sessions} results]} {
+if {[catch {check::run_sessions [info script] [list [check::session flat SS func] [check::session block SS func]]} results]} {
   puts "lane_capture_skew: $results"
   puts "CHECK lane_capture_skew FAIL error=session"
   exit 1
