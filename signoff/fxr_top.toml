@@ -15,6 +15,7 @@ top_gds   = "build/fxr_top/fxr_top.gds"
 lane_lef  = "build/fxr_lane/fxr_lane.lef"
 lane_lib  = "build/fxr_lane/fxr_lane"
 lane_gds  = "build/fxr_lane/fxr_lane.gds"
+lane_run  = "build/signoff/fxr_lane/report.json"
 
 # ============================================================================
 # Modes
@@ -48,10 +49,12 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
-name = "fxr_lane"
-lef  = "$lane_lef"
-gds  = "$lane_gds"
-lib  = { slow = "${lane_lib}_slow.lib", typical = "${lane_lib}_typical.lib", fast = "${lane_lib}_fast.lib" }
+# The partition's own whole run must have judged this GDS
+name   = "fxr_lane"
+lef    = "$lane_lef"
+gds    = "$lane_gds"
+report = "$lane_run"
+lib    = { slow = "${lane_lib}_slow.lib", typical = "${lane_lib}_typical.lib", fast = "${lane_lib}_fast.lib" }
 
 # ============================================================================
 # Crossings
