@@ -5,24 +5,29 @@ Sign-off of the routed fxr_lane
 1. Run
 ======
 
-The whole sign-off of the partition was run three times on routed layouts,
-each with ``signoff run signoff/fxr_lane.toml`` in a folder of its own. The
-first run judged the routed layout without the core trunk or the ECO stage,
-the second the layout after both, and the third, with the pending list in
-place and ``--record``, the layout that ``make lane-handoff`` now builds.
-Each took about 12 minutes on four cores.
+The whole sign-off of the partition was run on routed layouts with
+``signoff run signoff/fxr_lane.toml``, each run in a folder of its own and
+about 12 minutes on four cores. The first run judged the routed layout
+without the core trunk or the ECO stage, the second the layout after both,
+and the third, with the pending list in place and ``--record``, the layout
+that ``make lane-handoff`` builds. ``make lane-signoff`` was then run in a
+fresh clone with an empty build folder. It rebuilt the partition from its
+sources to GDS in about 3 minutes and gave the same figures, with the
+recorded ones matched. The last run judged the GDS of the flow's own merge
+script, which writes no time stamps.
 
 2. Results
 ==========
 
 The last run ends as follows::
 
-  SIGNOFF OPEN fxr_lane (not signed off): 24 passed; open: slack, sdc;
-  not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN fxr_lane (not signed off): 25 passed; open: slack, sdc;
+  not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Every check of the layout passes: placement, grid, routing (no router
 marker), electrical, clocks, drc (no marker beyond the rules that stock
-blocks break), lvs, equivalence, crossings, power and IR drop. The
+blocks break), lvs, equivalence, crossings, power, IR drop and the record
+of the main figures. The
 sign-off figures of the last run are given below.
 
 ==================================  ====================
