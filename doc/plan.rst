@@ -459,3 +459,129 @@ A deskew buffer holds 128 packed words. At 400G one instance delivers
 burst limit of section 2.5 adds at most 24 x 1.25 = 30 words at a sub-rate,
 where the skew is fewer words (62 at 300G, 41 at 200G). The worst case is
 92 words at 300G, which leaves 36 words for the pipeline.
+
+7.3 Cell counts
+---------------
+
+The first synthesis at the slow corner gave the counts below. ``FIFO_DEPTH``
+was then set to 12, the allowed depth nearest the planned partition size.
+Every depth from 6 to 12 leaves the partition well under the planned 24,000
+cells, because the plan's estimate assumed a larger hunt and shifter than
+the pipelined compare and two-stage shifter need. No logic was added to
+reach a size.
+
+==========================  ============  ==================
+Level                       Planned       Synthesized
+==========================  ============  ==================
+``fxr_lane``, depth 6       24,000        9,160
+``fxr_lane``, depth 8       24,000        9,627
+``fxr_lane``, depth 12      24,000        10,645
+``fxr_top``, own logic      17,000        about 10,000
+==========================  ============  ==================
+
+8. Floorplan
+============
+
+The top is a rectangle of about 1.7:1 and a partition about 4:1. Both
+outlines are derived from the synthesized cell area, each flop counted as
+the scan flop that replaces it: 59% starting utilization in the partition
+and 53% at the top, where the SRAMs and the partition outlines count with
+the standard cells. At depth 12 the partition is 119.3 um x 31.9 um and
+the top core 266.3 um x 157.1 um.
+
+1. The four partitions stack along the west edge, ``u_lane0`` at the
+   north, with plain channels of 8.1 um (whole rows) between them and no
+   cells in the channels. Top lane pins lie directly west of their
+   partition's pins, with two columns of matched port buffers between.
+2. Inside a partition the lane-clock strip holds the 161 capture flops in
+   two columns at the west edge and each FIFO entry in a pair of columns
+   east of them, with the FIFO read multiplexer between the entry pairs.
+   The core logic follows eastward: read side, hunt, lock, align and pack.
+3. Each deskew pair sits east of its partition at the same height, the two
+   macros mirrored so that their pins face a shared 10 um channel. The
+   distributor and its crossbar fill the central column, and each
+   reassembly pair sits near the east edge in its slice's band, slice 0 at
+   the north.
+4. Slice outputs are on the east edge. The AHB-Lite pins, ``core_clk``,
+   ``core_rst_n`` and the scan ports are on the north edge east of the
+   partition column.
+
+The partitions route signals on M1 to M6 and the top on M1 to M7. The
+partition grid has M1 and M2 rails and M5 and M6 straps, its supply pins
+being the M6 straps. The top grid is a mesh on M8 and M9, joined to the
+partitions' M6 pins through M7 and to the SRAMs' M4 supply pins by M5
+stripes, and fed at its M9 straps. The 3% static IR drop is shared as 1.0%
+in the partition and 2.0% at the top, with 3 mW for each SRAM.
+
+9. Clocks and budgets
+=====================
+
+Each tree is built to the budgets below at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV. Insertion is the late-derated arrival at the latest
+sink; skew is the largest late arrival minus the smallest early arrival,
+with the common path's pessimism removed and without uncertainty.
+
+=================================================  ========================
+Tree                                               Budget
+=================================================  ========================
+``core_clk``, top pin to every core sink           595 ps, skew 100 ps
+Top ``core_clk``, pin to latest partition pin      235 ps
+Partition ``core_clk``, pin to latest flop         300 ps, skew 30 ps
+Top ``core_clk`` sinks among themselves            skew 20 ps
+``lclk<i>``, top pin to capture flops              350 ps (partition 260),
+                                                   skew 80 ps
+Lane capture spread, top pin to capture flops      120 ps over 161 inputs
+                                                   (partition 45 nominal,
+                                                   top mismatch 15, derate
+                                                   about 45)
+=================================================  ========================
+
+The split leaves margin for the derate: 235 + 300 = 535 ps, and 5% of it
+is 27 ps, within the 595 ps cap. The idle clock gates sit at the end of a
+common trunk, so that the derate falls on short branches.
+
+The lane inputs are timed against the forwarded clock at the pin, with
+input delays of 1,056 ps (max) and 450 ps (min) at the top. At the
+partition pins the window is narrowed by 30 ps on each side: 15 ps for the
+top's nominal mismatch and 15 ps for 5% OCV on about 150 ps of top path.
+The partition's outputs get 500 ps of output delay from the mean clock
+arrival, which keeps 80 ps for the top's wire and input buffer, 30 ps for
+its setup, 100 ps for skew between the levels and 290 ps of margin. The
+integration notes (Dombay-FXR lane partition integration notes, section 3)
+give the derivation in full. Slice outputs have 450 ps of output delay and
+AHB-Lite ports 1,250 ps of input and output delay, both against the mean
+clock arrival. Every crossing is bounded by one period of the faster clock
+with ``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+10. Power and test
+==================
+
+Idle power (all clocks running, no valid data, bus quiet) must be at most
+15% of full load in standard-cell power, at the slow and the typical
+corner. The 160 capture data flops are gated by the lane valid, each FIFO
+entry by its write enable, the partition datapath by a root gate at its
+core clock pin, and the top's datapath, map copies, addresses, counters and
+bus holding registers by their own load conditions. Valid bits, pointers,
+synchronizers, lock timers, status and every control flop that drives a
+port or another unit stay on ungated branches. Every gate enable is forced
+on while its domain is in reset, and every gate takes ``scan_en`` on its
+test pin. SLVT cells are used only where timing needs them, at most 35% of
+cells.
+
+Each clock domain has its own scan chains of at most 1,600 flops, so no
+lockup latch is needed. A partition has four chains (two lane, two core),
+and the top brings the sixteen partition chains to its ports and adds three
+core chains and one bus chain.
+
+11. Verification
+================
+
+The reference model (``model/``) turns lane streams into slice output
+words and writes the expected files in ``tests/cases/``. The top bench runs
+a sustained 400G workload without skew, which prints
+``FIGURE slice_words_per_1000`` and ``FIGURE pin_to_slice_cycles``, and
+runs for sub-rates with bursts at the limit and 100 ns of skew, map
+changes, lock loss and recovery, each reset alone and at its minimum
+length, bus resets and errors, and an idle run. The partition has its own
+bench for capture, hunt, lock and the FIFO, and the FIFO pointer code is
+proved for every depth from 6 to 12.
