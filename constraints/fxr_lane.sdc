@@ -71,7 +71,12 @@ set_timing_derate -late  1.05 -net_delay
 # Lane interface (lclk)
 # ============================================================================
 
+# Budgets other than the functional lane window count from the mean
+# arrival of their clock at the registers.
+source /opt/signoff/sdc.tcl
+
 set lane_inputs [get_ports {lane_data[*] lane_valid}]
+set lane_mean   [at_mean_arrival lclk]
 
 if {$fxr_mode eq "func"} {
   # Against lclk at the pin: the top's window of 450 ps either side of the
@@ -79,8 +84,10 @@ if {$fxr_mode eq "func"} {
   set_input_delay -clock lclk -max 1086 $lane_inputs
   set_input_delay -clock lclk -min 420  $lane_inputs
 } else {
-  set_input_delay -clock lclk -max 3000 $lane_inputs
-  set_input_delay -clock lclk -min 0    $lane_inputs
+  # The tester drives the lane inputs in shift mode as it drives scan_in,
+  # so they count from the mean lclk arrival as the scan ports do
+  set_input_delay {*}$lane_mean -max 3000 $lane_inputs
+  set_input_delay {*}$lane_mean -min 0    $lane_inputs
 }
 
 # ============================================================================
@@ -88,8 +95,6 @@ if {$fxr_mode eq "func"} {
 # ============================================================================
 
 # Budgets count from the mean arrival of core_clk at the registers.
-source /opt/signoff/sdc.tcl
-
 set core_outputs [get_ports {pk_data[*] pk_valid pk_sof pk_odd st_*}]
 set core_mean    [at_mean_arrival core_clk]
 
@@ -111,7 +116,6 @@ set lane_scan_in   [get_ports {scan_in[0] scan_in[1]}]
 set lane_scan_out  [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_in   [get_ports {scan_in[2] scan_in[3]}]
 set core_scan_out  [get_ports {scan_out[2] scan_out[3]}]
-set lane_mean      [at_mean_arrival lclk]
 
 if {$fxr_mode eq "func"} {
   set lane_scan_delay [expr {ceil(0.3 * $lane_period)}]

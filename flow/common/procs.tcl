@@ -127,9 +127,15 @@ proc fxr::domain_insts {port} {
   return $insts
 }
 
-# The flop that each port reaches at a D pin, directly or through at most
-# two cells (a port buffer and a reset term); one flop a port, in the order
-# of the ports.
+# Buffers, inverters and delay cells, which a port trace passes freely.
+proc fxr::is_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# The flop that each port reaches at a D pin, through any chain of
+# repeaters and at most two other cells (a reset term, for one); one flop a
+# port, in the order of the ports. The nearest flop in cells wins, so a
+# side load behind the same port buffer is not followed.
 proc fxr::port_flops {port_names} {
   set block [ord::get_db_block]
   set flops {}
@@ -139,21 +145,34 @@ proc fxr::port_flops {port_names} {
       error "fxr::port_flops: port $name has no net"
     }
     set found {}
-    set nets  [list [$bterm getNet]]
-    for {set level 0} {$level < 3 && ![llength $found]} {incr level} {
+    set seen  {}
+    set nets  [list [list [$bterm getNet] 0]]
+    for {set level 0} {$level < 64 && [llength $nets] && ![llength $found]} {incr level} {
       set next {}
-      foreach net $nets {
+      foreach item $nets {
+        lassign $item net logic
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
+          if {[$iterm isOutputSignal] || [dict exists $seen [$inst getName]]} {
+            continue
+          }
           if {[fxr::is_register $inst]} {
             if {[[$iterm getMTerm] getName] eq "D"} {
               lappend found $inst
             }
-          } elseif {![fxr::is_clock_gate $inst]} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
+            continue
+          }
+          if {[fxr::is_clock_gate $inst]} {
+            continue
+          }
+          set cost [expr {$logic + ([fxr::is_repeater $inst] ? 0 : 1)}]
+          if {$cost > 2} {
+            continue
+          }
+          dict set seen [$inst getName] 1
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] $cost]
             }
           }
         }

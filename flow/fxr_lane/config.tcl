@@ -114,6 +114,12 @@ foreach flavour {R L SL} {
 # reads a partition's hold some 5 ps worse than the partition alone.
 set eco_setup_margin  20
 set eco_hold_margin   15
+# Shift-mode lane inputs miss hold by up to 23 ps at SS and 21 ps at FF.
+# The delay cells fall some 3 ps a step slower than they rise, which adds
+# straight to the capture spread, so HB2 and HB1 in a row (about 30 ps at
+# FF) are taken over one HB3 or HB4, which would pass the spread's 45 ps.
+set eco_shift_delay_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set eco_shift_hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Scan
