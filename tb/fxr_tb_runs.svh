@@ -281,6 +281,11 @@ task automatic run_rate(input int rate, input int m);
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(rate) + 2000.0, "sub-rate");
   wait_output_mf(FIRST_MF + 1, 2.0 * frame_ns(rate) + 2000.0, "sub-rate");
   wait_core(200);
+  note($sformatf("burst peaks %0.2f %0.2f %0.2f %0.2f words over the share, limit 24",
+                 burst_peak[0] / 80.0, burst_peak[1] / 80.0, burst_peak[2] / 80.0, burst_peak[3] / 80.0));
+  for (int g = 0; g < 4; g++)
+    if (burst_peak[g] < CREDIT_CAP - CREDIT_UNIT)
+      fail($sformatf("lane %0d never sent a burst near the limit", g));
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS at a sub-rate");
   check_counters(counters_zero(), "counters at a sub-rate");
 endtask
@@ -354,27 +359,34 @@ task automatic run_mapsweep();
   real   commit_ns;
   real   arrival_ns [32];
   int    taken [32];
+  logic [31:0] data;
+  int    resp;
 
   if (!$value$plusargs("steps=%d", steps))
-    steps = 9;
+    steps = 8;
   if (!$value$plusargs("step_ps=%d", step_ps))
-    step_ps = 2000;
+    step_ps = 1400;
   if (!$value$plusargs("first_ps=%d", first_offset_ps))
-    first_offset_ps = -33500;
+    first_offset_ps = -31000;
   if (steps > 32)
     steps = 32;
   watchdog_ns = 12000.0 + (2 * steps + 3) * 2.0 * frame_ns(76);
 
   bring_up(MAP_SWEEP_A);
+
+  // One lane frequency for all four, so the lane that paces the output does
+  // not drift against lane 3, from which the commit time is taken
+  for (int g = 0; g < 4; g++)
+    set_lane_ppm(g, -30);
   start_traffic(76, PATTERN_REGULAR, 0.0);
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(76) + 2000.0, "sweep");
 
-  // Delay from lane 3's word 40 before the multiframe end to the output start
-  wait_lane_pos(3, am_position(2 * (FIRST_MF + 1)) - 40, 2.0 * frame_ns(76));
+  // Delay from lane 3's word 4 before the multiframe end to the output start
+  wait_lane_pos(3, am_position(2 * (FIRST_MF + 1)) - 4, 2.0 * frame_ns(76));
   boundary_ns = $realtime;
   wait_output_mf(FIRST_MF + 1, 4000.0, "sweep");
   lead_ns = log_start_ns[log_count - 1] - boundary_ns;
-  note($sformatf("output start %0.1f ns after lane 3 is 40 words before the multiframe end", lead_ns));
+  note($sformatf("output start %0.1f ns after lane 3 is 4 words before the multiframe end", lead_ns));
 
   for (int step = 0; step < steps; step++) begin
     wait_commit_done("sweep", 2.0 * frame_ns(76));
@@ -387,15 +399,20 @@ task automatic run_mapsweep();
     mf = lane_pos[3] / (2 * FRAME_WORDS) + 1;
     if (lane_pos[3] > am_position(2 * mf) - 240)
       mf = mf + 1;
-    wait_lane_pos(3, am_position(2 * mf) - 40, 2.0 * frame_ns(76));
+    wait_lane_pos(3, am_position(2 * mf) - 4, 2.0 * frame_ns(76));
     boundary_ns = $realtime;
     commit_ns   = boundary_ns + lead_ns + (first_offset_ps + step * step_ps) / 1000.0;
     if (commit_ns > $realtime)
       #(commit_ns - $realtime);
+    @(negedge hclk);
     arrival_ns[step] = $realtime;
     sb_map_next = next_map;
-    bus_write(REG_COMMIT, 32'h1);
+    bus_transfer(1'b1, REG_COMMIT, 32'h1, 3'd2, data, resp, 1'b1);
+    check_resp("swept COMMIT", resp, RESP_OKAY);
     wait_output_mf(mf, 4000.0, "sweep");
+    if (trace_status)
+      note($sformatf("lane reference %0.1f, target %0.1f, address phase %0.1f, start %0.1f ns",
+                     boundary_ns, commit_ns, arrival_ns[step], log_start_ns[log_count - 1]));
     arrival_ns[step] = log_start_ns[log_count - 1] - arrival_ns[step];
     wait_core(40);
     taken[step] = 1;
@@ -406,7 +423,7 @@ task automatic run_mapsweep();
       if (sb_choice() != next_map)
         fail($sformatf("sweep step %0d: map %0d not active two multiframes after its commit", step, next_map));
     end
-    note($sformatf("sweep step %0d: commit %0.1f ns before the output start of multiframe %0d, active from multiframe %0d",
+    note($sformatf("sweep step %0d: COMMIT address phase %0.1f ns before the output start of multiframe %0d, active from multiframe %0d",
                    step, arrival_ns[step], mf, mf + taken[step] - 1));
   end
   wait_commit_done("sweep", 2.0 * frame_ns(76));
@@ -421,7 +438,6 @@ endtask
 
 task automatic run_lock();
   counters_t expected;
-  real       drop_ns;
   int        restart_mf;
   watchdog_ns = 70000.0;
   bring_up(MAP_FULL80);
@@ -444,17 +460,9 @@ task automatic run_lock();
   check_counters(expected, "single bit AM errors");
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after single bit AM errors");
 
-  // Lane 1 drops its words for longer than 8,192 core cycles
+  // Lanes 0 and 1 drop their words for longer than 8,192 core cycles
   wait_lane_pos(1, am_position(2 * FIRST_MF + 2) + 500, frame_ns(80));
-  drop_ns = 8192.0 * core_period_ns + 600.0;
-  lane_mode[1] = SEND_DROP;
-  sb_restart_ok = 1'b1;
-  wait_ns(8192.0 * core_period_ns - 200.0);
-  bus_expect(REG_STATUS, 32'h1 << 5, 32'h1 << 5, "lane 1 still locked before the timeout");
-  sb_expect_stop(800);
-  wait_ns(drop_ns - 8192.0 * core_period_ns + 200.0);
-  lane_mode[1] = SEND_ON;
-  bus_expect(REG_STATUS, (32'h1 << 5) | (32'h1 << STATUS_RUNNING), 32'h0, "lane 1 lost after the timeout");
+  lane_drop(4'b0011);
 
   // Lane 2 loses lock at its third bad AM, then both relock
   wait_lane_pos(2, am_position(2 * FIRST_MF + 4) + 100, frame_ns(80));
@@ -464,6 +472,7 @@ task automatic run_lock();
   wait_output_mf(restart_mf, 5.0 * frame_ns(80), "relock", 1);
   wait_ns(1000.0);
   expected = counters_zero();
+  expected.lock_lost[0] = 1;
   expected.lock_lost[1] = 1;
   expected.lock_lost[2] = 1;
   expected.am_error[2]  = 2;
@@ -471,6 +480,34 @@ task automatic run_lock();
   expected.skew_ovf     = -1;
   check_counters(expected, "after the relock");
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the relock");
+
+  // Lanes 2 and 3 time out as well
+  lane_drop(4'b1100);
+  expected = counters_zero();
+  expected.lock_lost[2] = 1;
+  expected.lock_lost[3] = 1;
+  expected.skew_ovf     = -1;
+  check_counters(expected, "after lanes 2 and 3 time out");
+endtask
+
+// Chosen lanes send no valid word for 600 ns more than the timeout, and their
+// streams move on meanwhile. The other lanes fill their deskew buffers in the
+// meantime, so skew overflows are counted too.
+task automatic lane_drop(input logic [3:0] lanes);
+  logic [31:0] lock_bits;
+  lock_bits = {24'd0, lanes, 4'd0};
+  for (int g = 0; g < 4; g++)
+    if (lanes[g])
+      lane_mode[g] = SEND_DROP;
+  sb_restart_ok = 1'b1;
+  wait_ns(8192.0 * core_period_ns - 200.0);
+  bus_expect(REG_STATUS, lock_bits, lock_bits, "still locked before the timeout");
+  sb_expect_stop(800);
+  wait_ns(800.0);
+  for (int g = 0; g < 4; g++)
+    if (lanes[g])
+      lane_mode[g] = SEND_ON;
+  bus_expect(REG_STATUS, lock_bits | (32'h1 << STATUS_RUNNING), 32'h0, "lock lost after the timeout");
 endtask
 
 // ----------------------------------------------------------------------------

@@ -84,6 +84,13 @@ logic [159:0] lane_data     [4];
 logic         lane_valid    [4];
 int           lane_hold_odds[4];
 
+// Burst limit check: excess is 80 x valid words - N x cycles since the rate
+// was set, and no window may gain more than 24 x 80 on its lowest earlier value
+longint       burst_excess  [4];
+longint       burst_floor   [4];
+longint       burst_peak    [4];
+int           burst_rate    [4];
+
 // AM faults: XOR masks on the AM of chosen frames
 localparam int FAULTS = 8;
 int           fault_frame [4][FAULTS];
@@ -154,6 +161,8 @@ task automatic lane_reset_source(input int g);
   lane_hold_odds[g] = 400;
   lane_data[g]      = '0;
   lane_valid[g]     = 1'b0;
+  burst_rate[g]     = 0;
+  burst_peak[g]     = 0;
   for (int f = 0; f < FAULTS; f++) begin
     fault_frame[g][f] = -1;
     fault_mask[g][f]  = '0;
@@ -190,6 +199,7 @@ task automatic lane_step(input int g, input real half_period_ns);
   if (lane_mode[g] == SEND_OFF || $realtime < lane_start_ns[g]) begin
     lane_valid[g] = 1'b0;
     lane_data[g]  = '0;
+    burst_rate[g] = 0;
     return;
   end
 
@@ -215,6 +225,19 @@ task automatic lane_step(input int g, input real half_period_ns);
   end else begin
     send = lane_credit[g] >= CREDIT_UNIT;
   end
+
+  if (burst_rate[g] != lane_rate[g]) begin
+    burst_rate[g]   = lane_rate[g];
+    burst_excess[g] = 0;
+    burst_floor[g]  = 0;
+  end
+  burst_excess[g] = burst_excess[g] + (send ? CREDIT_UNIT : 0) - lane_rate[g];
+  if (burst_excess[g] - burst_floor[g] > burst_peak[g])
+    burst_peak[g] = burst_excess[g] - burst_floor[g];
+  if (burst_excess[g] - burst_floor[g] > CREDIT_CAP)
+    fail($sformatf("lane %0d source breaks the burst limit", g));
+  if (burst_excess[g] < burst_floor[g])
+    burst_floor[g] = burst_excess[g];
 
   if (!send) begin
     lane_valid[g] = 1'b0;
