@@ -19,7 +19,7 @@ Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC     
 ``fxr_lane_route.rst``  routed, ECO  281.4   0.0     20.0     0         0           2,180
 ``fxr_lane_final.rst``  sign-off     229.7   0.0     -183.0   0         0           2,180
 ``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
-``fxr_top_route.rst``   routed       193.4   0.0     -177.0   0         0           3,319
+``fxr_top_route.rst``   routed       186.9   0.0     -181.5   0         0           3,481
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a

@@ -51,81 +51,107 @@ Router markers after its last pass      no route    357          0
 3. Results
 ==========
 
-Sign-off's figures for the final DEF are listed below (functional mode,
-slow corner unless named).
+The whole run passes 23 checks. Its figures are listed below (functional
+mode, slow corner unless named).
 
 ======================================  ==========================
 Figure                                  Value
 ======================================  ==========================
-Setup slack, every mode and corner      193.4 ps
+Setup slack, every mode and corner      186.9 ps
 Hold slack, functional mode             met at SS, TT and FF
-Hold slack, shift mode                  -177.0 ps (644 endpoints)
+Hold slack, shift mode                  -181.5 ps (644 endpoints)
 Global route overflow                   0
 Router markers                          0
-Wire length                             195,480 um
-Standard cells, cell area               23,425, 3,318.5 um2
-Utilization with the macros             55.0%
-Power, bench workload                   148.3 mW
-Static IR drop                          3.46% VDD, 3.41% VSS
+Wire length, vias                       202,075 um, 215,105
+Placed cells, cell area                 25,223, 3,481.1 um2
+Utilization with the macros             55.9%
+Power, bench workload                   171.8 mW
+Static IR drop                          3.34% VDD, 2.48% VSS
+Clock slew at the registers, TT         30.6 ps
 ======================================  ==========================
 
-The clocks, electrical, corners, parasitics, sdc, constrained, exceptions,
-placement, macros, grid, routing and power checks pass. The clock trees
-against their budgets are given below, from the project's core clock and
-lane capture checks on the same layout, flat with the partition's final
-netlist.
+The clock trees against their budgets are given below, from the project's
+core clock and lane capture checks on the same layout, flat with the
+partition's final netlist and parasitics.
 
 ==============================================  ==========  ========
 Budget                                          Measured    Limit
 ==============================================  ==========  ========
-``core_clk``, pin to every sink, late           353.1 ps    595 ps
-``core_clk`` skew across both levels            78.3 ps     100 ps
-Top tree, pin to the latest partition pin       155.2 ps    235 ps
-Top sinks, skew with the common path removed    52.4 ps     20 ps
-Lane clock mismatch to its data, nominal        10.0 ps     15 ps
-Lane capture spread, worst lane                 37.1 ps     120 ps
-Lane clock insertion, pin to capture flops      229.6 ps    350 ps
-``scan_en`` buffers, most loads on a net        445, 33     none
+``core_clk``, pin to every sink, late           358.9 ps    595 ps
+``core_clk`` skew across both levels            58.4 ps     100 ps
+Top tree, pin to the latest partition pin       150.2 ps    235 ps
+Top sinks, skew with the common path removed    58.4 ps     20 ps
+Partition tree, pin to the latest flop          202.4 ps    300 ps
+Lane clock mismatch to its data, nominal        11.0 ps     15 ps
+Lane capture spread, worst lane                 37.0 ps     120 ps
+Lane clock insertion, pin to capture flops      230.7 ps    350 ps
+Lane clock skew at the capture flops            24.9 ps     80 ps
 ==============================================  ==========  ========
 
-The top's registers see the clock from 261 to 325 ps and the partitions'
-flops from 272 to 320 ps (pin arrival plus the view's tree), so the two
-levels are balanced.
+The top's registers see the clock from 286 to 358 ps and the partitions'
+flops from 298 to 341 ps (pin arrival plus the view's tree), so the two
+levels are balanced. ``scan_en`` reaches its loads through a tree of about
+450 buffers. The SRAM clock pins hang on the register tree, within the
+registers' arrivals.
 
 4. Misses
 =========
 
+4.1 Shift-mode hold at the lane inputs
+--------------------------------------
+
 Shift-mode hold fails at every lane input::
 
-  fail hold/shift/SS: -0.17697 ns (at least 0), lane2_data[137] to u_lane2/lane_data[137]; 644 of 11232 endpoints miss
+  fail hold/shift/SS: -0.18152 ns (at least 0), lane2_data[36] to u_lane2/lane_data[36]; 644 of 11278 endpoints miss
 
-In shift mode the lane inputs take 0 ps of minimum input delay, and the
-partition's view asks up to 227 ps of hold at its lane pins, its capture
-flops being clocked through its own lane tree. Sign-off keeps the hold
-check of a clocked port, so no exception can stand in. Delay cells at the
-top would also break the matched port buffers and the lane window in the
-functional mode. The partition's constraints time its lane inputs in the
-same way in shift mode, so its own sign-off meets the same miss. The delay
-belongs in the partition, the same on every lane input so that the
-capture spread holds, where its 420 ps of functional hold margin leaves
-room.
+In shift mode the lane inputs take 0 ps of minimum input delay from the
+mean ``lclk<i>`` arrival. No top register is on a lane clock, so that
+arrival is the pin's, while the partition's view asks up to 227 ps of hold
+at its lane pins, its capture flops being clocked through its own lane
+tree. Sign-off keeps the hold check of a clocked port, so no exception can
+stand in, and delay cells on the data alone would break the matched port
+buffers of the functional mode. The partition now counts its shift-mode
+lane inputs from the mean arrival at its capture flops. The top's
+constraints need the same reference, the partition pin's arrival plus the
+view's tree.
 
-The static drop is 3.46% against the top's 2.0%, at the SRAMs of the
-first reassembly pair::
+4.2 Static drop and the supply grid's vias
+------------------------------------------
 
-  fail drop/VDD: 3.4601 % (at most 2), 24.2 mV at u_reasm0.u_ram0.u_macro (234.344, 138.72)
+The static drop is over the top's 2.0% at the SRAMs of the first
+reassembly pair, and the kit's deck finds two rules broken in the supply
+grid::
 
-Each SRAM draws its 3 mW through the macro grid's 0.12 um M5 stripes and
-the few vias where they meet the M8 straps (21.6 um pitch), with the grid
-fed over all its M9 pins. The macro grid needs wider or denser straps
-above the SRAMs, or M6 and M7 straps between M5 and M8.
+  fail drop/VDD: 3.338 % (at most 2), 23.4 mV at u_reasm0.u_ram0.u_macro (234.056, 138.96)
+  fail rule/M6.W.2: 180 of 'Max. vertical width of M6 : 640nm' at (213.03, 69.88) in fxr_top
+  fail rule/V6.S.1-2-3: 10475 of 'Min. spacing between V6 : 45nm' at (218.40, 69.48) in fxr_top
 
-The top sinks' skew is 52.4 ps against 20 ps. The tree is balanced to
-7.5 ps before routing, and routing spreads it to about 35 ps. Only the
-path to the tree's first split (about 120 ps) is common, so the 5% derate
-acts on about 180 ps of branch: clock gate, its two buffer levels and the
-wire to each quadrant. Three further trees were tried, with the figure at
-the tree stage (placed wires) or after routing as noted.
+Each SRAM draws its 3 mW through the macro grid's M5 stripes, which reach
+M8 only where a strap (21.6 um pitch) crosses them. The via stacks from M5
+to M8 fill the whole crossing, so their M6 pads are as tall as the 1.6 um
+M8 strap, and their V6 cuts stand 34 nm apart. A trial grid with the M8
+straps at half the pitch and the M5 to M8 stacks at an 80 nm cut pitch of
+at most seven rows is compared below, on the same placement.
+
+========================================  ==========  ===========
+Figure                                    Grid now    Trial grid
+========================================  ==========  ===========
+Static drop, worst rail                   3.46%       1.77%
+M6 pads over 640 nm                       1,948       0
+DRC (M6.W.2, V6.S.1-2-3)                  fail        pass
+Router markers                            0           0
+========================================  ==========  ===========
+
+4.3 Top sink skew
+-----------------
+
+The top sinks' skew is 58.4 ps against 20 ps. Only the path to the tree's
+first split (about 120 ps) is common, so the 5% derate acts on about
+180 ps of branch: clock gate, its two buffer levels and the wire to each
+quadrant. Routing then spreads the balanced tree by some 35 ps, and the
+counters' clock gates added since add branches of their own. The trees
+tried are listed below, with the figure at the tree stage (placed wires) or
+after routing.
 
 =============================================  ===========  ================
 Tree                                           Top skew     Stage
@@ -133,17 +159,30 @@ Tree                                           Top skew     Stage
 Tree builder, skew bound 20 ps                 29.1 ps      placed wires
 Three-buffer trunk to the sinks' centre        33.3 ps      placed wires
 Tree builder, skew bound 10 ps                 29.1 ps      placed wires
-Routed tree evened out again                   60.4 ps      routed, undone
-Tree builder, skew bound 20 ps                 52.4 ps      routed, final
+Tree builder, skew bound 20 ps                 52.4 ps      routed
+Same, routed tree evened out again             36.7 ps      routed
+Same, with the counters' clock gates           58.4 ps      routed, final
 =============================================  ===========  ================
 
 The trunk and the tighter bound changed little. Evening out the routed
-tree (60.4 ps by that step's own count, gates included) cost hold and was
-undone. The miss stays open with its figure.
+tree on extracted wires is now part of the ECO stage. It kept its round on
+the earlier netlist and found none that helped on the last one. The miss
+stays open with its figure.
+
+4.4 Other checks
+----------------
+
+The partition's own whole run is open on its shift-mode hold, so the level
+check is open too. The top bench's ``lock`` run fails on the final netlist
+and on the RTL as the mutant runs read it, with ``SKEW_OVF = 1, 0
+expected`` after lanes 2 and 3 time out, while it passes on the RTL and on
+the synthesized netlist. The final netlist is proved equal to both, so the
+difference lies in the order of events around the lane time-outs, which
+the bench was changing during the run.
 
 5. Not checked
 ==============
 
-DRC and LVS of the merged GDS and the function, logic and level checks
-were not part of this run. The GDS streams with the partition's GDS and
-the kit's cells; the SRAM has no layout and stays an empty cell.
+The deck ran on 87 of the die's 432 windows, as sign-off draws them. The
+SRAM has no layout and stays an empty cell in the GDS, so its figures rest
+on its abstract and typical view. The trial grid was not run whole.
