@@ -22,20 +22,23 @@ RTL's default, are given in the table below.
 =================================  ==================
 Item                               Value
 =================================  ==================
-Cell area, scan flops counted      2,053 um2
-Core (width x height)              117.18 x 29.70 um
-Die (width x height)               119.34 x 31.86 um
+Cell area, scan flops counted      2,051 um2
+Core (width x height)              117.07 x 29.70 um
+Die (width x height)               119.23 x 31.86 um
 Cells after placement              11,404
 Utilization after placement        61.3%
-Lane-clock strip width             44.0 um
+Lane-clock strip width             51.2 um
 =================================  ==================
 
-The lane-clock strip holds every ``lclk`` register and clock gate: the 161
-capture flops, the ``FIFO_DEPTH`` x 160 FIFO entries and the write side.
-Its width is the area of these cells over 59% of the core height, so it
-grows with the depth by about 3.3 um an entry at this height. The 161
+The lane-clock strip holds every ``lclk`` register and clock gate (the 161
+capture flops, the ``FIFO_DEPTH`` x 160 FIFO entries and the write side)
+and the FIFO's read multiplexer, whose 960 cells select among the entries
+and are placed beside them. Its width is the area of these cells
+(897 um2) over 59% of the core height, so it grows with the depth. The 161
 capture flops stand in two columns against the west edge, each in the row
-of its own pin, with its port buffer between pin and flop. Each FIFO entry
+of its own pin, with its port buffer between pin and flop. The routed
+layout adds two delay cells (``HB2xp67`` and ``HB1xp67``) between each port
+buffer and its flop for the shift mode's hold (section 3.3). Each FIFO entry
 stands in a pair of columns east of them, each flop in the row of the
 capture flop that feeds it, so that the entry's clock gate (taken at
 ``ICGx5``) drives one compact column and every captured bit runs straight
@@ -121,8 +124,20 @@ and the wire to the east edge. The minimum output delay is 0.
 
 In the functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the
 scan ports get 30% of their chain's clock period (452 ps on ``lclk``,
-300 ps on ``core_clk``). In the shift mode every clock runs at 10 ns, both
-scan controls are 1, and every port has 3 ns of input or output delay.
+300 ps on ``core_clk``), counted from the mean arrival of their chain's
+clock. In the shift mode every clock runs at 10 ns, both scan controls are
+1, and every port has 3 ns of input or output delay. The tester drives the
+lane inputs in that mode as it drives ``scan_in``, so their 0 to 3 ns count
+from the mean ``lclk`` arrival, as the scan ports' do, and not from the pin.
+
+The capture flops stand late on the ``lclk`` tree, 16 ps after its mean
+arrival at the slow corner, and with the port buffer alone the shift mode
+missed hold by up to 23 ps at SS and 21 ps at FF. The ECO stage therefore
+puts ``HB2xp67`` and ``HB1xp67`` in a row before every capture flop. One
+``HB3xp67`` or ``HB4xp67`` would do with one cell, but these cells fall
+17 to 25 ps slower than they rise, and that difference would raise the
+nominal capture spread above its 45 ps. The functional window moves by the
+same delay on every input and keeps its margins (section 4).
 
 ``lrst_n`` and ``core_rst_n`` are asynchronous. They are bounded by 1,000 ps
 with ``set_max_delay -ignore_clock_latency`` and have no hold check. Each
@@ -144,10 +159,25 @@ Clock                    Insertion at most    Skew        Other
                                                           uncertainty 45 ps
 =======================  ===================  ==========  =================
 
-The first trees reach 192 ps (``core_clk``) and 258 ps (``lclk``, at the
-capture flops), with estimated wires at the slow corner. Until the lane
-valid flop loses the reset gate in front of it, the capture spread over the
-161 inputs is 151 ps, against 9 ps over the 160 data bits.
+The routed trees reach the figures below, from the flow's clock report on
+the final layout with extracted wires. Skew here is the latest late
+arrival less the earliest early one, without the common path's pessimism
+removed, so it reads higher than the budget's measure.
+
+==========================  ============  ===========  ============
+Clock                       Sinks         Insertion    Skew
+==========================  ============  ===========  ============
+``core_clk``                1,499         203 ps       38 ps
+``lclk``                    2,106         197 ps       37 ps
+``lclk``, capture flops     161           197 ps
+==========================  ============  ===========  ============
+
+At the capture flops, data less clock lies between 989 and 1,008 ps in the
+functional mode with 5% OCV (18 ps apart), and the nominal capture spread
+is 33 ps against the partition's 45 ps, most of it the delay cells' rise
+and fall difference. The functional setup slack at the lane inputs is at
+least 383 ps at SS, and their hold slack far larger than the 20 ps at FF
+that binds the lane clock.
 
 The two clocks are asynchronous. Every path between them is bounded by one
 core period (1,000 ps, the shorter clock) with
@@ -194,9 +224,11 @@ into a chain, which leave the count of inversions odd or even as listed.
 6. Hand-off views
 =================
 
-The views below are built by ``make lane-views`` (from the partition with
-its clock trees) and ``make lane-place`` into ``build/fxr_lane/``. The
-top's flow reads them from there.
+The views below are built by ``make lane-views`` from the final, routed
+layout (after the ECO stage) and its extracted parasitics, into
+``build/fxr_lane/``. ``make lane-handoff`` gathers them with the GDS, the
+final netlist and parasitics and each mode's constraints into
+``build/handoff/fxr_lane/``. The top's flow reads them from there.
 
 ===============================  ==========================================
 File                             Contents
@@ -206,13 +238,17 @@ File                             Contents
 ``fxr_lane_slow.lib``            timing view at SS, 0.63 V, 100 C
 ``fxr_lane_typical.lib``         timing view at TT
 ``fxr_lane_fast.lib``            timing view at FF
-``5_place.def``, ``5_place.v``   placed layout and netlist
-``reports/scan_chains.txt``      one line a chain: scan input, scan output,
+``fxr_lane.gds``                 layout with the kit's cells merged
+``fxr_lane.v``                   final netlist
+``fxr_lane.spef``                its extracted parasitics
+``fxr_lane_func.sdc``,           each mode's constraints as the final
+``fxr_lane_shift.sdc``           layout reads them
+``scan_chains.txt``              one line a chain: scan input, scan output,
                                  length, clock, inversions
-``constraints/fxr_lane.sdc``     both modes, chosen by ``FXR_MODE``
 ===============================  ==========================================
 
 Each timing view is written in a session of its own, from the constraints
 without the input driver (``FXR_VIEW`` set), because the driver would
-count into every arc. Until the partition is routed, the views rest on
-estimated wires, so every top-level figure that uses them is an estimate.
+count into every arc. The lane inputs' hold arcs in the views include the
+two delay cells, so the top reads about 30 ps less hold at FF than from
+the views before them.

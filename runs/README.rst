@@ -18,6 +18,7 @@ Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC     
 ``fxr_lane_cts.rst``    clock trees  258.7   0.0     14.3     0.097     not routed  2,159
 ``fxr_lane_route.rst``  routed, ECO  281.4   0.0     20.0     0         0           2,180
 ``fxr_lane_final.rst``  sign-off     229.7   0.0     -183.0   0         0           2,180
+``fxr_lane_hold.rst``   sign-off     227.6   0.0     9.9      0         0           2,201
 ``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
 ``fxr_top_route.rst``   routed       186.9   0.0     -181.5   0         0           3,481
 ======================  ===========  ======  ======  =======  ========  ==========  =============
@@ -26,8 +27,8 @@ Overflow is the global placement's density overflow at its end, and for a
 routed run the global route's. DRC counts the router's markers. The routed
 top's hold figure is the shift mode's, at the lane inputs. The routed
 partition's row gives functional hold at the fast corner, and its sign-off
-row the worst over both modes, which is also the shift mode's at the lane
-inputs (19.5 ps in the functional mode).
+rows the worst over both modes, which is the shift mode's at the lane
+inputs in both (19.5 ps in the functional mode).
 
 2. Pictures
 ===========
