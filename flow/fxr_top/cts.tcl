@@ -54,10 +54,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[[$iterm getMTerm] getBBox] xMin] > 0} continue
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
-        set net [[[$load getInst] findITerm A] getNet]
-      }
+    # Back through port and repair buffers to the top pin
+    while {![llength [$net getBTerms]]} {
+      set driver [fxr::net_driver $net]
+      if {[lindex $driver 0] ne "pin"} break
+      set cell [[lindex $driver 1] getInst]
+      if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+      set net [[$cell findITerm A] getNet]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
