@@ -232,7 +232,7 @@ task automatic expect_active(input int m, input string what);
     bus_expect(REG_ACTIVE + 12'(4 * s), 32'hF_FFFF, {12'd0, map_slice(m, s)}, what);
 endtask
 
-// Reads the active map; -1 when it is none of the table's
+// Active map as a table index, or -1
 task automatic read_active(output int m, output logic [79:0] value);
   logic [31:0] data;
   for (int s = 0; s < 4; s++) begin
@@ -287,7 +287,7 @@ function automatic counters_t counters_zero();
   return c;
 endfunction
 
-// Takes a snapshot and compares every counter; -1 in expected skips one
+// Snapshot and compare, skipping counters expected as -1
 task automatic check_counters(input counters_t expected, input string what);
   logic [31:0] data;
   bus_write(REG_SNAPSHOT, 32'h1);

@@ -315,7 +315,7 @@ task automatic run_mapchange();
     bus_expect(REG_COMMIT, 32'h7, 32'h0, "REFUSED cleared");
   end
 
-  // Accepted map waits for the next multiframe; writes meanwhile get ERROR
+  // Accepted map pending, with writes answered ERROR
   commit_map(MAP_PAIR01);
   sb_map_next = MAP_PAIR01;
   set_rate(40);
@@ -337,7 +337,7 @@ task automatic run_mapchange();
   expect_active(MAP_PAIR01, "after the map change");
   bus_expect(REG_STATUS, 32'h1 << STATUS_COMMIT_WAIT, 32'h0, "after the map change");
 
-  // Slices 2 and 3 carry only fill now; run a while on the new map
+  // Slices 2 and 3 carry only fill
   wait_ns(3000.0);
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the map change");
   check_counters(counters_zero(), "counters after the map change");
@@ -533,7 +533,7 @@ task automatic run_lane_reset();
       sb_expect_stop(64);
     @(negedge lclk[g]);
     if (g == 2) begin
-      // Clock stopped for 150 ns inside the reset; the source skips the
+      // The lane clock stops for 150 ns inside the reset. The source skips the
       // words it would have sent, so the lane comes back without skew
       lrst_n[g] = 1'b0;
       repeat (8) @(posedge lclk[g]);
@@ -566,7 +566,7 @@ task automatic run_lane_reset();
     wait_ns(500.0);
   end
 
-  // Lanes 0 to 2 relock; lane 3 locks to instance 1 and stays out of service
+  // Lane 3 locks to instance 1 and stays out of service
   wait_lane_pos(0, am_position(2 * FIRST_MF + 2) + 300, 2.0 * frame_ns(80));
   wait_status(32'h0007_FFFF, 32'h0002_64F7, 2000.0, "lane 3 on instance 1");
   expected = counters_zero();

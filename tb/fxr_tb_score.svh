@@ -234,7 +234,7 @@ task automatic sb_sample(input logic [127:0] data [4], input logic [3:0] valid,
     end
   end
 
-  // Fill pattern of each candidate map; a candidate that disagrees drops out
+  // Candidate maps that disagree with the fill pattern drop out
   chosen = -1;
   for (int c = 0; c < 2; c++) begin
     agrees[c] = 1'b0;

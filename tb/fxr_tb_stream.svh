@@ -139,7 +139,7 @@ function automatic logic [159:0] lane_word(input int g);
   return 160'(pair >> (160 - lane_delay[g]));
 endfunction
 
-// Next word to send is position; the frame start lands delay bits into a word
+// Next word to send is at position
 task automatic lane_seek(input int g, input int position);
   lane_pos[g]      = position;
   lane_previous[g] = aligned_word(g, position - 1);
