@@ -114,7 +114,8 @@ The lesser points were also taken into the plan. The latency table counts
 three crossbar registers. SRAM hold is 55 ps plus 8 ps of uncertainty. A
 bus read of a core-domain register ends with an ERROR response when the
 core is in reset or silent for 64 cycles (bench run ``test=bus_reset``). A
-lane carrying the wrong instance number is counted and not locked (bench
+lane carrying the wrong instance number locks at the partition but is
+kept out of service and counted (bench
 run ``test=lock``). The idle ratio is measured at the slow and the typical
 corner.
 

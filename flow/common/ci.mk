@@ -11,7 +11,14 @@ CI_OUT := $(BUILD)/signoff
 CI_TOP_NO_VIEWS := -D lane_lef=$(BUILD)/none/fxr_lane.lef \
                    -D lane_lib=$(BUILD)/none/fxr_lane
 
-.PHONY: ci ci-function-lane ci-function-top ci-early
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-early
+
+# Self-tests of the reference model and a check that the committed expected
+# files are the model's
+ci-model:
+	python3 model/test_model.py
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
 
 # Function of both levels from the sources
 ci-function-lane:
@@ -25,5 +32,5 @@ ci-early: lane-place top-synth
 	signoff run signoff/fxr_lane.toml --early $(LANE_BUILD)/5_place.def --out $(CI_OUT)/ci-fxr_lane-early
 	signoff run signoff/fxr_top.toml --early $(TOP_SYNTH)/fxr_top.v $(CI_TOP_NO_VIEWS) --out $(CI_OUT)/ci-fxr_top-early
 
-ci: formal ci-function-lane ci-function-top ci-flow ci-early
+ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 	@echo "ci: every step passed"
