@@ -10,6 +10,8 @@
 // even AM of multiframe 1 and the output starts there
 localparam int FIRST_MF = 1;
 
+localparam int DELAY_GROUP [4] = '{8, 8, 6, 8};
+
 // STATUS is printed when it changes, for a run given +trace
 bit          trace_status;
 logic [31:0] traced_status;
@@ -61,9 +63,15 @@ task automatic lane_reset_pulse(input int g);
   lrst_n[g] = 1'b1;
 endtask
 
-task automatic bus_reset_pulse(input int cycles = 8);
+// With keep_data the write data of a cut data phase stays on hwdata through
+// the reset and the first cycle after it
+task automatic bus_reset_pulse(input int cycles = 8, input bit keep_data = 1'b0);
+  logic [31:0] data;
+  data    = hwdata;
   hresetn = 1'b0;
   bus_idle();
+  if (keep_data)
+    hwdata = data;
   repeat (cycles) @(negedge hclk);
   hresetn = 1'b1;
 endtask
@@ -139,7 +147,10 @@ task automatic start_traffic(input int rate, input int pattern, input real skew_
   early  = 1 + draw(3);
   first  = am_position(2 * FIRST_MF - ((skew_ns > 0.0) ? 2 : 1)) - 2 - draw(40);
   for (int g = 0; g < 4; g++) begin
-    lane_delay[g]     = draw(160);
+    // The hunt picks the lowest of ten groups of 16 offsets. Seeds 1 to 10
+    // step each lane through all ten groups, seed 1 keeping the workload's
+    // offsets.
+    lane_delay[g]     = 16 * ((DELAY_GROUP[g] + 9 + bench_seed % 10) % 10) + draw(160) % 16;
     lane_rate[g]      = rate;
     lane_pattern[g]   = pattern;
     lane_credit[g]    = 0;
@@ -479,6 +490,7 @@ task automatic run_lock();
   expected.align_err    = -1;
   expected.skew_ovf     = -1;
   check_counters(expected, "after the relock");
+  expect_skew_overflow("after lanes 0 and 1 time out");
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the relock");
 
   // Lanes 2 and 3 time out as well
@@ -488,6 +500,18 @@ task automatic run_lock();
   expected.lock_lost[3] = 1;
   expected.skew_ovf     = -1;
   check_counters(expected, "after lanes 2 and 3 time out");
+  expect_skew_overflow("after lanes 2 and 3 time out");
+endtask
+
+// While silent lanes are still locked the output is running, so the buffers
+// of the others fill and overflow at least once. A second overflow follows
+// in Sync if their next even frame start comes before the timeout.
+task automatic expect_skew_overflow(input string what);
+  logic [31:0] data;
+  bus_read(REG_SKEW_OVF, data);
+  note($sformatf("%s: SKEW_OVF %0d", what, data));
+  if (data < 1 || data > 2)
+    fail($sformatf("%s: SKEW_OVF = %0d, 1 or 2 expected", what, data));
 endtask
 
 // Chosen lanes send no valid word for 600 ns more than the timeout, and their
@@ -593,7 +617,7 @@ endtask
 task automatic run_core_reset();
   logic [31:0] data;
   int          resp;
-  watchdog_ns = 50000.0;
+  watchdog_ns = 80000.0;
   bring_up(MAP_FULL80);
   start_traffic(80, PATTERN_REGULAR, 20.0);
   wait_output_mf(FIRST_MF, 2.0 * frame_ns(80) + 2000.0, "core reset");
@@ -630,6 +654,7 @@ task automatic run_core_reset();
   bus_write(REG_COMMIT, 32'h4);
   bus_expect(REG_COMMIT, 32'h0F, 32'h8, "CANCELLED cleared");
   check_counters(counters_zero(), "counters after the core reset");
+  stale_word_resets();
 
   // Lanes relock, but the output waits for a commit
   wait_status(32'h0000_00F0, 32'h0000_00F0, 3.0 * frame_ns(80), "relock after the core reset");
@@ -641,6 +666,40 @@ task automatic run_core_reset();
   wait_ns(1000.0);
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the core reset");
   check_counters(counters_zero(), "counters at the end");
+endtask
+
+// Three core resets, each with every lane held two words past an AM, one
+// frame apart. The lanes may find that AM only in words sent before the
+// reset, so each must stay unlocked until the second AM after it. The FIFO
+// position moves by 8 of its 24 pointer steps a frame, so the held words sit
+// at three different places in the entries.
+task automatic stale_word_resets();
+  int frame;
+  int ahead;
+  ahead = 0;
+  for (int g = 0; g < 4; g++)
+    if (lane_pos[g] > ahead)
+      ahead = lane_pos[g];
+  frame = ahead / FRAME_WORDS + 1;
+  if (am_position(frame) - ahead < 40)
+    frame = frame + 1;
+
+  for (int trial = 0; trial < 4; trial++) begin
+    for (int g = 0; g < 4; g++)
+      lane_stop_pos[g] = am_position(frame + trial) + 2;
+    for (int g = 0; g < 4; g++)
+      wait_lane_pos(g, lane_stop_pos[g], frame_ns(80) + 1000.0);
+    wait_ns(100.0);
+    if (trial > 0)
+      bus_expect(REG_STATUS, 32'h0000_00F0, 32'h0,
+                 $sformatf("locked on the first AM after core reset %0d, seen only before it", trial));
+    if (trial < 3) begin
+      core_reset_pulse();
+      wait_core_ready("core reset with the lanes held");
+    end
+    for (int g = 0; g < 4; g++)
+      lane_stop_pos[g] = 32'h7FFF_FFFF;
+  end
 endtask
 
 // ----------------------------------------------------------------------------
@@ -673,7 +732,7 @@ task automatic run_bus_reset();
     bus_idle();
     hwdata = 32'h1;
     repeat (cycle - 1) @(negedge hclk);
-    bus_reset_pulse(8);
+    bus_reset_pulse(8, 1'b1);
     bus_write_read(REG_MAP + 12'h004, 32'h5_A5A5, "write and read-back after the bus reset");
     bus_expect(REG_MAP, 32'hF_FFFF, 32'h0, "shadow map reset");
     wait_ns(200.0);

@@ -83,6 +83,7 @@ logic [159:0] lane_previous [4];
 logic [159:0] lane_data     [4];
 logic         lane_valid    [4];
 int           lane_hold_odds[4];
+int           lane_stop_pos [4];
 
 // Burst limit check: excess is 80 x valid words - N x cycles since the rate
 // was set, and no window may gain more than 24 x 80 on its lowest earlier value
@@ -159,6 +160,7 @@ task automatic lane_reset_source(input int g);
   lane_random[g]    = 32'h1234_5678 + 32'(g) * 32'h0101_0101;
   lane_sent[g]      = 0;
   lane_hold_odds[g] = 400;
+  lane_stop_pos[g]  = 32'h7FFF_FFFF;
   lane_data[g]      = '0;
   lane_valid[g]     = 1'b0;
   burst_rate[g]     = 0;
@@ -196,7 +198,8 @@ task automatic lane_step(input int g, input real half_period_ns);
   int multiframe;
   int frame;
   int word;
-  if (lane_mode[g] == SEND_OFF || $realtime < lane_start_ns[g]) begin
+  // A lane held at its stop position sends nothing and keeps its place
+  if (lane_mode[g] == SEND_OFF || $realtime < lane_start_ns[g] || lane_pos[g] >= lane_stop_pos[g]) begin
     lane_valid[g] = 1'b0;
     lane_data[g]  = '0;
     burst_rate[g] = 0;

@@ -150,6 +150,7 @@ module fxr_top_tb;
                 {slice_fill[3], slice_fill[2], slice_fill[1], slice_fill[0]});
 
   int unsigned bench_random;
+  int          bench_seed;
 
   `include "fxr_tb_runs.svh"
 
@@ -168,6 +169,7 @@ module fxr_top_tb;
     traced_status = '0;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.0;
+    bench_seed     = seed;
     bench_random   = 32'h9E37_79B9 ^ 32'(seed * 7919);
     core_period_fs = longint'(core_period_ns * 1.0e6 + 0.5);
     hclk_period_fs = 2500000;
