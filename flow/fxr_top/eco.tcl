@@ -38,7 +38,14 @@ foreach inst [$block getInsts] {
 # Only what fails is repaired, so that a design that meets its limits
 # keeps its wires
 global_route -start_incremental
+
+# The scan enable's tree carries a constant in the functional mode, where
+# the timer gives it no slew, so the scan controls are freed while the
+# design's slew and load limits are repaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 if {[worst_slack -max] < 0} {
   repair_timing -setup
 }

@@ -25,7 +25,14 @@ set hold_margin  5
 
 fxr::parasitics global_routing
 global_route -start_incremental
+
+# The scan enable's tree carries a constant in the functional mode, where
+# the timer gives it no slew, so the scan controls are freed while the
+# design's slew and load limits are repaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
