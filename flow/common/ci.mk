@@ -34,3 +34,12 @@ ci-early: lane-place top-synth
 
 ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 	@echo "ci: every step passed"
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Both levels from their sources to GDS, then the sign-off command on each
+# and the project's own checks
+.PHONY: signoff
+signoff: lane-handoff lane-final-timing top-final top-gds
+	$(MAKE) --no-print-directory signoff-levels
