@@ -24,14 +24,15 @@ lane partition and the design review). Runs and their records are in
 The table below gives each target of the specification against the last
 measurement. "Partition" figures come from the whole sign-off run of
 `fxr_lane` at commit 022fdc9 (SIGNOFF PASS); "top" figures from the runs
-named in `runs/` (records `fxr_top_route.rst` and `fxr_top_signoff.rst`).
+named in `runs/` (records `fxr_top_route.rst` and `fxr_top_signoff.rst`,
+the latter the whole top run at commit 0f171ca).
 SRAM figures rest on the kit's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Slice words per 1,000 core cycles at 400G | at least 820 | 828 | top bench `test=workload` |
 | Lane pin to slice output | at most 28 cycles | 18 cycles | top bench `test=workload` |
-| Setup, functional, SS with 5% OCV | slack at least 0 | partition +227.6 ps; top +103 ps | sign-off, `slack` |
+| Setup, functional, SS with 5% OCV | slack at least 0 | partition +227.6 ps; top +102.9 ps | sign-off, `slack` |
 | Hold, every mode, SS/TT/FF | slack at least 0 | partition +9.9 ps (shift, FF); top shift mode -111 ps at the lane inputs (open) | sign-off, `slack` |
 | Lane capture spread, end to end | at most 120 ps | 37.1 ps (partition 15.0 ps nominal) | own check `lane_capture_skew`, routed layouts before the delay chains |
 | Lane clock insertion / skew | 350 ps / 80 ps | 228.7 ps / 23.1 ps | own check `lane_capture_skew` |
@@ -40,7 +41,7 @@ SRAM figures rest on the kit's typical-only view and are estimates.
 | Top core sinks among themselves | at most 20 ps | 58.4 ps (open) | own check `core_clock` |
 | Idle power / full load | at most 15% | 16.7% SS, 16.2% TT before the top's gating (open) | own check `idle_power` |
 | SLVT share | at most 35% | 0.02% partition, 1.42% top | own check `slvt_share` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.27% partition; top within 2.0% on the new grid | sign-off, `ir` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.27% partition; 1.77% top | sign-off, `ir` |
 | Starting utilization | 59% partition, 53% top | 59.00%, 53.01% (final 63.7%, 55.5%) | own check `utilization` |
 | Partition cells (planned 24,000) | | 10,623 synthesized, 12,171 placed | sign-off, `size` |
 | Top logic cells (planned 17,000) | | about 14,000 synthesized | synthesis |
@@ -53,13 +54,16 @@ SRAM figures rest on the kit's typical-only view and are estimates.
 
 The partition `fxr_lane` is signed off: its whole sign-off run ends in
 SIGNOFF PASS (commit 022fdc9). The top `fxr_top` is routed with no router
-marker and meets setup in every mode and corner, but it is not signed off.
+marker or DRC marker, meets setup in every mode and corner and its static
+drop limit, but it is not signed off.
 Its open items stand in `signoff/pending`, each with its figure:
 
 - Shift-mode hold at the 644 lane inputs of the top (-111 ps at SS). The
   shift-mode input delay of 0 counts from the pin, while the capture flops
   sit about 190 ps down their lane tree. A chain of delay cells before each
   partition pin met it unrouted; it is the next fix.
+- Scan-enable slew at the top: 123 pins over the 320 ps limit in the last
+  whole run. The flow now repairs it; that layout is not judged yet.
 - Skew among the top's own core sinks (58.4 ps against 20 ps).
 - The idle-power ratio (16.7% at SS) was measured before the top's map
   copies, counters, addresses and bus holding registers were gated; the
