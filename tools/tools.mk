@@ -65,3 +65,12 @@ endef
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST,TOP,SEED,EXTRA)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# ----------------------------------------------------------------------------
+# Layout tool options beyond OpenROAD's, top level
+# ----------------------------------------------------------------------------
+# The tree builder otherwise spends skew on timing without a bound, and the
+# routed tree is evened out again on extracted wires (empty: the ECO stage
+# leaves the tree as routed).
+TOP_CTS_OPTIONS  ?= -max_skew 20
+TOP_CLOCK_REPAIR ?= repair_clock_tree -max_skew 10 -no_timing -rounds 3
