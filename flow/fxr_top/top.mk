@@ -77,12 +77,8 @@ TOP_BACK_ENV = $(TOP_ENV) FLOW_FAST_LIBS='$(KIT_LIBS_FF) $(SRAM_LIB) $(TOP_LANE_
   FLOW_RCX_RULES=$(KIT_RCX_RULES) FLOW_CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
   FLOW_CLOCK_REPAIR='$(TOP_CLOCK_REPAIR)'
 
-# Options and a command that the layout tool has beyond OpenROAD's, kept
-# apart here until tools.mk carries them. The tree builder otherwise spends
-# skew on timing without a bound, and the routed tree is evened out again
-# on extracted wires (empty: the ECO stage leaves the tree as routed).
-TOP_CTS_OPTIONS  ?= -max_skew 20
-TOP_CLOCK_REPAIR ?= repair_clock_tree -max_skew 10 -no_timing -rounds 3
+# TOP_CTS_OPTIONS and TOP_CLOCK_REPAIR, the layout tool's own tree options
+# and routed-tree command, come from tools.mk
 
 TOP_BACK_TCL := $(TOP_FLOW)/backend.tcl
 
