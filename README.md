@@ -73,7 +73,9 @@ Its open items stand in `signoff/pending`, each with its figure:
 
 The locked cell limits (48,000 and 34,000) are twice the specification's
 planned sizes, which is listed as well. RTL is not frozen yet; coverage
-runs in CI already and reaches 100% of lines and branches on the partition.
+runs in CI already and passes at both levels. `make signoff` is in place
+but has not yet been run end to end from a clean checkout; `make
+lane-signoff` has, and gave the partition's passing run.
 
 
 ## Building and checking
