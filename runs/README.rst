@@ -20,7 +20,7 @@ Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC     
 ``fxr_lane_final.rst``  sign-off     229.7   0.0     -183.0   0         0           2,180
 ``fxr_lane_hold.rst``   sign-off     227.6   0.0     9.9      0         0           2,201
 ``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
-``fxr_top_route.rst``   routed       186.9   0.0     -181.5   0         0           3,481
+``fxr_top_route.rst``   routed       103.0   0.0     -110.8   0         0           3,434
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a

@@ -17,7 +17,7 @@ fxr_top,bench_idle_end_ns,5802
 fxr_top,bench_idle_start_ns,802
 fxr_top,bench_pin_to_slice_cycles,18
 fxr_top,bench_slice_words_per_1000,828
-fxr_top,cell_area_um2,3428.9
+fxr_top,cell_area_um2,3433.98
 fxr_top,core_area_um2,41838.2
 fxr_top,die_area_um2,42757.8
 fxr_top,excepted_endpoints,4220
@@ -26,7 +26,7 @@ fxr_top,hold_slack_ns,-0.11082
 fxr_top,max_delays_ns,7.25
 fxr_top,period_ns,1
 fxr_top,power_mw,171.877
-fxr_top,setup_slack_ns,0.102857
+fxr_top,setup_slack_ns,0.103006
 fxr_top,synth_cells,13949
 fxr_top,timed_endpoints,23745
-fxr_top,wire_length_um,195833
+fxr_top,wire_length_um,195796
