@@ -109,14 +109,15 @@ Shift-mode hold fails at every lane input::
   fail hold/shift/SS: -0.11082 ns (at least 0), lane2_data[159] to u_lane2/lane_data[159]; 644 of 11278 endpoints miss
 
 In shift mode the lane inputs take 0 ps of minimum input delay from the
-mean ``lclk<i>`` arrival. No top register is on a lane clock, so that
-arrival is the pin's, while the partition's view asks for hold at its lane
-pins that its own lane tree sets, less its new delay chains. Sign-off keeps
-the hold check of a clocked port, so no exception can stand in, and delay
-cells on the data alone would break the matched port buffers of the
-functional mode. The partition counts its shift-mode lane inputs from the
-mean arrival at its capture flops. The top's constraints need the same
-reference, the partition pin's arrival plus the view's tree.
+mean ``lclk<i>`` arrival. Sign-off measures that mean over the registers
+of the level it times, and no top register is on a lane clock, so the
+budget falls on the pin, while the partition's view asks for hold at its
+lane pins that its own lane tree sets, less its delay chains. Sign-off
+keeps the hold check of a clocked port, so no exception can stand in, and
+a delay on the data alone at the top would break the matched port buffers
+of the functional mode. About 110 ps more delay ahead of the partition's
+capture flops would close it, within the 420 ps of hold margin that the
+functional window leaves there.
 
 4.2 Static drop and the supply grid's vias
 ------------------------------------------
