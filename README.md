@@ -34,11 +34,11 @@ SRAM figures rest on the kit's typical-only view and are estimates.
 | Lane pin to slice output | at most 28 cycles | 18 cycles | top bench `test=workload` |
 | Setup, functional, SS with 5% OCV | slack at least 0 | partition +227.6 ps; top +102.9 ps | sign-off, `slack` |
 | Hold, every mode, SS/TT/FF | slack at least 0 | partition +9.9 ps (shift, FF); top shift mode -111 ps at the lane inputs (open) | sign-off, `slack` |
-| Lane capture spread, end to end | at most 120 ps | 37.1 ps (partition 15.0 ps nominal) | own check `lane_capture_skew`, routed layouts before the delay chains |
+| Lane capture spread, end to end | at most 120 ps | 91.8 ps on the final layouts (37.1 ps before the partition's delay chains) | own check `lane_capture_skew` |
 | Lane clock insertion / skew | 350 ps / 80 ps | 228.7 ps / 23.1 ps | own check `lane_capture_skew` |
 | Core clock insertion across both levels | at most 595 ps | 348.2 ps | own check `core_clock` |
 | Core clock skew across both levels | at most 100 ps | 60.6 ps | own check `core_clock` |
-| Top core sinks among themselves | at most 20 ps | 58.4 ps (open) | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps | 57.1 ps (open) | own check `core_clock` |
 | Idle power / full load | at most 15% | 16.7% SS, 16.2% TT before the top's gating (open) | own check `idle_power` |
 | SLVT share | at most 35% | 0.02% partition, 1.42% top | own check `slvt_share` |
 | Static IR drop | 1.0% partition, 2.0% top | 0.27% partition; 1.77% top | sign-off, `ir` |
@@ -62,9 +62,7 @@ Its open items stand in `signoff/pending`, each with its figure:
   shift-mode input delay of 0 counts from the pin, while the capture flops
   sit about 190 ps down their lane tree. A chain of delay cells before each
   partition pin met it unrouted; it is the next fix.
-- Scan-enable slew at the top: 123 pins over the 320 ps limit in the last
-  whole run. The flow now repairs it; that layout is not judged yet.
-- Skew among the top's own core sinks (58.4 ps against 20 ps).
+- Skew among the top's own core sinks (57.1 ps against 20 ps).
 - The idle-power ratio (16.7% at SS) was measured before the top's map
   copies, counters, addresses and bus holding registers were gated; the
   gated layouts are not measured yet.
