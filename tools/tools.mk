@@ -67,10 +67,16 @@ endef
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # ----------------------------------------------------------------------------
-# Layout tool options beyond OpenROAD's, top level
+# Layout tool options beyond OpenROAD's
 # ----------------------------------------------------------------------------
-# The tree builder otherwise spends skew on timing without a bound, and the
-# routed tree is evened out again on extracted wires (empty: the ECO stage
-# leaves the tree as routed).
+# The tree builder otherwise spends skew on timing without a bound, so both
+# levels bound it. The top's routed tree is evened out again on extracted
+# wires (empty: the ECO stage leaves the tree as routed).
+LANE_CTS_OPTIONS ?= -max_skew 40
 TOP_CTS_OPTIONS  ?= -max_skew 20
 TOP_CLOCK_REPAIR ?= repair_clock_tree -max_skew 10 -no_timing -rounds 3
+
+# Nets of ports under case analysis are else left out of design repair at
+# the top's placement, which matters for the scan enable with its fanout to
+# every scan flop once a mode's case analysis is read there.
+TOP_REPAIR_DESIGN_OPTIONS ?= -case_ports
