@@ -79,9 +79,10 @@ $trunk setPlacementStatus FIRM
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# Clock wires are estimated on M5, where the trees' trunks will run.
+# Clock wires are estimated on M5, where the trees' trunks will run. The
+# bound on skew comes with the layout tool's own options.
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers {*}$env(FLOW_CTS_OPTIONS)
 
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1

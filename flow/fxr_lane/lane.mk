@@ -73,7 +73,7 @@ $(call layout,$(3),$(LANE_LOGS)/$(1).log,$(or $(4),$(LANE_ENV)) FLOW_IN=$(2) FLO
 endef
 
 $(LANE_BUILD)/%.sha: FORCE
-	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*),$(LAYOUT_DONT_USE))
+	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*),$(LAYOUT_DONT_USE)$(if $(LANE_STAGE_SETTINGS_$*), $(LANE_STAGE_SETTINGS_$*)))
 
 LANE_STAGE_FILES_1_floorplan := $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pdn.tcl
 
@@ -107,11 +107,13 @@ $(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v: $(LANE_BUILD)/5_place.odb
 .PHONY: lane-place
 lane-place: $(LANE_BUILD)/5_place.def
 
-# Clock trees, beyond the placement that CI checks
-LANE_STAGE_FILES_6_cts := $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/corners.tcl $(FLOW_LIB)/clock_report.tcl
+# Clock trees, beyond the placement that CI checks. LANE_CTS_OPTIONS, the
+# layout tool's own tree options, come from tools.mk.
+LANE_STAGE_FILES_6_cts    := $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/corners.tcl $(FLOW_LIB)/clock_report.tcl
+LANE_STAGE_SETTINGS_6_cts  = $(LANE_CTS_OPTIONS)
 
 $(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/6_cts.sha
-	$(call lane_stage,6_cts,$<,$(LANE_FLOW)/cts.tcl,$(LANE_CORNER_ENV))
+	$(call lane_stage,6_cts,$<,$(LANE_FLOW)/cts.tcl,$(LANE_CORNER_ENV) FLOW_CTS_OPTIONS='$(LANE_CTS_OPTIONS)')
 
 $(LANE_BUILD)/6_cts.def $(LANE_BUILD)/6_cts.v: $(LANE_BUILD)/6_cts.odb
 	@test -f $@

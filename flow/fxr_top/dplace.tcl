@@ -9,13 +9,26 @@ source $env(FLOW_COMMON)/setup.tcl
 # ----------------------------------------------------------------------------
 # Each SRAM's write mask is tied high on all 64 bits, so every constant
 # load gets a tie cell of its own beside it rather than a buffer tree from
-# one shared tie
-repair_tie_fanout -separation 0.3
+# one shared tie. Each tie cell type of the netlist is named in turn,
+# high before low.
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^TIE} [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      dict set tie_pins [$master getName]/[$mterm getName] 1
+    }
+  }
+}
+foreach pin [lsort [dict keys $tie_pins]] {
+  repair_tie_fanout -separation 0.3 */$pin
+}
 
-# The scan enable is constant in the functional mode, yet fans out to every
-# scan flop, so its net is repaired too
+# Design repair, with the layout tool's own options for ports held by
+# case analysis
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$env(FLOW_REPAIR_DESIGN_OPTIONS)
 detailed_placement
 
 estimate_parasitics -placement

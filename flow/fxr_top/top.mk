@@ -19,7 +19,11 @@ TOP_ENV = FLOW_DESIGN=fxr_top FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(TOP_FLOW) \
   FLOW_CONFIG=$(TOP_FLOW)/config.tcl FLOW_SDC=$(TOP_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' \
   FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(TOP_LANE_LIB)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
-  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(TOP_REPORTS)
+  FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(TOP_REPORTS) \
+  FLOW_REPAIR_DESIGN_OPTIONS='$(TOP_REPAIR_DESIGN_OPTIONS)'
+
+# TOP_REPAIR_DESIGN_OPTIONS, the layout tool's own options of design repair
+# at placement, come from tools.mk
 
 # $(call top_stage,NAME,INPUT,SCRIPT)
 define top_stage
@@ -41,6 +45,7 @@ TOP_STAGE_FILES_3_gplace       = $(TOP_FLOW)/gplace.tcl
 TOP_STAGE_FILES_4_stitch       = $(TOP_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
 TOP_STAGE_FILES_5_place        = $(TOP_FLOW)/dplace.tcl
 TOP_STAGE_SETTINGS_1_floorplan = $(PLATFORM_DIR)
+TOP_STAGE_SETTINGS_5_place     = $(TOP_REPAIR_DESIGN_OPTIONS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_BUILD)/1_floorplan.sha
 	$(call top_stage,1_floorplan,$(TOP_NETLIST),$(TOP_FLOW)/floorplan.tcl)
