@@ -84,10 +84,10 @@ if {$fxr_mode eq "func"} {
   set_input_delay -clock lclk -max 1086 $lane_inputs
   set_input_delay -clock lclk -min 420  $lane_inputs
 } else {
-  # The tester drives the lane inputs in shift mode as it drives scan_in,
-  # so they count from the mean lclk arrival as the scan ports do
-  set_input_delay {*}$lane_mean -max 3000 $lane_inputs
-  set_input_delay {*}$lane_mean -min 0    $lane_inputs
+  # Against lclk at the pin as well: the top has no register of its own on
+  # lclk<i>, so it counts these inputs from the pin in shift mode too
+  set_input_delay -clock lclk -max 3000 $lane_inputs
+  set_input_delay -clock lclk -min 0    $lane_inputs
 }
 
 # ============================================================================

@@ -46,9 +46,16 @@ name       = ["scan_out*"]
 modes      = ["func"]
 output_pct = [0.0, 30.0]
 
-# Scan shift at 100 MHz
+# Scan shift at 100 MHz. The lane inputs count from the pin here too, as
+# the top has no register of its own on their clock.
 [[timing.port]]
-name      = ["lane_data*", "lane_valid", "scan_in*", "scan_en", "scan_mode"]
+name      = ["lane_data*", "lane_valid"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+against   = "pin"
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "scan_mode"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 

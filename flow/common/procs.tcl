@@ -187,6 +187,33 @@ proc fxr::port_flops {port_names} {
   return $flops
 }
 
+# A chain of cells before one load pin, in order from the driver to the
+# pin, named PREFIX_delay and a number that insert_buffer appends. insert_buffer takes buffers only, so an
+# inverter goes in as a carrier buffer with the same pins and is swapped.
+proc fxr::insert_delay_chain {pin masters carrier prefix} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach master $masters {
+    set name ${prefix}_delay
+    if {[regexp {^INV} $master]} {
+      set cell [insert_buffer -buffer_cell $carrier -load_pins [list $pin] -buffer_name $name -net_name $name]
+      replace_cell $cell $master
+    } else {
+      set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name $name -net_name $name]
+    }
+    lappend insts [$block findInst [get_full_name $cell]]
+  }
+  foreach inst $insts {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  return $insts
+}
+
+# True for a cell of such a chain
+proc fxr::is_delay_cell {inst} {
+  return [regexp {_delay[0-9]+$} [$inst getName]]
+}
+
 # The buffer that buffer_ports put on an input port.
 proc fxr::port_buffer {port_name} {
   set net   [[[ord::get_db_block] findBTerm $port_name] getNet]

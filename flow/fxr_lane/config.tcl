@@ -91,6 +91,25 @@ set cts_setup_margin  20
 set cts_hold_margin   10
 
 # ----------------------------------------------------------------------------
+# Shift-mode hold at the lane inputs
+# ----------------------------------------------------------------------------
+# Each unit is two delay cells of one kind with an inverter after each, so
+# that every cell passes one rising and one falling edge and the chain adds
+# no rise-fall difference to the capture spread. The HB4 and HB2 units go
+# in with the capture columns and add about 140 ps at FF and 300 ps at SS;
+# an HB1 unit follows the trees only if the margin is not met.
+set shift_delay_units {
+  {HB4xp67_ASAP7_75t_R INVx1_ASAP7_75t_R HB4xp67_ASAP7_75t_R INVx1_ASAP7_75t_R}
+  {HB2xp67_ASAP7_75t_R INVx1_ASAP7_75t_R HB2xp67_ASAP7_75t_R INVx1_ASAP7_75t_R}
+}
+set shift_extra_units {
+  {HB1xp67_ASAP7_75t_R INVx1_ASAP7_75t_R HB1xp67_ASAP7_75t_R INVx1_ASAP7_75t_R}
+}
+set shift_inverter_carrier BUFx2_ASAP7_75t_R
+# The top reads these inputs some 13 ps worse than the partition alone
+set shift_hold_margin 25
+
+# ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
 # Signals from M2 up, with pin access on M1; M6 also holds the supply pins.
@@ -114,12 +133,6 @@ foreach flavour {R L SL} {
 # reads a partition's hold some 5 ps worse than the partition alone.
 set eco_setup_margin  20
 set eco_hold_margin   15
-# Shift-mode lane inputs miss hold by up to 23 ps at SS and 21 ps at FF.
-# The delay cells fall some 3 ps a step slower than they rise, which adds
-# straight to the capture spread, so HB2 and HB1 in a row (about 30 ps at
-# FF) are taken over one HB3 or HB4, which would pass the spread's 45 ps.
-set eco_shift_delay_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-set eco_shift_hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Scan

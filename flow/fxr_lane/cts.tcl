@@ -24,17 +24,17 @@ odb::dbRegion_destroy $region
 # ----------------------------------------------------------------------------
 # Capture port buffers
 # ----------------------------------------------------------------------------
-# Each capture flop's port buffer must drive that flop alone. lane_valid
-# also feeds the data gate's enable term, which placement puts far east, and
-# that wire made valid 28 ps later than the data bits. Such loads move
-# behind a buffer of their own beside the port buffer.
+# Each capture flop's port buffer must drive that flop's delay units alone.
+# lane_valid also feeds the data gate's enable term, which placement puts
+# far east, and that wire made valid 28 ps later than the data bits. Such
+# loads move behind a buffer of their own beside the port buffer.
 set side_buffers {}
 foreach port $capture_ports flop [fxr::port_flops $capture_ports] {
   set driver [fxr::port_buffer $port]
   set net [[$driver findITerm Y] getNet]
   set others {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [$iterm getInst] ne $flop} {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $flop && ![fxr::is_delay_cell [$iterm getInst]]} {
       lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
@@ -92,6 +92,7 @@ read_sdc $env(FLOW_SDC)
 # Repair and legalize, slow and fast corners
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+source $env(FLOW_BLOCK)/shift_hold.tcl
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

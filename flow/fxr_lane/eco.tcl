@@ -30,47 +30,9 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # ----------------------------------------------------------------------------
 # Shift-mode hold at the lane inputs
 # ----------------------------------------------------------------------------
-# In shift mode the lane inputs count from the mean lclk arrival, and the
-# capture flops stand late on the tree. Each input short of the margin at
-# either corner gets a short chain of delay cells before its flop, named
-# here because the platform bars them from repair. The same chain on every
-# input keeps the capture spread.
-proc shift_hold_slack {pin} {
-  set slacks {}
-  foreach corner {slow fast} {
-    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
-    lappend slacks [get_property $path slack]
-  }
-  return [tcl::mathfunc::min {*}$slacks]
-}
-
-set ::FXR_MODE shift
-read_sdc $env(FLOW_SDC)
-
-set capture_pins [lmap flop [fxr::port_flops $capture_ports] { get_pins [$flop getName]/D }]
-set delayed {}
-set worst_before ""
-foreach port $capture_ports pin $capture_pins {
-  set slack [shift_hold_slack $pin]
-  set worst_before [expr {$worst_before eq "" ? $slack : min($worst_before, $slack)}]
-  if {$slack >= $eco_shift_hold_margin} {
-    continue
-  }
-  set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-  set step 0
-  foreach master $eco_shift_delay_cells {
-    set name [string map {[ _ ] _} $port]_delay$step
-    set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name $name -net_name $name]
-    set inst [$block findInst [get_full_name $cell]]
-    $inst setLocation [$box xMax] [$box yMin]
-    $inst setPlacementStatus PLACED
-    lappend delayed $inst
-    incr step
-  }
-}
-set worst_after [tcl::mathfunc::min {*}[lmap pin $capture_pins { shift_hold_slack $pin }]]
-puts [format "eco shift hold: %d delay cells, lane input hold %.1f ps before, %.1f ps after (unrouted)" \
-  [llength $delayed] $worst_before $worst_after]
+# The units went in with the capture columns; extra ones follow only if
+# the routed wires took the margin away.
+source $env(FLOW_BLOCK)/shift_hold.tcl
 
 detailed_placement
 

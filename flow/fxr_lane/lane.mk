@@ -109,7 +109,7 @@ lane-place: $(LANE_BUILD)/5_place.def
 
 # Clock trees, beyond the placement that CI checks. LANE_CTS_OPTIONS, the
 # layout tool's own tree options, come from tools.mk.
-LANE_STAGE_FILES_6_cts    := $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/corners.tcl $(FLOW_LIB)/clock_report.tcl
+LANE_STAGE_FILES_6_cts    := $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/shift_hold.tcl $(FLOW_LIB)/clock_report.tcl
 LANE_STAGE_SETTINGS_6_cts  = $(LANE_CTS_OPTIONS)
 
 $(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/6_cts.sha
@@ -163,7 +163,7 @@ lane-route: $(LANE_BUILD)/9_final.def
 # ----------------------------------------------------------------------------
 # Repair on the routed layout and its extracted wires, routed again where
 # cells changed. Its layout is the final one, which every later step reads.
-LANE_STAGE_FILES_10_eco := $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/corners.tcl
+LANE_STAGE_FILES_10_eco := $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/shift_hold.tcl
 LANE_FINAL := $(LANE_BUILD)/10_eco
 
 $(LANE_BUILD)/10_eco.odb: override THREADS = $(ROUTE_THREADS)

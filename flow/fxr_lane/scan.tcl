@@ -43,10 +43,10 @@ foreach port {scan_en scan_mode} {
 # ============================================================================
 
 # The 161 capture flops stand in two columns against the west edge, each in
-# the row of its own pin with its port buffer west of it, so that every
-# lane input has the same short path and the capture spread stays within
-# the partition's share. One column of 161 rows would be taller than the
-# partition.
+# the row of its own pin with its port buffer and delay units west of it,
+# so that every lane input has the same short path and the capture spread
+# stays within the partition's share. One column of 161 rows would be
+# taller than the partition.
 set capture_flops [fxr::port_flops $capture_ports]
 set capture_buffers [lmap port $capture_ports { fxr::port_buffer $port }]
 
@@ -63,8 +63,79 @@ foreach flop $capture_flops buffer $capture_buffers {
   set flop_width   [expr {max($flop_width, [[$flop getMaster] getWidth])}]
   set buffer_width [expr {max($buffer_width, [[$buffer getMaster] getWidth])}]
 }
-set buffer_x0 [expr {$core_x0 + $endcap}]
-set flop_x0   [expr {$buffer_x0 + $capture_columns * $buffer_width}]
+
+# Shift-mode hold counts from the lclk pin, while the capture flops stand at
+# the far end of the lane tree. Each flop gets the same delay units between
+# its port buffer and its D pin, placed in its row, so that every lane input
+# keeps the same path.
+set chain_masters [concat {*}$shift_delay_units]
+set chains {}
+foreach flop $capture_flops port $capture_ports {
+  lappend chains [fxr::insert_delay_chain [get_pins [$flop getName]/D] $chain_masters \
+    $shift_inverter_carrier [string map {[ _ ] _} $port]]
+}
+set chain_width 0
+foreach inst [lindex $chains 0] {
+  incr chain_width [[$inst getMaster] getWidth]
+}
+
+# Taps in each row, which the columns step over
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend taps [expr {([$box yMin] - $core_y0) / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Upright supply straps, whose via stacks reach down to the rails
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Pins that the router reaches within a small span of the flop (SE runs
+# over nearly the whole cell and is left out)
+set flop_master [[lindex $capture_flops 0] getMaster]
+set pin_spans {}
+foreach mterm [$flop_master getMTerms] {
+  set box [$mterm getBBox]
+  if {[$mterm getSigType] eq "SIGNAL" && [$box getDX] < [$flop_master getWidth] / 2} {
+    lappend pin_spans [list [$box xMin] [$box xMax]]
+  }
+}
+
+# True if a strap's vias would stand over a pin of a pair starting at x
+proc pair_blocked {x} {
+  global straps pin_spans flop_width capture_columns
+  set margin [fxr::dbu 0.05]
+  for {set half 0} {$half < $capture_columns} {incr half} {
+    foreach span $pin_spans {
+      set pin_x0 [expr {$x + $half * $flop_width + [lindex $span 0] - $margin}]
+      set pin_x1 [expr {$x + $half * $flop_width + [lindex $span 1] + $margin}]
+      foreach strap $straps {
+        if {$pin_x0 < [lindex $strap 1] && $pin_x1 > [lindex $strap 0]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set site_width [fxr::dbu $fp_site_width]
+set buffer_x0  [expr {$core_x0 + $endcap}]
+set chain_x0   [expr {$buffer_x0 + $capture_columns * $buffer_width}]
+set flop_x0    [expr {$chain_x0 + $capture_columns * $chain_width}]
+while {[pair_blocked $flop_x0]} {
+  incr flop_x0 $site_width
+}
 
 proc place_fixed {inst row x} {
   $inst setOrient [$row getOrient]
@@ -92,6 +163,11 @@ foreach flop $capture_flops buffer $capture_buffers port $capture_ports {
         }
         set row [lindex $rows $row_index]
         place_fixed $buffer $row [expr {$buffer_x0 + $column * $buffer_width}]
+        set x [expr {$chain_x0 + $column * $chain_width}]
+        foreach inst [lindex $chains [lsearch -exact $capture_flops $flop]] {
+          place_fixed $inst $row $x
+          incr x [[$inst getMaster] getWidth]
+        }
         place_fixed $flop   $row [expr {$flop_x0 + $column * $flop_width}]
         dict set taken $row_index,$column 1
         dict set slot [$flop getName] [list $row_index $column]
@@ -105,7 +181,7 @@ foreach flop $capture_flops buffer $capture_buffers port $capture_ports {
   }
 }
 
-puts "capture columns: [llength $capture_flops] flops in $capture_columns columns"
+puts "capture columns: [llength $capture_flops] flops in $capture_columns columns, [llength [concat {*}$chains]] delay cells"
 
 # ============================================================================
 # FIFO entry columns
@@ -164,62 +240,11 @@ foreach pair [lsort -dictionary -index 0 $gates] {
   }
 }
 
-# Taps in each row, which the columns step over
-set taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tap_master} {
-    set box [$inst getBBox]
-    dict lappend taps [expr {([$box yMin] - $core_y0) / $row_height}] [list [$box xMin] [$box xMax]]
-  }
-}
-
-# Upright supply straps, whose via stacks reach down to the rails
-set straps {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getDY] > [$box getDX]} {
-        lappend straps [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-
-# Pins that the router reaches within a small span of the flop (SE runs
-# over nearly the whole cell and is left out)
-set flop_master [[lindex [lindex $entries 0 0] 0] getMaster]
-set pin_spans {}
-foreach mterm [$flop_master getMTerms] {
-  set box [$mterm getBBox]
-  if {[$mterm getSigType] eq "SIGNAL" && [$box getDX] < [$flop_master getWidth] / 2} {
-    lappend pin_spans [list [$box xMin] [$box xMax]]
-  }
-}
-
-# True if a strap's vias would stand over a pin of a pair starting at x
-proc pair_blocked {x} {
-  global straps pin_spans flop_width capture_columns
-  set margin [fxr::dbu 0.05]
-  for {set half 0} {$half < $capture_columns} {incr half} {
-    foreach span $pin_spans {
-      set pin_x0 [expr {$x + $half * $flop_width + [lindex $span 0] - $margin}]
-      set pin_x1 [expr {$x + $half * $flop_width + [lindex $span 1] + $margin}]
-      foreach strap $straps {
-        if {$pin_x0 < [lindex $strap 1] && $pin_x1 > [lindex $strap 0]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 # The pairs are spread evenly over the strip, and the gaps between them
 # hold the read multiplexer beside the entries that it reads. A pair moves
 # by whole sites, never past half its gap, until no strap stands over the
 # flops' data and clock pins, which the router could not reach there.
 set strip_box   [lindex [[$block findRegion $strip_region] getBoundaries] 0]
-set site_width  [fxr::dbu $fp_site_width]
 set entry_x0    [expr {$flop_x0 + $capture_columns * $flop_width}]
 set entry_pitch [expr {([$strip_box xMax] - $entry_x0) / max(1, [llength $entries])}]
 set entry_pitch [expr {max($capture_columns * $flop_width, $entry_pitch / $site_width * $site_width)}]
