@@ -1,5 +1,5 @@
 # ============================================================================
-# check.tcl : placed top against its floorplan and scan targets
+# check.tcl : placed or routed top against floorplan and scan targets
 # ============================================================================
 
 # Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
@@ -59,6 +59,49 @@ proc next_flop {net} {
   return ""
 }
 
+# Partition pins that a net feeds, directly or through any chain of
+# buffers and delay cells
+proc partition_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set seen [dict create $net 1]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "fxr_lane"} {
+        lappend loads $iterm
+      } elseif {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL" && ![dict exists $seen $next]} {
+          dict set seen $next 1
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Highest routing level of a net's wire, vias by their top layer
+proc wire_top_level {wire decoder} {
+  set top 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
 # True when the net reaches the port, through scan port buffers
 proc reaches_port {net port} {
   foreach bterm [$net getBTerms] {
@@ -115,6 +158,8 @@ proc run_checks {} {
   set srams {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Filler cells of the routed layout take no part in utilization
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master getName] eq "fxr_lane"} {
       dict set lanes [$inst getName] $inst
     } elseif {[$master getName] eq "fakeregfile_128x64"} {
@@ -159,8 +204,12 @@ proc run_checks {} {
     set previous_bottom $bottom
     set lane_box($lane) [list $left $bottom $right $top]
   }
-  # Channels are whole rows, so the plan's 8 um comes out at up to one row more
-  set channel_ok [expr {[tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] < 0.01}]
+  # Channels are whole rows, so the plan's 8 um comes out at up to one row
+  # more. From the clock tree stage on, each macro stands up to half a track
+  # pitch (48 nm) off its row to put its pins on the M4 tracks, so routed
+  # channels may differ by one pitch.
+  set track_pitch 0.048
+  set channel_ok [expr {[tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] < $track_pitch + 0.005}]
   foreach gap $channels {
     set channel_ok [expr {$channel_ok && $gap >= $target_channel - 0.01 && $gap < $target_channel + 0.28 && $gap <= $most_channel}]
   }
@@ -234,26 +283,15 @@ proc run_checks {} {
     if {[regexp {^(?:lane(\d)_|lclk(\d)$|lrst(\d)_n$)} $name -> a b c]} {
       set lane "$a$b$c"
       set ok [expr {$left <= $die_left + $tolerance && $layer eq $pin_layer_side}]
-      # The partition pin that the port feeds, directly or through its buffer
-      set inside ""
-      foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "fxr_lane"} {
-          set inside $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "A"} {
-          foreach load [[[$inst findITerm Y] getNet] getITerms] {
-            if {[[[$load getInst] getMaster] getName] eq "fxr_lane"} {
-              set inside $load
-            }
-          }
-        }
-      }
-      if {$inside eq "" || [[$inside getInst] getName] ne "u_lane$lane"} {
+      # Every partition pin that the port feeds, directly or through its buffers
+      set inside [partition_loads [$bterm getNet]]
+      if {![llength $inside]} {
         set ok 0
-      } else {
-        set pin_box [[$inside getMTerm] getBBox]
+      }
+      foreach iterm $inside {
+        set pin_box [[$iterm getMTerm] getBBox]
         set pin_y [expr {[lindex $lane_box($lane) 1] + [fxr::um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
-        set ok [expr {$ok && abs($pin_y - $y) < 0.1}]
+        set ok [expr {$ok && [[$iterm getInst] getName] eq "u_lane$lane" && abs($pin_y - $y) < 0.1}]
       }
       incr lane_pins
     } elseif {[regexp {^slice(\d)_} $name -> slice]} {
@@ -273,19 +311,20 @@ proc run_checks {} {
   # Routing layers
   # --------------------------------------------------------------------------
   set high {}
+  set routed 0
   set top_level [[[ord::get_db_tech] findLayer $target_top_layer] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high [$net getName]
-        break
-      }
+    incr routed
+    if {[wire_top_level $wire $decoder] > $top_level} {
+      lappend high [$net getName]
     }
   }
-  verdict routing/top_layer [expr {[llength $high] == 0}] "[llength $high] signal nets above $target_top_layer"
+  verdict routing/top_layer [expr {[llength $high] == 0}] \
+    "[llength $high] of $routed routed signal nets above $target_top_layer [lrange $high 0 4]"
 
   # --------------------------------------------------------------------------
   # Scan chains

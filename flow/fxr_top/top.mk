@@ -184,13 +184,22 @@ top-timing: $(TOP_REPORTS)/timing_5_place.txt
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
+# The same check on the placed and on the routed top
 TOP_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' CHECK_CONFIG=$(TOP_FLOW)/config.tcl \
   CHECK_PROCS=$(FLOW_LIB)/procs.tcl
 
-.PHONY: top-check
+# $(call top_check,STAGE)
+define top_check
+@$(TOP_CHECK_ENV) CHECK_DEF=$(TOP_BUILD)/$(1).def openroad -exit -no_init -no_splash \
+  $(TOP_FLOW)/check.tcl 2>&1 | tee $(TOP_REPORTS)/check_floorplan_$(1).txt | grep -E '^(PASS|FAIL)|CHECK'
+endef
+
+.PHONY: top-check top-check-routed
 top-check: $(TOP_BUILD)/5_place.def
-	@$(TOP_CHECK_ENV) CHECK_DEF=$< openroad -exit -no_init -no_splash \
-	  $(TOP_FLOW)/check.tcl 2>&1 | tee $(TOP_REPORTS)/check_floorplan.txt | grep -E '^(PASS|FAIL)|CHECK'
+	$(call top_check,5_place)
+
+top-check-routed: $(TOP_BUILD)/10_final.def
+	$(call top_check,10_final)
 
 # ----------------------------------------------------------------------------
 # Scan shift
