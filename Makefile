@@ -63,6 +63,16 @@ help:
 	@echo "  make ci-flow             placement, checks and equivalence for CI"
 	@echo "Top fxr_top:"
 	@echo "  make top-synth           synthesis of the top at the slow corner"
+	@echo "  make top-place           floorplan, grid, scan, placement and stitch of the top"
+	@echo "  make top-check           floorplan and scan targets of the placed top"
+	@echo "  make top-route           clock trees, routing and ECO of the top"
+	@echo "  make top-final           filler and final DEF of the top"
+	@echo "  make top-gds             GDS of the top with the partitions and SRAMs merged"
+	@echo "  make top-check-routed    floorplan and routing-layer check of the final top"
+	@echo "Both levels:"
+	@echo "  make signoff             both levels to GDS, the sign-off command on each, own checks"
+	@echo "  make own-checks          the project's own checks on the last sign-off runs"
+	@echo "  make ci                  the test command"
 
 # ----------------------------------------------------------------------------
 # Top synthesis

@@ -36,9 +36,8 @@ and the FIFO's read multiplexer, whose 960 cells select among the entries
 and are placed beside them. Its width is the area of these cells
 (897 um2) over 59% of the core height, so it grows with the depth. The 161
 capture flops stand in two columns against the west edge, each in the row
-of its own pin, with its port buffer between pin and flop. The routed
-layout adds two delay cells (``HB2xp67`` and ``HB1xp67``) between each port
-buffer and its flop for the shift mode's hold (section 3.3). Each FIFO entry
+of its own pin, with its port buffer and eight delay cells between pin and
+flop for the shift mode's hold (section 3.3). Each FIFO entry
 stands in a pair of columns east of them, each flop in the row of the
 capture flop that feeds it, so that the entry's clock gate (taken at
 ``ICGx5``) drives one compact column and every captured bit runs straight
@@ -126,18 +125,25 @@ In the functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the
 scan ports get 30% of their chain's clock period (452 ps on ``lclk``,
 300 ps on ``core_clk``), counted from the mean arrival of their chain's
 clock. In the shift mode every clock runs at 10 ns, both scan controls are
-1, and every port has 3 ns of input or output delay. The tester drives the
-lane inputs in that mode as it drives ``scan_in``, so their 0 to 3 ns count
-from the mean ``lclk`` arrival, as the scan ports' do, and not from the pin.
+1, and every port has 3 ns of input or output delay. The scan ports count
+from the mean arrival of their chain's clock. The lane inputs count from
+the ``lclk`` pin, because the top has no register of its own on
+``lclk<i>`` and so reads them from its pin as well.
 
-The capture flops stand late on the ``lclk`` tree, 16 ps after its mean
-arrival at the slow corner, and with the port buffer alone the shift mode
-missed hold by up to 23 ps at SS and 21 ps at FF. The ECO stage therefore
-puts ``HB2xp67`` and ``HB1xp67`` in a row before every capture flop. One
-``HB3xp67`` or ``HB4xp67`` would do with one cell, but these cells fall
-17 to 25 ps slower than they rise, and that difference would raise the
-nominal capture spread above its 45 ps. The functional window moves by the
-same delay on every input and keeps its margins (section 4).
+The capture flops stand some 190 ps down the ``lclk`` tree at the slow
+corner and 110 ps at the fast one, so with the port buffer alone the lane
+inputs missed shift-mode hold by 186 ps. Every capture flop therefore gets
+the same two delay units, placed in its row between the port buffer and
+the flop. A unit is two delay cells of one kind, each followed by an
+inverter (``HB4xp67`` and ``INVx1`` twice, then ``HB2xp67`` and ``INVx1``
+twice). These cells fall 7 to 25 ps slower than they rise, and the
+inverters make every cell pass one rising and one falling edge on each
+path, so the chain adds no rise-fall difference to the capture spread.
+The units add about 140 ps at FF and 300 ps at SS. The clock-tree and ECO
+stages judge the hold from the pin at SS and FF and would add a third,
+``HB1xp67`` unit if it fell short of 25 ps, which leaves about 12 ps at the
+top. The functional window moves by the same delay on every input and
+keeps its margins (section 4).
 
 ``lrst_n`` and ``core_rst_n`` are asynchronous. They are bounded by 1,000 ps
 with ``set_max_delay -ignore_clock_latency`` and have no hold check. Each

@@ -84,7 +84,6 @@ set place_density     0.65
 # ----------------------------------------------------------------------------
 set cts_wire_layer    M5
 set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set cts_max_skew      40
 set cts_trunk_buffer  BUFx24_ASAP7_75t_R
 set cts_trunk_inset   3.0
 set cts_setup_margin  20
