@@ -109,11 +109,13 @@ check-slvt_share:
 # ----------------------------------------------------------------------------
 # Sign-off's own power check, run through its power variants in
 # signoff/*_power.toml and *_idle.toml, twice a corner for each level.
+# The script writes its own log, and only while it holds the work folder,
+# so a second check started on the same build stops without touching it.
 .PHONY: check-idle_power
 check-idle_power:
 	@mkdir -p $(CHECK_BUILD)
 	@python3 $(CHECK_SCRIPTS)/idle_power.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
-	  --threads $(THREADS) --work $(CHECK_BUILD)/idle_power | tee $(CHECK_BUILD)/idle_power.log
+	  --threads $(THREADS) --work $(CHECK_BUILD)/idle_power --log $(CHECK_BUILD)/idle_power.log
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset

@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import fcntl
+import hashlib
 import json
 import re
 import subprocess
@@ -19,12 +21,48 @@ POWER_CONFIGS = {"lane": "signoff/fxr_lane_power.toml", "top": "signoff/fxr_top_
 IDLE_CONFIGS = {"lane": "signoff/fxr_lane_idle.toml", "top": "signoff/fxr_top_idle.toml"}
 IDLE_RUN = "idle"
 BENCH_RUNS = {"workload": "workload", "idle": IDLE_RUN}
+LOG = []
+HELD = []
 
 
-def fail(message):
-    print(f"idle_power: {message}")
-    print("CHECK idle_power FAIL error=unreadable")
+def say(line):
+    print(line, flush=True)
+    for handle in LOG:
+        handle.write(line + "\n")
+        handle.flush()
+
+
+def fail(message, error="unreadable"):
+    say(f"idle_power: {message}")
+    say(f"CHECK idle_power FAIL error={error}")
     sys.exit(1)
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def take_work(work, log):
+    """Hold the work folder for the whole check.
+
+    A second check on the same folder stops here and leaves the log alone,
+    because each sign-off run locks its own output folder and a clash there
+    leaves one run's log and report under the other's name.
+    """
+    work.mkdir(parents=True, exist_ok=True)
+    lock = open(work / ".check", "w")
+    try:
+        fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        fail(f"another idle power check is using {work}; give another --work", "busy")
+    HELD.append(lock)
+    if log:
+        Path(log).parent.mkdir(parents=True, exist_ok=True)
+        LOG.append(open(log, "w"))
 
 
 # ============================================================================
@@ -73,18 +111,31 @@ def run_power(level, run, corner, arguments, work):
     else:
         command += ["-D", f"top_def={arguments.top_def}"]
     log = work / f"{level}_{run}_{corner}.log"
+    (out / "report.json").unlink(missing_ok=True)
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
-    return level, run, corner, out, log, status
+    return level, run, corner, out, log, status, config
 
 
-def standard_cell_mw(out, log, status):
+def standard_cell_mw(out, log, status, config, layout):
     """Total power less macros and pads, from a passed power check."""
     report = out / "report.json"
     if status != 0 or not report.is_file():
-        tail = log.read_text().strip().splitlines()[-3:] if log.is_file() else []
-        raise RuntimeError(f"{out.name}: sign-off's power check did not pass ({' / '.join(tail)})")
-    check = json.loads(report.read_text())["checks"].get("power", {})
+        lines = log.read_text().strip().splitlines() if log.is_file() else []
+        errors = [line.strip() for line in lines if "ERROR" in line]
+        shown = errors[:2] or lines[-3:]
+        raise RuntimeError(f"{out.name}: sign-off's power check did not pass, exit {status} ({' / '.join(shown)})")
+    content = json.loads(report.read_text())
+
+    # The report must be this run's. Its inputs list only files inside the
+    # project, so a layout kept elsewhere is checked by the hashes at the end.
+    if content.get("name") != Path(config).stem:
+        raise RuntimeError(f"{out.name}: report of {content.get('name')}, not of {Path(config).stem}")
+    layouts = [value for name, value in content.get("inputs", {}).items() if name.endswith(".def")]
+    if layouts and layouts != [layout]:
+        raise RuntimeError(f"{out.name}: the run read another layout than the one given")
+
+    check = content["checks"].get("power", {})
     if check.get("status") != "pass":
         raise RuntimeError(f"{out.name}: power check {check.get('status')}")
     figures = {name: value["value"] for name, value in check["figures"].items()}
@@ -100,25 +151,27 @@ def main():
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--idle-run", default=IDLE_RUN, help="bench run taken as idle")
+    parser.add_argument("--log", help="copy of the output, written only while the work folder is held")
     arguments = parser.parse_args()
     BENCH_RUNS["idle"] = arguments.idle_run
 
+    work = Path(arguments.work)
+    take_work(work, arguments.log)
     for path in (arguments.lane_def, arguments.top_def):
         if not Path(path).is_file():
             fail(f"no file {path}")
-    work = Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
+    layouts = {"lane": digest(arguments.lane_def), "top": digest(arguments.top_def)}
     write_lane_design(work / "fxr_lane_power.json", "dut.u_lane0")
     copies = lane_copies(arguments.top_def)
     if copies == 0:
         fail(f"{arguments.top_def} places no fxr_lane")
 
-    print("idle_power: standard-cell power (total less macros and pads) from sign-off's own power check, on")
+    say("idle_power: standard-cell power (total less macros and pads) from sign-off's own power check, on")
     window = "its quiet window after bring-up" if BENCH_RUNS["idle"] == IDLE_RUN else "whole run"
-    print(f"  the final netlists with extracted parasitics, for the top's bench runs '{BENCH_RUNS['workload']}'"
-          f" (whole run) and '{BENCH_RUNS['idle']}'")
-    print(f"  ({window}). The top counts its own cells; the partition runs under the top's bench as u_lane0")
-    print(f"  and counts {copies} times. The ratio is idle over full load at each corner.")
+    say(f"  the final netlists with extracted parasitics, for the top's bench runs '{BENCH_RUNS['workload']}'"
+        f" (whole run) and '{BENCH_RUNS['idle']}'")
+    say(f"  ({window}). The top counts its own cells; the partition runs under the top's bench as u_lane0")
+    say(f"  and counts {copies} times. The ratio is idle over full load at each corner.")
 
     # Two sign-off runs side by side, each with half the threads
     arguments.cores = max(1, arguments.threads // 2)
@@ -128,15 +181,18 @@ def main():
 
     power = {}
     errors = []
-    for level, run, corner, out, log, status in results:
+    for level, run, corner, out, log, status, config in results:
         try:
-            power[(level, run, corner)] = standard_cell_mw(out, log, status)
+            power[(level, run, corner)] = standard_cell_mw(out, log, status, config, layouts[level])
         except (RuntimeError, KeyError, ValueError) as error:
             errors.append(str(error))
+    for level, path in (("lane", arguments.lane_def), ("top", arguments.top_def)):
+        if digest(path) != layouts[level]:
+            errors.append(f"{path} changed during the check")
     for error in errors:
-        print(f"  {error}")
+        say(f"  {error}")
     if errors:
-        print("CHECK idle_power FAIL error=power_run")
+        say("CHECK idle_power FAIL error=power_run")
         sys.exit(1)
 
     failed = False
@@ -147,17 +203,17 @@ def main():
             top_cells, top_all, top_macros = power[("top", run, corner)]
             lane_cells = power[("lane", run, corner)][0]
             total[run] = top_cells + copies * lane_cells
-            print(f"  {corner} {run:<8} top cells {top_cells:8.3f} mW (macros {top_macros:.3f} mW left out),"
-                  f" partition {lane_cells:7.3f} mW x {copies}, total {total[run]:8.3f} mW")
+            say(f"  {corner} {run:<8} top cells {top_cells:8.3f} mW (macros {top_macros:.3f} mW left out),"
+                f" partition {lane_cells:7.3f} mW x {copies}, total {total[run]:8.3f} mW")
         ratio = 100.0 * total["idle"] / total["workload"]
         verdict = "PASS" if ratio <= IDLE_LIMIT_PCT else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"  {verdict}  {corner}: idle is {ratio:.1f}% of full load (limit {IDLE_LIMIT_PCT:.0f}%)")
+        say(f"  {verdict}  {corner}: idle is {ratio:.1f}% of full load (limit {IDLE_LIMIT_PCT:.0f}%)")
         figures.append(f"ratio_{corner}_pct={ratio:.1f}")
         figures.append(f"idle_{corner}_mw={total['idle']:.3f}")
         figures.append(f"load_{corner}_mw={total['workload']:.3f}")
 
-    print(f"CHECK idle_power {'FAIL' if failed else 'PASS'} " + " ".join(figures))
+    say(f"CHECK idle_power {'FAIL' if failed else 'PASS'} " + " ".join(figures))
     sys.exit(1 if failed else 0)
 
 
