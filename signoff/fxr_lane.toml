@@ -5,6 +5,12 @@
 include = "signoff/fxr_lane.limits.toml"
 design  = "designs/fxr_lane.json"
 
+# The netlist and the layout, which a run can point elsewhere with -D
+[vars]
+lane_synth = "build/synth/fxr_lane/fxr_lane.v"
+lane_def   = "build/fxr_lane/10_eco.def"
+lane_gds   = "build/fxr_lane/fxr_lane.gds"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -112,6 +118,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/fxr_lane/fxr_lane.v"
-def   = "build/fxr_lane/10_eco.def"
-gds   = "build/fxr_lane/fxr_lane.gds"
+synth = "$lane_synth"
+def   = "$lane_def"
+gds   = "$lane_gds"
