@@ -1,18 +1,18 @@
 name,figure,value
 fxr_lane,bench_lane_to_pk_cycles,8
-fxr_lane,cell_area_um2,2200.94
+fxr_lane,cell_area_um2,2265.95
 fxr_lane,core_area_um2,3477.04
 fxr_lane,die_area_um2,3798.73
 fxr_lane,excepted_endpoints,1264
 fxr_lane,exceptions,8
-fxr_lane,hold_slack_ns,0.009943
+fxr_lane,hold_slack_ns,0.017395
 fxr_lane,max_delays_ns,1
 fxr_lane,period_ns,1
-fxr_lane,power_mw,6.21668
-fxr_lane,setup_slack_ns,0.227559
+fxr_lane,power_mw,6.28112
+fxr_lane,setup_slack_ns,0.122766
 fxr_lane,synth_cells,10623
 fxr_lane,timed_endpoints,14735
-fxr_lane,wire_length_um,98854
+fxr_lane,wire_length_um,93731.1
 fxr_top,bench_idle_end_ns,5802
 fxr_top,bench_idle_start_ns,802
 fxr_top,bench_pin_to_slice_cycles,18
