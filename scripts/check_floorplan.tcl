@@ -78,7 +78,8 @@ proc run_checks {} {
   source $env(CHECK_PROCS)
   uplevel #0 [list source $env(CHECK_CONFIG)]
   foreach name {fp_utilization fp_aspect route_top pin_layer scan_chains scan_max_length
-                pins_west pins_east strip_region capture_ports capture_columns scan_sync_first} {
+                pins_west pins_east strip_region capture_ports capture_columns scan_sync_first
+                port_buffer shift_delay_units} {
     upvar #0 $name $name
   }
 
@@ -164,10 +165,19 @@ proc run_checks {} {
     set worst_offset [expr {max($worst_offset, [fxr::um $offset])}]
   }
   set west_edge [lindex [lsort -integer [dict keys $columns]] end]
+
+  # West of the last column stand the port buffers, the delay units and the
+  # other columns, and a strap can push the columns a little further
+  set ahead [[[ord::get_db] findMaster $port_buffer] getWidth]
+  foreach master [concat {*}$shift_delay_units] {
+    incr ahead [[[ord::get_db] findMaster $master] getWidth]
+  }
+  set ahead [expr {$capture_columns * $ahead + ($capture_columns - 1) * [[[lindex $flops 0] getMaster] getWidth]}]
+  set west_limit [expr {[fxr::um $ahead] + 2.0}]
   verdict capture_columns [expr {[dict size $columns] == $capture_columns
-                                 && [fxr::um [expr {$west_edge - [$core xMin]}]] < 5.0}] \
-    [format "%d capture flops in %d columns, at most %.2f um from their pins' rows" \
-      [llength $flops] [dict size $columns] $worst_offset]
+                                 && [fxr::um [expr {$west_edge - [$core xMin]}]] < $west_limit}] \
+    [format "%d capture flops in %d columns, the last %.2f um from the core edge (at most %.2f), at most %.2f um from their pins' rows" \
+      [llength $flops] [dict size $columns] [fxr::um [expr {$west_edge - [$core xMin]}]] $west_limit $worst_offset]
 
   # Each lane-clock gate drives one pair of columns: its capture flops or
   # its FIFO entry
