@@ -178,12 +178,11 @@ Clock                       Sinks         Insertion    Skew
 ``lclk``, capture flops     161           197 ps
 ==========================  ============  ===========  ============
 
-At the capture flops, data less clock lies between 989 and 1,008 ps in the
-functional mode with 5% OCV (18 ps apart), and the nominal capture spread
-is 33 ps against the partition's 45 ps, most of it the delay cells' rise
-and fall difference. The functional setup slack at the lane inputs is at
-least 383 ps at SS, and their hold slack far larger than the 20 ps at FF
-that binds the lane clock.
+At the capture flops the capture spread is 88.8 ps with 5% OCV and
+37.5 ps nominal, against the partition's 45 ps. The delay units take the
+functional setup slack at the lane inputs to 119 ps at SS, and their hold
+slack is at least 452 ps at FF. In the shift mode the lane inputs keep
+33.6 ps of hold at FF and 119.6 ps at SS, counted from the pin.
 
 The two clocks are asynchronous. Every path between them is bounded by one
 core period (1,000 ps, the shorter clock) with
@@ -256,5 +255,4 @@ File                             Contents
 Each timing view is written in a session of its own, from the constraints
 without the input driver (``FXR_VIEW`` set), because the driver would
 count into every arc. The lane inputs' hold arcs in the views include the
-two delay cells, so the top reads about 30 ps less hold at FF than from
-the views before them.
+delay units.
