@@ -83,7 +83,9 @@ set place_density     0.65
 # Clock trees
 # ----------------------------------------------------------------------------
 set cts_wire_layer    M5
-set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# SLVT buffers, since the 5% derates fall on all of the tree below its
+# first split and these take about a fifth off its delay
+set cts_buffers       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_trunk_buffer  BUFx24_ASAP7_75t_R
 set cts_trunk_inset   3.0
 set cts_setup_margin  20
