@@ -130,9 +130,9 @@ from the mean arrival of their chain's clock. The lane inputs count from
 the ``lclk`` pin, because the top has no register of its own on
 ``lclk<i>`` and so reads them from its pin as well.
 
-The capture flops stand some 190 ps down the ``lclk`` tree at the slow
-corner and 110 ps at the fast one, so with the port buffer alone the lane
-inputs missed shift-mode hold by 186 ps. Every capture flop therefore gets
+The capture flops stand some 140 ps down the ``lclk`` tree at the slow
+corner and about 90 ps at the fast one, so with the port buffer alone the
+lane inputs would miss shift-mode hold by more than 100 ps. Every capture flop therefore gets
 the same two delay units, placed in its row between the port buffer and
 the flop. A unit is two delay cells of one kind, each followed by an
 inverter (``HB4xp67`` and ``INVx1`` twice, then ``HB2xp67`` and ``INVx1``
@@ -173,16 +173,18 @@ removed, so it reads higher than the budget's measure.
 ==========================  ============  ===========  ============
 Clock                       Sinks         Insertion    Skew
 ==========================  ============  ===========  ============
-``core_clk``                1,499         203 ps       38 ps
-``lclk``                    2,106         197 ps       37 ps
-``lclk``, capture flops     161           197 ps
+``core_clk``                1,499         160 ps       29 ps
+``lclk``                    2,106         144 ps       28 ps
+``lclk``, capture flops     161           142 ps
 ==========================  ============  ===========  ============
 
-At the capture flops the capture spread is 88.8 ps with 5% OCV and
-37.5 ps nominal, against the partition's 45 ps. The delay units take the
-functional setup slack at the lane inputs to 119 ps at SS, and their hold
-slack is at least 452 ps at FF. In the shift mode the lane inputs keep
-33.6 ps of hold at FF and 119.6 ps at SS, counted from the pin.
+The trees are built of SLVT buffers, which take about a fifth off their
+delay and with it the part of the skew that the 5% derates make. At the
+capture flops the capture spread is 78.4 ps with 5% OCV and
+30.9 ps nominal, against the partition's 45 ps. The functional
+setup slack at the lane inputs is 85 ps at SS, and their hold slack at
+least 466 ps at FF. In the shift mode the lane inputs keep 45.7 ps of
+hold at FF and 166.5 ps at SS, counted from the pin.
 
 The two clocks are asynchronous. Every path between them is bounded by one
 core period (1,000 ps, the shorter clock) with

@@ -21,6 +21,9 @@ Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC     
 ``fxr_lane_hold.rst``   sign-off     227.6   0.0     9.9      0         0           2,201
 ``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
 ``fxr_top_route.rst``   routed       103.0   0.0     -110.8   0         0           3,434
+``fxr_top_signoff.rst`` sign-off     102.9   0.0     -110.8   0         0           3,429
+``fxr_shift_hold.rst``  sign-off     88.2    0.0     18.8     0         0           2,247
+``fxr_shift_hold.rst``  sign-off     112.0   0.0     10.1     0         0           3,389
 ======================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
@@ -28,7 +31,9 @@ routed run the global route's. DRC counts the router's markers. The routed
 top's hold figure is the shift mode's, at the lane inputs. The routed
 partition's row gives functional hold at the fast corner, and its sign-off
 rows the worst over both modes, which is the shift mode's at the lane
-inputs in both (19.5 ps in the functional mode).
+inputs in both (19.5 ps in the functional mode). ``fxr_shift_hold.rst``
+holds the last whole runs of both levels, partition first, both SIGNOFF
+PASS; their worst hold is now on scan paths at FF.
 
 2. Pictures
 ===========
@@ -36,7 +41,8 @@ inputs in both (19.5 ps in the functional mode).
 ``fxr_lane_placed.png`` shows the placed partition with north at the top.
 Registers are coloured by unit: capture flops teal, FIFO entries dark
 green, the FIFO's read side light green, hunt red, lock magenta, align
-orange and pack blue. Other cells are grey and taps blue.
+orange and pack blue. Other cells are grey and taps blue; the grey band
+between the port buffers and the capture flops holds the delay units.
 ``fxr_lane_routed.png`` shows the routed partition, with M2 blue, M3 red,
 M4 green, M5 orange and M6 purple. The lane strip in the west carries most
 of its wire east on M6.
