@@ -22,59 +22,86 @@ lane partition and the design review). Runs and their records are in
 ## Targets and results
 
 The table below gives each target of the specification against the last
-measurement. "Partition" figures come from the whole sign-off run of
-`fxr_lane` at commit 022fdc9 (SIGNOFF PASS); "top" figures from the runs
-named in `runs/` (records `fxr_top_route.rst` and `fxr_top_signoff.rst`,
-the latter the whole top run at commit 0f171ca).
-SRAM figures rest on the kit's typical-only view and are estimates.
+measurement. Sign-off figures come from the whole sign-off runs of
+`fxr_lane` and `fxr_top` on the layouts of commit 388faef, both SIGNOFF
+PASS, whose figures were recorded in commit d30bcb4. The own checks ran
+on the same layouts (record `runs/fxr_shift_hold.rst`). SRAM figures rest
+on the kit's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Slice words per 1,000 core cycles at 400G | at least 820 | 828 | top bench `test=workload` |
 | Lane pin to slice output | at most 28 cycles | 18 cycles | top bench `test=workload` |
-| Setup, functional, SS with 5% OCV | slack at least 0 | partition +227.6 ps; top +102.9 ps | sign-off, `slack` |
-| Hold, every mode, SS/TT/FF | slack at least 0 | partition +9.9 ps (shift, FF); top shift mode -111 ps at the lane inputs (open) | sign-off, `slack` |
-| Lane capture spread, end to end | at most 120 ps | 91.8 ps on the final layouts (37.1 ps before the partition's delay chains) | own check `lane_capture_skew` |
-| Lane clock insertion / skew | 350 ps / 80 ps | 228.7 ps / 23.1 ps | own check `lane_capture_skew` |
-| Core clock insertion across both levels | at most 595 ps | 348.2 ps | own check `core_clock` |
-| Core clock skew across both levels | at most 100 ps | 60.6 ps | own check `core_clock` |
-| Top core sinks among themselves | at most 20 ps | 57.1 ps (open) | own check `core_clock` |
-| Idle power / full load | at most 15% | 16.7% SS, 16.2% TT before the top's gating (open) | own check `idle_power` |
-| SLVT share | at most 35% | 0.02% partition, 1.42% top | own check `slvt_share` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.27% partition; 1.77% top | sign-off, `ir` |
-| Starting utilization | 59% partition, 53% top | 59.00%, 53.01% (final 63.7%, 55.5%) | own check `utilization` |
-| Partition cells (planned 24,000) | | 10,623 synthesized, 12,171 placed | sign-off, `size` |
-| Top logic cells (planned 17,000) | | about 14,000 synthesized | synthesis |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +88.2 ps; top +112.0 ps | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +18.8 ps; top +10.1 ps | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +41.6 ps (shift, a reset bound), +114.8 ps functional; hold +10.1 ps | own check `flat_timing` |
+| Lane capture spread, end to end | at most 120 ps | 80.1 ps (partition 30.9 ps nominal, at most 45 ps) | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 180.1 ps / 18.2 ps | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 251.9 ps (top pin to partition pin 94.5 ps, partition 160.5 ps) | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 40.8 ps | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 21.2 ps | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps | 33.1 ps (open) | own check `core_clock` |
+| Idle power / full load | at most 15% | 14.0% SS, 12.1% TT | own check `idle_power` |
+| SLVT share | at most 35% | 1.08% partition, 1.64% top | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.32% partition; 1.75% top | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top | 59.00%, 52.99% (final 65.00%, 55.66%) | own check `utilization` |
+| Scan shift through every chain | 20 chains at the top | 20 chains shift through | own check `scan_shift` |
+| Four-state reset, lanes idle | no unknown control output | 6 runs pass | own check `reset` |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off, `coverage` |
+| Partition cells (planned 24,000) | | 10,623 synthesized, 13,022 placed | sign-off, `size`; final layout |
+| Top logic cells (planned 17,000) | | 13,915 synthesized (13,909 without buffers and ties) | sign-off, `size` |
 | Partition outline | 4:1 | 119.2 um x 31.9 um | sign-off, `placement` |
 | Top outline | 1.7:1 | 268.4 um x 159.3 um | sign-off, `placement` |
 | Plain channels between partitions | at most 10 um | 8.1 um | floorplan check |
 
+## RTL freeze
+
+The RTL is frozen at commit 472c74b, the last change to `rtl/` and `sim/`.
+Every layout and run above comes from it. The die-area target rests on the
+cell area of the synthesized netlists, with every flop counted as its scan
+flop, at the starting utilization of each level:
+
+| Level | Cell area | Starting utilization | Core | Die |
+|---|---|---|---|---|
+| `fxr_lane` | 2,051.3 um2 | 59% | 117.072 um x 29.700 um | 119.232 um x 31.860 um |
+| `fxr_top` | 2,483.1 um2 of top cells and 19,689.3 um2 of SRAMs and partitions | 53% | 266.274 um x 157.140 um | 268.434 um x 159.300 um |
+
+The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
+the flow with 2,247 um2 of cells, of which the 1,288 delay cells of the
+shift-mode lane inputs take 85 um2 and the clock trees and repair most of
+the rest.
 
 ## Status
 
-The partition `fxr_lane` is signed off: its whole sign-off run ends in
-SIGNOFF PASS (commit 022fdc9). The top `fxr_top` is routed with no router
-marker or DRC marker, meets setup in every mode and corner and its static
-drop limit, but it is not signed off.
-Its open items stand in `signoff/pending`, each with its figure:
+Both levels are signed off: the whole sign-off runs of `fxr_lane` and
+`fxr_top` at commit 388faef end in SIGNOFF PASS. A whole `make signoff`
+from a clean checkout of commit d30bcb4 (46 minutes at eight threads)
+rebuilt both levels from their sources to GDS, gave the same layouts and
+figures, and ended both sign-off runs in SIGNOFF PASS with the recorded
+figures matched. It then ran every own check with the results in the
+table, and the target ends in failure because the `core_clock` check fails
+on the top's sink skew, the one open item below.
 
-- Shift-mode hold at the 644 lane inputs of the top (-111 ps at SS). The
-  shift-mode input delay of 0 counts from the pin, while the capture flops
-  sit about 190 ps down their lane tree. A chain of delay cells before each
-  partition pin met it unrouted; it is the next fix.
-- Skew among the top's own core sinks (57.1 ps against 20 ps).
-- The idle-power ratio (16.7% at SS) was measured before the top's map
-  copies, counters, addresses and bus holding registers were gated; the
-  gated layouts are not measured yet.
-- Flat shift-mode hold at FF (-5.8 ps) on the layouts before the
-  partition's delay chains.
+The items below stay open, each in `signoff/pending` with its figure:
 
-The locked cell limits (48,000 and 34,000) are twice the specification's
-planned sizes, which is listed as well. RTL is not frozen yet; coverage
-runs in CI already and passes at both levels. `make signoff` is in place
-but has not yet been run end to end from a clean checkout; `make
-lane-signoff` has, and gave the partition's passing run.
+- Skew among the top's own core sinks (33.1 ps against 20 ps). The tree
+  builder reaches the partitions' arrival by depth, so about 180 ps of
+  tree lies below its first split, where early arrivals run some 13% below
+  late ones, and gated and ungated branches differ by 15 to 29 ps. SLVT
+  clock buffers and a trunk at the sinks' centre did not bring it within
+  20 ps in trials (35 to 39 ps). It needs a hand-built tree with the
+  partition-matching delay above the split.
+- The locked cell limits (48,000 and 34,000) are twice the specification's
+  planned sizes of 24,000 and 17,000, so the limits misstate the
+  requirements.
 
+Weaknesses that do not fail a check are listed here. The idle-power ratio
+at SS (14.0%) leaves little margin under 15%; the SLVT partition trees
+raised it from 12.8%. The SRAMs have a typical view only, so their timing
+and power are estimates. Mutants that survive are scan-mode reset
+branches, 16-bit counter saturation, a write-address load made redundant
+by its clock gate and one lock-pulse timing case, each explained in the
+bench's commits.
 
 ## Building and checking
 
