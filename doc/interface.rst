@@ -196,17 +196,17 @@ Counters are 16 bits wide and stop at 0xFFFF.
 
 The fields of ``COMMIT`` are given below.
 
-======  =============  ====  ==============================================
-Bits    Field          Type  Meaning
-======  =============  ====  ==============================================
-0       ``PENDING``    RW    write 1 to commit the shadow maps; reads 1
-                             until the read side has loaded the map
-1       ``REFUSED``    W1C   the last commit was refused, because its
-                             in-use count does not divide 41,040
-2       ``CANCELLED``  W1C   a pending commit was cancelled by a core reset
-3       ``CORE_READY`` RO    the core domain is out of reset and answers
-14:8    ``IN_USE``     RO    in-use count of the shadow maps
-======  =============  ====  ==============================================
+======  ==============  ====  ==============================================
+Bits    Field           Type  Meaning
+======  ==============  ====  ==============================================
+0       ``PENDING``     RW    write 1 to commit the shadow maps; reads 1
+                              until the read side has loaded the map
+1       ``REFUSED``     W1C   the last commit was refused, because its
+                              in-use count does not divide 41,040
+2       ``CANCELLED``   W1C   a pending commit was cancelled by a core reset
+3       ``CORE_READY``  RO    the core domain is out of reset and answers
+14:8    ``IN_USE``      RO    in-use count of the shadow maps
+======  ==============  ====  ==============================================
 
 The fields of ``STATUS`` are given below.
 

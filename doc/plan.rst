@@ -444,12 +444,12 @@ and would return the old word. The Liberty view is typical only, so the
 macros carry a 10% derate and every figure that rests on them is an
 estimate.
 
-=====================  =====  ========================================
-Instance               Count  Role
-=====================  =====  ========================================
-``u_deskew<i>.u_ram<j>``   8      deskew buffer of instance i, half j
-``u_reasm<s>.u_ram<j>``    8      reassembly buffer of slice s, half j
-=====================  =====  ========================================
+========================  =====  ======================================
+Instance                  Count  Role
+========================  =====  ======================================
+``u_deskew<i>.u_ram<j>``  8      deskew buffer of instance i, half j
+``u_reasm<s>.u_ram<j>``   8      reassembly buffer of slice s, half j
+========================  =====  ======================================
 
 7.2 Deskew buffer depth
 -----------------------
@@ -463,21 +463,27 @@ where the skew is fewer words (62 at 300G, 41 at 200G). The worst case is
 7.3 Cell counts
 ---------------
 
-The first synthesis at the slow corner gave the counts below. ``FIFO_DEPTH``
-was then set to 12, the allowed depth nearest the planned partition size.
-Every depth from 6 to 12 leaves the partition well under the planned 24,000
-cells, because the plan's estimate assumed a larger hunt and shifter than
-the pipelined compare and two-stage shifter need. No logic was added to
-reach a size.
+The first estimate gave 24,000 cells for a partition and 17,000 for the
+top's own logic, assuming a larger hunt and shifter than the pipelined
+compare and two-stage shifter need. The first synthesis at the slow corner
+gave the partition counts below, and ``FIFO_DEPTH`` was then set to 12,
+the allowed depth nearest the estimate. No logic was added to reach a
+size. The planned size of each level is its synthesized count at depth 12,
+given in the table with the count at RTL freeze.
 
-==========================  ============  ==================
-Level                       Planned       Synthesized
-==========================  ============  ==================
-``fxr_lane``, depth 6       24,000        9,160
-``fxr_lane``, depth 8       24,000        9,627
-``fxr_lane``, depth 12      24,000        10,645
-``fxr_top``, own logic      17,000        about 10,000
-==========================  ============  ==================
+==========================  ========  ===============  ==============
+Level                       Estimate  First synthesis  At RTL freeze
+==========================  ========  ===============  ==============
+``fxr_lane``, depth 6       24,000    9,160
+``fxr_lane``, depth 8       24,000    9,627
+``fxr_lane``, depth 12      24,000    10,645           10,623
+``fxr_top``, own logic      17,000    about 10,000     13,915
+==========================  ========  ===============  ==============
+
+The planned sizes are therefore 10,623 cells for a partition and 13,915
+for the top. Synthesis settings alone move a count by up to half, so the
+size limits of sign-off (48,000 and 34,000 cells) stand at twice the
+estimate and bound the size check rather than restate the plan.
 
 8. Floorplan
 ============

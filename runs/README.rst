@@ -10,21 +10,21 @@ are at the slow corner with 5% OCV and uncertainty. Until a clock tree is
 built, hold is taken with ideal clocks and says little. WNS is the worst
 setup slack over all path groups, outputs and bounded crossings included.
 
-======================  ===========  ======  ======  =======  ========  ==========  =============
-Run                     Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC         Cell area um2
-======================  ===========  ======  ======  =======  ========  ==========  =============
-``fxr_lane_depth.rst``  synthesis    n/a     n/a     n/a      n/a       not routed  1,790
-``fxr_lane_place.rst``  placed       179.4   0.0     18.1     0.097     not routed  2,119
-``fxr_lane_cts.rst``    clock trees  258.7   0.0     14.3     0.097     not routed  2,159
-``fxr_lane_route.rst``  routed, ECO  281.4   0.0     20.0     0         0           2,180
-``fxr_lane_final.rst``  sign-off     229.7   0.0     -183.0   0         0           2,180
-``fxr_lane_hold.rst``   sign-off     227.6   0.0     9.9      0         0           2,201
-``fxr_top_place.rst``   placed       144.2   0.0     25.9     n/a       not routed  3,085
-``fxr_top_route.rst``   routed       103.0   0.0     -110.8   0         0           3,434
-``fxr_top_signoff.rst`` sign-off     102.9   0.0     -110.8   0         0           3,429
-``fxr_shift_hold.rst``  sign-off     88.2    0.0     18.8     0         0           2,247
-``fxr_shift_hold.rst``  sign-off     112.0   0.0     10.1     0         0           3,389
-======================  ===========  ======  ======  =======  ========  ==========  =============
+========================  ===========  ======  ======  =======  ========  ==========  =============
+Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC         Cell area um2
+========================  ===========  ======  ======  =======  ========  ==========  =============
+``fxr_lane_depth.rst``    synthesis    n/a     n/a     n/a      n/a       not routed  1,790
+``fxr_lane_place.rst``    placed       179.4   0.0     18.1     0.097     not routed  2,119
+``fxr_lane_cts.rst``      clock trees  258.7   0.0     14.3     0.097     not routed  2,159
+``fxr_lane_route.rst``    routed, ECO  281.4   0.0     20.0     0         0           2,180
+``fxr_lane_final.rst``    sign-off     229.7   0.0     -183.0   0         0           2,180
+``fxr_lane_hold.rst``     sign-off     227.6   0.0     9.9      0         0           2,201
+``fxr_top_place.rst``     placed       144.2   0.0     25.9     n/a       not routed  3,085
+``fxr_top_route.rst``     routed       103.0   0.0     -110.8   0         0           3,434
+``fxr_top_signoff.rst``   sign-off     102.9   0.0     -110.8   0         0           3,429
+``fxr_shift_hold.rst``    sign-off     88.2    0.0     18.8     0         0           2,247
+``fxr_shift_hold.rst``    sign-off     112.0   0.0     10.1     0         0           3,389
+========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
 routed run the global route's. DRC counts the router's markers. The routed

@@ -33,3 +33,9 @@ name = "lclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.045]
+
+# Outline at RTL freeze: synthesized cells, flops counted as scan flops,
+# at 59% starting utilization (119.232 um x 31.860 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 3799

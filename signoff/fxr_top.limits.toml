@@ -93,3 +93,9 @@ min = 820
 [[goal]]
 figure = "bench_pin_to_slice_cycles"
 max = 28
+
+# Outline at RTL freeze: synthesized top cells, SRAMs and partition
+# outlines at 53% starting utilization (268.434 um x 159.300 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 42762
