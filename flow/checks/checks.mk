@@ -159,19 +159,32 @@ check-reset:
 OWN_CHECKS := utilization slvt_share clock_slew flat_timing lane_capture_skew core_clock \
   idle_power scan_shift reset
 
-# Every check runs even after one fails; the summary lists each verdict.
+# Every check runs even after one fails; the summary lists each verdict. As
+# in sign-off, a check that ran and failed but has a row in the pending list
+# is open and does not fail the target. One that gave no figures, or ended
+# in an error, fails whether listed or not.
+CHECK_PENDING ?= signoff/pending
+
 .PHONY: own-checks
 own-checks:
 	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECK_BUILD)/$(check).log)
-	@failed=""; \
+	@failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory check-$$check && continue; \
+	  if grep -qE "^$$check[[:space:]]" $(CHECK_PENDING) && \
+	     grep -qE "^CHECK $$check FAIL [a-z_]+=" $(CHECK_BUILD)/$$check.log && \
+	     ! grep -qE "^CHECK $$check FAIL.* error=" $(CHECK_BUILD)/$$check.log; then \
+	    open="$$open $$check"; \
+	  else \
+	    failed="$$failed $$check"; \
+	  fi; \
 	done; \
 	echo "== summary"; \
 	for check in $(OWN_CHECKS); do \
 	  grep -h "^CHECK $$check " $(CHECK_BUILD)/$$check.log 2>/dev/null || echo "CHECK $$check FAIL error=no_verdict"; \
 	done; \
+	if [ -n "$$open" ]; then echo "own checks open, listed in $(CHECK_PENDING):$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Sign-off of both levels on their final layouts, then the own checks. The
