@@ -65,3 +65,14 @@ each quadrant buffer then drove some 20 roots over long wires.
 The designed tree was not routed, so the core clock check, the idle power
 check and sign-off were not run on it. The stage reports give the
 functional mode only. The shift mode was not timed.
+
+5. Outcome
+==========
+
+The designed structure is worse than the stock tree on skew, setup, clock
+cells and clock power, so its script was not kept and the flow still
+builds the stock tree. The best top sink skew stays the routed stock
+tree's 33.1 ps, and the core clock check stays open. Reaching 20 ps would
+need about 100 ps below the split, with fewer distribution levels, clock
+gates that drive shallower trees, and the levelling done above the split
+in finer steps.
