@@ -24,6 +24,8 @@ Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC   
 ``fxr_top_signoff.rst``   sign-off     102.9   0.0     -110.8   0         0           3,429
 ``fxr_shift_hold.rst``    sign-off     88.2    0.0     18.8     0         0           2,247
 ``fxr_shift_hold.rst``    sign-off     112.0   0.0     10.1     0         0           3,389
+``fxr_closure.rst``       sign-off     88.2    0.0     18.8     0         0           2,247
+``fxr_closure.rst``       sign-off     112.0   0.0     10.1     0         0           3,389
 ========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
@@ -32,8 +34,10 @@ top's hold figure is the shift mode's, at the lane inputs. The routed
 partition's row gives functional hold at the fast corner, and its sign-off
 rows the worst over both modes, which is the shift mode's at the lane
 inputs in both (19.5 ps in the functional mode). ``fxr_shift_hold.rst``
-holds the last whole runs of both levels, partition first, both SIGNOFF
-PASS; their worst hold is now on scan paths at FF.
+holds the whole runs of both levels, partition first, both SIGNOFF PASS;
+their worst hold is now on scan paths at FF. ``fxr_closure.rst`` holds the
+same layouts rebuilt from commit 283c346, their recorded whole runs and
+the own checks.
 
 2. Pictures
 ===========

@@ -23,9 +23,10 @@ lane partition and the design review). Runs and their records are in
 
 The table below gives each target of the specification against the last
 measurement. Sign-off figures come from the whole sign-off runs of
-`fxr_lane` and `fxr_top` on the layouts of commit 388faef, both SIGNOFF
-PASS, whose figures were recorded in commit d30bcb4. The own checks ran
-on the same layouts (record `runs/fxr_shift_hold.rst`). SRAM figures rest
+`fxr_lane` and `fxr_top` on the layouts of commit 388faef, rebuilt from
+commit 283c346 with the same figures, both SIGNOFF PASS and recorded in
+`runs/signoff.csv`. The own checks ran on the same layouts (record
+`runs/fxr_closure.rst`). SRAM figures rest
 on the kit's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -76,31 +77,44 @@ the rest.
 ## Status
 
 Both levels are signed off: the whole sign-off runs of `fxr_lane` and
-`fxr_top` at commit 388faef end in SIGNOFF PASS. A whole `make signoff`
-from a clean checkout of commit d30bcb4 (46 minutes at eight threads)
-rebuilt both levels from their sources to GDS, gave the same layouts and
-figures, and ended both sign-off runs in SIGNOFF PASS with the recorded
-figures matched. It then ran every own check with the results in the
-table, and the target ends in failure because the `core_clock` check fails
-on the top's sink skew, the one open item below.
+`fxr_top` end in SIGNOFF PASS. The layouts were last rebuilt from the
+sources of commit 283c346 into an empty build folder (partition at eight
+threads, top at eight), and gave the same layouts and figures as those of
+commit 388faef. On them the whole runs of both levels, partition first,
+ended in SIGNOFF PASS with the figures in the table, and their figures are
+recorded in `runs/signoff.csv`. `make own-checks` at six threads on the
+same layouts passed every own check but `core_clock`, which is open and
+listed, so the target exits 0. A whole `make signoff` from a clean checkout
+was last run on commit d30bcb4 (46 minutes at eight threads) and has not
+been repeated since.
 
 The item below stays open, in `signoff/pending` with its figure:
 
 - Skew among the top's own core sinks (33.1 ps against 20 ps). The tree
-  builder reaches the partitions' arrival by depth, so about 180 ps of
-  tree lies below its first split, where early arrivals run some 13% below
-  late ones, and gated and ungated branches differ by 15 to 29 ps. SLVT
-  clock buffers and a trunk at the sinks' centre did not bring it within
-  20 ps in trials (35 to 39 ps). It needs a hand-built tree with the
-  partition-matching delay above the split.
+  builder reaches the partitions' arrival by depth, so some 120 to 180 ps
+  of tree lies below its first split, where early arrivals run about 15%
+  below late ones. SLVT clock buffers and a trunk at the sinks' centre
+  gave 35 to 39 ps in trials. A designed trunk with a two-level H-tree to
+  the root clock gates gave 42.2 ps at the tree stage and 44.1 ps after
+  global routing, worse than the stock tree's 31.3 and 34.7 ps on the same
+  placement, and was not kept (record `runs/fxr_top_core_tree.rst`). The
+  skew needs under about 100 ps of unshared depth below the split.
+
+Not done yet:
+
+- The hand-off views of the top (`make lane-handoff` builds the
+  partition's set), the per-lane capture skew report and the top's part
+  of the integration notes. No release has been declared.
+- Tests for the surviving mutants. The plan's verification section lists
+  each survivor with its reason (section 11.1): scan-mode reset at the top,
+  16-bit counter saturation, a lock-pulse timing case, a FIFO read in the
+  cycle of a lane reset and a rarely counted event; a write-address load
+  made redundant by its clock gate stays.
 
 Weaknesses that do not fail a check are listed here. The idle-power ratio
 at SS (14.0%) leaves little margin under 15%; the SLVT partition trees
 raised it from 12.8%. The SRAMs have a typical view only, so their timing
-and power are estimates. Mutants that survive are scan-mode reset
-branches, 16-bit counter saturation, a write-address load made redundant
-by its clock gate and one lock-pulse timing case, each explained in the
-bench's commits.
+and power are estimates.
 
 ## Building and checking
 
