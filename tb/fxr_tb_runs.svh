@@ -608,6 +608,69 @@ task automatic run_lane_reset();
   expected.lock_lost[3] = 1;
   check_counters(expected, "after lane 3 returns");
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the lane resets");
+
+  am_error_resets();
+endtask
+
+// Every lane gets a bad AM, and its reset is timed so that the core sees it
+// from the cycle in which that AM is checked or up to two cycles earlier.
+// The lane is no longer locked then, so no AM error may be counted. The
+// three placements rotate over the lanes, one trial for each.
+localparam int AM_RESET_CYCLES = 2;
+
+task automatic am_error_resets();
+  counters_t expected;
+  int        frame;
+  int        latest;
+  int        cycles;
+  if (!$value$plusargs("am_reset_cycles=%d", cycles))
+    cycles = AM_RESET_CYCLES;
+  watchdog_ns = watchdog_ns + 3.0 * 3.0 * frame_ns(80) + 10000.0;
+  check_counters(counters_zero(), "before the resets against a bad AM");
+
+  for (int trial = 0; trial < 3; trial++) begin
+    latest = 0;
+    for (int g = 0; g < 4; g++)
+      if (lane_pos[g] > latest)
+        latest = lane_pos[g];
+    frame = latest / FRAME_WORDS + 1;
+    if (am_position(frame) - latest < 100)
+      frame = frame + 1;
+    for (int g = 0; g < 4; g++)
+      lane_add_fault(g, frame, 43'h1 << 17);
+    fork
+      am_reset_lane(0, frame, cycles - (trial + 0) % 3);
+      am_reset_lane(1, frame, cycles - (trial + 1) % 3);
+      am_reset_lane(2, frame, cycles - (trial + 2) % 3);
+      am_reset_lane(3, frame, cycles - (trial + 3) % 3);
+    join
+    wait_status(32'h0000_00F0, 32'h0000_00F0, 3.0 * frame_ns(80), "relock after a reset against a bad AM");
+  end
+
+  wait_output_mf(sb_mf + 1, 3.0 * frame_ns(80), "after the resets against a bad AM", 1);
+  wait_ns(1000.0);
+  expected = counters_zero();
+  for (int g = 0; g < 4; g++)
+    expected.lock_lost[g] = 3;
+  expected.skew_ovf  = -1;
+  expected.align_err = -1;
+  check_counters(expected, "after the resets against a bad AM");
+  bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the resets against a bad AM");
+endtask
+
+// Counted from the first core edge after the lclk edge that writes the word
+// following the AM, because that word completes the aligned AM. The check
+// comes five core cycles after that edge and the reset's core view three
+// cycles after the edge that samples it, so 2 lands on the check itself.
+task automatic am_reset_lane(input int g, input int frame, input int cycles);
+  while (lane_pos[g] <= am_position(frame) + 1)
+    @(posedge lclk[g]);
+  @(posedge lclk[g]);
+  @(posedge core_clk);
+  repeat (cycles) @(posedge core_clk);
+  #0.1;
+  sb_expect_stop(64);
+  lane_reset_pulse(g);
 endtask
 
 // ----------------------------------------------------------------------------
