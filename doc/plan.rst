@@ -598,29 +598,37 @@ proved for every depth from 6 to 12.
 Sign-off's mutation check draws 30 mutants from each level's RTL with its
 default seed and runs the bench on each. The whole runs of both levels on
 commit 283c346 caught 96.7% of the partition's and 90% of the top's (27 of
-30, and 18 of 20 in the control logic). The mutants that survived in those
-runs are listed below. Each needs a test that the bench does not yet have,
-except the write-address load, which no input sequence can tell apart.
+30, and 18 of 20 in the control logic). The bench has since gained a run
+that resets each lane against a failing AM check, which catches the top's
+lock-pulse mutant. A bench, coverage and mutants run of the top with it
+caught 28 of 30 (93.3%). The mutants that still survive are listed below
+with the reason. None is changed in the design, and the two counter
+mutants and the scan-mode reset still need tests.
 
 =====  =====================================  =============================================
 Level  Mutant                                 Reason it survives
 =====  =====================================  =============================================
-lane   FIFO read valid not masked by          A lane reset is never asserted in the cycle
-       ``lane_down`` (rd_valid)               in which a word leaves the FIFO; needs a run
-                                              that resets a lane under full traffic and
-                                              checks that no word is packed after it.
-top    Counter 4 saturation compare, bit 11   The counter then stops at 0xF7FF. No run
-       held at 1                              drives an error counter past 63,487 events;
-                                              needs a saturation run of each counter kind.
-top    Scan-mode reset bypass of lane 0's     No top run asserts a reset with
-       lane-clock synchronizer held inactive  ``scan_mode`` high; the partition bench has
-                                              one, the top bench does not.
-top    AM error reported while the lane is    Needs a lane reset that reaches the core in
-       down (``am_error & ~lane_down``)       the cycle of a failing AM check; the timing
-                                              of that case is not yet reached.
+lane   FIFO read valid not masked by          By analysis, not by a run: it adds one read
+       ``lane_down`` (rd_valid)               when a lane reset follows a lone word, which
+                                              changes ``pk_data`` only while ``pk_valid``
+                                              is low. The interface defines ``pk_data``
+                                              only with ``pk_valid``.
+top    Counter 4 saturation compare, bit 11   The counter then stops at 0xF7FF. An error
+       held at 1                              is counted at most once a frame per lane
+                                              (6.19 us at 400G), so reaching it takes
+                                              about 0.39 s of simulated time, hours of
+                                              bench time, and the RTL has no preload.
+top    Counter 14, live bit 9 held at 0       Needs 512 alignment errors, at least 6.3 ms
+                                              simulated, minutes of bench time; no such
+                                              long run exists yet.
+top    Scan-mode reset bypass of lane 0's     With it, the FIFO clear after a scan-mode
+       lane-clock synchronizer held inactive  lane reset ends a lane cycle and two core
+                                              cycles early, and a lane can lock a frame
+                                              early on an AM just after the release. The
+                                              top bench ties ``scan_mode`` low, so no run
+                                              reaches it yet.
 top    Reassembly write address loaded on     Redundant: the clock gate also opens in
-       every enabled edge, not only on        reset, and the address loaded there is
-       ``accept``                             overwritten by the first accepted word before
-                                              any SRAM write uses it.
-top    Counter 14, live bit 9 held at 0       No run counts 512 events of that counter.
+       every enabled edge, not only on        reset, and ``write_enable`` follows
+       ``accept``                             ``accept`` by one cycle, so every SRAM write
+                                              uses an address loaded on an accepted word.
 =====  =====================================  =============================================
