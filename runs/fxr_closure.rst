@@ -54,3 +54,11 @@ commit; the last one ran on commit d30bcb4. The designed core tree of the
 top was judged at the tree stage and global routing only (its own record)
 and not kept, so the top's sink skew stays at 33.1 ps. No
 release run (``--release``) was made, and the top has no hand-off set.
+
+4. Bench after the whole runs
+=============================
+
+The top bench then gained a run that resets each lane against a failing AM
+check. A run of the top's bench, coverage and mutation checks on it passed
+all three, with 28 of 30 mutants caught (93.3%, control logic 18 of 20),
+and the bench took 123 s. The whole runs above predate it.

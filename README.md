@@ -105,11 +105,14 @@ Not done yet:
 - The hand-off views of the top (`make lane-handoff` builds the
   partition's set), the per-lane capture skew report and the top's part
   of the integration notes. No release has been declared.
-- Tests for the surviving mutants. The plan's verification section lists
-  each survivor with its reason (section 11.1): scan-mode reset at the top,
-  16-bit counter saturation, a lock-pulse timing case, a FIFO read in the
-  cycle of a lane reset and a rarely counted event; a write-address load
-  made redundant by its clock gate stays.
+- Tests for three surviving mutants. The plan's verification section
+  lists each survivor with its reason (section 11.1): the saturation of
+  two 16-bit counters, which needs far longer runs than the bench has, and
+  the scan-mode reset at the top. The partition's FIFO valid mask changes
+  only data that is not valid, and a write-address load is redundant
+  behind its clock gate. A lane reset against a failing AM check now
+  catches the lock-pulse mutant (top 28 of 30, a bench, coverage and
+  mutants run after the whole runs).
 
 Weaknesses that do not fail a check are listed here. The idle-power ratio
 at SS (14.0%) leaves little margin under 15%; the SLVT partition trees
