@@ -72,6 +72,8 @@ help:
 	@echo "Both levels:"
 	@echo "  make signoff             both levels to GDS, the sign-off command on each, own checks"
 	@echo "  make own-checks          the project's own checks on the last sign-off runs"
+	@echo "  make lane-skew-report    per-lane capture skew report, runs/fxr_lane_capture_skew.rst"
+	@echo "  make slice-clock         core clock arrival at the slice output registers, SS, TT, FF"
 	@echo "  make ci                  the test command"
 
 # ----------------------------------------------------------------------------

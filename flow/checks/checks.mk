@@ -90,6 +90,30 @@ check-clock_slew: check-liberty
 	$(call check_sta,clock_slew)
 
 # ----------------------------------------------------------------------------
+# Lane capture skew report
+# ----------------------------------------------------------------------------
+# Written for hand-off from the same layouts as the checks. The script
+# replaces the report only when every figure was measured.
+LANE_SKEW_REPORT ?= runs/fxr_lane_capture_skew.rst
+
+.PHONY: lane-skew-report
+lane-skew-report: check-liberty
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_STA_ENV) CHECK_REPORT=$(LANE_SKEW_REPORT) $(CHECK_STA) -no_splash -exit \
+	  $(CHECK_SCRIPTS)/lane_skew_report.tcl 2>&1 | tee $(CHECK_BUILD)/lane_skew_report.log \
+	  | grep -E '^(REPORT|  MISSED|  Error|[a-z_]+: )' || true
+	@grep -qE '^REPORT lane_skew_report WRITTEN' $(CHECK_BUILD)/lane_skew_report.log
+
+# Core clock arrival at the slice output registers, which the OTN framer
+# balances to, at SS, TT and FF
+.PHONY: slice-clock
+slice-clock: check-liberty
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_STA_ENV) $(CHECK_STA) -no_splash -exit $(CHECK_SCRIPTS)/slice_clock.tcl 2>&1 \
+	  | tee $(CHECK_BUILD)/slice_clock.log | grep -E '^(REPORT|  [A-Z][A-Z] |  Error|[a-z_]+: )' || true
+	@grep -qE '^REPORT slice_clock DONE' $(CHECK_BUILD)/slice_clock.log
+
+# ----------------------------------------------------------------------------
 # Layout files
 # ----------------------------------------------------------------------------
 .PHONY: check-utilization check-slvt_share

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] sta_design.tcl]
+source [file join [file dirname [info script]] lane_capture.tcl]
 
 # ----------------------------------------------------------------------------
 # Limits of the specification, in ps at the slow corner
@@ -24,69 +25,6 @@ foreach lane {0 1 2 3} {
 set lanes(block) [list lclk {lane_data[*] lane_valid}]
 
 # ----------------------------------------------------------------------------
-# Measurement
-# ----------------------------------------------------------------------------
-# Path delays from the lane ports to their capture flops' D pins, late or
-# early, one search for the whole lane: {port {delay data_pin clock_pin}}.
-# A search frees the paths of the one before, so each is read at once.
-proc capture_paths {ports side} {
-  set found {}
-  set paths [find_timing_paths -from $ports -path_delay $side \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  foreach path $paths {
-    set clock_pin [get_property $path endpoint_clock_pin]
-    if {$clock_pin eq "" || ![check::is_register $clock_pin]} {
-      continue
-    }
-    set points [get_property $path points]
-    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-    set port [get_full_name [get_property $path startpoint]]
-    dict lappend found $port [list $delay [get_property $path endpoint] $clock_pin]
-  }
-  return $found
-}
-
-# Data-minus-clock arrival over the lane's capture flops: its spread (the
-# latest data against the earliest clock less the earliest data against
-# the latest clock), the latest clock and the skew among the clock pins.
-# Each port must reach exactly one flop.
-proc measure_lane {clock patterns} {
-  set ports [get_ports $patterns]
-  set root  [sta::get_port_pin [get_ports $clock]]
-  set late  [capture_paths $ports max]
-  set early [capture_paths $ports min]
-  set high ""
-  set low ""
-  set clock_pins {}
-  foreach port $ports {
-    set name [get_full_name $port]
-    if {![dict exists $late $name] || [llength [dict get $late $name]] != 1} {
-      error "$name does not reach exactly one capture flop"
-    }
-    lassign [lindex [dict get $late $name] 0] data_late data_pin clock_pin
-    lassign [lindex [dict get $early $name] 0] data_early
-    set clock_late  [expr {[check::late $clock_pin] - [check::late $root]}]
-    set clock_early [expr {[check::early $clock_pin] - [check::early $root]}]
-    set up   [expr {$data_late - $clock_early}]
-    set down [expr {$data_early - $clock_late}]
-    set high [expr {$high eq "" ? $up : max($high, $up)}]
-    set low  [expr {$low eq "" ? $down : min($low, $down)}]
-    lappend clock_pins $clock_pin
-  }
-  set insertion [tcl::mathfunc::max {*}[lmap pin $clock_pins {expr {[check::late $pin] - [check::late $root]}}]]
-  lassign [check::clock_tree $clock] order parent sinks
-  set skew [check::tree_skew $order $parent $clock_pins]
-  return [list [llength $ports] [expr {$high - $low}] $insertion $skew]
-}
-
-proc without_derates {} {
-  foreach side {-early -late} {
-    set_timing_derate $side 1.0 -cell_delay
-    set_timing_derate $side 1.0 -net_delay
-  }
-}
-
-# ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
 if {[info exists ::env(CHECK_SESSION)]} {
@@ -96,15 +34,15 @@ if {[info exists ::env(CHECK_SESSION)]} {
   set words {}
   set measured {}
   foreach {clock patterns} $lanes($kind) {
-    lassign [measure_lane $clock $patterns] count spread insertion skew
-    dict set measured $clock [list $count $spread $insertion $skew]
+    set figures [lane::measure $clock $patterns]
+    dict set measured $clock [lmap key {count spread insertion skew} {dict get $figures $key}]
   }
 
   # The partition's share of the spread is nominal, without the derates
-  without_derates
+  lane::without_derates
   foreach {clock patterns} $lanes($kind) {
     lassign [dict get $measured $clock] count spread insertion skew
-    lassign [measure_lane $clock $patterns] - nominal
+    set nominal [dict get [lane::measure $clock $patterns] spread]
     puts [format "  %-6s %-6s %3d capture flops: spread %6.1f ps (nominal %6.1f), insertion %6.1f ps, skew %6.1f ps" \
       $kind $clock $count $spread $nominal $insertion $skew]
     lappend words ${clock}_count=$count ${clock}_spread=$spread ${clock}_nominal=$nominal \
