@@ -62,3 +62,18 @@ The top bench then gained a run that resets each lane against a failing AM
 check. A run of the top's bench, coverage and mutation checks on it passed
 all three, with 28 of 30 mutants caught (93.3%, control logic 18 of 20),
 and the bench took 123 s. The whole runs above predate it.
+
+5. Lane capture and slice clock figures
+=======================================
+
+``make lane-skew-report`` wrote ``runs/fxr_lane_capture_skew.rst`` from the
+same layouts, every figure within its limit at SS and FF, and the
+``lane_capture_skew`` check gave the same figures as before on the shared
+measurement script. ``make slice-clock`` measured the ``core_clk`` arrival
+from the top pin at the 524 registers that drive the slice outputs::
+
+  SS  524 registers: nominal  226.4 to  232.9 ps, mean  229.6 ps; with 5% OCV early  203.4, late  244.6 ps
+  TT  524 registers: nominal  171.8 to  179.9 ps, mean  175.7 ps; with 5% OCV early  155.5, late  188.9 ps
+  FF  524 registers: nominal  142.2 to  153.3 ps, mean  146.8 ps; with 5% OCV early  129.4, late  160.9 ps
+
+The integration notes do not yet carry these figures.
