@@ -103,8 +103,10 @@ The item below stays open, in `signoff/pending` with its figure:
 Not done yet:
 
 - The hand-off views of the top (`make lane-handoff` builds the
-  partition's set), the per-lane capture skew report and the top's part
-  of the integration notes. No release has been declared.
+  partition's set) and the top's part of the integration notes. The
+  per-lane capture skew report is in `runs/fxr_lane_capture_skew.rst`,
+  and the slice registers' `core_clk` arrival in `runs/fxr_closure.rst`.
+  No release has been declared.
 - Tests for three surviving mutants. The plan's verification section
   lists each survivor with its reason (section 11.1): the saturation of
   two 16-bit counters, which needs far longer runs than the bench has, and
@@ -130,6 +132,8 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the project's own checks |
 | `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check |
+| `make lane-skew-report` | the per-lane capture skew report from the signed-off layouts |
+| `make slice-clock` | the `core_clk` arrival at the slice output registers at SS, TT and FF |
 | `make formal` | the FIFO pointer code proof at every depth from 6 to 12 |
 | `make help` | every target |
 
