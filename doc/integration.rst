@@ -1,9 +1,45 @@
 =====================================================
-Dombay-FXR lane partition integration notes
+Dombay-FXR integration notes
 =====================================================
 
-1. Partition
-============
+1. Design
+=========
+
+1.1 Top
+-------
+
+``fxr_top`` is the block that chip integration places. It takes the four
+decoded lanes of the oFEC decoder on its west edge and drives the four
+OTUC slices to the OTN framer on its east edge. The AHB-Lite slave, the
+core clock and reset and the scan ports are on the north edge, and the
+south edge has no pins. The four copies of the lane partition ``fxr_lane``
+stack along the west edge, ``u_lane0`` at the north, with 8.1 um plain
+channels between them and a 5.4 um strip of port buffers between them and
+the die edge. Each deskew SRAM pair stands east of its partition at the
+same height, the distributor fills the central column, and each
+reassembly pair stands near the east edge in its slice's band of pins.
+
+The top's outline follows its synthesized cells, the 16 SRAMs and the four
+partition outlines at 53% starting utilization and an aspect of 1.7:1, as
+given in the table below. Signals route on M2 to M7 and clocks on M4 to
+M7. M8 and M9 carry the supply mesh (section 7).
+
+====================================  ===========================
+Item                                  Value
+====================================  ===========================
+Die (width x height)                  268.43 x 159.30 um
+Core (width x height)                 266.27 x 157.14 um
+Standard cells, scan flops counted    2,483 um2 at synthesis
+SRAMs and partition outlines          19,689 um2
+Starting utilization                  53.0%
+Standard cells after routing          24,013 cells, 3,389 um2
+====================================  ===========================
+
+The cells after routing come from the routed top of commit 283c346 (the
+flow's report of its ECO stage).
+
+1.2 Partition
+-------------
 
 ``fxr_lane`` is hardened once and placed four times in ``fxr_top`` as
 ``u_lane0`` to ``u_lane3``. It is a rectangle of about 4:1, with the lane
@@ -37,7 +73,7 @@ and are placed beside them. Its width is the area of these cells
 (897 um2) over 59% of the core height, so it grows with the depth. The 161
 capture flops stand in two columns against the west edge, each in the row
 of its own pin, with its port buffer and eight delay cells between pin and
-flop for the shift mode's hold (section 3.3). Each FIFO entry
+flop for the shift mode's hold (section 4.5). Each FIFO entry
 stands in a pair of columns east of them, each flop in the row of the
 capture flop that feeds it, so that the entry's clock gate (taken at
 ``ICGx5``) drives one compact column and every captured bit runs straight
@@ -49,8 +85,44 @@ needed.
 2. Pins
 =======
 
-The pins are on M4, spread evenly over the core height and snapped to the
-M4 tracks, in the order below from north to south.
+2.1 Top
+-------
+
+Every signal pin of the top is on M4 (west and east edges) or M5 (north
+edge), and the supply pins are the M9 straps. The pins are placed as
+listed below.
+
+======  =====  ===============================================================
+Edge    Layer  Pins
+======  =====  ===============================================================
+West    M4     four bands, lane 0 at the north. In each band, from north to
+               south: ``lane<i>_data[0]`` to ``lane<i>_data[79]``,
+               ``lane<i>_valid``, ``lclk<i>``, ``lrst<i>_n``,
+               ``lane<i>_data[80]`` to ``lane<i>_data[159]``
+East    M4     four bands, slice 0 at the north. In each band, from north to
+               south: ``slice<s>_data[0]`` to ``slice<s>_data[127]``,
+               ``slice<s>_valid``, ``slice<s>_start``, ``slice<s>_fill``
+North   M5     from west to east: ``scan_in[0]`` to ``scan_in[19]``,
+               ``scan_en``, ``scan_mode``, ``hclk``, ``hresetn``, ``hsel``,
+               ``hready``, ``hwrite``, ``htrans``, ``hsize``, ``haddr``,
+               ``hwdata``, ``core_clk``, ``core_rst_n``, ``hreadyout``,
+               ``hresp``, ``hrdata``, ``scan_out[0]`` to ``scan_out[19]``,
+               each bus in bit order from bit 0
+South   none
+======  =====  ===============================================================
+
+Each lane pin lies exactly west of the partition pin that it feeds, so that
+its port buffer and wires match the other pins of its lane. The slice pins
+fill the middle of their band at a pitch of 0.240 um, which is the 0.288 um
+aim brought down to fit 131 pins in a quarter of the core height. The
+north pins are spread evenly from the east side of the deskew pairs to
+2 um short of the reassembly pairs.
+
+2.2 Partition
+-------------
+
+The partition's pins are on M4, spread evenly over the core height and
+snapped to the M4 tracks, in the order below from north to south.
 
 ======  ====================================================================
 Edge    Pins, north to south
@@ -67,90 +139,102 @@ East    ``pk_data[0]`` to ``pk_data[63]``, ``pk_valid``, ``pk_sof``,
 Both clocks enter at the middle of their edge. ``pk_data[63:0]`` faces
 one macro of the deskew pair and ``pk_data[127:64]`` the other.
 
-3. Port budgets
-===============
+3. Clocks
+=========
 
-3.1 Lane inputs
----------------
+3.1 Roots and modes
+-------------------
 
-At the top pins, ``lane<i>_data`` and ``lane<i>_valid`` are stable from
-450 ps before to 450 ps after the rising edge of ``lclk<i>``. In a period
-of 1,506 ps this is an input delay of 1,056 ps (max) and 450 ps (min)
-against the clock at the pin.
+The block has six clock roots, all entering at the top, as listed below.
+The three groups are asynchronous to each other, and so are the four lane
+clocks.
 
-Between its pins and the partition's, the top carries data and clock
-through matched port buffers and wires of about 150 ps. Their nominal
-mismatch is at most 15 ps. Under 5% OCV the data path may be late by 5%
-while the clock path is early by 5%, which adds 0.10 x 150 = 15 ps. The
-window at the partition pins is therefore narrowed by 30 ps on each side.
+===============  =============  ===================  ============  =========
+Top port         Partition      Functional period    Shift period  Setup
+                 port                                              margin
+===============  =============  ===================  ============  =========
+``core_clk``     ``core_clk``   1,000 ps             10 ns         30 ps
+``lclk0..3``     ``lclk``       1,506 ps (664 MHz)   10 ns         45 ps
+``hclk``         none           2,500 ps             10 ns         100 ps
+===============  =============  ===================  ============  =========
 
-==================  ==============  ==================  ===================
-Port                Clock           Max input delay     Min input delay
-==================  ==============  ==================  ===================
-``lane_data[*]``,   ``lclk`` at     1,056 + 30 =        450 - 30 = 420 ps
-``lane_valid``      the pin         1,086 ps
-==================  ==============  ==================  ===================
+Hold is checked with 8 ps of uncertainty on every clock. In the shift mode
+``scan_en`` and ``scan_mode`` are both 1 and every root runs at 100 MHz.
 
-The partition then has 1,506 - 1,086 - 45 = 375 ps, less the capture
-flop's setup time, for the data path from pin to flop against the lane
-clock's insertion, and 420 - 8 = 412 ps, less the hold time, the other
-way. Its own share of the capture spread is 45 ps nominal.
-
-3.2 Core side
+3.2 Top trees
 -------------
 
-Every core-side output is a flop on ``core_clk``, and the top captures
-``pk_*`` and ``st_*`` in its input register in the same cycle. The budget
-counts from the mean arrival of ``core_clk`` at the partition's registers.
-The top's share of the 1,000 ps cycle is given below.
+The tree builder builds the core, bus and lane trees of the top with a
+skew bound of 20 ps. The SRAM clock pins hang on the core register tree,
+and each lane clock passes a port buffer of the same cell as its lane's
+data, in the data buffers' column, before it reaches its partition. The
+core tree's insertion up to the partitions is matched to the partition's
+own tree, so that both levels' flops see the clock together.
 
-======================================================  =========
-Top's part of the path                                  Budget
-======================================================  =========
-Wire from the partition pin, input buffer (50 um)       80 ps
-Input register setup at the slow corner                 30 ps
-Skew between the partition's flops and the top's        100 ps
-Margin for the top's placement                          290 ps
-Output delay given to the partition                     500 ps
-======================================================  =========
+The budgets of the plan (section 9) and the measured figures are given
+below, at SS with 5% OCV. Insertion is the latest late arrival, and skew
+the largest late arrival less the smallest early one with the common
+path's pessimism removed.
 
-The partition's own part is 1,000 - 500 - 30 (uncertainty) = 470 ps from
-its mean clock arrival to its pin, for clock-to-output, the output buffer
-and the wire to the east edge. The minimum output delay is 0.
+============================================  ==========  ===========
+Figure                                        Budget      Measured
+============================================  ==========  ===========
+``core_clk``, top pin to every sink           595 ps      251.9 ps
+``core_clk`` skew across both levels          100 ps      40.8 ps
+Top tree, pin to the latest partition pin     235 ps      94.5 ps
+Top core sinks among themselves               20 ps       33.1 ps
+Partition tree, pin to the latest flop        300 ps      160.5 ps
+Partition core skew                           30 ps       21.2 ps
+============================================  ==========  ===========
 
-3.3 Scan, resets and modes
---------------------------
+The figures come from the project's ``core_clock`` check on the layouts of
+commit 283c346, with sign-off's extraction at both levels. The skew among the top's own core sinks misses
+its 20 ps and is an open item of the project.
 
-In the functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the
-scan ports get 30% of their chain's clock period (452 ps on ``lclk``,
-300 ps on ``core_clk``), counted from the mean arrival of their chain's
-clock. In the shift mode every clock runs at 10 ns, both scan controls are
-1, and every port has 3 ns of input or output delay. The scan ports count
-from the mean arrival of their chain's clock. The lane inputs count from
-the ``lclk`` pin, because the top has no register of its own on
-``lclk<i>`` and so reads them from its pin as well.
+3.3 Core clock at the slice outputs
+-----------------------------------
 
-The capture flops stand some 140 ps down the ``lclk`` tree at the slow
-corner and about 90 ps at the fast one, so with the port buffer alone the
-lane inputs would miss shift-mode hold by more than 100 ps. Every capture flop therefore gets
-the same two delay units, placed in its row between the port buffer and
-the flop. A unit is two delay cells of one kind, each followed by an
-inverter (``HB4xp67`` and ``INVx1`` twice, then ``HB2xp67`` and ``INVx1``
-twice). These cells fall 7 to 25 ps slower than they rise, and the
-inverters make every cell pass one rising and one falling edge on each
-path, so the chain adds no rise-fall difference to the capture spread.
-The units add about 140 ps at FF and 300 ps at SS. The clock-tree and ECO
-stages judge the hold from the pin at SS and FF and would add a third,
-``HB1xp67`` unit if it fell short of 25 ps, which leaves about 12 ps at the
-top. The functional window moves by the same delay on every input and
-keeps its margins (section 4).
+The OTN framer balances its own tree to the arrival of ``core_clk`` at the
+registers that drive the slice outputs. There are 524 of them, one for
+each of the 4 x 131 slice pins. Their arrival from the ``core_clk`` pin is
+given below. The nominal figures have no derate, and the late figure is
+the latest arrival with 5% OCV.
 
-``lrst_n`` and ``core_rst_n`` are asynchronous. They are bounded by 1,000 ps
-with ``set_max_delay -ignore_clock_latency`` and have no hold check. Each
-passes a two-stage synchronizer in every domain that it reaches.
+=======  ================  ===============  ================  ==============
+Corner   Nominal earliest  Nominal mean     Nominal latest    Late, 5% OCV
+=======  ================  ===============  ================  ==============
+SS       226.4 ps          229.6 ps         232.9 ps          244.6 ps
+TT       171.8 ps          175.7 ps         179.9 ps          188.9 ps
+FF       142.2 ps          146.8 ps         153.3 ps          160.9 ps
+=======  ================  ===============  ================  ==============
 
-4. Clocking
-===========
+``make slice-clock`` measures these figures on the final layouts, with both
+levels linked flat in the functional mode. The figures above come from
+the layouts of commit 283c346 with sign-off's extraction at both levels.
+
+3.4 Lane clocks and capture
+---------------------------
+
+Every lane input must reach its capture flop within a spread of 120 ps of
+data-minus-clock arrival over its 161 inputs, and each lane clock must
+arrive within 350 ps of its pin with at most 80 ps of skew among the
+capture flops. The worst lane gives the figures below, at SS with 5% OCV.
+
+=========================================  =========  ===========
+Figure                                     Limit      Measured
+=========================================  =========  ===========
+Capture spread, top pin to capture flop    120 ps     80.1 ps
+Capture spread in the partition, nominal   45 ps      29.7 ps
+``lclk<i>`` insertion, top pin             350 ps     180.1 ps
+``lclk<i>`` skew at the capture flops      80 ps      18.2 ps
+=========================================  =========  ===========
+
+The lane capture skew report gives every lane at SS and FF, and the
+partition alone. ``make lane-skew-report`` writes it from the final
+layouts, and it names the commit and the files it was made from.
+
+3.5 Partition trees
+-------------------
 
 The partition's shares of the clock budgets are given below, at the slow
 corner with 5% OCV. Insertion is the late-derated arrival at the latest
@@ -205,33 +289,261 @@ From                         To                 Scheme
 ``lrst_n``, ``core_rst_n``   both               reset synchronizers
 ===========================  =================  ===========================
 
-5. Scan
-=======
+4. Port timing
+==============
+
+4.1 Top, functional mode
+------------------------
+
+The top's port timing in the functional mode is given below. Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. A delay
+against the mean arrival counts from the mean arrival of its clock at the
+top's registers, so that it follows the tree. The lane inputs count from
+their clock's pin, because the window is defined there.
+
+==============================  ===========  =============  ========  ========
+Ports                           Clock        Reference      Max       Min
+==============================  ===========  =============  ========  ========
+``lane<i>_data``,               ``lclk<i>``  pin            1,056 ps  450 ps
+``lane<i>_valid`` (input)
+``slice<s>_*`` (output)         core_clk     mean arrival   450 ps    0 ps
+``hresetn``, ``hsel``,          ``hclk``     mean arrival   1,250 ps  0 ps
+``haddr``, ``htrans``,
+``hwrite``, ``hsize``,
+``hwdata``, ``hready`` (input)
+``hreadyout``, ``hrdata``,      ``hclk``     mean arrival   1,250 ps  0 ps
+``hresp`` (output)
+``scan_in``, ``scan_out``       chain's      mean arrival   30% of    0 ps
+                                clock                       period
+==============================  ===========  =============  ========  ========
+
+The lane window of 450 ps either side of the rising edge of ``lclk<i>``
+gives the input delays of 1,506 - 450 = 1,056 ps and 450 ps. ``scan_en``
+and ``scan_mode`` are held at 0. ``core_rst_n`` and ``lrst0_n`` to
+``lrst3_n`` are asynchronous. They are bounded by 1,000 ps with
+``set_max_delay -ignore_clock_latency`` and have no hold check.
+``hresetn`` is timed as a bus input, and its path into the core clock,
+through the core's own synchronizer, is bounded by 2,250 ps from the
+``hclk`` edge.
+
+4.2 Top, shift mode
+-------------------
+
+In the shift mode every port has 3,000 ps of maximum and 0 ps of minimum
+input or output delay. The scan, slice and bus ports count from the mean
+arrival of their clock at the top's registers.
+
+The lane inputs count from the ``lclk<i>`` pin instead, because no register
+of the top is on a lane clock. The tester must therefore change
+``lane<i>_data`` and ``lane<i>_valid`` no earlier than the rising edge of
+``lclk<i>`` at the pin, and have them settled 3,000 ps after it. The
+partition judges the same inputs from its own ``lclk`` pin, and its delay
+units (section 4.5) give the hold that this asks for.
+
+4.3 Partition lane inputs
+-------------------------
+
+Between its pins and the partition's, the top carries data and clock
+through matched port buffers and wires of about 150 ps. Their nominal
+mismatch is at most 15 ps. Under 5% OCV the data path may be late by 5%
+while the clock path is early by 5%, which adds 0.10 x 150 = 15 ps. The
+window at the partition pins is therefore narrowed by 30 ps on each side.
+
+==================  ==============  ==================  ===================
+Port                Clock           Max input delay     Min input delay
+==================  ==============  ==================  ===================
+``lane_data[*]``,   ``lclk`` at     1,056 + 30 =        450 - 30 = 420 ps
+``lane_valid``      the pin         1,086 ps
+==================  ==============  ==================  ===================
+
+The partition then has 1,506 - 1,086 - 45 = 375 ps, less the capture
+flop's setup time, for the data path from pin to flop against the lane
+clock's insertion, and 420 - 8 = 412 ps, less the hold time, the other
+way. Its own share of the capture spread is 45 ps nominal.
+
+4.4 Partition core side
+-----------------------
+
+Every core-side output is a flop on ``core_clk``, and the top captures
+``pk_*`` and ``st_*`` in its input register in the same cycle. The budget
+counts from the mean arrival of ``core_clk`` at the partition's registers.
+The top's share of the 1,000 ps cycle is given below.
+
+======================================================  =========
+Top's part of the path                                  Budget
+======================================================  =========
+Wire from the partition pin, input buffer (50 um)       80 ps
+Input register setup at the slow corner                 30 ps
+Skew between the partition's flops and the top's        100 ps
+Margin for the top's placement                          290 ps
+Output delay given to the partition                     500 ps
+======================================================  =========
+
+The partition's own part is 1,000 - 500 - 30 (uncertainty) = 470 ps from
+its mean clock arrival to its pin, for clock-to-output, the output buffer
+and the wire to the east edge. The minimum output delay is 0.
+
+4.5 Partition scan, resets and modes
+------------------------------------
+
+In the functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the
+scan ports get 30% of their chain's clock period (452 ps on ``lclk``,
+300 ps on ``core_clk``), counted from the mean arrival of their chain's
+clock. In the shift mode every clock runs at 10 ns, both scan controls are
+1, and every port has 3 ns of input or output delay. The scan ports count
+from the mean arrival of their chain's clock. The lane inputs count from
+the ``lclk`` pin, because the top has no register of its own on
+``lclk<i>`` and so reads them from its pin as well.
+
+The capture flops stand some 140 ps down the ``lclk`` tree at the slow
+corner and about 90 ps at the fast one, so with the port buffer alone the
+lane inputs would miss shift-mode hold by more than 100 ps. Every capture flop therefore gets
+the same two delay units, placed in its row between the port buffer and
+the flop. A unit is two delay cells of one kind, each followed by an
+inverter (``HB4xp67`` and ``INVx1`` twice, then ``HB2xp67`` and ``INVx1``
+twice). These cells fall 7 to 25 ps slower than they rise, and the
+inverters make every cell pass one rising and one falling edge on each
+path, so the chain adds no rise-fall difference to the capture spread.
+The units add about 140 ps at FF and 300 ps at SS. The clock-tree and ECO
+stages judge the hold from the pin at SS and FF and would add a third,
+``HB1xp67`` unit if it fell short of 25 ps, which leaves about 12 ps at the
+top. The functional window moves by the same delay on every input and
+keeps its margins (section 3.5).
+
+``lrst_n`` and ``core_rst_n`` are asynchronous. They are bounded by 1,000 ps
+with ``set_max_delay -ignore_clock_latency`` and have no hold check. Each
+passes a two-stage synchronizer in every domain that it reaches.
+
+5. Resets
+=========
+
+Every reset port is active low, and every functional flop takes its reset
+synchronously. Each reset must be held low for the cycles below, counted
+on running clocks, and acts alone as listed. The plan (section 3) gives
+the full behaviour.
+
+==============  ==============================  ==============================
+Port            Minimum low time                Effect alone
+==============  ==============================  ==============================
+``core_rst_n``  16 ``core_clk`` cycles          clears the core domain, empties
+                                                every lane FIFO and returns
+                                                every lane to hunting, makes
+                                                the active map invalid and
+                                                stops the output until a new
+                                                commit, cancels a pending
+                                                commit, and answers core
+                                                register accesses with ERROR
+``lrst<i>_n``   16 ``lclk<i>`` cycles and       clears the lane's capture and
+                16 ``core_clk`` cycles          write side, counts a loss of
+                                                lock, stops the output and
+                                                flushes the top's buffers;
+                                                the other lanes keep lock
+``hresetn``     8 ``hclk`` cycles (20           returns the bus registers to
+                ``core_clk`` cycles follow)     their reset values; traffic,
+                                                active maps, lock and
+                                                counters are untouched, and a
+                                                pending commit completes or
+                                                is cancelled whole
+==============  ==============================  ==============================
+
+``core_rst_n`` and the lane resets are asserted and released through
+two-stage synchronizers in every clock that they reach. ``hresetn`` is
+released synchronously to ``hclk`` by the fabric, and the slave serves a
+transfer in the first ``hclk`` cycle after it rises. No port accepts a
+transfer while the logic behind it is in reset. In the shift mode
+``scan_mode`` bypasses the synchronizers.
+
+6. Scan chains
+==============
 
 Every flop is a scan flop (ASAP7 ``SDFH``, which has only ``QN``, so each
-stage inverts). The four chains are stitched by location after global
-placement, each on one clock, and none ends on a synchronizer's first
-stage. Each chain runs west through its half of the domain and back east,
-so that both of its ports are on the east edge. The chains at
-``FIFO_DEPTH`` 12 are listed below.
+stage inverts). Each chain runs on one clock, so no lockup latch is
+needed, and none ends on a synchronizer's first stage. The top's 20
+chains are listed below, from the routed top of commit 283c346.
 
-==============  ===============  ============  =====  ==========
-Scan input      Scan output      Clock         Flops  Inversions
-==============  ===============  ============  =====  ==========
-``scan_in[0]``  ``scan_out[0]``  ``lclk``      1,053  1,053
-``scan_in[1]``  ``scan_out[1]``  ``lclk``      1,053  1,053
-``scan_in[2]``  ``scan_out[2]``  ``core_clk``  750    750
-``scan_in[3]``  ``scan_out[3]``  ``core_clk``  749    749
-==============  ===============  ============  =====  ==========
+=============  ===================  ====================  ============
+Chains         Clock                Flops a chain         Place
+=============  ===================  ====================  ============
+4i, 4i + 1     ``lclk<i>``          1,053                 ``u_lane<i>``
+4i + 2         ``core_clk``         750                   ``u_lane<i>``
+4i + 3         ``core_clk``         749                   ``u_lane<i>``
+16, 17, 18     ``core_clk``         1,493                 top
+19             ``hclk``             162                   top
+=============  ===================  ====================  ============
 
-The lane chains hold about 93 + 80 x ``FIFO_DEPTH`` flops each, within the
-1,600 of a chain at every depth from 6 to 12. Repair may put inverter pairs
-into a chain, which leave the count of inversions odd or even as listed.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain inverts
+as many times as it has flops, unless repair put inverter pairs into it,
+which keep the count odd or even. A chain shifts in the shift mode at
+100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 
-6. Hand-off views
-=================
+The partition's four chains are stitched by location after global
+placement. Each runs west through its half of the domain and back east,
+so that both of its ports are on the east edge. The lane chains hold about
+93 + 80 x ``FIFO_DEPTH`` flops each, within the 1,600 of a chain at every
+depth from 6 to 12. The top's own chains are stitched the same way.
 
-The views below are built by ``make lane-views`` from the final, routed
+7. Supply grid and static IR drop
+=================================
+
+The block has one supply, ``VDD`` and ``VSS``, fed at the top's M9 straps.
+The grids of both levels are listed below.
+
+=========  ======================================  =============================
+Level      Layers                                  Joins
+=========  ======================================  =============================
+Top        M1 and M2 rails, M5 straps at 5.4 um,   partitions' M6 pins by M7
+           M8 straps of 1.6 um at 10.8 um, M9      straps at 10.8 um; SRAMs' M4
+           straps of 1.6 um at 21.6 um; pins on    pins by M5 stripes at
+           M9                                      2.16 um, stacked up to M8
+Partition  M1 and M2 rails, M5 and M6 straps       none below; its M6 straps are
+           every 20 rows; pins on M6               its supply pins
+=========  ======================================  =============================
+
+The drops of the two levels add, so the specification's 3% of static IR
+drop per rail is shared as 1.0% in the partition and 2.0% at the top, with
+3 mW taken for each SRAM. The whole sign-off runs of both levels on the
+layouts of commit 283c346 measured 0.32% in the partition and 1.75% at the
+top, 2.07% together.
+
+8. Idle power
+=============
+
+With all clocks running, no valid lane data and the bus quiet, the
+standard cells must draw at most 15% of their power at full load. The
+ratio measured by the project's ``idle_power`` check is given below.
+
+=======  ============  ===========  =======
+Corner   Full load     Idle         Ratio
+=======  ============  ===========  =======
+SS       28.409 mW     3.980 mW     14.0%
+TT       34.979 mW     4.245 mW     12.1%
+=======  ============  ===========  =======
+
+Power comes from sign-off's own power check on the final netlists with
+extracted parasitics, with the activity of the top's testbench. Full load
+is the whole ``workload`` run, a sustained 400G stream on all four lanes.
+Idle is the quiet window of the ``idle`` run, 5,000 ns from 200 ns after
+bring-up (802 to 5,802 ns), with the map loaded, every clock running and
+neither lane data nor bus transfers. Standard-cell power is the total less
+the SRAMs. The top's own cells are counted once, and the partition, run
+under the top's testbench as ``u_lane0``, is counted four times. The
+figures come from the check on the layouts of commit 283c346.
+
+9. Estimates
+============
+
+The SRAM's Liberty view is typical only. Its arcs carry a 10% derate at
+every corner, and every timing figure on a path into or out of an SRAM is
+an estimate, and so is the static IR drop, which takes 3 mW for each
+SRAM. The idle-power ratio
+leaves the SRAMs out. The top's own sign-off times the partitions by their
+Liberty views, so figures across both levels come from the project's flat
+checks (sections 3.2 to 3.4).
+
+10. Hand-off views
+==================
+
+The partition's views below are built by ``make lane-views`` from the final, routed
 layout (after the ECO stage) and its extracted parasitics, into
 ``build/fxr_lane/``. ``make lane-handoff`` gathers them with the GDS, the
 final netlist and parasitics and each mode's constraints into
@@ -258,3 +570,10 @@ Each timing view is written in a session of its own, from the constraints
 without the input driver (``FXR_VIEW`` set), because the driver would
 count into every arc. The lane inputs' hold arcs in the views include the
 delay units.
+
+The top's GDS, with the partitions and SRAMs merged, is built by
+``make top-gds`` into ``build/fxr_top/fxr_top.gds``, and its final netlist
+and DEF stand beside it. Its constraints for both modes are
+``constraints/fxr_top.sdc``, read with ``FXR_MODE`` set to ``func`` or
+``shift``. The flow does not yet write an abstract or timing views of the
+top.

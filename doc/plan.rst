@@ -553,7 +553,7 @@ top's nominal mismatch and 15 ps for 5% OCV on about 150 ps of top path.
 The partition's outputs get 500 ps of output delay from the mean clock
 arrival, which keeps 80 ps for the top's wire and input buffer, 30 ps for
 its setup, 100 ps for skew between the levels and 290 ps of margin. The
-integration notes (Dombay-FXR lane partition integration notes, section 3)
+integration notes (Dombay-FXR integration notes, section 4)
 give the derivation in full. Slice outputs have 450 ps of output delay and
 AHB-Lite ports 1,250 ps of input and output delay, both against the mean
 clock arrival. Every crossing is bounded by one period of the faster clock

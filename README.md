@@ -15,8 +15,8 @@ the top level `fxr_top`, which also holds 16 SRAMs (`fakeregfile_128x64`).
 ![Routed fxr_top](runs/fxr_top_routed.png)
 
 The specification is in `doc/` (Dombay-FXR 400G FlexO-x-DSH receive frame
-parser, Dombay-FXR interface and registers, the integration notes of the
-lane partition and the design review). Runs and their records are in
+parser, Dombay-FXR interface and registers, the integration notes of both
+levels and the design review). Runs and their records are in
 `runs/`.
 
 ## Targets and results
