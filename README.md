@@ -102,11 +102,11 @@ The item below stays open, in `signoff/pending` with its figure:
 
 Not done yet:
 
-- The hand-off views of the top (`make lane-handoff` builds the
-  partition's set) and the top's part of the integration notes. The
-  per-lane capture skew report is in `runs/fxr_lane_capture_skew.rst`,
-  and the slice registers' `core_clk` arrival in `runs/fxr_closure.rst`.
-  No release has been declared.
+- The hand-off views of the top: its LEF and Liberty abstracts, SPEF and
+  written SDC, and a check that reads them back. `make lane-handoff`
+  builds the partition's set. The per-lane capture skew report is in
+  `runs/fxr_lane_capture_skew.rst`, and the integration notes cover both
+  levels. No release has been declared.
 - Tests for three surviving mutants. The plan's verification section
   lists each survivor with its reason (section 11.1): the saturation of
   two 16-bit counters, which needs far longer runs than the bench has, and
