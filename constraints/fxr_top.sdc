@@ -63,7 +63,11 @@ if {$fxr_mode eq "func"} {
 # Drivers, loads and derates
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, which would otherwise count
+# into every arc of the view (FXR_VIEW set).
+if {![info exists ::FXR_VIEW]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

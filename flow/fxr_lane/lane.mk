@@ -271,8 +271,8 @@ LANE_VIEW_LIBS_slow    = $(KIT_LIBS_SS)
 LANE_VIEW_LIBS_typical = $(KIT_LIBS_TT)
 LANE_VIEW_LIBS_fast    = $(KIT_LIBS_FF)
 
-$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_FINAL).odb $(LANE_FLOW)/views.tcl $(LANE_SDC)
-	$(call layout,$(LANE_FLOW)/views.tcl,$(LANE_LOGS)/views_$*.log,$(LANE_ENV) \
+$(LANE_BUILD)/fxr_lane_%.lib: $(LANE_FINAL).odb $(FLOW_LIB)/views.tcl $(LANE_SDC)
+	$(call layout,$(FLOW_LIB)/views.tcl,$(LANE_LOGS)/views_$*.log,$(LANE_ENV) \
 	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(LANE_FINAL).spef \
 	  FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
 
@@ -283,22 +283,22 @@ $(LANE_BUILD)/fxr_lane.lef: $(LANE_BUILD)/fxr_lane_slow.lib
 lane-views: $(LANE_BUILD)/fxr_lane.lef $(LANE_BUILD)/fxr_lane_typical.lib $(LANE_BUILD)/fxr_lane_fast.lib
 
 # Constraints of each mode as the final layout reads them
-$(LANE_BUILD)/fxr_lane_%.sdc: $(LANE_FINAL).odb $(LANE_FLOW)/write_sdc.tcl $(LANE_SDC)
-	$(call layout,$(LANE_FLOW)/write_sdc.tcl,$(LANE_LOGS)/sdc_$*.log,$(LANE_ENV) \
-	  FLOW_IN=$< FLOW_MODE=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
+$(LANE_BUILD)/fxr_lane_%.sdc: $(LANE_FINAL).odb $(FLOW_LIB)/write_sdc.tcl $(LANE_SDC)
+	$(call layout,$(FLOW_LIB)/write_sdc.tcl,$(LANE_LOGS)/sdc_$*.log,$(LANE_ENV) \
+	  FLOW_IN=$< FLOW_SPEF=$(LANE_FINAL).spef FLOW_MODE=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
 
 LANE_HANDOFF       := $(BUILD)/handoff/fxr_lane
-LANE_HANDOFF_FILES := fxr_lane.gds fxr_lane.lef fxr_lane_slow.lib fxr_lane_typical.lib \
-  fxr_lane_fast.lib fxr_lane_func.sdc fxr_lane_shift.sdc
+LANE_HANDOFF_FILES := fxr_lane.gds fxr_lane.lef fxr_lane_func.sdc fxr_lane_shift.sdc
 
+# The timing views go in with their header (handoff.mk)
 .PHONY: lane-handoff
-lane-handoff: $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_FINAL).v $(LANE_FINAL).spef
+lane-handoff: $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_FINAL).v $(LANE_FINAL).spef \
+  $(LANE_HANDOFF)/fxr_lane_slow.lib $(LANE_HANDOFF)/fxr_lane_typical.lib $(LANE_HANDOFF)/fxr_lane_fast.lib
 	@mkdir -p $(LANE_HANDOFF)
 	cp $(addprefix $(LANE_BUILD)/,$(LANE_HANDOFF_FILES)) $(LANE_HANDOFF)/
 	cp $(LANE_FINAL).v $(LANE_HANDOFF)/fxr_lane.v
 	cp $(LANE_FINAL).spef $(LANE_HANDOFF)/fxr_lane.spef
 	cp $(LANE_REPORTS)/scan_chains.txt $(LANE_HANDOFF)/
-	@ls -l $(LANE_HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Early sign-off, picture and CI

@@ -246,3 +246,36 @@ top-image: runs/fxr_top_placed.png
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Views of the final top
+# ----------------------------------------------------------------------------
+# Parasitics of the final layout, then abstract and timing views on them,
+# one corner a session, each on the partition's view of the same corner.
+TOP_FINAL := $(TOP_BUILD)/10_final
+
+$(TOP_FINAL).spef: $(TOP_FINAL).odb $(FLOW_LIB)/extract.tcl
+	$(call layout,$(FLOW_LIB)/extract.tcl,$(TOP_LOGS)/extract.log,$(TOP_BACK_ENV) \
+	  FLOW_IN=$< FLOW_SPEF=$@ FLOW_CLOCKS_BUILT=1)
+
+TOP_VIEW_LIBS_slow    = $(KIT_LIBS_SS) $(SRAM_LIB) $(LANE_BUILD)/fxr_lane_slow.lib
+TOP_VIEW_LIBS_typical = $(KIT_LIBS_TT) $(SRAM_LIB) $(LANE_BUILD)/fxr_lane_typical.lib
+TOP_VIEW_LIBS_fast    = $(KIT_LIBS_FF) $(SRAM_LIB) $(LANE_BUILD)/fxr_lane_fast.lib
+
+$(TOP_BUILD)/fxr_top_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef $(LANE_BUILD)/fxr_lane_%.lib \
+  $(FLOW_LIB)/views.tcl $(TOP_SDC)
+	$(call layout,$(FLOW_LIB)/views.tcl,$(TOP_LOGS)/views_$*.log,$(TOP_ENV) \
+	  FLOW_LIBS='$(TOP_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(TOP_FINAL).spef \
+	  FLOW_CORNER=$* FLOW_VIEWS=$(TOP_BUILD) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_BUILD)/fxr_top.lef: $(TOP_BUILD)/fxr_top_slow.lib
+	@test -f $@
+
+# Constraints of each mode as the final layout reads them
+$(TOP_BUILD)/fxr_top_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).spef $(FLOW_LIB)/write_sdc.tcl $(TOP_SDC)
+	$(call layout,$(FLOW_LIB)/write_sdc.tcl,$(TOP_LOGS)/sdc_$*.log,$(TOP_ENV) \
+	  FLOW_IN=$< FLOW_SPEF=$(TOP_FINAL).spef FLOW_MODE=$* FLOW_VIEWS=$(TOP_BUILD) FLOW_CLOCKS_BUILT=1)
+
+.PHONY: top-views
+top-views: $(TOP_BUILD)/fxr_top.lef $(TOP_BUILD)/fxr_top_typical.lib $(TOP_BUILD)/fxr_top_fast.lib \
+  $(TOP_BUILD)/fxr_top_func.sdc $(TOP_BUILD)/fxr_top_shift.sdc

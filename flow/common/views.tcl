@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : fxr_lane abstract and timing view of one corner
+# views.tcl : abstract and timing view of one corner
 # ============================================================================
 
 # One corner a session, since a session with several gives every view the
@@ -10,9 +10,10 @@ source $env(FLOW_COMMON)/setup.tcl
 
 read_spef $env(FLOW_SPEF)
 
+set design $env(FLOW_DESIGN)
 set corner $env(FLOW_CORNER)
-write_timing_model -library_name fxr_lane_$corner $env(FLOW_VIEWS)/fxr_lane_$corner.lib
+write_timing_model -library_name ${design}_$corner $env(FLOW_VIEWS)/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $env(FLOW_VIEWS)/fxr_lane.lef
+  write_abstract_lef -bloat_occupied_layers $env(FLOW_VIEWS)/$design.lef
 }
