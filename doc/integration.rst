@@ -543,37 +543,98 @@ checks (sections 3.2 to 3.4).
 10. Hand-off views
 ==================
 
-The partition's views below are built by ``make lane-views`` from the final, routed
-layout (after the ECO stage) and its extracted parasitics, into
-``build/fxr_lane/``. ``make lane-handoff`` gathers them with the GDS, the
-final netlist and parasitics and each mode's constraints into
-``build/handoff/fxr_lane/``. The top's flow reads them from there.
+10.1 The hand-off set
+---------------------
 
-===============================  ==========================================
-File                             Contents
-===============================  ==========================================
-``fxr_lane.lef``                 abstract: outline, pins, M1 to M6
-                                 obstructions, supply pins on M6
-``fxr_lane_slow.lib``            timing view at SS, 0.63 V, 100 C
-``fxr_lane_typical.lib``         timing view at TT
-``fxr_lane_fast.lib``            timing view at FF
-``fxr_lane.gds``                 layout with the kit's cells merged
-``fxr_lane.v``                   final netlist
-``fxr_lane.spef``                its extracted parasitics
-``fxr_lane_func.sdc``,           each mode's constraints as the final
-``fxr_lane_shift.sdc``           layout reads them
-``scan_chains.txt``              one line a chain: scan input, scan output,
-                                 length, clock, inversions
-===============================  ==========================================
+``make handoff`` builds the views of both levels from the final, routed
+layouts and gathers them into ``build/handoff/fxr_lane/`` and
+``build/handoff/fxr_top/``. The files of each level are listed below,
+with ``<level>`` standing for ``fxr_lane`` or ``fxr_top``.
 
-Each timing view is written in a session of its own, from the constraints
-without the input driver (``FXR_VIEW`` set), because the driver would
-count into every arc. The lane inputs' hold arcs in the views include the
-delay units.
+=====================================  ==========================================
+File                                   Contents
+=====================================  ==========================================
+``<level>.gds``                        layout with the kit's cells merged, and at
+                                       the top the partitions' layouts and an
+                                       empty SRAM cell
+``<level>.lef``                        abstract: outline, pins, obstructions,
+                                       supply pins (M6 for the partition, M9 for
+                                       the top)
+``<level>_slow.lib``,                  functional-mode timing views at SS
+``<level>_typical.lib``,               (0.63 V, 100 C), TT and FF, each headed
+``<level>_fast.lib``                   by its mode, corner and the ports by the
+                                       arcs that they carry
+``<level>_func_<corner>_ports.sdc``    the functional port budgets against the
+                                       clock ports, for the timing view of that
+                                       corner
+``<level>.v``                          final netlist
+``<level>.spef``                       its extracted parasitics
+``<level>_func.sdc``,                  each mode's constraints as the final
+``<level>_shift.sdc``                  layout reads them
+``scan_chains.txt``                    one line a chain: scan input, scan output,
+                                       length, clock, inversions
+=====================================  ==========================================
 
-The top's GDS, with the partitions and SRAMs merged, is built by
-``make top-gds`` into ``build/fxr_top/fxr_top.gds``, and its final netlist
-and DEF stand beside it. Its constraints for both modes are
-``constraints/fxr_top.sdc``, read with ``FXR_MODE`` set to ``func`` or
-``shift``. The flow does not yet write an abstract or timing views of the
-top.
+The kit has one set of extraction rules, so the one parasitics file of
+each level serves the slow and the fast corner alike. The top's netlist
+instantiates ``fxr_lane`` four times, so flat timing of the top reads the
+partition's netlist and parasitics as well.
+
+Each timing view is written in a session of its own, from the
+constraints without the input driver (``FXR_VIEW`` set), because the
+driver would count into every arc. The top's views rest on the
+partition's view of the same corner. The views carry arcs only for the
+functional mode. ``scan_en`` and ``scan_mode`` are held at 0 and carry
+no arc, nor do the top's unused inputs (``htrans[0]`` and
+``hwdata[31:20]``). The lane inputs' hold arcs in the partition's views
+include the delay units. Arcs into and out of the SRAMs rest on their
+typical-only view with a 10% derate, and are estimates (section 9).
+
+``make handoff`` ends with a check that every file of the set is present
+and not empty, that no file sources or includes another, and that none
+names an absolute path.
+
+10.2 Port budgets for the timing views
+--------------------------------------
+
+The written constraints time most ports against the mean clock arrival at
+the registers, which they name by a reference pin inside the level. A
+Liberty view has no such pin, so ``make handoff`` moves each budget to the
+clock port in a timing session of the corner on the hand-off netlist and
+parasitics. An input's delay grows by the reference pin's clock arrival,
+late for the maximum and early for the minimum, and an output's shrinks by
+it, early for the maximum and late for the minimum. The derates stay as
+written, and apply to the view's arcs as they do to the cells of the
+netlist.
+
+10.3 Read-back
+--------------
+
+``make handoff-readback`` reads each level's Liberty view, with the kit's
+views of the same corner, in a timing session of its own around a
+board-level wrapper, under the port budgets of that corner, and compares
+each port's worst setup and hold slack with the hand-off netlist's under
+the written constraints, and the netlist's at the output ports with the
+sign-off run's. The results on the layouts of commit 283c346, as built and
+read back at commit c8dea31, are given below (ps).
+
+========  =======  ======================  ======================  ===================
+Level     Corner   View above netlist,     View below netlist,     Netlist against
+                   at most                 at most                 sign-off, at most
+========  =======  ======================  ======================  ===================
+fxr_lane  SS       0.4                     25.8                    7.4
+fxr_lane  TT       0.3                     18.4                    4.8
+fxr_lane  FF       0.4                     14.4                    3.2
+fxr_top   SS       1.4                     36.3                    6.1
+fxr_top   TT       1.2                     26.6                    3.5
+fxr_top   FF       1.0                     21.5                    3.2
+========  =======  ======================  ======================  ===================
+
+The lane inputs agree within 0.2 ps. A view reads low on ports timed
+against a tree's mean arrival, because it carries no credit for the clock
+path that the launching register shares with the reference pin, and the
+derated early and late insertions differ by up to about 36 ps at SS. The
+check fails where a view reads more than 5 ps above the netlist, more
+than 40 ps below it, or where the netlist and sign-off differ by more than
+10 ps, and it was seen to fail with the slow netlist set against the fast
+view.

@@ -37,7 +37,11 @@ inputs in both (19.5 ps in the functional mode). ``fxr_shift_hold.rst``
 holds the whole runs of both levels, partition first, both SIGNOFF PASS;
 their worst hold is now on scan paths at FF. ``fxr_closure.rst`` holds the
 same layouts rebuilt from commit 283c346, their recorded whole runs and
-the own checks.
+the own checks. ``fxr_top_core_tree.rst`` records the designed core clock
+structure that was tried and not kept. ``fxr_lane_capture_skew.rst`` is the
+generated per-lane capture skew report, and ``fxr_handoff.rst`` the
+hand-off views of both levels with their read-back against the netlists
+and sign-off.
 
 2. Pictures
 ===========
