@@ -595,40 +595,68 @@ proved for every depth from 6 to 12.
 11.1 Surviving mutants
 ----------------------
 
-Sign-off's mutation check draws 30 mutants from each level's RTL with its
-default seed and runs the bench on each. The whole runs of both levels on
-commit 283c346 caught 96.7% of the partition's and 90% of the top's (27 of
-30, and 18 of 20 in the control logic). The bench has since gained a run
-that resets each lane against a failing AM check, which catches the top's
-lock-pulse mutant. A bench, coverage and mutants run of the top with it
-caught 28 of 30 (93.3%). The mutants that still survive are listed below
-with the reason. None is changed in the design, and the two counter
-mutants and the scan-mode reset still need tests.
+Sign-off's mutation check draws 30 mutants from each level's RTL and 20
+more from its control logic, with its default seed, and runs the bench on
+each. The top bench's ``lane_reset`` run ends with two additions. The first
+resets each lane against a failing AM check. The second resets lane 0 twice
+with ``scan_mode`` high and ``scan_en`` low, the release placed just after
+a core edge and an AM in the third or the sixth lane word captured after
+it. The reset then reaches the flip-flops directly (section 3.1), so the
+write side raises its acknowledge at the first ``lclk`` edge, and the clear
+of section 4.3 needs two synchronizer stages and a flip-flop in each clock
+before a word can be written. No word captured before the fourth ``lclk``
+edge can be kept, and the word of the sixth must be. The AM in the third
+word must be lost and the one in the sixth found, which ``STATUS.LOCK``
+shows by the AM that lane 0 locks on.
 
-=====  =====================================  =============================================
-Level  Mutant                                 Reason it survives
-=====  =====================================  =============================================
-lane   FIFO read valid not masked by          By analysis, not by a run: it adds one read
-       ``lane_down`` (rd_valid)               when a lane reset follows a lone word, which
-                                              changes ``pk_data`` only while ``pk_valid``
-                                              is low. The interface defines ``pk_data``
-                                              only with ``pk_valid``.
-top    Counter 4 saturation compare, bit 11   The counter then stops at 0xF7FF. An error
-       held at 1                              is counted at most once a frame per lane
-                                              (6.19 us at 400G), so reaching it takes
-                                              about 0.39 s of simulated time, hours of
-                                              bench time, and the RTL has no preload.
-top    Counter 14, live bit 9 held at 0       Needs 512 alignment errors, at least 6.3 ms
-                                              simulated, minutes of bench time; no such
-                                              long run exists yet.
-top    Scan-mode reset bypass of lane 0's     With it, the FIFO clear after a scan-mode
-       lane-clock synchronizer held inactive  lane reset ends a lane cycle and two core
-                                              cycles early, and a lane can lock a frame
-                                              early on an AM just after the release. The
-                                              top bench ties ``scan_mode`` low, so no run
-                                              reaches it yet.
-top    Reassembly write address loaded on     Redundant: the clock gate also opens in
-       every enabled edge, not only on        reset, and ``write_enable`` follows
-       ``accept``                             ``accept`` by one cycle, so every SRAM write
-                                              uses an address loaded on an accepted word.
-=====  =====================================  =============================================
+The scores of the runs are given below.
+
+======================================  ===========  ==============  ========
+Run                                     All mutants  Control logic   Level
+======================================  ===========  ==============  ========
+Whole run at 283c346                    29 of 30     20 of 20        lane
+Bench and mutants, bench unchanged      29 of 30     20 of 20        lane
+Whole run at 283c346                    27 of 30     18 of 20        top
+Bench and mutants at 7060404, with      28 of 30     18 of 20        top
+the resets against a failing AM
+Bench and mutants with the scan-mode    29 of 30     18 of 20        top
+resets added
+======================================  ===========  ==============  ========
+
+The mutants that still survive are listed below with the run that left
+them and the reason. None is changed in the design.
+
+=====  ==============================  ==========  ==============================================
+Level  Mutant                          Run         Reason it survives
+=====  ==============================  ==========  ==============================================
+lane   FIFO read valid not masked by   Both lane   By analysis, not by a run: it adds one read
+       ``lane_down`` (rd_valid)        runs        when a lane reset follows a lone word, which
+                                                   changes ``pk_data`` only while ``pk_valid``
+                                                   is low. The interface defines ``pk_data``
+                                                   only with ``pk_valid``.
+top    Counter 4 (``AM_ERROR0``)       Scan-mode   The counter then stops at 0xF7FF, after
+       saturation compare, bit 11      resets      63,488 AM errors of lane 0. An AM error comes
+       held at 1                       added       at most once a frame (6.19 us at 400G), and
+                                                   three in a row lose the lock, so at most two
+                                                   frames in three can carry one. That is
+                                                   0.59 s of simulated time, about six hours at
+                                                   the bench's 29 us a second. The bench drives
+                                                   only the top's ports, because the same runs
+                                                   also check the netlists, so the counter can't
+                                                   be preloaded.
+top    Counter 14 (``ALIGN_ERR``),     Scan-mode   Needs 512 alignment errors, and by analysis
+       live bit 9 held at 0            resets      no input makes one. While every lane is in
+                                       added       service and no buffer overflows, each
+                                                   instance delivers exactly 10,260 words from
+                                                   one even-frame start to the next, both set by
+                                                   the lane's own frame counter, so every head is
+                                                   a start when a multiframe begins. A loss of
+                                                   lock or an overflow stops the output first
+                                                   and is counted under its own cause. Even at
+                                                   one a multiframe (12.4 us), 512 would take
+                                                   6.3 ms, about four minutes of bench time.
+top    Reassembly write address        Scan-mode   Redundant: the clock gate also opens in
+       loaded on every enabled edge,   resets      reset, and ``write_enable`` follows
+       not only on ``accept``          added       ``accept`` by one cycle, so every SRAM write
+                                                   uses an address loaded on an accepted word.
+=====  ==============================  ==========  ==============================================

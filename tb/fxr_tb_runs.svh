@@ -610,6 +610,7 @@ task automatic run_lane_reset();
   bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the lane resets");
 
   am_error_resets();
+  scan_mode_resets();
 endtask
 
 // Every lane gets a bad AM, and its reset is timed so that the core sees it
@@ -671,6 +672,108 @@ task automatic am_reset_lane(input int g, input int frame, input int cycles);
   #0.1;
   sb_expect_stop(64);
   lane_reset_pulse(g);
+endtask
+
+// ----------------------------------------------------------------------------
+// Lane 0 reset in scan mode, with an AM just after the release
+// ----------------------------------------------------------------------------
+
+// In scan mode the lane reset reaches the flops directly. After a release
+// just after a core edge, the clear handshake (an lclk edge for the
+// acknowledge, then two synchronizer stages and a flop in each clock) keeps
+// every word captured before the fourth lclk edge out of the FIFO, and must
+// let in the word of the sixth. An AM in the third word is therefore lost,
+// and one in the sixth is found.
+localparam int SCAN_LOST_WORD = 3;
+localparam int SCAN_KEPT_WORD = 6;
+
+task automatic scan_mode_resets();
+  counters_t expected;
+  watchdog_ns = watchdog_ns + 7.0 * frame_ns(80) + 10000.0;
+  scan_mode = 1'b1;
+  wait_ns(100.0);
+  scan_reset_trial(SCAN_LOST_WORD);
+  scan_reset_trial(SCAN_KEPT_WORD);
+  scan_mode = 1'b0;
+
+  // Lane 0 is locked, so the output restarts at this multiframe or the next
+  wait_output_mf(lane_pos[0] / (2 * FRAME_WORDS), 3.0 * frame_ns(80), "after the scan-mode resets", 1);
+  wait_ns(1000.0);
+  expected = counters_zero();
+  expected.lock_lost[0] = 2;
+  expected.skew_ovf     = -1;
+  expected.align_err    = -1;
+  check_counters(expected, "after the scan-mode resets");
+  bus_expect(REG_STATUS, 32'h0007_FFFF, status_running(), "STATUS after the scan-mode resets");
+endtask
+
+task automatic scan_reset_trial(input int word);
+  string what;
+  int    frame;
+  int    lock_frame;
+  real   period_ns;
+  real   core_edge_ns;
+  real   lane_edge_ns;
+  what      = $sformatf("scan-mode reset, AM in word %0d after the release", word);
+  period_ns = real'(lane_period_fs[0]) / 1.0e6;
+  frame     = lane_pos[0] / FRAME_WORDS + 1;
+  if (am_position(frame) - lane_pos[0] < 200)
+    frame = frame + 1;
+
+  // Asserted about 18 words ahead of the AM's place, clear of both clocks
+  wait_lane_pos(0, am_position(frame) - word - 18, frame_ns(80));
+  quiet_time(0);
+  sb_expect_stop(64);
+  lrst_n[0] = 1'b0;
+  fork
+    repeat (16) @(posedge lclk[0]);
+    repeat (16) @(posedge core_clk);
+  join
+
+  // A core edge less than 0.3 ns after or 0.35 ns before an lclk edge; the
+  // release follows 0.55 ns after the core edge, so the next core edge comes
+  // ahead of the next lclk edge
+  forever begin
+    @(posedge core_clk);
+    core_edge_ns = $realtime;
+    lane_edge_ns = lane_rise_ns[0];
+    if (core_edge_ns - lane_edge_ns < 0.3)
+      break;
+    lane_edge_ns = lane_edge_ns + period_ns;
+    if (lane_edge_ns - core_edge_ns < 0.35)
+      break;
+  end
+
+  // The source moves by a few words, so that the AM is captured at the
+  // chosen lclk edge after the release, with its signature inside one word
+  if (lane_edge_ns > $realtime)
+    #(lane_edge_ns + 0.05 - $realtime);
+  lane_delay[0] = lane_delay[0] % 121;
+  lane_seek(0, am_position(frame) - word + 1);
+  #(core_edge_ns + 0.55 - $realtime);
+  lrst_n[0] = 1'b1;
+
+  lock_frame = (word == SCAN_LOST_WORD) ? frame + 2 : frame + 1;
+  for (int f = frame + 1; f <= lock_frame; f++) begin
+    wait_lane_pos(0, am_position(f) - 100, 2.0 * frame_ns(80));
+    bus_expect(REG_STATUS, 32'h1 << 4, 32'h0, $sformatf("%s: LOCK before AM %0d", what, f - frame));
+  end
+  wait_lane_pos(0, am_position(lock_frame) + 200, frame_ns(80));
+  bus_expect(REG_STATUS, 32'h1 << 4, 32'h1 << 4, $sformatf("%s: LOCK after AM %0d", what, lock_frame - frame));
+  note($sformatf("%s: released %0.3f ns after an lclk edge, locked on AM %0d after it",
+                 what, core_edge_ns + 0.55 - lane_edge_ns, lock_frame - frame));
+endtask
+
+// A time at least 0.2 ns from every rising edge of core_clk and lclk<g>,
+// for a reset edge that reaches the flops without a synchronizer
+task automatic quiet_time(input int g);
+  real period_ns;
+  period_ns = real'(lane_period_fs[g]) / 1.0e6;
+  forever begin
+    @(negedge core_clk);
+    if ($realtime - lane_rise_ns[g] >= 0.2 && lane_rise_ns[g] + period_ns - $realtime >= 0.2)
+      return;
+  end
 endtask
 
 // ----------------------------------------------------------------------------

@@ -70,6 +70,7 @@ module fxr_top_tb;
   logic         core_rst_n;
   logic         lrst_n [4];
   logic         hresetn;
+  logic         scan_mode;
   logic [127:0] slice_data  [4];
   logic         slice_valid [4];
   logic         slice_start [4];
@@ -128,7 +129,7 @@ module fxr_top_tb;
     .hrdata       (hrdata),
     .hresp        (hresp),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (20'd0),
     .scan_out     (scan_out)
   );
@@ -137,9 +138,13 @@ module fxr_top_tb;
   // Lane sources and output sampling
   // ==========================================================================
 
+  real lane_rise_ns [4];
+
   for (genvar g = 0; g < 4; g++) begin : gen_source
     always @(negedge lclk[g])
       lane_step(g, real'(lane_period_fs[g]) / 2.0e6);
+    always @(posedge lclk[g])
+      lane_rise_ns[g] = $realtime;
   end
 
   always @(negedge core_clk)
@@ -181,6 +186,7 @@ module fxr_top_tb;
     end
     core_rst_n  = 1'b0;
     hresetn     = 1'b0;
+    scan_mode   = 1'b0;
     watchdog_ns = 200000.0;
     bus_idle();
     sb_reset();
