@@ -132,6 +132,8 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the project's own checks |
 | `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check |
+| `make handoff` | the hand-off set of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF with port budgets for each, netlist, parasitics, each mode's SDC as read, scan chains) and its reference check |
+| `make handoff-readback` | each level's Liberty view timed under its port budgets, against the hand-off netlist and the last sign-off run |
 | `make lane-skew-report` | the per-lane capture skew report from the signed-off layouts |
 | `make slice-clock` | the `core_clk` arrival at the slice output registers at SS, TT and FF |
 | `make formal` | the FIFO pointer code proof at every depth from 6 to 12 |
