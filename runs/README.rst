@@ -41,7 +41,8 @@ the own checks. ``fxr_top_core_tree.rst`` records the designed core clock
 structure that was tried and not kept. ``fxr_lane_capture_skew.rst`` is the
 generated per-lane capture skew report, and ``fxr_handoff.rst`` the
 hand-off views of both levels with their read-back against the netlists
-and sign-off.
+and sign-off. ``fxr_release.rst`` records the runs of Release 1.0 from a
+clean checkout.
 
 2. Pictures
 ===========

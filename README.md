@@ -22,12 +22,12 @@ levels and the design review). Runs and their records are in
 ## Targets and results
 
 The table below gives each target of the specification against the last
-measurement. Sign-off figures come from the whole sign-off runs of
-`fxr_lane` and `fxr_top` on the layouts of commit 388faef, rebuilt from
-commit 283c346 with the same figures, both SIGNOFF PASS and recorded in
-`runs/signoff.csv`. The own checks ran on the same layouts (record
-`runs/fxr_closure.rst`). SRAM figures rest
-on the kit's typical-only view and are estimates.
+measurement. Sign-off figures come from the release runs of Release 1.0
+(commit 34f9d16, section "Release 1.0"): the whole sign-off runs of
+`fxr_lane` and `fxr_top` with the release bars, both SIGNOFF PASS, whose
+`record` check found every figure as `runs/signoff.csv` holds it. The own checks come from `make signoff` on
+the same layouts (record `runs/fxr_release.rst`). SRAM figures rest on the
+kit's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,6 +49,7 @@ on the kit's typical-only view and are estimates.
 | Scan shift through every chain | 20 chains at the top | 20 chains shift through | own check `scan_shift` |
 | Four-state reset, lanes idle | no unknown control output | 6 runs pass | own check `reset` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off, `coverage` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 96.7%, 100%; top 96.7%, 90% | sign-off, `mutants` |
 | Partition cells (planned 10,623) | at most 48,000 | 10,623 synthesized, 13,022 placed | sign-off, `size`; final layout |
 | Top logic cells (planned 13,915) | at most 34,000 | 13,915 synthesized (13,909 without buffers and ties) | sign-off, `size` |
 | Partition die area | at most 3,799 um2 | 3,798.7 um2 | sign-off, `goals` |
@@ -74,21 +75,38 @@ the flow with 2,247 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
 
+## Release 1.0
+
+Release 1.0 is commit 34f9d16. It was built and judged from a clean
+checkout of that commit into an empty build folder, at eight threads, with
+the steps below in order (record `runs/fxr_release.rst`).
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` | exit 0: `fxr_lane` and `fxr_top` SIGNOFF PASS; every own check passes except `core_clock`, which is open and listed | 52 min |
+| `make handoff handoff-readback` | exit 0: 26 files, reference check passed, all six view read-backs passed | 3 min |
+| `signoff run signoff/fxr_lane.toml --release` | SIGNOFF PASS (28 passed, 6 not applicable) | 6 min |
+| `signoff run signoff/fxr_top.toml --release` | SIGNOFF PASS (30 passed, 4 not applicable) | 24 min |
+
+`make handoff` builds the hand-off set into `build/handoff/fxr_lane` and
+`build/handoff/fxr_top`: GDS, LEF abstract, Liberty views at SS, TT and FF
+of the functional mode with a port-budget file for each, final netlist,
+extracted parasitics (one file serves every corner, as the kit has one set
+of extraction rules), each mode's constraints as written from the final
+layout, and the scan chains. The integration notes (section 10) list the
+files and what the views leave out, and `runs/fxr_handoff.rst` records the
+read-back of the views against the netlists and sign-off. The per-lane
+capture skew report is `runs/fxr_lane_capture_skew.rst`.
+
 ## Status
 
 Both levels are signed off: the whole sign-off runs of `fxr_lane` and
-`fxr_top` end in SIGNOFF PASS. The layouts were last rebuilt from the
-sources of commit 283c346 into an empty build folder (partition at eight
-threads, top at eight), and gave the same layouts and figures as those of
-commit 388faef. On them the whole runs of both levels, partition first,
-ended in SIGNOFF PASS with the figures in the table, and their figures are
-recorded in `runs/signoff.csv`. `make own-checks` at six threads on the
-same layouts passed every own check but `core_clock`, which is open and
-listed, so the target exits 0. A whole `make signoff` from a clean checkout
-was last run on commit d30bcb4 (46 minutes at eight threads) and has not
-been repeated since.
+`fxr_top` end in SIGNOFF PASS, and so do the release runs above. The
+layouts of Release 1.0 are the same as those of commits 388faef and
+283c346 (same final DEF and netlist at both levels).
 
-The item below stays open, in `signoff/pending` with its figure:
+The item below stays open, in `signoff/pending` with its figure. It is one
+of the project's own checks, which sign-off does not make:
 
 - Skew among the top's own core sinks (33.1 ps against 20 ps). The tree
   builder reaches the partitions' arrival by depth, so some 120 to 180 ps
@@ -100,26 +118,25 @@ The item below stays open, in `signoff/pending` with its figure:
   placement, and was not kept (record `runs/fxr_top_core_tree.rst`). The
   skew needs under about 100 ps of unshared depth below the split.
 
-Not done yet:
-
-- The hand-off views of the top: its LEF and Liberty abstracts, SPEF and
-  written SDC, and a check that reads them back. `make lane-handoff`
-  builds the partition's set. The per-lane capture skew report is in
-  `runs/fxr_lane_capture_skew.rst`, and the integration notes cover both
-  levels. No release has been declared.
-- Tests for three surviving mutants. The plan's verification section
-  lists each survivor with its reason (section 11.1): the saturation of
-  two 16-bit counters, which needs far longer runs than the bench has, and
-  the scan-mode reset at the top. The partition's FIFO valid mask changes
-  only data that is not valid, and a write-address load is redundant
-  behind its clock gate. A lane reset against a failing AM check now
-  catches the lock-pulse mutant (top 28 of 30, a bench, coverage and
-  mutants run after the whole runs).
+Four mutants survive the benches, one of the partition's and three of the
+top's, each listed with its reason in the plan's verification section
+(section 11.1). The partition's FIFO read valid changes only data that is
+not valid. The saturation compare of a 16-bit error counter needs some
+0.59 s of simulated time. A live bit of the alignment-error counter needs
+512 alignment errors, and by analysis no input sequence makes one. The
+reassembly write-address load is redundant behind its clock gate. A run with
+`scan_mode` held high through two lane resets now catches the scan-mode
+reset bypass (top 29 of 30).
 
 Weaknesses that do not fail a check are listed here. The idle-power ratio
 at SS (14.0%) leaves little margin under 15%; the SLVT partition trees
 raised it from 12.8%. The SRAMs have a typical view only, so their timing
-and power are estimates.
+and power are estimates. The timing views carry no credit for the clock
+path shared with a port budget's reference pin, so ports timed against a
+tree's mean arrival read up to 36 ps low in them (SS, top). The clock-slew
+check finds no clock-path transition limit in the constraints and has
+nothing to judge. The shift-mode constraints are handed off without a
+timing view.
 
 ## Building and checking
 
