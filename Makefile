@@ -74,6 +74,7 @@ help:
 	@echo "Both levels:"
 	@echo "  make signoff             both levels to GDS, the sign-off command on each, own checks"
 	@echo "  make own-checks          the project's own checks on the last sign-off runs"
+	@echo "  make power-breakdown     power by level, clock domain and part from the idle power check's runs"
 	@echo "  make handoff             hand-off set of both levels, port budgets for the views, reference check"
 	@echo "  make handoff-readback    each Liberty view against the hand-off netlist and sign-off's slacks"
 	@echo "  make lane-skew-report    per-lane capture skew report, runs/fxr_lane_capture_skew.rst"

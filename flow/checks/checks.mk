@@ -141,6 +141,15 @@ check-idle_power:
 	@python3 $(CHECK_SCRIPTS)/idle_power.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
 	  --threads $(THREADS) --work $(CHECK_BUILD)/idle_power --log $(CHECK_BUILD)/idle_power.log
 
+# Power of both levels by clock domain and part, from the idle power check's
+# runs (make check-idle_power first, or name its work folder)
+POWER_WORK ?= $(CHECK_BUILD)/idle_power
+.PHONY: power-breakdown
+power-breakdown:
+	@python3 scripts/power_breakdown.py --work $(POWER_WORK) --libs $(KIT_LIBS_SS) $(SRAM_LIB) \
+	  --out $(CHECK_BUILD)/power_breakdown.rst > $(CHECK_BUILD)/power_breakdown.log
+	@tail -n 7 $(CHECK_BUILD)/power_breakdown.rst
+
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset
 # ----------------------------------------------------------------------------
