@@ -177,3 +177,80 @@ says how the design stands.
        commit; the output stays stopped until a new commit, and commits
        during the core reset get an ERROR response.
      - Bench run ``test=core_reset``.
+
+4. Review of the Release 1.1 gating change
+==========================================
+
+The two clock-gating changes of Release 1.1 (section 10 of the plan: the
+SRAM port clocks gated by their port enables, and the partition's
+packed-word output register behind a gate that opens only after a cycle
+that could move its word) were reviewed by one reviewer who was given the
+statement of work, the plan, the interface specification and the change
+with its proof, and nothing else of the design. The reviewer ran the
+packer proof with variants and a 20,000-cycle simulation of the SRAM
+wrapper against the bare register file model (no mismatch), and worked
+the cases below. The outcome column says how the design stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - The first gate enable held ``~enable``, and an unlocked lane keeps
+       the packer off, so the gate stayed open through the whole idle
+       run: no saving. The proof could not see it, since a gate that
+       never shuts is also correct.
+     - medium
+     - The fill level's return to its start counts only while it is not
+       at its start, and an input word only with the packer on:
+       ``data_load | (~enable & (fill_q != 1)) | (enable & in_valid)``.
+     - ``make formal-pack``: task ``prove`` (the word equals that of a
+       register loading every edge) and task ``idle`` (a cover: the gate
+       stays shut after a cycle with the packer off). ``make
+       formal-pack-open``: the first enable is refused by ``idle``. The
+       idle power check on the new layouts.
+   * - 18
+     - The proof takes the aligned input as a register on the datapath
+       clock; if it also depended on the lock unit's offset after its
+       last datapath register, ``pk_data`` could differ for one cycle.
+     - medium
+     - None needed: the align unit's output is its own register on the
+       datapath clock, and the offset reaches it only through the
+       datapath-clock registers of stage 1 (the shift copy on the core
+       clock feeds them), so the proof's surroundings match the
+       partition. The interface defines ``pk_data`` only with
+       ``pk_valid``.
+     - Read of the align unit against the proof's surroundings.
+   * - 19
+     - Plan section 3.2 forced every gate enable on in reset, which the
+       SRAM port gates do not do.
+     - low
+     - Section 3.2 now asks it of gates in front of flip-flops; the SRAM
+       gates have none behind them.
+     - None needed (text).
+   * - 20
+     - Each SRAM port gate's clock arrives earlier than the SRAM pin, so
+       its enable loses the gate-to-pin delay; an x1 gate driving a 25 fF
+       pin gives a slow edge; the extra stage takes some of the top's
+       sink skew and moves hold at the SRAM pins.
+     - medium
+     - Every SRAM enable comes straight from a flip-flop (``read_enable``
+       and ``write_enable`` of each deskew and reassembly unit), and the
+       tree builder buffers below each gate.
+     - Sign-off timing at SS, TT and FF of the new layouts (gating
+       checks, hold at the SRAM pins), the electrical check, and the
+       ``core_clock`` own check.
+   * - 21
+     - An undeclared ``scan_en`` in a parent would leave the new gates'
+       test pins on an implicit net.
+     - low
+     - None needed: both parents (the deskew and reassembly units)
+       declare ``scan_en`` as an input port, and their own clock gates
+       already take it.
+     - Read of both port lists; the sign-off ``design`` check passes.
+

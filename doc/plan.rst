@@ -152,7 +152,9 @@ Port            Domain     Handling
 
 Because assertion also passes a synchronizer, no flip-flop and no clock-gate
 enable ever samples a reset edge that is asynchronous to its clock. Every
-clock-gate enable is forced on while its domain is in reset.
+clock gate in front of flip-flops has its enable forced on while its
+domain is in reset; the SRAM port gates, with no flip-flop behind them,
+open only with their port enables (section 10).
 
 3.3 Minimum reset lengths
 -------------------------
@@ -566,12 +568,18 @@ Idle power (all clocks running, no valid data, bus quiet) must be at most
 15% of full load in standard-cell power, at the slow and the typical
 corner. The 160 capture data flops are gated by the lane valid, each FIFO
 entry by its write enable, the partition datapath by a root gate at its
-core clock pin, and the top's datapath, map copies, addresses, counters and
-bus holding registers by their own load conditions. Valid bits, pointers,
-synchronizers, lock timers, status and every control flop that drives a
-port or another unit stay on ungated branches. Every gate enable is forced
-on while its domain is in reset, and every gate takes ``scan_en`` on its
-test pin. SLVT cells are used only where timing needs them, at most 35% of
+core clock pin, the partition's packed-word output register by a gate that
+opens only in a cycle after one that could move its word, and the top's
+datapath, map copies, addresses, counters and bus holding registers by
+their own load conditions. Each SRAM port's clock is gated by that port's
+enable, since the register file does nothing on an edge without it. Valid
+bits, pointers, synchronizers, lock timers, status and every control flop
+that drives a port or another unit stay on ungated branches. Every gate in
+front of registers has its enable forced on while its domain is in reset
+(the packed-word gate from the second reset edge, as its register has no
+reset); the SRAM port gates open only with their enables, since the
+register file has no reset. Every gate takes ``scan_en`` on its test
+pin. SLVT cells are used only where timing needs them, at most 35% of
 cells.
 
 Each clock domain has its own scan chains of at most 1,600 flops, so no

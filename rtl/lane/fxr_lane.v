@@ -88,10 +88,11 @@ module fxr_lane #(
   wire pipe_busy;
   wire drain;
   wire data_clk;
+  wire data_load = rd_valid | pipe_busy | drain | core_rst;
 
   fxr_clock_gate u_data_gate (
     .clk         (core_clk),
-    .enable      (rd_valid | pipe_busy | drain | core_rst),
+    .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -166,19 +167,21 @@ module fxr_lane #(
   // ==========================================================================
 
   fxr_lane_pack u_pack (
-    .core_clk (core_clk),
-    .data_clk (data_clk),
-    .core_rst (core_rst),
-    .enable   (pack_enable),
-    .in_valid (pack_valid),
-    .in_first (pack_first),
-    .in_odd   (pack_odd),
-    .in_data  (aligned_data),
-    .drain    (drain),
-    .pk_data  (pk_data),
-    .pk_valid (pk_valid),
-    .pk_sof   (pk_sof),
-    .pk_odd   (pk_odd)
+    .core_clk  (core_clk),
+    .data_clk  (data_clk),
+    .core_rst  (core_rst),
+    .scan_en   (scan_en),
+    .data_load (data_load),
+    .enable    (pack_enable),
+    .in_valid  (pack_valid),
+    .in_first  (pack_first),
+    .in_odd    (pack_odd),
+    .in_data   (aligned_data),
+    .drain     (drain),
+    .pk_data   (pk_data),
+    .pk_valid  (pk_valid),
+    .pk_sof    (pk_sof),
+    .pk_odd    (pk_odd)
   );
 
   // Chains are stitched in layout

@@ -6,6 +6,8 @@ module fxr_lane_pack (
   input  wire         core_clk,
   input  wire         data_clk,
   input  wire         core_rst,
+  input  wire         scan_en,
+  input  wire         data_load,
   input  wire         enable,
   input  wire         in_valid,
   input  wire         in_first,
@@ -87,12 +89,61 @@ module fxr_lane_pack (
     end
   end
 
-  // The data register loads every cycle, without an enable or reset, to
-  // keep the output valid off a 128-bit select. Its inputs hold while the
-  // lane is idle, so it toggles only with traffic.
+  // The data register takes the joined word without an enable or reset,
+  // to keep the output valid off a 128-bit select, but its clock runs only
+  // in a cycle after one that could move the word. The joined word is made
+  // of the fill level, the residue and the aligned input. The fill level
+  // moves only after a cycle with the packer off and the level not yet at
+  // its start, with the packer on and an input word, or with a drain; the
+  // residue and the aligned input move only on the datapath clock, whose
+  // gate opens on data_load, which holds the drain and the core reset. In
+  // any other cycle the joined word equals that of the cycle before, which
+  // the register already holds, so it holds exactly what a register loading
+  // every cycle would, from the second edge of a core reset on. An unlocked
+  // lane keeps the packer off, so the gate stays shut while a lane is idle
+  // (both proved in formal/pack_gate.sby).
+  reg  data_moved_q;
+  wire out_clk;
+
   always @(posedge core_clk) begin
+    data_moved_q <= data_load | (~enable & (fill_q != 8'd1)) | (enable & in_valid);
+  end
+
+  fxr_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (data_moved_q),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
     pk_data_q <= joined[127:0];
   end
+
+`ifdef FORMAL
+  // The gated register against a copy that loads on every core edge, as
+  // the register did before its gate, from the second edge of a reset on
+  reg [127:0] every_edge_q;
+  reg         reset_seen = 1'b0;
+  reg         compared   = 1'b0;
+  reg         was_off_q;
+
+  always @(posedge core_clk) begin
+    every_edge_q <= joined[127:0];
+    reset_seen   <= reset_seen | core_rst;
+    compared     <= reset_seen;
+    was_off_q    <= ~enable;
+  end
+
+  always @* begin
+    if (compared) begin
+      assert (pk_data_q == every_edge_q);
+      // The gate can stay shut after a cycle with the packer off, as in an
+      // idle lane
+      cover (was_off_q && !data_moved_q);
+    end
+  end
+`endif
 
   assign pk_data  = pk_data_q;
   assign pk_valid = pk_valid_q;

@@ -200,6 +200,7 @@ module fxr_deskew (
 
   fxr_sram_128x64 u_ram0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_enable),
     .wr_addr (write_address),
     .wr_data (input_data[63:0]),
@@ -210,6 +211,7 @@ module fxr_deskew (
 
   fxr_sram_128x64 u_ram1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_enable),
     .wr_addr (write_address),
     .wr_data (input_data[127:64]),

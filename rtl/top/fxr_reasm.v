@@ -197,6 +197,7 @@ module fxr_reasm (
 
   fxr_sram_128x64 u_ram0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_enable),
     .wr_addr (write_address),
     .wr_data (stage_data[63:0]),
@@ -207,6 +208,7 @@ module fxr_reasm (
 
   fxr_sram_128x64 u_ram1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_enable),
     .wr_addr (write_address),
     .wr_data (stage_data[127:64]),
