@@ -13,6 +13,8 @@ set fp_site_width   0.054
 # Four rows and twenty sites between die and core hold the pin escapes
 set fp_margin_y     1.080
 set fp_margin_x     1.080
+# Core at the RTL freeze (119.232 um x 31.860 um die), the most it may take
+set fp_core_limit   {117.072 29.700}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -16,6 +16,14 @@ set cell_area   [fxr::cell_area_um2 [fxr::core_insts]]
 set core_area   [expr {$cell_area / $fp_utilization}]
 set core_height [fxr::snap [expr {sqrt($core_area / $fp_aspect)}] $fp_row_height]
 set core_width  [fxr::snap [expr {$core_area / $core_height}] $fp_site_width]
+
+# The die-area goal holds the outline of the RTL freeze. Cells added since
+# then raise the starting utilization instead of the outline, which the
+# utilization check allows up to a tenth of a point above its target.
+if {[info exists fp_core_limit]} {
+  set core_width  [expr {min($core_width,  [lindex $fp_core_limit 0])}]
+  set core_height [expr {min($core_height, [lindex $fp_core_limit 1])}]
+}
 set die_width   [expr {$core_width + 2 * $fp_margin_x}]
 set die_height  [expr {$core_height + 2 * $fp_margin_y}]
 

@@ -8,6 +8,8 @@
 # Cells, SRAMs and partition outlines fill 53% of the core, at 1.7:1
 set fp_utilization  0.53
 set fp_aspect       1.7
+# Core at the RTL freeze (268.434 um x 159.300 um die), the most it may take
+set fp_core_limit   {266.274 157.140}
 set fp_site         asap7sc7p5t
 set fp_row_height   0.270
 set fp_site_width   0.054

@@ -37,6 +37,14 @@ set core_height   [expr {max(sqrt($core_area / $fp_aspect), $column_height + 2 *
 set core_height   [fxr::snap $core_height $fp_row_height]
 set core_width    [fxr::snap [expr {$core_area / $core_height}] $fp_site_width]
 
+# The die-area goal holds the outline of the RTL freeze. Cells added since
+# then raise the starting utilization instead of the outline, which the
+# utilization check allows up to a tenth of a point above its target.
+if {[info exists fp_core_limit]} {
+  set core_width  [expr {min($core_width,  [lindex $fp_core_limit 0])}]
+  set core_height [expr {min($core_height, [lindex $fp_core_limit 1])}]
+}
+
 set core_left   $fp_margin
 set core_bottom $fp_margin
 set core_right  [expr {$core_left + $core_width}]
