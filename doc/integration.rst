@@ -510,14 +510,16 @@ top, 2.07% together.
 
 With all clocks running, no valid lane data and the bus quiet, the
 standard cells must draw at most 15% of their power at full load. The
-ratio measured by the project's ``idle_power`` check is given below.
+ratio measured by the project's ``idle_power`` check is given below for
+Release 1.1, with Release 1.0 for comparison.
 
-=======  ============  ===========  =======
-Corner   Full load     Idle         Ratio
-=======  ============  ===========  =======
-SS       28.409 mW     3.980 mW     14.0%
-TT       34.979 mW     4.245 mW     12.1%
-=======  ============  ===========  =======
+=======  ================  ================  =============
+Corner   Full load         Idle              Ratio
+         1.0 / 1.1         1.0 / 1.1         1.0 / 1.1
+=======  ================  ================  =============
+SS       28.409 / 27.813   3.980 / 2.719     14.0% / 9.8%
+TT       34.979 / 34.224   4.245 / 2.687     12.1% / 7.9%
+=======  ================  ================  =============
 
 Power comes from sign-off's own power check on the final netlists with
 extracted parasitics, with the activity of the top's testbench. Full load
@@ -526,8 +528,35 @@ Idle is the quiet window of the ``idle`` run, 5,000 ns from 200 ns after
 bring-up (802 to 5,802 ns), with the map loaded, every clock running and
 neither lane data nor bus transfers. Standard-cell power is the total less
 the SRAMs. The top's own cells are counted once, and the partition, run
-under the top's testbench as ``u_lane0``, is counted four times. The
-figures come from the check on the layouts of commit 283c346.
+under the top's testbench as ``u_lane0``, is counted four times. The 1.1
+figures come from the check on the layouts of commit 93b054d, the 1.0
+figures from those of commit 283c346.
+
+Where the idle power goes (SS, 1.1, mW; ``make power-breakdown`` sorts the
+check's per-instance power by part and clock domain):
+
+=====================================================  ======  ==========
+Part                                                   Idle    Full load
+=====================================================  ======  ==========
+Top core clock tree above the gates                    0.529   0.529
+Top free registers (322 control registers)             0.297   0.328
+Top rest (gated trees and registers, gates, logic)     0.242   7.046
+Partition core and lane-clock trees above the gates    0.764   0.764
+(four partitions)
+Partition free registers (143 each, four partitions)   0.536   0.600
+Partition rest (four partitions)                       0.352   18.544
+Total                                                  2.719   27.813
+=====================================================  ======  ==========
+
+Every register clocked in idle is control state, a pointer or a
+synchronizer that must see the first word, the bus or the other clock in
+its cycle. The 160 capture data registers of each lane stand behind a gate
+whose enable is the lane valid of the same edge, so they take the first
+word after idle on the edge that brings it. Each SRAM port's clock runs
+only in cycles with its port enable, so in idle the SRAMs draw some 2 mW
+against 88 mW in Release 1.0, by their typical-only view. The run records
+"Power breakdown of Release 1.0" and "Power breakdown of Release 1.1" give
+the tables by clock domain, by part and by threshold voltage.
 
 9. Estimates
 ============

@@ -629,6 +629,10 @@ Bench and mutants at 7060404, with      28 of 30     18 of 20        top
 the resets against a failing AM
 Bench and mutants with the scan-mode    29 of 30     18 of 20        top
 resets added
+Bench and mutants with the Release 1.1  27 of 30     20 of 20        lane
+clock gates (bench unchanged)
+Bench and mutants with the Release 1.1  29 of 30     18 of 20        top
+clock gates (bench unchanged)
 ======================================  ===========  ==============  ========
 
 The mutants that still survive are listed below with the run that left
@@ -637,11 +641,28 @@ them and the reason. None is changed in the design.
 =====  ==============================  ==========  ==============================================
 Level  Mutant                          Run         Reason it survives
 =====  ==============================  ==========  ==============================================
-lane   FIFO read valid not masked by   Both lane   By analysis, not by a run: it adds one read
+lane   FIFO read valid not masked by   All lane    By analysis, not by a run: it adds one read
        ``lane_down`` (rd_valid)        runs        when a lane reset follows a lone word, which
                                                    changes ``pk_data`` only while ``pk_valid``
                                                    is low. The interface defines ``pk_data``
                                                    only with ``pk_valid``.
+lane   Packer output gate: the         Release     The gate then opens on every edge. Its
+       datapath enable at the          1.1 gates   register holds the same word in every cycle
+       packer's ``data_load`` held                 either way, so no functional test can see
+       at 1                                        it; only power does. The packer proof's
+                                                   ``idle`` task refuses a gate that never
+                                                   shuts with the packer off (``make
+                                                   formal-pack-open``), and the idle power
+                                                   check measures the gate shut.
+lane   Packer output gate:             Release     The gate then misses the fill level's return
+       ``~enable`` inverted in its     1.1 gates   to its start when a lane stops, so
+       enable term                                 ``pk_data`` keeps the old word until the
+                                                   next input word opens the gate. That is
+                                                   only while ``pk_valid`` is low, which the
+                                                   bench does not compare. The packer proof's
+                                                   ``prove`` task compares every cycle and
+                                                   refuses it (copy ``offterm`` of ``make
+                                                   formal-pack-open``).
 top    Counter 4 (``AM_ERROR0``)       Scan-mode   The counter then stops at 0xF7FF, after
        saturation compare, bit 11      resets      63,488 AM errors of lane 0. An AM error comes
        held at 1                       added       at most once a frame (6.19 us at 400G), and
