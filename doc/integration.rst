@@ -32,11 +32,11 @@ Core (width x height)                 266.27 x 157.14 um
 Standard cells, scan flops counted    2,483 um2 at synthesis
 SRAMs and partition outlines          19,689 um2
 Starting utilization                  53.0%
-Standard cells after routing          24,013 cells, 3,389 um2
+Standard cells after routing          23,488 cells, 3,300 um2
 ====================================  ===========================
 
-The cells after routing come from the routed top of commit 283c346 (the
-flow's report of its ECO stage).
+The cells after routing come from the routed top of commit 93b054d
+(sign-off's size and placement figures).
 
 1.2 Partition
 -------------
@@ -179,17 +179,20 @@ path's pessimism removed.
 ============================================  ==========  ===========
 Figure                                        Budget      Measured
 ============================================  ==========  ===========
-``core_clk``, top pin to every sink           595 ps      251.9 ps
-``core_clk`` skew across both levels          100 ps      40.8 ps
-Top tree, pin to the latest partition pin     235 ps      94.5 ps
-Top core sinks among themselves               20 ps       33.1 ps
-Partition tree, pin to the latest flop        300 ps      160.5 ps
-Partition core skew                           30 ps       21.2 ps
+``core_clk``, top pin to every sink           595 ps      265.8 ps
+``core_clk`` skew across both levels          100 ps      43.6 ps
+Top tree, pin to the latest partition pin     235 ps      99.7 ps
+Top core sinks among themselves               20 ps       41.3 ps
+Partition tree, pin to the latest flop        300 ps      162.5 ps
+Partition core skew                           30 ps       22.9 ps
 ============================================  ==========  ===========
 
 The figures come from the project's ``core_clock`` check on the layouts of
-commit 283c346, with sign-off's extraction at both levels. The skew among the top's own core sinks misses
-its 20 ps and is an open item of the project.
+commit 93b054d, with sign-off's extraction at both levels. The skew among
+the top's own core sinks misses its 20 ps and is an open item of the
+project; on the layouts of Release 1.0 (commit 283c346) it was 33.1 ps,
+with 251.9 ps of insertion, 40.8 ps across both levels and 21.2 ps in the
+partition.
 
 3.3 Core clock at the slice outputs
 -----------------------------------
@@ -203,14 +206,17 @@ the latest arrival with 5% OCV.
 =======  ================  ===============  ================  ==============
 Corner   Nominal earliest  Nominal mean     Nominal latest    Late, 5% OCV
 =======  ================  ===============  ================  ==============
-SS       226.4 ps          229.6 ps         232.9 ps          244.6 ps
-TT       171.8 ps          175.7 ps         179.9 ps          188.9 ps
-FF       142.2 ps          146.8 ps         153.3 ps          160.9 ps
+SS       242.7 ps          245.4 ps         251.0 ps          263.6 ps
+TT       180.2 ps          181.5 ps         186.4 ps          195.7 ps
+FF       145.2 ps          146.7 ps         151.3 ps          158.9 ps
 =======  ================  ===============  ================  ==============
 
 ``make slice-clock`` measures these figures on the final layouts, with both
 levels linked flat in the functional mode. The figures above come from
-the layouts of commit 283c346 with sign-off's extraction at both levels.
+the layouts of commit 93b054d with sign-off's extraction at both levels
+(Release 1.0, commit 283c346: mean 229.6 ps at SS, 175.7 ps at TT and
+146.8 ps at FF). The framer balances to the mean, so its tree must follow
+the 1.1 figures.
 
 3.4 Lane clocks and capture
 ---------------------------
@@ -223,10 +229,10 @@ capture flops. The worst lane gives the figures below, at SS with 5% OCV.
 =========================================  =========  ===========
 Figure                                     Limit      Measured
 =========================================  =========  ===========
-Capture spread, top pin to capture flop    120 ps     80.1 ps
-Capture spread in the partition, nominal   45 ps      29.7 ps
-``lclk<i>`` insertion, top pin             350 ps     180.1 ps
-``lclk<i>`` skew at the capture flops      80 ps      18.2 ps
+Capture spread, top pin to capture flop    120 ps     79.6 ps
+Capture spread in the partition, nominal   45 ps      29.4 ps
+``lclk<i>`` insertion, top pin             350 ps     179.6 ps
+``lclk<i>`` skew at the capture flops      80 ps      19.5 ps
 =========================================  =========  ===========
 
 The lane capture skew report gives every lane at SS and FF, and the
@@ -459,14 +465,14 @@ transfer while the logic behind it is in reset. In the shift mode
 Every flop is a scan flop (ASAP7 ``SDFH``, which has only ``QN``, so each
 stage inverts). Each chain runs on one clock, so no lockup latch is
 needed, and none ends on a synchronizer's first stage. The top's 20
-chains are listed below, from the routed top of commit 283c346.
+chains are listed below, from the routed top of commit 93b054d.
 
 =============  ===================  ====================  ============
 Chains         Clock                Flops a chain         Place
 =============  ===================  ====================  ============
 4i, 4i + 1     ``lclk<i>``          1,053                 ``u_lane<i>``
 4i + 2         ``core_clk``         750                   ``u_lane<i>``
-4i + 3         ``core_clk``         749                   ``u_lane<i>``
+4i + 3         ``core_clk``         750                   ``u_lane<i>``
 16, 17, 18     ``core_clk``         1,493                 top
 19             ``hclk``             162                   top
 =============  ===================  ====================  ============
@@ -502,8 +508,8 @@ Partition  M1 and M2 rails, M5 and M6 straps       none below; its M6 straps are
 The drops of the two levels add, so the specification's 3% of static IR
 drop per rail is shared as 1.0% in the partition and 2.0% at the top, with
 3 mW taken for each SRAM. The whole sign-off runs of both levels on the
-layouts of commit 283c346 measured 0.32% in the partition and 1.75% at the
-top, 2.07% together.
+layouts of commit 93b054d measured 0.31% in the partition and 1.24% at the
+top, 1.55% together.
 
 8. Idle power
 =============
@@ -644,25 +650,26 @@ views of the same corner, in a timing session of its own around a
 board-level wrapper, under the port budgets of that corner, and compares
 each port's worst setup and hold slack with the hand-off netlist's under
 the written constraints, and the netlist's at the output ports with the
-sign-off run's. The results on the layouts of commit 283c346, as built and
-read back at commit c8dea31, are given below (ps).
+sign-off run's. The results on the layouts of Release 1.1, as built and
+read back from a clean checkout of commit 06206fb, are given below (ps).
 
 ========  =======  ======================  ======================  ===================
 Level     Corner   View above netlist,     View below netlist,     Netlist against
                    at most                 at most                 sign-off, at most
 ========  =======  ======================  ======================  ===================
-fxr_lane  SS       0.4                     25.8                    7.4
-fxr_lane  TT       0.3                     18.4                    4.8
-fxr_lane  FF       0.4                     14.4                    3.2
-fxr_top   SS       1.4                     36.3                    6.1
-fxr_top   TT       1.2                     26.6                    3.5
-fxr_top   FF       1.0                     21.5                    3.2
+fxr_lane  SS       0.3                     25.7                    3.5
+fxr_lane  TT       0.3                     18.5                    2.5
+fxr_lane  FF       0.3                     14.6                    2.1
+fxr_top   SS       1.4                     37.6                    5.0
+fxr_top   TT       1.4                     26.9                    2.6
+fxr_top   FF       1.1                     21.2                    2.7
 ========  =======  ======================  ======================  ===================
 
 The lane inputs agree within 0.2 ps. A view reads low on ports timed
 against a tree's mean arrival, because it carries no credit for the clock
 path that the launching register shares with the reference pin, and the
-derated early and late insertions differ by up to about 36 ps at SS. The
+derated early and late insertions differ by up to about 38 ps at SS
+(36 ps on the layouts of Release 1.0), near the check's 40 ps. The
 check fails where a view reads more than 5 ps above the netlist, more
 than 40 ps below it, or where the netlist and sign-off differ by more than
 10 ps, and it was seen to fail with the slow netlist set against the fast

@@ -26,6 +26,8 @@ Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC   
 ``fxr_shift_hold.rst``    sign-off     112.0   0.0     10.1     0         0           3,389
 ``fxr_closure.rst``       sign-off     88.2    0.0     18.8     0         0           2,247
 ``fxr_closure.rst``       sign-off     112.0   0.0     10.1     0         0           3,389
+``fxr_release_1_1.rst``   sign-off     86.9    0.0     19.0     0         0           2,248
+``fxr_release_1_1.rst``   sign-off     110.5   0.0     4.8      0         0           3,300
 ========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
@@ -42,7 +44,13 @@ structure that was tried and not kept. ``fxr_lane_capture_skew.rst`` is the
 generated per-lane capture skew report, and ``fxr_handoff.rst`` the
 hand-off views of both levels with their read-back against the netlists
 and sign-off. ``fxr_release.rst`` records the runs of Release 1.0 from a
-clean checkout.
+clean checkout. ``fxr_power_breakdown.rst`` breaks Release 1.0's power
+down by level, clock domain and part, the reason for the clock gates of
+Release 1.1, and ``fxr_power_release_1_1.rst`` does the same for 1.1.
+``fxr_release_1_1.rst`` records the runs of Release 1.1 from a clean
+checkout (partition first, both SIGNOFF PASS), with the clock figures that
+moved. The capture skew report and the routed pictures are of the 1.1
+layouts.
 
 2. Pictures
 ===========
