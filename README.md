@@ -22,58 +22,139 @@ levels and the design review). Runs and their records are in
 ## Targets and results
 
 The table below gives each target of the specification against the last
-measurement. Sign-off figures come from the release runs of Release 1.0
-(commit 34f9d16, section "Release 1.0"): the whole sign-off runs of
-`fxr_lane` and `fxr_top` with the release bars, both SIGNOFF PASS, whose
-`record` check found every figure as `runs/signoff.csv` holds it. The own checks come from `make signoff` on
-the same layouts (record `runs/fxr_release.rst`). SRAM figures rest on the
-kit's typical-only view and are estimates.
+measurement. Sign-off figures come from the release runs of Release 1.1
+(section "Release 1.1"): the whole sign-off runs of `fxr_lane` and
+`fxr_top` with the release bars, both SIGNOFF PASS, whose `record` check
+found every figure as `runs/signoff.csv` holds it. The own checks come from
+`make signoff` on the same layouts (record `runs/fxr_release_1_1.rst`). The
+last column gives Release 1.0's figure where it differs. SRAM figures rest
+on the kit's typical-only view and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Slice words per 1,000 core cycles at 400G | at least 820 | 828 | top bench `test=workload` |
-| Lane pin to slice output | at most 28 cycles | 18 cycles | top bench `test=workload` |
-| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +88.2 ps; top +112.0 ps | sign-off, `slack` |
-| Hold, every mode, SS/TT/FF | slack at least 0 | partition +18.8 ps; top +10.1 ps | sign-off, `slack` |
-| Flat timing across both levels, SS and FF | slack at least 0 | setup +41.6 ps (shift, a reset bound), +114.8 ps functional; hold +10.1 ps | own check `flat_timing` |
-| Lane capture spread, end to end | at most 120 ps | 80.1 ps (partition 30.9 ps nominal, at most 45 ps) | own check `lane_capture_skew` |
-| Lane clock insertion / skew | 350 ps / 80 ps | 180.1 ps / 18.2 ps | own check `lane_capture_skew` |
-| Core clock insertion across both levels | at most 595 ps | 251.9 ps (top pin to partition pin 94.5 ps, partition 160.5 ps) | own check `core_clock` |
-| Core clock skew across both levels | at most 100 ps | 40.8 ps | own check `core_clock` |
-| Partition core clock skew | at most 30 ps | 21.2 ps | own check `core_clock` |
-| Top core sinks among themselves | at most 20 ps | 33.1 ps (open) | own check `core_clock` |
-| Idle power / full load | at most 15% | 14.0% SS, 12.1% TT | own check `idle_power` |
-| SLVT share | at most 35% | 1.08% partition, 1.64% top | own check `slvt_share` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.32% partition; 1.75% top | sign-off, `ir` |
-| Starting utilization | 59% partition, 53% top | 59.00%, 52.99% (final 65.00%, 55.66%) | own check `utilization` |
-| Scan shift through every chain | 20 chains at the top | 20 chains shift through | own check `scan_shift` |
-| Four-state reset, lanes idle | no unknown control output | 6 runs pass | own check `reset` |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off, `coverage` |
-| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 96.7%, 100%; top 96.7%, 90% | sign-off, `mutants` |
-| Partition cells (planned 10,623) | at most 48,000 | 10,623 synthesized, 13,022 placed | sign-off, `size`; final layout |
-| Top logic cells (planned 13,915) | at most 34,000 | 13,915 synthesized (13,909 without buffers and ties) | sign-off, `size` |
-| Partition die area | at most 3,799 um2 | 3,798.7 um2 | sign-off, `goals` |
-| Top die area | at most 42,762 um2 | 42,761.5 um2 | sign-off, `goals` |
-| Partition outline | 4:1 | 119.2 um x 31.9 um | sign-off, `placement` |
-| Top outline | 1.7:1 | 268.4 um x 159.3 um | sign-off, `placement` |
-| Plain channels between partitions | at most 10 um | 8.1 um | floorplan check |
+| Target | Limit | Measured, 1.1 | 1.0 | Source |
+|---|---|---|---|---|
+| Slice words per 1,000 core cycles at 400G | at least 820 | 828 | | top bench `test=workload` |
+| Lane pin to slice output | at most 28 cycles | 18 cycles | | top bench `test=workload` |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +86.9 ps; top +110.5 ps | +88.2; +112.0 | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +19.0 ps; top +4.8 ps | +18.8; +10.1 | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +94.9 ps (shift, a reset bound), +113.5 ps functional; hold +4.8 ps | +41.6, +114.8; +10.1 | own check `flat_timing` |
+| Lane capture spread, end to end | at most 120 ps | 79.6 ps (partition 30.6 ps nominal, at most 45 ps) | 80.1 (30.9) | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 179.6 ps / 19.5 ps | 180.1 / 18.2 | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 265.8 ps (top pin to partition pin 99.7 ps, partition 162.5 ps) | 251.9 (94.5, 160.5) | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 43.6 ps | 40.8 | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 22.9 ps | 21.2 | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps (1.1: no worse than 33.1 ps) | 41.3 ps (open, missed) | 33.1 | own check `core_clock` |
+| Idle standard-cell power, SS (1.1) | at most 3.40 mW | 2.719 mW | 3.980 | own check `idle_power` |
+| Full-load standard-cell power, SS (1.1) | at most 28.409 mW | 27.813 mW | 28.409 | own check `idle_power` |
+| Idle power / full load | at most 15% (1.1: 12.5%) | 9.8% SS, 7.9% TT | 14.0%, 12.1% | own check `idle_power` |
+| SLVT share | at most 35% | 1.40% partition, 4.50% top (2.36% of both levels) | 1.08%, 1.64% | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.31% partition; 1.24% top | 0.32%; 1.75% | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.07%, 53.01% (final 65.03%, 55.44%) | 59.00%, 52.99% | own check `utilization` |
+| Scan shift through every chain | 20 chains at the top | 20 chains shift through | | own check `scan_shift` |
+| Four-state reset, lanes idle | no unknown control output | 6 runs pass | | own check `reset` |
+| Line and branch coverage | at least 90% | partition 100% and 100%; top 99.7% and 96.5% | same | sign-off, `coverage` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | 96.7%, 100%; same | sign-off, `mutants` |
+| Partition cells (planned 10,623) | at most 48,000 | 10,661 synthesized, 13,089 placed | 10,623, 13,022 | sign-off, `size`; final layout |
+| Top logic cells (planned 13,915) | at most 34,000 | 13,968 synthesized (13,962 without buffers and ties) | 13,915 | sign-off, `size` |
+| Partition die area | at most 3,799 um2 | 3,798.7 um2 | | sign-off, `goals` |
+| Top die area | at most 42,762 um2 | 42,761.5 um2 | | sign-off, `goals` |
+| Partition outline | 4:1 | 119.2 um x 31.9 um | | sign-off, `placement` |
+| Top outline | 1.7:1 | 268.4 um x 159.3 um | | sign-off, `placement` |
+| Plain channels between partitions | at most 10 um | 8.1 um | | floorplan check |
+
+The coverage row of Release 1.0 gave 100% at both levels; its own release
+run measured the top at 99.7% of lines and 96.5% of branches, as 1.1 does.
 
 ## RTL freeze
 
-The RTL is frozen at commit 472c74b, the last change to `rtl/` and `sim/`.
-Every layout and run above comes from it. The die-area target rests on the
-cell area of the synthesized netlists, with every flop counted as its scan
-flop, at the starting utilization of each level:
+The RTL was frozen at commit 472c74b for Release 1.0. Release 1.1 changes
+it once, at commit 89025e5 (the clock gates of section "Release 1.1"), the
+last change to `rtl/` and `sim/`; every layout and run of 1.1 comes from
+that RTL. The die-area target rests on the cell area of the synthesized
+netlists of the 1.0 freeze, with every flop counted as its scan flop, at
+the starting utilization of each level. The floorplans hold those outlines,
+so the cells that 1.1 adds raise the starting utilization instead:
 
-| Level | Cell area | Starting utilization | Core | Die |
+| Level | Cell area, 1.0 / 1.1 | Starting utilization, 1.0 / 1.1 | Core | Die |
 |---|---|---|---|---|
-| `fxr_lane` | 2,051.3 um2 | 59% | 117.072 um x 29.700 um | 119.232 um x 31.860 um |
-| `fxr_top` | 2,483.1 um2 of top cells and 19,689.3 um2 of SRAMs and partitions | 53% | 266.274 um x 157.140 um | 268.434 um x 159.300 um |
+| `fxr_lane` | 2,051.3 / 2,053.8 um2 | 59.00% / 59.07% | 117.072 um x 29.700 um | 119.232 um x 31.860 um |
+| `fxr_top` | 2,483.1 / 2,490.6 um2 of top cells and 19,689.3 um2 of SRAMs and partitions | 52.99% / 53.01% | 266.274 um x 157.140 um | 268.434 um x 159.300 um |
 
 The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
-the flow with 2,247 um2 of cells, of which the 1,288 delay cells of the
+the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
+
+## Release 1.1
+
+Release 1.1 is commit 06206fb. It recovers idle and full-load power with
+two clock gates that the power breakdown of Release 1.0 called for
+(`runs/fxr_power_breakdown.rst`): each SRAM port's clock runs only with
+that port's enable, and the partition's 128-bit packed-word output
+register sits behind a gate that opens only after a cycle that could move
+its word. Function and cycle counts at the ports are unchanged: the benches
+pass unchanged (the testbench is locked for this release), and `make
+formal-pack` proves the gated register equal, in every cycle from the
+second reset edge, to one loading on every edge, and its gate shut in idle.
+The change was reviewed by one reviewer given only the specification and
+the change (design review, section 4). The floorplans hold the outlines of
+1.0, so the die areas are unchanged.
+
+It was built and judged from a clean checkout of that commit into an empty
+build folder, at eight threads, with the steps below in order (record
+`runs/fxr_release_1_1.rst`). The figures of `runs/signoff.csv` come from
+`signoff run --record` on both levels of a `make signoff` build of commit
+93b054d (the same design and flow) at eight threads, before the release
+commit.
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` | exit 0: `fxr_lane` and `fxr_top` SIGNOFF PASS; every own check passes except `core_clock`, which is open and listed | 60 min |
+| `make handoff handoff-readback` | exit 0: 26 files, reference check passed, all six view read-backs passed | 4 min |
+| `signoff run signoff/fxr_lane.toml --release` | SIGNOFF PASS (28 passed, 6 not applicable) | 8 min |
+| `signoff run signoff/fxr_top.toml --release` | SIGNOFF PASS (30 passed, 4 not applicable) | 25 min |
+
+Power at 1.0 and 1.1, standard cells unless stated, from the project's
+`idle_power` check (sign-off's power check under the top bench's
+`workload` and `idle` runs; 1.0: `make signoff` of Release 1.0's clean
+checkout, commit 34f9d16; 1.1: `make signoff` of the clean checkout of
+commit 06206fb) and the power breakdowns of each:
+
+| Figure | 1.0 | 1.1 | Target of 1.1 |
+|---|---|---|---|
+| Idle, SS | 3.980 mW | 2.719 mW | at most 3.40 mW |
+| Idle, TT | 4.245 mW | 2.687 mW | |
+| Full load, SS | 28.409 mW | 27.813 mW | at most 28.409 mW |
+| Full load, TT | 34.979 mW | 34.224 mW | |
+| Idle / full load, SS | 14.0% | 9.8% | at most 12.5% |
+| Idle / full load, TT | 12.1% | 7.9% | at most 12.5% |
+| Top, idle / full load, SS | 1.621 / 8.517 mW | 1.068 / 7.903 mW | |
+| One partition, idle / full load, SS | 0.590 / 4.973 mW | 0.413 / 4.977 mW | |
+| Ungated core and lane clock trees, idle, SS (both levels) | 2.15 mW | 1.29 mW | |
+| Free registers, idle, SS (both levels) | 1.31 mW | 0.83 mW | |
+| Leakage, idle, SS (both levels) | 0.476 mW | 0.521 mW | |
+| SRAMs (estimate), idle / full load, SS | 88.1 / 88.5 mW | 2.1 / 48.9 mW | |
+
+What 1.1 does not meet, or meets with a worse figure than 1.0 (every limit
+of the specification is still met, but for the top sink skew that was
+already open):
+
+- Top core sinks among themselves: 41.3 ps against 1.1's bound of 33.1 ps
+  (and the specification's 20 ps). Missed; see Status.
+- Core clock insertion 265.8 ps (251.9), skew across both levels 43.6 ps
+  (40.8), partition core skew 22.9 ps (21.2), `lclk` skew at the capture
+  flops 19.5 ps (18.2): the gated trees are deeper by the new gate stage.
+  The slice registers' `core_clk` arrival moves from 229.6 to 245.4 ps mean
+  at SS (integration notes, section 3.3), which the framer's tree follows.
+- Hold at the top 4.8 ps (10.1 ps), at FF on a scan path; flat hold the
+  same 4.8 ps.
+- Setup at the partition 86.9 ps (88.2) and the top 110.5 ps (112.0).
+- SLVT share at the top 4.50% (1.64%): timing repair on the new tree
+  places more SLVT cells; leakage rises by 0.045 mW at SS.
+- Partition mutants 27 of 30 (29 of 30): two mutants of the new gate
+  change only when it opens; the packer proof refuses both (plan section
+  11.1).
+- Partition full load 4.977 mW (4.973): its gated part now holds the
+  packed-word registers and their subtree; the block's full load falls.
 
 ## Release 1.0
 
@@ -100,43 +181,49 @@ capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
-Both levels are signed off: the whole sign-off runs of `fxr_lane` and
-`fxr_top` end in SIGNOFF PASS, and so do the release runs above. The
-layouts of Release 1.0 are the same as those of commits 388faef and
-283c346 (same final DEF and netlist at both levels).
+Both levels are signed off at Release 1.1: the whole sign-off runs of
+`fxr_lane` and `fxr_top` end in SIGNOFF PASS, and so do the release runs
+above. The layouts of Release 1.1 are those of commit 93b054d (the later
+commits change no design or flow input). Release 1.0 stays commit 34f9d16.
 
 The item below stays open, in `signoff/pending` with its figure. It is one
 of the project's own checks, which sign-off does not make:
 
-- Skew among the top's own core sinks (33.1 ps against 20 ps). The tree
-  builder reaches the partitions' arrival by depth, so some 120 to 180 ps
-  of tree lies below its first split, where early arrivals run about 15%
-  below late ones. SLVT clock buffers and a trunk at the sinks' centre
-  gave 35 to 39 ps in trials. A designed trunk with a two-level H-tree to
-  the root clock gates gave 42.2 ps at the tree stage and 44.1 ps after
-  global routing, worse than the stock tree's 31.3 and 34.7 ps on the same
-  placement, and was not kept (record `runs/fxr_top_core_tree.rst`). The
-  skew needs under about 100 ps of unshared depth below the split.
+- Skew among the top's own core sinks: 41.3 ps against 20 ps, and against
+  Release 1.1's bound of no worse than 1.0's 33.1 ps, which it misses. The
+  tree builder reaches the partitions' arrival by depth, so some 160 to
+  180 ps of tree lies below its first split, where early arrivals run about
+  15% below late ones. With 1.1's 32 SRAM port gates in the tree, the
+  latest and earliest registers share only its second level: the pair's
+  skew is 26.7 ps at the tree stage and 41.9 ps after global routing, where
+  another register becomes the earliest. Leaving the routed tree without
+  its post-route balancing gave 42.6 ps. For 1.0, SLVT clock buffers and a
+  trunk at the sinks' centre gave 35 to 39 ps, and a designed trunk with a
+  two-level H-tree 42.2 ps at the tree stage (record
+  `runs/fxr_top_core_tree.rst`). The skew needs under about 100 ps of
+  unshared depth below the split.
 
-Four mutants survive the benches, one of the partition's and three of the
+Six mutants survive the benches, three of the partition's and three of the
 top's, each listed with its reason in the plan's verification section
-(section 11.1). The partition's FIFO read valid changes only data that is
-not valid. The saturation compare of a 16-bit error counter needs some
-0.59 s of simulated time. A live bit of the alignment-error counter needs
-512 alignment errors, and by analysis no input sequence makes one. The
-reassembly write-address load is redundant behind its clock gate. A run with
-`scan_mode` held high through two lane resets now catches the scan-mode
-reset bypass (top 29 of 30).
+(section 11.1). Two are new in 1.1 and change only when the packer's output
+gate opens; the packer proof refuses both, and the testbench, locked for
+this release, could not take a test for them. The partition's FIFO read
+valid changes only data that is not valid. The saturation compare of a
+16-bit error counter needs some 0.59 s of simulated time. A live bit of the
+alignment-error counter needs 512 alignment errors, and by analysis no
+input sequence makes one. The reassembly write-address load is redundant
+behind its clock gate.
 
-Weaknesses that do not fail a check are listed here. The idle-power ratio
-at SS (14.0%) leaves little margin under 15%; the SLVT partition trees
-raised it from 12.8%. The SRAMs have a typical view only, so their timing
-and power are estimates. The timing views carry no credit for the clock
-path shared with a port budget's reference pin, so ports timed against a
-tree's mean arrival read up to 36 ps low in them (SS, top). The clock-slew
-check finds no clock-path transition limit in the constraints and has
-nothing to judge. The shift-mode constraints are handed off without a
-timing view.
+Weaknesses that do not fail a check are listed here. The SRAMs have a
+typical view only, so their timing and power are estimates, and so is the
+SRAM power saving of 1.1. The top's worst hold, 4.8 ps at FF on a scan
+path, is the smallest margin of the release. The timing views carry no
+credit for the clock path shared with a port budget's reference pin, so
+ports timed against a tree's mean arrival read up to 37.6 ps low in them
+(SS, top), near the read-back's 40 ps limit. The
+clock-slew check finds no clock-path transition limit in the constraints
+and has nothing to judge. The shift-mode constraints are handed off without
+a timing view.
 
 ## Building and checking
 
@@ -153,7 +240,8 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 | `make handoff-readback` | each level's Liberty view timed under its port budgets, against the hand-off netlist and the last sign-off run |
 | `make lane-skew-report` | the per-lane capture skew report from the signed-off layouts |
 | `make slice-clock` | the `core_clk` arrival at the slice output registers at SS, TT and FF |
-| `make formal` | the FIFO pointer code proof at every depth from 6 to 12 |
+| `make formal` | the FIFO pointer code proof at every depth from 6 to 12, and the packer output gate proof with its three refused copies |
+| `make power-breakdown` | power of both levels by clock domain and part, from the idle power check's runs |
 | `make help` | every target |
 
 CI runs `bash .ci/run`, which calls `make ci`.
