@@ -34,6 +34,15 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 45 [get_clocks lclk]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk lclk}]
 
+# Clock-path transition limit at every pin of both trees (buffers, gates,
+# register and SRAM clock pins), in both modes: the trees are the same, so
+# the shift mode keeps the functional value. 65 ps keeps sign-off's 60 ps at
+# register clock pins at the typical corner, and stays inside the flops',
+# clock gates' and SRAMs' characterized range with the duty cycle that
+# 1.0 GHz needs (plan, section 9.1). The tree stage aims at it.
+set clock_slew_limit 65
+set_max_transition -clock_path $clock_slew_limit [get_clocks {core_clk lclk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -41,6 +41,17 @@ set_clock_uncertainty -setup 100 [get_clocks hclk]
 set_clock_uncertainty -setup 45  [get_clocks lclk*]
 set_clock_uncertainty -hold  8   [all_clocks]
 
+# Clock-path transition limit at every pin of the trees (buffers, gates,
+# muxes, register and SRAM clock pins), in every mode at the functional
+# values, since the trees are the same. 65 ps keeps sign-off's 60 ps at
+# register clock pins at the typical corner and stays inside the cells'
+# characterized range with the duty cycle that each clock needs (plan,
+# section 9.1); the bus clock's longer period would allow more, but its
+# registers share that bound. The tree stage aims at it.
+set clock_slew_limit 65
+set_max_transition -clock_path $clock_slew_limit [get_clocks {core_clk lclk*}]
+set_max_transition -clock_path $clock_slew_limit [get_clocks hclk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
