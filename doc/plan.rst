@@ -487,6 +487,11 @@ for the top. Synthesis settings alone move a count by up to half, so the
 size limits of sign-off (48,000 and 34,000 cells) stand at twice the
 estimate and bound the size check rather than restate the plan.
 
+The spare cells of section 8.1 are placed after synthesis and count apart
+from these figures: 300 in each partition and 450 at the top, 1,650 in the
+whole design. They are not in the synthesized netlists that the size check
+and the starting utilization read.
+
 8. Floorplan
 ============
 
@@ -520,6 +525,85 @@ being the M6 straps. The top grid is a mesh on M8 and M9, joined to the
 partitions' M6 pins through M7 and to the SRAMs' M4 supply pins by M5
 stripes, and fed at its M9 straps. The 3% static IR drop is shared as 1.0%
 in the partition and 2.0% at the top, with 3 mW for each SRAM.
+
+8.1 Spare cells
+---------------
+
+Both levels carry spare cells, so that a later functional change can be
+made in the metal layers alone. Their mix follows from the changes that
+this design can be expected to take, listed below with the cells that each
+needs.
+
+=========================  ================================================
+Change                     Cells
+=========================  ================================================
+Register-map bit           flop with its reset, 2:1 mux for the write
+                           hold, two-input gate for the address decode
+Added counter term         XOR for the sum bit, AND for the carry, AND-OR
+                           to merge the new enable
+Changed enable             two-input gate and inverter in the load or
+                           gate enable, clock gate for a newly gated group
+Retimed control bit        flop with its reset, buffer for the longer wire
+=========================  ================================================
+
+One cluster holds each kind once, with a second inverter since most
+changes need a polarity, and a tie cell of its own. The kit has no 2:1
+mux, so the mux is an AO22 with its select inverter, wired as a mux. The
+design's flops are scan flops without a reset pin and take their reset
+synchronously, through a gate ahead of D, so the spare flop comes with an
+AND gate on its D pin as its reset term. A cluster is 15 cells and
+1.69 um2, as the following table gives.
+
+===============  ======================  =====  ==========
+Kind             Cell                    Count  Area um2
+===============  ======================  =====  ==========
+Two-input gates  NAND2x1, NOR2x1,        5      0.510
+                 AND2x2, OR2x2, XOR2x2
+Inverters        INVx1                   2      0.087
+Buffer           BUFx2                   1      0.073
+AND-OR           AO21x1                  1      0.087
+2:1 mux          AO22x1 and INVx1        2      0.175
+Flop and reset   SDFHx1 and AND2x2       2      0.452
+Clock gate       ICGx1                   1      0.262
+Tie              TIELOx1                 1      0.044
+Cluster                                  15     1.691
+===============  ======================  =====  ==========
+
+Clusters stand on a grid over the core, one a grid cell. A grid point on a
+macro, a partition or a placement blockage moves to the nearest free point
+within half a pitch, or is dropped where another cluster already covers
+that area, so the port strip west of the partitions gets a column of its
+own. The pitch sets the count at about 1.5% of each level's placed
+standard-cell area, and the distance from any point of the standard-cell
+area to a cell of each kind, measured along x plus y, is held by the
+floorplan check.
+
+===========  ==============  ========  ===========  ========  ============
+Level        Grid pitch um   Clusters  Spare cells  Area um2  Reach limit
+===========  ==============  ========  ===========  ========  ============
+fxr_lane     11.71 x 14.85   20        300          33.8      18 um
+fxr_top      29.59 x 31.43   30        450          50.7      40 um
+===========  ==============  ========  ===========  ========  ============
+
+The spare flop's clock pin and the clock gate's clock pin connect to the
+clock port of the nearest design register, so the tree builder gives them
+a leaf among the logic that they would join. In a partition the clusters
+in the lane-clock strip take ``lclk`` and the rest ``core_clk``; at the top
+all but one take ``core_clk``, and the one whose nearest register is in
+the bus slave takes ``hclk``. A
+change then needs no clock wire of its own, and the new flop is balanced
+with its neighbours. A tied clock pin would cost nothing in idle power but
+leave the clock gate's enable check without a clock, and a new flop would
+take an unbalanced branch from the nearest leaf. The spare flop's reset
+gate is tied low with the other inputs, which holds its D at 0; a change
+connects one input to the domain's reset net at the nearest reset buffer.
+The clock pins cost @IDLE_COST@ of idle power, given in section 10.
+
+Every input is tied low through the cluster's tie cell. The cells and their
+nets are marked so that repair and resizing leave them alone, the flops
+only once their clock tree is built, since the tree builder cannot connect
+a held cell. No spare output reaches a design cell, the flops stay out of
+the scan chains and are not counted in the cell counts of section 7.3.
 
 9. Clocks and budgets
 =====================
@@ -560,6 +644,47 @@ give the derivation in full. Slice outputs have 450 ps of output delay and
 AHB-Lite ports 1,250 ps of input and output delay, both against the mean
 clock arrival. Every crossing is bounded by one period of the faster clock
 with ``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+9.1 Clock transition
+--------------------
+
+Every pin of every tree, from the clock port through buffers, clock gates
+and muxes to the register and SRAM clock pins, is held to one clock-path
+transition limit (10% to 90%). Three bounds set it, and the table below
+gives each.
+
+==========================================  ===========================
+Bound                                       Transition at the pin
+==========================================  ===========================
+Characterized range of the flops and gates  5 to 320 ps (table points
+                                            at 40, 80 and 160 ps)
+Characterized range of the SRAM clock pins  9 to 227 ps
+Duty cycle at 1.0 GHz                       at most 80 ps
+Sign-off at register clock pins, TT         60 ps, that is 66 ps at SS
+==========================================  ===========================
+
+Both ranges take in any usable edge, but the tables step from 80 to
+160 ps, so a pin kept at or below 80 ps stays where the tables are dense.
+At 1.0 GHz each phase lasts 500 ps. The scan flop's minimum pulse width
+at SS is 58 ps with a 40 ps clock edge and 81 ps with an 80 ps edge, and
+rises with the edge beyond that, while the rise and fall delays of a tree
+part further as its edges slow. Edges of at most 80 ps keep the shorter
+phase several times the pulse width with 10% of duty-cycle distortion
+over the tree. The bus clock's 2.5 ns period would allow far more.
+Sign-off holds the register clock pins to 60 ps at the typical corner. At
+the same pin the slow corner's transition is 1.11 times the typical one
+on the core tree, 1.19 times on the lane trees and 1.47 times on the bus
+tree (Release 1.1 layouts), so the smallest ratio turns 60 ps at TT into
+66 ps at SS.
+
+The limit is therefore 65 ps on every clock (``core_clk``, ``lclk<i>``
+and the partition's ``lclk``, ``hclk``) in both modes and at every corner,
+with SS binding. The shift mode keeps it because the trees are the same.
+The bus clock takes the same value, since its registers share sign-off's
+bound. The tree stage reads the limit from the constraints and aims its
+leaves below it, and the ``clock_slew`` check judges every tree pin at SS,
+TT and FF in both modes, in the partition alone, in the top with the
+partition's timing view and flat across both levels.
 
 10. Power and test
 ==================

@@ -89,6 +89,26 @@ check-core_clock: check-liberty
 check-clock_slew: check-liberty
 	$(call check_sta,clock_slew)
 
+# The same layouts timed against copies of the constraints whose clock
+# limit lies below the trees' worst pin must fail with pins over it.
+CLOCK_SLEW_TIGHT ?= 30
+CLOCK_SLEW_OPEN  := $(CHECK_BUILD)/clock_slew_open
+
+.PHONY: check-clock_slew-open
+check-clock_slew-open: check-liberty
+	@mkdir -p $(CLOCK_SLEW_OPEN)
+	@for sdc in $(TOP_SDC) $(LANE_SDC); do \
+	  sed 's/^set clock_slew_limit .*/set clock_slew_limit $(CLOCK_SLEW_TIGHT)/' $$sdc > $(CLOCK_SLEW_OPEN)/$$(basename $$sdc); \
+	  grep -q '^set clock_slew_limit $(CLOCK_SLEW_TIGHT)$$' $(CLOCK_SLEW_OPEN)/$$(basename $$sdc) || \
+	    { echo "clock_slew open: no limit to tighten in $$sdc"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory check-clock_slew CHECK_BUILD=$(CLOCK_SLEW_OPEN) \
+	  TOP_SDC=$(CLOCK_SLEW_OPEN)/$(notdir $(TOP_SDC)) LANE_SDC=$(CLOCK_SLEW_OPEN)/$(notdir $(LANE_SDC)) \
+	  && { echo "clock_slew open: a limit of $(CLOCK_SLEW_TIGHT) ps was not refused"; exit 1; } || true
+	@grep -qE '^CHECK clock_slew FAIL worst_ps=[0-9.]+ pins_over=[1-9]' $(CLOCK_SLEW_OPEN)/clock_slew.log \
+	  && echo "clock_slew open: a limit of $(CLOCK_SLEW_TIGHT) ps refused as it must be" \
+	  || { echo "clock_slew open: the check did not fail on pins over $(CLOCK_SLEW_TIGHT) ps"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Lane capture skew report
 # ----------------------------------------------------------------------------
