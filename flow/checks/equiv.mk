@@ -19,9 +19,13 @@ $(TOP_EQ)/in/ref.v: $(TOP_EQ_RTL) tools/equivalence.mk
 	@mkdir -p $(@D)
 	$(call reference_boxed,fxr_top,$@,$(TOP_EQ_RTL),$(SRAM_LIB),fxr_lane,scan_out)
 
-$(TOP_EQ)/in/net.v: $(TOP_EQ_NETLIST) scripts/drop_ports.py
+# The netlist is compared by content and is no prerequisite, so that naming
+# a flow output such as 10_final.v never rebuilds the layout it comes from.
+$(TOP_EQ)/in/net.v: FORCE scripts/drop_ports.py
 	@mkdir -p $(@D)
-	python3 scripts/drop_ports.py $< fxr_top scan_out > $@
+	@test -s $(TOP_EQ_NETLIST) || { echo "no netlist $(TOP_EQ_NETLIST)"; exit 1; }
+	@python3 scripts/drop_ports.py $(TOP_EQ_NETLIST) fxr_top scan_out > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(TOP_EQ)/job.yaml: tools/eq_fxr_top.yaml flow/common/kit.mk
 	@mkdir -p $(@D)
