@@ -9,6 +9,15 @@ from collections import defaultdict
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
+# What a mode holds, for views of modes other than the functional one
+MODE_NOTES = {
+    "shift": [
+        "Shift mode: scan_en and scan_mode are held at 1, so every register",
+        "shifts and the resets pass straight by their synchronizers, with every",
+        "clock at 10 ns. The arcs hold for that setting only.",
+    ],
+}
+
 CLOCK_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 CHECK_TYPES = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold",
                "hold_falling": "hold", "recovery_rising": "recovery", "removal_rising": "removal"}
@@ -124,7 +133,7 @@ def wrap(prefix, words, width=76):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cell", required=True)
-    parser.add_argument("--mode", required=True)
+    parser.add_argument("--mode", required=True, choices=["func", *sorted(MODE_NOTES)])
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--typical-only", action="append", default=[],
                         help="macro whose own view is typical only")
@@ -153,8 +162,10 @@ def main():
         "Written from the final routed layout and its extracted parasitics, with",
         "propagated clocks and without the input driving cell.",
         "",
-        "Ports by the arcs that they carry:",
     ]
+    if options.mode in MODE_NOTES:
+        lines += MODE_NOTES[options.mode] + [""]
+    lines.append("Ports by the arcs that they carry:")
     order = {"input": 0, "output": 1, "inout": 2}
     for (direction, description), names in sorted(groups.items(), key=lambda item: (order.get(item[0][0], 3), item[0][1])):
         lines.append("")

@@ -1,19 +1,36 @@
 # ============================================================================
-# views.tcl : abstract and timing view of one corner
+# views.tcl : abstract and timing view of one mode and corner
 # ============================================================================
 
 # One corner a session, since a session with several gives every view the
 # slow corner's clock-to-output. The constraints leave out the input
 # driver, which would count into every arc (FXR_VIEW).
 set ::FXR_VIEW 1
+set flow_late_sdc 1
 source $env(FLOW_COMMON)/setup.tcl
+
+# Constraints of the mode
+# Both levels' constraints take the mode from either variable, each
+# preferring another one, so both are set.
+set mode func
+if {[info exists env(FLOW_MODE)]} {
+  set mode $env(FLOW_MODE)
+}
+set ::FXR_MODE $mode
+set ::env(FXR_MODE) $mode
+read_sdc $env(FLOW_SDC)
 
 read_spef $env(FLOW_SPEF)
 
+# Functional views keep the plain name that the top and sign-off read
 set design $env(FLOW_DESIGN)
 set corner $env(FLOW_CORNER)
-write_timing_model -library_name ${design}_$corner $env(FLOW_VIEWS)/${design}_$corner.lib
+set view ${design}_$corner
+if {$mode ne "func"} {
+  set view ${design}_${mode}_$corner
+}
+write_timing_model -library_name $view $env(FLOW_VIEWS)/$view.lib
 
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $env(FLOW_VIEWS)/$design.lef
 }

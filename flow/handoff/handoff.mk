@@ -5,7 +5,7 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CHECK   := $(BUILD)/checks/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODE    := func
+HANDOFF_MODES   := func shift
 HANDOFF_KIT_slow    := SS
 HANDOFF_KIT_typical := TT
 HANDOFF_KIT_fast    := FF
@@ -14,30 +14,62 @@ HANDOFF_KIT_fast    := FF
 # copies as the checks time with
 handoff_libs = $(call check_libs,$(HANDOFF_KIT_$(1)))
 
+# $(call handoff_name,DESIGN,MODE,CORNER): name of a timing view, with the
+# mode left out of the functional one, which the top and sign-off read
+handoff_name = $(1)_$(if $(filter-out func,$(2)),$(2)_)$(3)
+
+# $(call handoff_views,DESIGN): timing views and port budgets of all modes
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_name,$(1),$(mode),$(corner)).lib $(1)_$(mode)_$(corner)_ports.sdc))
+
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 LANE_HANDOFF_SET := fxr_lane.gds fxr_lane.lef fxr_lane.v fxr_lane.spef fxr_lane_func.sdc \
-  fxr_lane_shift.sdc scan_chains.txt $(foreach corner,$(HANDOFF_CORNERS),fxr_lane_$(corner).lib \
-  fxr_lane_$(HANDOFF_MODE)_$(corner)_ports.sdc)
+  fxr_lane_shift.sdc scan_chains.txt $(call handoff_views,fxr_lane)
 
 $(LANE_HANDOFF)/fxr_lane_%.lib: $(LANE_BUILD)/fxr_lane_%.lib scripts/liberty_header.py
 	@mkdir -p $(dir $@)
-	python3 scripts/liberty_header.py --cell fxr_lane --mode $(HANDOFF_MODE) --corner $* \
-	  --budgets fxr_lane_$(HANDOFF_MODE)_$*_ports.sdc $< $@
+	python3 scripts/liberty_header.py --cell fxr_lane --mode func --corner $* \
+	  --budgets fxr_lane_func_$*_ports.sdc $< $@
+
+# Shift-mode views, one corner a session like the functional ones
+$(LANE_BUILD)/fxr_lane_shift_%.lib: $(LANE_FINAL).odb $(FLOW_LIB)/views.tcl $(LANE_SDC)
+	$(call layout,$(FLOW_LIB)/views.tcl,$(LANE_LOGS)/views_shift_$*.log,$(LANE_ENV) \
+	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(LANE_FINAL).spef \
+	  FLOW_MODE=shift FLOW_CORNER=$* FLOW_VIEWS=$(LANE_BUILD) FLOW_CLOCKS_BUILT=1)
+
+$(LANE_HANDOFF)/fxr_lane_shift_%.lib: $(LANE_BUILD)/fxr_lane_shift_%.lib scripts/liberty_header.py
+	@mkdir -p $(dir $@)
+	python3 scripts/liberty_header.py --cell fxr_lane --mode shift --corner $* \
+	  --budgets fxr_lane_shift_$*_ports.sdc $< $@
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 TOP_HANDOFF     := $(HANDOFF)/fxr_top
 TOP_HANDOFF_SET := fxr_top.gds fxr_top.lef fxr_top.v fxr_top.spef fxr_top_func.sdc \
-  fxr_top_shift.sdc scan_chains.txt $(foreach corner,$(HANDOFF_CORNERS),fxr_top_$(corner).lib \
-  fxr_top_$(HANDOFF_MODE)_$(corner)_ports.sdc)
+  fxr_top_shift.sdc scan_chains.txt $(call handoff_views,fxr_top)
 
 $(TOP_HANDOFF)/fxr_top_%.lib: $(TOP_BUILD)/fxr_top_%.lib scripts/liberty_header.py
 	@mkdir -p $(dir $@)
-	python3 scripts/liberty_header.py --cell fxr_top --mode $(HANDOFF_MODE) --corner $* \
-	  --budgets fxr_top_$(HANDOFF_MODE)_$*_ports.sdc --typical-only $(SRAM_NAME) $< $@
+	python3 scripts/liberty_header.py --cell fxr_top --mode func --corner $* \
+	  --budgets fxr_top_func_$*_ports.sdc --typical-only $(SRAM_NAME) $< $@
+
+# Shift-mode views of the top rest on the partition's shift-mode view
+top_shift_view_libs = $(filter-out $(LANE_BUILD)/fxr_lane_$(1).lib,$(TOP_VIEW_LIBS_$(1))) \
+  $(LANE_BUILD)/fxr_lane_shift_$(1).lib
+
+$(TOP_BUILD)/fxr_top_shift_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef $(LANE_BUILD)/fxr_lane_shift_%.lib \
+  $(FLOW_LIB)/views.tcl $(TOP_SDC)
+	$(call layout,$(FLOW_LIB)/views.tcl,$(TOP_LOGS)/views_shift_$*.log,$(TOP_ENV) \
+	  FLOW_LIBS='$(call top_shift_view_libs,$*)' FLOW_IN=$< FLOW_SPEF=$(TOP_FINAL).spef \
+	  FLOW_MODE=shift FLOW_CORNER=$* FLOW_VIEWS=$(TOP_BUILD) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_HANDOFF)/fxr_top_shift_%.lib: $(TOP_BUILD)/fxr_top_shift_%.lib scripts/liberty_header.py
+	@mkdir -p $(dir $@)
+	python3 scripts/liberty_header.py --cell fxr_top --mode shift --corner $* \
+	  --budgets fxr_top_shift_$*_ports.sdc --typical-only $(SRAM_NAME) $< $@
 
 .PHONY: top-handoff
 top-handoff: $(addprefix $(TOP_BUILD)/,fxr_top.gds fxr_top.lef fxr_top_func.sdc fxr_top_shift.sdc) \
@@ -48,31 +80,47 @@ top-handoff: $(addprefix $(TOP_BUILD)/,fxr_top.gds fxr_top.lef fxr_top_func.sdc 
 	cp $(TOP_FINAL).spef $(TOP_HANDOFF)/fxr_top.spef
 	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_HANDOFF)/
 
+# Shift-mode views of both levels, named here so that make keeps them
+.PHONY: shift-views shift-handoff
+shift-views: $(foreach corner,$(HANDOFF_CORNERS),$(LANE_BUILD)/fxr_lane_shift_$(corner).lib \
+  $(TOP_BUILD)/fxr_top_shift_$(corner).lib)
+
+shift-handoff: shift-views $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF)/fxr_lane_shift_$(corner).lib \
+  $(TOP_HANDOFF)/fxr_top_shift_$(corner).lib)
+
 # ----------------------------------------------------------------------------
 # Port budgets for the timing views
 # ----------------------------------------------------------------------------
-# One session a corner on the hand-off netlist, its parasitics and written
-# constraints: port slacks for the read-back, and the budgets moved from
-# the trees' reference pins to the clock ports, for the Liberty views.
-# $(call handoff_flat,DESIGN,CORNER,PARTITION_VIEW)
+# One session a mode and corner on the hand-off netlist, its parasitics and
+# written constraints: port slacks for the read-back, and the budgets moved
+# from the trees' reference pins to the clock ports, for the Liberty views.
+# $(call handoff_flat,DESIGN,MODE,CORNER,PARTITION_VIEW)
 define handoff_flat
 @mkdir -p $(HANDOFF_CHECK)
-@READBACK_DIR=$(HANDOFF)/$(1) READBACK_DESIGN=$(1) READBACK_MODE=$(HANDOFF_MODE) READBACK_CORNER=$(2) \
-  READBACK_LIBS='$(call handoff_libs,$(2)) $(3)' READBACK_FLAT=$(HANDOFF_CHECK)/$(1)_$(2)_netlist.tsv \
-  READBACK_BOUNDARY=$(HANDOFF)/$(1)/$(1)_$(HANDOFF_MODE)_$(2)_ports.sdc \
-  $(CHECK_STA) -no_splash -exit $(CHECK_SCRIPTS)/handoff_flat.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_netlist.log 2>&1 \
-  || { grep -v '^Warning' $(HANDOFF_CHECK)/$(1)_$(2)_netlist.log | tail -20; exit 1; }
-@grep '^READBACK' $(HANDOFF_CHECK)/$(1)_$(2)_netlist.log
+@READBACK_DIR=$(HANDOFF)/$(1) READBACK_DESIGN=$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) \
+  READBACK_LIBS='$(call handoff_libs,$(3)) $(4)' \
+  READBACK_FLAT=$(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.tsv \
+  READBACK_BOUNDARY=$(HANDOFF)/$(1)/$(1)_$(2)_$(3)_ports.sdc \
+  $(CHECK_STA) -no_splash -exit $(CHECK_SCRIPTS)/handoff_flat.tcl \
+  > $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.log 2>&1 \
+  || { grep -v '^Warning' $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.log | tail -20; exit 1; }
+@grep '^READBACK' $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.log
 endef
 
 .PHONY: handoff-ports
-handoff-ports: check-liberty lane-handoff top-handoff
-	$(call handoff_flat,fxr_lane,slow,)
-	$(call handoff_flat,fxr_lane,typical,)
-	$(call handoff_flat,fxr_lane,fast,)
-	$(call handoff_flat,fxr_top,slow,$(LANE_HANDOFF)/fxr_lane_slow.lib)
-	$(call handoff_flat,fxr_top,typical,$(LANE_HANDOFF)/fxr_lane_typical.lib)
-	$(call handoff_flat,fxr_top,fast,$(LANE_HANDOFF)/fxr_lane_fast.lib)
+handoff-ports: check-liberty lane-handoff top-handoff shift-handoff
+	$(call handoff_flat,fxr_lane,func,slow,)
+	$(call handoff_flat,fxr_lane,func,typical,)
+	$(call handoff_flat,fxr_lane,func,fast,)
+	$(call handoff_flat,fxr_top,func,slow,$(LANE_HANDOFF)/fxr_lane_slow.lib)
+	$(call handoff_flat,fxr_top,func,typical,$(LANE_HANDOFF)/fxr_lane_typical.lib)
+	$(call handoff_flat,fxr_top,func,fast,$(LANE_HANDOFF)/fxr_lane_fast.lib)
+	$(call handoff_flat,fxr_lane,shift,slow,)
+	$(call handoff_flat,fxr_lane,shift,typical,)
+	$(call handoff_flat,fxr_lane,shift,fast,)
+	$(call handoff_flat,fxr_top,shift,slow,$(LANE_HANDOFF)/fxr_lane_shift_slow.lib)
+	$(call handoff_flat,fxr_top,shift,typical,$(LANE_HANDOFF)/fxr_lane_shift_typical.lib)
+	$(call handoff_flat,fxr_top,shift,fast,$(LANE_HANDOFF)/fxr_lane_shift_fast.lib)
 
 # ----------------------------------------------------------------------------
 # Whole set
@@ -88,37 +136,47 @@ handoff-refs:
 # Read-back
 # ----------------------------------------------------------------------------
 # Each level's Liberty view in a session of its own, under its port budgets,
-# against the hand-off netlist and sign-off's slacks at the same corner. A
-# view may read below the netlist by its derated clock insertion, as it
-# carries no common-path credit, and never above it.
+# against the hand-off netlist and sign-off's slacks in the same mode and
+# corner. A view may read below the netlist by its derated clock insertion,
+# as it carries no common-path credit, and never above it.
 HANDOFF_OPTIMISM  := 5
 HANDOFF_PESSIMISM := 40
 HANDOFF_SIGNOFF   := 10
 
-# $(call handoff_view,DESIGN,CORNER)
+# $(call handoff_view,DESIGN,MODE,CORNER)
 define handoff_view
 @python3 $(CHECK_SCRIPTS)/handoff_compare.py wrapper --design $(1) $(HANDOFF)/$(1)/$(1).v $(HANDOFF_CHECK)/$(1)_board.v
-@READBACK_DIR=$(HANDOFF)/$(1) READBACK_DESIGN=$(1) READBACK_CORNER=$(2) \
-  READBACK_LIBS='$(call handoff_libs,$(2))' READBACK_WRAPPER=$(HANDOFF_CHECK)/$(1)_board.v \
-  READBACK_BOUNDARY=$(HANDOFF)/$(1)/$(1)_$(HANDOFF_MODE)_$(2)_ports.sdc \
-  READBACK_ABSTRACT=$(HANDOFF_CHECK)/$(1)_$(2)_view.tsv \
-  $(CHECK_STA) -no_splash -exit $(CHECK_SCRIPTS)/handoff_abstract.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_view.log 2>&1 \
-  || { grep -v '^Warning' $(HANDOFF_CHECK)/$(1)_$(2)_view.log | tail -20; exit 1; }
-@python3 $(CHECK_SCRIPTS)/handoff_compare.py compare --label "$(1) $(2)" \
+@READBACK_DIR=$(HANDOFF)/$(1) READBACK_DESIGN=$(1) READBACK_CORNER=$(3) \
+  READBACK_VIEW=$(HANDOFF)/$(1)/$(call handoff_name,$(1),$(2),$(3)).lib \
+  READBACK_LIBS='$(call handoff_libs,$(3))' READBACK_WRAPPER=$(HANDOFF_CHECK)/$(1)_board.v \
+  READBACK_BOUNDARY=$(HANDOFF)/$(1)/$(1)_$(2)_$(3)_ports.sdc \
+  READBACK_ABSTRACT=$(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_view.tsv \
+  $(CHECK_STA) -no_splash -exit $(CHECK_SCRIPTS)/handoff_abstract.tcl \
+  > $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_view.log 2>&1 \
+  || { grep -v '^Warning' $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_view.log | tail -20; exit 1; }
+@python3 $(CHECK_SCRIPTS)/handoff_compare.py compare --label "$(1) $(2) $(3)" \
   --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) --signoff-tolerance $(HANDOFF_SIGNOFF) \
-  --flat $(HANDOFF_CHECK)/$(1)_$(2)_netlist.tsv --abstract $(HANDOFF_CHECK)/$(1)_$(2)_view.tsv \
-  --boundary $(HANDOFF)/$(1)/$(1)_$(HANDOFF_MODE)_$(2)_ports.sdc \
-  --signoff $(BUILD)/signoff/$(1)/timing/$(HANDOFF_MODE)/$(HANDOFF_KIT_$(2))/sta.tsv \
-  --report $(HANDOFF_CHECK)/$(1)_$(2).txt > $(HANDOFF_CHECK)/$(1)_$(2)_compare.log; \
-  status=$$?; tail -1 $(HANDOFF_CHECK)/$(1)_$(2)_compare.log; exit $$status
+  --flat $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.tsv \
+  --abstract $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_view.tsv \
+  --boundary $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_ports.sdc \
+  --signoff $(BUILD)/signoff/$(1)/timing/$(2)/$(HANDOFF_KIT_$(3))/sta.tsv \
+  --report $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3)).txt \
+  > $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_compare.log; \
+  status=$$?; tail -1 $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_compare.log; exit $$status
 endef
 
 .PHONY: handoff-readback
 handoff-readback:
 	@rm -f $(HANDOFF_CHECK)/*_view.tsv $(HANDOFF_CHECK)/*_compare.log
-	$(call handoff_view,fxr_lane,slow)
-	$(call handoff_view,fxr_lane,typical)
-	$(call handoff_view,fxr_lane,fast)
-	$(call handoff_view,fxr_top,slow)
-	$(call handoff_view,fxr_top,typical)
-	$(call handoff_view,fxr_top,fast)
+	$(call handoff_view,fxr_lane,func,slow)
+	$(call handoff_view,fxr_lane,func,typical)
+	$(call handoff_view,fxr_lane,func,fast)
+	$(call handoff_view,fxr_top,func,slow)
+	$(call handoff_view,fxr_top,func,typical)
+	$(call handoff_view,fxr_top,func,fast)
+	$(call handoff_view,fxr_lane,shift,slow)
+	$(call handoff_view,fxr_lane,shift,typical)
+	$(call handoff_view,fxr_lane,shift,fast)
+	$(call handoff_view,fxr_top,shift,slow)
+	$(call handoff_view,fxr_top,shift,typical)
+	$(call handoff_view,fxr_top,shift,fast)

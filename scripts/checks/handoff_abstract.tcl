@@ -6,7 +6,7 @@ set dir    $env(READBACK_DIR)
 set design $env(READBACK_DESIGN)
 
 foreach lib $env(READBACK_LIBS) { read_liberty $lib }
-read_liberty $dir/${design}_$env(READBACK_CORNER).lib
+read_liberty $env(READBACK_VIEW)
 read_verilog $env(READBACK_WRAPPER)
 link_design ${design}_board
 read_sdc $env(READBACK_BOUNDARY)
@@ -17,4 +17,4 @@ foreach port [get_ports *] {
   puts $out "$name\t[get_property $port direction]\t[get_property $port slack_max]\t[get_property $port slack_min]"
 }
 close $out
-puts "READBACK abstract $design $env(READBACK_CORNER): [llength [get_ports *]] ports"
+puts "READBACK abstract [file tail $env(READBACK_VIEW)]: [llength [get_ports *]] ports"

@@ -76,13 +76,18 @@ def read_signoff(path):
 
 
 def read_budgets(path):
-    """Ports that carry an input or output delay in the boundary constraints."""
+    """Ports that carry an input or output delay, or a bound of their own, in the boundary constraints."""
     ports = set()
     for line in open(path):
         if re.match(r"set_(input|output)_delay ", line):
             match = re.search(r"\[get_ports \{([^}]+)\}\]\s*$", line)
             if not match:
                 fail(f"{path}: unparsed budget: {line.strip()}")
+            ports.update(match.group(1).split())
+        elif re.match(r"set_max_delay .*-from \[get_ports ", line):
+            match = re.search(r"-from \[get_ports \{([^}]+)\}\]", line)
+            if not match:
+                fail(f"{path}: unparsed bound: {line.strip()}")
             ports.update(match.group(1).split())
     if not ports:
         fail(f"{path}: no port budgets")
