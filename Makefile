@@ -79,6 +79,9 @@ help:
 	@echo "  make handoff-readback    each Liberty view against the hand-off netlist and sign-off's slacks"
 	@echo "  make lane-skew-report    per-lane capture skew report, runs/fxr_lane_capture_skew.rst"
 	@echo "  make slice-clock         core clock arrival at the slice output registers, SS, TT, FF"
+	@echo "  make check-clock_slew-open  clock slew check against a limit below the worst pin; passes when it fails"
+	@echo "  make top-eq              equivalence of the final top with the RTL, partitions and SRAMs at their pins"
+	@echo "  make equiv-points        compare points that sign-off's RTL check leaves to random runs"
 	@echo "  make ci                  the test command"
 
 # ----------------------------------------------------------------------------
