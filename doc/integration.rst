@@ -584,46 +584,66 @@ checks (sections 3.2 to 3.4).
 ``make handoff`` builds the views of both levels from the final, routed
 layouts and gathers them into ``build/handoff/fxr_lane/`` and
 ``build/handoff/fxr_top/``. The files of each level are listed below,
-with ``<level>`` standing for ``fxr_lane`` or ``fxr_top``.
+with ``<level>`` standing for ``fxr_lane`` or ``fxr_top`` and ``<corner>``
+for ``slow``, ``typical`` or ``fast``.
 
-=====================================  ==========================================
-File                                   Contents
-=====================================  ==========================================
-``<level>.gds``                        layout with the kit's cells merged, and at
-                                       the top the partitions' layouts and an
-                                       empty SRAM cell
-``<level>.lef``                        abstract: outline, pins, obstructions,
-                                       supply pins (M6 for the partition, M9 for
-                                       the top)
-``<level>_slow.lib``,                  functional-mode timing views at SS
-``<level>_typical.lib``,               (0.63 V, 100 C), TT and FF, each headed
-``<level>_fast.lib``                   by its mode, corner and the ports by the
-                                       arcs that they carry
-``<level>_func_<corner>_ports.sdc``    the functional port budgets against the
-                                       clock ports, for the timing view of that
-                                       corner
-``<level>.v``                          final netlist
-``<level>.spef``                       its extracted parasitics
-``<level>_func.sdc``,                  each mode's constraints as the final
-``<level>_shift.sdc``                  layout reads them
-``scan_chains.txt``                    one line a chain: scan input, scan output,
-                                       length, clock, inversions
-=====================================  ==========================================
+==========================================  ==========================================
+File                                        Contents
+==========================================  ==========================================
+``<level>.gds``                             layout with the kit's cells merged, and at
+                                            the top the partitions' layouts and an
+                                            empty SRAM cell
+``<level>.lef``                             abstract: outline, pins, obstructions,
+                                            supply pins (M6 for the partition, M9 for
+                                            the top)
+``<level>_slow.lib``,                       functional-mode timing views at SS
+``<level>_typical.lib``,                    (0.63 V, 100 C), TT and FF, each headed
+``<level>_fast.lib``                        by its mode, corner and the ports by the
+                                            arcs that they carry
+``<level>_shift_slow.lib``,                 shift-mode timing views at SS, TT and FF,
+``<level>_shift_typical.lib``,              headed alike and with what the mode holds
+``<level>_shift_fast.lib``
+``<level>_func_<corner>_ports.sdc``         the functional port budgets against the
+                                            clock ports, for the functional timing
+                                            view of that corner
+``<level>_shift_<corner>_ports.sdc``        the shift-mode port budgets against the
+                                            clock ports, for the shift-mode timing
+                                            view of that corner
+``<level>.v``                               final netlist
+``<level>.spef``                            its extracted parasitics
+``<level>_func.sdc``,                       each mode's constraints as the final
+``<level>_shift.sdc``                       layout reads them
+``scan_chains.txt``                         one line a chain: scan input, scan output,
+                                            length, clock, inversions
+==========================================  ==========================================
 
 The kit has one set of extraction rules, so the one parasitics file of
 each level serves the slow and the fast corner alike. The top's netlist
 instantiates ``fxr_lane`` four times, so flat timing of the top reads the
 partition's netlist and parasitics as well.
 
-Each timing view is written in a session of its own, from the
-constraints without the input driver (``FXR_VIEW`` set), because the
-driver would count into every arc. The top's views rest on the
-partition's view of the same corner. The views carry arcs only for the
-functional mode. ``scan_en`` and ``scan_mode`` are held at 0 and carry
-no arc, nor do the top's unused inputs (``htrans[0]`` and
-``hwdata[31:20]``). The lane inputs' hold arcs in the partition's views
-include the delay units. Arcs into and out of the SRAMs rest on their
-typical-only view with a 10% derate, and are estimates (section 9).
+Each timing view is written in a session of its own, one mode and one
+corner at a time, from the constraints without the input driver
+(``FXR_VIEW`` set), because the driver would count into every arc. The
+top's views rest on the partition's view of the same mode and corner. A
+functional view holds ``scan_en`` and ``scan_mode`` at 0, and a shift-mode
+view holds both at 1, with every clock at 10 ns. Neither carries an arc
+for those two ports, so neither times the change of ``scan_en`` between
+shift and capture. The two modes' views agree within 0.5 ps at every port
+but the resets and ``hresetn``, which in the shift mode reach the registers
+past their synchronizers. The partition's ``core_rst_n`` setup at SS is -55.6 ps in
+the functional view and 399.2 ps in the shift-mode view. The top's unused
+inputs (``htrans[0]`` and ``hwdata[31:20]``) carry no arc in either mode.
+The lane inputs' hold arcs in the partition's views include the delay
+units. Arcs into and out of the SRAMs rest on their typical-only view with
+a 10% derate, and are estimates (section 9).
+
+The views leave out what a Liberty arc cannot hold. They carry no credit
+for the clock path that a launching register shares with a budget's
+reference pin (section 10.3). When it writes a view, the timer leaves out
+path exceptions given with ``-to`` or ``-through``, so the bounds and hold
+exceptions on the resets and on ``hresetn`` stand in the port-budget files
+instead (section 10.2).
 
 ``make handoff`` ends with a check that every file of the set is present
 and not empty, that no file sources or includes another, and that none
@@ -634,43 +654,65 @@ names an absolute path.
 
 The written constraints time most ports against the mean clock arrival at
 the registers, which they name by a reference pin inside the level. A
-Liberty view has no such pin, so ``make handoff`` moves each budget to the
-clock port in a timing session of the corner on the hand-off netlist and
-parasitics. An input's delay grows by the reference pin's clock arrival,
-late for the maximum and early for the minimum, and an output's shrinks by
-it, early for the maximum and late for the minimum. The derates stay as
-written, and apply to the view's arcs as they do to the cells of the
-netlist.
+Liberty view has no such pin, so ``make handoff`` moves each budget of
+each mode to the clock port in a timing session of the corner on the
+hand-off netlist and parasitics. An input's delay grows by the reference
+pin's clock arrival, late for the maximum and early for the minimum, and
+an output's shrinks by it, early for the maximum and late for the minimum.
+The derates stay as written, and apply to the view's arcs as they do to
+the cells of the netlist.
+
+The resets, and ``hresetn`` into the core clock, are bounded with
+``set_max_delay -ignore_clock_latency``. A view's setup arc already holds
+the capture register's clock insertion, which such a bound leaves out, so
+the bound as written reads the view optimistic by that insertion. Each
+port's bound is therefore moved to the clock port as well: it shrinks by
+the early clock arrival at the register, or partition pin, that ends the
+port's worst path under it. At the top, at SS in the shift mode,
+``hresetn``'s bound into the core clock falls from 4,000 to 3,781.1 ps,
+``core_rst_n``'s from 1,000 to 915.5 ps and each ``lrst<i>_n``'s from 1,000
+to about 959 ps.
 
 10.3 Read-back
 --------------
 
-``make handoff-readback`` reads each level's Liberty view, with the kit's
-views of the same corner, in a timing session of its own around a
-board-level wrapper, under the port budgets of that corner, and compares
-each port's worst setup and hold slack with the hand-off netlist's under
-the written constraints, and the netlist's at the output ports with the
-sign-off run's. The results on the layouts of Release 1.1, as built and
-read back from a clean checkout of commit 06206fb, are given below (ps).
+``make handoff-readback`` reads each level's Liberty view of each mode,
+with the kit's views of the same corner, in a timing session of its own
+around a board-level wrapper, under the port budgets of that mode and
+corner. It compares each budgeted or bounded port's worst setup and hold
+slack with the hand-off netlist's under the written constraints, and the
+netlist's at the output ports with the sign-off run's timing of the same
+mode and corner. The results on the layouts of Release 1.1, built and read
+back at commit 638cfb5, are given below (ps).
 
-========  =======  ======================  ======================  ===================
-Level     Corner   View above netlist,     View below netlist,     Netlist against
-                   at most                 at most                 sign-off, at most
-========  =======  ======================  ======================  ===================
-fxr_lane  SS       0.3                     25.7                    3.5
-fxr_lane  TT       0.3                     18.5                    2.5
-fxr_lane  FF       0.3                     14.6                    2.1
-fxr_top   SS       1.4                     37.6                    5.0
-fxr_top   TT       1.4                     26.9                    2.6
-fxr_top   FF       1.1                     21.2                    2.7
-========  =======  ======================  ======================  ===================
+========  =====  =======  ======================  ======================  ===================
+Level     Mode   Corner   View above netlist,     View below netlist,     Netlist against
+                          at most                 at most                 sign-off, at most
+========  =====  =======  ======================  ======================  ===================
+fxr_lane  func   SS       0.3                     25.7                    3.5
+fxr_lane  func   TT       0.3                     18.5                    2.5
+fxr_lane  func   FF       0.3                     14.6                    2.1
+fxr_top   func   SS       1.4                     37.6                    5.0
+fxr_top   func   TT       1.4                     26.9                    2.6
+fxr_top   func   FF       1.1                     21.2                    2.7
+fxr_lane  shift  SS       0.3                     25.7                    3.5
+fxr_lane  shift  TT       0.3                     18.5                    2.5
+fxr_lane  shift  FF       0.3                     14.6                    2.1
+fxr_top   shift  SS       1.4                     37.6                    5.0
+fxr_top   shift  TT       1.4                     26.9                    2.6
+fxr_top   shift  FF       1.1                     21.2                    2.7
+========  =====  =======  ======================  ======================  ===================
 
-The lane inputs agree within 0.2 ps. A view reads low on ports timed
-against a tree's mean arrival, because it carries no credit for the clock
-path that the launching register shares with the reference pin, and the
-derated early and late insertions differ by up to about 38 ps at SS
-(36 ps on the layouts of Release 1.0), near the check's 40 ps. The
-check fails where a view reads more than 5 ps above the netlist, more
+The two modes read alike because their views differ only at the resets,
+and a mode's budgets shift the netlist's and the view's slacks by the same
+amount. The lane inputs agree within 0.5 ps, and the
+reset ports within 11.6 ps, always below the netlist. A view reads low on
+ports timed against a tree's mean arrival, because it carries no credit
+for the clock path that the launching register shares with the reference
+pin, and the derated early and late insertions differ by up to about
+38 ps at SS (36 ps on the layouts of Release 1.0), near the check's 40 ps.
+The check fails where a view reads more than 5 ps above the netlist, more
 than 40 ps below it, or where the netlist and sign-off differ by more than
-10 ps, and it was seen to fail with the slow netlist set against the fast
-view.
+10 ps. It was seen to fail with the slow netlist set against the fast view
+in each mode, with a functional view read under the shift-mode budgets,
+and with the reset bounds left as written.

@@ -93,11 +93,126 @@ view.
 
     FAIL handoff readback fxr_top slow netlist against the fast view: view at most 478.1 ps above the netlist (limit 5) and 304.4 ps below it (limit 40), ...
 
-4. Not checked
+4. Shift-mode views
+===================
+
+``make handoff handoff-readback`` was run at commit 638cfb5, from a clean
+export of that commit, into ``/var/cache/dombay-fxr/views``, a copy of the
+Release 1.1 build (``/var/cache/dombay-fxr/release11_build``, layouts of
+commit 93b054d). Since that release the constraints set a clock-path
+transition limit, which changes the input stamp of every stage from
+synthesis on, so make was given ``-o`` on the final databases of both
+levels (``fxr_lane/10_eco.odb``, ``fxr_top/10_final.odb``) to keep the
+layouts. The partition's and the top's GDS and the top's extracted
+parasitics, whose scripts have not changed since the release, were touched
+so that make took them as current. Views and written constraints were built
+again, and the run took 6.5 minutes at four threads.
+
+Each level now has a Liberty view of the shift mode at SS, TT and FF with
+its port budgets, six files more a level. The reference check passed.
+
+::
+
+    PASS handoff refs: 38 files in 2 folders, none reads another file or names an absolute path
+
+The functional views and LEF abstracts came out byte for byte the same as
+those of Release 1.1, and as the flow wrote them before this change. The
+written constraints differ from the release's only by the new transition
+limits.
+
+5. Reset bounds
+===============
+
+The first read-back of the shift views failed at the top's slow corner,
+with the view 218.1 ps above the netlist at ``hresetn``. In the shift mode
+``hresetn`` reaches the core registers directly, and its path is bounded by
+``set_max_delay -ignore_clock_latency``. The netlist counts the path
+against the bound without the capture clock's insertion, while the view's
+setup arc has that insertion already taken off. The other resets carry the
+same kind of bound but had no port budget, so they were not compared. At
+the top they read 40 to 82 ps optimistic in both modes.
+
+The port-budget step now moves these bounds to the clock ports as it does
+the budgets. Each port's bound shrinks by the early clock arrival at the
+register, or partition pin, that ends its worst path under the bound, and
+the read-back compares the bounded ports too. The table below gives the
+top's slacks at SS in the shift mode, from the same build (ps).
+
+==============  =======  ===================  ==================
+Port            Netlist  View, bound written  View, bound moved
+==============  =======  ===================  ==================
+``hresetn``     404.8    622.9                404.0
+``core_rst_n``  212.0    294.2                209.7
+``lrst0_n``     346.2    386.0                345.0
+==============  =======  ===================  ==================
+
+In the functional mode at SS the top's ``core_rst_n`` read 753.1 ps in the
+view against 670.9 ps in the netlist with its bound as written, and 668.6 ps
+with the bound moved. The functional port-budget files change in these
+lines only.
+
+6. Read-back
+============
+
+All twelve comparisons passed, as the table below shows (ps).
+
+========  =====  =======  ======================  ======================  ===================
+Level     Mode   Corner   View above netlist,     View below netlist,     Netlist against
+                          at most                 at most                 sign-off, at most
+========  =====  =======  ======================  ======================  ===================
+fxr_lane  func   SS       0.3                     25.7                    3.5
+fxr_lane  func   TT       0.3                     18.5                    2.5
+fxr_lane  func   FF       0.3                     14.6                    2.1
+fxr_top   func   SS       1.4                     37.6                    5.0
+fxr_top   func   TT       1.4                     26.9                    2.6
+fxr_top   func   FF       1.1                     21.2                    2.7
+fxr_lane  shift  SS       0.3                     25.7                    3.5
+fxr_lane  shift  TT       0.3                     18.5                    2.5
+fxr_lane  shift  FF       0.3                     14.6                    2.1
+fxr_top   shift  SS       1.4                     37.6                    5.0
+fxr_top   shift  TT       1.4                     26.9                    2.6
+fxr_top   shift  FF       1.1                     21.2                    2.7
+========  =====  =======  ======================  ======================  ===================
+
+The functional figures equal those of Release 1.1. The shift-mode figures
+equal them too, since the two modes' views agree within 0.5 ps at every
+port but the resets. Part of the top's slow-corner report follows.
+
+::
+
+    ports           check   count   netlist      view    view-netlist  |netlist-signoff|
+    core_rst_n      max         1     212.0     209.7    -2.3 to -2.3                  -
+    hresetn         max         1     404.8     404.0    -0.7 to -0.7                  -
+    lrstN_n         max         4     346.1     344.9    -1.3 to -1.2                  -
+    scan_out        max        20    6238.0    6236.9   -37.6 to -0.6                4.6
+    sliceN_data     max       512    6747.0    6709.5  -37.6 to -37.1                5.0
+    sliceN_data     min       512     120.5      83.4  -37.1 to -36.9                3.7
+    PASS handoff readback fxr_top shift slow: view at most 1.4 ps above the netlist (limit 5) and 37.6 ps below it (limit 40), netlist within 5.0 ps of sign-off at the output ports (limit 10), 0 ports timed on one side only
+
+The compare was seen to fail on three bad inputs: the slow netlist set
+against the fast shift view, the partition's functional view read under
+its shift-mode budgets, and the top's shift view under the bounds as
+written. The reference check failed on a copy of the set without one of the
+new budget files.
+
+::
+
+    FAIL handoff readback fxr_top shift slow netlist against the fast shift view: view at most 435.9 ps above the netlist (limit 5) and 302.0 ps below it (limit 40), ...
+    FAIL handoff readback fxr_lane functional slow view under the shift budgets: view at most 604.6 ps above the netlist (limit 5) and 25.7 ps below it (limit 40), ...
+    FAIL handoff readback fxr_top shift slow view under the bounds as written: view at most 218.1 ps above the netlist (limit 5) and 37.6 ps below it (limit 40), ...
+      .../fxr_top/fxr_top_shift_typical_ports.sdc: missing
+    FAIL handoff refs: 1 problems
+
+7. Not checked
 ==============
 
-The shift-mode constraints are handed off as written, with no Liberty view
-and no read-back. The LEF abstracts and GDS were checked for presence and
-form only. The ports without a budget (the clocks, the asynchronous resets
-bounded with ``-ignore_clock_latency``, ``scan_en`` and ``scan_mode``) are
-not compared.
+Neither mode's view times ``scan_en`` itself, so the change between shift
+and capture has no view, and no capture-mode view is handed off. The LEF
+abstracts and GDS were checked for presence and form only. The clocks,
+``scan_en`` and ``scan_mode`` have no budget and are not compared.
+
+Sign-off times the top in both modes with the partition's functional
+view, so its shift-mode timing of the resets into the partitions uses the
+functional reset arcs. The top's shift views, and their read-back, use the
+partition's shift view. The read-back compares with sign-off only at the
+output ports, so it does not meet this difference.
