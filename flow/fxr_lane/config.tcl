@@ -82,6 +82,32 @@ set route_clock_bottom M4
 set place_density     0.65
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One cluster a grid cell, placed after global placement
+set spare_pitch       {11.7 14.85}
+set spare_tie         TIELOx1_ASAP7_75t_R
+# The spare flops and clock gates join the tree of the nearest design
+# register, which costs each partition about 22 uW of idle power at SS
+set spare_clock       tree
+set spare_cells {
+  nand            NAND2x1_ASAP7_75t_R
+  nor             NOR2x1_ASAP7_75t_R
+  and             AND2x2_ASAP7_75t_R
+  or              OR2x2_ASAP7_75t_R
+  xor             XOR2x2_ASAP7_75t_R
+  inverter        INVx1_ASAP7_75t_R
+  second_inverter INVx1_ASAP7_75t_R
+  buffer          BUFx2_ASAP7_75t_R
+  and_or          AO21x1_ASAP7_75t_R
+  mux             AO22x1_ASAP7_75t_R
+  mux_select      INVx1_ASAP7_75t_R
+  flop            SDFHx1_ASAP7_75t_R
+  flop_reset      AND2x2_ASAP7_75t_R
+  clock_gate      ICGx1_ASAP7_75t_R
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 set cts_wire_layer    M5

@@ -84,6 +84,14 @@ $trunk setPlacementStatus FIRM
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers {*}$env(FLOW_CTS_OPTIONS)
 
+# Spare flops are held from here on, once the tree builder is done with
+# the clock nets, since it cannot connect a held flop
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)

@@ -87,7 +87,7 @@ lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
 LANE_STAGE_FILES_2_scan    := $(LANE_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl $(FLOW_LIB)/reset_bypass.tcl
 LANE_STAGE_FILES_3_gplace  := $(LANE_FLOW)/gplace.tcl
 LANE_STAGE_FILES_4_stitch  := $(LANE_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
-LANE_STAGE_FILES_5_place   := $(LANE_FLOW)/dplace.tcl
+LANE_STAGE_FILES_5_place   := $(LANE_FLOW)/dplace.tcl $(FLOW_LIB)/spares.tcl
 
 $(LANE_BUILD)/2_scan.odb: $(LANE_BUILD)/1_floorplan.odb $(LANE_BUILD)/2_scan.sha
 	$(call lane_stage,2_scan,$<,$(LANE_FLOW)/scan.tcl)
@@ -254,7 +254,7 @@ lane-eq: $(LANE_EQ)/passed
 # Floorplan and scan targets of the placed partition
 # ----------------------------------------------------------------------------
 LANE_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS)' CHECK_CONFIG=$(LANE_FLOW)/config.tcl \
-  CHECK_PROCS=$(FLOW_LIB)/procs.tcl
+  CHECK_PROCS=$(FLOW_LIB)/procs.tcl CHECK_SPARES=scripts/check_spares.tcl
 
 .PHONY: lane-check
 lane-check: $(LANE_BUILD)/5_place.def

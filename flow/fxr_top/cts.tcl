@@ -110,6 +110,14 @@ set_cts_config -skip_nets $lane_clock_nets
 estimate_parasitics -placement
 clock_tree_synthesis {*}$env(FLOW_CTS_OPTIONS)
 
+# Spare flops are held from here on, once the tree builder is done with
+# the clock nets, since it cannot connect a held flop
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)

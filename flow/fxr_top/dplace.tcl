@@ -25,6 +25,10 @@ foreach pin [lsort [dict keys $tie_pins]] {
   repair_tie_fanout -separation 0.3 */$pin
 }
 
+# Spare cells, after the tie repair, which would give each of their tied
+# inputs a tie cell of its own
+source $env(FLOW_COMMON)/spares.tcl
+
 # Design repair, with the layout tool's own options for ports held by
 # case analysis
 estimate_parasitics -placement

@@ -43,7 +43,7 @@ TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl
 TOP_STAGE_FILES_2_scan         = $(TOP_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl
 TOP_STAGE_FILES_3_gplace       = $(TOP_FLOW)/gplace.tcl
 TOP_STAGE_FILES_4_stitch       = $(TOP_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
-TOP_STAGE_FILES_5_place        = $(TOP_FLOW)/dplace.tcl
+TOP_STAGE_FILES_5_place        = $(TOP_FLOW)/dplace.tcl $(FLOW_LIB)/spares.tcl
 TOP_STAGE_SETTINGS_1_floorplan = $(PLATFORM_DIR)
 TOP_STAGE_SETTINGS_5_place     = $(TOP_REPAIR_DESIGN_OPTIONS)
 
@@ -186,7 +186,7 @@ top-timing: $(TOP_REPORTS)/timing_5_place.txt
 # ----------------------------------------------------------------------------
 # The same check on the placed and on the routed top
 TOP_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' CHECK_CONFIG=$(TOP_FLOW)/config.tcl \
-  CHECK_PROCS=$(FLOW_LIB)/procs.tcl
+  CHECK_PROCS=$(FLOW_LIB)/procs.tcl CHECK_SPARES=scripts/check_spares.tcl
 
 # $(call top_check,STAGE)
 define top_check
