@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
-# CHECK_CONFIG (the block's layout settings) and CHECK_PROCS in the
-# environment. Prints one line an item and exits 1 if any item fails or
+# CHECK_CONFIG (the block's layout settings), CHECK_PROCS and CHECK_SPARES
+# in the environment. Prints one line an item and exits 1 if any item fails or
 # cannot be judged.
 
 # ----------------------------------------------------------------------------
@@ -20,6 +20,7 @@ set target_chain_max     1600
 set target_top_layer     M6
 set target_pin_layer     M4
 set target_supply_layer  M6
+set target_spare_reach   18.0
 
 # ----------------------------------------------------------------------------
 # Results
@@ -69,13 +70,14 @@ proc run_checks {} {
   global env failures
   global target_utilization utilization_window target_aspect aspect_window
   global target_chains target_chain_clocks target_chain_max
-  global target_top_layer target_pin_layer target_supply_layer
+  global target_top_layer target_pin_layer target_supply_layer target_spare_reach
 
   foreach lef $env(CHECK_LEFS) {
     read_lef $lef
   }
   read_def $env(CHECK_DEF)
   source $env(CHECK_PROCS)
+  uplevel #0 [list source $env(CHECK_SPARES)]
   uplevel #0 [list source $env(CHECK_CONFIG)]
   foreach name {fp_utilization fp_aspect route_top pin_layer scan_chains scan_max_length
                 pins_west pins_east strip_region capture_ports capture_columns scan_sync_first
@@ -114,7 +116,10 @@ proc run_checks {} {
     if {[$master getType] ne "CORE" && [$master getType] ne "CORE_WELLTAP"} {
       continue
     }
-    set cell_area [expr {$cell_area + [fxr::master_area_um2 $master]}]
+    # Spare cells are counted apart
+    if {![spare_is_cell $inst]} {
+      set cell_area [expr {$cell_area + [fxr::master_area_um2 $master]}]
+    }
     if {![$inst isPlaced]} {
       incr unplaced
       continue
@@ -191,7 +196,7 @@ proc run_checks {} {
   set gates 0
   set wide  {}
   foreach gate [fxr::domain_insts lclk] {
-    if {![fxr::is_clock_gate $gate]} {
+    if {![fxr::is_clock_gate $gate] || [spare_is_cell $gate]} {
       continue
     }
     set xs {}
@@ -309,9 +314,17 @@ proc run_checks {} {
     incr index
   }
 
-  set scan_flops 0
+  set scan_flops  0
+  set spare_flops 0
+  set spare_on_chain {}
   foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    if {[spare_is_cell $inst]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend spare_on_chain [$inst getName]
+      }
+    } else {
       incr scan_flops
     }
   }
@@ -323,6 +336,13 @@ proc run_checks {} {
   }
   verdict chain_cover [expr {$scan_flops == [dict size $on_chain] && $plain == 0}] \
     "[dict size $on_chain] of $scan_flops scan flops on a chain, $plain plain flops"
+  verdict chain_spares [expr {$spare_flops > 0 && ![llength $spare_on_chain]}] \
+    "$spare_flops spare flops, none on a chain; on one: [lrange $spare_on_chain 0 2]"
+
+  # --------------------------------------------------------------------------
+  # Spare cells
+  # --------------------------------------------------------------------------
+  spare_check spares $target_spare_reach
 }
 
 if {[catch run_checks message]} {

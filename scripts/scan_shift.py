@@ -112,6 +112,34 @@ def split_port(name):
 
 
 # ============================================================================
+# Spare flops
+# ============================================================================
+def spare_flops(text):
+    """Spare flops of each module, and those that could join a chain.
+
+    A spare flop stays off the chains when its scan input is on its own
+    cluster's tie and no pin reads its output.
+    """
+    counts, faults = {}, []
+    for module, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+        instances = {name: dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections))
+                     for name, connections in re.findall(r"\b(spare_\d+_\w+)\s*\((.*?)\)\s*;", body, re.S)}
+        flops = [name for name in instances if name.endswith("_flop")]
+        if not flops:
+            continue
+        counts[module] = len(flops)
+        for flop in flops:
+            tie = instances.get(flop[:-len("flop")] + "tie", {}).get("L")
+            pins = instances[flop]
+            if not tie or pins.get("SI") != tie or pins.get("SE") != tie:
+                faults.append(f"{module}.{flop}: scan input or enable not on its tie")
+            output = pins.get("QN", "")
+            if output and len(re.findall(rf"\(\s*{re.escape(output)}\s*\)", body)) > 1:
+                faults.append(f"{module}.{flop}: output {output} is read")
+    return counts, faults
+
+
+# ============================================================================
 # Cell models
 # ============================================================================
 def functional_models(folder, flow_home):
@@ -246,6 +274,14 @@ def main():
                 fail(f"chain line {chain['line']}: {chain[key]} does not match the port's width")
         if chain["clock"] and ports.get(chain["clock"], ("", 0))[0] != "input":
             fail(f"chain line {chain['line']}: clock {chain['clock']} is not an input of {args.top}")
+
+    # Spare flops stay off the chains
+    spare_counts, spare_faults = spare_flops(netlist_text)
+    if spare_faults:
+        fail(f"spare flops that could join a chain: {'; '.join(spare_faults[:4])}")
+    if spare_counts:
+        listed = ", ".join(f"{count} in {module}" for module, count in spare_counts.items())
+        print(f"spare flops: {listed}; none on a chain (scan input and enable on the cluster's tie, output unread)")
 
     # Models, and cells with no model at all
     models, modelled = functional_models(work, flow_home)

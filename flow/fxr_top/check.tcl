@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
-# CHECK_CONFIG (the top's layout settings) and CHECK_PROCS in the
+# CHECK_CONFIG (the top's layout settings), CHECK_PROCS and CHECK_SPARES in the
 # environment. Prints one line an item and exits 1 if any item fails or
 # cannot be judged.
 
@@ -21,6 +21,7 @@ set target_top_layer    M7
 set target_chain_max    1600
 set target_chains       {16 core_clk 17 core_clk 18 core_clk 19 hclk}
 set tolerance           0.06
+set target_spare_reach  40.0
 
 # ----------------------------------------------------------------------------
 # Results
@@ -123,13 +124,14 @@ proc reaches_port {net port} {
 proc run_checks {} {
   global env
   global target_utilization utilization_window target_aspect aspect_window target_channel most_channel
-  global target_pair_channel target_top_layer target_chain_max target_chains tolerance
+  global target_pair_channel target_top_layer target_chain_max target_chains tolerance target_spare_reach
 
   foreach lef $env(CHECK_LEFS) {
     read_lef $lef
   }
   read_def $env(CHECK_DEF)
   source $env(CHECK_PROCS)
+  uplevel #0 [list source $env(CHECK_SPARES)]
   uplevel #0 [list source $env(CHECK_CONFIG)]
   foreach name {fp_utilization fp_aspect lane_channel pair_channel route_top pin_layer_side pin_layer_north scan_chains scan_max_length} {
     upvar #0 $name $name
@@ -168,7 +170,7 @@ proc run_checks {} {
     }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + [fxr::master_area_um2 $master]}]
-    } else {
+    } elseif {![spare_is_cell $inst]} {
       set cell_area [expr {$cell_area + [fxr::master_area_um2 $master]}]
     }
   }
@@ -329,6 +331,7 @@ proc run_checks {} {
   # --------------------------------------------------------------------------
   # Scan chains
   # --------------------------------------------------------------------------
+  set on_chain {}
   foreach {chain clock} $target_chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -336,6 +339,7 @@ proc run_checks {} {
     set seen {}
     while {[set flop [next_flop $net]] ne "" && ![dict exists $seen $flop]} {
       dict set seen $flop 1
+      dict set on_chain [$flop getName] 1
       incr length
       dict set clocks [fxr::clock_root $flop] 1
       set net [[$flop findITerm QN] getNet]
@@ -345,6 +349,23 @@ proc run_checks {} {
     set ok [expr {$closed && $length > 0 && $length <= $target_chain_max && [dict keys $clocks] eq $clock}]
     verdict scan/chain$chain $ok "$length flops on [join [dict keys $clocks] {, }], [expr {$closed ? {ends at} : {does not reach}}] scan_out\[$chain\]"
   }
+  set spare_flops 0
+  set spare_on_chain {}
+  foreach inst [$block getInsts] {
+    if {[spare_is_cell $inst] && [fxr::is_register $inst]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend spare_on_chain [$inst getName]
+      }
+    }
+  }
+  verdict scan/spares [expr {$spare_flops > 0 && ![llength $spare_on_chain]}] \
+    "$spare_flops spare flops, none on a chain; on one: [lrange $spare_on_chain 0 2]"
+
+  # --------------------------------------------------------------------------
+  # Spare cells
+  # --------------------------------------------------------------------------
+  spare_check spares $target_spare_reach
 }
 
 if {[catch run_checks message]} {
