@@ -4,7 +4,8 @@
 
 # Run as: klayout -zz -r scripts/layout_image.py, with IMAGE_LEFS
 # (technology first), IMAGE_DEF and IMAGE_PNG in the environment, and
-# IMAGE_GROUPS as "prefix=colour ..." for the units to colour.
+# IMAGE_GROUPS as "prefix=colour ..." for the units to colour. Spare
+# cells are drawn in IMAGE_SPARE_COLOUR, each cluster in a frame.
 import os
 import re
 
@@ -13,6 +14,8 @@ import pya
 lefs = os.environ["IMAGE_LEFS"].split()
 image_width = int(os.environ.get("IMAGE_WIDTH", "2400"))
 groups = [item.split("=") for item in os.environ.get("IMAGE_GROUPS", "").split()]
+spare_colour = int(os.environ.get("IMAGE_SPARE_COLOUR", "ff00ff"), 16)
+spare_name = re.compile(r"^spare_(\d+)_")
 
 # Cell sizes from the LEFs, places from the DEF's components
 sizes = {}
@@ -39,6 +42,9 @@ outline_layer = drawing.layer(1, 0)
 other_layer = drawing.layer(2, 0)
 tap_layer = drawing.layer(3, 0)
 group_layers = [drawing.layer(10 + index, 0) for index in range(len(groups))]
+spare_layer = drawing.layer(90, 0)
+frame_layer = drawing.layer(91, 0)
+clusters = {}
 
 sheet.shapes(outline_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for match in placement.finditer(components):
@@ -51,7 +57,12 @@ for match in placement.finditer(components):
     if orient in ("E", "W", "FE", "FW"):
         cell_x, cell_y = cell_y, cell_x
     layer = other_layer
-    if master.startswith("TAPCELL"):
+    spare = spare_name.match(name)
+    if spare:
+        layer = spare_layer
+        box = clusters.get(spare.group(1), pya.DBox())
+        clusters[spare.group(1)] = box + pya.DBox(x, y, x + cell_x, y + cell_y)
+    elif master.startswith("TAPCELL"):
         layer = tap_layer
     elif master.startswith(("SDF", "DFF", "ICG")):
         for (prefix, _), group_layer in zip(groups, group_layers):
@@ -60,10 +71,15 @@ for match in placement.finditer(components):
                 break
     sheet.shapes(layer).insert(pya.DBox(x, y, x + cell_x, y + cell_y))
 
+# Frames a micron clear of each cluster
+for box in clusters.values():
+    sheet.shapes(frame_layer).insert(box.enlarged(1.0, 1.0))
+
 # Colours and picture
 sheet_file = os.environ["IMAGE_PNG"] + ".oas"
 drawing.write(sheet_file)
-colours = {other_layer: 0xc0c0c0, tap_layer: 0x4060ff, outline_layer: 0x404040}
+colours = {other_layer: 0xc0c0c0, tap_layer: 0x4060ff, outline_layer: 0x404040,
+           spare_layer: spare_colour, frame_layer: spare_colour}
 for (_, colour), group_layer in zip(groups, group_layers):
     colours[group_layer] = int(colour, 16)
 
@@ -77,8 +93,8 @@ while not node.at_end():
     colour = colours.get(layer, 0x808080)
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 1 if layer == outline_layer else 0
-    properties.width = 1
+    properties.dither_pattern = 1 if layer in (outline_layer, frame_layer) else 0
+    properties.width = 2 if layer == frame_layer else 1
     view.set_layer_properties(node, properties)
     node.next()
 
