@@ -96,7 +96,7 @@ proc spare_check {prefix reach} {
     }
   }
   verdict $prefix/wiring [expr {[dict size $clusters] > 0 && ![llength $faults]}] \
-    "clock pins on [join [lmap {clock count} $clocks { format "%s (%d)" $clock $count }] {, }]; faults: [lrange $faults 0 2]"
+    "clock pins [expr {$spare_clock eq "tree" ? "on [join [lmap {clock count} $clocks { format "%s (%d)" $clock $count }] {, }]" : "tied"}]; faults: [lrange $faults 0 2]"
 
   # --------------------------------------------------------------------------
   # Spread
