@@ -88,7 +88,7 @@ set place_density     0.65
 set spare_pitch       {11.7 14.85}
 set spare_tie         TIELOx1_ASAP7_75t_R
 # The spare flops and clock gates join the tree of the nearest design
-# register, which costs each partition about 22 uW of idle power at SS
+# register, which costs each partition about 0.07 mW of idle power at SS
 set spare_clock       tree
 set spare_cells {
   nand            NAND2x1_ASAP7_75t_R
