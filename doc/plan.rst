@@ -576,33 +576,54 @@ that area, so the port strip west of the partitions gets a column of its
 own. The pitch sets the count at about 1.5% of each level's placed
 standard-cell area, and the distance from any point of the standard-cell
 area to a cell of each kind, measured along x plus y, is held by the
-floorplan check.
+floorplan check to the limit below. The share and reach given are those
+of the placed layouts of both levels.
 
-===========  ==============  ========  ===========  ========  ============
-Level        Grid pitch um   Clusters  Spare cells  Area um2  Reach limit
-===========  ==============  ========  ===========  ========  ============
-fxr_lane     11.71 x 14.85   20        300          33.8      18 um
-fxr_top      29.59 x 31.43   30        450          50.7      40 um
-===========  ==============  ========  ===========  ========  ============
+===========  =============  ========  ===========  ========  =====  ========  ========
+Level        Grid pitch um  Clusters  Spare cells  Area um2  Share  Reach um  Limit um
+===========  =============  ========  ===========  ========  =====  ========  ========
+fxr_lane     11.71 x 14.85  20        300          33.8      1.53%  15.9      18
+fxr_top      29.59 x 31.43  30        450          50.7      1.66%  35.9      40
+===========  =============  ========  ===========  ========  =====  ========  ========
 
-The spare flop's clock pin and the clock gate's clock pin connect to the
-clock port of the nearest design register, so the tree builder gives them
-a leaf among the logic that they would join. In a partition the clusters
-in the lane-clock strip take ``lclk`` and the rest ``core_clk``; at the top
-all but one take ``core_clk``, and the one whose nearest register is in
-the bus slave takes ``hclk``. A
-change then needs no clock wire of its own, and the new flop is balanced
-with its neighbours. A tied clock pin would cost nothing in idle power but
-leave the clock gate's enable check without a clock, and a new flop would
-take an unbalanced branch from the nearest leaf. The spare flop's reset
-gate is tied low with the other inputs, which holds its D at 0; a change
-connects one input to the domain's reset net at the nearest reset buffer.
-The clock pins cost @IDLE_COST@ of idle power, given in section 10.
+In a partition the clock pins of the spare flop and the spare clock gate
+connect to the clock port of the nearest design register, so the tree
+builder gives them a leaf among the logic that they would join: the 8
+clusters in the lane-clock strip take ``lclk`` and the other 12
+``core_clk``. A change there needs no clock wire of its own, and the new
+flop is balanced with its neighbours. At the top the clock pins are tied
+low with the other inputs, and a change connects such a pin to the nearest
+leaf net of the clock that it needs. Both ways were built at the top on
+the same sources and measured, with the results below. The top core sink
+skew moves by a few picoseconds with any change of placement (the same
+sources without spares gave 43.0 ps, and tied pins at both levels
+47.3 ps), so it is held by measurement on each build.
 
-Every input is tied low through the cluster's tie cell. The cells and their
-nets are marked so that repair and resizing leave them alone, the flops
-only once their clock tree is built, since the tree builder cannot connect
-a held cell. No spare output reaches a design cell, the flops stay out of
+====================================  ==============  ==============
+Figure at SS                          Top pins tied   Top pins on
+                                                      the tree
+====================================  ==============  ==============
+Top spare cells, idle power           0.7 uW          36.9 uW
+Top standard cells, idle power        1.170 mW        1.331 mW
+Top core sink skew                    40.6 ps         44.3 ps
+Top core insertion                    253.5 ps        292.2 ps
+====================================  ==============  ==============
+
+The partition's spares on the tree cost 72.5 uW of idle power at SS in
+each copy, 21.8 uW in the spare cells and 50.7 uW in the leaf buffers added
+for them, so 0.29 mW over the four. With them the design's idle power is
+2.973 mW at SS, 10.6% of full load, against 2.590 mW for the same sources
+without spares.
+
+The spare flop's reset term, the AND gate on its D pin, is tied low with
+the rest, which holds D at 0. A change connects one of its inputs to the
+domain's reset net at the nearest reset buffer and the other to the new
+logic.
+
+Every other input is tied low through the cluster's tie cell. The cells
+and their nets are marked so that repair and resizing leave them alone,
+the flops only after the clock tree stage, since the tree builder cannot
+connect a held cell. No spare output reaches a design cell, the flops stay out of
 the scan chains and are not counted in the cell counts of section 7.3.
 
 9. Clocks and budgets
