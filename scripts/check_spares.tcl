@@ -177,4 +177,126 @@ proc spare_check {prefix reach} {
   verdict $prefix/spread [expr {$samples > 0 && $bound <= $reach}] \
     [format "every point of the standard-cell area within %.1f um (x plus y) of a spare of each kind, at most %.1f; farthest %s at %s, %d samples" \
       $bound $reach $worst_kind [join [lmap value $worst_at { format %.1f $value }] ,] $samples]
+
+  if {$spare_clock eq "tie"} {
+    spare_leaves $prefix $clusters
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Ungated leaves near each cluster
+# ----------------------------------------------------------------------------
+# Where the clock pins are tied, a change wires the spare flop to a leaf net
+# that drives register clock pins and hangs on the clock port through
+# buffers and inverters alone. Every clock port whose tree reaches a
+# register of this level is listed, with the nearest such leaf to each
+# cluster's spare flop (x plus y to any pin of the net). A report, no bound.
+proc spare_leaves {prefix clusters} {
+  set block [ord::get_db_block]
+
+  # Clock trees
+  # Leaves are nets with a register clock pin, ungated when no clock gate
+  # stands between them and the port.
+  set leaves {}
+  set clocks {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set port  [$bterm getName]
+    set front [list [list [$bterm getNet] 0]]
+    set seen  {}
+    set registers 0
+    while {[llength $front]} {
+      set next {}
+      foreach entry $front {
+        lassign $entry net gated
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set pin  [[$iterm getMTerm] getName]
+          if {[spare_is_cell $inst]} continue
+          if {[fxr::is_register $inst] && $pin eq "CLK"} {
+            incr registers
+            set leaf 1
+          } elseif {[fxr::is_clock_gate $inst] && $pin eq "CLK"} {
+            set out [[$inst findITerm GCLK] getNet]
+            if {$out ne "NULL"} { lappend next [list $out 1] }
+          } elseif {[fxr::is_repeater $inst] && $pin eq "A"} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend next [list $out $gated] }
+          }
+        }
+        if {$leaf && !$gated} {
+          dict lappend leaves $port $net
+        }
+      }
+      set front $next
+    }
+    if {$registers} {
+      lappend clocks $port
+    }
+  }
+
+  # Pins of each ungated leaf
+  set points {}
+  foreach port $clocks {
+    if {![dict exists $leaves $port]} continue
+    foreach net [dict get $leaves $port] {
+      set xy {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      dict lappend points $port [list [$net getName] $xy]
+    }
+  }
+
+  # Nearest leaf to each spare flop
+  puts [format "      %-9s %-10s %-32s %8s" cluster clock "nearest ungated leaf" "um"]
+  set missing {}
+  set largest {}
+  foreach number [lsort [dict keys $clusters]] {
+    set members [dict get $clusters $number]
+    if {![dict exists $members flop]} {
+      lappend missing "spare_$number without flop"
+      continue
+    }
+    set box [[[dict get $members flop] findITerm CLK] getBBox]
+    set fx  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy  [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach port $clocks {
+      set best ""
+      set best_net ""
+      foreach entry [expr {[dict exists $points $port] ? [dict get $points $port] : {}}] {
+        lassign $entry name xy
+        foreach point $xy {
+          set distance [expr {abs([lindex $point 0] - $fx) + abs([lindex $point 1] - $fy)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set best_net $name
+          }
+        }
+      }
+      if {$best eq ""} {
+        lappend missing "spare_$number $port"
+        continue
+      }
+      puts [format "      %-9s %-10s %-32s %8.1f" spare_$number $port $best_net [fxr::um $best]]
+      if {![dict exists $largest $port] || [fxr::um $best] > [lindex [dict get $largest $port] 0]} {
+        dict set largest $port [list [fxr::um $best] spare_$number]
+      }
+    }
+  }
+  set summary {}
+  dict for {port figure} $largest {
+    lappend summary [format "%s %.1f um (%s)" $port {*}$figure]
+  }
+  verdict $prefix/leaves [expr {[llength $clocks] > 0 && [dict size $clusters] > 0 && ![llength $missing]}] \
+    "nearest ungated leaf of [join $clocks {, }] listed for [dict size $clusters] clusters, largest [join $summary {, }], report only; missing: [lrange $missing 0 2]"
 }
