@@ -254,3 +254,116 @@ the cases below. The outcome column says how the design stands.
        already take it.
      - Read of both port lists; the sign-off ``design`` check passes.
 
+
+5. Review of the spare cells
+============================
+
+Sections 8.1 (spare cells) and 9.1 (clock transition) of the plan were
+reviewed by one reviewer, given only the specification and sections 8.1
+and 9.1. The reviewer worked three metal-only changes through them: a new
+status bit at the top's north edge, a new term in one partition's lock
+logic near its core side, and a retimed enable beside an SRAM. The
+figures below are those of the project's checks on the layouts of commit
+f506a2b. The outcome column says how the design stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - The top connected a spare clock pin to the nearest leaf of its
+       clock, and for 29 of the 30 clusters that leaf is gated. For the
+       status bit (``spare_15``) it is ``clknet_0__06211_``, 4.0 um away,
+       which clocks the core read data behind a gate; beside
+       ``u_deskew1.u_ram0`` (``spare_06``) it is that SRAM's read-port
+       clock. A status flop there misses events, and a retimed enable on
+       the gate it enables holds the port shut.
+     - high
+     - The pin takes the nearest ungated leaf, one reached from the
+       clock port through buffers and inverters only. Section 8.1 gives
+       the distances: ``core_clk`` 1.1 to 62.2 um east of the partitions
+       and up to 155.0 um in the port strip, ``hclk`` up to 299.4 um.
+     - Floorplan check of the routed top (``make top-check-routed``),
+       item ``spares/leaves`` and its listing of each cluster's nearest
+       ungated leaf. It fails on the same layout with the ungated
+       ``hclk`` leaves cut from their drivers.
+   * - 23
+     - Section 9 budgets the top's core sinks at 20 ps of skew, while
+       section 8.1 gave 40.6 and 44.3 ps and held the skew by
+       measurement, so a change that hangs a flop on a leaf had no limit
+       to check against.
+     - medium
+     - The 20 ps budget stays, an open item listed as missed. A change
+       stands if the top core sink skew is at most Release 1.1's
+       41.3 ps, every clock pin within 65 ps and timing met.
+     - ``make check-core_clock``, ``make check-clock_slew`` and sign-off
+       timing after any connection to a leaf (on the layouts without a
+       change: 40.6 ps, worst clock pin 53.2 ps).
+   * - 24
+     - The spare flop ``SDFHx1`` has the single output QN. With D held at
+       0 in reset QN is 1, and the cluster's inverters were counted only
+       for a polarity, so a retimed SRAM enable held the port gate open
+       through reset.
+     - high
+     - Section 8.1 states QN. Each flop in the change table comes with an
+       inverter on its output, the first of the two general inverters,
+       and the second stays for a polarity.
+     - Read of the kit's Liberty view of ``SDFHx1`` (output QN, function
+       IQN, next state the inverse of D outside scan).
+   * - 25
+     - Section 8.1 tied every other input low, the clock gate's SE pin
+       included. A newly gated group of scan flops would stop shifting,
+       and a gate not forced on in reset leaves its flops to miss their
+       reset while idle.
+     - high
+     - SE takes ``scan_en`` and the enable is ORed with the domain's
+       reset through the cluster's OR gate, as section 10 asks of every
+       gate in front of registers.
+     - ``make check-scan_shift`` and ``make check-reset`` on the changed
+       layout. No change has been made yet.
+   * - 26
+     - Section 8.1 gave 0.29 mW and 0.7 uW for an idle rise of 0.383 mW
+       at SS (2.590 to 2.973 mW). The top's own cells rose by 94 uW
+       (1.076 to 1.170 mW) with their clock pins tied.
+     - low
+     - Section 8.1 accounts for the rise: 0.29 mW in the partitions and
+       94 uW at the top, 0.7 uW of it in spare cells and the rest from a
+       clock tree built anew on the changed placement.
+     - Idle power check on the layouts of f506a2b and on the same
+       sources without spares.
+   * - 27
+     - Section 8.1 put the partition's spare clock pins on leaves among
+       the logic. In the lane-clock strip 65 of the 70 ``lclk`` leaves
+       that reach flops are gated. Two leaves (``clknet_leaf_3_lclk``,
+       ``clknet_leaf_4_lclk``) drive only 4 spares each, and
+       ``clknet_leaf_2_lclk`` drives 5 spares and ``u_capture.valid_q``.
+     - low
+     - Section 8.1 says so, gives the core-side leaves that the spares
+       share with 7 to 39 control flops, and places the 50.7 uW of leaf
+       buffers a copy there.
+     - Trace of the final partition's clock leaves, and the floorplan
+       check's ``spares/wiring`` item (spare clock pins on ``lclk`` 16,
+       ``core_clk`` 24).
+   * - 28
+     - The partition's core domain has two reset views, ``core_rst`` and
+       the core-clock view of the lane reset, and section 8.1 said only
+       "the domain's reset net".
+     - low
+     - Section 8.1 names ``core_rst`` for the core side, lock unit
+       included, with ``lane_rst_core`` going only to the FIFO. The AND
+       gate takes the reset's inverse.
+     - Read of the partition's reset connections.
+   * - 29
+     - The 65 ps clock transition limit of section 9.1 was worked again
+       from its bounds.
+     - low
+     - None needed: it follows from them. Section 9.1 now asks for the
+       ``clock_slew`` check again after a change that adds a sink to a
+       leaf.
+     - Read of section 9.1, and the ``clock_slew`` check (worst pin
+       53.2 ps on the layouts of f506a2b).

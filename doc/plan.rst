@@ -537,22 +537,27 @@ needs.
 =========================  ================================================
 Change                     Cells
 =========================  ================================================
-Register-map bit           flop with its reset, 2:1 mux for the write
-                           hold, two-input gate for the address decode
+Register-map bit           flop with its reset term and an inverter on
+                           its output, 2:1 mux for the write hold,
+                           two-input gate for the address decode
 Added counter term         XOR for the sum bit, AND for the carry, AND-OR
                            to merge the new enable
 Changed enable             two-input gate and inverter in the load or
                            gate enable, clock gate for a newly gated group
-Retimed control bit        flop with its reset, buffer for the longer wire
+                           with an OR of its enable and the domain's reset
+Retimed control bit        flop with its reset term and an inverter on
+                           its output, buffer for the longer wire
 =========================  ================================================
 
-One cluster holds each kind once, with a second inverter since most
-changes need a polarity, and a tie cell of its own. The kit has no 2:1
-mux, so the mux is an AO22 with its select inverter, wired as a mux. The
-design's flops are scan flops without a reset pin and take their reset
-synchronously, through a gate ahead of D, so the spare flop comes with an
-AND gate on its D pin as its reset term. A cluster is 15 cells and
-1.69 um2, as the following table gives.
+One cluster holds each kind once, with two general inverters and a tie
+cell of its own. The kit has no 2:1 mux, so the mux is an AO22 with its
+select inverter, wired as a mux. The design's flops are scan flops without
+a reset pin and take their reset synchronously, through a gate ahead of D,
+so the spare flop comes with an AND gate on its D pin as its reset term.
+The kit's scan flop ``SDFHx1`` has a single output, QN, the inverse of the
+value taken at D. A flop used for a bit therefore takes the first inverter
+on QN, and the second is left for a polarity of the change. A cluster is
+15 cells and 1.69 um2, as the following table gives.
 
 ===============  ======================  =====  ==========
 Kind             Cell                    Count  Area um2
@@ -587,17 +592,58 @@ fxr_top      29.59 x 31.43  30        450          50.7      1.66%  35.9      40
 ===========  =============  ========  ===========  ========  =====  ========  ========
 
 In a partition the clock pins of the spare flop and the spare clock gate
-connect to the clock port of the nearest design register, so the tree
-builder gives them a leaf among the logic that they would join: the 8
-clusters in the lane-clock strip take ``lclk`` and the other 12
-``core_clk``. A change there needs no clock wire of its own, and the new
-flop is balanced with its neighbours. At the top the clock pins are tied
-low with the other inputs, and a change connects such a pin to the nearest
-leaf net of the clock that it needs. Both ways were built at the top on
-the same sources and measured, with the results below. The top core sink
-skew moves by a few picoseconds with any change of placement (the same
-sources without spares gave 43.0 ps, and tied pins at both levels
-47.3 ps), so it is held by measurement on each build.
+connect to the clock port of the nearest design register: the 8 clusters
+in the lane-clock strip take ``lclk`` and the other 12 ``core_clk``. With
+no gate in front of them, the tree builder puts them on ungated leaves. On
+the core side those are the leaves of the control flops around them (FIFO
+read side, hunt, lock, align and pack, 7 to 39 design flops a leaf), so a
+change there needs no clock wire of its own and the new flop is balanced
+with its neighbours. In the lane-clock strip 65 of the 70 ``lclk`` leaves that
+reach flops are gated, and the strip's spares take the other five. Two of
+these drive only spares (4 each), one drives 5 spares and the valid
+capture flop, and two drive the FIFO's pointer and synchronizer flops.
+Such leaves run with the clock in idle, and the leaf buffers that the
+spares added draw the 50.7 uW a copy given below.
+
+At the top the clock pins are tied low with the other inputs, and a change
+connects such a pin to the nearest ungated leaf of the clock that it
+needs, a net that drives register clock pins and reaches the clock port
+through buffers and inverters only. A leaf behind a clock gate is never
+used. A status flop there misses the events of the cycles in which its
+gate is shut, and a flop that makes a gate's enable would hold that gate
+shut. Section 10 keeps control flops on ungated branches for the same
+reason. Of the top's leaves 196 of 221 on ``core_clk`` and 12 of 16 on
+``hclk`` are gated, and for 29 of the 30 clusters the nearest
+``core_clk`` leaf is a gated one. The floorplan check lists, for each
+cluster and each of ``core_clk`` and ``hclk``, the nearest ungated leaf
+and its distance along x plus y from the spare flop's clock pin to a pin
+of that leaf. The ranges on the routed top of commit f506a2b are given
+below.
+
+==========================  ================  ================
+Clusters                    ``core_clk`` um   ``hclk`` um
+==========================  ================  ================
+25 east of the partitions   1.1 to 62.2       14.6 to 208.2
+5 in the port strip         141.2 to 155.0    174.4 to 299.4
+==========================  ================  ================
+
+The largest distances are 155.0 um for ``core_clk`` and 299.4 um for
+``hclk``, both from ``spare_17``. Within the top's reach limit of 40 um,
+24 clusters have an ungated ``core_clk`` leaf and 2 (those beside the
+register block) an ungated ``hclk`` leaf. A change far from one takes the
+flop of a cluster near an ungated leaf and runs the data wire instead.
+
+Both ways of wiring the top's clock pins were built on the same sources
+and measured, with the results below. The top core sink skew moves by a
+few picoseconds with any change of placement (the same sources without
+spares gave 43.0 ps, and tied pins at both levels 47.3 ps). Its budget
+stays the 20 ps of section 9, which the layouts miss. That is an open item
+of the project, and a release must be no worse than Release 1.1's 41.3 ps.
+After any connection to a leaf, the ``core_clock`` and ``clock_slew``
+checks (``make check-core_clock``, ``make check-clock_slew``) and sign-off
+timing are run again on the changed layout. The change stands if the top
+core sink skew is at most 41.3 ps, every clock pin within the 65 ps of
+section 9.1 and timing met.
 
 ====================================  ==============  ==============
 Figure at SS                          Top pins tied   Top pins on
@@ -609,22 +655,36 @@ Top core sink skew                    40.6 ps         44.3 ps
 Top core insertion                    253.5 ps        292.2 ps
 ====================================  ==============  ==============
 
-The partition's spares on the tree cost 72.5 uW of idle power at SS in
-each copy, 21.8 uW in the spare cells and 50.7 uW in the leaf buffers added
-for them, so 0.29 mW over the four. With them the design's idle power is
-2.973 mW at SS, 10.6% of full load, against 2.590 mW for the same sources
-without spares.
+Idle power at SS rises by 0.383 mW with the spares, from 2.590 mW for the
+same sources without them to 2.973 mW, 10.6% of full load. The
+partition's spares on the tree cost 72.5 uW in each copy, 21.8 uW in the
+spare cells and 50.7 uW in the leaf buffers added for them, so 0.29 mW
+over the four. The top's standard cells draw 94 uW more (1.170 mW against
+1.076 mW) with their clock pins tied. Its spare cells take 0.7 uW of this.
+The rest comes from the top's clock tree, built anew on the changed
+placement, which draws about 0.107 mW more while the other cells draw a
+little less.
 
 The spare flop's reset term, the AND gate on its D pin, is tied low with
-the rest, which holds D at 0. A change connects one of its inputs to the
-domain's reset net at the nearest reset buffer and the other to the new
-logic.
+the rest, which holds D at 0 and QN at 1. A change connects one input of
+the AND gate to the inverse of the reset of the logic that the flop joins,
+low in reset, and the other to the new logic. A bit that reads 0 in reset
+then comes from the inverter on QN. In a partition's core side
+that reset is ``core_rst``, the synchronized core reset, which the lock
+and pack units and the FIFO's read side take. The core-clock view of the
+lane reset, ``lane_rst_core`` (section 3.2), goes only to the FIFO. At
+the top it is the core reset or the bus reset of the flop's
+domain.
 
-Every other input is tied low through the cluster's tie cell. The cells
-and their nets are marked so that repair and resizing leave them alone,
-the flops only after the clock tree stage, since the tree builder cannot
-connect a held cell. No spare output reaches a design cell, the flops stay out of
-the scan chains and are not counted in the cell counts of section 7.3.
+A change that uses the clock gate connects its test pin SE to
+``scan_en`` and its enable to the OR of the new enable and the domain's
+reset (high in reset), taking the cluster's OR gate, as section 10 asks of
+every gate in front of registers. Every other input is tied low through
+the cluster's tie cell. The cells and their nets are marked so that repair
+and resizing leave them alone, the flops only after the clock tree stage,
+since the tree builder cannot connect a held cell. No spare output reaches
+a design cell, the flops stay out of the scan chains and are not counted
+in the cell counts of section 7.3.
 
 9. Clocks and budgets
 =====================
@@ -705,7 +765,9 @@ The bus clock takes the same value, since its registers share sign-off's
 bound. The tree stage reads the limit from the constraints and aims its
 leaves below it, and the ``clock_slew`` check judges every tree pin at SS,
 TT and FF in both modes, in the partition alone, in the top with the
-partition's timing view and flat across both levels.
+partition's timing view and flat across both levels. A metal-only change
+that adds a sink to a leaf slows that leaf's edge, so the check is run
+again on the changed layout (section 8.1).
 
 10. Power and test
 ==================
