@@ -1,32 +1,32 @@
 name,figure,value
 fxr_lane,bench_lane_to_pk_cycles,8
-fxr_lane,cell_area_um2,2248.13
+fxr_lane,cell_area_um2,2279.61
 fxr_lane,core_area_um2,3477.04
 fxr_lane,die_area_um2,3798.73
 fxr_lane,excepted_endpoints,1266
 fxr_lane,exceptions,8
-fxr_lane,hold_slack_ns,0.018975
+fxr_lane,hold_slack_ns,0.018901
 fxr_lane,max_delays_ns,1
 fxr_lane,period_ns,1
-fxr_lane,power_mw,6.2802
-fxr_lane,setup_slack_ns,0.086883
+fxr_lane,power_mw,6.26143
+fxr_lane,setup_slack_ns,0.084436
 fxr_lane,synth_cells,10661
 fxr_lane,timed_endpoints,14741
-fxr_lane,wire_length_um,93892.7
+fxr_lane,wire_length_um,94393.3
 fxr_top,bench_idle_end_ns,5802
 fxr_top,bench_idle_start_ns,802
 fxr_top,bench_pin_to_slice_cycles,18
 fxr_top,bench_slice_words_per_1000,828
-fxr_top,cell_area_um2,3300.04
+fxr_top,cell_area_um2,3390.7
 fxr_top,core_area_um2,41842.3
 fxr_top,die_area_um2,42761.5
 fxr_top,excepted_endpoints,4220
 fxr_top,exceptions,12
-fxr_top,hold_slack_ns,0.004844
+fxr_top,hold_slack_ns,0.007691
 fxr_top,max_delays_ns,7.25
 fxr_top,period_ns,1
-fxr_top,power_mw,131.771
-fxr_top,setup_slack_ns,0.110531
-fxr_top,synth_cells,13968
+fxr_top,power_mw,131.977
+fxr_top,setup_slack_ns,0.107028
+fxr_top,synth_cells,13937
 fxr_top,timed_endpoints,23809
-fxr_top,wire_length_um,191012
+fxr_top,wire_length_um,192298
