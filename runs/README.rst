@@ -28,6 +28,10 @@ Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC   
 ``fxr_closure.rst``       sign-off     112.0   0.0     10.1     0         0           3,389
 ``fxr_release_1_1.rst``   sign-off     86.9    0.0     19.0     0         0           2,248
 ``fxr_release_1_1.rst``   sign-off     110.5   0.0     4.8      0         0           3,300
+``fxr_spares.rst``        sign-off     84.4    0.0     18.9     0         0           2,280
+``fxr_spares.rst``        sign-off     107.0   0.0     7.7      0         0           3,391
+``fxr_release_1_2.rst``   sign-off     84.4    0.0     18.9     0         0           2,280
+``fxr_release_1_2.rst``   sign-off     107.0   0.0     7.7      0         0           3,391
 ========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
@@ -49,8 +53,13 @@ down by level, clock domain and part, the reason for the clock gates of
 Release 1.1, and ``fxr_power_release_1_1.rst`` does the same for 1.1.
 ``fxr_release_1_1.rst`` records the runs of Release 1.1 from a clean
 checkout (partition first, both SIGNOFF PASS), with the clock figures that
-moved. The capture skew report and the routed pictures are of the 1.1
-layouts.
+moved. ``fxr_spares.rst`` records the spare cells of both levels and how
+their clock pins were chosen, ``fxr_equiv_points.rst`` is the generated
+list of compare points that sign-off's RTL check leaves to random runs,
+and ``fxr_release_1_2.rst`` records the runs of Release 1.2 from a clean
+checkout, with the clock transition figures and every figure that moved
+against 1.1. The capture skew report and the pictures are of the 1.2
+layouts, and the placed pictures show the spare clusters in magenta.
 
 2. Pictures
 ===========

@@ -11,7 +11,7 @@ level's placement stage, after global placement, stitching and the top's
 tie repair. It lays one cluster of 15 cells per grid cell, ties every
 input low through the cluster's own tie cell and marks cells and nets as
 held. The flops are held only after the tree stage, since the tree builder
-stops on a held flop (ODB-0370). The chains are stitched before the spares
+stops on a held flop. The chains are stitched before the spares
 exist, so no spare flop joins one.
 
 The layouts below were built from commit f506a2b with
