@@ -29,14 +29,14 @@ Item                                  Value
 ====================================  ===========================
 Die (width x height)                  268.43 x 159.30 um
 Core (width x height)                 266.27 x 157.14 um
-Standard cells, scan flops counted    2,483 um2 at synthesis
+Standard cells, scan flops counted    2,490 um2 at synthesis
 SRAMs and partition outlines          19,689 um2
 Starting utilization                  53.0%
-Standard cells after routing          23,488 cells, 3,300 um2
+Standard cells after routing          24,190 cells, 3,391 um2
 ====================================  ===========================
 
-The cells after routing come from the routed top of commit 93b054d
-(sign-off's size and placement figures).
+The figures come from the layouts of Release 1.2 (commit 6a32fd5), and
+the cells after routing are sign-off's placement figures on the routed top.
 
 1.2 Partition
 -------------
@@ -53,16 +53,17 @@ scan flop that replaces it after the floorplan, the core is sized for 59%
 utilization at 4:1, and the height is rounded up to whole rows (0.27 um)
 and the width to whole sites (0.054 um). Four rows and twenty sites between
 core and die hold the pin escapes. The figures at ``FIFO_DEPTH`` 12, the
-RTL's default, are given in the table below.
+RTL's default, on the layouts of Release 1.2 (commit 6a32fd5), are given
+in the table below. The figures after routing are sign-off's.
 
 =================================  ==================
 Item                               Value
 =================================  ==================
-Cell area, scan flops counted      2,051 um2
+Cell area, scan flops counted      2,054 um2
 Core (width x height)              117.07 x 29.70 um
 Die (width x height)               119.23 x 31.86 um
-Cells after placement              11,404
-Utilization after placement        61.3%
+Cells after routing                13,381
+Utilization after routing          65.9%
 Lane-clock strip width             51.2 um
 =================================  ==================
 
@@ -179,20 +180,20 @@ path's pessimism removed.
 ============================================  ==========  ===========
 Figure                                        Budget      Measured
 ============================================  ==========  ===========
-``core_clk``, top pin to every sink           595 ps      265.8 ps
-``core_clk`` skew across both levels          100 ps      43.6 ps
-Top tree, pin to the latest partition pin     235 ps      99.7 ps
-Top core sinks among themselves               20 ps       41.3 ps
-Partition tree, pin to the latest flop        300 ps      162.5 ps
-Partition core skew                           30 ps       22.9 ps
+``core_clk``, top pin to every sink           595 ps      255.1 ps
+``core_clk`` skew across both levels          100 ps      40.7 ps
+Top tree, pin to the latest partition pin     235 ps      94.1 ps
+Top core sinks among themselves               20 ps       40.7 ps
+Partition tree, pin to the latest flop        300 ps      160.1 ps
+Partition core skew                           30 ps       22.5 ps
 ============================================  ==========  ===========
 
 The figures come from the project's ``core_clock`` check on the layouts of
-commit 93b054d, with sign-off's extraction at both levels. The skew among
-the top's own core sinks misses its 20 ps and is an open item of the
-project; on the layouts of Release 1.0 (commit 283c346) it was 33.1 ps,
-with 251.9 ps of insertion, 40.8 ps across both levels and 21.2 ps in the
-partition.
+Release 1.2 (commit 6a32fd5), with sign-off's extraction at both levels.
+The skew among the top's own core sinks misses its 20 ps and is an open
+item of the project. On the layouts of Release 1.1 (commit 93b054d) it was
+41.3 ps, with 265.8 ps of insertion, 43.6 ps across both levels and
+22.9 ps in the partition.
 
 3.3 Core clock at the slice outputs
 -----------------------------------
@@ -206,17 +207,17 @@ the latest arrival with 5% OCV.
 =======  ================  ===============  ================  ==============
 Corner   Nominal earliest  Nominal mean     Nominal latest    Late, 5% OCV
 =======  ================  ===============  ================  ==============
-SS       242.7 ps          245.4 ps         251.0 ps          263.6 ps
-TT       180.2 ps          181.5 ps         186.4 ps          195.7 ps
-FF       145.2 ps          146.7 ps         151.3 ps          158.9 ps
+SS       230.3 ps          235.9 ps         237.9 ps          249.8 ps
+TT       176.4 ps          177.9 ps         179.7 ps          188.7 ps
+FF       144.7 ps          146.6 ps         151.2 ps          158.8 ps
 =======  ================  ===============  ================  ==============
 
 ``make slice-clock`` measures these figures on the final layouts, with both
 levels linked flat in the functional mode. The figures above come from
-the layouts of commit 93b054d with sign-off's extraction at both levels
-(Release 1.0, commit 283c346: mean 229.6 ps at SS, 175.7 ps at TT and
-146.8 ps at FF). The framer balances to the mean, so its tree must follow
-the 1.1 figures.
+the layouts of Release 1.2 (commit 6a32fd5) with sign-off's extraction at
+both levels (Release 1.1, commit 93b054d: mean 245.4 ps at SS, 181.5 ps at
+TT and 146.7 ps at FF). The framer balances to the mean, so its tree must
+follow the 1.2 figures.
 
 3.4 Lane clocks and capture
 ---------------------------
@@ -224,15 +225,16 @@ the 1.1 figures.
 Every lane input must reach its capture flop within a spread of 120 ps of
 data-minus-clock arrival over its 161 inputs, and each lane clock must
 arrive within 350 ps of its pin with at most 80 ps of skew among the
-capture flops. The worst lane gives the figures below, at SS with 5% OCV.
+capture flops. The worst lane gives the figures below, at SS with 5% OCV,
+on the layouts of Release 1.2 (commit 6a32fd5).
 
 =========================================  =========  ===========
 Figure                                     Limit      Measured
 =========================================  =========  ===========
-Capture spread, top pin to capture flop    120 ps     79.6 ps
-Capture spread in the partition, nominal   45 ps      29.4 ps
-``lclk<i>`` insertion, top pin             350 ps     179.6 ps
-``lclk<i>`` skew at the capture flops      80 ps      19.5 ps
+Capture spread, top pin to capture flop    120 ps     78.6 ps
+Capture spread in the partition, nominal   45 ps      27.8 ps
+``lclk<i>`` insertion, top pin             350 ps     176.2 ps
+``lclk<i>`` skew at the capture flops      80 ps      19.8 ps
 =========================================  =========  ===========
 
 The lane capture skew report gives every lane at SS and FF, and the
@@ -255,10 +257,14 @@ Clock                    Insertion at most    Skew        Other
                                                           uncertainty 45 ps
 =======================  ===================  ==========  =================
 
-The routed trees reach the figures below, from the flow's clock report on
+The routed trees reached the figures below in the flow's clock report on
 the final layout with extracted wires. Skew here is the latest late
 arrival less the earliest early one, without the common path's pessimism
-removed, so it reads higher than the budget's measure.
+removed, so it reads higher than the budget's measure. The figures date
+from the first SLVT trees, before Release 1.0. The build of Release 1.2
+wrote no such report, and on its layouts the ``core_clock`` check gives
+the partition's core tree 160.1 ps of insertion and 22.5 ps of skew
+(section 3.2).
 
 ==========================  ============  ===========  ============
 Clock                       Sinks         Insertion    Skew
@@ -269,12 +275,14 @@ Clock                       Sinks         Insertion    Skew
 ==========================  ============  ===========  ============
 
 The trees are built of SLVT buffers, which take about a fifth off their
-delay and with it the part of the skew that the 5% derates make. At the
-capture flops the capture spread is 78.4 ps with 5% OCV and
-30.9 ps nominal, against the partition's 45 ps. The functional
-setup slack at the lane inputs is 85 ps at SS, and their hold slack at
-least 466 ps at FF. In the shift mode the lane inputs keep 45.7 ps of
-hold at FF and 166.5 ps at SS, counted from the pin.
+delay and with it the part of the skew that the 5% derates make. On the
+layouts of Release 1.2 (commit 6a32fd5) the capture spread at the capture
+flops is 77.1 ps with 5% OCV and 30.0 ps nominal, against the partition's
+45 ps, and the functional setup slack at the lane inputs is 84.4 ps at SS,
+the partition's worst. Their hold was last measured when the delay units
+went in (run record "Shift-mode hold at the top's lane inputs"), at least
+466 ps at FF in the functional mode, and in the shift mode 45.7 ps at FF
+and 166.5 ps at SS, counted from the pin.
 
 The two clocks are asynchronous. Every path between them is bounded by one
 core period (1,000 ps, the shorter clock) with
@@ -294,6 +302,38 @@ From                         To                 Scheme
                                                 has been synchronized
 ``lrst_n``, ``core_rst_n``   both               reset synchronizers
 ===========================  =================  ===========================
+
+3.6 Clock transition
+--------------------
+
+Both levels' constraints set a clock-path transition limit of 65 ps on
+every clock in both modes, derived in the specification (Dombay-FXR 400G
+FlexO-x-DSH receive frame parser, section 9.1). The tree builder reads
+the limit and aims its leaves at 50 ps. The largest slew by kind of pin,
+over both modes, is given below in ps for the partition alone, the top
+with the partition's timing view and both levels flat. The figures come
+from the project's ``clock_slew`` check on the layouts of Release 1.2
+(commit 6a32fd5).
+
+=========  ======  ====  ======  ====  ========  ====
+Level      Corner  Port  Buffer  Gate  Register  SRAM
+=========  ======  ====  ======  ====  ========  ====
+Partition  SS      51.3  52.4    33.6  44.4      none
+Partition  TT      34.0  35.8    25.6  34.5      none
+Partition  FF      24.9  27.6    22.1  30.6      none
+Top        SS      49.5  49.3    37.7  47.3      28.4
+Top        TT      33.1  38.8    29.5  34.0      21.2
+Top        FF      24.7  38.1    26.0  27.5      17.5
+Flat       SS      31.4  56.5    37.7  47.3      28.4
+Flat       TT      20.9  39.8    29.5  34.5      21.2
+Flat       FF      15.5  38.1    26.0  30.6      17.5
+=========  ======  ====  ======  ====  ========  ====
+
+The worst pin is the input of a partition's ``lclk`` leaf buffer, 56.5 ps
+at SS flat, and the register clock pins reach at most 34.5 ps at TT,
+within sign-off's 60 ps. Any change to the trees, a metal-only change
+included, must keep every pin within 65 ps, which
+``make check-clock_slew`` judges.
 
 4. Port timing
 ==============
@@ -402,7 +442,7 @@ the ``lclk`` pin, because the top has no register of its own on
 ``lclk<i>`` and so reads them from its pin as well.
 
 The capture flops stand some 140 ps down the ``lclk`` tree at the slow
-corner and about 90 ps at the fast one, so with the port buffer alone the
+corner and about 85 ps at the fast one, so with the port buffer alone the
 lane inputs would miss shift-mode hold by more than 100 ps. Every capture flop therefore gets
 the same two delay units, placed in its row between the port buffer and
 the flop. A unit is two delay cells of one kind, each followed by an
@@ -465,7 +505,8 @@ transfer while the logic behind it is in reset. In the shift mode
 Every flop is a scan flop (ASAP7 ``SDFH``, which has only ``QN``, so each
 stage inverts). Each chain runs on one clock, so no lockup latch is
 needed, and none ends on a synchronizer's first stage. The top's 20
-chains are listed below, from the routed top of commit 93b054d.
+chains are listed below, from the routed top of Release 1.2 (commit
+6a32fd5).
 
 =============  ===================  ====================  ============
 Chains         Clock                Flops a chain         Place
@@ -508,8 +549,8 @@ Partition  M1 and M2 rails, M5 and M6 straps       none below; its M6 straps are
 The drops of the two levels add, so the specification's 3% of static IR
 drop per rail is shared as 1.0% in the partition and 2.0% at the top, with
 3 mW taken for each SRAM. The whole sign-off runs of both levels on the
-layouts of commit 93b054d measured 0.31% in the partition and 1.24% at the
-top, 1.55% together.
+layouts of Release 1.2 (commit 6a32fd5) measured 0.36% in the partition
+and 1.24% at the top, 1.60% together (1.1: 0.31%, 1.24% and 1.55%).
 
 8. Idle power
 =============
@@ -517,14 +558,14 @@ top, 1.55% together.
 With all clocks running, no valid lane data and the bus quiet, the
 standard cells must draw at most 15% of their power at full load. The
 ratio measured by the project's ``idle_power`` check is given below for
-Release 1.1, with Release 1.0 for comparison.
+Release 1.2, with Release 1.1 for comparison (mW).
 
 =======  ================  ================  =============
 Corner   Full load         Idle              Ratio
-         1.0 / 1.1         1.0 / 1.1         1.0 / 1.1
+         1.1 / 1.2         1.1 / 1.2         1.1 / 1.2
 =======  ================  ================  =============
-SS       28.409 / 27.813   3.980 / 2.719     14.0% / 9.8%
-TT       34.979 / 34.224   4.245 / 2.687     12.1% / 7.9%
+SS       27.813 / 27.929   2.719 / 2.977     9.8% / 10.7%
+TT       34.224 / 34.444   2.687 / 2.991     7.9% / 8.7%
 =======  ================  ================  =============
 
 Power comes from sign-off's own power check on the final netlists with
@@ -534,35 +575,37 @@ Idle is the quiet window of the ``idle`` run, 5,000 ns from 200 ns after
 bring-up (802 to 5,802 ns), with the map loaded, every clock running and
 neither lane data nor bus transfers. Standard-cell power is the total less
 the SRAMs. The top's own cells are counted once, and the partition, run
-under the top's testbench as ``u_lane0``, is counted four times. The 1.1
-figures come from the check on the layouts of commit 93b054d, the 1.0
-figures from those of commit 283c346.
+under the top's testbench as ``u_lane0``, is counted four times. The 1.2
+figures come from the check on the layouts of Release 1.2 (commit
+6a32fd5), the 1.1 figures from those of commit 93b054d.
 
-Where the idle power goes (SS, 1.1, mW; ``make power-breakdown`` sorts the
+Where the idle power goes (SS, 1.2, mW; ``make power-breakdown`` sorts the
 check's per-instance power by part and clock domain):
 
 =====================================================  ======  ==========
 Part                                                   Idle    Full load
 =====================================================  ======  ==========
-Top core clock tree above the gates                    0.529   0.529
-Top free registers (322 control registers)             0.297   0.328
-Top rest (gated trees and registers, gates, logic)     0.242   7.046
-Partition core and lane-clock trees above the gates    0.764   0.764
+Top core clock tree above the gates                    0.603   0.603
+Top free registers (322 control registers)             0.302   0.334
+Top rest (gated trees and registers, gates, logic)     0.269   7.237
+Partition core and lane-clock trees above the gates    0.848   0.848
 (four partitions)
-Partition free registers (143 each, four partitions)   0.536   0.600
-Partition rest (four partitions)                       0.352   18.544
-Total                                                  2.719   27.813
+Partition free registers (163 each, four partitions)   0.600   0.664
+Partition rest (four partitions)                       0.356   18.244
+Total                                                  2.977   27.929
 =====================================================  ======  ==========
 
-Every register clocked in idle is control state, a pointer or a
+Every design register clocked in idle is control state, a pointer or a
 synchronizer that must see the first word, the bus or the other clock in
-its cycle. The 160 capture data registers of each lane stand behind a gate
-whose enable is the lane valid of the same edge, so they take the first
-word after idle on the edge that brings it. Each SRAM port's clock runs
-only in cycles with its port enable, so in idle the SRAMs draw some 2 mW
-against 88 mW in Release 1.0, by their typical-only view. The run records
-"Power breakdown of Release 1.0" and "Power breakdown of Release 1.1" give
-the tables by clock domain, by part and by threshold voltage.
+its cycle. The 163 free registers of a partition include its 20 spare
+flops, whose clock pins are on the tree (section 11). The 160 capture data
+registers of each lane stand behind a gate whose enable is the lane valid
+of the same edge, so they take the first word after idle on the edge that
+brings it. Each SRAM port's clock runs only in cycles with its port
+enable, so in idle the SRAMs draw some 2 mW against 88 mW in Release 1.0,
+by their typical-only view. The run records "Power breakdown of Release
+1.0" and "Power breakdown of Release 1.1" give the tables by clock domain,
+by part and by threshold voltage for those releases.
 
 9. Estimates
 ============
@@ -716,3 +759,42 @@ than 40 ps below it, or where the netlist and sign-off differ by more than
 10 ps. It was seen to fail with the slow netlist set against the fast view
 in each mode, with a functional view read under the shift-mode budgets,
 and with the reset bounds left as written.
+
+11. Spare cells
+===============
+
+Both levels carry clusters of spare cells for changes made in the metal
+layers alone. The mix, the grid and the reach are derived in the
+specification (Dombay-FXR 400G FlexO-x-DSH receive frame parser, section
+8.1). The counts on the layouts of Release 1.2 are given below.
+
+===========  ========  ===========  ========  ====================  =========
+Level        Clusters  Spare cells  Area um2  Share of placed cells  Reach um
+===========  ========  ===========  ========  ====================  =========
+fxr_lane     20        300          33.8      1.53%                 15.9
+fxr_top      30        450          50.7      1.66%                 35.9
+===========  ========  ===========  ========  ====================  =========
+
+Each cluster holds NAND2, NOR2, AND2, OR2 and XOR2 gates, two inverters, a
+buffer, an AO21, an AO22 with its own select inverter wired as a 2:1 mux,
+an ``SDFHx1`` with an AND2 on its D pin as its reset term, an ``ICGx1``
+and a ``TIELOx1``. Cells are named ``spare_<cluster>_<kind>``, and each
+level's build writes the cluster list, with each cluster's place and
+clock, to ``reports/spares.txt``. Every input is tied low through the
+cluster's own tie cell, no spare output reaches a design cell, and no
+spare flop is on a scan chain, as the scan check reports.
+
+In a partition the spare flop's and clock gate's clock pins are on the
+tree, at the leaf of the nearest design register's clock (``lclk`` in the
+lane-clock strip, ``core_clk`` elsewhere). At the top they are tied, and a
+change connects them to the nearest ungated leaf net of the clock it
+needs. The spare flop has only ``QN``, so a bit that must read 0 in reset
+takes one of the cluster's inverters. A spare clock gate that is put to
+use takes ``scan_en`` on its test pin and has its enable forced on during
+its domain's reset, as every gate of the design does. After any change,
+the clock slew, core clock and timing checks are run again on the new
+layout.
+
+The partitions' spares on the tree draw about 0.07 mW of idle power at SS
+in each copy, most of it in the leaf buffers added for them. The top's tied
+spares draw only leakage.
