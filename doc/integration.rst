@@ -768,12 +768,12 @@ layers alone. The mix, the grid and the reach are derived in the
 specification (Dombay-FXR 400G FlexO-x-DSH receive frame parser, section
 8.1). The counts on the layouts of Release 1.2 are given below.
 
-===========  ========  ===========  ========  ====================  =========
+===========  ========  ===========  ========  =====================  =========
 Level        Clusters  Spare cells  Area um2  Share of placed cells  Reach um
-===========  ========  ===========  ========  ====================  =========
-fxr_lane     20        300          33.8      1.53%                 15.9
-fxr_top      30        450          50.7      1.66%                 35.9
-===========  ========  ===========  ========  ====================  =========
+===========  ========  ===========  ========  =====================  =========
+fxr_lane     20        300          33.8      1.53%                  15.9
+fxr_top      30        450          50.7      1.66%                  35.9
+===========  ========  ===========  ========  =====================  =========
 
 Each cluster holds NAND2, NOR2, AND2, OR2 and XOR2 gates, two inverters, a
 buffer, an AO21, an AO22 with its own select inverter wired as a 2:1 mux,
