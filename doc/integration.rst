@@ -257,21 +257,19 @@ Clock                    Insertion at most    Skew        Other
                                                           uncertainty 45 ps
 =======================  ===================  ==========  =================
 
-The routed trees reached the figures below in the flow's clock report on
-the final layout with extracted wires. Skew here is the latest late
-arrival less the earliest early one, without the common path's pessimism
-removed, so it reads higher than the budget's measure. The figures date
-from the first SLVT trees, before Release 1.0. The build of Release 1.2
-wrote no such report, and on its layouts the ``core_clock`` check gives
-the partition's core tree 160.1 ps of insertion and 22.5 ps of skew
-(section 3.2).
+The routed trees reach the figures below in the flow's clock report on
+the final layout of Release 1.2 with extracted wires (``make
+lane-final-timing``, run by ``make signoff`` of the release). Skew here is
+the latest late arrival less the earliest early one, without the common
+path's pessimism removed, so it reads higher than the budget's measure.
+The sinks include the spare flops and clock gates of section 11.
 
 ==========================  ============  ===========  ============
 Clock                       Sinks         Insertion    Skew
 ==========================  ============  ===========  ============
-``core_clk``                1,499         160 ps       29 ps
-``lclk``                    2,106         144 ps       28 ps
-``lclk``, capture flops     161           142 ps
+``core_clk``                1,512         160.5 ps     29.7 ps
+``lclk``                    2,114         141.2 ps     27.5 ps
+``lclk``, capture flops     161           138.3 ps
 ==========================  ============  ===========  ============
 
 The trees are built of SLVT buffers, which take about a fifth off their
