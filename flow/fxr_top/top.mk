@@ -252,7 +252,11 @@ clean-top:
 # ----------------------------------------------------------------------------
 # Parasitics of the final layout, then abstract and timing views on them,
 # one corner a session, each on the partition's view of the same corner.
+# The timing views are written on sign-off's extraction of the same layout,
+# which they are read back against: the flow's own read up to 10% less
+# capacitance on some nets and left the views a few picoseconds optimistic.
 TOP_FINAL := $(TOP_BUILD)/10_final
+TOP_SIGNOFF_SPEF = $(BUILD)/signoff/fxr_top/parasitics/SS.spef
 
 $(TOP_FINAL).spef: $(TOP_FINAL).odb $(FLOW_LIB)/extract.tcl
 	$(call layout,$(FLOW_LIB)/extract.tcl,$(TOP_LOGS)/extract.log,$(TOP_BACK_ENV) \
@@ -262,10 +266,10 @@ TOP_VIEW_LIBS_slow    = $(KIT_LIBS_SS) $(SRAM_LIB) $(LANE_BUILD)/fxr_lane_slow.l
 TOP_VIEW_LIBS_typical = $(KIT_LIBS_TT) $(SRAM_LIB) $(LANE_BUILD)/fxr_lane_typical.lib
 TOP_VIEW_LIBS_fast    = $(KIT_LIBS_FF) $(SRAM_LIB) $(LANE_BUILD)/fxr_lane_fast.lib
 
-$(TOP_BUILD)/fxr_top_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef $(LANE_BUILD)/fxr_lane_%.lib \
+$(TOP_BUILD)/fxr_top_%.lib: $(TOP_FINAL).odb $(TOP_SIGNOFF_SPEF) $(LANE_BUILD)/fxr_lane_%.lib \
   $(FLOW_LIB)/views.tcl $(TOP_SDC)
 	$(call layout,$(FLOW_LIB)/views.tcl,$(TOP_LOGS)/views_$*.log,$(TOP_ENV) \
-	  FLOW_LIBS='$(TOP_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(TOP_FINAL).spef \
+	  FLOW_LIBS='$(TOP_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(TOP_SIGNOFF_SPEF) \
 	  FLOW_CORNER=$* FLOW_VIEWS=$(TOP_BUILD) FLOW_CLOCKS_BUILT=1)
 
 $(TOP_BUILD)/fxr_top.lef: $(TOP_BUILD)/fxr_top_slow.lib

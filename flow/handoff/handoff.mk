@@ -60,10 +60,10 @@ $(TOP_HANDOFF)/fxr_top_%.lib: $(TOP_BUILD)/fxr_top_%.lib scripts/liberty_header.
 top_shift_view_libs = $(filter-out $(LANE_BUILD)/fxr_lane_$(1).lib,$(TOP_VIEW_LIBS_$(1))) \
   $(LANE_BUILD)/fxr_lane_shift_$(1).lib
 
-$(TOP_BUILD)/fxr_top_shift_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef $(LANE_BUILD)/fxr_lane_shift_%.lib \
+$(TOP_BUILD)/fxr_top_shift_%.lib: $(TOP_FINAL).odb $(TOP_SIGNOFF_SPEF) $(LANE_BUILD)/fxr_lane_shift_%.lib \
   $(FLOW_LIB)/views.tcl $(TOP_SDC)
 	$(call layout,$(FLOW_LIB)/views.tcl,$(TOP_LOGS)/views_shift_$*.log,$(TOP_ENV) \
-	  FLOW_LIBS='$(call top_shift_view_libs,$*)' FLOW_IN=$< FLOW_SPEF=$(TOP_FINAL).spef \
+	  FLOW_LIBS='$(call top_shift_view_libs,$*)' FLOW_IN=$< FLOW_SPEF=$(TOP_SIGNOFF_SPEF) \
 	  FLOW_MODE=shift FLOW_CORNER=$* FLOW_VIEWS=$(TOP_BUILD) FLOW_CLOCKS_BUILT=1)
 
 $(TOP_HANDOFF)/fxr_top_shift_%.lib: $(TOP_BUILD)/fxr_top_shift_%.lib scripts/liberty_header.py
@@ -107,8 +107,20 @@ define handoff_flat
 @grep '^READBACK' $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.log
 endef
 
+# Parasitics of the signed-off layouts. The flow's own extraction read up
+# to 10% less capacitance than sign-off's on some nets of the 1.2
+# partition (12 ps at a scan output), so the set carries sign-off's, one
+# file for every corner as the kit has one set of rules.
+.PHONY: handoff-spef
+handoff-spef: lane-handoff top-handoff
+	@for level in fxr_lane fxr_top; do \
+	  spef=$(BUILD)/signoff/$$level/parasitics/SS.spef; \
+	  test -s $$spef || { echo "handoff: no sign-off parasitics $$spef, run the sign-off of $$level first"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/$$level/$$level.spef; \
+	done
+
 .PHONY: handoff-ports
-handoff-ports: check-liberty lane-handoff top-handoff shift-handoff
+handoff-ports: check-liberty lane-handoff top-handoff shift-handoff handoff-spef
 	$(call handoff_flat,fxr_lane,func,slow,)
 	$(call handoff_flat,fxr_lane,func,typical,)
 	$(call handoff_flat,fxr_lane,func,fast,)

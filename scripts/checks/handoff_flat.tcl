@@ -39,7 +39,7 @@ close $out
 # A bound from a port that ignores clock latency has no place for the
 # capture register's clock insertion, which a view's arcs hold, so the view
 # would read that insertion optimistic. Against the clock port, each port's
-# bound shrinks by the early clock arrival at the end of its worst path.
+# bound shrinks by the early clock arrival at its capture registers.
 set pattern {^(set_(input|output)_delay) ([-0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 set sdc [open $dir/${design}_$mode.sdc]
 set text [regsub -all {\\\n\s*} [read $sdc] " "]
@@ -79,13 +79,31 @@ foreach line [split $text "\n"] {
     set to [subst $to_text]
     foreach port [concat {*}[subst $from]] {
       set name [get_full_name $port]
-      set path [lindex [find_timing_paths -from $port {*}$to -path_delay max -sort_by_slack] 0]
-      if {$path eq ""} { error "no path under the bound from $name" }
-      set clock_pin [get_property $path endpoint_clock_pin]
-      if {$clock_pin eq ""} { error "no capture clock at the end of the bound from $name" }
-      set arrival [get_property $clock_pin arrival_min_rise]
+
+      # The view keeps one arc from the port to each clock pin, so its
+      # slack is the worst over the capture registers of slack plus early
+      # insertion, which need not end where the netlist's worst slack
+      # does. Ends without a capture clock have no arc in the view, and the
+      # ends are listed before any arrival is asked for, since that query
+      # drops the path objects.
+      set ends {}
+      foreach path [find_timing_paths -from $port {*}$to -path_delay max -sort_by_slack \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {[get_property $path endpoint_clock] in {"" NULL}} continue
+        set clock_pin [get_property $path endpoint_clock_pin]
+        lappend ends [list [get_property $path slack] [get_full_name $clock_pin]]
+      }
+      if {![llength $ends]} { error "no clocked path under the bound from $name" }
+      set worst ""
+      set worst_view ""
+      foreach end $ends {
+        lassign $end slack clock_pin
+        set view_slack [expr {$slack + [get_property [get_pins $clock_pin] arrival_min_rise]}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$worst_view eq "" || $view_slack < $worst_view} { set worst_view $view_slack }
+      }
       puts $boundary [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] %s%.3f" \
-        $name $to_text [expr {$value - $arrival}]]
+        $name $to_text [expr {$value + $worst - $worst_view}]]
       incr bounds
     }
   } else {
