@@ -651,7 +651,7 @@ File                                        Contents
                                             clock ports, for the shift-mode timing
                                             view of that corner
 ``<level>.v``                               final netlist
-``<level>.spef``                            its extracted parasitics
+``<level>.spef``                            its parasitics as sign-off extracted them
 ``<level>_func.sdc``,                       each mode's constraints as the final
 ``<level>_shift.sdc``                       layout reads them
 ``scan_chains.txt``                         one line a chain: scan input, scan output,
@@ -666,7 +666,9 @@ partition's netlist and parasitics as well.
 Each timing view is written in a session of its own, one mode and one
 corner at a time, from the constraints without the input driver
 (``FXR_VIEW`` set), because the driver would count into every arc. The
-top's views rest on the partition's view of the same mode and corner. A
+top's views rest on the partition's view of the same mode and corner and
+are written on sign-off's parasitics; the partition's are written on the
+flow's own extraction, on which the top's layout was built. A
 functional view holds ``scan_en`` and ``scan_mode`` at 0, and a shift-mode
 view holds both at 1, with every clock at 10 ns. Neither carries an arc
 for those two ports, so neither times the change of ``scan_en`` between
@@ -723,31 +725,40 @@ around a board-level wrapper, under the port budgets of that mode and
 corner. It compares each budgeted or bounded port's worst setup and hold
 slack with the hand-off netlist's under the written constraints, and the
 netlist's at the output ports with the sign-off run's timing of the same
-mode and corner. The results on the layouts of Release 1.1, built and read
-back at commit 638cfb5, are given below (ps).
+mode and corner. The results on the layouts of Release 1.2 (commit
+6a32fd5), read back at commit 2225be2, are given below (ps).
 
-========  =====  =======  ======================  ======================  ===================
-Level     Mode   Corner   View above netlist,     View below netlist,     Netlist against
-                          at most                 at most                 sign-off, at most
-========  =====  =======  ======================  ======================  ===================
-fxr_lane  func   SS       0.3                     25.7                    3.5
-fxr_lane  func   TT       0.3                     18.5                    2.5
-fxr_lane  func   FF       0.3                     14.6                    2.1
-fxr_top   func   SS       1.4                     37.6                    5.0
-fxr_top   func   TT       1.4                     26.9                    2.6
-fxr_top   func   FF       1.1                     21.2                    2.7
-fxr_lane  shift  SS       0.3                     25.7                    3.5
-fxr_lane  shift  TT       0.3                     18.5                    2.5
-fxr_lane  shift  FF       0.3                     14.6                    2.1
-fxr_top   shift  SS       1.4                     37.6                    5.0
-fxr_top   shift  TT       1.4                     26.9                    2.6
-fxr_top   shift  FF       1.1                     21.2                    2.7
-========  =====  =======  ======================  ======================  ===================
+========  =====  =======  ==================  ==================  =================
+Level     Mode   Corner   View above netlist  View below netlist  Netlist against
+                                                                  sign-off
+========  =====  =======  ==================  ==================  =================
+fxr_lane  func   SS       3.8                 33.5                0.5
+fxr_lane  func   TT       2.3                 23.3                0.6
+fxr_lane  func   FF       1.3                 17.7                0.7
+fxr_top   func   SS       1.7                 37.5                1.1
+fxr_top   func   TT       3.9                 26.8                1.8
+fxr_top   func   FF       2.9                 21.1                2.4
+fxr_lane  shift  SS       3.8                 33.8                0.5
+fxr_lane  shift  TT       2.3                 23.8                0.6
+fxr_lane  shift  FF       1.3                 17.7                0.7
+fxr_top   shift  SS       1.7                 37.5                1.1
+fxr_top   shift  TT       3.9                 26.8                1.8
+fxr_top   shift  FF       2.8                 21.1                2.4
+========  =====  =======  ==================  ==================  =================
 
-The two modes read alike because their views differ only at the resets,
-and a mode's budgets shift the netlist's and the view's slacks by the same
-amount. The lane inputs agree within 0.5 ps, and the
-reset ports within 11.6 ps, always below the netlist. A view reads low on
+The hand-off set carries sign-off's parasitics, and the top's views are
+written on them. The flow's own extraction reads up to 10% less
+capacitance on some nets of the 1.2 partition, which put the netlist
+12.0 ps from sign-off at a scan output, and left views written on it a few
+picoseconds optimistic. The partition's views are still written on the
+flow's extraction, because the top's layout is built on them, and read at
+most 3.8 ps above the netlist. A bound from a reset port is moved to the
+clock port by the worst, over its capture registers, of slack plus early
+clock insertion, which is where the view's single arc for the port ends.
+
+Apart from the reset bound, the two modes read alike because their views
+differ only at the resets, and a mode's budgets shift the netlist's and
+the view's slacks by the same amount. A view reads low on
 ports timed against a tree's mean arrival, because it carries no credit
 for the clock path that the launching register shares with the reference
 pin, and the derated early and late insertions differ by up to about
