@@ -22,39 +22,41 @@ levels and the design review). Runs and their records are in
 ## Targets and results
 
 The table below gives each target of the specification against the last
-measurement. Sign-off figures come from the release runs of Release 1.1
-(section "Release 1.1"): the whole sign-off runs of `fxr_lane` and
+measurement. Sign-off figures come from the release runs of Release 1.2
+(section "Release 1.2"): the whole sign-off runs of `fxr_lane` and
 `fxr_top` with the release bars, both SIGNOFF PASS, whose `record` check
 found every figure as `runs/signoff.csv` holds it. The own checks come from
-`make signoff` on the same layouts (record `runs/fxr_release_1_1.rst`). The
-last column gives Release 1.0's figure where it differs. SRAM figures rest
+`make signoff` on the same layouts (record `runs/fxr_release_1_2.rst`). The
+last column gives Release 1.1's figure where it differs. SRAM figures rest
 on the kit's typical-only view and are estimates.
 
-| Target | Limit | Measured, 1.1 | 1.0 | Source |
+| Target | Limit | Measured, 1.2 | 1.1 | Source |
 |---|---|---|---|---|
 | Slice words per 1,000 core cycles at 400G | at least 820 | 828 | | top bench `test=workload` |
 | Lane pin to slice output | at most 28 cycles | 18 cycles | | top bench `test=workload` |
-| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +86.9 ps; top +110.5 ps | +88.2; +112.0 | sign-off, `slack` |
-| Hold, every mode, SS/TT/FF | slack at least 0 | partition +19.0 ps; top +4.8 ps | +18.8; +10.1 | sign-off, `slack` |
-| Flat timing across both levels, SS and FF | slack at least 0 | setup +94.9 ps (shift, a reset bound), +113.5 ps functional; hold +4.8 ps | +41.6, +114.8; +10.1 | own check `flat_timing` |
-| Lane capture spread, end to end | at most 120 ps | 79.6 ps (partition 30.6 ps nominal, at most 45 ps) | 80.1 (30.9) | own check `lane_capture_skew` |
-| Lane clock insertion / skew | 350 ps / 80 ps | 179.6 ps / 19.5 ps | 180.1 / 18.2 | own check `lane_capture_skew` |
-| Core clock insertion across both levels | at most 595 ps | 265.8 ps (top pin to partition pin 99.7 ps, partition 162.5 ps) | 251.9 (94.5, 160.5) | own check `core_clock` |
-| Core clock skew across both levels | at most 100 ps | 43.6 ps | 40.8 | own check `core_clock` |
-| Partition core clock skew | at most 30 ps | 22.9 ps | 21.2 | own check `core_clock` |
-| Top core sinks among themselves | at most 20 ps (1.1: no worse than 33.1 ps) | 41.3 ps (open, missed) | 33.1 | own check `core_clock` |
-| Idle standard-cell power, SS (1.1) | at most 3.40 mW | 2.719 mW | 3.980 | own check `idle_power` |
-| Full-load standard-cell power, SS (1.1) | at most 28.409 mW | 27.813 mW | 28.409 | own check `idle_power` |
-| Idle power / full load | at most 15% (1.1: 12.5%) | 9.8% SS, 7.9% TT | 14.0%, 12.1% | own check `idle_power` |
-| SLVT share | at most 35% | 1.40% partition, 4.50% top (2.36% of both levels) | 1.08%, 1.64% | own check `slvt_share` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.31% partition; 1.24% top | 0.32%; 1.75% | sign-off, `ir` |
-| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.07%, 53.01% (final 65.03%, 55.44%) | 59.00%, 52.99% | own check `utilization` |
-| Scan shift through every chain | 20 chains at the top | 20 chains shift through | | own check `scan_shift` |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +84.4 ps; top +107.0 ps | +86.9; +110.5 | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +18.9 ps; top +7.7 ps | +19.0; +4.8 | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +111.4 ps functional, +138.1 ps shift (a reset bound); hold +7.7 ps | +113.5, +94.9; +4.8 | own check `flat_timing` |
+| Clock-path transition, every tree pin, SS/TT/FF, both modes (1.2) | at most 65 ps | 56.5 ps (SS, a partition `lclk` leaf buffer); register clock pins 34.5 ps at TT | none set | own check `clock_slew` |
+| Lane capture spread, end to end | at most 120 ps | 78.6 ps (partition 30.0 ps nominal, at most 45 ps) | 79.6 (30.6) | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 176.2 ps / 19.8 ps | 179.6 / 19.5 | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 255.1 ps (top pin to partition pin 94.1 ps, partition 160.1 ps) | 265.8 (99.7, 162.5) | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 40.7 ps | 43.6 | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 22.5 ps | 22.9 | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps (1.2: no worse than 1.1's 41.3 ps) | 40.7 ps (open against 20 ps) | 41.3 | own check `core_clock` |
+| Idle standard-cell power, SS | at most 3.40 mW | 2.977 mW | 2.719 | own check `idle_power` |
+| Full-load standard-cell power, SS | at most 28.409 mW | 27.929 mW | 27.813 | own check `idle_power` |
+| Idle power / full load, SS and TT | at most 15% (1.1 and 1.2: 12.5%) | 10.7% SS, 8.7% TT | 9.8%, 7.9% | own check `idle_power` |
+| SLVT share | at most 35% | 1.30% partition, 4.67% top (2.35% of both levels) | 1.40%, 4.50% (2.36%) | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.36% partition; 1.24% top | 0.31%; same | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.07%, 53.01% (final 65.93%, 55.66%) | same (final 65.03%, 55.44%) | own check `utilization` |
+| Spare cells (1.2) | 1% to 2% of placed cell area; a cluster of each kind within 18 um (partition) and 40 um (top) | 1.53% and 15.9 um; 1.66% and 35.9 um | none | floorplan check |
+| Scan shift through every chain | 20 chains at the top, no spare flop on a chain | 20 chains shift through | | own check `scan_shift` |
 | Four-state reset, lanes idle | no unknown control output | 6 runs pass | | own check `reset` |
 | Line and branch coverage | at least 90% | partition 100% and 100%; top 99.7% and 96.5% | same | sign-off, `coverage` |
-| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | 96.7%, 100%; same | sign-off, `mutants` |
-| Partition cells (planned 10,623) | at most 48,000 | 10,661 synthesized, 13,089 placed | 10,623, 13,022 | sign-off, `size`; final layout |
-| Top logic cells (planned 13,915) | at most 34,000 | 13,968 synthesized (13,962 without buffers and ties) | 13,915 | sign-off, `size` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | same | sign-off, `mutants` |
+| Partition cells (planned 10,623) | at most 48,000 | 10,661 synthesized, 13,081 placed and 300 spare cells | 10,661, 13,089 | sign-off, `size`; final layout |
+| Top logic cells (planned 13,915) | at most 34,000 | 13,937 synthesized (13,931 without buffers and ties), and 450 spare cells placed | 13,968 (13,962) | sign-off, `size` |
 | Partition die area | at most 3,799 um2 | 3,798.7 um2 | | sign-off, `goals` |
 | Top die area | at most 42,762 um2 | 42,761.5 um2 | | sign-off, `goals` |
 | Partition outline | 4:1 | 119.2 um x 31.9 um | | sign-off, `placement` |
@@ -68,8 +70,9 @@ run measured the top at 99.7% of lines and 96.5% of branches, as 1.1 does.
 
 The RTL was frozen at commit 472c74b for Release 1.0. Release 1.1 changes
 it once, at commit 89025e5 (the clock gates of section "Release 1.1"), the
-last change to `rtl/` and `sim/`; every layout and run of 1.1 comes from
-that RTL. The die-area target rests on the cell area of the synthesized
+last change to `rtl/` and `sim/`; every layout and run of 1.1 and 1.2
+comes from that RTL. Release 1.2 adds spare cells after synthesis, counted
+apart from the design's cells, so the starting utilization is that of 1.1. The die-area target rests on the cell area of the synthesized
 netlists of the 1.0 freeze, with every flop counted as its scan flop, at
 the starting utilization of each level. The floorplans hold those outlines,
 so the cells that 1.1 adds raise the starting utilization instead:
@@ -83,6 +86,86 @@ The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
 the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
+
+## Release 1.2
+
+Release 1.2 is commit 2225be2. It hands over what chip integration still
+lacked, and changes neither the RTL nor the testbench:
+
+- Clock-path transition limits. Both levels' constraints hold every clock
+  (`core_clk`, `lclk<i>` and the partition's `lclk`, `hclk`) to 65 ps at
+  every tree pin in both modes, derived in the specification (section
+  9.1) from the cells' characterized ranges, the duty cycle at 1.0 GHz and
+  sign-off's 60 ps at register clock pins at TT. The tree stage aims at
+  it, and the `clock_slew` check now judges every pin of every tree
+  (buffers, gates, register and SRAM clock pins) at SS, TT and FF in both
+  modes, in the partition, in the top with the partition's view and flat.
+  `make check-clock_slew-open` shows it failing on a limit below the worst
+  pin.
+- Shift-mode timing views. `make handoff` writes each level's Liberty views
+  of the shift mode at SS, TT and FF beside the functional ones, with
+  their port budgets, and `make handoff-readback` reads all twelve back.
+  The reset bounds are now moved to the clock ports less the capture
+  clock's early arrival, which the views' arcs already hold (before, the
+  top's shift view read `hresetn` 218 ps optimistic); this changes the
+  functional budget files at the reset ports only.
+- Spare cells. Each partition carries 300 spare cells (20 clusters) and the
+  top 450 (30), 1,650 in all, about 1.5% of each level's placed cell area,
+  placed by the flow after global placement and counted apart from the
+  design's cells (specification, section 8.1; integration notes, section
+  11). One reviewer, given only the specification and its new sections on
+  clock transition and spare cells, worked three changes through them;
+  the findings and their fixes are rows 22 to 29 of the design review.
+- The compare points that sign-off's RTL check leaves to random runs are
+  listed under Status.
+
+Its first candidate, commit 8c6cad9, was built and judged from a clean
+checkout into an empty build folder, at eight threads, with the steps
+below in order (record `runs/fxr_release_1_2.rst`). Its hand-off
+read-back failed on four of twelve views: the hand-off parasitics were
+the flow's own extraction, which reads up to 10% less capacitance than
+sign-off's on some nets of the 1.2 partition, and a reset bound moved to
+the clock ports took the wrong register's insertion. Commit 2225be2 hands
+off sign-off's parasitics, writes the top's views on them and moves the
+bound by the view's own worst register; it changes nothing that `make
+signoff` or the sign-off runs read, so the hand-off step was run again at
+2225be2 on the same build. The figures of `runs/signoff.csv` come from
+`signoff run --record` on both levels of a build of the same flow and
+sources at eight threads, before the first candidate.
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` (8c6cad9) | exit 0: `fxr_lane` and `fxr_top` SIGNOFF PASS; every own check passes except `core_clock`, which is open and listed | 55 min |
+| `make handoff handoff-readback` (8c6cad9) | exit 2: 38 files, reference check passed, the partition's functional view at SS failed (netlist 12.0 ps from sign-off) | 6 min |
+| `make equiv-points` (8c6cad9) | exit 0: the top leaves 12 of 17,533 points to random runs, the final top proved equal at its outputs and pins | 1 min |
+| `signoff run signoff/fxr_lane.toml --release` (8c6cad9) | SIGNOFF PASS (28 passed, 6 not applicable) | 7 min |
+| `signoff run signoff/fxr_top.toml --release` (8c6cad9) | SIGNOFF PASS (30 passed, 4 not applicable) | 24 min |
+| `make handoff handoff-readback` (2225be2, same build) | exit 0: 38 files, reference check passed, all twelve read-backs passed (views at most 3.9 ps above and 37.5 ps below the netlist, netlist within 2.4 ps of sign-off) | 6 min |
+
+Power at 1.1 and 1.2, standard cells, from the project's `idle_power`
+check. The new trees draw less than 1.1's (2.590 mW idle at SS on the same
+sources without spares), and the partitions' spare flops and clock gates,
+which sit on their clock trees, add about 0.29 mW with the leaf buffers
+built for them:
+
+| Figure | 1.1 | 1.2 | Target of 1.2 |
+|---|---|---|---|
+| Idle, SS | 2.719 mW | 2.977 mW | at most 3.40 mW |
+| Idle, TT | 2.687 mW | 2.991 mW | |
+| Full load, SS | 27.813 mW | 27.929 mW | at most 28.409 mW |
+| Full load, TT | 34.224 mW | 34.444 mW | |
+| Idle / full load, SS | 9.8% | 10.7% | at most 12.5% |
+| Idle / full load, TT | 7.9% | 8.7% | at most 12.5% |
+
+What 1.2 meets with a worse figure than 1.1 (every limit is met; the top
+sink skew stays open against the specification's 20 ps):
+
+- Idle power 2.977 mW at SS (2.719) and 2.991 mW at TT (2.687), full load
+  27.929 mW (27.813): the partitions' spares on the tree.
+- Setup at the partition 84.4 ps (86.9) and the top 107.0 ps (110.5);
+  flat functional setup 111.4 ps (113.5).
+- `lclk` skew at the capture flops 19.8 ps (19.5), top SLVT share 4.67%
+  (4.50%), partition IR drop 0.36% (0.31%).
 
 ## Release 1.1
 
@@ -171,26 +254,29 @@ the steps below in order (record `runs/fxr_release.rst`).
 
 `make handoff` builds the hand-off set into `build/handoff/fxr_lane` and
 `build/handoff/fxr_top`: GDS, LEF abstract, Liberty views at SS, TT and FF
-of the functional mode with a port-budget file for each, final netlist,
-extracted parasitics (one file serves every corner, as the kit has one set
-of extraction rules), each mode's constraints as written from the final
-layout, and the scan chains. The integration notes (section 10) list the
+of the functional and (since 1.2) the shift mode with a port-budget file
+for each, final netlist, sign-off's extracted parasitics (since 1.2; one
+file serves every corner, as the kit has one set of extraction rules),
+each mode's constraints as written from the final layout, and the scan
+chains. The integration notes (section 10) list the
 files and what the views leave out, and `runs/fxr_handoff.rst` records the
 read-back of the views against the netlists and sign-off. The per-lane
 capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
-Both levels are signed off at Release 1.1: the whole sign-off runs of
+Both levels are signed off at Release 1.2: the whole sign-off runs of
 `fxr_lane` and `fxr_top` end in SIGNOFF PASS, and so do the release runs
-above. The layouts of Release 1.1 are those of commit 93b054d (the later
-commits change no design or flow input). Release 1.0 stays commit 34f9d16.
+above. The layouts of Release 1.2 are those of commit 6a32fd5 (the later
+commits up to the release change no design or layout input). Releases 1.1
+and 1.0 stay commits 06206fb and 34f9d16.
 
 The item below stays open, in `signoff/pending` with its figure. It is one
 of the project's own checks, which sign-off does not make:
 
-- Skew among the top's own core sinks: 41.3 ps against 20 ps, and against
-  Release 1.1's bound of no worse than 1.0's 33.1 ps, which it misses. The
+- Skew among the top's own core sinks: 40.7 ps against 20 ps (1.1:
+  41.3 ps, 1.0: 33.1 ps). It moves by several picoseconds with any change
+  of placement: the same sources without spare cells gave 43.0 ps. The
   tree builder reaches the partitions' arrival by depth, so some 160 to
   180 ps of tree lies below its first split, where early arrivals run about
   15% below late ones. With 1.1's 32 SRAM port gates in the tree, the
@@ -216,14 +302,38 @@ behind its clock gate.
 
 Weaknesses that do not fail a check are listed here. The SRAMs have a
 typical view only, so their timing and power are estimates, and so is the
-SRAM power saving of 1.1. The top's worst hold, 4.8 ps at FF on a scan
+SRAM power saving of 1.1. The top's worst hold, 7.7 ps at FF on a scan
 path, is the smallest margin of the release. The timing views carry no
 credit for the clock path shared with a port budget's reference pin, so
-ports timed against a tree's mean arrival read up to 37.6 ps low in them
-(SS, top), near the read-back's 40 ps limit. The
-clock-slew check finds no clock-path transition limit in the constraints
-and has nothing to judge. The shift-mode constraints are handed off without
-a timing view.
+ports timed against a tree's mean arrival read up to 37.5 ps low in them
+(SS, top), near the read-back's 40 ps limit. The partition's views are
+written on the flow's own extraction, since the top's layout is built on
+them, and read up to 3.8 ps above timing on sign-off's parasitics, which
+the hand-off set carries (SS, limit 5 ps). Neither mode's view times
+`scan_en` or `scan_mode`, so the change between shift and capture has no
+view. Sign-off's configuration takes one partition view per corner, not
+per mode, so the top's sign-off times its shift mode with the partition's
+functional views; the project's `flat_timing` check times the shift mode
+with both levels' netlists.
+
+Sign-off's RTL check leaves some compare points to random simulation. On
+the layouts of Release 1.2 the partition leaves none of its 10,954 and the
+top 12 of 17,533: `u_regs.in_use_count[1]` to `[6]` and
+`u_regs.response_data[9]` to `[14]`, which rest on 64 random runs of
+20,000 cycles (`make equiv-points`, record `runs/fxr_equiv_points.rst`).
+They hold the shadow map's in-use count, which synthesis builds from full
+adders, and the check's solver gives up on them after 3,000 conflicts;
+given 3,000,000 it proves all twelve. `make top-eq` proves the final top
+equal to the RTL with the equivalence checker in 5.9 s, with scan off and
+the partitions and SRAMs compared at their pins, so at the outputs and
+pins rather than register by register.
+
+No change has been made with the spare cells yet. The top's spare flops
+and clock gates have their clock pins tied, so a change there joins them
+to the nearest ungated leaf of its clock, which lies up to 62.2 um from a
+cluster east of the partitions and up to 155.0 um (`core_clk`) and
+299.4 um (`hclk`) from the five clusters in the port strip; the floorplan
+check reports these distances and bounds only the clusters' own reach.
 
 ## Building and checking
 
@@ -236,8 +346,10 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the project's own checks |
 | `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check |
-| `make handoff` | the hand-off set of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF with port budgets for each, netlist, parasitics, each mode's SDC as read, scan chains) and its reference check |
-| `make handoff-readback` | each level's Liberty view timed under its port budgets, against the hand-off netlist and the last sign-off run |
+| `make handoff` | the hand-off set of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF of the functional and the shift mode with port budgets for each, netlist, parasitics, each mode's SDC as read, scan chains) and its reference check |
+| `make handoff-readback` | each level's Liberty views of both modes timed under their port budgets, against the hand-off netlist and the last sign-off run |
+| `make check-clock_slew-open` | the clock slew check on the last layouts against a limit below their worst pin, which must fail |
+| `make equiv-points` | the compare points that sign-off's RTL check leaves to random runs, from the last sign-off runs, into `runs/fxr_equiv_points.rst`, with the equivalence job of the final top (`make top-eq`) |
 | `make lane-skew-report` | the per-lane capture skew report from the signed-off layouts |
 | `make slice-clock` | the `core_clk` arrival at the slice output registers at SS, TT and FF |
 | `make formal` | the FIFO pointer code proof at every depth from 6 to 12, and the packer output gate proof with its three refused copies |
