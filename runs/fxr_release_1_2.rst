@@ -35,6 +35,18 @@ Step, commit 2225be2, same build                   Result               Time
 ``make handoff handoff-readback``                  exit 0               6 min
 =================================================  ===================  ========
 
+Then a clean checkout of 2225be2 was built into another empty build
+folder at eight threads. Its final DEFs and netlists equal the first
+candidate's, and both levels' sign-off runs and the own checks gave the
+same verdicts and figures:
+
+=================================================  ===================  ========
+Step, commit 2225be2, clean checkout               Result               Time
+=================================================  ===================  ========
+``make signoff``                                   exit 0               52 min
+``make handoff handoff-readback``                  exit 0, 12 of 12     5 min
+=================================================  ===================  ========
+
 The release runs ended as below.
 
 ::
@@ -234,6 +246,6 @@ build's final DEF and netlist of both levels have the same SHA-1 as the
 release build's (partition DEF 688176c871bc, top DEF cc07690d0bbe), so
 they describe the released layouts. On the release build the hand-off was
 run at commit 2225be2 over the ``make signoff`` of commit 8c6cad9, whose
-inputs are the same; a whole run of a clean checkout of 2225be2 from an
-empty build is not part of this record. The flow was run at eight threads
+inputs are the same. The release runs (``--release``) were made at
+8c6cad9 only, as 2225be2 changes nothing that sign-off reads. The flow was run at eight threads
 only. No change has been made with the spare cells.

@@ -129,7 +129,7 @@ the clock ports took the wrong register's insertion. Commit 2225be2 hands
 off sign-off's parasitics, writes the top's views on them and moves the
 bound by the view's own worst register; it changes nothing that `make
 signoff` or the sign-off runs read, so the hand-off step was run again at
-2225be2 on the same build. The figures of `runs/signoff.csv` come from
+2225be2 on the same build, and then `make signoff` and `make handoff handoff-readback` ran again from a clean checkout of 2225be2 into an empty build. The figures of `runs/signoff.csv` come from
 `signoff run --record` on both levels of a build of the same flow and
 sources at eight threads, before the first candidate.
 
@@ -141,6 +141,8 @@ sources at eight threads, before the first candidate.
 | `signoff run signoff/fxr_lane.toml --release` (8c6cad9) | SIGNOFF PASS (28 passed, 6 not applicable) | 7 min |
 | `signoff run signoff/fxr_top.toml --release` (8c6cad9) | SIGNOFF PASS (30 passed, 4 not applicable) | 24 min |
 | `make handoff handoff-readback` (2225be2, same build) | exit 0: 38 files, reference check passed, all twelve read-backs passed (views at most 3.9 ps above and 37.5 ps below the netlist, netlist within 2.4 ps of sign-off) | 6 min |
+| `make signoff` (2225be2, clean checkout, empty build) | exit 0: `fxr_lane` and `fxr_top` SIGNOFF PASS; own checks as above; final DEFs equal the first candidate's | 52 min |
+| `make handoff handoff-readback` (2225be2, clean checkout) | exit 0: 38 files, reference check passed, all twelve read-backs passed with the same figures | 5 min |
 
 Power at 1.1 and 1.2, standard cells, from the project's `idle_power`
 check. The new trees draw less than 1.1's (2.590 mW idle at SS on the same
