@@ -83,6 +83,14 @@ Port                           Dir  Clock      Edge   Description
 is never high unless ``st_lock`` is high. ``st_instance`` holds the last
 locked instance and is meaningful only while ``st_lock`` is high.
 
+A locked lane loses its lock at the fourth AM error in a row in Release 1.3
+and at the third in Release 1.2, and a good AM clears the count.
+``st_am_error`` pulses for the error that loses the lock and
+``st_lock_lost`` pulses one cycle later, in the first cycle in which
+``st_lock`` reads low. The idle timeout and the lane reset end the lock in
+the same way in both releases (Dombay-FXR 400G FlexO-x-DSH receive frame
+parser, section 4.4).
+
 3. Lane timing
 ==============
 
@@ -166,7 +174,8 @@ The registers are listed below. Reset values are zero unless stated.
 ======  ==================  ====  ======  ==================================
 Offset  Name                Type  Domain  Contents
 ======  ==================  ====  ======  ==================================
-0x000   ``ID``              RO    bus     ``0x4658_5201``
+0x000   ``ID``              RO    bus     ``0x4658_5202`` (Release 1.2:
+                                          ``0x4658_5201``), see below
 0x004   ``COMMIT``          RW    bus     see below
 0x010   ``MAP0``            RW    bus     [19:0] shadow in-use bits of
                                           slice 0, bit ``t`` for slot ``t``
@@ -180,7 +189,9 @@ Offset  Name                Type  Domain  Contents
 0x058   ``ACTIVE2``         RO    core    the same for slice 2
 0x05C   ``ACTIVE3``         RO    core    the same for slice 3
 0x080   ``SNAPSHOT``        WO    core    any write takes a snapshot of the
-                                          counters and clears them
+                                          counters and clears them, and in
+                                          Release 1.3 clears
+                                          ``STATUS.LOST``
 0x0C0   ``LOCK_LOST<i>``    RO    core    at 0x0C0 + 4i: lock losses of
                                           lane i
 0x0D0   ``AM_ERROR<i>``     RO    core    at 0x0D0 + 4i: AM errors of lane i
@@ -193,6 +204,16 @@ Offset  Name                Type  Domain  Contents
 ======  ==================  ====  ======  ==================================
 
 Counters are 16 bits wide and stop at 0xFFFF.
+
+``ID`` is a constant. Its revision field tells the releases apart, as the
+table below gives.
+
+======  ==============  ============  ============  ========================
+Bits    Field           Release 1.2   Release 1.3   Meaning
+======  ==============  ============  ============  ========================
+31:8    ``BLOCK``       ``0x465852``  ``0x465852``  "FXR" in ASCII
+7:0     ``REVISION``    ``0x01``      ``0x02``      revision of the function
+======  ==============  ============  ============  ========================
 
 The fields of ``COMMIT`` are given below.
 
@@ -219,7 +240,21 @@ Bits    Field            Meaning
 16      ``RUNNING``      the output is running
 17      ``MAP_VALID``    an accepted map is active
 18      ``COMMIT_WAIT``  the core holds a commit for the next multiframe
+19      ``LOST``         a lane has lost its lock since the last
+                         ``SNAPSHOT`` (Release 1.3, 0 in Release 1.2)
 ======  ===============  ==================================================
+
+The other bits of ``STATUS`` read 0. ``LOST`` is set at the end of every
+core cycle in which the ``st_lock_lost`` output of any lane is high, so it
+takes every loss of lock, whether on AM errors, on the idle timeout or on a
+lane reset. It holds until the core carries out a ``SNAPSHOT`` write, which
+clears it in the core cycle in which the counters take their snapshot. A
+loss in that same cycle leaves it set, because the loss belongs to the new
+interval (section 6). A core reset clears it and gives no loss, and a bus
+reset leaves it as it is. ``LOST`` is read through the core-register
+request of section 5.2 with the rest of ``STATUS``, so a read takes the
+same wait states, gets ERROR while the core is in reset, and shows a loss
+from the core cycle after the ``st_lock_lost`` pulse.
 
 6. Requests that meet
 =====================
@@ -242,11 +277,23 @@ Counter read against its update                  the read returns the last
                                                  changes
 ``SNAPSHOT`` against a counter update in the     the event is counted in
 same core cycle                                  the new interval
+``SNAPSHOT`` against a lock loss in the same     ``STATUS.LOST`` stays set
+core cycle (Release 1.3)                         and ``LOCK_LOST<i>``
+                                                 counts the loss in the new
+                                                 interval
+``STATUS`` read taken by the core in the cycle   the read returns ``LOCK``
+of a lock loss (Release 1.3)                     low for that lane and
+                                                 ``LOST`` as it stood
+                                                 before the loss, and later
+                                                 reads show the loss until
+                                                 the next ``SNAPSHOT``
 Bus reset against a pending commit               the core either completes
                                                  the commit whole or never
                                                  sees it; the active map is
                                                  the old or the new one
-Bus reset against a ``SNAPSHOT``                 the snapshot is taken
+Bus reset against a ``SNAPSHOT``                 the snapshot, with the
+                                                 clear of ``STATUS.LOST``
+                                                 in Release 1.3, is taken
                                                  whole or not at all
 Core reset against a pending commit              the commit is cancelled,
                                                  ``CANCELLED`` is set and

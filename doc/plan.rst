@@ -24,6 +24,12 @@ slave holds the map, lock status and error counters.
 The planned size is about 24,000 cells per partition and 17,000 cells of top
 logic, 113,000 placed cells in all, with 16 SRAMs.
 
+This specification covers Release 1.3 and names the behaviour of Release
+1.2 wherever the two differ. Release 1.3 drops a lane's lock at the fourth
+AM error in a row instead of the third (section 4.4). Its register block
+holds any loss of lock in ``STATUS.LOST`` until the next snapshot and reads
+revision 0x02 in ``ID`` (Dombay-FXR interface and registers, section 5.3).
+
 2. Frame format
 ===============
 
@@ -191,15 +197,16 @@ Lane reset.
   The lane's capture and write side are cleared. The core side takes it as
   an immediate loss of lock of that lane (counted), empties the FIFO by the
   two-sided clear, and the top stops the output and flushes its buffers. The
-  other lanes keep their lock. The output restarts at the next multiframe
-  that all four instances hold after the lane locks again.
+  other lanes keep their lock. In Release 1.3 the loss of a locked lane also
+  sets ``STATUS.LOST``. The output restarts at the next multiframe that all
+  four instances hold after the lane locks again.
 
 Bus reset.
   The bus registers (shadow maps, ``COMMIT`` status bits) return to their
-  reset values. Traffic, the active maps, lock and the core counters are
-  untouched. A pending commit is either completed whole by the core or
-  cancelled, never torn or started by the reset. The slave serves a
-  transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+  reset values. Traffic, the active maps, lock, the core counters and
+  ``STATUS.LOST`` are untouched. A pending commit is either completed whole
+  by the core or cancelled, never torn or started by the reset. The slave
+  serves a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
 
 4. Partition ``fxr_lane``
 =========================
@@ -283,17 +290,25 @@ Confirmation       Lock is declared if the signature is found there at the
 AM check (locked)  At every expected AM the signature at the locked offset,
                    the instance and the expected parity are compared. Any
                    disagreement is one AM error (``st_am_error``)
-Loss of lock       Three AM errors in a row, 8,192 core cycles without a
-                   word, or a lane reset (``st_lock_lost``)
+Loss of lock       Four AM errors in a row (three in Release 1.2), 8,192
+                   core cycles without a word, or a lane reset
+                   (``st_lock_lost``)
 =================  ========================================================
 
 A candidate whose confirmation fails is dropped, and the word that failed
-is searched at once as the next candidate. When lock is lost at the third AM
-error, that word is not searched and the hunt resumes with the next word.
-The idle timeout fires in the 8,192nd consecutive core cycle without a word
-and also drops a pending candidate. ``st_am_error`` pulses for the third
-error and ``st_lock_lost`` follows one cycle later, in the first cycle in
-which ``st_lock`` reads low. A core reset gives no ``st_lock_lost`` pulse.
+is searched at once as the next candidate. When lock is lost at the fourth
+AM error (the third in Release 1.2), that word is not searched and the hunt
+resumes with the next word. The idle timeout fires in the 8,192nd
+consecutive core cycle without a word and also drops a pending candidate.
+``st_am_error`` pulses for the error that loses the lock and
+``st_lock_lost`` follows one cycle later, in the first cycle in which
+``st_lock`` reads low. A core reset gives no ``st_lock_lost`` pulse.
+
+Release 1.3 keeps the lock through a third error in a row because a burst of
+post-FEC errors at the new line rate can span three AMs, and in Release 1.2
+such a burst cost a relock that the framer did not need. The idle timeout,
+the lane reset and the clearing of the count by a good AM are the same in
+both releases.
 
 Once locked, the lane takes instance and parity from its own tracked state:
 the parity toggles at every frame whatever the received bit says, and a good
@@ -874,13 +889,16 @@ lane   Packer output gate:             Release     The gate then misses the fill
 top    Counter 4 (``AM_ERROR0``)       Scan-mode   The counter then stops at 0xF7FF, after
        saturation compare, bit 11      resets      63,488 AM errors of lane 0. An AM error comes
        held at 1                       added       at most once a frame (6.19 us at 400G), and
-                                                   three in a row lose the lock, so at most two
-                                                   frames in three can carry one. That is
-                                                   0.59 s of simulated time, about six hours at
-                                                   the bench's 29 us a second. The bench drives
-                                                   only the top's ports, because the same runs
-                                                   also check the netlists, so the counter can't
-                                                   be preloaded.
+                                                   three in a row lose the lock in Release 1.2,
+                                                   so at most two frames in three can carry
+                                                   one. That is 0.59 s of simulated time, about
+                                                   six hours at the bench's 29 us a second. In
+                                                   Release 1.3 four in a row lose it, so three
+                                                   frames in four can carry one and the count
+                                                   takes 0.52 s, about five hours. The bench
+                                                   drives only the top's ports, because the same
+                                                   runs also check the netlists, so the counter
+                                                   can't be preloaded.
 top    Counter 14 (``ALIGN_ERR``),     Scan-mode   Needs 512 alignment errors, and by analysis
        live bit 9 held at 0            resets      no input makes one. While every lane is in
                                        added       service and no buffer overflows, each
