@@ -76,6 +76,10 @@ LANE_CTS_OPTIONS ?= -max_skew 40
 TOP_CTS_OPTIONS  ?= -max_skew 20
 TOP_CLOCK_REPAIR ?= repair_clock_tree -max_skew 10 -no_timing -rounds 3
 
+# Layer range of named nets, which the metal-only ECO stages give the nets
+# they route again (followed by the range and the nets)
+ECO_NET_LAYERS ?= set_net_routing -layers
+
 # Nets of ports under case analysis are else left out of design repair at
 # the top's placement, which matters for the scan enable with its fanout to
 # every scan flop once a mode's case analysis is read there.
