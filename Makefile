@@ -14,11 +14,14 @@ THREADS   ?= 4
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-COMMON_RTL := rtl/common/fxr_sync.v rtl/common/fxr_reset_sync.v \
-              rtl/common/fxr_clock_gate.v
-SRAM_RTL   := rtl/common/fxr_sram_128x64.v
-LANE_RTL    = $(sort $(wildcard rtl/lane/*.v))
-TOP_RTL     = $(sort $(wildcard rtl/top/*.v))
+# RTL_DIR points synthesis at another copy of the RTL, such as the patched
+# one of a later release (eco/)
+RTL_DIR    ?= rtl
+COMMON_RTL := $(RTL_DIR)/common/fxr_sync.v $(RTL_DIR)/common/fxr_reset_sync.v \
+              $(RTL_DIR)/common/fxr_clock_gate.v
+SRAM_RTL   := $(RTL_DIR)/common/fxr_sram_128x64.v
+LANE_RTL    = $(sort $(wildcard $(RTL_DIR)/lane/*.v))
+TOP_RTL     = $(sort $(wildcard $(RTL_DIR)/top/*.v))
 
 # ----------------------------------------------------------------------------
 # Content stamps

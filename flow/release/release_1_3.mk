@@ -1,0 +1,124 @@
+# ============================================================================
+# release_1_3.mk : Release 1.3 metal change on the Release 1.2 layouts
+# ============================================================================
+
+# Release 1.2's layouts are the base: rtl/ and the flow rebuild them as
+# they are, and their final DEFs must match the checksums kept in eco/. The
+# 1.3 function lives in eco/release_1_3.patch, applied to a copy of the
+# sources; both levels take it as a change of wires on spare cells.
+ECO_PATCH := eco/release_1_3.patch
+ECO_SUMS  := eco/release_1_2.sha1
+ECO_BUILD := $(BUILD)/release_1_3
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_LANE  := $(ECO_BUILD)/fxr_lane
+ECO_TOP   := $(ECO_BUILD)/fxr_top
+ECO_STAGE := 11_eco_1_3
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+ECO_BASE_SOURCES = $(sort $(shell find rtl sim model tb tests designs -type f) design.json)
+
+$(ECO_BUILD)/sources.sha: FORCE
+	@$(call stamp,$@,$(ECO_BASE_SOURCES) $(ECO_PATCH) scripts/eco_sources.py,$(ECO_SRC))
+
+$(ECO_BUILD)/sources.applied: $(ECO_BUILD)/sources.sha
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_SRC)
+	@touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_BUILD)/sources.applied
+
+# ----------------------------------------------------------------------------
+# Base layouts
+# ----------------------------------------------------------------------------
+# The ECO starts only from the released 1.2 layouts
+$(ECO_BUILD)/base.checked: $(LANE_FINAL).def $(TOP_BUILD)/10_final.def $(ECO_SUMS)
+	@mkdir -p $(@D)
+	@sed 's|  build/|  $(BUILD)/|' $(ECO_SUMS) | sha1sum --check --strict \
+	  || { echo "base-check: the rebuilt layouts are not those of Release 1.2"; exit 1; }
+	@touch $@
+
+.PHONY: base-check
+base-check: $(ECO_BUILD)/base.checked
+
+# ----------------------------------------------------------------------------
+# Synthesis of the 1.3 RTL
+# ----------------------------------------------------------------------------
+# Sign-off's equivalence compares each changed layout with these netlists
+# register by register. The top is synthesized against the changed
+# partition's slow view.
+ECO_LANE_SYNTH := $(ECO_BUILD)/synth/fxr_lane/fxr_lane.v
+ECO_TOP_SYNTH  := $(ECO_BUILD)/synth/fxr_top/fxr_top.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/sources.applied $(ECO_LANE)/fxr_lane_slow.lib
+	$(MAKE) --no-print-directory lane-synth BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl
+	$(MAKE) --no-print-directory top-synth BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
+	  TOP_LANE_LIB=$(ECO_LANE)/fxr_lane_slow.lib
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+ECO_LANE_ENV = $(LANE_ENV) FLOW_REPORTS=$(ECO_LANE)/reports FLOW_NET_LAYERS='$(ECO_NET_LAYERS)'
+
+$(ECO_LANE)/$(ECO_STAGE).odb: $(ECO_BUILD)/base.checked $(LANE_FINAL).odb $(LANE_FLOW)/eco_1_3.tcl $(LANE_TCL)
+	@mkdir -p $(ECO_LANE)/reports
+	$(call layout,$(LANE_FLOW)/eco_1_3.tcl,$(ECO_LANE)/logs/$(ECO_STAGE).log,$(ECO_LANE_ENV) \
+	  FLOW_IN=$(LANE_FINAL).odb FLOW_OUT=$@)
+
+$(ECO_LANE)/$(ECO_STAGE).def $(ECO_LANE)/$(ECO_STAGE).v $(ECO_LANE)/$(ECO_STAGE).spef: $(ECO_LANE)/$(ECO_STAGE).odb
+	@test -f $@
+
+$(ECO_LANE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(ECO_LANE)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(ECO_LANE) > $(ECO_LANE)/logs/klayout_tech.log 2>&1
+
+$(ECO_LANE)/fxr_lane.gds: $(ECO_LANE)/$(ECO_STAGE).def $(ECO_LANE)/klayout.lyt $(LANE_FLOW)/gds_merge.py
+	GDS_TECH=$(ECO_LANE)/klayout.lyt GDS_DEF=$< GDS_CELLS='$(LANE_KIT_GDS)' GDS_TOP=fxr_lane \
+	  GDS_OUT=$@ klayout -zz -r $(LANE_FLOW)/gds_merge.py > $(ECO_LANE)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LANE)/logs/gds.log; rm -f $@; exit 1; }
+
+# Views of the changed partition, one corner a session
+$(ECO_LANE)/fxr_lane_%.lib: $(ECO_LANE)/$(ECO_STAGE).odb $(FLOW_LIB)/views.tcl $(LANE_SDC)
+	$(call layout,$(FLOW_LIB)/views.tcl,$(ECO_LANE)/logs/views_$*.log,$(LANE_ENV) \
+	  FLOW_LIBS='$(LANE_VIEW_LIBS_$*)' FLOW_IN=$< FLOW_SPEF=$(ECO_LANE)/$(ECO_STAGE).spef \
+	  FLOW_CORNER=$* FLOW_VIEWS=$(ECO_LANE) FLOW_CLOCKS_BUILT=1)
+
+$(ECO_LANE)/fxr_lane.lef: $(ECO_LANE)/fxr_lane_slow.lib
+	@test -f $@
+
+.PHONY: eco-lane
+eco-lane: $(ECO_LANE)/fxr_lane.gds $(ECO_LANE)/fxr_lane.lef $(ECO_LANE)/fxr_lane_typical.lib \
+  $(ECO_LANE)/fxr_lane_fast.lib
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+ECO_TOP_ENV = $(TOP_BACK_ENV) FLOW_REPORTS=$(ECO_TOP)/reports FLOW_NET_LAYERS='$(ECO_NET_LAYERS)' \
+  FLOW_CELL_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(ECO_LANE)/fxr_lane.lef' \
+  FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(ECO_LANE)/fxr_lane_slow.lib' \
+  FLOW_FAST_LIBS='$(KIT_LIBS_FF) $(SRAM_LIB) $(ECO_LANE)/fxr_lane_fast.lib'
+
+$(ECO_TOP)/$(ECO_STAGE).odb: $(ECO_BUILD)/base.checked $(TOP_BUILD)/10_final.odb $(TOP_FLOW)/eco_1_3.tcl \
+  $(TOP_TCL) $(TOP_BACK_TCL) $(ECO_LANE)/fxr_lane.lef $(ECO_LANE)/fxr_lane_fast.lib
+	@mkdir -p $(ECO_TOP)/reports
+	$(call layout,$(TOP_FLOW)/eco_1_3.tcl,$(ECO_TOP)/logs/$(ECO_STAGE).log,$(ECO_TOP_ENV) \
+	  FLOW_IN=$(TOP_BUILD)/10_final.odb FLOW_OUT=$@)
+
+$(ECO_TOP)/$(ECO_STAGE).def $(ECO_TOP)/$(ECO_STAGE).v $(ECO_TOP)/$(ECO_STAGE).spef: $(ECO_TOP)/$(ECO_STAGE).odb
+	@test -f $@
+
+$(ECO_TOP)/fxr_top.gds: $(ECO_TOP)/$(ECO_STAGE).def $(ECO_LANE)/fxr_lane.gds $(TOP_FLOW)/stream.py
+	@STREAM_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(ECO_LANE)/fxr_lane.lef' STREAM_DEF=$< STREAM_GDS=$@ \
+	  STREAM_CELLS='$(KIT_GDS) $(ECO_LANE)/fxr_lane.gds' STREAM_EMPTY='$(SRAM_NAME)' \
+	  STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r $(TOP_FLOW)/stream.py \
+	  > $(ECO_TOP)/logs/stream.log 2>&1 || { tail -20 $(ECO_TOP)/logs/stream.log; exit 1; }
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/fxr_top.gds
+
+# Both changed levels with the netlists that sign-off compares them with
+.PHONY: eco-layouts
+eco-layouts: eco-lane eco-top eco-synth

@@ -1,0 +1,72 @@
+# ============================================================================
+# eco_sources.py : patched copy of the sources for a release
+# ============================================================================
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+TREES = ["rtl", "sim", "model", "tb", "tests", "designs", "design.json"]
+JSONS = ["design.json", "designs/fxr_lane.json"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--patch", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+root = Path.cwd()
+out = Path(args.out)
+if out.exists():
+    shutil.rmtree(out)
+out.mkdir(parents=True)
+
+# Base copy
+for name in TREES:
+    source = root / name
+    if source.is_dir():
+        shutil.copytree(source, out / name)
+    else:
+        shutil.copy2(source, out / name)
+
+# The patch must apply whole and without fuzz
+result = subprocess.run(
+    ["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
+     "-d", str(out), "-i", str(Path(args.patch).resolve())],
+    capture_output=True, text=True)
+sys.stdout.write(result.stdout)
+if result.returncode != 0 or "offset" in result.stdout:
+    sys.stderr.write(result.stderr)
+    sys.exit(f"eco_sources: {args.patch} does not apply cleanly to the base sources")
+
+# Paths in the design files are relative to the project's root, so those
+# that name a patched tree are moved into the copy
+prefix = out.as_posix().rstrip("/") + "/"
+patched = tuple(name + "/" for name in TREES if (root / name).is_dir())
+
+
+def move(value):
+    if isinstance(value, str) and (value.startswith(patched) or value + "/" in patched):
+        return prefix + value
+    if isinstance(value, list):
+        return [move(item) for item in value]
+    if isinstance(value, dict):
+        return {key: (move(item) if key in ("files", "inc", "data", "model", "models") else item)
+                for key, item in value.items()}
+    return value
+
+
+for name in JSONS:
+    path = out / name
+    design = json.loads(path.read_text())
+    for key in ("files", "inc", "model"):
+        if key in design:
+            design[key] = move(design[key])
+    if design.get("bench"):
+        design["bench"] = move(design["bench"])
+    design["macros"] = [move(macro) for macro in design.get("macros", [])]
+    path.write_text(json.dumps(design, indent=2) + "\n")
+
+print(f"eco_sources: {args.patch} applied in {out}")
