@@ -915,3 +915,166 @@ top    Reassembly write address        Scan-mode   Redundant: the clock gate als
        not only on ``accept``          added       ``accept`` by one cycle, so every SRAM write
                                                    uses an address loaded on an accepted word.
 =====  ==============================  ==========  ==============================================
+
+12. Release 1.3 change in metal
+===============================
+
+Release 1.3 makes the three changes of sections 4.4 and 5.3 of the
+interface document on the routed layouts of Release 1.2. No cell is added,
+removed, moved or resized. Cells are rewired, spare cells of section 8.1
+take the new logic, and only the nets whose pins change are routed again.
+The base layers of 1.2 stay as they are.
+
+12.1 Logic
+----------
+
+Synthesis of the 1.3 RTL gives the logic below, which the change
+reproduces with the cells at hand. Registers keep their 1.2 names. The
+new register ``u_regs.lock_lost_seen`` is the spare flop ``spare_14_flop``.
+
+==================  ========================================  ========================================
+Change              1.3 synthesis                             Made from
+==================  ========================================  ========================================
+Loss at the fourth  The loss term is an AND4 of the marker    The same AND4 of 1.2 (``_17529_``), its
+error               check, the error and both count bits      D pin moved from ``errors_q[0]``'s QN
+                    true (``errors_q == 3``)                  to the inverter of that QN
+``STATUS.LOST``     A flop whose D is ``~core_rst`` and the   A NOR2 of ``st_lock_lost`` for lanes 0
+                    OR4 of the lanes' ``st_lock_lost``, or    and 1 and one for lanes 2 and 3, a NAND2
+                    ``~core_rst``, ``~snapshot`` and the      of both (any loss), an AO21 of the flop
+                    flop itself                               (through the cluster's inverter),
+                                                              ``~snapshot`` and any loss, into the
+                                                              flop's reset AND with ``~core_rst``
+``STATUS`` read,    The register's QN enters the read         A NOR2 of the flop's QN and the
+bit 19              multiplexer of ``core_read_data[19]``     inverted STATUS word decode, then an
+                    for the STATUS word                       AO21 of that, ``~core_rst`` and 1.2's
+                                                              D of ``core_read_data[19]``
+``ID`` revision     The ID constant folds into the bus read   1.2's D of ``response_data[1]`` ORed
+0x02                multiplexer of bits 0 and 1: bit 0 loses  with the ID read select, 1.2's D of
+                    the ID read term, bit 1 gains it          ``response_data[0]`` masked by the
+                                                              cluster's mux (AO22 and its select
+                                                              inverter) with the same select
+==================  ========================================  ========================================
+
+The ID read select is 1.2's net ``_08636_``, the AND of the ID decode and
+the bus read load, which already ORs the ID's 1 bits into their response
+bits. ``~core_rst`` is taken from the reset buffer tree beside each
+cluster, ``~snapshot`` from the QN of ``snapshot_pulse`` and the inverted
+STATUS decode from net ``_08676_``. The flop samples any loss in the
+cycle of its ``st_lock_lost`` pulse, so ``LOST`` reads 1 from the next
+core cycle. In the snapshot's cycle the held value is dropped and that
+cycle's loss kept, as the counters' live values do.
+
+12.2 Partition
+--------------
+
+The partition needs no spare cell. Its loss term compares the error count
+with 2 through ``errors_q[0]`` inverted (the flop's QN) and ``errors_q[1]``
+true. The true ``errors_q[0]`` is the output of the inverter ``_14981_``,
+which sits beside the AND4 and feeds the count's own next state. Moving
+the AND4's D pin from net ``_03304_`` to net ``_07946_`` makes the compare
+3. The count is two bits wide in both releases and reaches 3 after the
+third error of a run. Both nets are routed again on M2 and M3, 2.3 and
+1.8 um long, against 2.1 and 1.7 um before.
+
+12.3 Top
+--------
+
+The top takes 12 cells of four clusters, each the nearest cluster to the
+nets that it joins. Lanes 0 and 1 end at the partitions' east edge at
+y = 140 and 100 um and lanes 2 and 3 at y = 60 and 20 um, so their NOR
+gates sit in the two clusters beside that edge. The register, its read
+gates and the ID gates sit in the two clusters next to the register
+block. The cells are listed below with the nets that their pins leave
+and join. Every spare input leaves the cluster's tie net.
+
+=======  =======================  =======  ====================================  ========================
+Cluster  Instance                 Cell     Inputs joined                         Output
+=======  =======================  =======  ====================================  ========================
+25       ``spare_25_nor``         NOR2x1   ``st_lock_lost`` of lanes 0 and 1     ``eco_lost_01_n``
+21       ``spare_21_nor``         NOR2x1   ``st_lock_lost`` of lanes 2 and 3     ``eco_lost_23_n``
+25       ``spare_25_nand``        NAND2x1  ``eco_lost_01_n``, ``eco_lost_23_n``  ``eco_any``
+14       ``spare_14_flop``        SDFHx1   D from its reset AND, CLK on          QN ``eco_lost_n``
+                                           ``clknet_leaf_36_core_clk``
+14       ``spare_14_inverter``    INVx1    ``eco_lost_n``                        ``eco_lost``
+14       ``spare_14_and_or``      AO21x1   ``eco_lost``, ``~snapshot``,          ``eco_lost_next``
+                                           ``eco_any``
+14       ``spare_14_flop_reset``  AND2x2   ``eco_lost_next``, ``~core_rst``      the flop's D
+15       ``spare_15_nor``         NOR2x1   ``eco_lost_n``, STATUS decode         ``eco_status_lost``
+                                           inverted
+15       ``spare_15_and_or``      AO21x1   ``eco_status_lost``, ``~core_rst``,   ``core_read_data[19]`` D
+                                           1.2's D of ``core_read_data[19]``
+15       ``spare_15_or``          OR2x2    1.2's D of ``response_data[1]``,      ``response_data[1]`` D
+                                           ID read select
+15       ``spare_15_mux_select``  INVx1    ID read select                        the mux's select
+15       ``spare_15_mux``         AO22x1   1.2's D of ``response_data[0]``       ``response_data[0]`` D
+=======  =======================  =======  ====================================  ========================
+
+The flop's SE and SI stay on the tie net, and so do the unused pins of
+the mux (A1, A2). The cells used are held from repair again after the
+change. Clusters 14, 15, 21 and 25 keep their other cells, 11, 10, 14 and
+13 of 15, and the floorplan check measures the reach of the remaining
+spares without the used ones.
+
+12.4 The new register in clock, reset and test
+----------------------------------------------
+
+The flop takes ``clknet_leaf_36_core_clk``, an ungated ``core_clk`` leaf
+of the register block whose buffer stands 13.2 um from the flop and
+drives the core side's request synchronizers and ``core_ready``. The
+nearest ungated leaf, ``clknet_leaf_35_core_clk`` at 3.3 um, has its
+wires up to M7, and a branch from it added a via on M6. Leaf 36 lies on
+M2 to M4, so its branch leaves M6 and above as they are. A status flop on
+a gated leaf would miss losses in the cycles that the gate is shut, as
+section 8.1 says. The reset is the core reset, synchronous like every
+core-side register, through the flop's AND gate.
+
+The flop stays off the scan chains. Its SE is tied low, so in shift it
+keeps taking its functional D, and the chains, their lengths and the scan
+files of Release 1.2 are unchanged. Stitching it at a chain's end would
+change a chain's length, its scan-out wire and the chain description that
+the chip's test program holds, for one register. Its stuck-at faults and
+those of the NOR, NAND and AO21 that feed it are not covered by scan. In
+capture its QN reaches ``core_read_data[19]``, a scan flop, only through
+the STATUS decode, and its state after shift is whatever the functional
+logic left, so tests treat its output as unknown. The tests of the bench
+cover its function (section 11).
+
+The added clock pin is one SDFHx1 on a leaf of 10 sinks. The leaf's
+transition stays within the 65 ps of section 9.1, which ``clock_slew``
+checks at every tree pin, the new one included. The register toggles only
+with a loss of lock or a snapshot, so idle power gains the flop's clock
+pin alone.
+
+12.5 Wires and layers
+---------------------
+
+The nets routed again and the length of wire on each, from the routed
+databases of both releases, are given below. New nets and nets that lose
+a pin lie on M2 and M3. A net that gains a pin keeps its wires and gains a
+branch no higher than its own wires reach, so that no net is routed anew
+above M3.
+
+================================  ============  ============  ==============
+Nets                              1.2 um        1.3 um        Layers allowed
+================================  ============  ============  ==============
+``eco_any``, ``eco_lost_23_n``    new           65.7, 64.4    M2 to M3
+``eco_lost_n``                    new           29.9          M2 to M3
+Other new nets (7)                new           0.6 to 17.9   M2 to M3
+``st_lock_lost`` of lanes 0 to 3  15.5 to 22.3  26.8 to 50.8  as before
+ID read select                    36.5          47.1          M2 to M4
+STATUS decode inverted            20.9          39.7          M2 to M5
+``~core_rst`` (2), ``~snapshot``  1.2 to 25.5   24.2 to 31.5  M2-M4, M2-M3
+Clock leaf 36                     20.9          32.9          M2 to M4
+1.2 flop D nets (3)               0.2 to 0.9    9.3 to 17.5   M2 to M3
+Tie nets of the four clusters     6.6 to 7.6    5.5 to 7.7    M2 to M3
+================================  ============  ============  ==============
+
+The longest new wires, from the NOR gate of lanes 2 and 3 to the NAND of
+cluster 25 and from there to the flop, are 64 to 66 um on M2 and M3. They
+carry the partitions' registered status outputs, which the top may spend
+500 ps of the core cycle on (section 9).
+
+The partition changes M1, V1, M2, V2 and M3. The top changes M1 to M5 and
+V1 to V4, since the branches of the lanes' ``st_lock_lost`` nets, which
+run up to M6, join them on M4 and M5. M6 to M9 and V5 to V9 stay those of
+Release 1.2 at both levels.
