@@ -935,9 +935,11 @@ new register ``u_regs.lock_lost_seen`` is the spare flop ``spare_14_flop``.
 ==================  ========================================  ========================================
 Change              1.3 synthesis                             Made from
 ==================  ========================================  ========================================
-Loss at the fourth  The loss term is an AND4 of the marker    The same AND4 of 1.2 (``_17529_``), its
-error               check, the error and both count bits      D pin moved from ``errors_q[0]``'s QN
-                    true (``errors_q == 3``)                  to the inverter of that QN
+Loss at the fourth  The loss term is an AND4 of the marker    The same AND4 of 1.2 (``_17529_``) and
+error               check, the error and both count bits      the OA331 of the lock state
+                    true (``errors_q == 3``)                  (``_17516_``), each with one pin moved
+                                                              to the other polarity of
+                                                              ``errors_q[0]``
 ``STATUS.LOST``     A flop whose D is ``~core_rst`` and the   A NOR2 of ``st_lock_lost`` for lanes 0
                     OR4 of the lanes' ``st_lock_lost``, or    and 1 and one for lanes 2 and 3, a NAND2
                     ``~core_rst``, ``~snapshot`` and the      of both (any loss), an AO21 of the flop
@@ -959,22 +961,40 @@ The ID read select is 1.2's net ``_08636_``, the AND of the ID decode and
 the bus read load, which already ORs the ID's 1 bits into their response
 bits. ``~core_rst`` is taken from the reset buffer tree beside each
 cluster, ``~snapshot`` from the QN of ``snapshot_pulse`` and the inverted
-STATUS decode from net ``_08676_``. The flop samples any loss in the
-cycle of its ``st_lock_lost`` pulse, so ``LOST`` reads 1 from the next
-core cycle. In the snapshot's cycle the held value is dropped and that
-cycle's loss kept, as the counters' live values do.
+STATUS decode from net ``_08676_``. ``~core_rst`` is the core reset
+after its synchronizer (section 3.2), the reset of every core-side
+register, and ``snapshot_pulse`` is the strobe on which the counters take
+their snapshot. The flop samples any loss in the cycle of its
+``st_lock_lost`` pulse, so ``LOST`` reads 1 from the next core cycle. In
+the snapshot's cycle the held value is dropped and that cycle's loss
+kept, as the counters' live values do.
+
+``core_read_data`` is clocked behind the gate ``u_core_read_gate``, open
+only in reset and in the cycle that takes a register request. The read
+term of bit 19 therefore reaches the register only in that cycle, and the
+read word stays as taken while the acknowledge crosses to ``hclk``, as
+it did in Release 1.2.
 
 12.2 Partition
 --------------
 
-The partition needs no spare cell. Its loss term compares the error count
-with 2 through ``errors_q[0]`` inverted (the flop's QN) and ``errors_q[1]``
-true. The true ``errors_q[0]`` is the output of the inverter ``_14981_``,
-which sits beside the AND4 and feeds the count's own next state. Moving
-the AND4's D pin from net ``_03304_`` to net ``_07946_`` makes the compare
-3. The count is two bits wide in both releases and reaches 3 after the
-third error of a run. Both nets are routed again on M2 and M3, 2.3 and
-1.8 um long, against 2.1 and 1.7 um before.
+The partition needs no spare cell. Synthesis of 1.2 compares the error
+count with 2 in two places: the AND4 of the loss term (``_17529_``), which
+takes ``errors_q[0]`` inverted (the flop's QN, net ``_03304_``) and
+``errors_q[1]`` true, and an OA331 (``_17516_``) in the lock state's next
+value, whose first OR takes ``errors_q[0]`` true (net ``_07946_``, the
+output of the inverter ``_14981_`` beside both) and ``errors_q[1]``
+inverted and is false only at 2. Both compares move to 3 by swapping the
+low bit's polarity: the AND4's D pin moves to ``_07946_`` and the OA331's
+A2 pin to ``_03304_``. Each net loses one pin and gains one. The count is
+two bits wide in both releases and reaches 3 after the third error of a
+run. It counts up at each marker error while locked, returns to 0 at a
+good marker, and is held at 0 while unlocked, so a lane that relocks after
+a timeout, a lane reset or a loss starts from 0. The lock state, the skip
+of the marker word and the status outputs take the loss from these two
+gates only, which sign-off's equivalence check of the changed netlist
+against the 1.3 synthesis shows register by register. Both nets are routed
+again on M2 and M3.
 
 12.3 Top
 --------
@@ -1009,8 +1029,13 @@ Cluster  Instance                 Cell     Inputs joined                        
 15       ``spare_15_mux``         AO22x1   1.2's D of ``response_data[0]``       ``response_data[0]`` D
 =======  =======================  =======  ====================================  ========================
 
-The flop's SE and SI stay on the tie net, and so do the unused pins of
-the mux (A1, A2). The cells used are held from repair again after the
+The pins follow the cells' views: the AO21 gives A1 and A2 ANDed, ORed
+with B, and the AO22 gives A1 and A2 ANDed, ORed with B1 and B2 ANDed. The
+mux's B1 comes from its select inverter, so the mux gives 1.2's D of
+``response_data[0]`` (on B2) while the ID read select is low. The
+flop's SE and SI stay on the cluster's tie net, which is low, and so do
+the mux's A1 and A2. The flop's D net and the mux's select net come wired
+within the cluster and keep their wires. The cells used are held from repair again after the
 change. Clusters 14, 15, 21 and 25 keep their other cells, 11, 10, 14 and
 13 of 15, and the floorplan check measures the reach of the remaining
 spares without the used ones.
@@ -1029,27 +1054,34 @@ section 8.1 says. The reset is the core reset, synchronous like every
 core-side register, through the flop's AND gate.
 
 The flop stays off the scan chains. Its SE is tied low, so in shift it
-keeps taking its functional D, and the chains, their lengths and the scan
-files of Release 1.2 are unchanged. Stitching it at a chain's end would
-change a chain's length, its scan-out wire and the chain description that
-the chip's test program holds, for one register. Its stuck-at faults and
-those of the NOR, NAND and AO21 that feed it are not covered by scan. In
-capture its QN reaches ``core_read_data[19]``, a scan flop, only through
-the STATUS decode, and its state after shift is whatever the functional
-logic left, so tests treat its output as unknown. The tests of the bench
-cover its function (section 11).
+keeps taking its functional D, and the chains, their lengths and the
+chain descriptions of Release 1.2 are unchanged. Stitching it at a
+chain's end would change a chain's length, its scan-out wire and the chain
+description that the chip's test program holds, for one register. Test
+patterns are not kept, however. Values that flops capture change with the
+logic (the partition's loss term, ``response_data[0]`` and ``[1]``,
+``core_read_data[19]``), so patterns are generated again from the 1.3
+netlists, with the new flop as a source of unknown values. Its state
+after shift is whatever the functional logic left. ``core_read_data[19]``
+captures that unknown value whenever the STATUS decode and ``~core_rst``
+are high, and patterns mask it there. Scan covers no stuck-at fault of
+the flop, its inverter, its reset AND, the AO21 ahead of it, the NOR and
+NAND of the lanes' losses and their wires, or the flop's input of the
+NOR2 in the read path. The tests of the bench cover their function
+(section 11).
 
 The added clock pin is one SDFHx1 on a leaf of 10 sinks. The leaf's
 transition stays within the 65 ps of section 9.1, which ``clock_slew``
 checks at every tree pin, the new one included. The register toggles only
-with a loss of lock or a snapshot, so idle power gains the flop's clock
-pin alone.
+with a loss of lock or a snapshot, so idle power gains the clock pin
+(0.45 fF) and the 12.0 um of wire that leaf 36 gains (about 1.7 fF), about
+1 uW at 1.0 GHz.
 
 12.5 Wires and layers
 ---------------------
 
 The nets routed again and the length of wire on each, from the routed
-databases of both releases, are given below. New nets and nets that lose
+databases of both releases, are given below. The ten new nets (``eco_*``) and the nets that lose
 a pin lie on M2 and M3. A net that gains a pin keeps its wires and gains a
 branch no higher than its own wires reach, so that no net is routed anew
 above M3.

@@ -2,9 +2,10 @@
 # eco_1_3.tcl : Release 1.3 loss-of-lock rule, rewired in metal
 # ============================================================================
 
-# Lock is lost at the fourth marker error in a row. The compare of the
-# error count moves from 2 to 3 by moving one pin from the count's low bit
-# inverted to the same bit true, whose net exists beside it. No cell is
+# Lock is lost at the fourth marker error in a row. Synthesis compares the
+# error count with 2 in two places, the loss term and the lock state's
+# next value. Each compare moves to 3 by swapping the count's low bit
+# inverted for the same bit true, whose net exists beside it. No cell is
 # added, removed, moved or resized.
 set ::clock_tree_built 1
 source $env(FLOW_COMMON)/setup.tcl
@@ -16,11 +17,13 @@ set stage [file rootname $env(FLOW_OUT)]
 # Edits
 # ============================================================================
 
-# Instance, pin and the net that the pin joins. _17529_ is the AND4 of the
-# loss term (am_error and errors_q == 2); _03304_ is errors_q[0]'s QN and
-# _07946_ the output of its inverter _14981_.
+# Instance, pin and the net that the pin joins. _03304_ is errors_q[0]'s
+# QN and _07946_ the output of its inverter _14981_. _17529_ is the AND4
+# of the loss term (errors_q == 2 true), _17516_ the OA331 whose first
+# OR is false when errors_q == 2 in the lock state's next value.
 set eco_edits {
-  {_17529_  D  _07946_}
+  {_17529_  D   _07946_}
+  {_17516_  A2  _03304_}
 }
 
 set touched_nets {}
@@ -75,5 +78,5 @@ close $file
 extract_parasitics -ext_model_file $env(FLOW_RCX_RULES)
 write_spef $stage.spef
 read_spef $stage.spef
-report_checks -path_delay min_max -through [get_pins _17529_/D] -format full_clock_expanded \
+report_checks -path_delay min_max -through [get_pins {_17529_/D _17516_/A2}] -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $env(FLOW_REPORTS)/eco_1_3_paths.txt
