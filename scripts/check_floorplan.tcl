@@ -5,7 +5,9 @@
 # Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
 # CHECK_CONFIG (the block's layout settings), CHECK_PROCS and CHECK_SPARES
 # in the environment. Prints one line an item and exits 1 if any item fails or
-# cannot be judged.
+# cannot be judged. CHECK_SCOPE=spares judges the spare cells alone, for a
+# routed partition, whose trees and hold buffers the placed items do not
+# expect.
 
 # ----------------------------------------------------------------------------
 # Targets of the specification
@@ -83,6 +85,11 @@ proc run_checks {} {
                 pins_west pins_east strip_region capture_ports capture_columns scan_sync_first
                 port_buffer shift_delay_units} {
     upvar #0 $name $name
+  }
+
+  if {[info exists env(CHECK_SCOPE)] && $env(CHECK_SCOPE) eq "spares"} {
+    spare_check spares $target_spare_reach
+    return
   }
 
   set block  [ord::get_db_block]
