@@ -114,29 +114,54 @@ def split_port(name):
 # ============================================================================
 # Spare flops
 # ============================================================================
-def spare_flops(text):
-    """Spare flops of each module, and those that could join a chain.
+def spare_flops(text, used):
+    """Spare flops of each module, those that a change used, and faults.
 
-    A spare flop stays off the chains when its scan input is on its own
-    cluster's tie and no pin reads its output.
+    A spare flop stays off the chains when its scan input and enable are
+    on its own cluster's tie and no scan input or port reads its output. An
+    unused one must have no reader at all. used maps a module to the spare
+    instances that a change wired into its logic.
     """
-    counts, faults = {}, []
+    counts, taken, faults = {}, [], []
     for module, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
         instances = {name: dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections))
                      for name, connections in re.findall(r"\b(spare_\d+_\w+)\s*\((.*?)\)\s*;", body, re.S)}
+        for name in used.get(module, []):
+            if name not in instances:
+                faults.append(f"{module}.{name}: listed as used but not in the netlist")
         flops = [name for name in instances if name.endswith("_flop")]
         if not flops:
             continue
         counts[module] = len(flops)
+        ports = set(re.findall(r"\b(?:input|output|inout)\b[^;]*?(\w+)\s*[,;)]", body))
         for flop in flops:
             tie = instances.get(flop[:-len("flop")] + "tie", {}).get("L")
             pins = instances[flop]
             if not tie or pins.get("SI") != tie or pins.get("SE") != tie:
                 faults.append(f"{module}.{flop}: scan input or enable not on its tie")
             output = pins.get("QN", "")
-            if output and len(re.findall(rf"\(\s*{re.escape(output)}\s*\)", body)) > 1:
-                faults.append(f"{module}.{flop}: output {output} is read")
-    return counts, faults
+            readers = len(re.findall(rf"\(\s*{re.escape(output)}\s*\)", body)) - 1 if output else 0
+            if flop not in used.get(module, []):
+                if readers > 0:
+                    faults.append(f"{module}.{flop}: output {output} is read")
+                continue
+            if readers < 1:
+                faults.append(f"{module}.{flop}: used, but its output {output} is not read")
+            if re.search(rf"\.SI\s*\(\s*{re.escape(output)}\s*\)", body) or output in ports:
+                faults.append(f"{module}.{flop}: output {output} reaches a scan input or a port")
+            taken.append(f"{module}.{flop}")
+    return counts, taken, faults
+
+
+def read_used(entries):
+    """MODULE=FILE pairs, each file a change's used spares, one a line."""
+    used = {}
+    for entry in entries:
+        module, separator, path = entry.partition("=")
+        if not separator or not Path(path).is_file():
+            fail(f"--used-spares {entry}: expected MODULE=FILE with a readable file")
+        used.setdefault(module, []).extend(line.strip() for line in Path(path).read_text().splitlines() if line.strip())
+    return used
 
 
 # ============================================================================
@@ -252,6 +277,8 @@ def main():
     parser.add_argument("--work", help="work folder (default build/scan_shift/TOP)")
     parser.add_argument("--pattern", type=int, default=48, help="pattern bits a chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", action="append", default=[], metavar="MODULE=FILE",
+                        help="spare instances that a change used in a module, repeated for each module")
     args = parser.parse_args()
 
     work = Path(args.work or ROOT / "build" / "scan_shift" / args.top).resolve()
@@ -275,13 +302,17 @@ def main():
         if chain["clock"] and ports.get(chain["clock"], ("", 0))[0] != "input":
             fail(f"chain line {chain['line']}: clock {chain['clock']} is not an input of {args.top}")
 
-    # Spare flops stay off the chains
-    spare_counts, spare_faults = spare_flops(netlist_text)
+    # Spare flops stay off the chains, used or not
+    spare_counts, spare_used, spare_faults = spare_flops(netlist_text, read_used(args.used_spares))
     if spare_faults:
         fail(f"spare flops that could join a chain: {'; '.join(spare_faults[:4])}")
     if spare_counts:
         listed = ", ".join(f"{count} in {module}" for module, count in spare_counts.items())
-        print(f"spare flops: {listed}; none on a chain (scan input and enable on the cluster's tie, output unread)")
+        print(f"spare flops: {listed}, {len(spare_used)} used; none on a chain (scan input and enable on the"
+              f" cluster's tie, an unused one's output unread)")
+    for flop in spare_used:
+        print(f"used spare flop {flop}: off the chains (scan input and enable on the cluster's tie, output read by"
+              f" the design only); scan neither sets nor observes it, so its stuck-at faults are not covered")
 
     # Models, and cells with no model at all
     models, modelled = functional_models(work, flow_home)
