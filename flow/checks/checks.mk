@@ -27,7 +27,8 @@ CHECK_TOP_SPEF     ?= $(CHECK_TOP_OUT)/parasitics/CORNER.spef
 CHECK_LANE_SYNTH   ?= $(BUILD)/synth/fxr_lane/fxr_lane.v
 CHECK_TOP_SYNTH    ?= $(BUILD)/synth/fxr_top/fxr_top.v
 
-# The partition's timing views, for the top timed alone
+# The partition's abstract and timing views, for the top timed alone
+CHECK_LANE_LEF     ?= $(TOP_LANE_LEF)
 CHECK_LANE_VIEW    ?= $(BUILD)/fxr_lane/fxr_lane_CORNER.lib
 CHECK_VIEW_NAME_SS := slow
 CHECK_VIEW_NAME_TT := typical
@@ -139,7 +140,7 @@ slice-clock: check-liberty
 .PHONY: check-utilization check-slvt_share
 check-utilization:
 	@mkdir -p $(CHECK_BUILD)
-	@python3 $(CHECK_SCRIPTS)/utilization.py --lef $(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF) \
+	@python3 $(CHECK_SCRIPTS)/utilization.py --lef $(KIT_LEFS) $(SRAM_LEF) $(CHECK_LANE_LEF) \
 	  --level fxr_lane 59 $(CHECK_LANE_SYNTH) $(CHECK_LANE_DEF) \
 	  --level fxr_top 53 $(CHECK_TOP_SYNTH) $(CHECK_TOP_DEF) | tee $(CHECK_BUILD)/utilization.log
 
@@ -155,10 +156,16 @@ check-slvt_share:
 # signoff/*_power.toml and *_idle.toml, twice a corner for each level.
 # The script writes its own log, and only while it holds the work folder,
 # so a second check started on the same build stops without touching it.
+# A later release names its own variants and its patched design files.
+CHECK_POWER_CONFIGS ?= signoff/fxr_lane_power.toml signoff/fxr_top_power.toml
+CHECK_IDLE_CONFIGS  ?= signoff/fxr_lane_idle.toml signoff/fxr_top_idle.toml
+CHECK_SOURCES       ?= .
+
 .PHONY: check-idle_power
 check-idle_power:
 	@mkdir -p $(CHECK_BUILD)
 	@python3 $(CHECK_SCRIPTS)/idle_power.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --power-configs $(CHECK_POWER_CONFIGS) --idle-configs $(CHECK_IDLE_CONFIGS) --sources $(CHECK_SOURCES) \
 	  --threads $(THREADS) --work $(CHECK_BUILD)/idle_power --log $(CHECK_BUILD)/idle_power.log
 
 # Power of both levels by clock domain and part, from the idle power check's
@@ -179,6 +186,11 @@ CHECK_LANE_CHAINS ?= $(LANE_BUILD)/reports/scan_chains.txt
 CHECK_TOP_CHAINS  ?= $(TOP_REPORTS)/scan_chains.txt
 CHECK_CHAINS       = $(CHECK_BUILD)/scan_chains.txt
 
+# Spares that a change on the layouts used, as MODULE=FILE with one list a
+# level, and the tree with rtl/ and sim/ that the reset check simulates
+CHECK_USED_SPARES ?=
+CHECK_RTL_ROOT    ?=
+
 .PHONY: check-scan_shift check-reset
 check-scan_shift:
 	@mkdir -p $(CHECK_BUILD)
@@ -192,15 +204,16 @@ check-scan_shift:
 	  done; grep -v '^#' $(CHECK_TOP_CHAINS); } > $(CHECK_CHAINS)
 	@python3 scripts/scan_shift.py --top fxr_top --chains $(CHECK_CHAINS) \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) \
+	  $(addprefix --used-spares ,$(CHECK_USED_SPARES)) \
 	  --model sim/fakeregfile_128x64.v --work $(CHECK_BUILD)/scan_shift > $(CHECK_BUILD)/scan_shift.raw 2>&1; \
-	  status=$$?; tail -3 $(CHECK_BUILD)/scan_shift.raw; \
+	  status=$$?; grep '^used spare flop' $(CHECK_BUILD)/scan_shift.raw; tail -3 $(CHECK_BUILD)/scan_shift.raw; \
 	  if [ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(CHECK_BUILD)/scan_shift.raw; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "CHECK scan_shift $$verdict chains=$$(grep -vc '^#' $(CHECK_CHAINS))" | tee $(CHECK_BUILD)/scan_shift.log; \
 	  [ $$verdict = PASS ]
 
 check-reset:
 	@mkdir -p $(CHECK_BUILD)
-	@RESET_CHECK_DIR=$(abspath $(CHECK_BUILD))/reset_check scripts/reset_check.sh > $(CHECK_BUILD)/reset.raw 2>&1; \
+	@RESET_CHECK_DIR=$(abspath $(CHECK_BUILD))/reset_check scripts/reset_check.sh $(CHECK_RTL_ROOT) > $(CHECK_BUILD)/reset.raw 2>&1; \
 	  status=$$?; tail -3 $(CHECK_BUILD)/reset.raw; \
 	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "CHECK reset $$verdict runs=$$(grep -c '^RESET CHECK PASS fxr_' $(CHECK_BUILD)/reset.raw)" | tee $(CHECK_BUILD)/reset.log; \

@@ -16,7 +16,8 @@ from pathlib import Path
 IDLE_LIMIT_PCT = 15.0
 
 # Sign-off variants of each level: the power one takes a whole bench run,
-# the idle one only the idle run's quiet window, which that run prints
+# the idle one only the idle run's quiet window, which that run prints. A
+# later release names its own with --power-configs and --idle-configs.
 POWER_CONFIGS = {"lane": "signoff/fxr_lane_power.toml", "top": "signoff/fxr_top_power.toml"}
 IDLE_CONFIGS = {"lane": "signoff/fxr_lane_idle.toml", "top": "signoff/fxr_top_idle.toml"}
 IDLE_RUN = "idle"
@@ -68,10 +69,10 @@ def take_work(work, log):
 # ============================================================================
 # Partition under the top's bench
 # ============================================================================
-def write_lane_design(path, instance):
+def write_lane_design(path, instance, sources):
     """The partition's design file with the top's bench around one copy."""
-    top = json.loads(Path("design.json").read_text())
-    lane = json.loads(Path("designs/fxr_lane.json").read_text())
+    top = json.loads((sources / "design.json").read_text())
+    lane = json.loads((sources / "designs/fxr_lane.json").read_text())
     defined = {}
     for name in lane["files"]:
         for module in re.findall(r"^\s*module\s+(\w+)", Path(name).read_text(), re.M):
@@ -151,17 +152,26 @@ def main():
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--idle-run", default=IDLE_RUN, help="bench run taken as idle")
+    parser.add_argument("--sources", default=".", help="folder of design.json and designs/, such as a patched copy")
+    parser.add_argument("--power-configs", nargs=2, metavar=("LANE", "TOP"),
+                        default=[POWER_CONFIGS["lane"], POWER_CONFIGS["top"]])
+    parser.add_argument("--idle-configs", nargs=2, metavar=("LANE", "TOP"),
+                        default=[IDLE_CONFIGS["lane"], IDLE_CONFIGS["top"]])
     parser.add_argument("--log", help="copy of the output, written only while the work folder is held")
     arguments = parser.parse_args()
     BENCH_RUNS["idle"] = arguments.idle_run
+    POWER_CONFIGS.update(zip(("lane", "top"), arguments.power_configs))
+    IDLE_CONFIGS.update(zip(("lane", "top"), arguments.idle_configs))
 
     work = Path(arguments.work)
     take_work(work, arguments.log)
-    for path in (arguments.lane_def, arguments.top_def):
+    sources = Path(arguments.sources)
+    for path in (arguments.lane_def, arguments.top_def, *POWER_CONFIGS.values(), *IDLE_CONFIGS.values(),
+                 sources / "design.json", sources / "designs/fxr_lane.json"):
         if not Path(path).is_file():
             fail(f"no file {path}")
     layouts = {"lane": digest(arguments.lane_def), "top": digest(arguments.top_def)}
-    write_lane_design(work / "fxr_lane_power.json", "dut.u_lane0")
+    write_lane_design(work / "fxr_lane_power.json", "dut.u_lane0", sources)
     copies = lane_copies(arguments.top_def)
     if copies == 0:
         fail(f"{arguments.top_def} places no fxr_lane")
