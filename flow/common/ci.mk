@@ -38,8 +38,14 @@ ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels from their sources to GDS, then the sign-off command on each
-# and the project's own checks
-.PHONY: signoff
-signoff: lane-handoff lane-final-timing top-final top-gds
+# Release 1.3: the 1.2 layouts rebuilt from the sources and held to their
+# checksums, the metal change on both levels, then the sign-off command on
+# each changed level and the project's own checks on the changed layouts
+.PHONY: signoff signoff-1.2
+signoff: top-final base-check eco-layouts
+	$(MAKE) --no-print-directory signoff-levels-1.3
+
+# Release 1.2: both levels from their sources to GDS, then the sign-off
+# command on each and the project's own checks
+signoff-1.2: lane-handoff lane-final-timing top-final top-gds
 	$(MAKE) --no-print-directory signoff-levels
