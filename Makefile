@@ -86,6 +86,8 @@ help:
 	@echo "  make handoff             hand-off set of both levels, port budgets for the views, reference check"
 	@echo "  make handoff-readback    each Liberty view against the hand-off netlist and sign-off's slacks"
 	@echo "  make lane-skew-report    per-lane capture skew report, runs/fxr_lane_capture_skew.rst"
+	@echo "  make lane-routed-image-1.3  the Release 1.3 change on the routed partition, runs/fxr_lane_routed_1_3.png"
+	@echo "  make top-routed-image-1.3   the Release 1.3 change on the routed top, runs/fxr_top_routed_1_3.png"
 	@echo "  make slice-clock         core clock arrival at the slice output registers, SS, TT, FF"
 	@echo "  make check-clock_slew-open  clock slew check against a limit below the worst pin; passes when it fails"
 	@echo "  make top-eq              equivalence of the final top with the RTL, partitions and SRAMs at their pins"

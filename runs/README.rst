@@ -75,3 +75,19 @@ of its wire east on M6.
 ``fxr_top_placed.png`` shows the placed top. ``fxr_top_routed.png`` shows
 the routed top, M3 to M7 each in its own colour, with the partitions and
 SRAMs outlined. The supply rails and mesh are left out.
+
+``fxr_lane_routed_1_3.png`` and ``fxr_top_routed_1_3.png`` show the
+Release 1.3 metal change on each routed level (``make
+lane-routed-image-1.3``, ``top-routed-image-1.3``), drawn from the changed
+DEFs in ``build/release_1_3`` (SHA-1 ``cec24fa0347e`` for the partition,
+``20b02f06fd64`` for the top). The signal wires that the change leaves
+alone are light grey and the supplies are left out. In the partition the
+two nets routed again are blue (``_03304_``, ``errors_q[0]`` inverted)
+and green (``_07946_``, ``errors_q[0]`` true), and the AND4 ``_17529_``
+and the OA331 ``_17516_``, whose pins moved between them, are orange. The
+framed region around them is shown 16 times enlarged below the partition.
+At the top the ten new nets (``eco_*``) are red, the 17 nets that gain or
+lose a pin are blue, and the 12 used spare cells are magenta, each
+cluster (14, 15, 21 and 25) framed and numbered. The framed region around
+clusters 14 and 15 is shown 3 times enlarged below the top, with the
+outlines of its cells. A legend in each picture names the colours.
