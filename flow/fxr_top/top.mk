@@ -122,6 +122,10 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/10_final.sha
 $(TOP_BUILD)/10_final.def $(TOP_BUILD)/10_final.v: $(TOP_BUILD)/10_final.odb
 	@test -f $@
 
+# The final layout, which every later step reads. A later release's
+# hand-off points it at its own changed layout.
+TOP_FINAL := $(TOP_BUILD)/10_final
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -130,7 +134,7 @@ $(TOP_BUILD)/10_final.def $(TOP_BUILD)/10_final.v: $(TOP_BUILD)/10_final.odb
 TOP_LANE_GDS ?= $(BUILD)/fxr_lane/fxr_lane.gds
 KIT_GDS      := $(foreach tag,$(KIT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(TOP_BUILD)/fxr_top.gds: $(TOP_BUILD)/10_final.def $(TOP_LANE_GDS) $(TOP_FLOW)/stream.py
+$(TOP_BUILD)/fxr_top.gds: $(TOP_FINAL).def $(TOP_LANE_GDS) $(TOP_FLOW)/stream.py
 	@STREAM_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' STREAM_DEF=$< STREAM_GDS=$@ \
 	  STREAM_CELLS='$(KIT_GDS) $(TOP_LANE_GDS)' STREAM_EMPTY='$(SRAM_NAME)' \
 	  STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r $(TOP_FLOW)/stream.py \
@@ -255,7 +259,6 @@ clean-top:
 # The timing views are written on sign-off's extraction of the same layout,
 # which they are read back against: the flow's own read up to 10% less
 # capacitance on some nets and left the views a few picoseconds optimistic.
-TOP_FINAL := $(TOP_BUILD)/10_final
 TOP_SIGNOFF_SPEF = $(BUILD)/signoff/fxr_top/parasitics/SS.spef
 
 $(TOP_FINAL).spef: $(TOP_FINAL).odb $(FLOW_LIB)/extract.tcl
