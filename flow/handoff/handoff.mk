@@ -10,6 +10,10 @@ HANDOFF_KIT_slow    := SS
 HANDOFF_KIT_typical := TT
 HANDOFF_KIT_fast    := FF
 
+# Sign-off runs whose parasitics and slacks the set is held to
+HANDOFF_RUN_fxr_lane ?= $(BUILD)/signoff/fxr_lane
+HANDOFF_RUN_fxr_top  ?= $(BUILD)/signoff/fxr_top
+
 # $(call handoff_libs,CORNER): kit and SRAM views of a corner, clock gate
 # copies as the checks time with
 handoff_libs = $(call check_libs,$(HANDOFF_KIT_$(1)))
@@ -113,8 +117,8 @@ endef
 # file for every corner as the kit has one set of rules.
 .PHONY: handoff-spef
 handoff-spef: lane-handoff top-handoff
-	@for level in fxr_lane fxr_top; do \
-	  spef=$(BUILD)/signoff/$$level/parasitics/SS.spef; \
+	@for level in fxr_lane:$(HANDOFF_RUN_fxr_lane) fxr_top:$(HANDOFF_RUN_fxr_top); do \
+	  spef=$${level#*:}/parasitics/SS.spef; level=$${level%%:*}; \
 	  test -s $$spef || { echo "handoff: no sign-off parasitics $$spef, run the sign-off of $$level first"; exit 1; }; \
 	  cp $$spef $(HANDOFF)/$$level/$$level.spef; \
 	done
@@ -171,7 +175,7 @@ define handoff_view
   --flat $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_netlist.tsv \
   --abstract $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_view.tsv \
   --boundary $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_ports.sdc \
-  --signoff $(BUILD)/signoff/$(1)/timing/$(2)/$(HANDOFF_KIT_$(3))/sta.tsv \
+  --signoff $(HANDOFF_RUN_$(1))/timing/$(2)/$(HANDOFF_KIT_$(3))/sta.tsv \
   --report $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3)).txt \
   > $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_compare.log; \
   status=$$?; tail -1 $(HANDOFF_CHECK)/$(call handoff_name,$(1),$(2),$(3))_compare.log; exit $$status
