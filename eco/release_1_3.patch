@@ -135,22 +135,20 @@ index 3c98b8f..7f7c027 100644
  
      slot_map = (0xFFFFF, 0x0F0F0, 0x00000, 0xFFFFF)
 diff --git a/rtl/lane/fxr_lane_lock.v b/rtl/lane/fxr_lane_lock.v
-index 99d8fc0..06bd627 100644
+index 99d8fc0..5440088 100644
 --- a/rtl/lane/fxr_lane_lock.v
 +++ b/rtl/lane/fxr_lane_lock.v
-@@ -82,7 +82,9 @@ module fxr_lane_lock (
+@@ -82,7 +82,7 @@ module fxr_lane_lock (
    wire am_check   = locked_q & frame_start;
    wire am_ok      = head_signature & (head_instance == st_instance_q) & (head_parity != parity_q);
    wire am_error   = am_check & ~am_ok;
 -  wire lose_am    = am_error & (errors_q == 2'd2);
-+  // Release 1.3: lock is lost at the fourth marker error in a row (the
-+  // third in Release 1.2)
 +  wire lose_am    = am_error & (errors_q == 2'd3);
  
    // lane_down also covers a core reset
    wire drop       = lane_down | timeout | lose_am;
 diff --git a/rtl/top/fxr_regs.v b/rtl/top/fxr_regs.v
-index 2344e73..e403e0e 100644
+index 2344e73..71ec349 100644
 --- a/rtl/top/fxr_regs.v
 +++ b/rtl/top/fxr_regs.v
 @@ -23,6 +23,7 @@ module fxr_regs (
@@ -166,7 +164,7 @@ index 2344e73..e403e0e 100644
    // ==========================================================================
  
 -  localparam [31:0] ID_VALUE      = 32'h4658_5201;
-+  // Bits 7:0 are the revision: 0x02 from Release 1.3 (0x01 before)
++  // Bits 7:0 are the revision
 +  localparam [31:0] ID_VALUE      = 32'h4658_5202;
    localparam [5:0]  WORD_ID       = 6'h00;
    localparam [5:0]  WORD_COMMIT   = 6'h01;
@@ -188,14 +186,13 @@ index 2344e73..e403e0e 100644
      else if (request_word[5:2] == WORDS_ACTIVE)
        core_value = active_shifted[19:0];
      else if (request_word[5:4] == WORDS_COUNTER)
-@@ -502,6 +505,19 @@ module fxr_regs (
+@@ -502,6 +505,18 @@ module fxr_regs (
      end
    end
  
-+  // STATUS.LOST (Release 1.3): set by a loss of lock on any lane, held, and
-+  // cleared by a SNAPSHOT write. Like the counters, a snapshot restarts it
-+  // with the event of its own cycle, so that a loss in the clearing cycle
-+  // leaves it set.
++  // STATUS.LOST: set by a loss of lock on any lane and cleared by a
++  // SNAPSHOT write. Like the counters, a snapshot restarts it with the
++  // event of its own cycle, so a loss in the clearing cycle leaves it set.
 +  always @(posedge core_clk) begin
 +    if (core_rst)
 +      lock_lost_seen <= 1'b0;
