@@ -122,3 +122,40 @@ eco-top: $(ECO_TOP)/fxr_top.gds
 # Both changed levels with the netlists that sign-off compares them with
 .PHONY: eco-layouts
 eco-layouts: eco-lane eco-top eco-synth
+
+# ----------------------------------------------------------------------------
+# Equivalence of the changed top
+# ----------------------------------------------------------------------------
+# The checker proves the 1.3 synthesis against the 1.3 RTL, and the changed
+# top against that synthesis; together they give the changed top against
+# its RTL. The changed netlist is sign-off's export of the 1.3 top.
+ECO_EQ         := $(ECO_BUILD)/eq
+ECO_EQ_NETLIST ?= $(BUILD)/signoff/fxr_top_1_3/layout/final.v
+
+$(ECO_EQ)/changed/in/gold.v: $(ECO_TOP_SYNTH) scripts/drop_ports.py
+	@mkdir -p $(@D)
+	python3 scripts/drop_ports.py $< fxr_top scan_out > $@
+
+$(ECO_EQ)/changed/in/net.v: FORCE scripts/drop_ports.py
+	@mkdir -p $(@D)
+	@test -s $(ECO_EQ_NETLIST) || { echo "no netlist $(ECO_EQ_NETLIST)"; exit 1; }
+	@python3 scripts/drop_ports.py $(ECO_EQ_NETLIST) fxr_top scan_out > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(ECO_EQ)/changed/job.yaml: tools/eq_fxr_top_netlists.yaml flow/common/kit.mk
+	@mkdir -p $(@D)
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(KIT_LIBS_SS) $(SRAM_LIB),'$(lib)')))|" $< > $@
+
+$(ECO_EQ)/changed/passed: $(ECO_EQ)/changed/in/gold.v $(ECO_EQ)/changed/in/net.v $(ECO_EQ)/changed/job.yaml
+	@rm -f $@
+	$(MAKE) --no-print-directory top-eq TOP_EQ=$(ECO_EQ)/synth TOP_EQ_NETLIST=$(ECO_TOP_SYNTH) RTL_DIR=$(ECO_SRC)/rtl
+	cp $(ECO_EQ)/synth/in/ref.v.boxes $(ECO_EQ)/changed/in/ref.v.boxes
+	$(call equivalence,$(ECO_EQ)/changed,job.yaml)
+	@touch $@
+
+.PHONY: eco-top-eq
+eco-top-eq: $(ECO_EQ)/changed/passed
+	$(call equivalence_summary,$(ECO_EQ)/changed,$(ECO_EQ)/changed/result.txt)
+	@echo "netlist $(ECO_EQ_NETLIST)" >> $(ECO_EQ)/changed/result.txt
+	@echo "golden $(ECO_TOP_SYNTH)" >> $(ECO_EQ)/changed/result.txt
+	@cat $(ECO_EQ)/synth/result.txt $(ECO_EQ)/changed/result.txt
