@@ -807,3 +807,118 @@ layout.
 The partitions' spares on the tree draw about 0.07 mW of idle power at SS
 in each copy, most of it in the leaf buffers added for them. The top's tied
 spares draw only leakage.
+
+12. Release 1.3 change in metal
+===============================
+
+12.1 Function
+-------------
+
+Release 1.3 is made on the routed layouts of Release 1.2 by a change of
+the metal layers alone. No cell is added, removed, moved or resized at
+either level. The specification (Dombay-FXR 400G FlexO-x-DSH receive frame
+parser, section 12) derives the change. What the framer's software sees is
+given below.
+
+=====================  ==========================  ==============================
+Item                   Release 1.2                 Release 1.3
+=====================  ==========================  ==============================
+Loss of lock on AM     at the third AM error in a  at the fourth AM error in a
+errors                 row                         row
+``STATUS.LOST``,       reads 0                     set by any loss of lock of any
+bit 19                                             lane, held until a
+                                                   ``SNAPSHOT``
+``ID``                 ``0x4658_5201``, revision   ``0x4658_5202``, revision
+                       ``0x01``                    ``0x02``
+=====================  ==========================  ==============================
+
+Software tells the releases apart by ``ID.REVISION`` (bits 7:0). A lane
+that takes a third AM error in a row keeps its lock in Release 1.3, and at
+the fourth ``AM_ERROR<i>`` counts the error and ``LOCK_LOST<i>`` the loss,
+as they did at the third. The idle timeout and the lane reset end the lock
+as before. ``STATUS.LOST`` takes every loss of lock, whether on AM errors,
+on the idle timeout or on a lane reset, and reads 1 from the core cycle
+after the loss. A ``SNAPSHOT`` write clears it in the cycle in which the
+counters take their snapshot, and a loss in that same cycle leaves it set.
+A core reset clears it and a bus reset leaves it as it is. It is read
+through the core-register request with the rest of ``STATUS``, so a read
+takes the same wait states and ends with ERROR while the core is in reset.
+The register map and the outcome when a read or a snapshot meets a loss are
+specified in Dombay-FXR interface and registers, sections 5.3 and 6.
+
+12.2 Cells and layers
+---------------------
+
+The partition keeps its cells and moves two pins. The AND4 of the loss
+term (``_17529_``) moves its D pin from ``_03304_`` (``errors_q[0]``
+inverted) to ``_07946_`` (``errors_q[0]`` true), and the OA331 of the lock
+state (``_17516_``) moves its A2 pin the other way, so both compare the
+error count with 3. It uses no spare cell. The top wires 12 spare cells
+into the new register, its read path and the ``ID`` revision. The register
+``u_regs.lock_lost_seen`` is the spare flop ``spare_14_flop``, clocked by
+the ungated leaf ``clknet_leaf_36_core_clk`` of the register block.
+
+The layers that each level changes are given below. A net that gains a pin
+gains a branch no higher than its own wires reach.
+
+=========  ===========================  ===========================
+Level      Layers changed               Layers as in Release 1.2
+=========  ===========================  ===========================
+fxr_lane   M1, V1, M2, V2, M3           V3 to V9, M4 to M9
+fxr_top    M1 to M5, V1 to V4           V5 to V9, M6 to M9
+=========  ===========================  ===========================
+
+At the top, M4 and M5 change only where a new branch joins a net whose
+wires already reach them, such as the lanes' ``st_lock_lost`` nets, which
+run up to M6. The partition's pins and its LEF abstract are those of
+Release 1.2.
+
+12.3 Spare cells
+----------------
+
+The spare cells that the top uses are listed below by cluster, with the
+cells each cluster keeps.
+
+=======  =======================================  ====  ====
+Cluster  Cells used                               Used  Left
+=======  =======================================  ====  ====
+14       ``SDFHx1``, its reset AND2, inverter,    4     11
+         AO21
+15       NOR2, AO21, OR2, AO22 mux and its        5     10
+         select inverter
+21       NOR2                                     1     14
+25       NOR2, NAND2                              2     13
+=======  =======================================  ====  ====
+
+The top keeps 438 of its 450 spare cells and the partition all 300. The
+floorplan checks of the changed layouts (``make eco-top-check`` and
+``eco-lane-check`` on the DEFs of ``build/release_1_3``, SHA-1
+``20b02f06fd64`` and ``cec24fa0347e``) measure the reach of the cells
+left. In the partition every point of the standard-cell area
+is still within 15.9 um, x plus y, of a spare of each kind. At the top the
+unused spares reach every point within 61.3 um, and eight kinds are more
+than the 40 um of the specification (section 8.1) from the north edge
+above clusters 14 and 15, the AO21 farthest. A later change in the
+register block takes those kinds from the clusters next to 14 and 15.
+
+12.4 Scan
+---------
+
+The chains, their lengths and the chain descriptions are those of
+Release 1.2 (section 6), and ``scan_chains.txt`` is unchanged. The new
+register stays off the chains. Its scan input and enable are tied low, so
+in the shift mode it keeps taking its functional D, and its state after
+shift is whatever the function left. For test it is a source of unknown
+values.
+
+Test patterns of Release 1.2 must not be reused. The values that flops
+capture change with the logic (the partition's loss term, the bus read
+bits ``response_data[0]`` and ``[1]``, and ``core_read_data[19]``), so the
+patterns must be generated again from the 1.3 netlists of both levels,
+with ``u_regs.lock_lost_seen`` declared an unknown source.
+``core_read_data[19]`` captures that unknown value whenever the ``STATUS``
+decode and the core reset's inverse are high, and must be masked there.
+Scan covers no stuck-at fault of the flop, its inverter, its reset AND,
+the AO21 ahead of it, the NOR2 and NAND2 that gather the lanes' losses and
+their wires, or the flop's input of the NOR2 in the read path. The
+testbench covers their function.
