@@ -2,8 +2,11 @@
 # signoff_1_3.mk : Release 1.3 sign-off and own checks
 # ============================================================================
 
-ECO_CHECKS  = $(ECO_BUILD)/checks
-ECO_SIGNOFF = $(BUILD)/signoff
+# The sign-off runs that the own checks read, by default those of make
+# signoff; point them elsewhere to check another run of the same layouts.
+ECO_CHECKS   ?= $(ECO_BUILD)/checks
+ECO_LANE_RUN ?= $(BUILD)/signoff/fxr_lane_1_3
+ECO_TOP_RUN  ?= $(BUILD)/signoff/fxr_top_1_3
 
 # ----------------------------------------------------------------------------
 # Own checks on the changed layouts
@@ -11,7 +14,7 @@ ECO_SIGNOFF = $(BUILD)/signoff
 # The chains and their descriptions are those of 1.2, since the change
 # joins no flop to a chain. The reset check simulates the patched RTL.
 ECO_CHECK_VARS = CHECK_BUILD=$(ECO_CHECKS) \
-  CHECK_LANE_OUT=$(ECO_SIGNOFF)/fxr_lane_1_3 CHECK_TOP_OUT=$(ECO_SIGNOFF)/fxr_top_1_3 \
+  CHECK_LANE_OUT=$(ECO_LANE_RUN) CHECK_TOP_OUT=$(ECO_TOP_RUN) \
   CHECK_LANE_SYNTH=$(ECO_LANE_SYNTH) CHECK_TOP_SYNTH=$(ECO_TOP_SYNTH) \
   CHECK_LANE_LEF=$(ECO_LANE)/fxr_lane.lef CHECK_LANE_VIEW=$(ECO_LANE)/fxr_lane_CORNER.lib \
   CHECK_USED_SPARES='fxr_lane=$(ECO_LANE)/$(ECO_STAGE).spares fxr_top=$(ECO_TOP)/$(ECO_STAGE).spares' \
