@@ -2,9 +2,9 @@
 # handoff_1_3.mk : Release 1.3 hand-off, capture skew and pictures
 # ============================================================================
 
-# The release's folders and stage (ECO_*) come from flow/release, which
-# make reads after this file, so the prerequisites that name them are
-# expanded a second time.
+# The release's folders, stage and sign-off runs (ECO_*) come from
+# flow/release, which make reads after this file, so the prerequisites
+# that name them are expanded a second time.
 .SECONDEXPANSION:
 
 # ----------------------------------------------------------------------------
@@ -38,3 +38,49 @@ runs/fxr_top_routed_1_3.png: $$(ECO_TOP)/$$(ECO_STAGE).def $$(ECO_LANE)/fxr_lane
 lane-routed-image-1.3: runs/fxr_lane_routed_1_3.png
 
 top-routed-image-1.3: runs/fxr_top_routed_1_3.png
+
+# ----------------------------------------------------------------------------
+# Hand-off set
+# ----------------------------------------------------------------------------
+# The hand-off of both levels, run with the release's folder as its build:
+# its fxr_lane and fxr_top folders hold the changed layouts and their
+# views, and the set goes to its handoff folder. The final stage and the
+# sign-off runs are pointed at the release's. The change joins no flop to
+# a chain, so the chain lists are those of 1.2.
+ECO_HANDOFF_VARS = BUILD=$(ECO_BUILD) LANE_FINAL=$(ECO_LANE)/$(ECO_STAGE) TOP_FINAL=$(ECO_TOP)/$(ECO_STAGE) \
+  CHECK_BUILD=$(ECO_CHECKS) HANDOFF_CHECK=$(ECO_CHECKS)/handoff \
+  HANDOFF_RUN_fxr_lane=$(ECO_LANE_RUN) HANDOFF_RUN_fxr_top=$(ECO_TOP_RUN) \
+  TOP_SIGNOFF_SPEF=$(ECO_TOP_RUN)/parasitics/SS.spef
+
+# Only from whole sign-off runs that passed
+define eco_signed_off
+@for run in $(ECO_LANE_RUN) $(ECO_TOP_RUN); do \
+  python3 -c 'import json, sys; run = json.load(open(sys.argv[1])); sys.exit(run["verdict"] != "PASS" or run["not_run"] != [])' \
+    $$run/report.json || { echo "$(1): no whole sign-off run that passed in $$run"; exit 1; }; \
+done
+endef
+
+.PHONY: handoff-1.3 handoff-readback-1.3
+handoff-1.3: eco-lane eco-top
+	$(call eco_signed_off,handoff-1.3)
+	@mkdir -p $(ECO_LANE)/reports $(ECO_TOP)/reports
+	cp $(LANE_REPORTS)/scan_chains.txt $(ECO_LANE)/reports/
+	cp $(TOP_REPORTS)/scan_chains.txt $(ECO_TOP)/reports/
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+handoff-readback-1.3:
+	$(call eco_signed_off,handoff-readback-1.3)
+	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF_VARS)
+
+# ----------------------------------------------------------------------------
+# Lane capture skew report
+# ----------------------------------------------------------------------------
+ECO_SKEW_REPORT := runs/fxr_lane_capture_skew_1_3.rst
+
+.PHONY: lane-skew-report-1.3
+lane-skew-report-1.3:
+	$(call eco_signed_off,lane-skew-report-1.3)
+	$(MAKE) --no-print-directory lane-skew-report CHECK_BUILD=$(ECO_CHECKS) \
+	  CHECK_LANE_OUT=$(ECO_LANE_RUN) CHECK_TOP_OUT=$(ECO_TOP_RUN) \
+	  CHECK_LANE_VIEW=$(ECO_LANE)/fxr_lane_CORNER.lib LANE_SKEW_REPORT=$(ECO_SKEW_REPORT) \
+	  CHECK_REPORT_TARGET=lane-skew-report-1.3 CHECK_REPORT_TITLE='Dombay-FXR lane capture skew, Release 1.3'
