@@ -282,7 +282,7 @@ proc spare_check {prefix reach} {
     }
   }
   verdict $prefix/used [expr {![llength $faults]}] \
-    "[dict size $used] used spares, each input on a design net; tied as allowed: [join $allowed_ties {, }]; faults: [lrange $faults 0 4]"
+    "[dict size $used] used spares held to be wired to the design; tied as allowed: [join $allowed_ties {, }]; faults: [lrange $faults 0 4]"
 
   # --------------------------------------------------------------------------
   # Spread
