@@ -13,6 +13,20 @@ fxr_lane,setup_slack_ns,0.084436
 fxr_lane,synth_cells,10661
 fxr_lane,timed_endpoints,14741
 fxr_lane,wire_length_um,94393.3
+fxr_lane_1_3,bench_lane_to_pk_cycles,8
+fxr_lane_1_3,cell_area_um2,2279.61
+fxr_lane_1_3,core_area_um2,3477.04
+fxr_lane_1_3,die_area_um2,3798.73
+fxr_lane_1_3,excepted_endpoints,1266
+fxr_lane_1_3,exceptions,8
+fxr_lane_1_3,hold_slack_ns,0.018901
+fxr_lane_1_3,max_delays_ns,1
+fxr_lane_1_3,period_ns,1
+fxr_lane_1_3,power_mw,6.26143
+fxr_lane_1_3,setup_slack_ns,0.084436
+fxr_lane_1_3,synth_cells,10653
+fxr_lane_1_3,timed_endpoints,14741
+fxr_lane_1_3,wire_length_um,94393.4
 fxr_top,bench_idle_end_ns,5802
 fxr_top,bench_idle_start_ns,802
 fxr_top,bench_pin_to_slice_cycles,18
@@ -30,3 +44,20 @@ fxr_top,setup_slack_ns,0.107028
 fxr_top,synth_cells,13937
 fxr_top,timed_endpoints,23809
 fxr_top,wire_length_um,192298
+fxr_top_1_3,bench_idle_end_ns,5802
+fxr_top_1_3,bench_idle_start_ns,802
+fxr_top_1_3,bench_pin_to_slice_cycles,18
+fxr_top_1_3,bench_slice_words_per_1000,828
+fxr_top_1_3,cell_area_um2,3390.7
+fxr_top_1_3,core_area_um2,41842.3
+fxr_top_1_3,die_area_um2,42761.5
+fxr_top_1_3,excepted_endpoints,4222
+fxr_top_1_3,exceptions,12
+fxr_top_1_3,hold_slack_ns,0.007692
+fxr_top_1_3,max_delays_ns,7.25
+fxr_top_1_3,period_ns,1
+fxr_top_1_3,power_mw,131.979
+fxr_top_1_3,setup_slack_ns,0.107028
+fxr_top_1_3,synth_cells,14051
+fxr_top_1_3,timed_endpoints,23811
+fxr_top_1_3,wire_length_um,192711
