@@ -129,7 +129,7 @@ puts "  is measured"
 
 set report [check::setting CHECK_REPORT]
 set target [check::setting CHECK_REPORT_TARGET lane-skew-report]
-set title [check::setting CHECK_REPORT_TITLE "Dombay-FXR lane capture skew"]
+set report_title [check::setting CHECK_REPORT_TITLE "Dombay-FXR lane capture skew"]
 set code [catch {
   set sessions {}
   foreach corner $corners {
@@ -260,7 +260,7 @@ set text [join [list \
   "   from the final layouts. Run the target again rather than edit this file." \
   "" \
   "=====================================================" \
-  $title \
+  $report_title \
   "=====================================================" \
   "" \
   "1. Layouts" \
