@@ -45,10 +45,11 @@ their worst hold is now on scan paths at FF. ``fxr_closure.rst`` holds the
 same layouts rebuilt from commit 283c346, their recorded whole runs and
 the own checks. ``fxr_top_core_tree.rst`` records the designed core clock
 structure that was tried and not kept. ``fxr_lane_capture_skew.rst`` is the
-generated per-lane capture skew report, and ``fxr_handoff.rst`` the
+generated per-lane capture skew report, ``fxr_lane_capture_skew_1_3.rst``
+the same report of the Release 1.3 layouts, and ``fxr_handoff.rst`` the
 hand-off views of both levels with their read-back against the netlists
-and sign-off. ``fxr_release.rst`` records the runs of Release 1.0 from a
-clean checkout. ``fxr_power_breakdown.rst`` breaks Release 1.0's power
+and sign-off, Release 1.3's included. ``fxr_release.rst`` records the
+runs of Release 1.0 from a clean checkout. ``fxr_power_breakdown.rst`` breaks Release 1.0's power
 down by level, clock domain and part, the reason for the clock gates of
 Release 1.1, and ``fxr_power_release_1_1.rst`` does the same for 1.1.
 ``fxr_release_1_1.rst`` records the runs of Release 1.1 from a clean

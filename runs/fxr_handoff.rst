@@ -216,3 +216,67 @@ view, so its shift-mode timing of the resets into the partitions uses the
 functional reset arcs. The top's shift views, and their read-back, use the
 partition's shift view. The read-back compares with sign-off only at the
 output ports, so it does not meet this difference.
+
+8. Release 1.3
+==============
+
+``make handoff-1.3 handoff-readback-1.3`` was run at commit 1f1a9c0 on
+the changed layouts of Release 1.3 and the whole sign-off runs
+``build/signoff/fxr_lane_1_3`` and ``fxr_top_1_3``, both SIGNOFF PASS.
+The build folder was ``/var/cache/dombay-fxr/d13``, holding copies of the
+changed databases, DEFs, GDS and the partition's views from
+``build/release_1_3``, the same files by SHA-256 that the sign-off runs
+record. Make was given ``-o`` on both changed databases
+(``11_eco_1_3.odb``) to keep the layouts. The partition's functional
+views came from the release's build, and the rest of the set was written
+in 5.5 minutes at four threads. The reference check passed.
+
+::
+
+    PASS handoff refs: 38 files in 2 folders, none reads another file or names an absolute path
+
+All twelve read-backs passed. The partition's figures are those of
+Release 1.2, and the top's views read at most 0.8 ps further below the
+netlist than at commit 2225be2 on the 1.2 layouts (37.5 ps at SS). The
+table below gives the worst of each level over both modes (ps).
+
+========  =======  ==================  ==================  =================
+Level     Corner   View above netlist  View below netlist  Netlist against
+                                                           sign-off
+========  =======  ==================  ==================  =================
+fxr_lane  SS       3.8                 33.8                0.5
+fxr_lane  TT       2.3                 23.8                0.6
+fxr_lane  FF       1.3                 17.7                0.7
+fxr_top   SS       1.7                 38.3                1.0
+fxr_top   TT       3.9                 27.5                0.9
+fxr_top   FF       2.9                 21.6                0.6
+========  =======  ==================  ==================  =================
+
+The top's slow corner in the functional mode is excerpted below.
+
+::
+
+    ports           check   count   netlist      view    view-netlist  |netlist-signoff|
+    hrdata          max        32     955.5     935.5  -20.2 to -20.0                0.1
+    scan_out        max        20     287.3     249.2   -38.3 to -0.4                0.1
+    scan_out        min        20     142.7     123.6    -37.5 to 0.0                1.0
+    sliceN_data     max       512     305.6     267.5  -38.2 to -37.7                0.0
+    sliceN_data     min       512     120.1      82.8  -37.4 to -37.2                1.0
+    PASS handoff readback fxr_top func slow: view at most 1.7 ps above the netlist (limit 5) and 38.3 ps below it (limit 40), netlist within 1.0 ps of sign-off at the output ports (limit 10), 0 ports timed on one side only
+
+Against the 1.2 set the partition keeps its LEF, written constraints,
+port budgets and chain list, and its timing views differ only in the last
+digit of a few table values. The top keeps its LEF and chain list. Its
+written constraints take another ``core_clk`` reference register, and its
+port budgets move by at most 0.5 ps at SS and 1.7 ps at FF. The 1.3
+targets refuse sign-off runs that are missing or not whole, as seen on a
+missing run folder and on a report with checks not run.
+
+::
+
+    handoff-readback-1.3: no whole sign-off run that passed in /var/cache/dombay-fxr/d13/signoff/fxr_lane_1_3
+    lane-skew-report-1.3: no whole sign-off run that passed in /var/cache/dombay-fxr/d13/dry/partial
+
+The set was not copied into ``build/release_1_3/handoff``, which ``make
+handoff-1.3`` fills from the same inputs. The compare was not run again on
+bad inputs for 1.3, since its scripts are those of section 6.
