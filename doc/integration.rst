@@ -239,7 +239,10 @@ Capture spread in the partition, nominal   45 ps      27.8 ps
 
 The lane capture skew report gives every lane at SS and FF, and the
 partition alone. ``make lane-skew-report`` writes it from the final
-layouts, and it names the commit and the files it was made from.
+layouts, and it names the commit and the files it was made from. The
+report of Release 1.3 (``make lane-skew-report-1.3`` on the sign-off runs
+of the 1.3 layouts) gives every figure of the table above unchanged, at
+both corners and for the partition alone.
 
 3.5 Partition trees
 -------------------
@@ -624,7 +627,9 @@ checks (sections 3.2 to 3.4).
 
 ``make handoff`` builds the views of both levels from the final, routed
 layouts and gathers them into ``build/handoff/fxr_lane/`` and
-``build/handoff/fxr_top/``. The files of each level are listed below,
+``build/handoff/fxr_top/``. ``make handoff-1.3`` builds the same set from
+the layouts of Release 1.3 into ``build/release_1_3/handoff/`` (section
+12.5). The files of each level are listed below,
 with ``<level>`` standing for ``fxr_lane`` or ``fxr_top`` and ``<corner>``
 for ``slow``, ``typical`` or ``fast``.
 
@@ -725,8 +730,12 @@ around a board-level wrapper, under the port budgets of that mode and
 corner. It compares each budgeted or bounded port's worst setup and hold
 slack with the hand-off netlist's under the written constraints, and the
 netlist's at the output ports with the sign-off run's timing of the same
-mode and corner. The results on the layouts of Release 1.2 (commit
-6a32fd5), read back at commit 2225be2, are given below (ps).
+mode and corner. The results on the layouts of Release 1.3, from ``make
+handoff-1.3 handoff-readback-1.3`` on the sign-off runs ``fxr_lane_1_3``
+and ``fxr_top_1_3`` (run record "Hand-off views of both levels and their
+read-back", section 8), are given below (ps), with Release 1.2's in
+brackets where they differ (commit 2225be2 on the layouts of commit
+6a32fd5).
 
 ========  =====  =======  ==================  ==================  =================
 Level     Mode   Corner   View above netlist  View below netlist  Netlist against
@@ -735,16 +744,19 @@ Level     Mode   Corner   View above netlist  View below netlist  Netlist agains
 fxr_lane  func   SS       3.8                 33.5                0.5
 fxr_lane  func   TT       2.3                 23.3                0.6
 fxr_lane  func   FF       1.3                 17.7                0.7
-fxr_top   func   SS       1.7                 37.5                1.1
-fxr_top   func   TT       3.9                 26.8                1.8
-fxr_top   func   FF       2.9                 21.1                2.4
+fxr_top   func   SS       1.7                 38.3 (37.5)         1.0 (1.1)
+fxr_top   func   TT       3.9                 27.5 (26.8)         0.9 (1.8)
+fxr_top   func   FF       2.9                 21.6 (21.1)         0.6 (2.4)
 fxr_lane  shift  SS       3.8                 33.8                0.5
 fxr_lane  shift  TT       2.3                 23.8                0.6
 fxr_lane  shift  FF       1.3                 17.7                0.7
-fxr_top   shift  SS       1.7                 37.5                1.1
-fxr_top   shift  TT       3.9                 26.8                1.8
-fxr_top   shift  FF       2.8                 21.1                2.4
+fxr_top   shift  SS       1.7                 38.3 (37.5)         1.0 (1.1)
+fxr_top   shift  TT       3.9                 27.5 (26.8)         0.9 (1.8)
+fxr_top   shift  FF       2.9 (2.8)           21.6 (21.1)         0.6 (2.4)
 ========  =====  =======  ==================  ==================  =================
+
+The top's views of Release 1.3 read up to 38.3 ps below the netlist at SS,
+at ``scan_out`` and the slice outputs, 1.7 ps inside the check's 40 ps.
 
 The hand-off set carries sign-off's parasitics, and the top's views are
 written on them. The flow's own extraction reads up to 10% less
@@ -806,7 +818,8 @@ layout.
 
 The partitions' spares on the tree draw about 0.07 mW of idle power at SS
 in each copy, most of it in the leaf buffers added for them. The top's tied
-spares draw only leakage.
+spares draw only leakage. Release 1.3 uses 12 of the top's spare cells
+and none of the partition's (section 12.3).
 
 12. Release 1.3 change in metal
 ===============================
@@ -873,6 +886,15 @@ wires already reach them, such as the lanes' ``st_lock_lost`` nets, which
 run up to M6. The partition's pins and its LEF abstract are those of
 Release 1.2.
 
+Sign-off's frozen check holds each changed level to the final DEF of
+Release 1.2, and both whole runs (``fxr_lane_1_3`` and ``fxr_top_1_3``,
+each SIGNOFF PASS) confirm the table. At neither level is a cell added,
+removed, moved or resized, and the ports, pins, pin order, outline and
+clock tree are unchanged, but for the one clock sink that the top adds
+(``spare_14_flop``). The partition shows no change on V3 and the layers
+above it, and the top none on V5 and above. The check counts 2 nets routed
+again in the partition and 27 at the top.
+
 12.3 Spare cells
 ----------------
 
@@ -922,3 +944,40 @@ Scan covers no stuck-at fault of the flop, its inverter, its reset AND,
 the AO21 ahead of it, the NOR2 and NAND2 that gather the lanes' losses and
 their wires, or the flop's input of the NOR2 in the read path. The
 testbench covers their function.
+
+12.5 Hand-off set
+-----------------
+
+``make handoff-1.3`` builds the hand-off set of section 10 from the
+changed layouts and the sign-off runs of Release 1.3, and ``make
+handoff-readback-1.3`` reads it back. Against the set of Release 1.2
+(commit 2225be2), the files of each level compare as given below.
+
+============================================  ==================  ==============================
+File                                          fxr_lane            fxr_top
+============================================  ==================  ==============================
+``<level>.gds``, ``<level>.v``,               changed             changed
+``<level>.spef``
+``<level>.lef``                               the same            the same
+Timing views, both modes, SS, TT and FF       within 0.01 ps      changed
+``<level>_func.sdc``, ``<level>_shift.sdc``   the same            ``core_clk`` reference pin
+Port budgets, both modes, SS, TT and FF       the same            within 0.5 ps at SS, 1.7 ps
+                                                                  at FF
+``scan_chains.txt``                           the same            the same
+============================================  ==================  ==============================
+
+The partition's views differ from those of Release 1.2 only in the last
+digit of a few table values. The top's written constraints time the
+ports on ``core_clk`` against the register whose clock arrival is
+nearest the tree's mean, which is ``u_reasm3.read_word[10]`` on the 1.3
+layout and was ``u_stats.g_counter[13].held[2]`` on the 1.2 layout. Every
+view of the set passes its read-back (section 10.3).
+
+12.6 Figures of these notes
+---------------------------
+
+Sections 3.4 and 10.3 and this section give figures of the Release 1.3
+layouts. The other figures of these notes are those of the Release 1.2
+layouts, as each names, and were not measured again on the 1.3 layouts.
+The change adds no cell, so the cell counts, utilization and pins of
+sections 1 and 2 stand as they are.
