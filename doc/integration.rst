@@ -846,10 +846,10 @@ bit 19                                             lane, held until a
 =====================  ==========================  ==============================
 
 Software tells the releases apart by ``ID.REVISION`` (bits 7:0). A lane
-that takes a third AM error in a row keeps its lock in Release 1.3, and at
-the fourth ``AM_ERROR<i>`` counts the error and ``LOCK_LOST<i>`` the loss,
-as they did at the third. The idle timeout and the lane reset end the lock
-as before. ``STATUS.LOST`` takes every loss of lock, whether on AM errors,
+that takes a third AM error in a row keeps its lock in Release 1.3 and
+loses it at the fourth, so ``LOCK_LOST<i>`` counts the loss one error later
+than in Release 1.2. ``AM_ERROR<i>`` counts AM errors as before. The idle
+timeout and the lane reset end the lock as before. ``STATUS.LOST`` takes every loss of lock, whether on AM errors,
 on the idle timeout or on a lane reset, and reads 1 from the core cycle
 after the loss. A ``SNAPSHOT`` write clears it in the cycle in which the
 counters take their snapshot, and a loss in that same cycle leaves it set.
