@@ -367,3 +367,107 @@ f506a2b. The outcome column says how the design stands.
        leaf.
      - Read of section 9.1, and the ``clock_slew`` check (worst pin
        53.2 ps on the layouts of f506a2b).
+
+6. Review of the Release 1.3 change
+===================================
+
+Section 12 of the specification (the Release 1.3 change in metal) was
+reviewed by one reviewer, given only the specification's change (sections
+1 and 4.4), the interface document and section 12. The reviewer worked the
+change through the mapping: reset, the snapshot's clearing cycle, the four
+lanes' losses alone and together, STATUS reads around a loss, the ID bits
+for reads, writes and errors, scan shift and capture, idle power and the
+65 ps clock transition limit at the new leaf. The logic as mapped was found
+sound in every case worked. The findings below are those the reviewer
+showed, and the points that the three documents left open, each settled in
+section 12 or by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 30
+     - Section 12.4 said the scan files of Release 1.2 are unchanged.
+       The chains are, but a 1.2 pattern that loads ``errors_q`` = 2 with
+       a marker error, or one that raises the ID read select, expects
+       1.2's captured values, and ``core_read_data[19]`` now captures the
+       off-chain flop's unknown value under the STATUS decode.
+     - medium
+     - Section 12.4 keeps only the chain descriptions. Patterns are
+       generated again from the 1.3 netlists with the new flop as a
+       source of unknown values, masked at ``core_read_data[19]``.
+     - ``make check-scan_shift`` on the changed layouts (chains and
+       lengths as in 1.2). The project generates no patterns.
+   * - 31
+     - Section 12.4 gave the new flop's clock pin as the only idle
+       power added, while leaf 36 gains 12.0 um of clock wire, about
+       four times the pin's 0.45 fF.
+     - low
+     - Section 12.4 gives the pin and the wire, about 1 uW.
+     - Idle power check on the changed layouts.
+   * - 32
+     - The wire table of section 12.5 left out two nets of the change,
+       the flop's D and the mux's select.
+     - low
+     - Both come wired within their cluster and keep their wires;
+       section 12.3 says so and section 12.5 counts the ten new nets.
+     - The ECO stage's list of touched nets (``11_eco_1_3.nets``).
+   * - 33
+     - Section 12.4 listed only the NOR, NAND and AO21 among the cells
+       whose faults scan does not cover.
+     - low
+     - Section 12.4 adds the flop's inverter and reset AND, the NOR2
+       input in the read path and the new wires.
+     - Read of section 12.4.
+   * - 34
+     - Open in the documents: whether ``core_read_data[19]`` holds the
+       read word while the acknowledge crosses to ``hclk``, since the
+       read term takes the bare STATUS decode. If not, a loss in the
+       cycle after a STATUS read would change bit 19 of a word in
+       flight.
+     - high if open
+     - None needed: ``core_read_data`` is clocked behind
+       ``u_core_read_gate``, open only in reset and in the cycle that
+       takes a request. Section 12.1 says so.
+     - Sign-off's equivalence of the changed top with the 1.3 synthesis,
+       register by register, and the bench's test that ``LOST`` holds
+       over reads.
+   * - 35
+     - Open in the documents: whether the partition's loss is taken
+       from the AND4 alone. If another gate compared the count with 2,
+       the lock would fall at the third error or never.
+     - high if open
+     - Synthesis compared the count with 2 a second time, in the lock
+       state's next value (OA331 ``_17516_``). The first ECO moved only
+       the AND4's pin, and sign-off's equivalence check failed at
+       ``u_lock.locked_q``. The OA331's A2 pin moved too; section 12.2
+       gives both.
+     - Sign-off's equivalence of the changed partition with the 1.3
+       synthesis, and the bench's tests of the third and fourth errors.
+   * - 36
+     - Open in the documents: the tie level, the AO21 and AO22 pins,
+       the snapshot strobe and the source of ``~core_rst``.
+     - low
+     - Section 12.3 names the pins and the low tie net, section 12.1
+       the strobe (the counters' ``snapshot_pulse``) and the reset (the
+       synchronized core reset of every core-side register).
+     - Sign-off's equivalence of the changed top.
+   * - 37
+     - Open in the documents: the transition at the new clock pin, and
+       the slack of the 185 um path from a partition's status output to
+       the new flop and of the ID path.
+     - medium
+     - None needed: the new clock pin sees 48.7 ps at SS (the layout
+       tool's extraction), within 65 ps. The paths from the partitions'
+       ``st_lock_lost`` to the new flop have 499.8 ps of setup slack and
+       220.8 ps of hold slack at SS, the hold path from
+       ``snapshot_pulse`` 141.4 ps, and the ID path 399.8 ps of setup
+       slack (``hclk``), all in the ECO stage's timing.
+     - ``make check-clock_slew`` on the changed layouts (worst pin
+       56.5 ps, none over 65 ps) and sign-off timing of ``fxr_top_1_3``
+       (setup +107.0 ps, hold +7.7 ps, as in 1.2).
