@@ -1070,9 +1070,10 @@ NAND of the lanes' losses and their wires, or the flop's input of the
 NOR2 in the read path. The tests of the bench cover their function
 (section 11).
 
-The added clock pin is one SDFHx1 on a leaf of 10 sinks. The leaf's
-transition stays within the 65 ps of section 9.1, which ``clock_slew``
-checks at every tree pin, the new one included. The register toggles only
+The added clock pin is one SDFHx1 on a leaf of 10 sinks, 11 with it. Its
+transition is 48.7 ps at SS in the layout tool's extraction, within the
+65 ps of section 9.1, which ``clock_slew`` checks at every tree pin, the
+new one included. The register toggles only
 with a loss of lock or a snapshot, so idle power gains the clock pin
 (0.45 fF) and the 12.0 um of wire that leaf 36 gains (about 1.7 fF), about
 1 uW at 1.0 GHz.
