@@ -42,7 +42,7 @@ ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 # checksums, the metal change on both levels, then the sign-off command on
 # each changed level and the project's own checks on the changed layouts
 .PHONY: signoff signoff-1.2
-signoff: top-final base-check eco-layouts
+signoff: lane-views top-final base-check eco-layouts
 	$(MAKE) --no-print-directory signoff-levels-1.3
 
 # Release 1.2: both levels from their sources to GDS, then the sign-off
