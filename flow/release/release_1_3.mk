@@ -157,5 +157,14 @@ $(ECO_EQ)/changed/passed: $(ECO_EQ)/changed/in/gold.v $(ECO_EQ)/changed/in/net.v
 eco-top-eq: $(ECO_EQ)/changed/passed
 	$(call equivalence_summary,$(ECO_EQ)/changed,$(ECO_EQ)/changed/result.txt)
 	@echo "netlist $(ECO_EQ_NETLIST)" >> $(ECO_EQ)/changed/result.txt
+	@echo "netlist_sha1 $$(sha1sum < $(ECO_EQ_NETLIST) | cut -c1-12)" >> $(ECO_EQ)/changed/result.txt
 	@echo "golden $(ECO_TOP_SYNTH)" >> $(ECO_EQ)/changed/result.txt
 	@cat $(ECO_EQ)/synth/result.txt $(ECO_EQ)/changed/result.txt
+
+# Compare points that sign-off's rtl check of the changed levels leaves to
+# random runs, with the two-step proof of the changed top
+.PHONY: equiv-points-1.3
+equiv-points-1.3: eco-top-eq
+	python3 scripts/equiv_points.py --build $(BUILD) --levels fxr_lane_1_3 fxr_top_1_3 \
+	  --proof $(ECO_EQ)/changed --through $(ECO_EQ)/synth --proof-level fxr_top_1_3 \
+	  --target "make equiv-points-1.3" --out runs/fxr_equiv_points_1_3.rst
