@@ -42,6 +42,31 @@ $(ECO_BUILD)/base.checked: $(LANE_FINAL).def $(TOP_BUILD)/10_final.def $(ECO_SUM
 .PHONY: base-check
 base-check: $(ECO_BUILD)/base.checked
 
+# The check seen refusing a changed base: a copy of the partition's final
+# DEF with its first placed item moved by one database unit stands in for
+# the rebuilt one
+ECO_BASE_OPEN = $(ECO_BUILD)/base_open
+
+.PHONY: base-check-open
+base-check-open: $(ECO_BUILD)/base.checked
+	@mkdir -p $(ECO_BASE_OPEN)
+	@awk '!moved && match($$0, /PLACED \( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART + 8) (x + 1) " " substr($$0, RSTART + RLENGTH); moved = 1 } \
+	  { print } END { exit !moved }' $(LANE_FINAL).def > $(ECO_BASE_OPEN)/10_eco.def \
+	  || { echo "base-check open: no placed item in $(LANE_FINAL).def"; exit 1; }
+	@! cmp -s $(LANE_FINAL).def $(ECO_BASE_OPEN)/10_eco.def \
+	  || { echo "base-check open: the copy was not changed"; exit 1; }
+	@sed -e 's|  build/fxr_lane/10_eco.def|  $(ECO_BASE_OPEN)/10_eco.def|' -e 's|  build/|  $(BUILD)/|' $(ECO_SUMS) \
+	  > $(ECO_BASE_OPEN)/sums.sha1
+	@grep -q '$(ECO_BASE_OPEN)/10_eco.def' $(ECO_BASE_OPEN)/sums.sha1 \
+	  || { echo "base-check open: no partition entry in $(ECO_SUMS)"; exit 1; }
+	@sha1sum --check --strict $(ECO_BASE_OPEN)/sums.sha1 > $(ECO_BASE_OPEN)/check.txt 2>&1 \
+	  && { echo "base-check open: a changed DEF was not refused"; exit 1; } || true
+	@grep -q '10_eco.def: FAILED' $(ECO_BASE_OPEN)/check.txt \
+	  || { echo "base-check open: the check did not name the changed DEF"; cat $(ECO_BASE_OPEN)/check.txt; exit 1; }
+	@echo "base-check open: the changed partition DEF refused as it must be"
+
 # ----------------------------------------------------------------------------
 # Synthesis of the 1.3 RTL
 # ----------------------------------------------------------------------------
