@@ -81,6 +81,8 @@ help:
 	@echo "  make own-checks-1.3      the same checks on the sign-off runs of the 1.3 layouts"
 	@echo "  make base-check          rebuilt 1.2 final DEFs against eco/release_1_2.sha1"
 	@echo "  make base-check-open     the same check on a copy of the partition DEF moved by one unit; passes when it fails"
+	@echo "  make eco-bench-base      the 1.3 benches on the 1.2 RTL: new and changed tests fail, the rest pass"
+	@echo "  make eco-bench-base-open the same comparison against a wrong list; passes when it fails"
 	@echo "  make eco-sources         the 1.3 patch applied to a copy of the sources, build/release_1_3/src"
 	@echo "  make eco-synth           synthesis of the 1.3 RTL at both levels"
 	@echo "  make eco-layouts         the metal change on both 1.2 layouts, with views and GDS"
