@@ -61,6 +61,11 @@ and ``fxr_release_1_2.rst`` records the runs of Release 1.2 from a clean
 checkout, with the clock transition figures and every figure that moved
 against 1.1. The capture skew report and the pictures are of the 1.2
 layouts, and the placed pictures show the spare clusters in magenta.
+``fxr_release_1_3.rst`` records Release 1.3, the metal-only change of
+function on the 1.2 layouts, with its runs from a clean checkout of the
+release commit and the figures that moved against 1.2, and
+``fxr_equiv_points_1_3.rst`` is the generated list of compare points of
+its layouts.
 
 2. Pictures
 ===========

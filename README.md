@@ -14,6 +14,8 @@ the top level `fxr_top`, which also holds 16 SRAMs (`fakeregfile_128x64`).
 
 ![Routed fxr_top](runs/fxr_top_routed.png)
 
+![Release 1.3 change at the top](runs/fxr_top_routed_1_3.png)
+
 The specification is in `doc/` (Dombay-FXR 400G FlexO-x-DSH receive frame
 parser, Dombay-FXR interface and registers, the integration notes of both
 levels and the design review). Runs and their records are in
@@ -22,41 +24,42 @@ levels and the design review). Runs and their records are in
 ## Targets and results
 
 The table below gives each target of the specification against the last
-measurement. Sign-off figures come from the release runs of Release 1.2
-(section "Release 1.2"): the whole sign-off runs of `fxr_lane` and
-`fxr_top` with the release bars, both SIGNOFF PASS, whose `record` check
-found every figure as `runs/signoff.csv` holds it. The own checks come from
-`make signoff` on the same layouts (record `runs/fxr_release_1_2.rst`). The
-last column gives Release 1.1's figure where it differs. SRAM figures rest
-on the kit's typical-only view and are estimates.
+measurement. Sign-off figures come from the runs of Release 1.3 (section
+"Release 1.3"): the whole sign-off runs of `fxr_lane_1_3` and
+`fxr_top_1_3`, both SIGNOFF PASS, on the layouts that the metal-only change
+makes of Release 1.2's. The own checks come from `make signoff` on the same
+layouts (record `runs/fxr_release_1_3.rst`). The last column gives Release
+1.2's figure where it differs. SRAM figures rest on the kit's typical-only
+view and are estimates.
 
-| Target | Limit | Measured, 1.2 | 1.1 | Source |
+| Target | Limit | Measured, 1.3 | 1.2 | Source |
 |---|---|---|---|---|
 | Slice words per 1,000 core cycles at 400G | at least 820 | 828 | | top bench `test=workload` |
 | Lane pin to slice output | at most 28 cycles | 18 cycles | | top bench `test=workload` |
-| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +84.4 ps; top +107.0 ps | +86.9; +110.5 | sign-off, `slack` |
-| Hold, every mode, SS/TT/FF | slack at least 0 | partition +18.9 ps; top +7.7 ps | +19.0; +4.8 | sign-off, `slack` |
-| Flat timing across both levels, SS and FF | slack at least 0 | setup +111.4 ps functional, +138.1 ps shift (a reset bound); hold +7.7 ps | +113.5, +94.9; +4.8 | own check `flat_timing` |
-| Clock-path transition, every tree pin, SS/TT/FF, both modes (1.2) | at most 65 ps | 56.5 ps (SS, a partition `lclk` leaf buffer); register clock pins 34.5 ps at TT | none set | own check `clock_slew` |
-| Lane capture spread, end to end | at most 120 ps | 78.6 ps (partition 30.0 ps nominal, at most 45 ps) | 79.6 (30.6) | own check `lane_capture_skew` |
-| Lane clock insertion / skew | 350 ps / 80 ps | 176.2 ps / 19.8 ps | 179.6 / 19.5 | own check `lane_capture_skew` |
-| Core clock insertion across both levels | at most 595 ps | 255.1 ps (top pin to partition pin 94.1 ps, partition 160.1 ps) | 265.8 (99.7, 162.5) | own check `core_clock` |
-| Core clock skew across both levels | at most 100 ps | 40.7 ps | 43.6 | own check `core_clock` |
-| Partition core clock skew | at most 30 ps | 22.5 ps | 22.9 | own check `core_clock` |
-| Top core sinks among themselves | at most 20 ps (1.2: no worse than 1.1's 41.3 ps) | 40.7 ps (open against 20 ps) | 41.3 | own check `core_clock` |
-| Idle standard-cell power, SS | at most 3.40 mW | 2.977 mW | 2.719 | own check `idle_power` |
-| Full-load standard-cell power, SS | at most 28.409 mW | 27.929 mW | 27.813 | own check `idle_power` |
-| Idle power / full load, SS and TT | at most 15% (1.1 and 1.2: 12.5%) | 10.7% SS, 8.7% TT | 9.8%, 7.9% | own check `idle_power` |
-| SLVT share | at most 35% | 1.30% partition, 4.67% top (2.35% of both levels) | 1.40%, 4.50% (2.36%) | own check `slvt_share` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.36% partition; 1.24% top | 0.31%; same | sign-off, `ir` |
-| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.07%, 53.01% (final 65.93%, 55.66%) | same (final 65.03%, 55.44%) | own check `utilization` |
-| Spare cells (1.2) | 1% to 2% of placed cell area; a cluster of each kind within 18 um (partition) and 40 um (top) | 1.53% and 15.9 um; 1.66% and 35.9 um | none | floorplan check |
-| Scan shift through every chain | 20 chains at the top, no spare flop on a chain | 20 chains shift through | | own check `scan_shift` |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +84.4 ps; top +107.0 ps | | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +18.9 ps; top +7.7 ps | | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +111.4 ps functional, +138.1 ps shift (a reset bound); hold +7.7 ps | | own check `flat_timing` |
+| Clock-path transition, every tree pin, SS/TT/FF, both modes | at most 65 ps | 56.5 ps (SS, a partition `lclk` leaf buffer); the new register's clock pin 48.7 ps at SS | | own check `clock_slew` |
+| Lane capture spread, end to end | at most 120 ps | 78.6 ps (partition 30.0 ps nominal, at most 45 ps) | | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 176.2 ps / 19.8 ps | | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 255.1 ps (top pin to partition pin 94.1 ps, partition 160.1 ps) | | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 39.6 ps | 40.7 | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 22.5 ps | | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps (1.2 and 1.3: no worse than 1.1's 41.3 ps) | 38.1 ps (open against 20 ps) | 40.7 | own check `core_clock` |
+| Idle standard-cell power, SS | at most 3.40 mW | 2.979 mW | 2.977 | own check `idle_power` |
+| Full-load standard-cell power, SS | at most 28.409 mW | 27.931 mW | 27.929 | own check `idle_power` |
+| Idle power / full load, SS and TT | at most 15% (1.1 to 1.3: 12.5%) | 10.7% SS, 8.7% TT | | own check `idle_power` |
+| SLVT share | at most 35% | 1.30% partition, 4.67% top (2.35% of both levels) | | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.36% partition; 1.24% top | | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.06%, 53.02%, from the 1.3 synthesis (final layouts 65.93%, 55.66%) | 59.07%, 53.01% | own check `utilization` |
+| Spare cells | 1% to 2% of placed cell area; a cluster of each kind within 18 um (partition) and 40 um (top) | 1.53% and 15.9 um; 1.66% and 35.9 um placed; after 1.3's change 438 left at the top, reaching 61.3 um at the north edge above the used clusters 14 and 15 | 35.9 um | floorplan check |
+| Metal-only change (1.3) | no cell added, removed, moved or resized; base layers, ports, pins, outline as 1.2 | 0 of each; partition M1 to M3 and V1, V2 changed, top M1 to M5 and V1 to V4 | | sign-off, `frozen` |
+| Scan shift through every chain | 20 chains at the top, no spare flop on a chain | 20 chains shift through; the used spare flop off the chains | | own check `scan_shift` |
 | Four-state reset, lanes idle | no unknown control output | 6 runs pass | | own check `reset` |
-| Line and branch coverage | at least 90% | partition 100% and 100%; top 99.7% and 96.5% | same | sign-off, `coverage` |
-| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | same | sign-off, `mutants` |
-| Partition cells (planned 10,623) | at most 48,000 | 10,661 synthesized, 13,081 placed and 300 spare cells | 10,661, 13,089 | sign-off, `size`; final layout |
-| Top logic cells (planned 13,915) | at most 34,000 | 13,937 synthesized (13,931 without buffers and ties), and 450 spare cells placed | 13,968 (13,962) | sign-off, `size` |
+| Line and branch coverage | at least 90% | partition 100% and 100%; top 99.7% and 96.6% | 96.5% | sign-off, `coverage` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | | sign-off, `mutants` |
+| Partition cells (planned 10,623) | at most 48,000 | 10,653 synthesized from the 1.3 RTL; layout as 1.2, 13,081 placed and 300 spare cells | 10,661 | sign-off, `size`; final layout |
+| Top logic cells (planned 13,915) | at most 34,000 | 14,051 synthesized from the 1.3 RTL; layout as 1.2, 12 of its 450 spare cells used | 13,937 | sign-off, `size` |
 | Partition die area | at most 3,799 um2 | 3,798.7 um2 | | sign-off, `goals` |
 | Top die area | at most 42,762 um2 | 42,761.5 um2 | | sign-off, `goals` |
 | Partition outline | 4:1 | 119.2 um x 31.9 um | | sign-off, `placement` |
@@ -86,6 +89,81 @@ The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
 the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
+
+## Release 1.3
+
+Release 1.3 is commit 213401e. It changes the function of both levels in
+the metal layers alone, on the routed layouts of Release 1.2, from the
+spare cells that 1.2 placed, the way a block takes a change after
+tape-out:
+
+- A lane loses its lock at the fourth AM error in a row instead of the
+  third; `st_am_error` pulses for the fourth and `st_lock_lost` follows a
+  cycle later.
+- `STATUS` bit 19, `LOST`, is set by any lane's loss of lock, held, and
+  cleared by a `SNAPSHOT` write; a loss in the snapshot's own cycle
+  leaves it set, and a core reset clears it.
+- `ID` reads `0x4658_5202`: bits 7:0 are the revision, 0x02.
+
+The specification and the interface document state each change beside
+1.2's behaviour, and section 12 of the specification gives the mapping.
+The partition needs no spare cell: two pins of the lock logic move to the
+other polarity of the error count's low bit. The top takes 12 spare cells
+of four clusters, the new register on an ungated `core_clk` leaf and off
+the scan chains. Sign-off's `frozen` check of each changed level against
+1.2's DEF finds no cell added, removed, moved or resized, the base layers,
+ports, pins and outline unchanged, and changes only on M1 to M3 (V1, V2)
+in the partition and M1 to M5 (V1 to V4) at the top. One reviewer, given
+only the change, the interface document and section 12, worked the change
+through; the findings are rows 30 to 37 of the design review.
+
+The sources of 1.2 (`rtl/`, `sim/`, `model/`, `tb/`, `tests/`) stay in the
+tree. The change of RTL, model, benches and design runs is
+`eco/release_1_3.patch` (note beside it), which `make eco-sources` applies
+to a copy in `build/release_1_3/src`.
+
+| Target | Does |
+|---|---|
+| `make signoff` | Release 1.3: builds the 1.2 layouts, holds their final DEFs to `eco/release_1_2.sha1` (`make base-check`), makes the change at both levels (`make eco-layouts`), runs sign-off on `signoff/fxr_lane_1_3.toml` and `signoff/fxr_top_1_3.toml` and the own and spare checks on the changed layouts |
+| `make signoff-1.2` | Release 1.2 as before: both levels from the sources to GDS, sign-off on `signoff/fxr_lane.toml` and `signoff/fxr_top.toml`, own checks on them |
+| `make eco-top-eq` | the changed top proved equal to the 1.3 RTL, in two steps through the 1.3 synthesis |
+| `make handoff-1.3 handoff-readback-1.3` | the hand-off set of the changed layouts in `build/release_1_3/handoff`, read back |
+| `make lane-skew-report-1.3` | `runs/fxr_lane_capture_skew_1_3.rst` |
+| `make eco-spares-check-open` | the spare check seen refusing two bad inputs |
+| `make base-check-open` | the checksum check seen refusing a partition DEF with one placed item moved |
+| `make eco-bench-base` | the 1.3 benches on the 1.2 RTL: the partition's `am_errors` run and all 12 top runs fail, the other partition runs pass (`make eco-bench-base-open`: a wrong list refused) |
+
+The release commit was built and judged from a clean checkout into an
+empty build folder at eight threads, in the order below (record
+`runs/fxr_release_1_3.rst`).
+
+| Step, commit 213401e, clean checkout | Result | Time |
+|---|---|---|
+| `make lane-views top-final base-check eco-layouts` (the layouts `make signoff` judges) | exit 0; rebuilt 1.2 DEFs match `eco/release_1_2.sha1` | 5 min |
+| `signoff run signoff/fxr_lane_1_3.toml --record` | SIGNOFF PASS (28 passed, 6 not applicable) | 7 min |
+| `signoff run signoff/fxr_top_1_3.toml --record` | SIGNOFF PASS (30 passed, 4 not applicable); `runs/signoff.csv` unchanged | 32 min |
+| `make signoff` | exit 0; both levels SIGNOFF PASS; own and spare checks pass but `core_clock` (open) | 56 min |
+| `signoff run signoff/fxr_lane_1_3.toml --release` | SIGNOFF PASS (29 passed, 5 not applicable) | 7 min |
+| `signoff run signoff/fxr_top_1_3.toml --release` | SIGNOFF PASS (31 passed, 3 not applicable) | 25 min |
+| `make handoff-1.3 handoff-readback-1.3` | exit 0, 38 files, 12 of 12 read-backs pass | 8 min |
+| `make eco-top-eq equiv-points-1.3 lane-skew-report-1.3`, pictures | exit 0; pictures byte-identical to the committed ones | 3 min |
+| `make base-check-open eco-spares-check-open eco-bench-base eco-bench-base-open` | exit 0 | 5 min |
+
+The pictures `runs/fxr_lane_routed_1_3.png` and `runs/fxr_top_routed_1_3.png`
+mark the moved pins, the used spare cells and the wires routed again.
+Integration notes section 12 gives what changed for chip integration,
+software and scan: the chains and their descriptions are those of 1.2,
+and test patterns must be generated again from the 1.3 netlists, with the
+new register as a source of unknown values.
+
+Weaknesses that 1.3 leaves: the top's remaining spare cells reach 61.3 um
+of the core's north edge above the used clusters 14 and 15, past the 40 um
+of the specification's section 8.1; the new register, its gates and the lanes' new branches
+have no scan coverage; the direct equivalence proof of the changed top
+against its RTL ends inconclusive, and the proof stands in two steps
+through the synthesis; the new register's clock leaf is the nearest
+ungated one whose wires lie at M4 and below (13.2 um), not the nearest
+(3.3 um), to keep M6 unchanged.
 
 ## Release 1.2
 
@@ -267,17 +345,18 @@ capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
-Both levels are signed off at Release 1.2: the whole sign-off runs of
-`fxr_lane` and `fxr_top` end in SIGNOFF PASS, and so do the release runs
-above. The layouts of Release 1.2 are those of commit 6a32fd5 (the later
-commits up to the release change no design or layout input). Releases 1.1
-and 1.0 stay commits 06206fb and 34f9d16.
+Both levels are signed off at Release 1.3: the whole sign-off runs of
+`fxr_lane_1_3` and `fxr_top_1_3` on the changed layouts end in SIGNOFF
+PASS, and so do the release runs above. Release 1.2 stays commit 2225be2
+and can be signed off again from main with `make signoff-1.2`; Releases
+1.1 and 1.0 stay commits 06206fb and 34f9d16.
 
 The item below stays open, in `signoff/pending` with its figure. It is one
 of the project's own checks, which sign-off does not make:
 
-- Skew among the top's own core sinks: 40.7 ps against 20 ps (1.1:
-  41.3 ps, 1.0: 33.1 ps). It moves by several picoseconds with any change
+- Skew among the top's own core sinks: 38.1 ps against 20 ps (1.2:
+  40.7 ps, 1.1: 41.3 ps, 1.0: 33.1 ps); 1.3's new sink on leaf 36 moved
+  the earliest arrival 2.5 ps later. It moves by several picoseconds with any change
   of placement: the same sources without spare cells gave 43.0 ps. The
   tree builder reaches the partitions' arrival by depth, so some 160 to
   180 ps of tree lies below its first split, where early arrivals run about
@@ -319,23 +398,27 @@ functional views; the project's `flat_timing` check times the shift mode
 with both levels' netlists.
 
 Sign-off's RTL check leaves some compare points to random simulation. On
-the layouts of Release 1.2 the partition leaves none of its 10,954 and the
-top 12 of 17,533: `u_regs.in_use_count[1]` to `[6]` and
-`u_regs.response_data[9]` to `[14]`, which rest on 64 random runs of
-20,000 cycles (`make equiv-points`, record `runs/fxr_equiv_points.rst`).
+the layouts of Release 1.3 the partition leaves none and the top 12 of
+17,536, the same `u_regs.in_use_count[1]` to `[6]` and
+`u_regs.response_data[9]` to `[14]` as 1.2 (record
+`runs/fxr_equiv_points_1_3.rst`; 1.2's in `runs/fxr_equiv_points.rst`).
 They hold the shadow map's in-use count, which synthesis builds from full
-adders, and the check's solver gives up on them after 3,000 conflicts;
-given 3,000,000 it proves all twelve. `make top-eq` proves the final top
-equal to the RTL with the equivalence checker in 5.9 s, with scan off and
-the partitions and SRAMs compared at their pins, so at the outputs and
-pins rather than register by register.
+adders, and the check's solver gives up on them after 3,000 conflicts. The
+equivalence checker proves the changed top equal to its RTL in two steps
+through the 1.3 synthesis (`make eco-top-eq`), at the outputs and pins
+rather than register by register; its direct comparison of the two ends
+inconclusive. Sign-off's `equiv` check compares both changed layouts with
+the 1.3 synthesis register by register and passes.
 
-No change has been made with the spare cells yet. The top's spare flops
-and clock gates have their clock pins tied, so a change there joins them
-to the nearest ungated leaf of its clock, which lies up to 62.2 um from a
-cluster east of the partitions and up to 155.0 um (`core_clk`) and
-299.4 um (`hclk`) from the five clusters in the port strip; the floorplan
-check reports these distances and bounds only the clusters' own reach.
+The top's spare cells hold 438 of 450 after Release 1.3; near the used
+clusters 14 and 15 eight kinds now reach 61.3 um of the core's north edge,
+against the 40 um of the specification's section 8.1. The top's unused spare flops keep their clock
+pins tied, and a change there joins one to the nearest ungated leaf of its
+clock, which lies up to 62.2 um from a cluster east of the partitions and
+up to 155.0 um (`core_clk`) and 299.4 um (`hclk`) from the five clusters
+in the port strip. Release 1.3's new register, the gates ahead of it and
+the lanes' new branches have no scan coverage, and test patterns of 1.2
+no longer apply (integration notes, section 12).
 
 ## Building and checking
 
