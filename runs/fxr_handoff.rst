@@ -231,6 +231,12 @@ record. Make was given ``-o`` on both changed databases
 views came from the release's build, and the rest of the set was written
 in 5.5 minutes at four threads. The reference check passed.
 
+At the release commit 213401e, ``make handoff-1.3 handoff-readback-1.3``
+ran again from a clean checkout into an empty build folder, after ``make
+signoff`` there, in 6 and 2 minutes at four threads: 38 files, the
+reference check passed, and all twelve read-backs passed with the same
+figures as in the table below (record of Release 1.3, section 1).
+
 ::
 
     PASS handoff refs: 38 files in 2 folders, none reads another file or names an absolute path
