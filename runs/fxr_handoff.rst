@@ -235,7 +235,7 @@ At the release commit 213401e, ``make handoff-1.3 handoff-readback-1.3``
 ran again from a clean checkout into an empty build folder, after ``make
 signoff`` there, in 6 and 2 minutes at four threads: 38 files, the
 reference check passed, and all twelve read-backs passed with the same
-figures as in the table below (record of Release 1.3, section 1).
+figures as in the table below (Release 1.3 runs, section 1).
 
 ::
 
