@@ -35,6 +35,11 @@ mkdir -p $(dir $(1))
 cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
+# A speed grade's core_clk period (FXR_CORE_PERIOD, in ps) joins the
+# settings of every synthesis and layout stamp; the 1.0 GHz grade leaves it
+# unset and its stamps as they were.
+GRADE_STAMP = $(if $(FXR_CORE_PERIOD), core_period=$(FXR_CORE_PERIOD))
+
 .PHONY: FORCE
 FORCE:
 
@@ -75,7 +80,8 @@ help:
 	@echo "  make top-views           LEF abstract, Liberty views and written SDC of the final top"
 	@echo "  make top-handoff         hand-off set in build/handoff/fxr_top"
 	@echo "Both levels:"
-	@echo "  make signoff             Release 1.3: 1.2 layouts, their checksums, the metal change, sign-off and own checks"
+	@echo "  make signoff             Release 1.4 (1.25 GHz): both levels from the 1.3 sources to GDS at 0.8 ns, sign-off and own checks"
+	@echo "  make signoff-1.3         Release 1.3: 1.2 layouts, their checksums, the metal change, sign-off and own checks"
 	@echo "  make signoff-1.2         Release 1.2: both levels to GDS, the sign-off command on each, own checks"
 	@echo "  make own-checks          the project's own checks on the last sign-off runs of 1.2"
 	@echo "  make own-checks-1.3      the same checks on the sign-off runs of the 1.3 layouts"
@@ -100,6 +106,11 @@ help:
 	@echo "  make handoff-1.3         hand-off set of the 1.3 layouts in build/release_1_3/handoff, from its sign-off runs"
 	@echo "  make handoff-readback-1.3   read-back of the 1.3 set against its netlists and sign-off runs"
 	@echo "  make lane-skew-report-1.3   capture skew report of the 1.3 layouts, runs/fxr_lane_capture_skew_1_3.rst"
+	@echo "  make sources-1.4         the 1.3 sources with design files of the 1.25 GHz grade, build/release_1_4/src"
+	@echo "  make layouts-1.4         both levels of the grade to GDS with the partition's views, build/release_1_4"
+	@echo "  make grade-1.4 T=TARGET  any flow target on the grade's build, e.g. T=lane-cts"
+	@echo "  make signoff-levels-1.4  sign-off of both levels of the grade, then the own checks"
+	@echo "  make own-checks-1.4      the own checks on the grade's sign-off runs"
 	@echo "  make slice-clock         core clock arrival at the slice output registers, SS, TT, FF"
 	@echo "  make check-clock_slew-open  clock slew check against a limit below the worst pin; passes when it fails"
 	@echo "  make top-eq              equivalence of the final top with the RTL, partitions and SRAMs at their pins"
@@ -117,7 +128,7 @@ TOP_LANE_LIB ?=
 TOP_SOURCES   = $(COMMON_RTL) $(SRAM_RTL) $(LANE_RTL) $(TOP_RTL)
 
 $(TOP_SYNTH)/inputs.sha: FORCE
-	@$(call stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(wildcard $(TOP_LANE_LIB)) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(KIT_DONT_USE) $(SYNTH_EFFORT))
+	@$(call stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(wildcard $(TOP_LANE_LIB)) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(KIT_DONT_USE) $(SYNTH_EFFORT)$(GRADE_STAMP))
 
 $(TOP_SYNTH)/synth.done: $(TOP_SYNTH)/inputs.sha
 	$(call synthesize,fxr_top,$(TOP_SYNTH)/run,$(TOP_SOURCES),$(TOP_SDC),,$(wildcard $(TOP_LANE_LIB)) $(SRAM_LIB),fxr_lane)

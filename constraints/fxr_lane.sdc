@@ -19,8 +19,23 @@ if {$fxr_mode ni {func shift}} {
 # Clocks
 # ============================================================================
 
+# The speed grade sets the functional core_clk period in ps: 1000 for the
+# 1.0 GHz grade (default), 800 for the 1.25 GHz grade. FXR_CORE_PERIOD comes
+# from sign-off's mode variables or from the flow's environment, and every
+# core budget below follows from it.
+if {[info exists ::FXR_CORE_PERIOD]} {
+  set func_core_period $::FXR_CORE_PERIOD
+} elseif {[info exists ::env(FXR_CORE_PERIOD)]} {
+  set func_core_period $::env(FXR_CORE_PERIOD)
+} else {
+  set func_core_period 1000
+}
+if {$func_core_period ni {1000 800}} {
+  error "fxr_lane.sdc: no speed grade with a core_clk period of $func_core_period ps"
+}
+
 if {$fxr_mode eq "func"} {
-  set core_period 1000
+  set core_period $func_core_period
   set lane_period 1506
 } else {
   set core_period 10000
@@ -39,8 +54,10 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk lclk}]
 # the shift mode keeps the functional value. 65 ps keeps sign-off's 60 ps at
 # register clock pins at the typical corner, and stays inside the flops',
 # clock gates' and SRAMs' characterized range with the duty cycle that
-# 1.0 GHz needs (plan, section 9.1). The tree stage aims at it.
-set clock_slew_limit 65
+# 1.0 GHz needs (plan, section 9.1). The duty-cycle bound is 8% of the
+# functional core period, which gives 64 ps at 1.25 GHz (plan, section 13).
+# The tree stage aims at it.
+set clock_slew_limit [expr {min(65, int(0.08 * $func_core_period))}]
 set_max_transition -clock_path $clock_slew_limit [get_clocks {core_clk lclk}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -109,7 +126,8 @@ set core_mean    [at_mean_arrival core_clk]
 
 if {$fxr_mode eq "func"} {
   # The top's half of the cycle: its wire, input buffer, setup and skew
-  set_output_delay {*}$core_mean -max 500 $core_outputs
+  # (500 ps at 1.0 GHz, 400 ps at 1.25 GHz)
+  set_output_delay {*}$core_mean -max [expr {$core_period / 2}] $core_outputs
   set_output_delay {*}$core_mean -min 0   $core_outputs
 } else {
   set_output_delay {*}$core_mean -max 3000 $core_outputs
@@ -149,7 +167,7 @@ set_output_delay {*}$core_mean -min 0                $core_scan_out
 
 # Every bound below is one functional core period, the shorter clock, in
 # both modes, since it holds the layout and not a mode's timing.
-set crossing_bound 1000
+set crossing_bound $func_core_period
 
 # Both resets are asserted and released asynchronously and pass a
 # two-stage synchronizer in every domain that they reach (lrst_n in lclk

@@ -16,6 +16,21 @@ if {[info exists ::env(FXR_MODE)]} {
 # Times in ps, loads in fF
 set shift_period 10000
 
+# The speed grade sets the functional core_clk period in ps: 1000 for the
+# 1.0 GHz grade (default), 800 for the 1.25 GHz grade. FXR_CORE_PERIOD comes
+# from sign-off's mode variables or from the flow's environment, and every
+# core budget and crossing bound below follows from it.
+if {[info exists ::FXR_CORE_PERIOD]} {
+  set func_core_period $::FXR_CORE_PERIOD
+} elseif {[info exists ::env(FXR_CORE_PERIOD)]} {
+  set func_core_period $::env(FXR_CORE_PERIOD)
+} else {
+  set func_core_period 1000
+}
+if {$func_core_period ni {1000 800}} {
+  error "fxr_top.sdc: no speed grade with a core_clk period of $func_core_period ps"
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -25,7 +40,7 @@ if {$fxr_mode eq "shift"} {
   set lane_period $shift_period
   set bus_period  $shift_period
 } else {
-  set core_period 1000
+  set core_period $func_core_period
   set lane_period 1506
   set bus_period  2500
 }
@@ -47,8 +62,10 @@ set_clock_uncertainty -hold  8   [all_clocks]
 # register clock pins at the typical corner and stays inside the cells'
 # characterized range with the duty cycle that each clock needs (plan,
 # section 9.1); the bus clock's longer period would allow more, but its
-# registers share that bound. The tree stage aims at it.
-set clock_slew_limit 65
+# registers share that bound. The duty-cycle bound is 8% of the functional
+# core period, which gives 64 ps at 1.25 GHz (plan, section 13). The tree
+# stage aims at it.
+set clock_slew_limit [expr {min(65, int(0.08 * $func_core_period))}]
 set_max_transition -clock_path $clock_slew_limit [get_clocks {core_clk lclk*}]
 set_max_transition -clock_path $clock_slew_limit [get_clocks hclk]
 
@@ -150,7 +167,7 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0          $bus_outputs
 if {$fxr_mode eq "shift"} {
   set scan_share 3000
 } else {
-  set scan_share [list core_clk 300 lclk [expr {int(ceil($lane_period * 0.3))}] hclk 750]
+  set scan_share [list core_clk [expr {int(ceil($core_period * 0.3))}] lclk [expr {int(ceil($lane_period * 0.3))}] hclk 750]
 }
 for {set chain 0} {$chain < 20} {incr chain} {
   if {$chain == 19} {
@@ -182,7 +199,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
 # synchronizer in every domain they reach. The bound keeps the raw edge
 # within one core cycle of each first stage.
 set async_resets [get_ports {core_rst_n lrst0_n lrst1_n lrst2_n lrst3_n}]
-set_max_delay 1000 -ignore_clock_latency -from $async_resets
+set_max_delay $func_core_period -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 # ============================================================================
@@ -193,13 +210,13 @@ set_false_path -hold -from $async_resets
 # through request and acknowledge synchronizers with the data held stable.
 # One core period bounds the skew among the held bits, so every bit has
 # settled before the synchronized request is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # hresetn also reaches the core, through the core's own synchronizer and,
 # in shift mode, straight past it. The bound counts from the hclk edge, so it
 # holds the port's input delay plus one core period.
-set_max_delay [expr {$bus_delay + 1000}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+set_max_delay [expr {$bus_delay + $func_core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]

@@ -15,7 +15,17 @@ JSONS = ["design.json", "designs/fxr_lane.json"]
 parser = argparse.ArgumentParser()
 parser.add_argument("--patch", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                    help="a speed grade: the clock's period_ns and target_ns in both design files")
 args = parser.parse_args()
+
+grade = {}
+for item in args.clock:
+    port, _, value = item.partition("=")
+    try:
+        grade[port] = float(value)
+    except ValueError:
+        sys.exit(f"eco_sources: --clock {item} is not PORT=NS")
 
 root = Path.cwd()
 out = Path(args.out)
@@ -67,6 +77,14 @@ for name in JSONS:
     if design.get("bench"):
         design["bench"] = move(design["bench"])
     design["macros"] = [move(macro) for macro in design.get("macros", [])]
+    # The grade's clock periods: every named port must be a clock of the file
+    for port, period in grade.items():
+        clocks = [clock for clock in design.get("clocks", []) if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit(f"eco_sources: {name} has no single clock on port {port}")
+        clocks[0]["period_ns"] = period
+        clocks[0]["target_ns"] = period
     path.write_text(json.dumps(design, indent=2) + "\n")
 
-print(f"eco_sources: {args.patch} applied in {out}")
+grade_text = "".join(f", {port} at {period} ns" for port, period in grade.items())
+print(f"eco_sources: {args.patch} applied in {out}{grade_text}")

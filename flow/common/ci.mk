@@ -38,11 +38,16 @@ ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
+# Release 1.4, the 1.25 GHz grade: both levels from the 1.3 sources to GDS
+# at 0.8 ns, then the sign-off command on each and the own checks
+.PHONY: signoff signoff-1.3 signoff-1.2
+signoff: layouts-1.4
+	$(MAKE) --no-print-directory signoff-levels-1.4
+
 # Release 1.3: the 1.2 layouts rebuilt from the sources and held to their
 # checksums, the metal change on both levels, then the sign-off command on
 # each changed level and the project's own checks on the changed layouts
-.PHONY: signoff signoff-1.2
-signoff: lane-views top-final base-check eco-layouts
+signoff-1.3: lane-views top-final base-check eco-layouts
 	$(MAKE) --no-print-directory signoff-levels-1.3
 
 # Release 1.2: both levels from their sources to GDS, then the sign-off

@@ -28,7 +28,7 @@ LANE_NETLIST := $(LANE_SYNTH)/fxr_lane.v
 # Synthesis
 # ----------------------------------------------------------------------------
 $(LANE_SYNTH)/inputs.sha: FORCE
-	@$(call stamp,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(LANE_PARAMS) $(KIT_DONT_USE) $(SYNTH_EFFORT) $(LANE_RESET_NETS))
+	@$(call stamp,$@,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/common/kit.mk,$(LANE_PARAMS) $(KIT_DONT_USE) $(SYNTH_EFFORT) $(LANE_RESET_NETS)$(GRADE_STAMP))
 
 # The netlist is replaced only when its text changes, so that a comment in
 # the RTL restarts nothing after synthesis.
@@ -73,7 +73,7 @@ $(call layout,$(3),$(LANE_LOGS)/$(1).log,$(or $(4),$(LANE_ENV)) FLOW_IN=$(2) FLO
 endef
 
 $(LANE_BUILD)/%.sha: FORCE
-	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*),$(LAYOUT_DONT_USE)$(if $(LANE_STAGE_SETTINGS_$*), $(LANE_STAGE_SETTINGS_$*)))
+	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*),$(LAYOUT_DONT_USE)$(if $(LANE_STAGE_SETTINGS_$*), $(LANE_STAGE_SETTINGS_$*))$(GRADE_STAMP))
 
 LANE_STAGE_FILES_1_floorplan := $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pdn.tcl
 

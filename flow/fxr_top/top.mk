@@ -37,7 +37,7 @@ endef
 # Each stage reads the database of the one before and saves its own, so a
 # change restarts the flow at the first stage whose inputs changed.
 $(TOP_BUILD)/%.sha: FORCE
-	@$(call stamp,$@,$(TOP_TCL) $(TOP_STAGE_FILES_$*),$(TOP_STAGE_SETTINGS_$*) $(LAYOUT_DONT_USE))
+	@$(call stamp,$@,$(TOP_TCL) $(TOP_STAGE_FILES_$*),$(TOP_STAGE_SETTINGS_$*) $(LAYOUT_DONT_USE)$(GRADE_STAMP))
 
 TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_STAGE_FILES_2_scan         = $(TOP_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl

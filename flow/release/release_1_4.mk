@@ -1,0 +1,89 @@
+# ============================================================================
+# release_1_4.mk : Release 1.4, the 1.25 GHz grade of the Release 1.3 function
+# ============================================================================
+
+# Both levels are laid out anew from the 1.3 sources by the same flow as
+# every release. The grade is one setting, the functional core_clk period,
+# given here once for both levels: the constraints derive every core budget
+# and bound from it, the design files of the grade carry it for the benches,
+# and the sign-off configurations signoff/fxr_*_1_4.toml name it in their
+# modes. The grade builds in a folder of its own, so the 1.0 GHz releases
+# keep theirs.
+G14_CORE_PERIOD_PS := 800
+G14_CORE_PERIOD_NS := 0.8
+G14_BUILD := $(BUILD)/release_1_4
+G14_SRC   := $(G14_BUILD)/src
+G14_LANE_RUN := $(BUILD)/signoff/fxr_lane_1_4
+G14_TOP_RUN  := $(BUILD)/signoff/fxr_top_1_4
+
+# The flow on the grade's build: synthesis, layout, views, checks and
+# hand-off read their sources, constraints' period and sign-off runs here
+G14_VARS = BUILD=$(G14_BUILD) RTL_DIR=$(G14_SRC)/rtl FXR_CORE_PERIOD=$(G14_CORE_PERIOD_PS) \
+  TOP_SIGNOFF_SPEF=$(G14_TOP_RUN)/parasitics/SS.spef \
+  HANDOFF_RUN_fxr_lane=$(G14_LANE_RUN) HANDOFF_RUN_fxr_top=$(G14_TOP_RUN) \
+  CHECK_LANE_OUT=$(G14_LANE_RUN) CHECK_TOP_OUT=$(G14_TOP_RUN) \
+  TOP_EQ_NETLIST=$(G14_TOP_RUN)/layout/final.v \
+  CHECK_RTL_ROOT=$(G14_SRC) CHECK_SOURCES=$(G14_SRC) \
+  CHECK_POWER_CONFIGS='signoff/fxr_lane_1_4_power.toml signoff/fxr_top_1_4_power.toml' \
+  CHECK_IDLE_CONFIGS='signoff/fxr_lane_1_4_idle.toml signoff/fxr_top_1_4_idle.toml'
+G14_MAKE = $(MAKE) --no-print-directory $(G14_VARS)
+
+# A period given on the command line reaches every stage's constraints
+ifneq ($(FXR_CORE_PERIOD),)
+export FXR_CORE_PERIOD
+endif
+
+# ----------------------------------------------------------------------------
+# Sources of the grade
+# ----------------------------------------------------------------------------
+# The 1.3 function (the tree with the 1.3 patch applied), with design files
+# whose core_clk runs at the grade's period, so that every bench run of
+# sign-off runs at 0.8 ns
+$(G14_BUILD)/sources.sha: FORCE
+	@$(call stamp,$@,$(ECO_BASE_SOURCES) $(ECO_PATCH) scripts/eco_sources.py,$(G14_SRC) $(G14_CORE_PERIOD_NS))
+
+$(G14_BUILD)/sources.applied: $(G14_BUILD)/sources.sha
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(G14_SRC) --clock core_clk=$(G14_CORE_PERIOD_NS)
+	@touch $@
+
+.PHONY: sources-1.4
+sources-1.4: $(G14_BUILD)/sources.applied
+
+# ----------------------------------------------------------------------------
+# Layouts of the grade
+# ----------------------------------------------------------------------------
+.PHONY: lane-place-1.4 top-place-1.4 layouts-1.4
+lane-place-1.4: sources-1.4
+	$(G14_MAKE) lane-place lane-timing
+
+top-place-1.4: sources-1.4
+	$(G14_MAKE) top-place top-timing
+
+# Both levels to GDS with the partition's views, as make signoff-1.2 builds
+# them for the 1.0 GHz grade
+layouts-1.4: sources-1.4
+	$(G14_MAKE) lane-handoff lane-final-timing top-final top-gds
+
+# Any target of the flow on the grade's build: make grade-1.4 T='lane-cts'
+.PHONY: grade-1.4
+grade-1.4: sources-1.4
+	$(G14_MAKE) $(T)
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels and the own checks
+# ----------------------------------------------------------------------------
+# As for the other releases: every step runs, and any failure fails the
+# target. The top's level check reads the partition's run in its default
+# folder.
+G14_FAILED = $(G14_BUILD)/checks/signoff_failed
+
+.PHONY: signoff-levels-1.4 own-checks-1.4
+signoff-levels-1.4:
+	@mkdir -p $(G14_BUILD)/checks && rm -f $(G14_FAILED)
+	@signoff run signoff/fxr_lane_1_4.toml -j $(THREADS) || echo fxr_lane_1_4 >> $(G14_FAILED)
+	@signoff run signoff/fxr_top_1_4.toml -j $(THREADS) || echo fxr_top_1_4 >> $(G14_FAILED)
+	@$(G14_MAKE) own-checks || echo own-checks >> $(G14_FAILED)
+	@! test -f $(G14_FAILED) || { echo "sign-off of Release 1.4 failed: $$(cat $(G14_FAILED))"; exit 1; }
+
+own-checks-1.4:
+	@$(G14_MAKE) own-checks
