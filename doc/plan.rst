@@ -1111,3 +1111,325 @@ The partition changes M1, V1, M2, V2 and M3. The top changes M1 to M5 and
 V1 to V4, since the branches of the lanes' ``st_lock_lost`` nets, which
 run up to M6, join them on M4 and M5. M6 to M9 and V5 to V9 stay those of
 Release 1.2 at both levels.
+
+13. Release 1.4: the 1.25 GHz grade
+===================================
+
+Release 1.4 adds a speed grade that runs ``core_clk`` at 1.25 GHz
+(0.8 ns). The lane clocks (664 MHz, 1.506 ns), ``hclk`` (400 MHz, 2.5 ns),
+the 100 MHz scan shift on every root, the uncertainties, the lane windows,
+the slice output delay of 450 ps, the AHB-Lite delays of 1,250 ps, the tree
+budgets of section 9, the idle ratio, the SLVT share, the IR drop, the
+utilization and the outline stay those of the 1.0 GHz grade. The
+constraints take the core period from ``FXR_CORE_PERIOD`` (1000 or 800 ps)
+and derive every core budget and crossing bound from it. The budgets
+below are set ahead of the grade's own layouts, and their timing figures
+come from the Release 1.3 layouts timed again at 0.8 ns.
+
+13.1 Cycle budget
+-----------------
+
+The register figures below are read from the kit's SS Liberty views
+(0.63 V, 100 C) at an input and clock transition of 40 ps and a load of
+2.0 fF, interpolated between the 1.44 fF and 2.88 fF table points.
+Clock-to-Q is the larger of the rise and fall arcs, and setup the largest
+of the data pin's arcs. For the clock gate they are the clock-to-GCLK
+delay and the enable setup. The SRAM has a typical view only, so its
+figures are estimates, and the constraints derate its arcs by 10% instead
+of 5%.
+
+======================  =========  =====================  =========
+Cell                    VT         Clock-to-Q             Setup
+======================  =========  =====================  =========
+``SDFHx1``              RVT        98 ps                  33 ps
+``SDFHx1``              LVT        72 ps                  25 ps
+``SDFHx1``              SLVT       57 ps                  20 ps
+``SDFHx2``              RVT        104 ps                 31 ps
+``SDFHx2``              LVT        74 ps                  23 ps
+``SDFHx2``              SLVT       58 ps                  20 ps
+``DFFHQNx1``            RVT        95 ps                  17 ps
+``DFFHQNx1``            LVT        70 ps                  11 ps
+``DFFHQNx1``            SLVT       56 ps                  9 ps
+``ICGx1``               RVT        36 ps                  71 ps
+``ICGx1``               LVT        27 ps                  52 ps
+``ICGx1``               SLVT       23 ps                  42 ps
+``fakeregfile_128x64``  typical    218 ps (240 derated)   50 ps
+======================  =========  =====================  =========
+
+A register-to-register path between two RVT scan flops keeps the time
+below for its logic and wire. The 5% late derate falls on clock-to-Q,
+logic and wire, so the last row is the nominal delay that fits. The
+uncommon branches of the launch and capture clocks take a further share
+after pessimism removal (19.8 ps on the tightest top path of section
+13.2).
+
+==========================================  ==========  ==========
+Item                                        1.0 GHz     1.25 GHz
+==========================================  ==========  ==========
+Period                                      1,000 ps    800 ps
+Setup uncertainty                           30 ps       30 ps
+Clock-to-Q, ``SDFHx1`` RVT, derated         103 ps      103 ps
+Setup, ``SDFHx1`` RVT                       33 ps       33 ps
+Derate on logic and wire                    40 ps       30 ps
+Nominal logic and wire                      794 ps      604 ps
+==========================================  ==========  ==========
+
+The grade therefore takes 190 ps of logic from every core path. LVT flops
+at both ends give back about 35 ps and SLVT flops about 55 ps. A path
+that starts at an SRAM keeps 800 - 30 - 240 - 33 = 497 ps (473 ps
+nominal), and one that ends at an SRAM keeps 800 - 30 - 103 - 50 =
+617 ps, both estimates. A clock-gate enable keeps 800 - 30 - 103 - 71 =
+596 ps, less the gate's earlier clock, since the gate stands above its
+flops in the tree.
+
+13.2 Release 1.3 layouts at 0.8 ns
+----------------------------------
+
+The Release 1.3 sign-off netlists and SS parasitics of both levels were
+timed with OpenSTA at 0.8 ns, with the SS libraries of all three
+threshold flavors and the functional constraints (``FXR_CORE_PERIOD``
+800). The top was timed with the partition's slow timing view and the
+SRAM's typical view. Every endpoint was reported once with its worst path,
+and the paths were sorted into the classes below. The same runs at 1.0 ns
+give the first slack column.
+
+No endpoint fails at 0.8 ns at either level. At the top 134 ``core_clk``
+endpoints have less than 100 ps of slack and 47 less than 50 ps. In the
+partition 7 endpoints have less than 100 ps. The worst path of each class
+is given below.
+
+=============================  ===========  ==========================================  ========  ========
+Class                          Unit         Worst path, start to end                    1.0 ns    0.8 ns
+=============================  ===========  ==========================================  ========  ========
+Reassembly read loop           u_reasm1     ``read_pointer[3]`` to ``ready``            221.6 ps  21.6 ps
+Partition status to deskew     u_deskew2    ``u_lane2/st_instance[0]`` to               230.9 ps  30.9 ps
+                                            ``read_pointer[7]``
+Distributor loop               u_expand     ``column[1]`` to ``distributor_map[22]``    242.5 ps  42.5 ps
+Clock-gate enables             u_expand     ``u_reasm2.ring_current`` to                249.7 ps  49.7 ps
+                                            ``u_active_gate``
+Deskew read-pointer compare    u_deskew1    ``u_deskew3.write_pointer[1]`` to           256.4 ps  56.4 ps
+                                            ``read_pointer[4]``
+Core reset fan-out             u_stats      ``u_core_reset`` synchronizer to            272.5 ps  72.5 ps
+                                            ``g_counter[4].live[13]``
+Slice outputs (450 ps)         u_reasm3     ``slice_valid`` to ``slice3_valid``         285.6 ps  85.6 ps
+Crossing, ``hclk`` to core     u_regs       ``request_word[0]`` to                      328.6 ps  128.6 ps
+                                            ``core_read_data[12]``
+Crossbar, 512 bits             u_expand     ``select_data[7]`` to                       338.0 ps  138.0 ps
+                                            ``g_slice[3].word[97]``
+SRAM inputs (estimate)         u_reasm2     ``read_address[1]`` to ``u_ram0``           595.3 ps  395.3 ps
+SRAM read (estimate)           u_deskew3    ``u_ram0`` to ``read_data[50]``             626.8 ps  426.8 ps
+Partition FIFO read mux        u_fifo       ``rd_select_q[0]`` to ``rd_data_q[11]``     290.0 ps  90.0 ps
+Partition hunt                 u_hunt       ``prev_q[43]`` to ``match_q[32]``           320.7 ps  120.7 ps
+Partition align                u_align      ``shift_q[6]`` to ``coarse_q[171]``         342.5 ps  142.5 ps
+Partition pack                 u_pack       ``fill_q[6]`` to ``residue_q[119]``         354.3 ps  154.3 ps
+Partition lock                 u_lock       ``idle_q[0]`` to ``idle_q[8]``              356.2 ps  156.2 ps
+Partition pk_* and st_*        u_lock       ``st_instance_q[0]`` to ``st_instance[0]``  289.6 ps  189.6 ps
+Partition clock-gate enables   u_fifo       ``rd_gray_q[2]`` to ``u_rd_gate``           414.6 ps  214.6 ps
+Partition crossing, lane       u_fifo       ``g_entry[11].word_q[72]`` to               605.1 ps  405.1 ps
+to core                                     ``rd_data_q[72]``
+=============================  ===========  ==========================================  ========  ========
+
+The 200 worst ``core_clk`` endpoints of the top (21.6 to 112.3 ps) are 134
+in the distributor loop, 28 in the deskew read pointers, 17 behind the
+partitions' status outputs, 7 clock-gate enables, 7 slice outputs, 5 in
+the reassembly read loop and 2 on the reset fan-out. Those of the
+partition (90.0 to 176.2 ps) are 137 in the FIFO read, 30 in the hunt, 15
+in the lock, 14 in the align and 4 in the pack. Every stage of the 512-bit
+path from the deskew macros to the reassembly macros keeps at least
+138 ps.
+
+The split of each worst path is given below. Clock-to-Q of the status
+path is the partition view's arc from its ``core_clk`` pin, and that of
+the SRAM read includes the 10% derate.
+
+=============================  ==========  ========  =======  ==============
+Class                          Clock-to-Q  Logic     Wire     Setup or
+                                                              output delay
+=============================  ==========  ========  =======  ==============
+Reassembly read loop           99.6 ps     609.1 ps  2.2 ps   17.7 ps
+Partition status to deskew     314.2 ps    508.8 ps  5.3 ps   32.8 ps
+Distributor loop               88.3 ps     578.7 ps  5.6 ps   35.1 ps
+Clock-gate enables             72.1 ps     482.8 ps  8.8 ps   68.4 ps
+Deskew read-pointer compare    111.5 ps    548.1 ps  9.2 ps   23.2 ps
+Core reset fan-out             53.2 ps     575.7 ps  22.2 ps  30.7 ps
+Slice outputs                  103.5 ps    132.5 ps  3.1 ps   450 ps
+Crossing, ``hclk`` to core     86.3 ps     545.7 ps  8.1 ps   31.4 ps
+Crossbar, 512 bits             85.4 ps     474.1 ps  13.0 ps  36.4 ps
+SRAM inputs (estimate)         90.8 ps     202.4 ps  2.2 ps   50.0 ps
+SRAM read (estimate)           239.8 ps    56.9 ps   5.9 ps   28.1 ps
+Partition FIFO read mux        95.5 ps     498.5 ps  40.6 ps  27.4 ps
+Partition hunt                 145.6 ps    453.3 ps  4.6 ps   34.6 ps
+Partition pk_* and st_*        98.4 ps     79.0 ps   5.4 ps   400 ps
+=============================  ==========  ========  =======  ==============
+
+The 1.3 layouts were built and repaired at 1.0 ns, and the grade's own
+layouts are built at 0.8 ns, so their figures will differ. Hold was not
+timed again, because no same-edge hold check depends on the period.
+A flat run of the top with all four partitions' netlists and parasitics
+at 0.8 ns gave the same worst ``core_clk`` path (21.6 ps), 32.3 ps on the
+status path and 133 ``core_clk`` endpoints below 100 ps. That run did not
+load the partition's own crossing exceptions, so its 688 failing lane
+crossings inside the partitions were timed as synchronous paths and are
+left out. The partition run above times them against their bounds.
+
+13.3 Fixes, threshold voltage and power
+---------------------------------------
+
+The 1.3 layouts already meet 0.8 ns, so the grade needs no change of
+architecture or latency. The flow runs at 0.8 ns, and its repair then
+treats the classes below as critical instead of leaving them at 200 ps of
+slack. Each class has a first measure, and a restructuring in the RTL
+only if the grade's layout still misses.
+
+=============================  =============================================================
+Class                          Measure at 0.8 ns
+=============================  =============================================================
+Reassembly read loop           Keep each slice's pointers, ring and ``ready`` in one region
+                               beside its macros, size the pointer compare and move its flops
+                               to LVT. Restructuring compares the pointers' next values from
+                               registered increments.
+Partition status to deskew     Place the deskew start logic at the partitions' east edge and
+                               size it. Restructuring registers ``st_*`` at the top's input,
+                               as ``pk_*`` already is, which delays only the start decision.
+Distributor loop               Buffer the map's load enable to its 80 flops with a tree placed
+                               among them, and use LVT on the column and count logic.
+Clock-gate enables             Place each gate beside its enable logic and use an LVT gate,
+                               whose enable setup is 52 ps instead of 71 ps.
+Deskew read-pointer compare    Place the four deskew controls' start logic together in the
+                               central column and size it.
+Core reset fan-out             Replicate the synchronized reset by region, so that no branch
+                               drives the whole counter block.
+Partition FIFO read mux        Replicate the read select per group of bits instead of
+                               buffering one select to all 160 bits.
+Slice outputs, crossbar, SRAM  No measure, since more than 85 ps remains.
+=============================  =============================================================
+
+RVT stays the default. LVT is used first, because an SLVT cell leaks
+about six times as much as its LVT twin and about 45 times as much as
+its RVT twin. The leakage below is the mean of the Liberty views'
+state-dependent leakage at SS.
+
+===========  ========  ========  =========
+Cell         RVT       LVT       SLVT
+===========  ========  ========  =========
+``NAND2x1``  1.0 nW    7.2 nW    46.3 nW
+``INVx1``    0.7 nW    4.8 nW    30.7 nW
+``AO22x1``   1.5 nW    10.3 nW   65.6 nW
+``SDFHx1``   3.7 nW    25.3 nW   161.6 nW
+``ICGx1``    4.5 nW    30.5 nW   194.9 nW
+===========  ========  ========  =========
+
+Release 1.3 holds 1,825 SLVT cells of 77,714 in the whole design (2.35%,
+with 1.30% in the partition and 4.67% at the top), against the 27,200
+cells that 35% allows. The idle ratio binds well before that. Release 1.3
+measured 2.979 mW idle and 27.931 mW at full load at SS, a ratio of
+10.7%. At 1.25 GHz the dynamic part of both rises by about 25%, to at
+most 3.724 mW and 34.914 mW, and the ratio stays at or below 10.7%
+because leakage does not scale with frequency. Staying within 12.5%
+allows at most (0.125 x 34.914 - 3.724) / 0.875 = 0.73 mW of added
+leakage, which is about 16,000 logic cells or 4,600 flops moved from RVT
+to SLVT. The grade is therefore planned with at most 10% SLVT cells in
+the whole design (about 7,800). The 6,000 added cells, mostly logic, add
+about 0.3 mW and keep the ratio near 11.4%. These power figures are
+projections from the 1.3 measurement and the Liberty leakage, not
+measurements.
+
+13.4 Port budgets
+-----------------
+
+The partition's ``pk_*`` and ``st_*`` outputs get half the cycle, 400 ps,
+of output delay from the mean clock arrival. The top's part of the cycle
+is derived as at 1.0 ns and given below.
+
+======================================================  =========  =========
+Top's part of the path                                  1.0 GHz    1.25 GHz
+======================================================  =========  =========
+Wire from the partition pin, input buffer (50 um)       80 ps      80 ps
+Input register setup at the slow corner                 30 ps      30 ps
+Skew between the partition's flops and the top's        100 ps     100 ps
+Margin for the top's placement                          290 ps     190 ps
+Output delay given to the partition                     500 ps     400 ps
+======================================================  =========  =========
+
+The partition keeps 800 - 400 - 30 = 370 ps from its mean clock arrival to
+its pin. At 0.8 ns its worst output has 189.6 ps of slack, and at the top
+``pk_data`` reaches the deskew input registers with 508.8 ps. The status
+paths that run through the deskew start logic leave 30.9 ps (section
+13.2), because they spend the top's margin on logic.
+
+In the functional mode the scan ports get 30% of their chain's clock,
+240 ps on ``core_clk`` chains and 452 ps on ``lclk`` chains as before. At
+0.8 ns the partition's core scan ports keep 358.0 ps (input) and
+386.7 ps (output), and the top's 171.3 ps and 146.6 ps. Crossing and
+reset bounds are one core period, 800 ps, and every crossing path of the
+1.3 layouts fits, as listed below.
+
+=================================================  ===============
+Bound                                              Slack at 0.8 ns
+=================================================  ===============
+``hclk`` to ``core_clk``, top                      128.6 ps
+``core_clk`` to ``hclk``, top                      425.2 ps
+``hresetn`` to the core synchronizer (2,050 ps)    611.9 ps
+``core_rst_n`` to the partitions, top              516.9 ps
+``lrst<i>_n`` to the partitions, top               735.8 ps
+``lclk`` to ``core_clk``, partition                405.1 ps
+``core_clk`` to ``lclk``, partition                613.3 ps
+``lrst_n``, partition                              667.1 ps
+=================================================  ===============
+
+13.5 Synchronizers
+------------------
+
+Every two-stage synchronizer into ``core_clk`` (the FIFO write pointer,
+the FIFO clear acknowledge, the lane and core reset synchronizers, the
+bus request and the core's copy of ``hresetn``) is timed as a flop pair.
+Its resolution time is the period less clock-to-Q, setup and the pair's
+skew, which is the pair's setup slack with the 30 ps uncertainty added
+back. The shortest pairs of the 1.3 layouts are given below.
+
+============================================  =========  =========
+Pair                                          1.0 ns     0.8 ns
+============================================  =========  =========
+``u_regs.u_request_core_sync`` (top)          843 ps     643 ps
+``u_regs.u_hresetn_core_sync`` (top)          857 ps     657 ps
+``u_core_reset.u_sync`` (top)                 868 ps     668 ps
+``u_fifo.u_wr_gray_sync`` (partition)         850 ps     650 ps
+``u_fifo.u_ack_sync`` (partition)             853 ps     653 ps
+``u_reset.u_lane_core_sync`` (partition)      863 ps     663 ps
+============================================  =========  =========
+
+The grade takes 200 ps from every pair. The MTBF of a synchronizer grows
+exponentially with its resolution time over the flop's time constant tau
+and falls in proportion to the clock rate. The kit does not characterize
+tau for its flops. With an assumed tau of 10 ps the MTBF falls by a
+factor of e^20 (about 5 x 10^8) and by a further 1.25 for the faster
+clock, while the exponent at 0.8 ns is still about 64. The synchronizers
+stay two-stage, and no pair may spend more of its cycle on logic or wire
+in the grade's layouts.
+
+13.6 Clock transition
+---------------------
+
+At 1.25 GHz each phase lasts 400 ps. The duty-cycle bound of section 9.1
+scales with the period to 8% of it, 64 ps, which is below the other
+bounds (the cells' ranges and sign-off's 66 ps at SS). The limit is
+therefore 64 ps on every clock in both modes and at every corner, and the
+constraints compute it as the smaller of 65 ps and 8% of the core period.
+The worst tree pin of the 1.3 layouts was 56.5 ps in the ``clock_slew``
+check.
+
+The scan flop's minimum pulse width at SS (``SDFHx1`` RVT, high pulse) is
+58 ps with a 40 ps clock edge, 72 ps with a 64 ps edge (interpolated
+between the 40 and 80 ps table points) and 81 ps with an 80 ps edge. The
+400 ps phase is 5.6 times the width at the 64 ps limit, and 360 ps, left
+after 10% of duty-cycle distortion over the tree, is 5.0 times. At
+1.0 GHz the ratio was 500 / 72 = 6.9.
+
+13.7 Lane side
+--------------
+
+The lane side does not change. The lane clocks, their windows and input
+delays, the capture flops, their delay units and the FIFO write side are
+those of the 1.0 GHz grade. The lane inputs keep 107.0 ps of slack at the
+top and 84.4 ps at the partition's capture flops at both periods, and only
+the FIFO's read side and its crossing bounds follow the core period.
