@@ -87,3 +87,46 @@ signoff-levels-1.4:
 
 own-checks-1.4:
 	@$(G14_MAKE) own-checks
+
+# ----------------------------------------------------------------------------
+# Pictures of the grade's routed levels
+# ----------------------------------------------------------------------------
+runs/fxr_top_routed_1_4.png: $(G14_BUILD)/fxr_top/10_final.def $(TOP_FLOW)/picture.py
+	PICTURE_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(G14_BUILD)/fxr_lane/fxr_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_MACROS='fxr_lane $(SRAM_NAME)' PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  klayout -zz -r $(TOP_FLOW)/picture.py
+
+runs/fxr_lane_routed_1_4.png: $(G14_BUILD)/fxr_lane/fxr_lane.gds $(LANE_FLOW)/routed_image.py
+	IMAGE_GDS=$< IMAGE_PNG=$@ IMAGE_WIDTH=1600 klayout -zz -r $(LANE_FLOW)/routed_image.py
+
+.PHONY: pictures-1.4
+pictures-1.4: runs/fxr_top_routed_1_4.png runs/fxr_lane_routed_1_4.png
+
+# ----------------------------------------------------------------------------
+# Hand-off set, equivalence and reports of the grade
+# ----------------------------------------------------------------------------
+# The set carries the views of both modes and three corners, the written
+# constraints at 0.8 ns and sign-off's parasitics of the grade's runs
+.PHONY: handoff-1.4 handoff-readback-1.4 top-eq-1.4 equiv-points-1.4 lane-skew-report-1.4 slice-clock-1.4
+handoff-1.4: sources-1.4
+	$(G14_MAKE) handoff
+
+handoff-readback-1.4: sources-1.4
+	$(G14_MAKE) handoff-readback
+
+# The grade's final top against the 1.3 RTL, partitions and SRAMs at their
+# pins, and the compare points that sign-off's rtl check leaves to random
+# runs, with that proof
+top-eq-1.4: sources-1.4
+	$(G14_MAKE) top-eq
+
+equiv-points-1.4: top-eq-1.4
+	python3 scripts/equiv_points.py --build $(BUILD) --levels fxr_lane_1_4 fxr_top_1_4 \
+	  --proof $(G14_BUILD)/eq/fxr_top --proof-level fxr_top_1_4 \
+	  --target "make equiv-points-1.4" --out runs/fxr_equiv_points_1_4.rst
+
+lane-skew-report-1.4: sources-1.4
+	$(G14_MAKE) lane-skew-report LANE_SKEW_REPORT=runs/fxr_lane_capture_skew_1_4.rst
+
+slice-clock-1.4: sources-1.4
+	$(G14_MAKE) slice-clock
