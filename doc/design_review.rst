@@ -471,3 +471,180 @@ section 12 or by a run.
      - ``make check-clock_slew`` on the changed layouts (worst pin
        56.5 ps, none over 65 ps) and sign-off timing of ``fxr_top_1_3``
        (setup +107.0 ps, hold +7.7 ps, as in 1.2).
+
+7. Review of the 1.25 GHz grade budgets
+=======================================
+
+The budgets of the 1.25 GHz grade (section 13 of the specification) were
+reviewed by one reviewer, given only the specification's sections 3, 9,
+9.1 and 13. The reviewer recomputed every budget from the kit's SS Liberty
+views and the SRAM's view, and confirmed the register table, the nominal
+logic per cycle, the 200 ps drops and their splits, the leakage and power
+figures, the scan and crossing bounds, the synchronizer resolution times
+and the 64 ps clock transition limit. The findings below are those the
+reviewer showed, and the points that the sections left open, each settled
+in section 13 or by a named run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 38
+     - The partition signed off ``st_*`` against 400 ps of output delay,
+       while the top's status path takes 508.8 ps of logic, 5.3 ps of
+       wire and 32.8 ps of setup, 546.9 ps. It passed at 30.9 ps only on
+       the 189.6 ps of slack that ``st_instance[0]`` happened to have in
+       the partition. A partition layout that spends that slack still
+       passes its own sign-off, and the top path goes to about -159 ps.
+     - high
+     - ``st_*`` get their own output delay of 560 ps at 1.25 GHz, and
+       ``pk_*`` keep 400 ps. The partition keeps 210 ps to its ``st_*``
+       pins. The 1.0 GHz grade keeps 500 ps on both. Section 13.4 gives
+       the split.
+     - The partition's sign-off of the grade with per-port output delays
+       (worst ``st_*`` 45.5 ps on the first layout), the top's sign-off
+       with the partition's timing view (status paths 91 to 218 ps on the
+       first routed top, flow extraction) and ``flat_timing`` across both
+       levels.
+   * - 39
+     - The SRAM has a typical view only (0.7 V, 25 C: 218 ps clock-to-Q,
+       50 ps setup). Scaled as the kit's ``SDFHx1`` RVT from TT to SS
+       (1.46), it has about 318 ps and 73 ps at SS, more than the 10%
+       derate allows for, and its setup was not derated at all.
+     - medium
+     - The 10% derate stays in the constraints, since sign-off times it.
+       Section 13.1 states the 1.46 scale as an assumption and gives the
+       budgets and slacks at that scale, setup included.
+     - Timed with OpenSTA on the grade's first routed top, flow
+       extraction, SS, with the SRAM's arcs derated by 1.533: SRAM read
+       334.3 ps (428.7 ps at 1.10), SRAM inputs 365.3 ps with 73 ps of
+       setup (388.3 ps at 50 ps). To be repeated once an SS view of the
+       macro exists.
+   * - 40
+     - The cycle budget of section 13.1 left out the skew that section 9
+       allows, 100 ps at the top and 30 ps in the partition, and quoted
+       only the 19.8 ps of one path.
+     - medium
+     - Section 13.1 takes the skew budget whole: 501 ps of nominal logic
+       at the top and 568 ps in the partition, register to register.
+     - Sign-off timing at SS on the grade's layouts.
+   * - 41
+     - The register and clock-gate figures were read at a 40 ps clock
+       edge, while the limit is 64 ps, where ``SDFHx1`` RVT needs 109.3 ps
+       of derated clock-to-Q and 34.5 ps of setup, and ``ICGx1`` RVT
+       80.2 ps of enable setup. The SRAM and gate rows were derated
+       times beside a nominal register row.
+     - medium
+     - Section 13.1 reads every cell at the 64 ps limit and gives every
+       kind of path as nominal logic and wire.
+     - Lookup of the kit's SS Liberty views at 64 ps and 2.0 fF, then
+       sign-off timing at SS.
+   * - 42
+     - A cap of 10% SLVT cells did not bound the added leakage. The
+       5,946 cells it allowed add 0.94 mW as ``SDFHx1`` and 0.71 mW as
+       ``INVx4``, against the 0.73 mW that keeps the idle ratio at 12.5%.
+     - medium
+     - The SLVT plan is a leakage budget of at most 0.73 mW added at SS.
+       The 35% share stays the limit on the count (section 13.3).
+     - Idle and full-load power analysis at SS on the grade's netlist,
+       with the ratio checked.
+   * - 43
+     - The IR drop was said to stay unchanged while the full-load current
+       rises by about 25%, from 44.3 mA to 55.4 mA at 0.63 V.
+     - medium
+     - The limits stay. Section 13.3 projects the drop 25% above the
+       0.36% and 1.24% of the Release 1.2 layouts, about 0.45% and 1.55%,
+       within 1.0% and 2.0%.
+     - Sign-off's static IR check at 0.8 ns on the grade's layouts.
+   * - 44
+     - The port budget counted 30 ps of setup for the top's input
+       register, which needs 33.2 ps at a 40 ps edge and 34.5 ps at the
+       limit.
+     - low
+     - Section 13.4 counts 35 ps for ``pk_*``, which leaves 185 ps of
+       margin.
+     - Lookup of the kit's SS Liberty views.
+   * - 45
+     - Section 13.4 gave all crossing and reset bounds as one core period
+       (800 ps) but listed 2,050 ps for ``hresetn``.
+     - low
+     - That bound is the port's 1,250 ps input delay plus one core
+       period, 2,050 ps at 0.8 ns and 2,250 ps at 1.0 ns, which the
+       constraints derive from the period. Section 13.4 says so.
+     - Read of the top's constraints at both periods.
+   * - 46
+     - Sections 3.1, 3.3 and 9.1 gave only the 1.0 GHz figures (a
+       1.000 ns period, 20 ``core_clk`` cycles after a bus reset, 65 ps),
+       and section 13.4 gave 240 ps of scan budget "as before", where it
+       was 300 ps.
+     - low
+     - Section 3.1 gives the 0.8 ns period, 3.3 the 25 cycles, 9.1 the
+       64 ps of the grade, and 13.4 the 300 ps at 1.0 GHz.
+     - Read of the sections.
+   * - 47
+     - Open in the sections: the flat run of section 13.2 left out the
+       partition's crossing exceptions, so 688 lane crossings were not
+       timed against their bounds.
+     - medium
+     - None needed: the project's ``flat_timing`` check applies the
+       partition's own exceptions inside every copy, and leaves one that
+       names a port or clock to the top's constraints. Sections 13.2 and
+       13.4 say so.
+     - ``flat_timing`` of the grade at SS and FF in both modes.
+   * - 48
+     - Open in the sections: hold, minimum pulse width and minimum period
+       were not timed at 0.8 ns, while the grade's LVT and SLVT swaps and
+       upsizing shorten the short paths.
+     - medium
+     - Section 13.2 leaves hold at FF and the pulse widths to sign-off on
+       the grade's layouts, and notes that the SRAM view has no
+       pulse-width data.
+     - Sign-off timing of both levels of the grade at SS and FF.
+   * - 49
+     - Open in the sections: the MTBF rests on an assumed tau of 10 ps.
+     - low
+     - Section 13.5 adds tau = 20 ps, which gives an exponent of 32 at
+       0.8 ns (42 at 1.0 ns).
+     - Read of section 13.5.
+   * - 50
+     - Open in the sections: the synchronizers into ``lclk`` and ``hclk``
+       fed from ``core_clk`` see data change up to 1.25 times as often
+       and were not listed.
+     - low
+     - Section 13.5 lists them (``u_fifo.u_rd_gray_sync``,
+       ``u_fifo.u_req_sync`` and ``u_regs.u_core_status_sync``), whose
+       resolution time stays that of the destination clock's period.
+     - Sign-off's crossing check on the grade's netlists.
+   * - 51
+     - Open in the sections: the minimum reset lengths in core cycles
+       shrink from 16 ns to 12.8 ns, and it was not said whether the
+       FIFO's two-sided clear needs a time.
+     - low
+     - None needed: the clear is counted in cycles of each side (sections
+       3.3 and 4.3), each side waiting for the other's synchronized
+       report. Section 13.5 says so.
+     - Bench run ``test=min_reset``, with every reset held for its
+       minimum count of cycles.
+   * - 52
+     - Open in the sections: no input-delay budget was given for the
+       partition's ``core_clk`` inputs from the top.
+     - low
+     - None needed: the partition's only core-side inputs are the scan
+       ports, which have their budget, and ``core_rst_n``, bounded as a
+       reset (Dombay-FXR integration notes, section 2.2). Section 13.4
+       says so.
+     - Sign-off's port-budget check of the partition.
+   * - 53
+     - Open in the sections: electromigration on the core clock nets at
+       1.25 GHz was not mentioned.
+     - low
+     - The ASAP7 kit gives no current-density limits (no
+       ``DCCURRENTDENSITY`` rule in its technology LEF), so
+       electromigration is not checked at either grade. Section 13.3
+       says so.
+     - None, since the kit has no rule to check against.

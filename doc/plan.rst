@@ -128,9 +128,11 @@ Lane i       ``lclk0..3``    ``lclk``            1.506 ns     10 ns
 Bus          ``hclk``        none                2.500 ns     10 ns
 ===========  ==============  ==================  ===========  ============
 
-The three clock groups are asynchronous to each other, and the four lane
-clocks are asynchronous to each other. Each lane clock runs at 664 MHz with
-at most 100 ppm of error. Every crossing is bounded by
+The 1.25 GHz grade of Release 1.4 runs ``core_clk`` at 0.800 ns and keeps
+the other clocks (section 13). The three clock groups are asynchronous to
+each other, and the four lane clocks are asynchronous to each other. Each
+lane clock runs at 664 MHz with at most 100 ppm of error. Every crossing is
+bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
@@ -174,8 +176,11 @@ Port            Minimum low time
 ==============  ===========================================================
 ``core_rst_n``  16 cycles of ``core_clk``
 ``lrst<i>_n``   16 cycles of ``lclk<i>`` and 16 cycles of ``core_clk``
-``hresetn``     8 cycles of ``hclk`` (20 ``core_clk`` cycles follow)
+``hresetn``     8 cycles of ``hclk`` (20 ``core_clk`` cycles follow, 25 at
+                0.8 ns)
 ==============  ===========================================================
+
+The counts hold at both grades of ``core_clk`` (section 13.5).
 
 3.4 Reset of one domain alone
 -----------------------------
@@ -775,7 +780,8 @@ tree (Release 1.1 layouts), so the smallest ratio turns 60 ps at TT into
 
 The limit is therefore 65 ps on every clock (``core_clk``, ``lclk<i>``
 and the partition's ``lclk``, ``hclk``) in both modes and at every corner,
-with SS binding. The shift mode keeps it because the trees are the same.
+with SS binding. The 1.25 GHz grade tightens the limit to 64 ps (section
+13.6). The shift mode keeps it because the trees are the same.
 The bus clock takes the same value, since its registers share sign-off's
 bound. The tree stage reads the limit from the constraints and aims its
 leaves below it, and the ``clock_slew`` check judges every tree pin at SS,
@@ -1119,8 +1125,8 @@ Release 1.4 adds a speed grade that runs ``core_clk`` at 1.25 GHz
 (0.8 ns). The lane clocks (664 MHz, 1.506 ns), ``hclk`` (400 MHz, 2.5 ns),
 the 100 MHz scan shift on every root, the uncertainties, the lane windows,
 the slice output delay of 450 ps, the AHB-Lite delays of 1,250 ps, the tree
-budgets of section 9, the idle ratio, the SLVT share, the IR drop, the
-utilization and the outline stay those of the 1.0 GHz grade. The
+budgets of section 9, the idle ratio, the SLVT share, the IR-drop limits,
+the utilization and the outline stay those of the 1.0 GHz grade. The
 constraints take the core period from ``FXR_CORE_PERIOD`` (1000 or 800 ps)
 and derive every core budget and crossing bound from it. The budgets
 below are set ahead of the grade's own layouts, and their timing figures
@@ -1130,57 +1136,101 @@ come from the Release 1.3 layouts timed again at 0.8 ns.
 -----------------
 
 The register figures below are read from the kit's SS Liberty views
-(0.63 V, 100 C) at an input and clock transition of 40 ps and a load of
-2.0 fF, interpolated between the 1.44 fF and 2.88 fF table points.
-Clock-to-Q is the larger of the rise and fall arcs, and setup the largest
-of the data pin's arcs. For the clock gate they are the clock-to-GCLK
-delay and the enable setup. The SRAM has a typical view only, so its
-figures are estimates, and the constraints derate its arcs by 10% instead
-of 5%.
+(0.63 V, 100 C) at the grade's clock-transition limit of 64 ps (section
+13.6) on both the clock and the data pin, and at a load of 2.0 fF,
+interpolated between the table points. Clock-to-Q is the larger of the
+rise and fall arcs, and setup the largest of the data pin's arcs. For the
+clock gate they are the clock-to-GCLK delay and the enable setup. At a
+40 ps edge every figure is lower (``SDFHx1`` RVT 97.6 ps and 33.2 ps). The
+SRAM has a typical view only (0.7 V, 25 C), so its figures are estimates,
+and the constraints derate its arcs by 10% instead of 5%.
 
 ======================  =========  =====================  =========
 Cell                    VT         Clock-to-Q             Setup
 ======================  =========  =====================  =========
-``SDFHx1``              RVT        98 ps                  33 ps
-``SDFHx1``              LVT        72 ps                  25 ps
-``SDFHx1``              SLVT       57 ps                  20 ps
-``SDFHx2``              RVT        104 ps                 31 ps
-``SDFHx2``              LVT        74 ps                  23 ps
-``SDFHx2``              SLVT       58 ps                  20 ps
-``DFFHQNx1``            RVT        95 ps                  17 ps
-``DFFHQNx1``            LVT        70 ps                  11 ps
-``DFFHQNx1``            SLVT       56 ps                  9 ps
-``ICGx1``               RVT        36 ps                  71 ps
-``ICGx1``               LVT        27 ps                  52 ps
-``ICGx1``               SLVT       23 ps                  42 ps
+``SDFHx1``              RVT        104.1 ps               34.5 ps
+``SDFHx1``              LVT        75.1 ps                26.1 ps
+``SDFHx1``              SLVT       59.6 ps                22.4 ps
+``SDFHx2``              RVT        110.6 ps               32.7 ps
+``SDFHx2``              LVT        77.8 ps                24.8 ps
+``SDFHx2``              SLVT       60.1 ps                22.2 ps
+``DFFHQNx1``            RVT        101.0 ps               18.2 ps
+``DFFHQNx1``            LVT        73.4 ps                12.1 ps
+``DFFHQNx1``            SLVT       58.2 ps                9.6 ps
+``ICGx1``               RVT        39.7 ps                80.2 ps
+``ICGx1``               LVT        30.4 ps                60.5 ps
+``ICGx1``               SLVT       25.8 ps                49.6 ps
 ``fakeregfile_128x64``  typical    218 ps (240 derated)   50 ps
 ======================  =========  =====================  =========
 
 A register-to-register path between two RVT scan flops keeps the time
-below for its logic and wire. The 5% late derate falls on clock-to-Q,
-logic and wire, so the last row is the nominal delay that fits. The
-uncommon branches of the launch and capture clocks take a further share
-after pessimism removal (19.8 ps on the tightest top path of section
-13.2).
+below for its logic and wire. The skew budget of section 9 is taken whole,
+100 ps at the top, where a path can run from a partition's flop to the
+top's, and 30 ps in the partition. The 5% late derate falls on
+clock-to-Q, logic and wire, so the last row is the nominal delay that
+fits. The 1.0 GHz column takes the same cell figures for comparison.
 
-==========================================  ==========  ==========
-Item                                        1.0 GHz     1.25 GHz
-==========================================  ==========  ==========
-Period                                      1,000 ps    800 ps
-Setup uncertainty                           30 ps       30 ps
-Clock-to-Q, ``SDFHx1`` RVT, derated         103 ps      103 ps
-Setup, ``SDFHx1`` RVT                       33 ps       33 ps
-Derate on logic and wire                    40 ps       30 ps
-Nominal logic and wire                      794 ps      604 ps
-==========================================  ==========  ==========
+==========================================  ==========  ==========  ==========
+Item                                        1.0 GHz,    1.25 GHz,   1.25 GHz,
+                                            top         top         partition
+==========================================  ==========  ==========  ==========
+Period                                      1,000 ps    800 ps      800 ps
+Setup uncertainty                           30 ps       30 ps       30 ps
+Skew budget (section 9)                     100 ps      100 ps      30 ps
+Clock-to-Q, ``SDFHx1`` RVT, derated         109.3 ps    109.3 ps    109.3 ps
+Setup, ``SDFHx1`` RVT                       34.5 ps     34.5 ps     34.5 ps
+Derate on logic and wire                    34.6 ps     25.1 ps     28.4 ps
+Nominal logic and wire                      691.6 ps    501.1 ps    567.8 ps
+==========================================  ==========  ==========  ==========
 
-The grade therefore takes 190 ps of logic from every core path. LVT flops
-at both ends give back about 35 ps and SLVT flops about 55 ps. A path
-that starts at an SRAM keeps 800 - 30 - 240 - 33 = 497 ps (473 ps
-nominal), and one that ends at an SRAM keeps 800 - 30 - 103 - 50 =
-617 ps, both estimates. A clock-gate enable keeps 800 - 30 - 103 - 71 =
-596 ps, less the gate's earlier clock, since the gate stands above its
-flops in the tree.
+The grade therefore takes 190 ps of nominal logic from every core path.
+LVT flops at both ends give back about 37 ps and SLVT flops about 56 ps.
+The other kinds of path keep the nominal logic and wire below, found the
+same way with the figures of the first table. A clock-gate enable loses in
+addition the gate's earlier clock, since the gate stands above its flops
+in the tree.
+
+==============================================  ==========  ==========
+Path at 1.25 GHz, nominal logic and wire        Top         Partition
+==============================================  ==========  ==========
+``SDFHx1`` RVT to ``SDFHx1`` RVT                501 ps      568 ps
+SRAM to ``SDFHx1`` RVT                          377 ps      none
+``SDFHx1`` RVT to SRAM                          486 ps      none
+``SDFHx1`` RVT to an ``ICGx1`` RVT enable       458 ps      524 ps
+==============================================  ==========  ==========
+
+Paths of the Release 1.3 layouts that take more than this (section 13.2)
+pass because their trees' skew is smaller than the budget. Such a path is
+judged by sign-off timing on the grade's layouts, not by this table.
+
+The SRAM's arcs at SS are not characterized. The design assumes that they
+scale from the typical view as the kit's own flops do, by about 1.46
+(``SDFHx1`` RVT clock-to-Q 66.7 ps at TT and 97.6 ps at SS, 40 ps edge,
+2.0 fF). On that scale the SRAM has about 318 ps of clock-to-Q (334 ps with
+the 5% derate) and 73 ps of setup, and a path from an SRAM keeps 287 ps of
+nominal logic at the top and one into an SRAM 465 ps. The constraints keep
+the 10% derate, which is what sign-off times, and the scale is checked by a
+separate run, timed with OpenSTA on the grade's first routed top, flow
+extraction, SS. It derates the SRAM's cell arcs late by 1.46 x 1.05 =
+1.533 instead of 1.10. OpenSTA does not scale a setup check with a cell
+derate, so the further 23 ps of setup (73 ps against 50 ps) is taken off
+the SRAM inputs' slack by hand. The worst paths are given below.
+
+=================  ==============================================  ==========  ==========
+Class              Worst path, start to end                        SRAM        SRAM
+                                                                   derate      derate
+                                                                   1.10        1.533
+=================  ==============================================  ==========  ==========
+SRAM read          ``u_deskew3.u_ram0`` to ``read_data[35]``       428.7 ps    334.3 ps
+SRAM inputs        ``u_deskew1.input_data[75]`` to                 388.3 ps    365.3 ps
+                   ``u_deskew1.u_ram1`` (``wdata_in[11]``)
+=================  ==============================================  ==========  ==========
+
+The SRAM's clock-to-Q is 239.8 ps in the first run and 334.2 ps in the
+second. The top's worst ``core_clk`` endpoint is off the SRAMs and keeps
+32.6 ps in both. At the assumed scale every SRAM path keeps more than
+330 ps, so the grade needs no change for them. The run is repeated once
+an SS view of the macro exists.
 
 13.2 Release 1.3 layouts at 0.8 ns
 ----------------------------------
@@ -1263,14 +1313,19 @@ Partition pk_* and st_*        98.4 ps     79.0 ps   5.4 ps   400 ps
 =============================  ==========  ========  =======  ==============
 
 The 1.3 layouts were built and repaired at 1.0 ns, and the grade's own
-layouts are built at 0.8 ns, so their figures will differ. Hold was not
-timed again, because no same-edge hold check depends on the period.
+layouts are built at 0.8 ns, so their figures will differ. Hold,
+minimum pulse width and minimum period were not timed again at 0.8 ns.
+The grade's LVT and SLVT swaps and upsizing shorten the short paths, so
+hold at FF and the pulse widths are judged by sign-off timing on the
+grade's own layouts. The SRAM view carries no pulse-width data.
 A flat run of the top with all four partitions' netlists and parasitics
 at 0.8 ns gave the same worst ``core_clk`` path (21.6 ps), 32.3 ps on the
 status path and 133 ``core_clk`` endpoints below 100 ps. That run did not
 load the partition's own crossing exceptions, so its 688 failing lane
 crossings inside the partitions were timed as synchronous paths and are
-left out. The partition run above times them against their bounds.
+left out. The partition run above times them against their bounds. The
+project's ``flat_timing`` check, which signs off the grade across both
+levels, loads them (section 13.4).
 
 13.3 Fixes, threshold voltage and power
 ---------------------------------------
@@ -1294,7 +1349,7 @@ Partition status to deskew     Place the deskew start logic at the partitions' e
 Distributor loop               Buffer the map's load enable to its 80 flops with a tree placed
                                among them, and use LVT on the column and count logic.
 Clock-gate enables             Place each gate beside its enable logic and use an LVT gate,
-                               whose enable setup is 52 ps instead of 71 ps.
+                               whose enable setup is 60.5 ps instead of 80.2 ps.
 Deskew read-pointer compare    Place the four deskew controls' start logic together in the
                                central column and size it.
 Core reset fan-out             Replicate the synchronized reset by region, so that no branch
@@ -1328,41 +1383,81 @@ most 3.724 mW and 34.914 mW, and the ratio stays at or below 10.7%
 because leakage does not scale with frequency. Staying within 12.5%
 allows at most (0.125 x 34.914 - 3.724) / 0.875 = 0.73 mW of added
 leakage, which is about 16,000 logic cells or 4,600 flops moved from RVT
-to SLVT. The grade is therefore planned with at most 10% SLVT cells in
-the whole design (about 7,800). The 6,000 added cells, mostly logic, add
-about 0.3 mW and keep the ratio near 11.4%. These power figures are
-projections from the 1.3 measurement and the Liberty leakage, not
-measurements.
+to SLVT. The grade's SLVT use is therefore a leakage budget. The cells
+moved to SLVT may add at most 0.73 mW at SS, which the idle and full-load
+power analysis at SS on the grade's netlist checks. A count of cells does
+not bound it, because the added leakage depends on the cell. The 5,946
+cells that a 10% share would add to the 1,825 of Release 1.3 add 0.94 mW
+as ``SDFHx1`` (157.9 nW each) and 0.71 mW as ``INVx4`` (120 nW each). The 35% share stays the limit on the count. These power
+figures are projections from the 1.3 measurement and the Liberty leakage,
+not measurements.
+
+The full-load current rises with the dynamic power by about 25%, from
+44.3 mA to 55.4 mA at 0.63 V, on the same outline, utilization and grid.
+The static drop rises in proportion. The layouts of Release 1.2, whose
+cells and grid Release 1.3 keeps, measured 0.36% in the partition and
+1.24% at the top, so the grade is projected at about 0.45% and 1.55%,
+within the shares of 1.0% and 2.0% (section 8). Sign-off's static IR check
+at 0.8 ns measures the drop on the grade's layouts. The ASAP7 kit gives no
+current-density limits (its technology LEF has no ``DCCURRENTDENSITY``
+rule), so electromigration is not checked at either grade.
 
 13.4 Port budgets
 -----------------
 
-The partition's ``pk_*`` and ``st_*`` outputs get half the cycle, 400 ps,
-of output delay from the mean clock arrival. The top's part of the cycle
-is derived as at 1.0 ns and given below.
+The partition's ``pk_*`` outputs get half the cycle, 400 ps, of output
+delay from the mean clock arrival, as at 1.0 GHz. Its ``st_*`` outputs
+get 560 ps, because the top passes them through its deskew start logic
+before a register. That share is the status path of the 1.3 layouts at
+0.8 ns (logic 508.8 ps, wire 5.3 ps and setup 32.8 ps, 546.9 ps in all),
+rounded up. The 1.0 GHz grade keeps 500 ps on both, so its released
+layouts are unchanged. The top's part of the cycle is given below.
 
-======================================================  =========  =========
-Top's part of the path                                  1.0 GHz    1.25 GHz
-======================================================  =========  =========
-Wire from the partition pin, input buffer (50 um)       80 ps      80 ps
-Input register setup at the slow corner                 30 ps      30 ps
-Skew between the partition's flops and the top's        100 ps     100 ps
-Margin for the top's placement                          290 ps     190 ps
-Output delay given to the partition                     500 ps     400 ps
-======================================================  =========  =========
+======================================================  =========  =========  =========
+Top's part of the path                                  1.0 GHz,   1.25 GHz,  1.25 GHz,
+                                                        both       ``pk_*``   ``st_*``
+======================================================  =========  =========  =========
+Wire from the partition pin, input buffer (50 um)       80 ps      80 ps      none
+Deskew start logic and its wire                         none       none       514.1 ps
+Input register setup at the slow corner                 30 ps      35 ps      32.8 ps
+Skew between the partition's flops and the top's        100 ps     100 ps     none
+Margin for the top's placement                          290 ps     185 ps     13.1 ps
+Output delay given to the partition                     500 ps     400 ps     560 ps
+======================================================  =========  =========  =========
 
-The partition keeps 800 - 400 - 30 = 370 ps from its mean clock arrival to
-its pin. At 0.8 ns its worst output has 189.6 ps of slack, and at the top
-``pk_data`` reaches the deskew input registers with 508.8 ps. The status
-paths that run through the deskew start logic leave 30.9 ps (section
-13.2), because they spend the top's margin on logic.
+The setup of the grade's ``pk_*`` column is that of ``SDFHx1`` RVT at the
+64 ps limit (section 13.1). The partition keeps 800 - 30 - 400 = 370 ps
+from its mean clock arrival to its ``pk_*`` pins and 800 - 30 - 560 =
+210 ps to its ``st_*`` pins. On the grade's first layout its ``st_*``
+outputs arrive 144 to 165 ps after the mean arrival, and the partition's
+sign-off timing at SS gives the worst of them 45.5 ps of slack against
+560 ps (205.5 ps against 400 ps). The grade's sign-off configuration of
+the partition lists ``st_*`` at 0.560 ns.
+
+The ``st_*`` share holds no skew between the levels, so the status paths
+are judged on the layouts of both levels together. On the grade's first
+routed top (flow extraction) the paths from the partitions' ``st_*`` to
+the deskew read pointers keep 91 to 218 ps of slack. Three checks cover
+the split: the partition's sign-off with its per-port output delays, the
+top's sign-off with the partition's timing view, and the project's
+``flat_timing`` check across both levels. The flat check links every
+copy of the partition into the top's netlist, reads each level's
+parasitics and the top's constraints, and applies inside every copy the
+partition's own exceptions between its cells and pins, crossing bounds
+included. An exception that names a port or a clock is left to the top's
+constraints.
 
 In the functional mode the scan ports get 30% of their chain's clock,
-240 ps on ``core_clk`` chains and 452 ps on ``lclk`` chains as before. At
-0.8 ns the partition's core scan ports keep 358.0 ps (input) and
-386.7 ps (output), and the top's 171.3 ps and 146.6 ps. Crossing and
-reset bounds are one core period, 800 ps, and every crossing path of the
-1.3 layouts fits, as listed below.
+240 ps on ``core_clk`` chains (300 ps at 1.0 GHz) and 452 ps on ``lclk``
+chains. At 0.8 ns the partition's core scan ports keep 358.0 ps (input)
+and 386.7 ps (output), and the top's 171.3 ps and 146.6 ps. Apart from
+``scan_in``, ``scan_en``, ``scan_mode`` and ``core_rst_n``, the partition
+has no input on the core side (Dombay-FXR integration notes, section
+2.2), so no other core input budget is needed. Crossing and reset bounds
+are one core period, 800 ps. The bound from ``hresetn`` to the core's
+synchronizer is the port's 1,250 ps input delay plus one core period,
+2,050 ps at 0.8 ns and 2,250 ps at 1.0 ns. Every crossing path of the 1.3
+layouts fits, as listed below.
 
 =================================================  ===============
 Bound                                              Slack at 0.8 ns
@@ -1403,9 +1498,30 @@ exponentially with its resolution time over the flop's time constant tau
 and falls in proportion to the clock rate. The kit does not characterize
 tau for its flops. With an assumed tau of 10 ps the MTBF falls by a
 factor of e^20 (about 5 x 10^8) and by a further 1.25 for the faster
-clock, while the exponent at 0.8 ns is still about 64. The synchronizers
-stay two-stage, and no pair may spend more of its cycle on logic or wire
-in the grade's layouts.
+clock, while the exponent at 0.8 ns is still about 64. At tau = 20 ps the
+exponent is 32 at 0.8 ns, against 42 at 1.0 ns. The synchronizers stay
+two-stage, and no pair may spend more of its cycle on logic or wire in
+the grade's layouts.
+
+The synchronizers that take ``core_clk`` data into another clock are
+listed below. Their resolution time follows the destination clock's
+period, which does not change, but their data can change up to 1.25
+times as often, which lowers their MTBF by at most that factor.
+
+============================================  ===========  ===================
+Synchronizer                                  Clock        Period
+============================================  ===========  ===================
+``u_fifo.u_rd_gray_sync`` (partition)         ``lclk``     1,506 ps
+``u_fifo.u_req_sync`` (partition)             ``lclk``     1,506 ps
+``u_regs.u_core_status_sync`` (top)           ``hclk``     2,500 ps
+============================================  ===========  ===================
+
+The minimum reset lengths of section 3.3 are counted in cycles, so at
+0.8 ns the 16 ``core_clk`` cycles last 12.8 ns instead of 16 ns. The FIFO's
+two-sided clear (section 4.3) needs no time of its own. Each side holds
+the FIFO empty until the other side reports, through a synchronizer, that
+it has cleared on its own clock, so the handshake counts cycles of each
+side, and the lane reset's 16 ``lclk`` cycles are unchanged.
 
 13.6 Clock transition
 ---------------------
