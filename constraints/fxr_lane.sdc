@@ -121,14 +121,21 @@ if {$fxr_mode eq "func"} {
 # ============================================================================
 
 # Budgets count from the mean arrival of core_clk at the registers.
-set core_outputs [get_ports {pk_data[*] pk_valid pk_sof pk_odd st_*}]
-set core_mean    [at_mean_arrival core_clk]
+set word_outputs   [get_ports {pk_data[*] pk_valid pk_sof pk_odd}]
+set status_outputs [get_ports st_*]
+set core_outputs   [concat $word_outputs $status_outputs]
+set core_mean      [at_mean_arrival core_clk]
 
 if {$fxr_mode eq "func"} {
-  # The top's half of the cycle: its wire, input buffer, setup and skew
-  # (500 ps at 1.0 GHz, 400 ps at 1.25 GHz)
-  set_output_delay {*}$core_mean -max [expr {$core_period / 2}] $core_outputs
-  set_output_delay {*}$core_mean -min 0   $core_outputs
+  # The top's half of the cycle for the packed words: its wire, input
+  # buffer, setup and skew (500 ps at 1.0 GHz, 400 ps at 1.25 GHz)
+  set_output_delay {*}$core_mean -max [expr {$core_period / 2}] $word_outputs
+  # Status outputs pass the top's deskew start logic before a register,
+  # about 550 ps of it at 0.8 ns, so the 1.25 GHz grade gives the top 560 ps
+  # of the cycle; the 1.0 GHz grade keeps half
+  set status_share [expr {$core_period == 800 ? 560 : $core_period / 2}]
+  set_output_delay {*}$core_mean -max $status_share $status_outputs
+  set_output_delay {*}$core_mean -min 0 $core_outputs
 } else {
   set_output_delay {*}$core_mean -max 3000 $core_outputs
   set_output_delay {*}$core_mean -min 0    $core_outputs

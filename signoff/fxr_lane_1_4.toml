@@ -36,12 +36,18 @@ modes    = ["func"]
 input_ns = [0.420, 1.086]
 against  = "pin"
 
-# Core side: the top keeps half of the 800 ps cycle, 400 ps, for its
-# wire, input register and the skew between the levels
+# Core side: the top keeps half of the 800 ps cycle, 400 ps, for the
+# packed words' wire, input register and the skew between the levels, and
+# 560 ps for the status outputs, which pass its deskew start logic first
 [[timing.port]]
-name      = ["pk_*", "st_*"]
+name      = ["pk_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["st_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_en", "scan_mode"]
