@@ -83,10 +83,21 @@ signoff-levels-1.4:
 	@signoff run signoff/fxr_lane_1_4.toml -j $(THREADS) || echo fxr_lane_1_4 >> $(G14_FAILED)
 	@signoff run signoff/fxr_top_1_4.toml -j $(THREADS) || echo fxr_top_1_4 >> $(G14_FAILED)
 	@$(G14_MAKE) own-checks || echo own-checks >> $(G14_FAILED)
+	@$(G14_MAKE) lane-check top-check-routed || echo floorplan-checks >> $(G14_FAILED)
+	@$(MAKE) --no-print-directory lane-spares-check-1.4 || echo lane-spares-check-1.4 >> $(G14_FAILED)
 	@! test -f $(G14_FAILED) || { echo "sign-off of Release 1.4 failed: $$(cat $(G14_FAILED))"; exit 1; }
 
 own-checks-1.4:
 	@$(G14_MAKE) own-checks
+
+# The routed partition's spare cells: count, wiring and reach after the
+# tree, repair and fill (the placed check, lane-check, judges the rest of
+# its floorplan)
+.PHONY: lane-spares-check-1.4
+lane-spares-check-1.4: $(G14_BUILD)/fxr_lane/10_eco.def
+	@mkdir -p $(G14_BUILD)/checks
+	@$(LANE_CHECK_ENV) CHECK_SCOPE=spares CHECK_DEF=$< openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl 2>&1 | tee $(G14_BUILD)/checks/floorplan_fxr_lane.txt | grep -E '^(PASS|FAIL)|CHECK'
 
 # ----------------------------------------------------------------------------
 # Pictures of the grade's routed levels
