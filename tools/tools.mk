@@ -73,7 +73,13 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 # levels bound it. The top's routed tree is evened out again on extracted
 # wires (empty: the ECO stage leaves the tree as routed).
 LANE_CTS_OPTIONS ?= -max_skew 40
-TOP_CTS_OPTIONS  ?= -max_skew 20
+TOP_CTS_OPTIONS  ?= -max_skew 20 $(if $(FXR_CORE_PERIOD),-buf_list {$(TOP_CLOCK_BUFFERS)})
+
+# At 0.8 ns the tree builder picks LVT buffers for the top's core tree on
+# its own, 50 ps deeper than the SLVT tree that it builds at 1.0 ns, and the
+# derate on that depth adds to the top's sink skew; the 1.25 GHz grade lists
+# the SLVT buffers
+TOP_CLOCK_BUFFERS := $(foreach drive,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(drive)_ASAP7_75t_SL)
 TOP_CLOCK_REPAIR ?= repair_clock_tree -max_skew 10 -no_timing -rounds 3
 
 # Layer range of named nets, which the metal-only ECO stages give the nets
