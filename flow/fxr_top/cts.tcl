@@ -131,6 +131,19 @@ read_sdc $env(FLOW_SDC)
 set setup_margin 20
 set hold_margin  5
 
+# In shift mode the raw core reset reaches every partition flop through the
+# partition's scan bypass, about 450 ps from its pin, which the partition's
+# functional view leaves out. At 0.8 ns the top therefore aims the port's
+# wire at the partition pins: 800 - 450 - 35 ps of setup is 315 ps, given
+# here as 260 ps because the view's check at the pin counts about 55 ps of
+# negative setup. The 1.0 GHz grade keeps over 100 ps on this path without
+# an aim. The flat timing check judges the whole path.
+if {[info exists env(FXR_CORE_PERIOD)] && $env(FXR_CORE_PERIOD) < 1000} {
+  set reset_aim [expr {$env(FXR_CORE_PERIOD) - 540}]
+  set_max_delay $reset_aim -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins u_lane*/core_rst_n]
+}
+
 fxr::parasitics placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
