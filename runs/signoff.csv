@@ -27,6 +27,20 @@ fxr_lane_1_3,setup_slack_ns,0.084436
 fxr_lane_1_3,synth_cells,10653
 fxr_lane_1_3,timed_endpoints,14741
 fxr_lane_1_3,wire_length_um,94393.4
+fxr_lane_1_4,bench_lane_to_pk_cycles,8
+fxr_lane_1_4,cell_area_um2,2279.52
+fxr_lane_1_4,core_area_um2,3477.04
+fxr_lane_1_4,die_area_um2,3798.73
+fxr_lane_1_4,excepted_endpoints,1264
+fxr_lane_1_4,exceptions,8
+fxr_lane_1_4,hold_slack_ns,0.017667
+fxr_lane_1_4,max_delays_ns,0.8
+fxr_lane_1_4,period_ns,0.8
+fxr_lane_1_4,power_mw,6.95828
+fxr_lane_1_4,setup_slack_ns,0.085668
+fxr_lane_1_4,synth_cells,10617
+fxr_lane_1_4,timed_endpoints,14740
+fxr_lane_1_4,wire_length_um,92105.3
 fxr_top,bench_idle_end_ns,5802
 fxr_top,bench_idle_start_ns,802
 fxr_top,bench_pin_to_slice_cycles,18
@@ -61,3 +75,20 @@ fxr_top_1_3,setup_slack_ns,0.107028
 fxr_top_1_3,synth_cells,14051
 fxr_top_1_3,timed_endpoints,23811
 fxr_top_1_3,wire_length_um,192711
+fxr_top_1_4,bench_idle_end_ns,5699
+fxr_top_1_4,bench_idle_start_ns,699
+fxr_top_1_4,bench_pin_to_slice_cycles,18
+fxr_top_1_4,bench_slice_words_per_1000,662
+fxr_top_1_4,cell_area_um2,3444.79
+fxr_top_1_4,core_area_um2,41842.3
+fxr_top_1_4,die_area_um2,42761.5
+fxr_top_1_4,excepted_endpoints,4224
+fxr_top_1_4,exceptions,12
+fxr_top_1_4,hold_slack_ns,0.006732
+fxr_top_1_4,max_delays_ns,6.65
+fxr_top_1_4,period_ns,0.8
+fxr_top_1_4,power_mw,136.201
+fxr_top_1_4,setup_slack_ns,0.079295
+fxr_top_1_4,synth_cells,14223
+fxr_top_1_4,timed_endpoints,23814
+fxr_top_1_4,wire_length_um,192005
