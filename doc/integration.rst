@@ -981,3 +981,390 @@ layouts. The other figures of these notes are those of the Release 1.2
 layouts, as each names, and were not measured again on the 1.3 layouts.
 The change adds no cell, so the cell counts, utilization and pins of
 sections 1 and 2 stand as they are.
+
+13. The 1.25 GHz grade
+======================
+
+13.1 Grade
+----------
+
+Release 1.4 is a speed grade of Release 1.3 that runs ``core_clk`` at
+1.25 GHz. Its function, registers, pins and outlines are those of
+Release 1.3. Both levels were synthesized and laid out anew from the 1.3
+sources with a core period of 0.8 ns, by the same flow and into the same
+outlines, macro places and pins. The specification (Dombay-FXR 400G
+FlexO-x-DSH receive frame parser, section 13) derives the grade's budgets,
+and the run record "Layouts of the 1.25 GHz grade" gives the builds that
+led to the release layouts.
+
+The figures of this section come from the release runs of commit 3d36973,
+built from a clean checkout into an empty build folder at eight threads.
+``make layouts-1.4`` built both levels, and sign-off judged them with
+``--record`` as ``fxr_lane_1_4`` and ``fxr_top_1_4``. ``make signoff`` then
+found the layouts up to date, ran sign-off on them again and ran the
+project's own checks. The verdicts of the record runs are given below.
+
+=============  ==============================  ==================================
+Run            Verdict                         Not applicable
+=============  ==============================  ==================================
+fxr_lane_1_4   SIGNOFF PASS, 27 checks passed  frozen, macros, antenna, rebuilt,
+                                               levels, faults, record
+fxr_top_1_4    SIGNOFF PASS, 29 checks passed  frozen, antenna, rebuilt, faults,
+                                               record
+=============  ==============================  ==================================
+
+The frozen check, which held Release 1.3 to the layouts of Release 1.2,
+does not apply, because the grade's layouts are new.
+
+13.2 Clocks
+-----------
+
+Only the functional period of ``core_clk`` changes. The roots are listed
+below.
+
+============  ===================  ===================  ============  =========
+Top port      Release 1.3          Release 1.4          Shift period  Setup
+                                                                      margin
+============  ===================  ===================  ============  =========
+``core_clk``  1,000 ps (1.0 GHz)   800 ps (1.25 GHz)    10 ns         30 ps
+``lclk0..3``  1,506 ps (664 MHz)   1,506 ps (664 MHz)   10 ns         45 ps
+``hclk``      2,500 ps (400 MHz)   2,500 ps (400 MHz)   10 ns         100 ps
+============  ===================  ===================  ============  =========
+
+Hold keeps 8 ps of uncertainty on every clock, and the shift mode runs
+every root at 100 MHz as before. The clock-path transition limit is 8% of
+the functional core period at the grade, so it falls from 65 ps to 64 ps
+on every clock, in both modes and at every corner. The lane windows, the
+capture flops and their delay units are those of Release 1.3 (sections
+3.4 and 4.3).
+
+13.3 Constraints and port budgets
+---------------------------------
+
+The written constraints of both modes (``<level>_func.sdc`` and
+``<level>_shift.sdc``) carry the core period of 0.8 ns, and every core
+budget and bound follows from it. The budgets of both levels are compared
+below. A delay against the mean arrival counts from the mean arrival of
+its clock at the level's registers, as in section 4.
+
+=====================================  ===============  ===========  ===========
+Ports or paths                         Reference        Release 1.3  Release 1.4
+=====================================  ===============  ===========  ===========
+``slice<s>_*``, output delay           ``core_clk``     450 ps       450 ps
+                                       mean arrival
+AHB-Lite, input and output delay       ``hclk`` mean    1,250 ps     1,250 ps
+                                       arrival
+``lane<i>_*``, input delay max / min   ``lclk<i>`` pin  1,056 /      1,056 /
+                                                        450 ps       450 ps
+Partition ``pk_*``, output delay       ``core_clk``     500 ps       400 ps
+                                       mean arrival
+Partition ``st_*``, output delay       ``core_clk``     500 ps       560 ps
+                                       mean arrival
+Scan ports on ``core_clk`` chains,     chain's clock    300 ps       240 ps
+30% of the period                      mean arrival
+Scan ports on ``lclk`` chains          chain's clock    452 ps       452 ps
+                                       mean arrival
+Crossings, ``core_rst_n``,             none             1,000 ps     800 ps
+``lrst<i>_n`` (maximum delay)
+``hresetn`` into the core clock        ``hclk`` edge    2,250 ps     2,050 ps
+(maximum delay)
+Clock-path transition                  every tree pin   65 ps        64 ps
+=====================================  ===============  ===========  ===========
+
+The slice outputs keep 450 ps for the framer's wire and capture, so the
+framer's input budget is that of Release 1.3, while the block's own path
+from the mean clock arrival to the pin shrinks from 520 ps to
+800 - 450 - 30 = 320 ps. The crossings between the clock groups and the
+asynchronous resets are bounded by one core period with
+``set_max_delay -ignore_clock_latency`` in both modes and have no hold
+check. The bound of ``hresetn`` into the core clock is its 1,250 ps input
+delay plus one core period.
+
+The ``pk_*`` and ``st_*`` budgets are internal to the block and reach
+integration only through the partition's views. The top passes ``st_*``
+through its deskew start logic before a register, so the grade gives the
+top 560 ps of the cycle for them and the partition keeps 210 ps from its
+mean clock arrival to those pins.
+
+13.4 Latency and throughput
+---------------------------
+
+The grade keeps the pipeline of Release 1.3, so a latency counted in core
+cycles is unchanged and lasts 0.8 times as long. The lane rate does not
+change, so each slice carries the same words per microsecond, spread over
+more core cycles. The figures below come from the top testbench's
+sustained 400G run (``workload``) in the sign-off runs of ``fxr_top_1_3``
+and ``fxr_top_1_4``.
+
+==================================  ===============  ===============  ===================
+Figure                              Release 1.3      Release 1.4      Limit
+==================================  ===============  ===============  ===================
+Lane pin to slice output            18 cycles,       18 cycles,       28 cycles
+                                    18.0 ns          14.4 ns
+Slice words per 1,000 core cycles   828              662              820 at 1.0 GHz,
+                                                                      656 at 1.25 GHz
+Slice words per microsecond         828              827.5            820
+==================================  ===============  ===============  ===================
+
+At 400G a slice therefore carries a valid word on about 66 of every 100
+core cycles instead of 83, and ``slice<s>_valid`` is low in more cycles.
+Counts kept in core cycles last 0.8 times as long. The idle timeout of
+8,192 core cycles, which ends a lane's lock, fires after 6.55 us instead
+of 8.19 us. The minimum reset lengths of section 5 are counted in cycles,
+so 16 ``core_clk`` cycles last 12.8 ns, and the 8 ``hclk`` cycles of
+``hresetn`` span 25 core cycles instead of 20.
+
+13.5 Timing margins
+-------------------
+
+Sign-off times each level in both modes at SS, TT and FF with extracted
+parasitics and 5% OCV. The worst slacks of the record runs are given
+below in ps. The top is timed with the partition's Liberty views.
+
+==========  =====  ========  ========  ========  =======  =======  =======
+Level       Mode   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+==========  =====  ========  ========  ========  =======  =======  =======
+fxr_lane    func   85.7      138.0     154.2     44.5     27.5     17.7
+fxr_lane    shift  133.4     358.1     483.0     44.5     27.5     17.7
+fxr_top     func   79.3      186.7     221.2     18.3     10.7     6.7
+fxr_top     shift  133.9     361.3     480.8     18.3     10.7     6.7
+==========  =====  ========  ========  ========  =======  =======  =======
+
+Release 1.3 kept 84.4 ps of setup and 18.9 ps of hold in the partition and
+107.0 ps and 7.7 ps at the top. The grade's partition keeps 1.3 ps more
+setup and 1.2 ps less hold, and its top keeps 27.7 ps less setup and
+1.0 ps less hold. The top's 6.7 ps at FF is the smallest margin of the
+grade.
+
+Sign-off of the top reads the partition through its views, so the
+project's ``flat_timing`` check links every copy of the partition into the
+top and times both levels together. It is given below in ps from
+``make signoff`` of the release.
+
+=====  ============  =============  ===========  ===========
+Mode   Setup, SS     Setup, FF      Hold, SS     Hold, FF
+=====  ============  =============  ===========  ===========
+func   79.3 (111.4)  219.4          18.3         6.7
+shift  47.2 (138.1)  394.5          18.3         6.7
+=====  ============  =============  ===========  ===========
+
+The Release 1.3 figures are in brackets. The worst shift-mode path runs
+from ``core_rst_n`` into ``u_lane3``, under the bound of one core period,
+and the worst hold is a scan path at FF
+(``u_deskew2.read_pointer[1]`` to ``read_pointer[0]``), 1.0 ps less than
+in Release 1.3.
+
+13.6 Clock trees
+----------------
+
+The trees keep the budgets of the plan (section 9) at the grade. The
+figures below come from the project's ``core_clock``,
+``lane_capture_skew`` and ``clock_slew`` checks in ``make signoff`` of the
+release, at SS with 5% OCV and with sign-off's extraction at both levels,
+beside those of Release 1.3. Insertion and skew are measured as in
+section 3.2.
+
+============================================  ==========  ===========  ===========
+Figure                                        Budget      Release 1.3  Release 1.4
+============================================  ==========  ===========  ===========
+``core_clk``, top pin to every sink           595 ps      255.1 ps     280.1 ps
+``core_clk`` skew across both levels          100 ps      39.6 ps      43.0 ps
+Top tree, pin to the latest partition pin     235 ps      94.1 ps      111.8 ps
+Top core sinks among themselves               20 ps       38.1 ps      34.7 ps
+Partition tree, pin to the latest flop        300 ps      160.1 ps     163.7 ps
+Partition core skew                           30 ps       22.5 ps      23.4 ps
+Lane capture spread, top pin to capture flop  120 ps      78.6 ps      79.9 ps
+Capture spread in the partition, nominal      45 ps       30.0 ps      30.6 ps
+``lclk<i>`` insertion, top pin                350 ps      176.2 ps     177.9 ps
+``lclk<i>`` skew at the capture flops         80 ps       19.8 ps      16.1 ps
+Clock-path transition, worst tree pin         64 ps       56.5 ps      53.5 ps
+============================================  ==========  ===========  ===========
+
+The core tree reaches every sink about 25 ps later than in Release 1.3.
+The top's tree lists SLVT buffers at the grade, because the tree builder
+otherwise took deeper LVT trees at 0.8 ns (run record "Layouts of the
+1.25 GHz grade", section 4). The skew among the top's own core sinks stays
+above its 20 ps and is still an open item of the project. The worst
+transition is at a top register's clock pin at SS with both levels flat.
+
+The OTN framer balances its tree to the arrival of ``core_clk`` at the 524
+registers that drive the slice outputs. Their arrival from the
+``core_clk`` pin on the grade's layouts is given below, measured as in
+section 3.3 by ``make slice-clock-1.4`` in the release runs.
+
+=======  ================  ===============  ================  ==============
+Corner   Nominal earliest  Nominal mean     Nominal latest    Late, 5% OCV
+=======  ================  ===============  ================  ==============
+SS       260.1 ps          262.5 ps         264.8 ps          278.0 ps
+TT       197.0 ps          198.1 ps         200.1 ps          210.1 ps
+FF       161.7 ps          163.5 ps         166.4 ps          174.7 ps
+=======  ================  ===============  ================  ==============
+
+The mean at SS is 26.6 ps later than on the layouts of Release 1.2, whose
+tree Release 1.3 keeps (235.9 ps, section 3.3). The framer's tree for the
+grade must follow these figures, not those of section 3.3.
+
+13.7 Power and IR drop
+----------------------
+
+The project's ``idle_power`` check in ``make signoff`` of the release
+measures standard-cell power as in section 8, with the top testbench's
+``workload`` and ``idle`` runs at 0.8 ns. Idle is the quiet window of the
+``idle`` run, 5,000 ns from 699 ns. The figures are given below beside
+those of Release 1.3 (mW).
+
+=======  ================  ================  =============
+Corner   Full load         Idle              Ratio
+         1.3 / 1.4         1.3 / 1.4         1.3 / 1.4
+=======  ================  ================  =============
+SS       27.931 / 31.216   2.979 / 3.786     10.7% / 12.1%
+TT       not given /       not given /       8.7% / 10.2%
+         38.496            3.927
+=======  ================  ================  =============
+
+At SS idle power rises by 27% and full load by 12%, so the ratio rises
+from 10.7% to 12.1%, within the specification's 15%. Full load rises less
+than the 25% that the specification assumed, because the testbench's
+words still arrive at the lane rate. Idle power is 0.062 mW above the
+specification's projection of 3.724 mW for the grade (section 13.3).
+The SLVT share is 1.22% in the partition, 4.86% at the top and 2.37% of
+the whole design (Release 1.3: 1.30%, 4.67% and 2.35%), from the
+``slvt_share`` check.
+
+Sign-off's own power check reports 6.958 mW for the partition under its
+testbench and 136.2 mW for the top, of which 125.0 mW are the SRAMs on
+their typical-only view (section 9).
+
+Sign-off's static IR drop, with 3 mW taken for each SRAM, is given below.
+The drops of the two levels add against the 3% of the specification.
+
+=========  ======  ===========  ===========
+Level      Share   Release 1.3  Release 1.4
+=========  ======  ===========  ===========
+fxr_lane   1.0%    0.36%        0.43%
+fxr_top    2.0%    1.24%        1.26%
+Together   3.0%    1.60%        1.70%
+=========  ======  ===========  ===========
+
+13.8 Scan
+---------
+
+The scan ports, the 20 chains, their clocks and the shift mode are those
+of Release 1.3, and the partition's four chains keep their lengths (1,053
+flops on each ``lclk`` chain and 750 on each ``core_clk`` chain). The
+top's own core chains differ, as given below from the chain description of
+the grade's routed top.
+
+=========  ============  ===========  ===========
+Chain      Clock         Release 1.3  Release 1.4
+=========  ============  ===========  ===========
+16         ``core_clk``  1,493        1,494
+17         ``core_clk``  1,493        1,494
+18         ``core_clk``  1,493        1,492
+19         ``hclk``      162          162
+=========  ============  ===========  ===========
+
+The grade synthesizes the register ``u_regs.lock_lost_seen`` of Release
+1.3 as an ordinary scan flop, and the top's stitching puts it on chain 16.
+It is therefore no longer a source of unknown values, and the
+declaration and mask of section 12.4 do not apply to the grade. Both levels' netlists are new, so test patterns must be
+generated from the grade's netlists, and those of Release 1.3 must not be
+reused. The project's ``scan_shift`` check shifts through all 20 chains of
+the grade, and the four-state ``reset`` check passes its six runs.
+
+13.9 Hand-off set
+-----------------
+
+``make handoff-1.4`` builds the hand-off set of section 10 from the
+grade's layouts and its sign-off runs into
+``build/release_1_4/handoff/fxr_lane/`` and
+``build/release_1_4/handoff/fxr_top/``. It holds the same 38 files, 19 at
+each level, and ``make handoff-readback-1.4`` reads it back with the
+limits of section 10.3. Against the set of Release 1.3, the files compare
+as given below.
+
+============================================  ====================  ====================
+File                                          fxr_lane              fxr_top
+============================================  ====================  ====================
+``<level>.gds``, ``<level>.v``,               new                   new
+``<level>.spef``
+``<level>.lef``                               the same              the same
+Timing views, both modes, SS, TT and FF       new                   new
+``<level>_func.sdc``, ``<level>_shift.sdc``   period 0.8 ns and     period 0.8 ns and
+                                              the budgets of        the budgets of
+                                              section 13.3          section 13.3
+Port budgets, both modes, SS, TT and FF       new                   new
+``scan_chains.txt``                           the same              chains 16 to 18
+                                                                    changed
+============================================  ====================  ====================
+
+The LEF abstracts of both levels are the same files as those of Release
+1.3. The top's views rest on the partition's views of the grade, so the
+views of the two grades must not be mixed.
+
+In the release runs ``make handoff-1.4`` built the 38 files and passed its
+reference check. ``make handoff-readback-1.4`` passed the partition's six
+views and failed the top's six, with the results below in ps.
+
+========  =====  =======  ==================  ==================  =================
+Level     Mode   Corner   View above netlist  View below netlist  Netlist against
+                                                                  sign-off
+========  =====  =======  ==================  ==================  =================
+fxr_lane  func   SS       3.0                 29.9                0.5
+fxr_lane  func   TT       2.1                 21.4                1.0
+fxr_lane  func   FF       1.4                 16.6                1.5
+fxr_top   func   SS       12.3                39.3                1.0
+fxr_top   func   TT       9.4                 28.6                2.6
+fxr_top   func   FF       7.7                 22.9                3.7
+fxr_lane  shift  SS       3.0                 30.5                0.5
+fxr_lane  shift  TT       2.1                 21.4                1.0
+fxr_lane  shift  FF       1.4                 16.6                1.5
+fxr_top   shift  SS       12.3                39.3                1.0
+fxr_top   shift  TT       9.4                 28.6                2.6
+fxr_top   shift  FF       7.7                 22.9                3.7
+========  =====  =======  ==================  ==================  =================
+
+Every port of the top is within the limits but ``hwdata``, whose setup the
+top's views read up to 12.3 ps above the netlist at SS, against the 5 ps
+that the read-back allows. The netlist keeps 217.8 ps of setup at those
+inputs at SS in the functional mode, so the view hides no failure. Chip
+integration must nevertheless time ``hwdata`` on the hand-off netlist with
+its parasitics, not on the top's views of the grade. The slice and scan
+outputs read up to 39.3 ps low, for the reason that section 10.3 gives.
+
+13.10 What stays
+----------------
+
+The grade keeps the following from Release 1.3:
+
+* the pins of both levels, their layers, places and order (section 2),
+  and the outlines (section 1), which the final layouts of both grades
+  give alike,
+* the LEF abstracts of both levels,
+* the supply grids and supply pins (section 7),
+* the scan ports, the 20 chains and the partition's chain lengths
+  (section 13.8 gives the top's own chains),
+* the reset behaviour and the minimum reset lengths in cycles (section 5),
+* the register map and the function of Release 1.3, with ``ID`` reading
+  ``0x4658_5202`` (revision ``0x02``).
+
+Software cannot tell the grade from Release 1.3 by ``ID``.
+
+13.11 Figures of this section
+-----------------------------
+
+Every figure of this section comes from the release runs of commit
+3d36973 named with it: the sign-off runs ``fxr_lane_1_4`` and
+``fxr_top_1_4`` with ``--record`` (slack, testbench figures, power and
+IR drop), ``make signoff`` with the project's own checks (flat timing,
+clock trees, idle power, SLVT share, scan shift and reset), ``make
+slice-clock-1.4`` and ``make handoff-1.4 handoff-readback-1.4``. The chain
+lengths come from the chain description of the grade's routed top, and the
+comparison of pins, outlines and abstracts from the final layouts and
+hand-off sets of both releases. The Release 1.3 figures are those of its
+release runs (commit 213401e) or of the sections named beside them.
+
+The per-lane capture skew report of the grade is not given here. Figures
+on a path into or out of an SRAM, and the IR drop, rest on the SRAM's
+typical-only view and are estimates (section 9). The other sections of
+these notes keep the figures of the 1.0 GHz releases.
