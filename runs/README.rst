@@ -32,10 +32,17 @@ Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC   
 ``fxr_spares.rst``        sign-off     107.0   0.0     7.7      0         0           3,391
 ``fxr_release_1_2.rst``   sign-off     84.4    0.0     18.9     0         0           2,280
 ``fxr_release_1_2.rst``   sign-off     107.0   0.0     7.7      0         0           3,391
+``fxr_grade_1_4.rst``     placed       -44.2   -6626   24.9     n/a       not routed  3,244
+``fxr_grade_1_4.rst``     routed       69.6    0.0     6.6      0         0           3,445
+``fxr_release_1_4.rst``   sign-off     85.7    0.0     17.7     0         0           2,280
+``fxr_release_1_4.rst``   sign-off     79.3    0.0     6.7      0         0           3,445
 ========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
-routed run the global route's. DRC counts the router's markers. The routed
+routed run the global route's. The grade's placed top fails only at the
+lane inputs, whose capture flops are timed against the pin with ideal
+clocks before the tree (``core_clk`` +174.4 ps); its routed row is the
+flow's last report of the top at SS and FF. DRC counts the router's markers. The routed
 top's hold figure is the shift mode's, at the lane inputs. The routed
 partition's row gives functional hold at the fast corner, and its sign-off
 rows the worst over both modes, which is the shift mode's at the lane
@@ -65,7 +72,13 @@ layouts, and the placed pictures show the spare clusters in magenta.
 function on the 1.2 layouts, with its runs from a clean checkout of the
 release commit and the figures that moved against 1.2, and
 ``fxr_equiv_points_1_3.rst`` is the generated list of compare points of
-its layouts.
+its layouts. ``fxr_grade_1_4.rst`` records the layouts of the 1.25 GHz
+grade, the two misses of its first build and their fixes, and
+``fxr_release_1_4.rst`` records Release 1.4, the grade's runs from a clean
+checkout of the release commit and the figures that moved against 1.3.
+``fxr_equiv_points_1_4.rst`` and ``fxr_lane_capture_skew_1_4.rst`` are the
+generated compare-point list and capture skew report of the grade's
+layouts.
 
 2. Pictures
 ===========
@@ -81,6 +94,10 @@ of its wire east on M6.
 ``fxr_top_placed.png`` shows the placed top. ``fxr_top_routed.png`` shows
 the routed top, M3 to M7 each in its own colour, with the partitions and
 SRAMs outlined. The supply rails and mesh are left out.
+
+``fxr_lane_routed_1_4.png`` and ``fxr_top_routed_1_4.png`` show the
+routed levels of the 1.25 GHz grade in the same colours as the 1.0 GHz
+pictures (``make pictures-1.4``).
 
 ``fxr_lane_routed_1_3.png`` and ``fxr_top_routed_1_3.png`` show the
 Release 1.3 metal change on each routed level (``make

@@ -1,7 +1,8 @@
 # Dombay-FXR
 
 Dombay-FXR is the 400G FlexO-x-DSH receive frame parser of a coherent DSP,
-in ASAP7 at a 1.0 GHz core clock. It takes the four decoded lanes of the
+in ASAP7, in two speed grades: a 1.25 GHz core clock (Release 1.4) and
+1.0 GHz (Release 1.3). It takes the four decoded lanes of the
 oFEC decoder (160 bits plus valid each, with its own 664 MHz forwarded
 clock), finds and locks each FlexO instance's alignment markers, deskews
 the instances in SRAM buffers, re-expands the compacted tributary slots
@@ -12,7 +13,9 @@ counters. Sub-rates of 200G and 300G follow from the map alone.
 The lane partition `fxr_lane` is hardened once and placed four times in
 the top level `fxr_top`, which also holds 16 SRAMs (`fakeregfile_128x64`).
 
-![Routed fxr_top](runs/fxr_top_routed.png)
+![Routed fxr_top, 1.25 GHz grade](runs/fxr_top_routed_1_4.png)
+
+![Routed fxr_top, 1.0 GHz grade](runs/fxr_top_routed.png)
 
 ![Release 1.3 change at the top](runs/fxr_top_routed_1_3.png)
 
@@ -23,51 +26,56 @@ levels and the design review). Runs and their records are in
 
 ## Targets and results
 
-The table below gives each target of the specification against the last
-measurement. Sign-off figures come from the runs of Release 1.3 (section
-"Release 1.3"): the whole sign-off runs of `fxr_lane_1_3` and
-`fxr_top_1_3`, both SIGNOFF PASS, on the layouts that the metal-only change
-makes of Release 1.2's. The own checks come from `make signoff` on the same
-layouts (record `runs/fxr_release_1_3.rst`). The last column gives Release
-1.2's figure where it differs. SRAM figures rest on the kit's typical-only
-view and are estimates.
+The table below gives each target of the specification at the 1.25 GHz
+grade (Release 1.4) with the 1.0 GHz grade's figure (Release 1.3) beside
+it. The grade's sign-off figures come from the whole sign-off runs of
+`fxr_lane_1_4` and `fxr_top_1_4`, both SIGNOFF PASS, from a clean
+checkout of the release commit (section "Release 1.4"); the own checks
+come from the same layouts (record `runs/fxr_release_1_4.rst`). Release
+1.3's figures are those of its own release runs (record
+`runs/fxr_release_1_3.rst`); Release 1.2's, where 1.3 left them, are in
+section "Release 1.2". Limits are the 1.25 GHz grade's where the two
+differ. SRAM figures rest on the kit's typical-only view and are
+estimates.
 
-| Target | Limit | Measured, 1.3 | 1.2 | Source |
+| Target | Limit, 1.25 GHz (1.0 GHz) | Release 1.4, 1.25 GHz | Release 1.3, 1.0 GHz | Source |
 |---|---|---|---|---|
-| Slice words per 1,000 core cycles at 400G | at least 820 | 828 | | top bench `test=workload` |
-| Lane pin to slice output | at most 28 cycles | 18 cycles | | top bench `test=workload` |
-| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +84.4 ps; top +107.0 ps | | sign-off, `slack` |
-| Hold, every mode, SS/TT/FF | slack at least 0 | partition +18.9 ps; top +7.7 ps | | sign-off, `slack` |
-| Flat timing across both levels, SS and FF | slack at least 0 | setup +111.4 ps functional, +138.1 ps shift (a reset bound); hold +7.7 ps | | own check `flat_timing` |
-| Clock-path transition, every tree pin, SS/TT/FF, both modes | at most 65 ps | 56.5 ps (SS, a partition `lclk` leaf buffer); the new register's clock pin 48.7 ps at SS | | own check `clock_slew` |
-| Lane capture spread, end to end | at most 120 ps | 78.6 ps (partition 30.0 ps nominal, at most 45 ps) | | own check `lane_capture_skew` |
-| Lane clock insertion / skew | 350 ps / 80 ps | 176.2 ps / 19.8 ps | | own check `lane_capture_skew` |
-| Core clock insertion across both levels | at most 595 ps | 255.1 ps (top pin to partition pin 94.1 ps, partition 160.1 ps) | | own check `core_clock` |
-| Core clock skew across both levels | at most 100 ps | 39.6 ps | 40.7 | own check `core_clock` |
-| Partition core clock skew | at most 30 ps | 22.5 ps | | own check `core_clock` |
-| Top core sinks among themselves | at most 20 ps (1.2 and 1.3: no worse than 1.1's 41.3 ps) | 38.1 ps (open against 20 ps) | 40.7 | own check `core_clock` |
-| Idle standard-cell power, SS | at most 3.40 mW | 2.979 mW | 2.977 | own check `idle_power` |
-| Full-load standard-cell power, SS | at most 28.409 mW | 27.931 mW | 27.929 | own check `idle_power` |
-| Idle power / full load, SS and TT | at most 15% (1.1 to 1.3: 12.5%) | 10.7% SS, 8.7% TT | | own check `idle_power` |
-| SLVT share | at most 35% | 1.30% partition, 4.67% top (2.35% of both levels) | | own check `slvt_share` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.36% partition; 1.24% top | | sign-off, `ir` |
-| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.06%, 53.02%, from the 1.3 synthesis (final layouts 65.93%, 55.66%) | 59.07%, 53.01% | own check `utilization` |
-| Spare cells | 1% to 2% of placed cell area; a cluster of each kind within 18 um (partition) and 40 um (top) | 1.53% and 15.9 um; 1.66% and 35.9 um placed; after 1.3's change 438 left at the top, reaching 61.3 um at the north edge above the used clusters 14 and 15 | 35.9 um | floorplan check |
-| Metal-only change (1.3) | no cell added, removed, moved or resized; base layers, ports, pins, outline as 1.2 | 0 of each; partition M1 to M3 and V1, V2 changed, top M1 to M5 and V1 to V4 | | sign-off, `frozen` |
-| Scan shift through every chain | 20 chains at the top, no spare flop on a chain | 20 chains shift through; the used spare flop off the chains | | own check `scan_shift` |
-| Four-state reset, lanes idle | no unknown control output | 6 runs pass | | own check `reset` |
-| Line and branch coverage | at least 90% | partition 100% and 100%; top 99.7% and 96.6% | 96.5% | sign-off, `coverage` |
-| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | | sign-off, `mutants` |
-| Partition cells (planned 10,623) | at most 48,000 | 10,653 synthesized from the 1.3 RTL; layout as 1.2, 13,081 placed and 300 spare cells | 10,661 | sign-off, `size`; final layout |
-| Top logic cells (planned 13,915) | at most 34,000 | 14,051 synthesized from the 1.3 RTL; layout as 1.2, 12 of its 450 spare cells used | 13,937 | sign-off, `size` |
-| Partition die area | at most 3,799 um2 | 3,798.7 um2 | | sign-off, `goals` |
-| Top die area | at most 42,762 um2 | 42,761.5 um2 | | sign-off, `goals` |
-| Partition outline | 4:1 | 119.2 um x 31.9 um | | sign-off, `placement` |
-| Top outline | 1.7:1 | 268.4 um x 159.3 um | | sign-off, `placement` |
-| Plain channels between partitions | at most 10 um | 8.1 um | | floorplan check |
+| Slice words per 1,000 core cycles at 400G | at least 656 (820) | 662 | 828 | top bench `test=workload` |
+| Lane pin to slice output | at most 28 cycles | 18 cycles (14.4 ns) | 18 cycles (18 ns) | top bench `test=workload` |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +85.7 ps; top +79.3 ps | +84.4 ps; +107.0 ps | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +17.7 ps; top +6.7 ps | +18.9 ps; +7.7 ps | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +79.3 ps functional, +47.2 ps shift (the core reset bound); hold +6.7 ps | +111.4 ps, +138.1 ps; +7.7 ps | own check `flat_timing` |
+| Clock-path transition, every tree pin, SS/TT/FF, both modes | at most 64 ps (65 ps) | 53.5 ps | 56.5 ps | own check `clock_slew` |
+| Lane capture spread, end to end | at most 120 ps | 79.9 ps (partition 30.6 ps nominal) | 78.6 ps | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 177.9 ps / 16.1 ps | 176.2 ps / 19.8 ps | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 280.1 ps (top pin to partition pin 111.8 ps, partition 163.7 ps) | 255.1 ps | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 43.0 ps | 39.6 ps | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 23.4 ps | 22.5 ps | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps (no worse than 1.1's 41.3 ps while open) | 34.7 ps (open against 20 ps) | 38.1 ps (open) | own check `core_clock` |
+| Idle standard-cell power, SS | reported at 1.25 GHz (at most 3.40 mW at 1.0 GHz, since 1.1) | 3.786 mW (TT 3.927 mW) | 2.979 mW | own check `idle_power` |
+| Full-load standard-cell power, SS | reported | 31.216 mW (TT 38.496 mW) | 27.931 mW | own check `idle_power` |
+| Idle power / full load, SS and TT | at most 15% (12.5% kept since 1.1) | 12.1% SS, 10.2% TT | 10.7% SS, 8.7% TT | own check `idle_power` |
+| SLVT share | at most 35% | 1.22% partition, 4.86% top (2.37% of both levels) | 1.30%, 4.67% (2.35%) | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.43% partition; 1.26% top | 0.36%; 1.24% | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top (at most 0.1 point over) | 59.03%, 53.06% (final layouts 65.93%, 55.79%) | 59.06%, 53.02% | own check `utilization` |
+| Spare cells | 1% to 2% of placed cell area; each kind within 18 um (partition), 40 um (top) | 1.51% and 15.7 um; 1.49% and 35.9 um | 1.53%, 15.9 um; 1.66%, 35.9 um (61.3 um after 1.3's change) | floorplan checks |
+| Scan shift through every chain | 20 chains at the top, no spare flop on a chain | 20 chains shift through; no spare flop on a chain | 20 chains | own check `scan_shift` |
+| Four-state reset, lanes idle | no unknown control output | 6 runs pass | 6 runs pass | own check `reset` |
+| Line and branch coverage | at least 90% | partition 100% and 100%; top 99.7% and 96.6% | same | sign-off, `coverage` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | same | sign-off, `mutants` |
+| Partition cells (planned 10,623) | at most 48,000 | 10,617 synthesized, 13,278 placed with 300 spare cells | 10,653; 13,081 | sign-off, `size` |
+| Top logic cells (planned 13,915) | at most 34,000 | 14,223 synthesized, 24,510 placed with 450 spare cells | 14,051 | sign-off, `size` |
+| Partition die area | at most 3,799 um2 | 3,798.7 um2 | same | sign-off, `goals` |
+| Top die area | at most 42,762 um2 | 42,761.5 um2 | same | sign-off, `goals` |
+| Partition outline | 4:1 | 119.2 um x 31.9 um | same | sign-off, `placement` |
+| Top outline | 1.7:1 | 268.4 um x 159.3 um | same | sign-off, `placement` |
+| Plain channels between partitions | at most 10 um | 8.1 um | same | floorplan check |
 
-The coverage row of Release 1.0 gave 100% at both levels; its own release
-run measured the top at 99.7% of lines and 96.5% of branches, as 1.1 does.
+The grade's setup slack at the top, +79.3 ps, is 27.7 ps below 1.3's on a
+cycle 200 ps shorter; the partition's worst setup stays on the lane
+inputs, whose timing does not depend on the core period. Figures that
+move against 1.3 by more than run-to-run noise, and their causes, are in
+the release record's section 3.
 
 ## RTL freeze
 
@@ -89,6 +97,107 @@ The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
 the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
+
+## Release 1.4
+
+Release 1.4 is commit ac2bf02. It is a 1.25 GHz speed grade of the
+Release 1.3 function: `core_clk` runs at 0.8 ns, and every other clock,
+delay, window and limit of the specification stays, but for the top's
+throughput goal, which counts the same 400G rate in 1.25 GHz cycles (656
+slice words per 1,000 cycles). Both levels are laid out anew, base layers
+included, from the 1.3 sources (the tree with `eco/release_1_3.patch`
+applied, with design files whose `core_clk` runs at 0.8 ns) by the same
+flow as the 1.0 GHz grade. The grade is one setting, the functional core
+period, which the constraints read as `FXR_CORE_PERIOD` and derive every
+core budget and bound from. The outlines, die areas, macro and pin
+placement and the partition stack are those of Release 1.2. No RTL
+changed. The specification's section 13 derives the grade's budgets, one
+reviewer recomputed them from the clocking sections and that section
+alone (design review section 7, rows 38 to 53), and the integration notes'
+section 13 says what chip integration sees differently.
+
+Three things changed in the flow for the grade, each from a run
+(record `runs/fxr_grade_1_4.rst`):
+
+- The partition's status outputs `st_*` get their own output delay of
+  560 ps, since they pass the top's deskew start logic before a register;
+  `pk_*` keep half the cycle, 400 ps.
+- The top's tree stage aims the raw core reset at the partition pins. In
+  shift mode it reaches every partition flop through the partition's scan
+  bypass, which the functional view leaves out, and the first layout
+  missed the flat 800 ps bound by 45.1 ps.
+- The top's core tree is built from SLVT buffers. Left to itself at
+  0.8 ns, the tree builder took LVT ones, 50 ps deeper, and the top sink
+  skew rose to 43.8 ps.
+
+The 1.0 GHz grade keeps its constraints' values and its layouts: the
+rebuilt 1.2 DEFs still match `eco/release_1_2.sha1`.
+
+Chip integration sees the same pins, outlines, LEF abstracts, registers
+and `ID` as in Release 1.3, and a latency of 18 core cycles, now 14.4 ns.
+The 1.3 status register `u_regs.lock_lost_seen` is an ordinary scan flop
+of the grade's chain 16 (chains 16 to 18 hold 1,494, 1,494 and 1,492
+flops), so test patterns come from the grade's netlists. The `core_clk`
+arrival at the slice output registers is 262.5 ps at SS (mean), which the
+framer balances to (integration notes, section 13).
+
+| Target | Does |
+|---|---|
+| `make signoff` | Release 1.4: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4` (`make layouts-1.4`), sign-off on `signoff/fxr_lane_1_4.toml` and `signoff/fxr_top_1_4.toml`, the own checks, the floorplan checks and the partition's spare check on the grade's layouts |
+| `make signoff-1.3` | Release 1.3 (1.0 GHz) as before: the 1.2 layouts held to their checksums, the metal change, sign-off on the 1.3 configurations, own and spare checks |
+| `make signoff-1.2` | Release 1.2 as before |
+| `make handoff-1.4 handoff-readback-1.4` | the grade's hand-off set in `build/release_1_4/handoff`, read back |
+| `make top-eq-1.4 equiv-points-1.4` | the grade's final top against the 1.3 RTL, and `runs/fxr_equiv_points_1_4.rst` |
+| `make lane-skew-report-1.4 slice-clock-1.4 pictures-1.4` | `runs/fxr_lane_capture_skew_1_4.rst`, the clock at the slice registers, the routed pictures |
+| `make grade-1.4 T=target` | any flow target on the grade's build |
+
+The release commit was built and judged from a clean checkout into an
+empty build folder at eight threads, in the order below (record
+`runs/fxr_release_1_4.rst`).
+
+| Step, clean checkout, ac2bf02 unless named | Result | Time |
+|---|---|---|
+| `make layouts-1.4` (3d36973) | exit 0; DEFs equal to the working build's | 4 min |
+| `signoff run signoff/fxr_lane_1_4.toml --record` (3d36973) | SIGNOFF PASS (27 passed, 7 not applicable) | 9 min |
+| `signoff run signoff/fxr_top_1_4.toml --record` (3d36973) | SIGNOFF PASS (29 passed, 5 not applicable); rows committed as ac2bf02 | 36 min |
+| `make signoff` | exit 0; both levels SIGNOFF PASS (28 and 30 passed); own checks pass but `core_clock` (open); floorplan and spare checks pass | 81 min |
+| `signoff run signoff/fxr_lane_1_4.toml --release` | SIGNOFF PASS (28 passed, 6 not applicable) | 12 min |
+| `signoff run signoff/fxr_top_1_4.toml --release` | SIGNOFF PASS (30 passed, 4 not applicable) | 35 min |
+| `make handoff-1.4` | exit 0; 38 files; references pass | 8 min |
+| `make handoff-readback-1.4` | exit 2; the six partition views pass, the six top views fail (section 4) | 2 min |
+| `make top-eq-1.4` | exit 0; equivalent | 0 min |
+| `make slice-clock-1.4` | exit 0 | 4 min |
+| `make equiv-points-1.4` | exit 0; `runs/fxr_equiv_points_1_4.rst` | 0 min |
+| `make lane-skew-report-1.4` | exit 0; `runs/fxr_lane_capture_skew_1_4.rst` | 1 min |
+| `make pictures-1.4` | exit 0; found current (section 1) | 0 min |
+
+Open and missed at the grade:
+
+- The top's own core sink skew is 34.7 ps against 20 ps (listed in
+  `signoff/pending`, section "Status").
+- The hand-off read-back fails on the top's six timing views: they read
+  the `hwdata` inputs up to 12.3 ps (SS), 9.4 ps (TT) and 7.7 ps (FF)
+  optimistic against the hand-off netlist, over the 5 ps allowed. Those
+  paths run through the shadow map's in-use count, a chain of full adders,
+  into `u_regs`'s response registers, and the view's setup arc is 13 ps
+  shorter than the netlist's path; the cause was not found. The netlist
+  keeps 217.8 ps there. The partition's six views pass.
+- The top bench's `lost` run fails at a core period near a third of
+  `hclk`'s (0.833 ns tried), where its clearing trial waits for a bus
+  clock edge in the first half of a core cycle that never comes; it passes
+  at 0.8 ns and 1.0 ns. The bench is locked through this release. At 0.8 ns
+  the top's twelve runs take 41 s, over the 40 s that sign-off advises.
+- CI runs the grade's benches and coverage at 0.8 ns, and its mutants only
+  in the whole sign-off; CI's mutants of the same RTL and benches run at
+  1.0 ns.
+- The top's wire for the raw core reset is aimed at the partition pins by
+  a flow setting measured against the partition's functional view; the
+  own flat timing check judges the whole shift-mode path (47.2 ps).
+- `make signoff-1.3` and `make signoff-1.2` were not rerun. The 1.2 layouts
+  rebuilt with the final flow match `eco/release_1_2.sha1`, so Release
+  1.3's change starts from the same base and its runs stand.
+
+![Routed fxr_top, 1.25 GHz grade](runs/fxr_top_routed_1_4.png)
 
 ## Release 1.3
 
@@ -124,7 +233,7 @@ to a copy in `build/release_1_3/src`.
 
 | Target | Does |
 |---|---|
-| `make signoff` | Release 1.3: builds the 1.2 layouts, holds their final DEFs to `eco/release_1_2.sha1` (`make base-check`), makes the change at both levels (`make eco-layouts`), runs sign-off on `signoff/fxr_lane_1_3.toml` and `signoff/fxr_top_1_3.toml` and the own and spare checks on the changed layouts |
+| `make signoff-1.3` (until Release 1.4: `make signoff`) | Release 1.3: builds the 1.2 layouts, holds their final DEFs to `eco/release_1_2.sha1` (`make base-check`), makes the change at both levels (`make eco-layouts`), runs sign-off on `signoff/fxr_lane_1_3.toml` and `signoff/fxr_top_1_3.toml` and the own and spare checks on the changed layouts |
 | `make signoff-1.2` | Release 1.2 as before: both levels from the sources to GDS, sign-off on `signoff/fxr_lane.toml` and `signoff/fxr_top.toml`, own checks on them |
 | `make eco-top-eq` | the changed top proved equal to the 1.3 RTL, in two steps through the 1.3 synthesis |
 | `make handoff-1.3 handoff-readback-1.3` | the hand-off set of the changed layouts in `build/release_1_3/handoff`, read back |
@@ -345,16 +454,22 @@ capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
-Both levels are signed off at Release 1.3: the whole sign-off runs of
-`fxr_lane_1_3` and `fxr_top_1_3` on the changed layouts end in SIGNOFF
-PASS, and so do the release runs above. Release 1.2 stays commit 2225be2
-and can be signed off again from main with `make signoff-1.2`; Releases
-1.1 and 1.0 stay commits 06206fb and 34f9d16.
+Both grades are signed off. The 1.25 GHz grade is Release 1.4: the whole
+sign-off runs of `fxr_lane_1_4` and `fxr_top_1_4` on its layouts end in
+SIGNOFF PASS, and so do its release runs. The 1.0 GHz grade is Release
+1.3: the whole sign-off runs of `fxr_lane_1_3` and `fxr_top_1_3` on the
+changed 1.2 layouts end in SIGNOFF PASS, and `make signoff-1.3` signs it
+off again from main. Release 1.2 stays commit 2225be2 and can be signed
+off again with `make signoff-1.2`; Releases 1.1 and 1.0 stay commits
+06206fb and 34f9d16.
 
 The item below stays open, in `signoff/pending` with its figure. It is one
 of the project's own checks, which sign-off does not make:
 
-- Skew among the top's own core sinks: 38.1 ps against 20 ps (1.2:
+- Skew among the top's own core sinks: 34.7 ps at the 1.25 GHz grade,
+  with its core tree built from SLVT buffers (the tree that the builder
+  chose itself at 0.8 ns gave 43.8 ps), and 38.1 ps at 1.0 GHz, against
+  20 ps (1.2:
   40.7 ps, 1.1: 41.3 ps, 1.0: 33.1 ps); 1.3's new sink on leaf 36 moved
   the earliest arrival 2.5 ps later. It moves by several picoseconds with any change
   of placement: the same sources without spare cells gave 43.0 ps. The
@@ -426,10 +541,14 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants), the partition through placement with its floorplan and scan check and the equivalence of its netlist, and the early constraint checks of both levels |
+| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Releases 1.2 and 1.3 at 1.0 GHz and of the 1.25 GHz grade (bench and coverage at 0.8 ns), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades, and the early constraint checks of every level |
 | `make lane-signoff` | the partition from its sources to GDS, then its whole sign-off |
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the project's own checks |
+| `make signoff` | Release 1.4, the 1.25 GHz grade: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4`, the sign-off command on each, the project's own checks and the floorplan and spare checks |
+| `make signoff-1.3` | Release 1.3, the 1.0 GHz grade: the 1.2 layouts held to their checksums, the metal change, sign-off and own checks |
+| `make signoff-1.2` | Release 1.2: both levels from the sources to GDS at 1.0 GHz, sign-off and own checks |
+| `make layouts-1.4`, `make grade-1.4 T=target` | the grade's layouts, or any flow target on the grade's build (`FXR_CORE_PERIOD=800`) |
+| `make handoff-1.4 handoff-readback-1.4` | the grade's hand-off set in `build/release_1_4/handoff` and its read-back |
 | `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check |
 | `make handoff` | the hand-off set of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF of the functional and the shift mode with port budgets for each, netlist, parasitics, each mode's SDC as read, scan chains) and its reference check |
 | `make handoff-readback` | each level's Liberty views of both modes timed under their port budgets, against the hand-off netlist and the last sign-off run |
