@@ -997,12 +997,14 @@ FlexO-x-DSH receive frame parser, section 13) derives the grade's budgets,
 and the run record "Layouts of the 1.25 GHz grade" gives the builds that
 led to the release layouts.
 
-The figures of this section come from the release runs of commit 3d36973,
-built from a clean checkout into an empty build folder at eight threads.
-``make layouts-1.4`` built both levels, and sign-off judged them with
-``--record`` as ``fxr_lane_1_4`` and ``fxr_top_1_4``. ``make signoff`` then
-found the layouts up to date, ran sign-off on them again and ran the
-project's own checks. The verdicts of the record runs are given below.
+The figures of this section come from the release runs of Release 1.4
+(commit ac2bf02), built from a clean checkout into an empty build folder
+at eight threads. ``make layouts-1.4`` built both levels at commit
+3d36973, and sign-off judged them with ``--record`` as ``fxr_lane_1_4``
+and ``fxr_top_1_4``. At ac2bf02, which adds only the recorded figures,
+``make signoff`` found the layouts up to date, ran sign-off on them again
+and ran the project's own checks, and the ``--release`` runs of both
+levels passed. The verdicts of the record runs are given below.
 
 =============  ==============================  ==================================
 Run            Verdict                         Not applicable
