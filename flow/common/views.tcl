@@ -29,8 +29,21 @@ set view ${design}_$corner
 if {$mode ne "func"} {
   set view ${design}_${mode}_$corner
 }
-write_timing_model -library_name $view $env(FLOW_VIEWS)/$view.lib
+set raw $env(FLOW_VIEWS)/view_work/$view
+file mkdir [file dirname $raw]
+write_timing_model -library_name $view $raw.lib
 
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $env(FLOW_VIEWS)/$design.lef
 }
+
+# The writer leaves out arcs from one output of a cell to another (a full
+# adder's carry to its sum): each arc of the view is figured by the timer
+# with and without them and moved by the difference (view_figures.tcl).
+# This comes last, as it changes the session's constraints.
+set scripts [file join [file dirname [file dirname [file normalize $env(FLOW_COMMON)]]] scripts]
+exec python3 $scripts/view_correct.py arcs $raw.lib $raw.arcs.tsv
+source [file join $env(FLOW_COMMON) view_figures.tcl]
+view_figures $raw.arcs.tsv $raw.figures.tsv
+puts [exec python3 $scripts/view_correct.py correct --figures $raw.figures.tsv \
+  --report $env(FLOW_VIEWS)/${view}_correction.txt $raw.lib $env(FLOW_VIEWS)/$view.lib]

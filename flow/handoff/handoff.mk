@@ -149,6 +149,41 @@ handoff-refs:
 	python3 $(CHECK_SCRIPTS)/handoff_refs.py $(LANE_HANDOFF) $(LANE_HANDOFF_SET) -- $(TOP_HANDOFF) $(TOP_HANDOFF_SET)
 
 # ----------------------------------------------------------------------------
+# The view step's correction on its smallest case
+# ----------------------------------------------------------------------------
+# The timing-model writer leaves out arcs from one output of a cell to
+# another, so each view is moved by what it left out (views.tcl,
+# view_figures.tcl, view_correct.py). view-case runs that step on one full
+# adder whose sum is reached through its loaded carry: the view as written
+# must read a setup arc more than 40 ps below the timer, and the corrected
+# one none. view-correct-open shows the correction refusing figures that
+# lack an arc, figures that read worse without the arcs than with them, and
+# a report that falls short of what is expected.
+VIEW_CASE := $(BUILD)/view_case
+
+.PHONY: view-case view-correct-open
+view-case:
+	$(call layout,flow/handoff/view_case/view_case.tcl,$(VIEW_CASE)/view_case.log, \
+	  VIEW_CASE_LIBS='$(KIT_LIBS_SS)' VIEW_CASE_DIR=$(VIEW_CASE))
+	@grep '^view' $(VIEW_CASE)/view_case.log
+	python3 scripts/view_correct.py expect $(VIEW_CASE)/view_case_correction.txt --moved 2 --largest 40
+
+view-correct-open: view-case
+	@cd $(VIEW_CASE) && sed 1d view_case.figures.tsv > open_missing.tsv \
+	  && awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "setup" { $$6 = $$5 + 5 } { print }' view_case.figures.tsv > open_worse.tsv
+	@for case in missing worse; do \
+	  if python3 scripts/view_correct.py correct --figures $(VIEW_CASE)/open_$$case.tsv \
+	       --report $(VIEW_CASE)/open_$$case.txt $(VIEW_CASE)/view_case_raw.lib $(VIEW_CASE)/open_$$case.lib \
+	       > $(VIEW_CASE)/open_$$case.log; then \
+	    echo "view-correct-open: figures $$case were taken"; exit 1; fi; \
+	  grep '^FAIL' $(VIEW_CASE)/open_$$case.log || { echo "view-correct-open: no FAIL line for $$case"; exit 1; }; \
+	done
+	@if python3 scripts/view_correct.py expect $(VIEW_CASE)/view_case_correction.txt --moved 2 --largest 1000 \
+	     > $(VIEW_CASE)/open_expect.log; then echo "view-correct-open: a short report was taken"; exit 1; fi
+	@grep '^FAIL' $(VIEW_CASE)/open_expect.log
+	@echo "view-correct-open: the correction refused all three bad inputs"
+
+# ----------------------------------------------------------------------------
 # Read-back
 # ----------------------------------------------------------------------------
 # Each level's Liberty view in a session of its own, under its port budgets,
