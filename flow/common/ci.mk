@@ -39,9 +39,11 @@ ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Release 1.4, the 1.25 GHz grade: both levels from the 1.3 sources to GDS
-# at 0.8 ns, then the sign-off command on each and the own checks
+# at 0.8 ns, held to the checksums of Release 1.4's DEFs, then the sign-off
+# command on each and the own checks
 .PHONY: signoff signoff-1.3 signoff-1.2
 signoff: layouts-1.4
+	$(MAKE) --no-print-directory layouts-check-1.4
 	$(MAKE) --no-print-directory signoff-levels-1.4
 
 # Release 1.3: the 1.2 layouts rebuilt from the sources and held to their

@@ -64,6 +64,42 @@ top-place-1.4: sources-1.4
 layouts-1.4: sources-1.4
 	$(G14_MAKE) lane-handoff lane-final-timing top-final top-gds
 
+# The final DEFs of Release 1.4 from a clean build at eight threads
+# (eco/release_1_4.sha1): Release 1.4.1 changes the views of the hand-off
+# set, not the layouts, and make signoff refuses layouts that differ.
+G14_SUMS := eco/release_1_4.sha1
+
+$(G14_BUILD)/layouts.checked: $(G14_BUILD)/fxr_lane/10_eco.def $(G14_BUILD)/fxr_top/10_final.def $(G14_SUMS)
+	@sed 's|  build/|  $(BUILD)/|' $(G14_SUMS) | sha1sum --check --strict \
+	  || { echo "layouts-check-1.4: the layouts are not those of Release 1.4"; exit 1; }
+	@touch $@
+
+.PHONY: layouts-check-1.4 layouts-check-1.4-open
+layouts-check-1.4: $(G14_BUILD)/layouts.checked
+
+# The check seen refusing a changed layout: a copy of the top's final DEF
+# with its first placed item moved by one database unit
+G14_SUMS_OPEN = $(G14_BUILD)/layouts_open
+
+layouts-check-1.4-open: $(G14_BUILD)/layouts.checked
+	@mkdir -p $(G14_SUMS_OPEN)
+	@awk '!moved && match($$0, /PLACED \( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART + 8) (x + 1) " " substr($$0, RSTART + RLENGTH); moved = 1 } \
+	  { print } END { exit !moved }' $(G14_BUILD)/fxr_top/10_final.def > $(G14_SUMS_OPEN)/10_final.def \
+	  || { echo "layouts-check-1.4 open: no placed item"; exit 1; }
+	@! cmp -s $(G14_BUILD)/fxr_top/10_final.def $(G14_SUMS_OPEN)/10_final.def \
+	  || { echo "layouts-check-1.4 open: the copy was not changed"; exit 1; }
+	@sed -e 's|  build/release_1_4/fxr_top/10_final.def|  $(G14_SUMS_OPEN)/10_final.def|' -e 's|  build/|  $(BUILD)/|' \
+	  $(G14_SUMS) > $(G14_SUMS_OPEN)/sums.sha1
+	@grep -q '$(G14_SUMS_OPEN)/10_final.def' $(G14_SUMS_OPEN)/sums.sha1 \
+	  || { echo "layouts-check-1.4 open: no top entry in $(G14_SUMS)"; exit 1; }
+	@sha1sum --check --strict $(G14_SUMS_OPEN)/sums.sha1 > $(G14_SUMS_OPEN)/check.txt 2>&1 \
+	  && { echo "layouts-check-1.4 open: a changed DEF was not refused"; exit 1; } || true
+	@grep -q '10_final.def: FAILED' $(G14_SUMS_OPEN)/check.txt \
+	  || { echo "layouts-check-1.4 open: the check did not name the changed DEF"; cat $(G14_SUMS_OPEN)/check.txt; exit 1; }
+	@echo "layouts-check-1.4 open: the changed top DEF refused as it must be"
+
 # Any target of the flow on the grade's build: make grade-1.4 T='lane-cts'
 .PHONY: grade-1.4
 grade-1.4: sources-1.4
