@@ -8,7 +8,10 @@
 # The grade's mutants run in its whole sign-off only: CI runs those of the
 # same RTL and benches at 1.0 ns (ci-function-*-1.3), and both sets of
 # mutants together would take CI past its time.
-.PHONY: ci-release-1.4 ci-function-lane-1.4 ci-function-top-1.4 ci-flow-1.4 ci-early-1.4
+.PHONY: ci-release-1.4 ci-function-lane-1.4 ci-function-top-1.4 ci-flow-1.4 ci-early-1.4 ci-views
+
+# The view step's correction on its smallest case, and refusing bad figures
+ci-views: view-correct-open
 
 ci-function-lane-1.4: sources-1.4
 	signoff run signoff/fxr_lane_1_4.toml --only lock,design,bench,coverage \
@@ -28,6 +31,6 @@ ci-early-1.4: ci-flow-1.4
 	signoff run signoff/fxr_top_1_4.toml --early $(G14_BUILD)/synth/fxr_top/fxr_top.v $(CI_TOP_NO_VIEWS) \
 	  --out $(CI_OUT)/ci-fxr_top_1_4-early
 
-ci-release-1.4: ci-function-lane-1.4 ci-function-top-1.4 ci-early-1.4
+ci-release-1.4: ci-function-lane-1.4 ci-function-top-1.4 ci-early-1.4 ci-views
 
 ci: ci-release-1.4
