@@ -90,6 +90,7 @@ help:
 	@echo "  make layouts-check-1.4   the grade's final DEFs against eco/release_1_4.sha1 (make signoff runs it)"
 	@echo "  make layouts-check-1.4-open   the same check on a copy of the top DEF moved by one unit; passes when it fails"
 	@echo "  make view-case           the view step's correction on one full adder whose sum comes through its carry"
+	@echo "  make handoff-readback-raw[-1.3|-1.4]   the set read back with the views as the writer wrote them, and the table beside the corrected"
 	@echo "  make view-correct-open   the correction refusing bad figures and a short report; passes when they fail"
 	@echo "  make eco-bench-base      the 1.3 benches on the 1.2 RTL: new and changed tests fail, the rest pass"
 	@echo "  make eco-bench-base-open the same comparison against a wrong list; passes when it fails"

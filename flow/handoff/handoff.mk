@@ -231,3 +231,37 @@ handoff-readback:
 	$(call handoff_view,fxr_top,shift,slow)
 	$(call handoff_view,fxr_top,shift,typical)
 	$(call handoff_view,fxr_top,shift,fast)
+
+# ----------------------------------------------------------------------------
+# Read-back of the views as the writer wrote them
+# ----------------------------------------------------------------------------
+# The set again with each view as the model writer wrote it, before the
+# view step moved its arcs (view_work/), read back alike into
+# $(HANDOFF_CHECK)_raw: the figures before the correction, and the table of
+# both beside each other. The raw views' own verdicts are in their reports
+# (a view that fails there is not a failure of this target); a report that
+# is missing is.
+HANDOFF_RAW       = $(BUILD)/handoff_raw
+HANDOFF_RAW_CHECK = $(HANDOFF_CHECK)_raw
+
+# $(call handoff_raw_view,DESIGN,MODE,CORNER,EXTRA)
+define handoff_raw_view
+python3 scripts/liberty_header.py --cell $(1) --mode $(2) --corner $(3) \
+  --budgets $(1)_$(2)_$(3)_ports.sdc $(4) $(BUILD)/$(1)/view_work/$(call handoff_name,$(1),$(2),$(3)).lib \
+  $(HANDOFF_RAW)/$(1)/$(call handoff_name,$(1),$(2),$(3)).lib
+endef
+
+.PHONY: handoff-readback-raw
+handoff-readback-raw:
+	@for level in fxr_lane fxr_top; do \
+	  rm -rf $(HANDOFF_RAW)/$$level && mkdir -p $(HANDOFF_RAW)/$$level && cp $(HANDOFF)/$$level/* $(HANDOFF_RAW)/$$level/ || exit 1; \
+	done
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_raw_view,fxr_lane,$(mode),$(corner),) && \
+	  $(call handoff_raw_view,fxr_top,$(mode),$(corner),--typical-only $(SRAM_NAME)) &&)) true
+	@rm -rf $(HANDOFF_RAW_CHECK) && mkdir -p $(HANDOFF_RAW_CHECK) && cp $(HANDOFF_CHECK)/*_netlist.tsv $(HANDOFF_RAW_CHECK)/
+	-@$(MAKE) --no-print-directory -i handoff-readback HANDOFF=$(HANDOFF_RAW) HANDOFF_CHECK=$(HANDOFF_RAW_CHECK) \
+	  2>&1 | grep -E '^(PASS|FAIL) handoff readback'
+	python3 scripts/handoff_table.py --title "Read-back before and after the view correction" \
+	  "as written=$(HANDOFF_RAW_CHECK)" "corrected=$(HANDOFF_CHECK)" > $(HANDOFF_RAW_CHECK)/table.rst
+	@echo "handoff-readback-raw: table in $(HANDOFF_RAW_CHECK)/table.rst"

@@ -72,6 +72,11 @@ handoff-readback-1.3:
 	$(call eco_signed_off,handoff-readback-1.3)
 	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF_VARS)
 
+# The views as the writer wrote them, read back beside the corrected ones
+.PHONY: handoff-readback-raw-1.3
+handoff-readback-raw-1.3:
+	$(MAKE) --no-print-directory handoff-readback-raw $(ECO_HANDOFF_VARS)
+
 # ----------------------------------------------------------------------------
 # Lane capture skew report
 # ----------------------------------------------------------------------------

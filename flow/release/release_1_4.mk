@@ -161,6 +161,12 @@ handoff-1.4: sources-1.4
 handoff-readback-1.4: sources-1.4
 	$(G14_MAKE) handoff-readback
 
+# The grade's views as the writer wrote them, read back beside the
+# corrected ones (after make handoff-1.4 handoff-readback-1.4)
+.PHONY: handoff-readback-raw-1.4
+handoff-readback-raw-1.4: sources-1.4
+	$(G14_MAKE) handoff-readback-raw
+
 # The grade's final top against the 1.3 RTL, partitions and SRAMs at their
 # pins, and the compare points that sign-off's rtl check leaves to random
 # runs, with that proof
