@@ -768,6 +768,20 @@ most 3.8 ps above the netlist. A bound from a reset port is moved to the
 clock port by the worst, over its capture registers, of slack plus early
 clock insertion, which is where the view's single arc for the port ends.
 
+The timing-model writer leaves out arcs that run from one output of a
+cell to another, such as a full adder's carry output to its sum output,
+so a view's arc through such a path is too short. Since Release 1.4.1 the
+view step figures every setup, hold and clock-to-output arc of each view
+with the timer of the same session, once with every arc and once with
+those arcs turned off, and moves the arc's whole table by the difference
+where it exceeds 0.1 ps; a report beside each view lists every arc moved.
+Only setup arcs of ``hwdata`` inputs have moved: at the 1.0 GHz grade up
+to 3.6 ps at SS, 4.4 ps at TT and 3.8 ps at FF (11, 27 and 27 arcs of each
+top view of Release 1.3's layouts), which leaves the top's views at most
+1.7 ps above the netlist at every corner; the hand-off sets that Releases
+1.2 and 1.3 released at their commits carry the views as the writer wrote
+them, with the figures of the table above.
+
 Apart from the reset bound, the two modes read alike because their views
 differ only at the resets, and a mode's budgets shift the netlist's and
 the view's slacks by the same amount. A view reads low on
@@ -1326,13 +1340,67 @@ fxr_top   shift  TT       9.4                 28.6                2.6
 fxr_top   shift  FF       7.7                 22.9                3.7
 ========  =====  =======  ==================  ==================  =================
 
-Every port of the top is within the limits but ``hwdata``, whose setup the
-top's views read up to 12.3 ps above the netlist at SS, against the 5 ps
-that the read-back allows. The netlist keeps 217.8 ps of setup at those
-inputs at SS in the functional mode, so the view hides no failure. Chip
-integration must nevertheless time ``hwdata`` on the hand-off netlist with
-its parasitics, not on the top's views of the grade. The slice and scan
-outputs read up to 39.3 ps low, for the reason that section 10.3 gives.
+In Release 1.4 every port of the top was within the limits but
+``hwdata``, whose setup the top's views read up to 12.3 ps above the
+netlist at SS, against the 5 ps that the read-back allows. The slice and
+scan outputs read up to 39.3 ps low, for the reason that section 10.3
+gives.
+
+13.9.1 Release 1.4.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 replaces the top's six timing views of the grade, and
+nothing else of the set. The timing-model writer of the layout tool
+leaves out timing arcs that run from one output of a cell to another, and
+the worst ``hwdata`` paths reach the sums of three full adders of the
+shadow map's in-use count through their carry outputs. The view step now
+figures each arc with the timer of the same session, with and without
+such arcs, and moves the arc by the difference (section 10.3). In each top
+view of the grade 33 to 35 setup arcs of ``hwdata`` inputs moved, by at
+most 14.9 ps at SS, 11.5 ps at TT and 8.6 ps at FF; no hold or
+clock-to-output arc moved, and the partition's views are those of Release
+1.4 byte for byte.
+
+The corrected ``hwdata`` setup arcs read the inputs' worst setup slack,
+functional mode, as below (ps; both modes read alike).
+
+======  =======  =============  ===================  =======================
+Corner  Netlist  View, Release  View, Release 1.4.1  View against netlist,
+                 1.4                                 each input, 1.4.1
+======  =======  =============  ===================  =======================
+SS      217.8    227.9          217.2                -0.9 to -0.1
+TT      532.3    537.9          531.7                -0.8 to 0.0
+FF      702.6    705.2          702.5                -0.3 to +0.2
+======  =======  =============  ===================  =======================
+
+The set read back twelve of twelve views in the release runs of Release
+1.4.1, with the figures below (ps).
+
+========  =====  =======  ==================  ==================  =================
+Level     Mode   Corner   View above netlist  View below netlist  Netlist against
+                                                                  sign-off
+========  =====  =======  ==================  ==================  =================
+fxr_lane  func   SS       3.0                 29.9                0.5
+fxr_lane  func   TT       2.1                 21.4                1.0
+fxr_lane  func   FF       1.4                 16.6                1.5
+fxr_top   func   SS       1.5                 39.3                1.0
+fxr_top   func   TT       1.5                 28.6                2.6
+fxr_top   func   FF       1.4                 22.9                3.7
+fxr_lane  shift  SS       3.0                 30.5                0.5
+fxr_lane  shift  TT       2.1                 21.4                1.0
+fxr_lane  shift  FF       1.4                 16.6                1.5
+fxr_top   shift  SS       1.5                 39.3                1.0
+fxr_top   shift  TT       1.5                 28.6                2.6
+fxr_top   shift  FF       1.4                 22.9                3.7
+========  =====  =======  ==================  ==================  =================
+
+Chip integration can time ``hwdata`` on the top's views of Release 1.4.1.
+The files of the set that differ from Release 1.4's are
+``fxr_top_slow.lib``, ``fxr_top_typical.lib``, ``fxr_top_fast.lib``,
+``fxr_top_shift_slow.lib``, ``fxr_top_shift_typical.lib`` and
+``fxr_top_shift_fast.lib``. The parasitics files differ only in their
+date line and the top's GDS only in its date records; the other 29 files,
+the partition's views among them, are those of Release 1.4 byte for byte.
 
 13.10 What stays
 ----------------
@@ -1355,8 +1423,14 @@ Software cannot tell the grade from Release 1.3 by ``ID``.
 13.11 Figures of this section
 -----------------------------
 
-Every figure of this section comes from the release runs of commit
-3d36973 named with it: the sign-off runs ``fxr_lane_1_4`` and
+The figures of section 13.9.1 and the text on the view correction in
+section 10.3 come from the release runs of Release 1.4.1 (commit 9443da2:
+``make signoff-1.3``, ``make handoff-1.3 handoff-readback-1.3``, ``make
+signoff``, ``make handoff-1.4 handoff-readback-1.4``) and the read-back of
+the views as written on the same build; the moves of the 1.0 GHz views on
+the 1.2 layouts come from a working build (run record "Release 1.4.1
+runs: the top's timing views corrected", section 3.3). Every other figure of this section comes from the release
+runs of commit 3d36973 named with it: the sign-off runs ``fxr_lane_1_4`` and
 ``fxr_top_1_4`` with ``--record`` (slack, testbench figures, power and
 IR drop), ``make signoff`` with the project's own checks (flat timing,
 clock trees, idle power, SLVT share, scan shift and reset), ``make

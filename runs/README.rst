@@ -78,7 +78,11 @@ grade, the two misses of its first build and their fixes, and
 checkout of the release commit and the figures that moved against 1.3.
 ``fxr_equiv_points_1_4.rst`` and ``fxr_lane_capture_skew_1_4.rst`` are the
 generated compare-point list and capture skew report of the grade's
-layouts.
+layouts. ``fxr_release_1_4_1.rst`` records Release 1.4.1: the cause
+of the top views' optimistic ``hwdata`` arcs (the timing-model writer
+leaves out a cell's output-to-output arcs), the view correction, the
+read-back of every hand-off set before and after, and the release runs on
+the unchanged 1.4 layouts.
 
 2. Pictures
 ===========

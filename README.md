@@ -1,7 +1,7 @@
 # Dombay-FXR
 
 Dombay-FXR is the 400G FlexO-x-DSH receive frame parser of a coherent DSP,
-in ASAP7, in two speed grades: a 1.25 GHz core clock (Release 1.4) and
+in ASAP7, in two speed grades: a 1.25 GHz core clock (Release 1.4.1) and
 1.0 GHz (Release 1.3). It takes the four decoded lanes of the
 oFEC decoder (160 bits plus valid each, with its own 664 MHz forwarded
 clock), finds and locks each FlexO instance's alignment markers, deskews
@@ -98,6 +98,69 @@ the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
 
+## Release 1.4.1
+
+Release 1.4.1 is commit 9443da2. It hands over the layouts of Release 1.4
+(the 1.25 GHz grade) unchanged, with the top's timing views corrected, so
+that every view of both grades reads back within its limits. Release 1.4's
+top views read the `hwdata` inputs up to 12.3 ps (SS), 9.4 ps (TT) and
+7.7 ps (FF) above the hand-off netlist, against 5 ps allowed. The cause is
+the layout tool's timing-model writer: it leaves out timing arcs that run
+from one output of a cell to another, and the worst `hwdata` paths reach
+the sums of three full adders of the shadow map's in-use count through
+their carry outputs (CON to SN). With those arcs turned off, the timer's
+figures equal the view's arcs within 0.8 ps. The clock gate ahead of the
+response registers plays no part. The same fault left Release 1.3's top
+views up to 3.9 ps (TT) above the netlist, inside the limit.
+
+The view step now figures every setup, hold and clock-to-output arc of
+each view with the timer of the same session, with and without such arcs,
+and moves each arc by the difference, with a report of every move
+(`flow/common/view_figures.tcl`, `scripts/view_correct.py`; the writer's
+fault stays in `signoff/pending` under a 'tool:' row). At the 1.25 GHz
+grade the top's views move 33 to 35 `hwdata` setup arcs each, by at most
+14.9 ps (SS), 11.5 ps (TT) and 8.6 ps (FF); the partition's views are
+unchanged byte for byte, so nothing that a layout, a sign-off run or an
+own check reads changed. `make signoff` now holds the grade's final DEFs
+to `eco/release_1_4.sha1`, the checksums of Release 1.4's clean build.
+Against Release 1.4's hand-off set only the top's six timing views
+change. Record `runs/fxr_release_1_4_1.rst`: the cause with its report
+lines, the smallest case, the fix, the read-back of every set before and
+after, and the release runs.
+
+| Target | Does |
+|---|---|
+| `make view-case`, `make view-correct-open` | the view step's correction on one full adder whose sum comes through its loaded carry (52.6 ps left out by the writer), and the correction refusing bad figures (both in CI) |
+| `make layouts-check-1.4`, `make layouts-check-1.4-open` | the grade's final DEFs against `eco/release_1_4.sha1` (in `make signoff`), and the check refusing a changed DEF |
+| `make handoff-readback-raw-1.4` (`-1.3`, and `handoff-readback-raw` for 1.2) | the set read back with the views as the writer wrote them, and the table beside the corrected |
+
+The release commit was built and judged from a clean checkout into an
+empty build folder at eight threads, in the order below (record
+`runs/fxr_release_1_4_1.rst`, section 4).
+
+| Step, clean checkout, 9443da2 | Result | Time |
+|---|---|---|
+| `make layouts-1.4` | exit 0; both DEFs match `eco/release_1_4.sha1` | 4 min |
+| `make signoff-1.3` | exit 0; `fxr_lane_1_3` and `fxr_top_1_3` SIGNOFF PASS (29 and 31 passed); own and spare checks pass but `core_clock` (open) | 62 min |
+| `make handoff-1.3 handoff-readback-1.3` | exit 0; 38 files; twelve of twelve read-backs pass (top at most 1.7 ps above the netlist, was 3.9 ps at TT) | 11 min |
+| `make signoff` | exit 0; DEFs checked; both 1.4 levels SIGNOFF PASS (28 and 30 passed); own checks pass but `core_clock` (open); floorplan and spare checks pass | 51 min |
+| `make handoff-1.4 handoff-readback-1.4` | exit 0; 38 files; **twelve of twelve read-backs pass** (top at most 1.5 ps above the netlist at SS, 1.5 at TT, 1.4 at FF; was 12.3, 9.4, 7.7) | 10 min |
+| `signoff run signoff/fxr_lane_1_4.toml --release` | SIGNOFF PASS (28 passed, 6 not applicable) | 7 min |
+| `signoff run signoff/fxr_top_1_4.toml --release` | SIGNOFF PASS (30 passed, 4 not applicable) | 27 min |
+
+Every sign-off and own-check figure equals Release 1.4's (and 1.3's), so
+the table of "Targets and results" stands for Release 1.4.1. The 1.2 set,
+built in a working build on sign-off runs restricted to `slack`, reads
+back twelve of twelve as well; `make signoff-1.2` was not run. CI
+(`.ci/run`, empty HOME, fresh clone) passed in 961 s at commit 4ae1f51
+while the release runs shared the machine.
+
+Open at Release 1.4.1: the top's own core sink skew (34.7 ps against
+20 ps), the top bench's `lost` run near a 0.833 ns core period, the
+grade's mutants outside CI and the reset wire's aim, all as at Release
+1.4 below; and the writer's fault itself, which the view step corrects
+rather than removes.
+
 ## Release 1.4
 
 Release 1.4 is commit ac2bf02. It is a 1.25 GHz speed grade of the
@@ -175,13 +238,11 @@ Open and missed at the grade:
 
 - The top's own core sink skew is 34.7 ps against 20 ps (listed in
   `signoff/pending`, section "Status").
-- The hand-off read-back fails on the top's six timing views: they read
+- The hand-off read-back failed on the top's six timing views: they read
   the `hwdata` inputs up to 12.3 ps (SS), 9.4 ps (TT) and 7.7 ps (FF)
-  optimistic against the hand-off netlist, over the 5 ps allowed. Those
-  paths run through the shadow map's in-use count, a chain of full adders,
-  into `u_regs`'s response registers, and the view's setup arc is 13 ps
-  shorter than the netlist's path; the cause was not found. The netlist
-  keeps 217.8 ps there. The partition's six views pass.
+  optimistic against the hand-off netlist, over the 5 ps allowed. Found
+  and corrected in Release 1.4.1 (section "Release 1.4.1"). The partition's
+  six views pass.
 - The top bench's `lost` run fails at a core period near a third of
   `hclk`'s (0.833 ns tried), where its clearing trial waits for a bus
   clock edge in the first half of a core cycle that never comes; it passes
@@ -454,14 +515,19 @@ capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
-Both grades are signed off. The 1.25 GHz grade is Release 1.4: the whole
-sign-off runs of `fxr_lane_1_4` and `fxr_top_1_4` on its layouts end in
-SIGNOFF PASS, and so do its release runs. The 1.0 GHz grade is Release
-1.3: the whole sign-off runs of `fxr_lane_1_3` and `fxr_top_1_3` on the
-changed 1.2 layouts end in SIGNOFF PASS, and `make signoff-1.3` signs it
-off again from main. Release 1.2 stays commit 2225be2 and can be signed
-off again with `make signoff-1.2`; Releases 1.1 and 1.0 stay commits
-06206fb and 34f9d16.
+Both grades are signed off. The 1.25 GHz grade is Release 1.4.1 (commit
+9443da2), the layouts of Release 1.4 (commit ac2bf02) with corrected top
+timing views: the whole sign-off runs of `fxr_lane_1_4` and `fxr_top_1_4`
+on its layouts end in SIGNOFF PASS, and so do its release runs, and its
+hand-off set reads back twelve of twelve views. The 1.0 GHz grade is
+Release 1.3 (commit 213401e): the whole sign-off runs of `fxr_lane_1_3`
+and `fxr_top_1_3` on the changed 1.2 layouts end in SIGNOFF PASS, and
+`make signoff-1.3` signs it off again from main (again in Release 1.4.1's
+runs). Release 1.2 stays commit 2225be2 and can be signed off again with
+`make signoff-1.2`; Releases 1.1 and 1.0 stay commits 06206fb and
+34f9d16. The hand-off sets that main now builds for Releases 1.3 and 1.2
+carry the corrected views, whose `hwdata` setup arcs moved by up to 4.4 ps
+(TT) against the sets released at those commits.
 
 The item below stays open, in `signoff/pending` with its figure. It is one
 of the project's own checks, which sign-off does not make:
@@ -496,7 +562,15 @@ alignment-error counter needs 512 alignment errors, and by analysis no
 input sequence makes one. The reassembly write-address load is redundant
 behind its clock gate.
 
-Weaknesses that do not fail a check are listed here. The SRAMs have a
+Weaknesses that do not fail a check are listed here. The layout tool's
+timing-model writer leaves out a cell's output-to-output arcs; the view
+step corrects each arc by what the timer finds with and without them, a
+stand-in listed in `signoff/pending` (row `timing_view_writer`). The
+correction compares the views' clock-to-output arcs but moves none: the
+writer gives them without derates and against the whole load of the
+output net, so against the timer's underated figure at the external load
+they read up to 9.5 ps low (late) and high (early); the read-back, with
+the user's derates and loads, reads every output port below the netlist. The SRAMs have a
 typical view only, so their timing and power are estimates, and so is the
 SRAM power saving of 1.1. The top's worst hold, 7.7 ps at FF on a scan
 path, is the smallest margin of the release. The timing views carry no
@@ -541,14 +615,15 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Releases 1.2 and 1.3 at 1.0 GHz and of the 1.25 GHz grade (bench and coverage at 0.8 ns), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades, and the early constraint checks of every level |
+| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Releases 1.2 and 1.3 at 1.0 GHz and of the 1.25 GHz grade (bench and coverage at 0.8 ns), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades, the early constraint checks of every level, and the timing-view correction on its smallest case with its refusals |
 | `make lane-signoff` | the partition from its sources to GDS, then its whole sign-off |
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
-| `make signoff` | Release 1.4, the 1.25 GHz grade: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4`, the sign-off command on each, the project's own checks and the floorplan and spare checks |
+| `make signoff` | Release 1.4.1, the 1.25 GHz grade: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4`, held to the checksums of Release 1.4's DEFs, the sign-off command on each, the project's own checks and the floorplan and spare checks |
 | `make signoff-1.3` | Release 1.3, the 1.0 GHz grade: the 1.2 layouts held to their checksums, the metal change, sign-off and own checks |
 | `make signoff-1.2` | Release 1.2: both levels from the sources to GDS at 1.0 GHz, sign-off and own checks |
 | `make layouts-1.4`, `make grade-1.4 T=target` | the grade's layouts, or any flow target on the grade's build (`FXR_CORE_PERIOD=800`) |
 | `make handoff-1.4 handoff-readback-1.4` | the grade's hand-off set in `build/release_1_4/handoff` and its read-back |
+| `make view-case`, `make view-correct-open` | the view step's correction of the timing views on its smallest case, and refusing bad figures |
 | `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check |
 | `make handoff` | the hand-off set of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF of the functional and the shift mode with port budgets for each, netlist, parasitics, each mode's SDC as read, scan chains) and its reference check |
 | `make handoff-readback` | each level's Liberty views of both modes timed under their port budgets, against the hand-off netlist and the last sign-off run |
