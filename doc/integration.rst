@@ -1429,9 +1429,10 @@ section 10.3 come from the release runs of Release 1.4.1 (commit 9443da2:
 signoff``, ``make handoff-1.4 handoff-readback-1.4``) and the read-back of
 the views as written on the same build; the moves of the 1.0 GHz views on
 the 1.2 layouts come from a working build (run record "Release 1.4.1
-runs: the top's timing views corrected", section 3.3). Every other figure of this section comes from the release
-runs of commit 3d36973 named with it: the sign-off runs ``fxr_lane_1_4`` and
-``fxr_top_1_4`` with ``--record`` (slack, testbench figures, power and
+runs: the top's timing views corrected", section 3.3). Every other
+figure of this section comes from the release runs of commit 3d36973
+named with it: the sign-off runs ``fxr_lane_1_4`` and ``fxr_top_1_4``
+with ``--record`` (slack, testbench figures, power and
 IR drop), ``make signoff`` with the project's own checks (flat timing,
 clock trees, idle power, SLVT share, scan shift and reset), ``make
 slice-clock-1.4`` and ``make handoff-1.4 handoff-readback-1.4``. The chain
