@@ -152,8 +152,8 @@ Every sign-off and own-check figure equals Release 1.4's (and 1.3's), so
 the table of "Targets and results" stands for Release 1.4.1. The 1.2 set,
 built in a working build on sign-off runs restricted to `slack`, reads
 back twelve of twelve as well; `make signoff-1.2` was not run. CI
-(`.ci/run`, empty HOME, fresh clone) passed in 961 s at commit 4ae1f51
-while the release runs shared the machine.
+(`.ci/run`, empty HOME, fresh clone) passed in 533 s at commit dbb705f
+on an idle machine (961 s at 4ae1f51 while the release runs shared it).
 
 Open at Release 1.4.1: the top's own core sink skew (34.7 ps against
 20 ps), the top bench's `lost` run near a 0.833 ns core period, the
