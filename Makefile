@@ -38,7 +38,13 @@ endef
 # A speed grade's core_clk period (FXR_CORE_PERIOD, in ps) joins the
 # settings of every synthesis and layout stamp; the 1.0 GHz grade leaves it
 # unset and its stamps as they were.
-GRADE_STAMP = $(if $(FXR_CORE_PERIOD), core_period=$(FXR_CORE_PERIOD))
+GRADE_STAMP = $(if $(FXR_CORE_PERIOD), core_period=$(FXR_CORE_PERIOD))$(if $(FXR_OUTLINE), outline=$(FXR_OUTLINE))
+
+# A derivative's outline (FXR_OUTLINE) names the settings file that each
+# level's config.tcl reads last, flow/<level>/outline_<name>.tcl, and the
+# floorplan script of that outline; unset, the specification's floorplan
+# stands, with its stamps as they were.
+FXR_OUTLINE ?=
 
 .PHONY: FORCE
 FORCE:

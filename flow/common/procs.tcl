@@ -215,6 +215,57 @@ proc fxr::is_delay_cell {inst} {
 }
 
 # The buffer that buffer_ports put on an input port.
+# A place the given distance (um) inside the die from a port's pin, away
+# from the edge that holds it, in database units: west of a pin on the east
+# edge, south of one on the north edge, and so on. The other coordinate is
+# the pin's lower edge.
+proc fxr::inward_of_pin {port_name distance} {
+  set block [ord::get_db_block]
+  set box   [[$block findBTerm $port_name] getBBox]
+  set die   [$block getDieArea]
+  set step  [fxr::dbu $distance]
+  set gaps  [list \
+    [expr {[$die xMax] - [$box xMax]}] east \
+    [expr {[$box xMin] - [$die xMin]}] west \
+    [expr {[$die yMax] - [$box yMax]}] north \
+    [expr {[$box yMin] - [$die yMin]}] south]
+  set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+  switch $edge {
+    east  { return [list [expr {[$box xMin] - $step}] [$box yMin]] }
+    west  { return [list [expr {[$box xMax] + $step}] [$box yMin]] }
+    north { return [list [$box xMin] [expr {[$box yMin] - $step}]] }
+    south { return [list [$box xMin] [expr {[$box yMax] + $step}]] }
+  }
+}
+
+# The combinational cells that the given registers drive, up to the next
+# registers, clock gates or ports (a FIFO's read multiplexer)
+proc fxr::read_cone {sources} {
+  set cone  {}
+  set front $sources
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          if {[$load isOutputSignal] || [fxr::is_register $cell] || [fxr::is_clock_gate $cell]
+              || [dict exists $cone [$cell getName]]} {
+            continue
+          }
+          dict set cone [$cell getName] $cell
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $cone]
+}
+
 proc fxr::port_buffer {port_name} {
   set net   [[[ord::get_db_block] findBTerm $port_name] getNet]
   set loads [$net getITerms]

@@ -46,6 +46,9 @@ set pins_east [concat \
 # ----------------------------------------------------------------------------
 set strip_clock      lclk
 set strip_region     lane_strip
+set strip_edge       west
+# The scan stage's placement of the capture columns and FIFO entries
+set capture_placement capture_west.tcl
 # Registers whose read multiplexer stands in the strip with them
 set strip_read_sources {u_fifo.g_entry*}
 set capture_ports    [concat [fxr::bus_bits lane_data 160] lane_valid]
@@ -172,3 +175,12 @@ set scan_max_length   1600
 set scan_port_buffer  BUFx2_ASAP7_75t_R
 # First stages of synchronizers, which no chain may end on
 set scan_sync_first   {*sync_meta*}
+
+# ----------------------------------------------------------------------------
+# Derivative outline
+# ----------------------------------------------------------------------------
+# A derivative's outline, named by FLOW_OUTLINE, sets its floorplan and pin
+# settings here in one file, over those above
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] outline_$::env(FLOW_OUTLINE).tcl]
+}

@@ -66,12 +66,12 @@ foreach inst $side_buffers {
 # no cell of their paths is common and the 5% derates fall on all of both.
 # A trunk buffer beside the pin feeds them both, and its delay is then
 # common to every pair of core registers.
-set pin_box [[$block findBTerm core_clk] getBBox]
 set trunk [insert_buffer -buffer_cell $cts_trunk_buffer -net [get_nets -of_objects [get_ports core_clk]] \
   -buffer_name core_clk_trunk -net_name core_clk_trunk]
 set_dont_touch $trunk
 set trunk [$block findInst [get_full_name $trunk]]
-$trunk setLocation [expr {[$pin_box xMin] - [fxr::dbu $cts_trunk_inset]}] [$pin_box yMin]
+lassign [fxr::inward_of_pin core_clk $cts_trunk_inset] trunk_x trunk_y
+$trunk setLocation $trunk_x $trunk_y
 $trunk setPlacementStatus PLACED
 detailed_placement
 $trunk setPlacementStatus FIRM

@@ -85,32 +85,6 @@ set lane_insts   [fxr::domain_insts $strip_clock]
 # meet beside them and only the multiplexer's outputs cross to the core
 # logic. Left outside, every entry's word ran to the strip's east edge, and
 # global routing overflowed the horizontal layers there.
-proc read_cone {sources} {
-  set cone  {}
-  set front $sources
-  while {[llength $front]} {
-    set next {}
-    foreach inst $front {
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$output getNet] getITerms] {
-          set cell [$load getInst]
-          if {[$load isOutputSignal] || [fxr::is_register $cell] || [fxr::is_clock_gate $cell]
-              || [dict exists $cone [$cell getName]]} {
-            continue
-          }
-          dict set cone [$cell getName] $cell
-          lappend next $cell
-        }
-      }
-    }
-    set front $next
-  }
-  return [dict values $cone]
-}
-
 set read_sources {}
 foreach inst $lane_insts {
   foreach pattern $strip_read_sources {
@@ -120,7 +94,7 @@ foreach inst $lane_insts {
     }
   }
 }
-set read_insts [read_cone $read_sources]
+set read_insts [fxr::read_cone $read_sources]
 set strip_area [expr {[fxr::cell_area_um2 $lane_insts] + [fxr::cell_area_um2 $read_insts]}]
 set strip_width  [fxr::snap [expr {$strip_area / ($fp_utilization * $core_height)}] $fp_site_width]
 set strip_x0     $fp_margin_x

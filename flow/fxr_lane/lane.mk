@@ -52,14 +52,17 @@ lane-synth: $(LANE_NETLIST)
 # change restarts the flow at the first stage whose inputs changed.
 LANE_REPORTS := $(LANE_BUILD)/reports
 LANE_LOGS    := $(LANE_BUILD)/logs
-LANE_TCL     := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(LANE_FLOW)/config.tcl $(LANE_SDC)
+LANE_TCL     := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(LANE_FLOW)/config.tcl $(LANE_SDC) \
+  $(if $(FXR_OUTLINE),$(LANE_FLOW)/outline_$(FXR_OUTLINE).tcl)
+# The floorplan script of the outline
+LANE_FLOORPLAN_TCL := $(LANE_FLOW)/floorplan$(if $(FXR_OUTLINE),_$(FXR_OUTLINE)).tcl
 
 LANE_ENV = FLOW_DESIGN=fxr_lane FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(LANE_FLOW) \
   FLOW_CONFIG=$(LANE_FLOW)/config.tcl FLOW_SDC=$(LANE_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS)' \
   FLOW_LIBS='$(KIT_LIBS_SS)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
   FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(LANE_REPORTS) FLOW_RESET_NETS='$(LANE_RESET_NETS)' \
-  FLOW_RCX_RULES='$(KIT_RCX_RULES)'
+  FLOW_RCX_RULES='$(KIT_RCX_RULES)' FLOW_OUTLINE='$(FXR_OUTLINE)'
 
 # Stages from the clock trees on time the slow and the fast corner in one
 # session: the common setup then reads no Liberty, and corners.tcl does.
@@ -75,16 +78,17 @@ endef
 $(LANE_BUILD)/%.sha: FORCE
 	@$(call stamp,$@,$(LANE_TCL) $(LANE_STAGE_FILES_$*),$(LAYOUT_DONT_USE)$(if $(LANE_STAGE_SETTINGS_$*), $(LANE_STAGE_SETTINGS_$*))$(GRADE_STAMP))
 
-LANE_STAGE_FILES_1_floorplan := $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pdn.tcl
+LANE_STAGE_FILES_1_floorplan := $(LANE_FLOORPLAN_TCL) $(LANE_FLOW)/pdn.tcl
 
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_BUILD)/1_floorplan.sha
-	$(call lane_stage,1_floorplan,$(LANE_NETLIST),$(LANE_FLOW)/floorplan.tcl)
+	$(call lane_stage,1_floorplan,$(LANE_NETLIST),$(LANE_FLOORPLAN_TCL))
 
 .PHONY: lane-floorplan
 lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
 	@cat $(LANE_REPORTS)/floorplan.txt
 
-LANE_STAGE_FILES_2_scan    := $(LANE_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl $(FLOW_LIB)/reset_bypass.tcl
+LANE_STAGE_FILES_2_scan    := $(LANE_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl $(FLOW_LIB)/reset_bypass.tcl \
+  $(sort $(wildcard $(LANE_FLOW)/capture_*.tcl))
 LANE_STAGE_FILES_3_gplace  := $(LANE_FLOW)/gplace.tcl
 LANE_STAGE_FILES_4_stitch  := $(LANE_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
 LANE_STAGE_FILES_5_place   := $(LANE_FLOW)/dplace.tcl $(FLOW_LIB)/spares.tcl
@@ -253,7 +257,7 @@ lane-eq: $(LANE_EQ)/passed
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed partition
 # ----------------------------------------------------------------------------
-LANE_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS)' CHECK_CONFIG=$(LANE_FLOW)/config.tcl \
+LANE_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS)' CHECK_CONFIG=$(LANE_FLOW)/config.tcl FLOW_OUTLINE='$(FXR_OUTLINE)' \
   CHECK_PROCS=$(FLOW_LIB)/procs.tcl CHECK_SPARES=scripts/check_spares.tcl
 
 .PHONY: lane-check

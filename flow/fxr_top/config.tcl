@@ -102,3 +102,12 @@ set scan_chains       {{16 core_clk} {17 core_clk} {18 core_clk} {19 hclk}}
 set scan_max_length   1600
 set scan_out_buffer   BUFx4_ASAP7_75t_R
 set scan_sync_first   {*sync_meta*}
+
+# ----------------------------------------------------------------------------
+# Derivative outline
+# ----------------------------------------------------------------------------
+# A derivative's outline, named by FLOW_OUTLINE, sets its floorplan and pin
+# settings here in one file, over those above
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] outline_$::env(FLOW_OUTLINE).tcl]
+}

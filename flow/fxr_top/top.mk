@@ -13,14 +13,17 @@ TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_LANE_LEF ?= $(BUILD)/fxr_lane/fxr_lane.lef
 TOP_LANE_LIB ?= $(BUILD)/fxr_lane/fxr_lane_slow.lib
 
-TOP_TCL := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(TOP_FLOW)/config.tcl $(TOP_SDC)
+TOP_TCL := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/procs.tcl $(TOP_FLOW)/config.tcl $(TOP_SDC) \
+  $(if $(FXR_OUTLINE),$(TOP_FLOW)/outline_$(FXR_OUTLINE).tcl)
+# The floorplan script of the outline
+TOP_FLOORPLAN_TCL := $(TOP_FLOW)/floorplan$(if $(FXR_OUTLINE),_$(FXR_OUTLINE)).tcl
 
 TOP_ENV = FLOW_DESIGN=fxr_top FLOW_COMMON=$(FLOW_LIB) FLOW_BLOCK=$(TOP_FLOW) \
   FLOW_CONFIG=$(TOP_FLOW)/config.tcl FLOW_SDC=$(TOP_SDC) \
   FLOW_TECH_LEF='$(KIT_TECH_LEF)' FLOW_CELL_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' \
   FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(TOP_LANE_LIB)' FLOW_RC_TCL='$(KIT_RC_TCL)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
   FLOW_PLATFORM='$(PLATFORM_DIR)' FLOW_REPORTS=$(TOP_REPORTS) \
-  FLOW_REPAIR_DESIGN_OPTIONS='$(TOP_REPAIR_DESIGN_OPTIONS)'
+  FLOW_REPAIR_DESIGN_OPTIONS='$(TOP_REPAIR_DESIGN_OPTIONS)' FLOW_OUTLINE='$(FXR_OUTLINE)'
 
 # TOP_REPAIR_DESIGN_OPTIONS, the layout tool's own options of design repair
 # at placement, come from tools.mk
@@ -39,7 +42,7 @@ endef
 $(TOP_BUILD)/%.sha: FORCE
 	@$(call stamp,$@,$(TOP_TCL) $(TOP_STAGE_FILES_$*),$(TOP_STAGE_SETTINGS_$*) $(LAYOUT_DONT_USE)$(GRADE_STAMP))
 
-TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+TOP_STAGE_FILES_1_floorplan    = $(TOP_FLOORPLAN_TCL) $(TOP_FLOW)/power.tcl $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_STAGE_FILES_2_scan         = $(TOP_FLOW)/scan.tcl $(FLOW_LIB)/scan_swap.tcl
 TOP_STAGE_FILES_3_gplace       = $(TOP_FLOW)/gplace.tcl
 TOP_STAGE_FILES_4_stitch       = $(TOP_FLOW)/stitch.tcl $(FLOW_LIB)/scan_stitch.tcl
@@ -48,7 +51,7 @@ TOP_STAGE_SETTINGS_1_floorplan = $(PLATFORM_DIR)
 TOP_STAGE_SETTINGS_5_place     = $(TOP_REPAIR_DESIGN_OPTIONS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_BUILD)/1_floorplan.sha
-	$(call top_stage,1_floorplan,$(TOP_NETLIST),$(TOP_FLOW)/floorplan.tcl)
+	$(call top_stage,1_floorplan,$(TOP_NETLIST),$(TOP_FLOORPLAN_TCL))
 
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/2_scan.sha
 	$(call top_stage,2_scan,$<,$(TOP_FLOW)/scan.tcl)
@@ -189,7 +192,7 @@ top-timing: $(TOP_REPORTS)/timing_5_place.txt
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # The same check on the placed and on the routed top
-TOP_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' CHECK_CONFIG=$(TOP_FLOW)/config.tcl \
+TOP_CHECK_ENV = CHECK_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(TOP_LANE_LEF)' CHECK_CONFIG=$(TOP_FLOW)/config.tcl FLOW_OUTLINE='$(FXR_OUTLINE)' \
   CHECK_PROCS=$(FLOW_LIB)/procs.tcl CHECK_SPARES=scripts/check_spares.tcl
 
 # $(call top_check,STAGE)

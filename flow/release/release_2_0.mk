@@ -1,0 +1,131 @@
+# ============================================================================
+# release_2_0.mk : Release 2.0, the 1.25 GHz grade in the column outline
+# ============================================================================
+
+# The derivative takes the function and clocks of Release 1.4.1 (the 1.3
+# sources at a core_clk period of 0.8 ns) into another slot: a top about
+# 1.7 times as tall as wide, fed from the south, with partitions that stand
+# about four times as tall as wide. It is one more setting of the same flow,
+# the outline FXR_OUTLINE=column, which each level's config.tcl takes from
+# flow/<level>/outline_column.tcl, with the floorplan script of that
+# outline; every other stage script is shared. The derivative builds in a
+# folder of its own, so Releases 1.4.1 and 1.3 keep theirs.
+G20_OUTLINE := column
+G20_BUILD := $(BUILD)/release_2_0
+G20_SRC   := $(G20_BUILD)/src
+G20_LANE_RUN := $(BUILD)/signoff/fxr_lane_2_0
+G20_TOP_RUN  := $(BUILD)/signoff/fxr_top_2_0
+
+G20_VARS = BUILD=$(G20_BUILD) RTL_DIR=$(G20_SRC)/rtl FXR_CORE_PERIOD=$(G14_CORE_PERIOD_PS) \
+  FXR_OUTLINE=$(G20_OUTLINE) \
+  TOP_SIGNOFF_SPEF=$(G20_TOP_RUN)/parasitics/SS.spef \
+  HANDOFF_RUN_fxr_lane=$(G20_LANE_RUN) HANDOFF_RUN_fxr_top=$(G20_TOP_RUN) \
+  CHECK_LANE_OUT=$(G20_LANE_RUN) CHECK_TOP_OUT=$(G20_TOP_RUN) \
+  TOP_EQ_NETLIST=$(G20_TOP_RUN)/layout/final.v \
+  CHECK_RTL_ROOT=$(G20_SRC) CHECK_SOURCES=$(G20_SRC) \
+  CHECK_POWER_CONFIGS='signoff/fxr_lane_2_0_power.toml signoff/fxr_top_2_0_power.toml' \
+  CHECK_IDLE_CONFIGS='signoff/fxr_lane_2_0_idle.toml signoff/fxr_top_2_0_idle.toml'
+G20_MAKE = $(MAKE) --no-print-directory $(G20_VARS)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The 1.3 function with design files whose core_clk runs at 0.8 ns, made
+# as for Release 1.4 in the derivative's own folder
+$(G20_BUILD)/sources.sha: FORCE
+	@$(call stamp,$@,$(ECO_BASE_SOURCES) $(ECO_PATCH) scripts/eco_sources.py,$(G20_SRC) $(G14_CORE_PERIOD_NS))
+
+$(G20_BUILD)/sources.applied: $(G20_BUILD)/sources.sha
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(G20_SRC) --clock core_clk=$(G14_CORE_PERIOD_NS)
+	@touch $@
+
+.PHONY: sources-2.0
+sources-2.0: $(G20_BUILD)/sources.applied
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+.PHONY: lane-place-2.0 top-place-2.0 layouts-2.0 derivative-2.0
+lane-place-2.0: sources-2.0
+	$(G20_MAKE) lane-place lane-timing
+
+top-place-2.0: sources-2.0
+	$(G20_MAKE) top-place top-timing
+
+# Both levels to GDS with the partition's views
+layouts-2.0: sources-2.0
+	$(G20_MAKE) lane-handoff lane-final-timing top-final top-gds
+
+# Any target of the flow on the derivative's build: make derivative-2.0 T=lane-cts
+derivative-2.0: sources-2.0
+	$(G20_MAKE) $(T)
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels and the own checks
+# ----------------------------------------------------------------------------
+# Every step runs, and any failure fails the target. The top's level check
+# reads the partition's run in its default folder.
+G20_FAILED = $(G20_BUILD)/checks/signoff_failed
+
+.PHONY: signoff-2.0 signoff-levels-2.0 own-checks-2.0 lane-spares-check-2.0
+signoff-2.0: layouts-2.0
+	@$(MAKE) --no-print-directory signoff-levels-2.0
+
+signoff-levels-2.0:
+	@mkdir -p $(G20_BUILD)/checks && rm -f $(G20_FAILED)
+	@signoff run signoff/fxr_lane_2_0.toml -j $(THREADS) || echo fxr_lane_2_0 >> $(G20_FAILED)
+	@signoff run signoff/fxr_top_2_0.toml -j $(THREADS) || echo fxr_top_2_0 >> $(G20_FAILED)
+	@$(G20_MAKE) own-checks || echo own-checks >> $(G20_FAILED)
+	@$(G20_MAKE) lane-check top-check-routed || echo floorplan-checks >> $(G20_FAILED)
+	@$(MAKE) --no-print-directory lane-spares-check-2.0 || echo lane-spares-check-2.0 >> $(G20_FAILED)
+	@! test -f $(G20_FAILED) || { echo "sign-off of Release 2.0 failed: $$(cat $(G20_FAILED))"; exit 1; }
+
+own-checks-2.0:
+	@$(G20_MAKE) own-checks
+
+lane-spares-check-2.0: $(G20_BUILD)/fxr_lane/10_eco.def
+	@mkdir -p $(G20_BUILD)/checks
+	@$(LANE_CHECK_ENV) FLOW_OUTLINE=$(G20_OUTLINE) CHECK_SCOPE=spares CHECK_DEF=$< openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl 2>&1 | tee $(G20_BUILD)/checks/floorplan_fxr_lane.txt | grep -E '^(PASS|FAIL)|CHECK'
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+runs/fxr_top_routed_2_0.png: $(G20_BUILD)/fxr_top/10_final.def $(TOP_FLOW)/picture.py
+	PICTURE_LEFS='$(KIT_LEFS) $(SRAM_LEF) $(G20_BUILD)/fxr_lane/fxr_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_MACROS='fxr_lane $(SRAM_NAME)' PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  klayout -zz -r $(TOP_FLOW)/picture.py
+
+runs/fxr_lane_routed_2_0.png: $(G20_BUILD)/fxr_lane/fxr_lane.gds $(LANE_FLOW)/routed_image.py
+	IMAGE_GDS=$< IMAGE_PNG=$@ IMAGE_WIDTH=1600 klayout -zz -r $(LANE_FLOW)/routed_image.py
+
+.PHONY: pictures-2.0
+pictures-2.0: runs/fxr_top_routed_2_0.png runs/fxr_lane_routed_2_0.png
+
+# ----------------------------------------------------------------------------
+# Hand-off set, equivalence and reports
+# ----------------------------------------------------------------------------
+.PHONY: handoff-2.0 handoff-readback-2.0 handoff-readback-raw-2.0 top-eq-2.0 equiv-points-2.0 \
+  lane-skew-report-2.0 slice-clock-2.0
+handoff-2.0: sources-2.0
+	$(G20_MAKE) handoff
+
+handoff-readback-2.0: sources-2.0
+	$(G20_MAKE) handoff-readback
+
+handoff-readback-raw-2.0: sources-2.0
+	$(G20_MAKE) handoff-readback-raw
+
+top-eq-2.0: sources-2.0
+	$(G20_MAKE) top-eq
+
+equiv-points-2.0: top-eq-2.0
+	python3 scripts/equiv_points.py --build $(BUILD) --levels fxr_lane_2_0 fxr_top_2_0 \
+	  --proof $(G20_BUILD)/eq/fxr_top --proof-level fxr_top_2_0 \
+	  --target "make equiv-points-2.0" --out runs/fxr_equiv_points_2_0.rst
+
+lane-skew-report-2.0: sources-2.0
+	$(G20_MAKE) lane-skew-report LANE_SKEW_REPORT=runs/fxr_lane_capture_skew_2_0.rst
+
+slice-clock-2.0: sources-2.0
+	$(G20_MAKE) slice-clock
