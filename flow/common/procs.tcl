@@ -214,7 +214,6 @@ proc fxr::is_delay_cell {inst} {
   return [regexp {_delay[0-9]+$} [$inst getName]]
 }
 
-# The buffer that buffer_ports put on an input port.
 # A place the given distance (um) inside the die from a port's pin, away
 # from the edge that holds it, in database units: west of a pin on the east
 # edge, south of one on the north edge, and so on. The other coordinate is
@@ -266,6 +265,21 @@ proc fxr::read_cone {sources} {
   return [dict values $cone]
 }
 
+# True if a macro pin's shape touches the given edge (west, east, south or
+# north) of its cell
+proc fxr::pin_on_edge {mterm edge} {
+  set box    [$mterm getBBox]
+  set master [$mterm getMaster]
+  switch $edge {
+    west  { return [expr {[$box xMin] == 0}] }
+    east  { return [expr {[$box xMax] == [$master getWidth]}] }
+    south { return [expr {[$box yMin] == 0}] }
+    north { return [expr {[$box yMax] == [$master getHeight]}] }
+  }
+  error "pin_on_edge: no edge $edge"
+}
+
+# The buffer that buffer_ports put on an input port.
 proc fxr::port_buffer {port_name} {
   set net   [[[ord::get_db_block] findBTerm $port_name] getNet]
   set loads [$net getITerms]

@@ -123,18 +123,24 @@ foreach point $moved {
 # port of the nearest design register, so that the tree builder gives them
 # a leaf of the logic around them and a change there needs no clock wire
 # of its own. At tie, their clock pins are tied low with the other inputs.
+# A cluster inside a fenced region takes its clock from that region's
+# registers alone, and one outside from registers outside every region,
+# since the cluster's cells join the region that holds it.
 set registers {}
 foreach inst [$block getInsts] {
   if {[fxr::is_register $inst]} {
-    lappend registers [list {*}[$inst getLocation] $inst]
+    set group [$inst getGroup]
+    lappend registers [list {*}[$inst getLocation] $inst [expr {$group eq "NULL" ? "" : $group}]]
   }
 }
 
-proc spare_clock_net {block registers x y} {
+proc spare_clock_net {block registers x y group} {
   set order {}
   foreach register $registers {
-    lassign $register rx ry inst
-    lappend order [list [expr {abs($rx - $x) + abs($ry - $y)}] $inst]
+    lassign $register rx ry inst register_group
+    if {$register_group eq $group} {
+      lappend order [list [expr {abs($rx - $x) + abs($ry - $y)}] $inst]
+    }
   }
   foreach pair [lrange [lsort -integer -index 0 $order] 0 63] {
     set root [fxr::clock_root [lindex $pair 1]]
@@ -171,16 +177,16 @@ foreach site $sites {
   lassign $site x y
   set prefix [format "spare_%02d" $index]
   set cell   {}
-  set clock  ""
-  if {$spare_clock eq "tree"} {
-    set clock [spare_clock_net $block $registers $x $y]
-  }
   set group  ""
   foreach region $regions {
     lassign $region x0 y0 x1 y1 region_group
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
       set group $region_group
     }
+  }
+  set clock  ""
+  if {$spare_clock eq "tree"} {
+    set clock [spare_clock_net $block $registers $x $y $group]
   }
 
   set tie  [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie]

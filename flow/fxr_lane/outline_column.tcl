@@ -59,3 +59,12 @@ unset -nocomplain pins_west pins_east
 # (capture_south.tcl, which the scan stage sources).
 set strip_edge        south
 set capture_placement capture_south.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The scan enable's buffer tree runs the partition's height, and sign-off's
+# extraction read its slew at the slow corner up to 14% above the flow's
+# (0.365 ns against the 0.32 ns limit). Repair on the routes holds slews
+# a fifth below the limit.
+set repair_design_options {-slew_margin 20}

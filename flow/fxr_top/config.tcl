@@ -33,6 +33,10 @@ set pin_layer_side  M4
 set pin_layer_north M5
 set slice_pin_pitch 0.288
 
+# Lane pins, each in line with the partition pin that it feeds
+set lane_pin_edge   west
+set lane_pin_layer  M4
+
 # North edge, west to east: partition scan inputs, bus inputs, the core
 # clock and reset in the middle, bus outputs, then scan outputs
 set pins_north [concat \

@@ -11,21 +11,25 @@ set block [ord::get_db_block]
 # Macros onto the routing tracks
 # ============================================================================
 
-# SRAM and partition pins are M4 shapes one track high, which the router
-# reaches only where an M4 track runs through them. The floorplan stands
-# the macros on whole rows, which the track pitch does not divide, so each
-# macro moves to the nearest place, at most half a pitch, where its pins
-# lie on M4 tracks. An SRAM also moves sideways until an M5 track runs
-# along the outer edge of its pin column, where a via onto a pin keeps its
-# spacing to the SRAM's own M4 supply bars; a track a little further in
-# brings the via's M4 too close. The kit's M4 and M5 tracks lie at 12 nm
-# plus multiples of 48 nm.
-set track_pitch  [fxr::dbu 0.048]
-set track_offset [fxr::dbu 0.012]
+# SRAM pins, and partition pins on a west or east edge, are M4 shapes one
+# track high, which the router reaches only where an M4 track runs through
+# them; partition pins on a south or north edge are M3 shapes one track
+# wide. The floorplan stands the macros on whole rows, which the track
+# pitch does not divide, so each macro moves to the nearest place, at most
+# half a pitch, where its pins lie on tracks. An SRAM also moves sideways
+# until an M5 track runs along the outer edge of its pin column, where a
+# via onto a pin keeps its spacing to the SRAM's own M4 supply bars; a
+# track a little further in brings the via's M4 too close. The kit's M4
+# and M5 tracks lie at 12 nm plus multiples of 48 nm, its M3 tracks at
+# 9 nm plus multiples of 36 nm.
+set track_pitch    [fxr::dbu 0.048]
+set track_offset   [fxr::dbu 0.012]
+set upright_pitch  [fxr::dbu 0.036]
+set upright_offset [fxr::dbu 0.009]
 
-proc track_shift {centre target} {
-  set offset [expr {($centre - $::track_offset - $target) % $::track_pitch}]
-  return [expr {$offset <= $::track_pitch / 2 ? -$offset : $::track_pitch - $offset}]
+proc track_shift {centre pitch offset} {
+  set rest [expr {($centre - $offset) % $pitch}]
+  return [expr {$rest <= $pitch / 2 ? -$rest : $pitch - $rest}]
 }
 
 set moved 0
@@ -34,14 +38,19 @@ foreach inst [$block getInsts] {
   if {$master eq "fakeregfile_128x64"} {
     set pin [[$inst findITerm wclk] getBBox]
     set outer [expr {[$pin xMin] == [[$inst getBBox] xMin] ? [$pin xMin] : [$pin xMax]}]
-    set dx  [track_shift $outer 0]
-  } elseif {$master eq "fxr_lane"} {
+    set dx  [track_shift $outer $track_pitch $track_offset]
+    set dy  [track_shift [expr {([$pin yMin] + [$pin yMax]) / 2}] $track_pitch $track_offset]
+  } elseif {$master eq "fxr_lane" && $lane_pin_edge in {west east}} {
     set pin [[$inst findITerm lclk] getBBox]
     set dx  0
+    set dy  [track_shift [expr {([$pin yMin] + [$pin yMax]) / 2}] $track_pitch $track_offset]
+  } elseif {$master eq "fxr_lane"} {
+    set pin [[$inst findITerm lclk] getBBox]
+    set dx  [track_shift [expr {([$pin xMin] + [$pin xMax]) / 2}] $upright_pitch $upright_offset]
+    set dy  0
   } else {
     continue
   }
-  set dy [track_shift [expr {([$pin yMin] + [$pin yMax]) / 2}] 0]
   if {$dx == 0 && $dy == 0} continue
   incr moved
   lassign [$inst getLocation] x y
@@ -50,10 +59,11 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   if {$master ne "fxr_lane"} continue
 
-  # The lane pins stay exactly west of the partition pins that they feed
+  # The lane pins stay exactly in line with the partition pins that they
+  # feed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[[$iterm getMTerm] getBBox] xMin] > 0} continue
+    if {$net eq "NULL" || ![fxr::pin_on_edge [$iterm getMTerm] $lane_pin_edge]} continue
     # Back through port and repair buffers to the top pin
     while {![llength [$net getBTerms]]} {
       set driver [fxr::net_driver $net]
@@ -64,8 +74,12 @@ foreach inst [$block getInsts] {
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      set y [fxr::um [expr {([$box yMin] + [$box yMax]) / 2 + $dy}]]
-      place_pin -pin_name [$bterm getName] -layer $pin_layer_side -location [list 0 $y] -force_to_die_boundary
+      if {$lane_pin_edge eq "west"} {
+        set location [list 0 [fxr::um [expr {([$box yMin] + [$box yMax]) / 2 + $dy}]]]
+      } else {
+        set location [list [fxr::um [expr {([$box xMin] + [$box xMax]) / 2 + $dx}]] 0]
+      }
+      place_pin -pin_name [$bterm getName] -layer $lane_pin_layer -location $location -force_to_die_boundary
     }
   }
 }
@@ -83,14 +97,19 @@ detailed_placement
 # ============================================================================
 
 # Each forwarded clock passes the same port buffer as its lane's data, in
-# the first buffer column and the row of its pin, so that clock and data
+# the first buffer line and in line with its pin, so that clock and data
 # reach the partition through matched cells and wires. The tree builder
 # leaves these nets alone.
 set lane_clock_nets {}
 foreach lane {0 1 2 3} {
   set pin_box [[$block findBTerm lclk$lane] getBBox]
-  set x [expr {$fp_margin + [lindex $lane_buffer_columns 0]}]
-  set y [fxr::um [$pin_box yMin]]
+  if {$lane_pin_edge eq "west"} {
+    set x [expr {$fp_margin + [lindex $lane_buffer_columns 0]}]
+    set y [fxr::um [$pin_box yMin]]
+  } else {
+    set x [fxr::um [$pin_box xMin]]
+    set y [expr {$fp_margin + [lindex $lane_buffer_columns 0]}]
+  }
   insert_buffer -buffer_cell $port_buffer -net lclk$lane -location [list $x $y] \
     -buffer_name lclk${lane}_port_buffer -net_name lclk${lane}_port
   set buffer [[[$block findBTerm lclk$lane] getNet] getITerms]
