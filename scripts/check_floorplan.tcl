@@ -7,7 +7,7 @@
 # in the environment. Prints one line an item and exits 1 if any item fails or
 # cannot be judged. CHECK_SCOPE=spares judges the spare cells alone, for a
 # routed partition, whose trees and hold buffers the placed items do not
-# expect.
+# expect. FLOW_OUTLINE=column holds a derivative to its own targets below.
 
 # ----------------------------------------------------------------------------
 # Targets of the specification
@@ -23,6 +23,19 @@ set target_top_layer     M6
 set target_pin_layer     M4
 set target_supply_layer  M6
 set target_spare_reach   18.0
+
+# ----------------------------------------------------------------------------
+# Targets of the column outline
+# ----------------------------------------------------------------------------
+# The derivative's partition stands, so its aspect is height over width.
+# Its die takes no more area than the specification's outline, and its
+# lane pins are on the south edge, the core side on the north edge.
+set outline [expr {[info exists env(FLOW_OUTLINE)] ? $env(FLOW_OUTLINE) : ""}]
+set column  [expr {$outline eq "column"}]
+if {$column} {
+  set target_pin_layer   M3
+  set target_die_area    3799.0
+}
 
 # ----------------------------------------------------------------------------
 # Results
@@ -73,6 +86,7 @@ proc run_checks {} {
   global target_utilization utilization_window target_aspect aspect_window
   global target_chains target_chain_clocks target_chain_max
   global target_top_layer target_pin_layer target_supply_layer target_spare_reach
+  global outline column target_die_area
 
   foreach lef $env(CHECK_LEFS) {
     read_lef $lef
@@ -83,8 +97,13 @@ proc run_checks {} {
   uplevel #0 [list source $env(CHECK_CONFIG)]
   foreach name {fp_utilization fp_aspect route_top pin_layer scan_chains scan_max_length
                 pins_west pins_east strip_region capture_ports capture_columns scan_sync_first
-                port_buffer shift_delay_units} {
+                port_buffer shift_delay_units pins_south pins_north strip_edge fp_row_height
+                fp_site_width tap_master} {
     upvar #0 $name $name
+  }
+
+  if {$outline ni {"" column}} {
+    error "no targets for the outline $outline"
   }
 
   if {[info exists env(CHECK_SCOPE)] && $env(CHECK_SCOPE) eq "spares"} {
@@ -100,8 +119,9 @@ proc run_checks {} {
   # --------------------------------------------------------------------------
   # Settings of the flow
   # --------------------------------------------------------------------------
+  set flow_aspect [expr {$column ? 1.0 / $fp_aspect : $fp_aspect}]
   verdict settings [expr {abs($fp_utilization - $target_utilization) < 1e-6
-                          && abs($fp_aspect - $target_aspect) < 1e-6
+                          && abs($flow_aspect - $target_aspect) < 1e-6
                           && $route_top eq $target_top_layer
                           && $pin_layer eq $target_pin_layer
                           && $scan_max_length <= $target_chain_max
@@ -111,9 +131,19 @@ proc run_checks {} {
   # --------------------------------------------------------------------------
   # Outline and utilization
   # --------------------------------------------------------------------------
-  set aspect [expr {double([$die dx]) / [$die dy]}]
-  verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
-    [format "die %.2f x %.2f um, %.2f:1" [fxr::um [$die dx]] [fxr::um [$die dy]] $aspect]
+  if {$column} {
+    set aspect   [expr {double([$die dy]) / [$die dx]}]
+    set die_area [expr {[fxr::um [$die dx]] * [fxr::um [$die dy]]}]
+    verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
+      [format "die %.2f x %.2f um, %.2f times as tall as wide (%.1f to %.1f)" [fxr::um [$die dx]] [fxr::um [$die dy]] \
+        $aspect [expr {$target_aspect - $aspect_window}] [expr {$target_aspect + $aspect_window}]]
+    verdict die_area [expr {$die_area <= $target_die_area}] \
+      [format "%.1f um2 (at most %.0f)" $die_area $target_die_area]
+  } else {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
+      [format "die %.2f x %.2f um, %.2f:1" [fxr::um [$die dx]] [fxr::um [$die dy]] $aspect]
+  }
 
   set cell_area 0.0
   set unplaced  0
@@ -156,78 +186,121 @@ proc run_checks {} {
     set box   [lindex [$region getBoundaries] 0]
     set count 0
     set stray 0
+    set strays {}
+    set south [expr {$strip_edge eq "south"}]
     foreach inst [fxr::domain_insts lclk] {
       incr count
       set cell [$inst getBBox]
-      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax]} {
+      if {$south ? [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]
+                 : [$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax]} {
         incr stray
+        lappend strays [$inst getName]
       }
     }
     verdict lane_strip [expr {$count > 0 && $stray == 0}] \
-      [format "%d lclk registers and gates, %d outside the strip of %.2f um" $count $stray [fxr::um [$box getDX]]]
+      [format "%d lclk registers and gates, %d outside the strip of %.2f um%s" $count $stray \
+        [fxr::um [expr {$south ? [$box getDY] : [$box getDX]}]] [expr {$stray ? ": [lrange $strays 0 2]" : ""}]]
   }
 
   set flops [fxr::port_flops $capture_ports]
-  set columns {}
-  set worst_offset 0.0
-  foreach flop $flops port $capture_ports {
-    dict set columns [lindex [$flop getLocation] 0] 1
-    set pin [[$block findBTerm $port] getBBox]
-    set offset [expr {abs(([$pin yMin] + [$pin yMax]) / 2 - ([[$flop getBBox] yMin] + [[$flop getBBox] yMax]) / 2)}]
-    set worst_offset [expr {max($worst_offset, [fxr::um $offset])}]
-  }
-  set west_edge [lindex [lsort -integer [dict keys $columns]] end]
-
-  # West of the last column stand the port buffers, the delay units and the
-  # other columns, and a strap can push the columns a little further
-  set ahead [[[ord::get_db] findMaster $port_buffer] getWidth]
-  foreach master [concat {*}$shift_delay_units] {
-    incr ahead [[[ord::get_db] findMaster $master] getWidth]
-  }
-  set ahead [expr {$capture_columns * $ahead + ($capture_columns - 1) * [[[lindex $flops 0] getMaster] getWidth]}]
-  set west_limit [expr {[fxr::um $ahead] + 2.0}]
-  verdict capture_columns [expr {[dict size $columns] == $capture_columns
-                                 && [fxr::um [expr {$west_edge - [$core xMin]}]] < $west_limit}] \
-    [format "%d capture flops in %d columns, the last %.2f um from the core edge (at most %.2f), at most %.2f um from their pins' rows" \
-      [llength $flops] [dict size $columns] [fxr::um [expr {$west_edge - [$core xMin]}]] $west_limit $worst_offset]
-
-  # Each lane-clock gate drives one pair of columns: its capture flops or
-  # its FIFO entry
-  set widest 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-      set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  if {$column} {
+    # Each group (port buffer, delay units, flop) stands in one row, and the
+    # groups fill rows side by side from the south edge, each in the slot
+    # column over its stretch of pins, a site clear of its neighbours and
+    # of the end caps
+    set group [[[ord::get_db] findMaster $port_buffer] getWidth]
+    foreach master [concat {*}$shift_delay_units] {
+      incr group [[[ord::get_db] findMaster $master] getWidth]
     }
-  }
-  set limit [expr {($capture_columns + 1) * $widest}]
-  set gates 0
-  set wide  {}
-  foreach gate [fxr::domain_insts lclk] {
-    if {![fxr::is_clock_gate $gate] || [spare_is_cell $gate]} {
-      continue
+    incr group [[[lindex $flops 0] getMaster] getWidth]
+    set span        [expr {[$core dx] - 2 * [[[ord::get_db] findMaster $tap_master] getWidth]}]
+    set slots       [expr {$span / ($group + 2 * [fxr::dbu $fp_site_width])}]
+    set slot_width  [fxr::um [expr {$span / $slots}]]
+    set rows_needed [expr {([llength $flops] + $slots - 1) / $slots}]
+    set north_limit [expr {$rows_needed * $fp_row_height}]
+    set rows  {}
+    set north 0
+    set worst_offset 0.0
+    foreach flop $flops port $capture_ports {
+      set cell [$flop getBBox]
+      dict set rows [$cell yMin] 1
+      set north [expr {max($north, [$cell yMax] - [$core yMin])}]
+      set pin [[$block findBTerm $port] getBBox]
+      set offset [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2)}]
+      set worst_offset [expr {max($worst_offset, [fxr::um $offset])}]
     }
-    set xs {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[fxr::is_register [$iterm getInst]]} {
-        lappend xs [[[$iterm getInst] getBBox] xMin]
+    verdict capture_rows [expr {[fxr::um $north] <= $north_limit + 0.001 && $worst_offset <= $slot_width}] \
+      [format "%d capture flops in %d rows, the last %.2f um from the core's south edge (at most %.2f), at most %.2f um across from their pins (at most %.2f)" \
+        [llength $flops] [dict size $rows] [fxr::um $north] $north_limit $worst_offset $slot_width]
+  } else {
+    set columns {}
+    set worst_offset 0.0
+    foreach flop $flops port $capture_ports {
+      dict set columns [lindex [$flop getLocation] 0] 1
+      set pin [[$block findBTerm $port] getBBox]
+      set offset [expr {abs(([$pin yMin] + [$pin yMax]) / 2 - ([[$flop getBBox] yMin] + [[$flop getBBox] yMax]) / 2)}]
+      set worst_offset [expr {max($worst_offset, [fxr::um $offset])}]
+    }
+    set west_edge [lindex [lsort -integer [dict keys $columns]] end]
+
+    # West of the last column stand the port buffers, the delay units and the
+    # other columns, and a strap can push the columns a little further
+    set ahead [[[ord::get_db] findMaster $port_buffer] getWidth]
+    foreach master [concat {*}$shift_delay_units] {
+      incr ahead [[[ord::get_db] findMaster $master] getWidth]
+    }
+    set ahead [expr {$capture_columns * $ahead + ($capture_columns - 1) * [[[lindex $flops 0] getMaster] getWidth]}]
+    set west_limit [expr {[fxr::um $ahead] + 2.0}]
+    verdict capture_columns [expr {[dict size $columns] == $capture_columns
+                                   && [fxr::um [expr {$west_edge - [$core xMin]}]] < $west_limit}] \
+      [format "%d capture flops in %d columns, the last %.2f um from the core edge (at most %.2f), at most %.2f um from their pins' rows" \
+        [llength $flops] [dict size $columns] [fxr::um [expr {$west_edge - [$core xMin]}]] $west_limit $worst_offset]
+
+    # Each lane-clock gate drives one pair of columns: its capture flops or
+    # its FIFO entry
+    set widest 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+        set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
       }
     }
-    if {[llength $xs] < 100} {
-      continue
+    set limit [expr {($capture_columns + 1) * $widest}]
+    set gates 0
+    set wide  {}
+    foreach gate [fxr::domain_insts lclk] {
+      if {![fxr::is_clock_gate $gate] || [spare_is_cell $gate]} {
+        continue
+      }
+      set xs {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[fxr::is_register [$iterm getInst]]} {
+          lappend xs [[[$iterm getInst] getBBox] xMin]
+        }
+      }
+      if {[llength $xs] < 100} {
+        continue
+      }
+      incr gates
+      set xs [lsort -integer $xs]
+      if {[lindex $xs end] - [lindex $xs 0] > $limit} {
+        lappend wide [$gate getName]
+      }
     }
-    incr gates
-    set xs [lsort -integer $xs]
-    if {[lindex $xs end] - [lindex $xs 0] > $limit} {
-      lappend wide [$gate getName]
-    }
+    verdict gate_columns [expr {$gates > 0 && ![llength $wide]}] \
+      "$gates lane-clock gates with a column pair each; wider: [lrange $wide 0 2]"
   }
-  verdict gate_columns [expr {$gates > 0 && ![llength $wide]}] \
-    "$gates lane-clock gates with a column pair each; wider: [lrange $wide 0 2]"
 
   # --------------------------------------------------------------------------
   # Pin sides, order and layers
   # --------------------------------------------------------------------------
-  foreach {side names edge} [list west $pins_west [$die xMin] east $pins_east [$die xMax]] {
+  # West and east pins run north to south, south and north pins west to east
+  if {$column} {
+    set sides [list south $pins_south [$die yMin] north $pins_north [$die yMax]]
+  } else {
+    set sides [list west $pins_west [$die xMin] east $pins_east [$die xMax]]
+  }
+  foreach {side names edge} $sides {
+    set upright [expr {$side in {west east}}]
     set wrong {}
     set last  ""
     set order 1
@@ -238,20 +311,22 @@ proc run_checks {} {
         continue
       }
       set pin [$bterm getBBox]
-      if {[$pin xMin] != $edge && [$pin xMax] != $edge} {
+      if {$upright ? [$pin xMin] != $edge && [$pin xMax] != $edge
+                   : [$pin yMin] != $edge && [$pin yMax] != $edge} {
         lappend wrong $name
       }
       set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
       if {$layer ne $target_pin_layer} {
         lappend wrong "$name ($layer)"
       }
-      if {$last ne "" && [$pin yMin] >= $last} {
+      set position [expr {$upright ? -[$pin yMin] : [$pin xMin]}]
+      if {$last ne "" && $position <= $last} {
         set order 0
       }
-      set last [$pin yMin]
+      set last $position
     }
     verdict pins_$side [expr {![llength $wrong] && $order}] \
-      "[llength $names] pins, north to south in order: [expr {$order ? "yes" : "no"}]; off the edge or layer: [lrange $wrong 0 4]"
+      "[llength $names] pins, [expr {$upright ? "north to south" : "west to east"}] in order: [expr {$order ? "yes" : "no"}]; off the edge or layer: [lrange $wrong 0 4]"
   }
 
   # --------------------------------------------------------------------------

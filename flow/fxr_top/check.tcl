@@ -5,7 +5,8 @@
 # Run in OpenROAD with CHECK_LEFS (technology first), CHECK_DEF,
 # CHECK_CONFIG (the top's layout settings), CHECK_PROCS and CHECK_SPARES in the
 # environment. Prints one line an item and exits 1 if any item fails or
-# cannot be judged.
+# cannot be judged. FLOW_OUTLINE=column holds a derivative to its own
+# targets below.
 
 # ----------------------------------------------------------------------------
 # Targets of the specification
@@ -22,6 +23,18 @@ set target_chain_max    1600
 set target_chains       {16 core_clk 17 core_clk 18 core_clk 19 hclk}
 set tolerance           0.06
 set target_spare_reach  40.0
+
+# ----------------------------------------------------------------------------
+# Targets of the column outline
+# ----------------------------------------------------------------------------
+# The derivative's top stands, so its aspect is height over width, and its
+# die takes no more area than the specification's outline. The partitions
+# stand side by side along the south edge, fed from the south.
+set outline [expr {[info exists env(FLOW_OUTLINE)] ? $env(FLOW_OUTLINE) : ""}]
+set column  [expr {$outline eq "column"}]
+if {$column} {
+  set target_die_area   42762.0
+}
 
 # ----------------------------------------------------------------------------
 # Results
@@ -125,6 +138,7 @@ proc run_checks {} {
   global env
   global target_utilization utilization_window target_aspect aspect_window target_channel most_channel
   global target_pair_channel target_top_layer target_chain_max target_chains tolerance target_spare_reach
+  global outline column target_die_area
 
   foreach lef $env(CHECK_LEFS) {
     read_lef $lef
@@ -133,8 +147,12 @@ proc run_checks {} {
   source $env(CHECK_PROCS)
   uplevel #0 [list source $env(CHECK_SPARES)]
   uplevel #0 [list source $env(CHECK_CONFIG)]
-  foreach name {fp_utilization fp_aspect lane_channel pair_channel route_top pin_layer_side pin_layer_north scan_chains scan_max_length} {
+  foreach name {fp_utilization fp_aspect lane_channel pair_channel route_top pin_layer_side pin_layer_north scan_chains scan_max_length
+                port_strip lane_pin_edge lane_pin_layer pins_west pins_east pins_north} {
     upvar #0 $name $name
+  }
+  if {$outline ni {"" column}} {
+    error "no targets for the outline $outline"
   }
 
   set block [ord::get_db_block]
@@ -145,7 +163,9 @@ proc run_checks {} {
   # Settings
   # --------------------------------------------------------------------------
   verdict settings/utilization [expr {abs($fp_utilization - $target_utilization) < 0.005}] "flow aims at $fp_utilization"
-  verdict settings/aspect [expr {abs($fp_aspect - $target_aspect) < 0.005}] "flow aims at $fp_aspect"
+  set flow_aspect [expr {$column ? 1.0 / $fp_aspect : $fp_aspect}]
+  verdict settings/aspect [expr {abs($flow_aspect - $target_aspect) < 0.005}] \
+    "flow aims at [expr {$column ? [format "%.2f, height over width" $flow_aspect] : $fp_aspect}]"
   verdict settings/channel [expr {abs($lane_channel - $target_channel) < 0.005}] "partition channel $lane_channel um"
   verdict settings/top_layer [expr {$route_top eq $target_top_layer}] "signal routing up to $route_top"
   verdict settings/chains [expr {[join $scan_chains] eq $target_chains && $scan_max_length <= $target_chain_max}] \
@@ -180,8 +200,19 @@ proc run_checks {} {
   verdict outline/utilization [expr {abs($utilization - $target_utilization) <= $utilization_window}] \
     [format "%.1f%% of the core (%.1f%% plus or minus %.0f)" [expr {100 * $utilization}] \
       [expr {100 * $target_utilization}] [expr {100 * $utilization_window}]]
-  verdict outline/aspect [expr {abs($core_width / $core_height - $target_aspect) <= $aspect_window}] \
-    [format "core %.1f x %.1f um, %.2f:1" $core_width $core_height [expr {$core_width / $core_height}]]
+  if {$column} {
+    set aspect   [expr {$core_height / $core_width}]
+    set die_area [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]
+    verdict outline/aspect [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
+      [format "core %.1f x %.1f um, %.2f times as tall as wide (%.1f to %.1f)" $core_width $core_height $aspect \
+        [expr {$target_aspect - $aspect_window}] [expr {$target_aspect + $aspect_window}]]
+    verdict outline/die_area [expr {$die_area <= $target_die_area}] \
+      [format "die %.1f x %.1f um, %.0f um2 (at most %.0f)" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+        $die_area $target_die_area]
+  } else {
+    verdict outline/aspect [expr {abs($core_width / $core_height - $target_aspect) <= $aspect_window}] \
+      [format "core %.1f x %.1f um, %.2f:1" $core_width $core_height [expr {$core_width / $core_height}]]
+  }
 
   # --------------------------------------------------------------------------
   # Partitions
@@ -191,25 +222,42 @@ proc run_checks {} {
     return
   }
   set previous_bottom $core_top
+  set previous_right  $core_left
   set column_left ""
+  set row_bottom  ""
   set channels {}
   foreach lane {0 1 2 3} {
     set inst [dict get $lanes u_lane$lane]
     lassign [box_um [$inst getBBox]] left bottom right top
-    set column_ok [expr {$column_left eq "" || abs($left - $column_left) < $tolerance}]
-    set column_left $left
-    verdict partitions/u_lane$lane [expr {$column_ok && $top <= $previous_bottom + $tolerance && [$inst getOrient] eq "R0"}] \
-      [format "at (%.2f, %.2f), %s" $left $bottom [$inst getOrient]]
-    if {$lane > 0} {
-      lappend channels [expr {$previous_bottom - $top}]
+    if {$column} {
+      # Side by side on the port strip along the south edge, u_lane0 west
+      set row_ok [expr {($row_bottom eq "" || abs($bottom - $row_bottom) < $tolerance)
+                        && $bottom - $core_bottom <= $port_strip + $tolerance}]
+      set row_bottom $bottom
+      verdict partitions/u_lane$lane [expr {$row_ok && $left >= $previous_right - $tolerance && [$inst getOrient] eq "R0"}] \
+        [format "at (%.2f, %.2f), %s, %.2f um above the core's south edge (at most %.2f)" \
+          $left $bottom [$inst getOrient] [expr {$bottom - $core_bottom}] $port_strip]
+      if {$lane > 0} {
+        lappend channels [expr {$left - $previous_right}]
+      }
+      set previous_right $right
+    } else {
+      set column_ok [expr {$column_left eq "" || abs($left - $column_left) < $tolerance}]
+      set column_left $left
+      verdict partitions/u_lane$lane [expr {$column_ok && $top <= $previous_bottom + $tolerance && [$inst getOrient] eq "R0"}] \
+        [format "at (%.2f, %.2f), %s" $left $bottom [$inst getOrient]]
+      if {$lane > 0} {
+        lappend channels [expr {$previous_bottom - $top}]
+      }
+      set previous_bottom $bottom
     }
-    set previous_bottom $bottom
     set lane_box($lane) [list $left $bottom $right $top]
   }
   # Channels are whole rows, so the plan's 8 um comes out at up to one row
   # more. From the clock tree stage on, each macro stands up to half a track
   # pitch (48 nm) off its row to put its pins on the M4 tracks, so routed
-  # channels may differ by one pitch.
+  # channels may differ by one pitch. In the column outline the partition
+  # origins stand on a grid of 0.108 um, which the same window holds.
   set track_pitch 0.048
   set channel_ok [expr {[tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] < $track_pitch + 0.005}]
   foreach gap $channels {
@@ -221,11 +269,22 @@ proc run_checks {} {
   set blocked 0
   set intruders 0
   foreach lane {1 2 3} {
-    lassign $lane_box([expr {$lane - 1}]) left bottom right
-    lassign $lane_box($lane) - - - top
+    lassign $lane_box([expr {$lane - 1}]) first_left first_bottom first_right first_top
+    lassign $lane_box($lane) next_left next_bottom next_right next_top
+    if {$column} {
+      set left   $first_right
+      set right  $next_left
+      set bottom [expr {max($first_bottom, $next_bottom)}]
+      set top    [expr {min($first_top, $next_top)}]
+    } else {
+      set left   $first_left
+      set right  $first_right
+      set bottom $next_top
+      set top    $first_bottom
+    }
     foreach blockage [$block getBlockages] {
       lassign [box_um [$blockage getBBox]] b_left b_bottom b_right b_top
-      if {$b_left <= $left + $tolerance && $b_right >= $right - $tolerance && $b_bottom <= $top + $tolerance && $b_top >= $bottom - $tolerance} {
+      if {$b_left <= $left + $tolerance && $b_right >= $right - $tolerance && $b_bottom <= $bottom + $tolerance && $b_top >= $top - $tolerance} {
         incr blocked
         break
       }
@@ -233,7 +292,7 @@ proc run_checks {} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} continue
       lassign [box_um [$inst getBBox]] c_left c_bottom c_right c_top
-      if {$c_right > $left && $c_left < $right && $c_top > $top && $c_bottom < $bottom} {
+      if {$c_right > $left && $c_left < $right && $c_top > $bottom && $c_bottom < $top} {
         incr intruders
       }
     }
@@ -253,7 +312,18 @@ proc run_checks {} {
     set channel [expr {$e_left - $w_right}]
     set centre [expr {($w_bottom + $w_top) / 2}]
     regexp {u_(deskew|reasm)(\d)} $owner -> kind index
-    if {$kind eq "deskew"} {
+    if {$column && $kind eq "deskew"} {
+      lassign $lane_box($index) l_left l_bottom l_right l_top
+      set middle [expr {($w_left + $e_right) / 2}]
+      set placed [expr {$w_bottom >= $l_top && $middle > $l_left && $middle < $l_right}]
+      set where "north of u_lane$index over its width"
+    } elseif {$column} {
+      set band_left [expr {$core_left + $index * $core_width / 4}]
+      set middle [expr {($w_left + $e_right) / 2}]
+      set placed [expr {$middle > $band_left && $middle < $band_left + $core_width / 4
+                        && $core_top - max($w_top, $e_top) < 0.1 * $core_height}]
+      set where "in band $index near the north edge"
+    } elseif {$kind eq "deskew"} {
       lassign $lane_box($index) l_left l_bottom l_right l_top
       set placed [expr {$w_left >= $l_right && $centre > $l_bottom && $centre < $l_top}]
       set where "east of u_lane$index at its height"
@@ -275,39 +345,81 @@ proc run_checks {} {
   # --------------------------------------------------------------------------
   set misplaced {}
   set lane_pins 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    lassign [box_um [$bterm getBBox]] left bottom right top
-    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
-    set layer [$layer getName]
-    set y [expr {($bottom + $top) / 2}]
-    if {[regexp {^(?:lane(\d)_|lclk(\d)$|lrst(\d)_n$)} $name -> a b c]} {
-      set lane "$a$b$c"
-      set ok [expr {$left <= $die_left + $tolerance && $layer eq $pin_layer_side}]
-      # Every partition pin that the port feeds, directly or through its buffers
-      set inside [partition_loads [$bterm getNet]]
-      if {![llength $inside]} {
+  if {$column} {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      lassign [box_um [$bterm getBBox]] left bottom right top
+      set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      set x [expr {($left + $right) / 2}]
+      if {[regexp {^(?:lane(\d)_|lclk(\d)$|lrst(\d)_n$)} $name -> a b c]} {
+        set lane "$a$b$c"
+        set ok [expr {$lane_pin_edge eq "south" && $bottom <= $die_bottom + $tolerance && $layer eq $lane_pin_layer}]
+        # Every partition pin that the port feeds stands straight above it
+        set inside [partition_loads [$bterm getNet]]
+        if {![llength $inside]} {
+          set ok 0
+        }
+        foreach iterm $inside {
+          set pin_box [[$iterm getMTerm] getBBox]
+          set pin_x [expr {[lindex $lane_box($lane) 0] + [fxr::um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
+          set ok [expr {$ok && [[$iterm getInst] getName] eq "u_lane$lane" && abs($pin_x - $x) < 0.1}]
+        }
+        incr lane_pins
+      } elseif {[regexp {^slice(\d)_} $name -> slice]} {
+        set band_left [expr {$core_left + $slice * $core_width / 4}]
+        set ok [expr {$top >= $die_top - $tolerance && $x >= $band_left && $x <= $band_left + $core_width / 4
+                      && $layer eq $pin_layer_north}]
+      } elseif {[regexp {^h} $name]} {
+        set ok [expr {$right >= $die_right - $tolerance && $layer eq $pin_layer_side}]
+      } elseif {$name in $pins_west} {
+        set ok [expr {$left <= $die_left + $tolerance && $layer eq $pin_layer_side}]
+      } elseif {$name in $pins_east} {
+        set ok [expr {$right >= $die_right - $tolerance && $layer eq $pin_layer_side}]
+      } else {
         set ok 0
       }
-      foreach iterm $inside {
-        set pin_box [[$iterm getMTerm] getBBox]
-        set pin_y [expr {[lindex $lane_box($lane) 1] + [fxr::um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
-        set ok [expr {$ok && [[$iterm getInst] getName] eq "u_lane$lane" && abs($pin_y - $y) < 0.1}]
+      if {!$ok} {
+        lappend misplaced $name
       }
-      incr lane_pins
-    } elseif {[regexp {^slice(\d)_} $name -> slice]} {
-      set band_top [expr {$core_top - $slice * $core_height / 4}]
-      set ok [expr {$right >= $die_right - $tolerance && $y <= $band_top && $y >= $band_top - $core_height / 4 && $layer eq $pin_layer_side}]
-    } else {
-      set ok [expr {$top >= $die_top - $tolerance && $left > [lindex $lane_box(0) 2] && $layer eq $pin_layer_north}]
     }
-    if {!$ok} {
-      lappend misplaced $name
+    verdict pins/sides [expr {[llength $misplaced] == 0}] \
+      "lane pins south under their partition pin ($lane_pins), slices north in their bands, AHB-Lite east, the others on the edge that lists them; misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
+  } else {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      lassign [box_um [$bterm getBBox]] left bottom right top
+      set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+      set layer [$layer getName]
+      set y [expr {($bottom + $top) / 2}]
+      if {[regexp {^(?:lane(\d)_|lclk(\d)$|lrst(\d)_n$)} $name -> a b c]} {
+        set lane "$a$b$c"
+        set ok [expr {$left <= $die_left + $tolerance && $layer eq $pin_layer_side}]
+        # Every partition pin that the port feeds, directly or through its buffers
+        set inside [partition_loads [$bterm getNet]]
+        if {![llength $inside]} {
+          set ok 0
+        }
+        foreach iterm $inside {
+          set pin_box [[$iterm getMTerm] getBBox]
+          set pin_y [expr {[lindex $lane_box($lane) 1] + [fxr::um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+          set ok [expr {$ok && [[$iterm getInst] getName] eq "u_lane$lane" && abs($pin_y - $y) < 0.1}]
+        }
+        incr lane_pins
+      } elseif {[regexp {^slice(\d)_} $name -> slice]} {
+        set band_top [expr {$core_top - $slice * $core_height / 4}]
+        set ok [expr {$right >= $die_right - $tolerance && $y <= $band_top && $y >= $band_top - $core_height / 4 && $layer eq $pin_layer_side}]
+      } else {
+        set ok [expr {$top >= $die_top - $tolerance && $left > [lindex $lane_box(0) 2] && $layer eq $pin_layer_north}]
+      }
+      if {!$ok} {
+        lappend misplaced $name
+      }
     }
+    verdict pins/sides [expr {[llength $misplaced] == 0}] \
+      "lane pins west beside their partition pin ($lane_pins), slices east in their bands, the rest north; misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
   }
-  verdict pins/sides [expr {[llength $misplaced] == 0}] \
-    "lane pins west beside their partition pin ($lane_pins), slices east in their bands, the rest north; misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
 
   # --------------------------------------------------------------------------
   # Routing layers

@@ -129,3 +129,37 @@ lane-skew-report-2.0: sources-2.0
 
 slice-clock-2.0: sources-2.0
 	$(G20_MAKE) slice-clock
+
+# ----------------------------------------------------------------------------
+# Floorplan check of the placed partition
+# ----------------------------------------------------------------------------
+.PHONY: lane-check-2.0 lane-check-2.0-open
+lane-check-2.0: lane-place-2.0
+	@$(G20_MAKE) lane-check
+
+# The check seen refusing a derivative layout: a copy of the placed DEF
+# with one lane pin moved to the middle of the west edge must fail on the
+# south pins, naming that pin
+G20_LANE_OPEN     = $(G20_BUILD)/fxr_lane/check_open
+G20_LANE_OPEN_PIN = lane_data[0]
+
+lane-check-2.0-open: lane-place-2.0
+	@mkdir -p $(G20_LANE_OPEN)
+	@awk -v pin='$(G20_LANE_OPEN_PIN)' ' \
+	  /^DIEAREA/ { west = $$3; middle = int(($$4 + $$8) / 2) } \
+	  /^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" { inside = ($$2 == pin) } \
+	  pins && inside && /LAYER/ { half = $$(NF - 2) } \
+	  pins && inside && match($$0, /(PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \) N/) { \
+	    $$0 = substr($$0, 1, RSTART - 1) "FIXED ( " west + half " " middle " ) N" substr($$0, RSTART + RLENGTH); moved++ } \
+	  { print } END { exit moved != 1 }' $(G20_BUILD)/fxr_lane/5_place.def > $(G20_LANE_OPEN)/5_place.def \
+	  || { echo "lane-check-2.0 open: no placed pin $(G20_LANE_OPEN_PIN)"; exit 1; }
+	@! cmp -s $(G20_BUILD)/fxr_lane/5_place.def $(G20_LANE_OPEN)/5_place.def \
+	  || { echo "lane-check-2.0 open: the copy was not changed"; exit 1; }
+	@$(LANE_CHECK_ENV) FLOW_OUTLINE=$(G20_OUTLINE) CHECK_DEF=$(G20_LANE_OPEN)/5_place.def openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl > $(G20_LANE_OPEN)/check.txt 2>&1 \
+	  && { echo "lane-check-2.0 open: a lane pin on the west edge was not refused"; exit 1; } || true
+	@grep -F 'FAIL  pins_south' $(G20_LANE_OPEN)/check.txt | grep -F '$(G20_LANE_OPEN_PIN)' \
+	  || { echo "lane-check-2.0 open: the check did not name $(G20_LANE_OPEN_PIN) on the south edge"; \
+	       grep -E '^(PASS|FAIL)|CHECK' $(G20_LANE_OPEN)/check.txt; exit 1; }
+	@echo "lane-check-2.0 open: $(G20_LANE_OPEN_PIN) on the west edge refused as it must be"
