@@ -1549,3 +1549,354 @@ delays, the capture flops, their delay units and the FIFO write side are
 those of the 1.0 GHz grade. The lane inputs keep 107.0 ps of slack at the
 top and 84.4 ps at the partition's capture flops at both periods, and only
 the FIFO's read side and its crossing bounds follow the core period.
+
+14. Release 2.0: the column outline
+===================================
+
+Release 2.0 places the 1.25 GHz grade of section 13 (the Release 1.3
+function at a ``core_clk`` period of 0.8 ns) in the slot of a second DSP,
+where the oFEC decoder lies south of the block, the OTN framer north of it
+and the fabric east of it. Because the slot is a column, both levels are
+laid out anew in upright outlines. The rules below replace items 1 to 4 of
+section 8 and its outline figures for this derivative. Every other rule of
+this specification stands, including the utilizations, the 10 um limit on
+plain channels, the routing layers (M6 in the partition, M7 at the top, M8
+and M9 for supply), the grids of section 8 and the clock budgets of
+section 9.
+
+Unless a figure is named as measured on the Release 1.4 layouts, it is
+derived here before layout, from the synthesized areas, the kit's views,
+the partition's first column floorplan and the routed layouts of Release
+1.4. Such figures are replaced by those of the derivative's own layouts.
+
+The sketch below gives the top to scale in y (um from the die's south
+edge). The flow runs from south to north.
+
+::
+
+       slice0       slice1       slice2       slice3      north: slice pins, M5
+   +--------------------------------------------------+  265.95
+   |  output registers                                |  254.07
+   |  [reasm0]     [reasm1]     [reasm2]     [reasm3] |  220.47
+   |  distributor, crossbar, output control      regs |  east: AHB-Lite, M4
+   |  [deskew0]    [deskew1]    [deskew2]    [deskew3]|  132.03
+   core_clk trunk, west pin at y = 129.3              |  126.63
+   |  | lane0 |    | lane1 |    | lane2 |    | lane3 ||
+   |  |       |    |       |    |       |    |       ||    6.48
+   |  port buffers                                    |    1.08
+   +--------------------------------------------------+    0
+        lane0        lane1        lane2        lane3      south: lane pins, M3
+
+14.1 Outlines
+-------------
+
+The partition keeps the grade's synthesized cells, 2,052.3 um2 with each
+flop counted as its scan flop. At 59% and a core four times as tall as
+wide, the core is 437 rows by 546 sites. Its pins stand on the north and
+south edges, where the pin escapes take 1.08 um below and above the core,
+and the sides take 0.54 um for end caps only.
+
+The top takes the grade's 2,511.7 um2 of standard cells (the Release 1.4
+synthesis of the same sources at 0.8 ns), 16 SRAMs of 280.9 um2 and four
+partitions of 3,672.3 um2, 21,695.1 um2 in all. At 53% this needs a core
+of 40,934 um2, which at 1.7:1 is 977 rows (263.79 um) by 2,874 sites
+(155.196 um). The width holds the four partitions with three 8.1 um
+channels (146.556 um) and leaves 4.32 um on each side. Both outlines are
+given below.
+
+===========================  ====================  =====================
+Figure                       ``fxr_lane``          ``fxr_top``
+===========================  ====================  =====================
+Core, width x height         29.484 x 117.990 um   155.196 x 263.790 um
+Die, width x height          30.564 x 120.150 um   157.356 x 265.950 um
+Die area                     3,672.3 um2           41,849.8 um2
+Die-area goal                3,799 um2             42,762 um2
+Starting utilization         59.0%                 53.0%
+Height over width, core      4.00                  1.70
+Height over width, die       3.93                  1.69
+===========================  ====================  =====================
+
+Release 1.4's top outline turned upright (a die of 159.300 um x
+268.380 um on whole rows) would also meet the goal, but with the smaller
+partitions its starting utilization would be 51.9%, more than the point
+that rounding to rows and sites may leave below 53%. The outline above is
+therefore the smaller one.
+
+The top's core is used as follows from south to north. The strips west of
+``u_lane0`` and east of ``u_lane3`` (4.32 um) are plain, like the channels.
+
+=====================================  ====================  ============
+Band                                   y um                  Height um
+=====================================  ====================  ============
+Port strip, lane port buffers          1.08 to 6.48          5.40
+Partitions, ``u_lane0`` at the west    6.48 to 126.63        120.15
+Gap, core clock trunk                  126.63 to 132.03      5.40
+Deskew pairs                           132.03 to 165.63      33.60
+Distributor, crossbar, registers       165.63 to 220.47      54.84
+Reassembly pairs                       220.47 to 254.07      33.60
+Output strip, slice registers          254.07 to 264.87      10.80
+=====================================  ====================  ============
+
+The partitions stand unturned (R0) at x = 5.400, 44.064, 82.728 and
+121.392 um. These are multiples of 0.108 um, the common step of the sites
+and the M3 tracks, which puts every partition pin on a top M3 track.
+
+14.2 Pins
+---------
+
+A pin on a north or south edge needs an upright layer and one on an east
+or west edge a layer that runs across. The pins of both levels are given
+below. Pins are listed from west to east or from south to north.
+
+=========  =====  =======================================  =====  =====  ==========
+Level      Edge   Ports                                    Count  Layer  Pitch um
+=========  =====  =======================================  =====  =====  ==========
+Partition  South  ``lane_data[0..79]``, ``lane_valid``,    163    M3     0.144 to
+                  ``lclk``, ``lrst_n``,                                  0.180
+                  ``lane_data[80..159]``
+Partition  North  ``pk_data[0..63]``, ``pk_valid``,        148    M3     0.180 to
+                  ``pk_sof``, ``pk_odd``, ``st_*``,                      0.216
+                  ``core_clk``, ``core_rst_n``, scan,
+                  ``pk_data[64..127]``
+Top        South  the four lanes, each pin under the       652    M3     0.144 to
+                  partition pin that it feeds                            0.180
+Top        North  ``slice<s>_*``, slice 0 at the west,     524    M5     0.240
+                  bits in order
+Top        East   AHB-Lite with ``hclk`` and ``hresetn``   88     M4     0.480
+Top        West   ``core_clk``, ``core_rst_n``,            44     M4     0.480
+                  ``scan_en``, ``scan_mode``,
+                  ``scan_in[19:0]``, ``scan_out[19:0]``
+=========  =====  =======================================  =====  =====  ==========
+
+The lane pins take M3 at both levels because it is the lowest upright
+signal layer and carries no strap at either level, so each lane wire stays
+on one track from die pin to partition pin. Its 819 tracks across the
+partition give each of the 163 south pins four or five tracks, and the
+148 north pins five or six. The 131 pins of a slice at 0.240 um span
+31.2 um, centred in the slice's 38.8 um quarter of the north edge above
+its reassembly pair. M5 fits them at five tracks a pin, where M7 would
+need 41.6 um at the same five tracks. A slice pin is moved to the next
+free track where it would stand on one of the M5 straps, which take 8 of
+every 112 tracks. The bus pins stand on the east edge level with the
+register block (y = 165.6 to 220.5 um).
+
+14.3 Partition routing across the flow
+--------------------------------------
+
+In the column the data flow runs north, and the buses that cross a cut
+of the partition run on the upright layers below M6, M3 and M5. In the
+specification's outline they ran east on M2, M4 and M6. The tracks across
+a cut of each outline are counted below from the kit's pitches, less those
+under the supply straps (six pairs in each, M5 pairs of 0.12 um wires
+0.072 um apart, M6 pairs of 0.288 um wires 0.096 um apart, both every
+5.4 um). M2 gives six tracks a row, the seventh lying on the rail.
+
+======================  ================================  ===========================
+Layer                   Column, across 29.484 um          Release 1.4, across 29.7 um
+======================  ================================  ===========================
+M2                      runs along the cut                660
+M3                      819                               runs along the cut
+M4                      runs along the cut                619
+M5                      572 (614 less 42 under straps)    runs along the cut
+M6                      runs along the cut                392 (464 less 72)
+Tracks across a cut     1,391                             1,671
+======================  ================================  ===========================
+
+The demand is taken from the routed Release 1.4 partition, by counting
+the wires of its final layout that cross each cut of its flow. The column
+holds the same netlist, with the lane-clock strip taking the same share of
+the length (51.57 um of 117.99 um against 51.19 of 117.07 um), and the
+same wires cross the matching cuts. They are given below.
+
+=================================================  =====  ============  ============
+Cut (distance from the lane edge)                  Wires  Column share  1.4 share
+=================================================  =====  ============  ============
+Lane data at the capture groups (6 um)             178    13%           11%
+Capture bits to FIFO entries and read mux (30 um)  1,066  77%           64%
+Strip edge, FIFO read word to the core (52 um)     568    41%           34%
+Busiest cut of the core logic (75 um)              630    45%           38%
+Packer to the ``pk_*`` and status pins (118 um)    133    10%           8%
+=================================================  =====  ============  ============
+
+The core side keeps more than half of its tracks free. The busiest cut
+lies inside the lane-clock strip, where each captured bit runs to the
+twelve FIFO entries and the read multiplexer gathers them. The strip
+therefore holds each FIFO entry as a band of rows across the full width,
+with every bit in the slot column over its pin, so that a captured bit
+and its read word run north on one track each. The global route of the
+first placement judges the strip.
+
+14.4 Lane capture
+-----------------
+
+The forwarded clock enters between bits 79 and 80, 15.273 um from the
+partition's west edge. The farthest data pin lies 14.26 um from it
+(14.35 um in Release 1.4). The 161 capture groups (port buffer, the eight
+cells of the two shift-hold delay units and the capture flop, 3.56 um of
+row) stand against the south edge, seven or eight to a row in 21 to 23
+rows (5.7 to 6.2 um), as the strap vias allow. Each group stays in the
+slot column over the stretch of edge that holds its pin. No input wire is
+then longer than about 10 um, which moves an arrival by well under 1 ps.
+The capture flops spread over 29.5 um of width, as they spread over
+29.7 um of height in Release 1.4. The lane tree keeps its reach, and the
+partition keeps its 45 ps share of the spread (30.6 ps measured in
+Release 1.4).
+
+Each top lane pin lies on the M3 track of its partition pin, 6.48 um south
+of it. All 162 clock, valid and data wires of a lane are then straight and
+of equal length. Their ``BUFx4`` port buffers are 0.378 um wide against a
+pin pitch of 0.144 to 0.180 um. Two rows hold only 150 of them under the
+28.5 um of a lane, and the port strip therefore has three rows, at 0.54,
+1.62 and 2.70 um above the core edge. Input k of a lane takes row k mod 3,
+centred under its pin. ``lclk<i>`` passes a buffer of the same row and
+kind as the data. The top's mismatch then comes only from where the buffer
+sits along equal wires, well within its 15 ps.
+
+14.5 SRAM pairs and the 512-bit path
+------------------------------------
+
+A macro can be mirrored but not turned. Every pair keeps the
+orientation of Release 1.4, the west macro mirrored (MY) and the east one
+as drawn, with the pins of both facing the 10 um channel between them.
+The pair's logic stands in that channel, which now runs north along the
+flow. Each deskew pair (26.8 um wide) stands 5.4 um north of its
+partition, centred on it, so that the partition's ``pk_*`` and ``st_*``
+pins face the channel's south end. The reassembly pairs stand in a row
+10.8 um below the north edge, each centred on its slice's quarter of the
+width, with the slice's output registers in the strip above. The
+distributor and its crossbar fill the band between the two rows. The
+crossbar keeps its registers at both SRAM rows and one in the middle of
+the band.
+
+The path from a deskew pair's channel to a reassembly pair's channel is
+given below, from the centres of the channels.
+
+==============================  ==================  ====================
+Figure                          Column              Release 1.4
+==============================  ==================  ====================
+Same instance and slice         88.6 um             99.0 to 99.8 um
+Farthest (instance 0, slice 3)  204.6 um            217.8 um
+Longest crossbar stage          about 102 um        about 109 um
+Run along the path              M5, M7 (north)      M4, M6 (east)
+Sideways moves                  M4, M6              M5, M7
+==============================  ==================  ====================
+
+The path is about 11 um shorter than in Release 1.4, whose crossbar stages
+kept at least 138 ps at 0.8 ns (section 13.2), and it needs no change. A
+cut across the middle band offers 4,311 M3, 3,001 M5 (29 strap pairs
+removed) and 2,425 M7 tracks against 512 bits and their control.
+
+14.6 Core clock
+---------------
+
+The partitions need the clock first, because each adds its own tree of
+about 164 ps (163.7 ps measured in Release 1.4), and every top sink is
+balanced to the partition flops. The top's ``core_clk`` pin therefore
+stands level with the partitions' clock pins, which lie on their north
+edges at y = 126.63 um. From a west pin at y = 129.3 um a trunk runs east
+along the 5.4 um gap to the middle of the partition row (78.7 um) and an
+H of 58 um reaches the four pins, 137 um in all. A pin on the north edge
+would need 195 um and one on the south edge, through the middle channel,
+187 um. An east pin would need the same 137 um, but the east edge holds
+the bus and its clock. ``core_rst_n`` stands beside ``core_clk``.
+
+A second trunk leaves the first at the middle of the row and runs north
+to the centre of the top's sinks (about y = 198 um). It carries every
+delay that the top sinks need beyond the partition pins, in steps of at
+most 5 ps, above their first split. Below that split at most 100 ps of
+tree remain, made of two H levels (about 45 ps), the root clock gate
+(about 25 ps) and one leaf level (about 30 ps). Early arrivals at SS run
+about 15% below late ones, so 100 ps of unshared tree gives about 15 ps
+of skew. With at most 5 ps of nominal spread among the leaves, the top
+sinks meet their 20 ps. Release 1.4 had 160 to 180 ps below the split
+and measured 34.7 ps. The stage delays are those of the designed tree in
+the run record "Designed core clock structure of fxr_top", and the other
+figures come from the Release 1.4 layouts.
+
+==================================  =======  ==================  ============
+Figure                              Budget   Column, derived     Release 1.4
+==================================  =======  ==================  ============
+Top pin to latest partition pin     235 ps   about 75 ps         111.8 ps
+Partition pin to latest flop        300 ps   about 164 ps        163.7 ps
+Top pin to every core sink          595 ps   about 245 ps        280.1 ps
+Top sinks among themselves          20 ps    at most 20 ps       34.7 ps
+Skew across both levels             100 ps   about 40 ps         43.0 ps
+Slice registers, mean arrival, SS   none     about 240 ps        262.5 ps
+==================================  =======  ==================  ============
+
+The top pin to partition figure scales the Release 1.4 tree, which reached
+its partition pins 92 to 212 um from its pin at up to 111.8 ps, to the
+137 um of the column. The OTN framer balances its own tree to the mean
+arrival of ``core_clk`` at the 524 slice output registers. These are top
+sinks, so their mean follows the partition flops and arrives earlier than
+on Release 1.4 (Dombay-FXR integration notes, section 13.6). The framer
+balances to the figure measured on the derivative's final layouts, with
+both levels flat, and not to the estimate above.
+
+14.7 Power grid and IR drop
+---------------------------
+
+Both grids keep the layers, widths and pitches of section 8. In the
+partition the 22 pairs of M6 straps now run across the width, and the
+top's M7 stripes at 10.8 um cross each partition three times. Each net
+has 66 joins from M6 to M7, as in Release 1.4 (6 straps crossed 11 times).
+No cell lies farther from a strap than before. At the top, M9 runs upright
+in 7 pairs of 266 um (about 1,860 um of strap a net, against about
+1,910 um), and M8 at 10.8 um crosses every SRAM three times, as before.
+With the same cells, the same 3 mW for each SRAM and the same grid
+spacing, the drop is projected at the Release 1.4 figures below.
+
+==========  ======  ============================  ==============
+Level       Share   Release 1.4, measured         Column
+==========  ======  ============================  ==============
+fxr_lane    1.0%    0.43%                         about 0.43%
+fxr_top     2.0%    1.26%                         about 1.3%
+Together    3.0%    1.70%                         about 1.7%
+==========  ======  ============================  ==============
+
+14.8 Port budgets
+-----------------
+
+The partition's output budgets at 0.8 ns (section 13.4) rest on the top's
+wire from the partition pin. The table below gives the top's nets on
+those pins as routed on Release 1.4 and as planned for the column.
+
+===========  ===================  ==================================  ========
+Outputs      Release 1.4 wire     Column                              Budget
+===========  ===================  ==================================  ========
+``pk_*``     1.3 to 36.9 um       at most about 20 um to the deskew   400 ps
+                                  channel
+``st_*``     15.4 to 49.4 um      four lanes' pins 116 um apart       560 ps
+                                  (120 um in 1.4), farthest 58 um
+                                  from their centre (60 um)
+===========  ===================  ==================================  ========
+
+The ``pk_*`` wire stays within the 50 um that the top's 80 ps allowance
+assumes, and the status path to the deskew start logic keeps its length
+within 2 um. Neither budget changes. The partition keeps ``pk_*`` at
+0.400 ns and ``st_*`` at 0.560 ns of output delay from the mean clock
+arrival, and the top's margin for its placement stays 185 ps on
+``pk_*``.
+
+14.9 Spare cells
+----------------
+
+Spare clusters follow section 8.1. The grids below keep the count and the
+half-pitch sum of Release 1.4, and the reach is expected near its
+measured 15.9 um and 35.9 um.
+
+==========  ======  ==============  ========  =================  ========
+Level       Grid    Pitch um        Clusters  Half-pitch sum um  Limit um
+==========  ======  ==============  ========  =================  ========
+fxr_lane    2 x 10  14.74 x 11.80   20        13.27 (1.4 13.28)  18
+fxr_top     5 x 9   31.04 x 29.31   30        30.18 (1.4 30.51)  40
+==========  ======  ==============  ========  =================  ========
+
+In the partition 8 clusters fall in the lane-clock strip and take
+``lclk``, and 12 take ``core_clk``, as in Release 1.4. At the top the
+lowest row of grid points moves from the partitions into the port strip
+(9.3 um, within half a pitch), and the next three rows lie on partitions
+or channels and are dropped. The five rows above the partitions hold 25
+clusters, those on an SRAM moving at most 3.9 um off it. The plain strips
+beside the partition row need none. The top's spare clock pins stay tied
+low.
