@@ -22,6 +22,22 @@ proc fxr::snap {value step} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Design repair with the case analysis of the given ports lifted, so that
+# the buffer trees of mode controls are held to the slew and capacitance
+# limits too; the functional mode's value 0 is set again after it
+proc fxr::repair_with_ports_free {free_ports} {
+  foreach port $free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  ::repair_design
+  foreach port $free_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 proc fxr::is_register {inst} {

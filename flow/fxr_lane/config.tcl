@@ -148,8 +148,8 @@ set shift_hold_margin 25
 # Global routing takes every track of a layer, since the detailed router
 # closes the partition without the reserve that a cut in capacity keeps.
 set grt_adjustment    0.0
-# Options of design repair on the routes and on the routed layout
-set repair_design_options {}
+# Ports whose case analysis design repair lifts on the routes
+set repair_free_ports {}
 set grt_setup_margin  15
 set grt_hold_margin   8
 set route_iterations  64

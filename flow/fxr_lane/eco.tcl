@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # Repair on extracted wires, slow and fast corners
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design {*}$repair_design_options
+fxr::repair_with_ports_free $repair_free_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -20,7 +20,7 @@ global_route -congestion_report_file $env(FLOW_REPORTS)/congestion_7_grt.rpt -ve
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}$repair_design_options
+fxr::repair_with_ports_free $repair_free_ports
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement

@@ -63,8 +63,9 @@ set capture_placement capture_south.tcl
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The scan enable's buffer tree runs the partition's height, and sign-off's
-# extraction read its slew at the slow corner up to 14% above the flow's
-# (0.365 ns against the 0.32 ns limit). Repair on the routes holds slews
-# a fifth below the limit.
-set repair_design_options {-slew_margin 20}
+# The functional mode holds scan_en and scan_mode by case analysis, so
+# design repair passed over their buffer trees. The scan enable's tree runs
+# the partition's height here, and sign-off read 23 of its pins at up to
+# 0.365 ns of slew at SS, over the 0.32 ns limit. Repair on the routes lifts
+# the case analysis of these ports.
+set repair_free_ports {scan_en scan_mode}
