@@ -648,3 +648,133 @@ in section 13 or by a named run.
        electromigration is not checked at either grade. Section 13.3
        says so.
      - None, since the kit has no rule to check against.
+
+8. Review of the column outline
+===============================
+
+Section 14 of the specification (the Release 2.0 column outline) was
+reviewed by one reviewer, given only the floorplan and clocking rules of
+the requirements, the derivative's floorplan rules and section 14. The
+reviewer recomputed the areas and pin counts against both outlines, the
+routing supply in the flow direction, the budgets of every path whose
+length changes, and the clock and power plans. The findings below are
+those the reviewer showed, each settled in section 14 or by a named run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 54
+     - Section 14.3 took 1,066 wires across the lane-clock strip's cut at
+       30 um from the routed Release 1.4 partition, against 1,391 tracks.
+       The straps block more tracks than counted (row 58), and with the
+       kit's default global route, which removes 25% of every layer, only
+       1,030 to 1,034 tracks are usable, 23 to 36 short. The section also
+       claimed a bit-sliced strip, which needs far fewer wires than 1,066.
+     - high
+     - Section 14.3 restates the demand from the routed derivative (746
+       wires at the busiest cut, 54% of 1,373 tracks) and judges it by the
+       derivative's global route, which keeps every track of a layer. The
+       first global route of the partition had no overflow (M3 32.5%, M5
+       30.8% of every track), and detailed routing ended with no violation.
+       The FIFO entries and read multiplexer are left to the placer inside
+       the strip.
+     - Global route and detailed routing of the derivative's partition,
+       and the count of routed wires across each cut of its first layout.
+   * - 55
+     - Section 14.6 put the top sink skew at 15 ps of derate on 100 ps of
+       unshared tree plus 5 ps of spread, exactly the 20 ps budget. The
+       same model gives 29 to 32 ps for Release 1.4, which measured
+       34.7 ps. Calibrated there, the derate takes 16.5% to 18.6%, which
+       gives 21.5 to 23.6 ps for the column.
+     - medium
+     - Section 14.6 restates the estimate against the calibration on
+       Release 1.4 (21.5 to 23.6 ps). The attempts on the derivative's
+       tree are given in the run record of the column layouts.
+     - Own check ``core_clock`` on the derivative's layouts.
+   * - 56
+     - Section 14.4 said that an input wire of up to 10 um moves an
+       arrival by well under 1 ps. The 8.5 um between the shortest and
+       longest partition input wire is 1.3 fF on M3, which the top's
+       ``BUFx4`` port buffer turns into about 2.7 ps at SS, and the wire
+       adds about 0.3 ps.
+     - medium
+     - Section 14.4 gives about 3 ps, within the partition's 45 ps share.
+       Measured on the derivative's first layouts, the partition's capture
+       spread is 13.5 ps nominal, against 30.6 ps in Release 1.4's check.
+     - Per-lane capture skew report of the derivative's partition, and
+       the lane capture spread at the top on its layouts.
+   * - 57
+     - Section 14.5 measured the 512-bit path between channel centres
+       (88.6 um for the same slice, 204.6 um farthest, a stage of about
+       102 um). The deskew macros' read data leaves at their south end
+       and the reassembly macros' write data enters 9.6 to 18.7 um above
+       theirs, so the path is about 10 um longer, and its 11 um gain on
+       Release 1.4 compared unlike figures.
+     - medium
+     - Section 14.5 gives the figures pin to pin on the derivative's
+       placement: 100.9 to 103.6 um for the same slice, 214.3 um farthest
+       and a longest stage of about 107 um, about 3.5 um shorter than
+       Release 1.4. The pairs are not mirrored in X, since that would move
+       the write-data pins away from the partition. The margin absorbs the
+       length, as Release 1.4's 109 um stage kept 138 ps.
+     - Sign-off timing of the crossbar stages at SS on the derivative's
+       layouts.
+   * - 58
+     - Sections 14.2 and 14.3 counted 7 M5 tracks under a strap pair and
+       12 M6 tracks. A 0.024 um wire keeps 0.072 um from a wide strap
+       wire, so a pair blocks 9 or 10 M5 tracks and 13 or 14 M6 tracks.
+     - low
+     - Section 14.3 gives 1,373 to 1,379 tracks across the column's cut
+       and 1,659 to 1,665 across Release 1.4's, section 14.5 gives 2,941
+       to 2,970 M5 tracks across the middle band, and section 14.2 says
+       that a strap pair blocks 9 or 10 of every 112 M5 tracks.
+     - Read of the spacing table of the kit's technology LEF.
+   * - 59
+     - Section 14.5 counted 2,425 M7 tracks across the middle band with
+       no supply stripe removed, while the M5 count had its straps
+       removed.
+     - low
+     - Section 14.5 counts 2,423 M7 tracks on the derivative's core width
+       and says that the supply's M7 stripes lie over the partitions only
+       and end at the first M8 strap north of them, so none crosses the
+       band.
+     - Power grid of the derivative's first top layout.
+   * - 60
+     - Section 14.6 rejected an east ``core_clk`` pin because the east
+       edge holds the bus, but the bus pins lie between the deskew and
+       reassembly rows and the east edge is free at the clock's height.
+     - low
+     - Section 14.6 states the reason: both sides reach the partitions in
+       the same length, and the west is chosen because the scan ports and
+       ``core_rst_n`` go with the clock while the east edge holds the bus.
+     - Read of section 14.6 and the top's pin placement.
+   * - 61
+     - Section 14.2 put the scan pins on the west edge with no reason,
+       which the derivative's rules ask for.
+     - low
+     - Section 14.6 gives it: the partitions' scan pins lie on their north
+       edges at y = 123.66 um, beside the west group, and the top's own
+       chains end along the same gap.
+     - Scan shift simulation through all 20 chains of the derivative.
+   * - 62
+     - Section 14.5 said that a macro can be mirrored but not turned. The
+       macro's abstract declares ``SYMMETRY X Y R90``, which allows a
+       quarter turn.
+     - low
+     - Section 14.5 says that the SRAMs stay unturned so that their M4 pin
+       shapes still run across the macro's edge, as the drawn macro
+       expects, and that the pairs keep Release 1.4's orientation.
+     - Floorplan check of the derivative's top (macro orientation).
+   * - 63
+     - Section 14.5 gave a deskew pair as 26.8 um wide. Two 8.36 um
+       macros and the 10 um channel are 26.72 um.
+     - low
+     - Section 14.5 gives 26.72 um, and notes that the macro placement
+       grid widens the channel by at most 0.08 um.
+     - Macro placement of the derivative's first top layout.

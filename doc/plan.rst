@@ -1564,28 +1564,29 @@ plain channels, the routing layers (M6 in the partition, M7 at the top, M8
 and M9 for supply), the grids of section 8 and the clock budgets of
 section 9.
 
-Unless a figure is named as measured on the Release 1.4 layouts, it is
-derived here before layout, from the synthesized areas, the kit's views,
-the partition's first column floorplan and the routed layouts of Release
-1.4. Such figures are replaced by those of the derivative's own layouts.
+Figures named as measured on the derivative's first layouts come from the
+floorplan reports and routed layouts of its first build. Figures named as
+measured on Release 1.4 come from the Release 1.4 layouts. All others were
+derived before layout, from the synthesized areas, the kit's views and the
+Release 1.4 layouts, and are marked as derived where a table gives them.
 
 The sketch below gives the top to scale in y (um from the die's south
-edge). The flow runs from south to north.
+edge), as laid out. The flow runs from south to north.
 
 ::
 
        slice0       slice1       slice2       slice3      north: slice pins, M5
    +--------------------------------------------------+  265.95
-   |  output registers                                |  254.07
-   |  [reasm0]     [reasm1]     [reasm2]     [reasm3] |  220.47
+   |  output registers                                |  253.92
+   |  [reasm0]     [reasm1]     [reasm2]     [reasm3] |  220.32
    |  distributor, crossbar, output control      regs |  east: AHB-Lite, M4
-   |  [deskew0]    [deskew1]    [deskew2]    [deskew3]|  132.03
-   core_clk trunk, west pin at y = 129.3              |  126.63
-   |  | lane0 |    | lane1 |    | lane2 |    | lane3 ||
-   |  |       |    |       |    |       |    |       ||    6.48
+   |  [deskew0]    [deskew1]    [deskew2]    [deskew3]|  129.07
+   core_clk trunk, west pin at y = 126.36             |  123.66
+   |   | lane0 |    | lane1 |    | lane2 |    | lane3 ||
+   |   |       |    |       |    |       |    |       ||    3.51
    |  port buffers                                    |    1.08
    +--------------------------------------------------+    0
-        lane0        lane1        lane2        lane3      south: lane pins, M3
+         lane0        lane1        lane2        lane3     south: lane pins, M3
 
 14.1 Outlines
 -------------
@@ -1596,20 +1597,20 @@ wide, the core is 437 rows by 546 sites. Its pins stand on the north and
 south edges, where the pin escapes take 1.08 um below and above the core,
 and the sides take 0.54 um for end caps only.
 
-The top takes the grade's 2,511.7 um2 of standard cells (the Release 1.4
-synthesis of the same sources at 0.8 ns), 16 SRAMs of 280.9 um2 and four
-partitions of 3,672.3 um2, 21,695.1 um2 in all. At 53% this needs a core
-of 40,934 um2, which at 1.7:1 is 977 rows (263.79 um) by 2,874 sites
-(155.196 um). The width holds the four partitions with three 8.1 um
-channels (146.556 um) and leaves 4.32 um on each side. Both outlines are
-given below.
+The top takes 2,495.7 um2 of standard cells, with each flop counted as its
+scan flop. This is the synthesis of the same sources at 0.8 ns against the
+derivative partition's own timing view. With 16 SRAMs of 280.9 um2 and
+four partitions of 3,672.3 um2 (19,183.4 um2) the total is 21,679.1 um2.
+At 53% this needs a core of 40,904 um2, which at 1.7:1 is 977 rows
+(263.790 um) by 2,872 sites (155.088 um). Both outlines are given below,
+as measured on the derivative's first layouts.
 
 ===========================  ====================  =====================
 Figure                       ``fxr_lane``          ``fxr_top``
 ===========================  ====================  =====================
-Core, width x height         29.484 x 117.990 um   155.196 x 263.790 um
-Die, width x height          30.564 x 120.150 um   157.356 x 265.950 um
-Die area                     3,672.3 um2           41,849.8 um2
+Core, width x height         29.484 x 117.990 um   155.088 x 263.790 um
+Die, width x height          30.564 x 120.150 um   157.248 x 265.950 um
+Die area                     3,672.3 um2           41,820.1 um2
 Die-area goal                3,799 um2             42,762 um2
 Starting utilization         59.0%                 53.0%
 Height over width, core      4.00                  1.70
@@ -1618,28 +1619,38 @@ Height over width, die       3.93                  1.69
 
 Release 1.4's top outline turned upright (a die of 159.300 um x
 268.380 um on whole rows) would also meet the goal, but with the smaller
-partitions its starting utilization would be 51.9%, more than the point
+partitions its starting utilization would be 51.8%, more than the point
 that rounding to rows and sites may leave below 53%. The outline above is
 therefore the smaller one.
 
-The top's core is used as follows from south to north. The strips west of
-``u_lane0`` and east of ``u_lane3`` (4.32 um) are plain, like the channels.
+The top's core is used as follows from south to north.
 
 =====================================  ====================  ============
 Band                                   y um                  Height um
 =====================================  ====================  ============
-Port strip, lane port buffers          1.08 to 6.48          5.40
-Partitions, ``u_lane0`` at the west    6.48 to 126.63        120.15
-Gap, core clock trunk                  126.63 to 132.03      5.40
-Deskew pairs                           132.03 to 165.63      33.60
-Distributor, crossbar, registers       165.63 to 220.47      54.84
-Reassembly pairs                       220.47 to 254.07      33.60
-Output strip, slice registers          254.07 to 264.87      10.80
+Port strip, lane port buffers          1.08 to 3.51          2.43
+Partitions, ``u_lane0`` at the west    3.51 to 123.66        120.15
+Gap, core clock trunk                  123.66 to 129.07      5.41
+Deskew pairs                           129.07 to 162.67      33.60
+Distributor, crossbar, registers       162.67 to 220.32      57.65
+Reassembly pairs                       220.32 to 253.92      33.60
+Output strip, slice registers          253.92 to 264.87      10.95
 =====================================  ====================  ============
 
-The partitions stand unturned (R0) at x = 5.400, 44.064, 82.728 and
-121.392 um. These are multiples of 0.108 um, the common step of the sites
-and the M3 tracks, which puts every partition pin on a top M3 track.
+The port strip holds the three rows of lane port buffers in nine rows
+(2.43 um). It was first derived at 5.4 um, and at that height the middle
+band's global route was one track short on six gcell edges. The SRAM rows
+stand on the macro placement grid, which moves the deskew row 0.012 um
+above the 5.4 um gap.
+
+The partitions stand unturned (R0) at x = 7.992, 45.792, 83.592 and
+121.392 um, with 7.236 um channels between them. Their pitch of 37.8 um
+is a whole number of the top's 5.4 um M5 strap pitch, for the reason given
+in section 14.7, and every position is a multiple of 0.108 um, the common
+step of the sites and the M3 tracks, which puts every partition pin on a
+top M3 track. The channels are plain. The strips west of ``u_lane0``
+(6.912 um) and east of ``u_lane3`` (4.212 um) keep their rows for top
+cells.
 
 14.2 Pins
 ---------
@@ -1662,23 +1673,29 @@ Top        South  the four lanes, each pin under the       652    M3     0.144 t
                   partition pin that it feeds                            0.180
 Top        North  ``slice<s>_*``, slice 0 at the west,     524    M5     0.240
                   bits in order
-Top        East   AHB-Lite with ``hclk`` and ``hresetn``   88     M4     0.480
-Top        West   ``core_clk``, ``core_rst_n``,            44     M4     0.480
-                  ``scan_en``, ``scan_mode``,
-                  ``scan_in[19:0]``, ``scan_out[19:0]``
+Top        East   AHB-Lite with ``hclk`` and ``hresetn``   88     M4     0.617
+Top        West   ``scan_in[0..19]``, ``scan_en``,         44     M4     0.576
+                  ``scan_mode``, ``core_clk``,
+                  ``core_rst_n``, ``scan_out[0..19]``
 =========  =====  =======================================  =====  =====  ==========
 
 The lane pins take M3 at both levels because it is the lowest upright
 signal layer and carries no strap at either level, so each lane wire stays
 on one track from die pin to partition pin. Its 819 tracks across the
 partition give each of the 163 south pins four or five tracks, and the
-148 north pins five or six. The 131 pins of a slice at 0.240 um span
-31.2 um, centred in the slice's 38.8 um quarter of the north edge above
-its reassembly pair. M5 fits them at five tracks a pin, where M7 would
-need 41.6 um at the same five tracks. A slice pin is moved to the next
-free track where it would stand on one of the M5 straps, which take 8 of
-every 112 tracks. The bus pins stand on the east edge level with the
-register block (y = 165.6 to 220.5 um).
+148 north pins five or six.
+
+The 131 pins of a slice at 0.240 um span 31.2 um, centred in the slice's
+38.8 um quarter of the north edge. M5 fits them at five tracks a pin,
+where M7 would need 41.6 um at the same five tracks. The pins lie in the
+die's margin, north of the ends of the M5 straps. A strap pair blocks 9 or
+10 of every 112 M5 tracks, and the router leads a wire aside where its pin
+lies over one.
+
+The bus pins spread evenly along the east edge from 2 um above the deskew
+row to 2 um below the reassembly row (y = 164.65 to 218.32 um), beside the
+register block. The west pins stand around ``core_clk`` at y = 113.68 to
+138.44 um, and section 14.6 gives their place.
 
 14.3 Partition routing across the flow
 --------------------------------------
@@ -1689,7 +1706,10 @@ specification's outline they ran east on M2, M4 and M6. The tracks across
 a cut of each outline are counted below from the kit's pitches, less those
 under the supply straps (six pairs in each, M5 pairs of 0.12 um wires
 0.072 um apart, M6 pairs of 0.288 um wires 0.096 um apart, both every
-5.4 um). M2 gives six tracks a row, the seventh lying on the rail.
+5.4 um). A 0.024 um wire must keep 0.072 um from a wire wider than
+0.025 um on M5 or 0.033 um on M6, so an M5 pair blocks 9 or 10 tracks and
+an M6 pair 13 or 14. M2 gives six tracks a row, the seventh lying on the
+rail.
 
 ======================  ================================  ===========================
 Layer                   Column, across 29.484 um          Release 1.4, across 29.7 um
@@ -1697,34 +1717,47 @@ Layer                   Column, across 29.484 um          Release 1.4, across 29
 M2                      runs along the cut                660
 M3                      819                               runs along the cut
 M4                      runs along the cut                619
-M5                      572 (614 less 42 under straps)    runs along the cut
-M6                      runs along the cut                392 (464 less 72)
-Tracks across a cut     1,391                             1,671
+M5                      554 to 560 (614 less 54 to 60)    runs along the cut
+M6                      runs along the cut                380 to 386 (464 less 78 to 84)
+Tracks across a cut     1,373 to 1,379                    1,659 to 1,665
 ======================  ================================  ===========================
 
-The demand is taken from the routed Release 1.4 partition, by counting
-the wires of its final layout that cross each cut of its flow. The column
-holds the same netlist, with the lane-clock strip taking the same share of
-the length (51.57 um of 117.99 um against 51.19 of 117.07 um), and the
-same wires cross the matching cuts. They are given below.
+The flow's global route keeps every track of a layer (a capacity
+adjustment of 0.0), so it judges a cut against the whole supply above.
+The kit's default removes 25% of each layer, which would leave 1,030 to
+1,034 tracks.
 
-=================================================  =====  ============  ============
-Cut (distance from the lane edge)                  Wires  Column share  1.4 share
-=================================================  =====  ============  ============
-Lane data at the capture groups (6 um)             178    13%           11%
-Capture bits to FIFO entries and read mux (30 um)  1,066  77%           64%
-Strip edge, FIFO read word to the core (52 um)     568    41%           34%
-Busiest cut of the core logic (75 um)              630    45%           38%
-Packer to the ``pk_*`` and status pins (118 um)    133    10%           8%
-=================================================  =====  ============  ============
+The demand below was counted on the derivative's routed partition, as the
+routed wires that cross each cut, measured on the derivative's first
+layouts. Distances run from the partition's south edge.
 
-The core side keeps more than half of its tracks free. The busiest cut
-lies inside the lane-clock strip, where each captured bit runs to the
-twelve FIFO entries and the read multiplexer gathers them. The strip
-therefore holds each FIFO entry as a band of rows across the full width,
-with every bit in the slot column over its pin, so that a captured bit
-and its read word run north on one track each. The global route of the
-first placement judges the strip.
+===================================================  ======  ======================
+Cut (distance from the lane edge)                    Wires   Share of 1,373 tracks
+===================================================  ======  ======================
+Lane data at the capture groups (7.1 um)             198     14%
+Busiest cut, inside the lane-clock strip (48.6 um)   746     54%
+Strip edge, FIFO read word to the core (52.7 um)     668     49%
+Busiest cut of the core logic (81.3 um)              623     45%
+Packer to the ``pk_*`` and status pins (119.1 um)    147     11%
+===================================================  ======  ======================
+
+The busiest cut lies inside the lane-clock strip, where each captured bit
+runs to its FIFO entries and the read multiplexer gathers them. The FIFO
+entries and the read multiplexer are left to the placer inside the strip.
+Even with the kit's 25% removed, the busiest cut would use 72% of what
+remains. The first global route of the partition had no overflow, with
+the usage of each layer given below, and detailed routing ended with no
+violation.
+
+======  =========================================
+Layer   Usage of every track, first global route
+======  =========================================
+M2      14.5%
+M3      32.5%
+M4      22.8%
+M5      30.8%
+M6      11.1%
+======  =========================================
 
 14.4 Lane capture
 -----------------
@@ -1733,100 +1766,122 @@ The forwarded clock enters between bits 79 and 80, 15.273 um from the
 partition's west edge. The farthest data pin lies 14.26 um from it
 (14.35 um in Release 1.4). The 161 capture groups (port buffer, the eight
 cells of the two shift-hold delay units and the capture flop, 3.56 um of
-row) stand against the south edge, seven or eight to a row in 21 to 23
-rows (5.7 to 6.2 um), as the strap vias allow. Each group stays in the
-slot column over the stretch of edge that holds its pin. No input wire is
-then longer than about 10 um, which moves an arrival by well under 1 ps.
-The capture flops spread over 29.5 um of width, as they spread over
-29.7 um of height in Release 1.4. The lane tree keeps its reach, and the
-partition keeps its 45 ps share of the spread (30.6 ps measured in
-Release 1.4).
+row) stand against the south edge in 7 slot columns 4.158 um apart over
+23 rows (6.21 um). Each group stands at most 3.22 um across from its pin,
+as measured on the derivative's first layouts. No input wire is then
+longer than about 10 um, and the shortest is about 1.5 um. The 8.5 um
+between them is 1.3 fF on M3, which the top's ``BUFx4`` port buffer turns
+into about 2.7 ps at SS, and with the wire's own delay about 3 ps of
+arrival difference. The capture flops spread over 29.5 um of width, as
+they spread over 29.7 um of height in Release 1.4. The lane tree keeps its
+reach, and the partition keeps its 45 ps share of the spread. The
+partition's capture spread is 13.5 ps nominal as measured on the
+derivative's first layouts, against 30.6 ps in Release 1.4's check.
 
-Each top lane pin lies on the M3 track of its partition pin, 6.48 um south
+Each top lane pin lies on the M3 track of its partition pin, 3.51 um south
 of it. All 162 clock, valid and data wires of a lane are then straight and
 of equal length. Their ``BUFx4`` port buffers are 0.378 um wide against a
 pin pitch of 0.144 to 0.180 um. Two rows hold only 150 of them under the
-28.5 um of a lane, and the port strip therefore has three rows, at 0.54,
-1.62 and 2.70 um above the core edge. Input k of a lane takes row k mod 3,
-centred under its pin. ``lclk<i>`` passes a buffer of the same row and
-kind as the data. The top's mismatch then comes only from where the buffer
-sits along equal wires, well within its 15 ps.
+28.5 um of a lane, and the port strip therefore has three rows of buffers,
+at 0.27, 0.54 and 0.81 um above the core's south edge. The inputs of a
+lane take the rows in turn, each buffer centred under its pin, or on the
+nearest free sites where a tap stands there. ``lclk<i>`` passes a buffer
+of the same kind in the first row, under its pin. The top's mismatch then
+comes only from where the buffer sits along equal wires, well within its
+15 ps.
 
 14.5 SRAM pairs and the 512-bit path
 ------------------------------------
 
-A macro can be mirrored but not turned. Every pair keeps the
-orientation of Release 1.4, the west macro mirrored (MY) and the east one
-as drawn, with the pins of both facing the 10 um channel between them.
-The pair's logic stands in that channel, which now runs north along the
-flow. Each deskew pair (26.8 um wide) stands 5.4 um north of its
-partition, centred on it, so that the partition's ``pk_*`` and ``st_*``
-pins face the channel's south end. The reassembly pairs stand in a row
-10.8 um below the north edge, each centred on its slice's quarter of the
-width, with the slice's output registers in the strip above. The
-distributor and its crossbar fill the band between the two rows. The
-crossbar keeps its registers at both SRAM rows and one in the middle of
-the band.
+The macro's abstract allows a quarter turn (``SYMMETRY X Y R90``), but the
+SRAMs stay unturned, so that their M4 pin shapes still run across the
+macro's edge, as the drawn macro expects. Every pair keeps the orientation
+of Release 1.4, the west macro mirrored (MY) and the east one as drawn,
+with the pins of both facing the 10 um channel between them. The pair's
+logic stands in that channel, which now runs north along the flow. A pair
+is 26.72 um wide (two macros of 8.36 um and the channel), and the macro
+placement grid widens the channel by at most 0.08 um. Each deskew pair
+stands 5.4 um north of its partition, centred on it, so that the
+partition's ``pk_*`` and ``st_*`` pins face the channel's south end. The
+reassembly pairs stand in a row below the output strip, each centred on
+its slice's quarter of the width, with the slice's output registers in the
+strip above. The distributor and its crossbar fill the band between the
+two rows. The crossbar keeps its registers at both SRAM rows and one in
+the middle of the band.
 
-The path from a deskew pair's channel to a reassembly pair's channel is
-given below, from the centres of the channels.
+The path runs from the deskew macros' read-data pins (0.05 to 9.14 um
+above their south edge) to the reassembly macros' write-data pins (9.60 to
+18.70 um above theirs), 100.8 um apart in y. Its lengths on the
+derivative's placement are given below, pin to pin along the channels.
 
 ==============================  ==================  ====================
 Figure                          Column              Release 1.4
 ==============================  ==================  ====================
-Same instance and slice         88.6 um             99.0 to 99.8 um
-Farthest (instance 0, slice 3)  204.6 um            217.8 um
-Longest crossbar stage          about 102 um        about 109 um
+Same instance and slice         100.9 to 103.6 um   99.0 to 99.8 um
+Farthest (instance 0, slice 3)  214.3 um            217.8 um
+Longest crossbar stage          about 107 um        about 109 um
 Run along the path              M5, M7 (north)      M4, M6 (east)
 Sideways moves                  M4, M6              M5, M7
 ==============================  ==================  ====================
 
-The path is about 11 um shorter than in Release 1.4, whose crossbar stages
-kept at least 138 ps at 0.8 ns (section 13.2), and it needs no change. A
-cut across the middle band offers 4,311 M3, 3,001 M5 (29 strap pairs
-removed) and 2,425 M7 tracks against 512 bits and their control.
+The deskew pairs are not mirrored in X. That would bring their read data
+about 12 um nearer the middle band, but would move their write-data pins
+away from the partition. The farthest path is about 3.5 um shorter than in
+Release 1.4, whose 109 um crossbar stage kept at least 138 ps at 0.8 ns
+(section 13.2), so the margin absorbs the length and the path needs no
+change. A cut across the middle band offers 4,308 M3 tracks, 2,941 to
+2,970 M5 tracks (3,231 less 29 strap pairs) and 2,423 M7 tracks against
+512 bits and their control. The supply's M7 stripes lie over the
+partitions only and end at the first M8 strap north of them, so the band's
+M7 tracks are all free.
 
 14.6 Core clock
 ---------------
 
 The partitions need the clock first, because each adds its own tree of
-about 164 ps (163.7 ps measured in Release 1.4), and every top sink is
-balanced to the partition flops. The top's ``core_clk`` pin therefore
-stands level with the partitions' clock pins, which lie on their north
-edges at y = 126.63 um. From a west pin at y = 129.3 um a trunk runs east
-along the 5.4 um gap to the middle of the partition row (78.7 um) and an
-H of 58 um reaches the four pins, 137 um in all. A pin on the north edge
-would need 195 um and one on the south edge, through the middle channel,
-187 um. An east pin would need the same 137 um, but the east edge holds
-the bus and its clock. ``core_rst_n`` stands beside ``core_clk``.
+about 164 ps (163.7 ps measured on Release 1.4), and every top sink is
+balanced to the partition flops. The partitions' clock pins lie on their
+north edges at y = 123.66 um, and the top's ``core_clk`` pin stands on the
+west edge at y = 126.36 um, halfway across the gap between those edges and
+the deskew row. A trunk runs east along the gap to the middle of the
+partitions' clock pins (about 80 um), and an H of about 57 um reaches the
+four pins, about 136 um in all. A pin on the north edge would need about
+199 um, and one on the south edge, through the middle channel, about
+181 um. The east edge is free at the same height, and a pin there would
+reach the partitions in the same length. The west edge is chosen because
+``core_rst_n`` and the scan ports go with the clock and the east edge
+holds the bus. The partitions' scan pins lie on their north edges at
+y = 123.66 um, beside the west group, and the top's own chains end along
+the same gap.
 
 A second trunk leaves the first at the middle of the row and runs north
 to the centre of the top's sinks (about y = 198 um). It carries every
 delay that the top sinks need beyond the partition pins, in steps of at
-most 5 ps, above their first split. Below that split at most 100 ps of
-tree remain, made of two H levels (about 45 ps), the root clock gate
-(about 25 ps) and one leaf level (about 30 ps). Early arrivals at SS run
-about 15% below late ones, so 100 ps of unshared tree gives about 15 ps
-of skew. With at most 5 ps of nominal spread among the leaves, the top
-sinks meet their 20 ps. Release 1.4 had 160 to 180 ps below the split
-and measured 34.7 ps. The stage delays are those of the designed tree in
-the run record "Designed core clock structure of fxr_top", and the other
+most 5 ps, above their first split. Below that split about 100 ps of tree
+remain, made of two H levels (about 45 ps), the root clock gate (about
+25 ps) and one leaf level (about 30 ps). Release 1.4 had 160 to 180 ps
+below its split and measured 34.7 ps among its top sinks. With at most
+5 ps of nominal spread, the derate there took 16.5% to 18.6% of the tree
+below the split, so 100 ps of unshared tree gives about 21 to 24 ps (21.5
+to 23.6 ps), over the 20 ps budget. The budget needs about 80 ps or less
+below the split. The stage delays are those of the designed tree in the
+run record "Designed core clock structure of fxr_top", and the other
 figures come from the Release 1.4 layouts.
 
-==================================  =======  ==================  ============
-Figure                              Budget   Column, derived     Release 1.4
-==================================  =======  ==================  ============
-Top pin to latest partition pin     235 ps   about 75 ps         111.8 ps
-Partition pin to latest flop        300 ps   about 164 ps        163.7 ps
-Top pin to every core sink          595 ps   about 245 ps        280.1 ps
-Top sinks among themselves          20 ps    at most 20 ps       34.7 ps
-Skew across both levels             100 ps   about 40 ps         43.0 ps
-Slice registers, mean arrival, SS   none     about 240 ps        262.5 ps
-==================================  =======  ==================  ============
+=================================  =======  ==================  ============
+Figure                             Budget   Column, derived     Release 1.4
+=================================  =======  ==================  ============
+Top pin to latest partition pin    235 ps   about 75 ps         111.8 ps
+Partition pin to latest flop       300 ps   about 164 ps        163.7 ps
+Top pin to every core sink         595 ps   about 245 ps        280.1 ps
+Top sinks among themselves         20 ps    about 21 to 24 ps   34.7 ps
+Skew across both levels            100 ps   about 40 ps         43.0 ps
+Slice registers, mean arrival, SS  none     about 240 ps        262.5 ps
+=================================  =======  ==================  ============
 
 The top pin to partition figure scales the Release 1.4 tree, which reached
 its partition pins 92 to 212 um from its pin at up to 111.8 ps, to the
-137 um of the column. The OTN framer balances its own tree to the mean
+136 um of the column. The OTN framer balances its own tree to the mean
 arrival of ``core_clk`` at the 524 slice output registers. These are top
 sinks, so their mean follows the partition flops and arrives earlier than
 on Release 1.4 (Dombay-FXR integration notes, section 13.6). The framer
@@ -1837,43 +1892,54 @@ both levels flat, and not to the estimate above.
 ---------------------------
 
 Both grids keep the layers, widths and pitches of section 8. In the
-partition the 22 pairs of M6 straps now run across the width, and the
-top's M7 stripes at 10.8 um cross each partition three times. Each net
-has 66 joins from M6 to M7, as in Release 1.4 (6 straps crossed 11 times).
-No cell lies farther from a strap than before. At the top, M9 runs upright
-in 7 pairs of 266 um (about 1,860 um of strap a net, against about
-1,910 um), and M8 at 10.8 um crosses every SRAM three times, as before.
-With the same cells, the same 3 mW for each SRAM and the same grid
-spacing, the drop is projected at the Release 1.4 figures below.
+partition the 22 pairs of M6 straps now run across the width. The M7
+stripe pairs of the partitions' grid (2.0 to 3.408 um from a partition's
+west edge, every 10.8 um) cross each partition three times and run north
+past its edge to the next M8 strap. Each net has 66 joins from M6 to M7,
+as in Release 1.4 (6 straps crossed 11 times). No cell lies farther from a
+strap than before.
 
-==========  ======  ============================  ==============
-Level       Share   Release 1.4, measured         Column
-==========  ======  ============================  ==============
+The top's M5 straps (1.35 um from the core's west edge, every 5.4 um,
+0.312 um a pair) climb to M8 at the same M8 strap that the stripes reach.
+A via stack within about 0.3 um of an M7 stripe breaks the M7 spacing
+rule, and in the derivative's first top route it left three markers after
+detailed routing beside the north edge of ``u_lane0``. Every partition
+therefore stands 1.512 um past a strap pitch from the core's west edge,
+which puts the straps midway between the stripe pairs.
+
+At the top, M9 runs upright in 7 pairs of 266 um (about 1,860 um of strap
+a net, against about 1,910 um), and M8 at 10.8 um crosses every SRAM three
+times, as before. With the same cells, the same 3 mW for each SRAM and the
+same grid spacing, the drop is projected at the Release 1.4 figures below.
+
+==========  ======  ============================  ====================
+Level       Share   Release 1.4, measured         Column, derived
+==========  ======  ============================  ====================
 fxr_lane    1.0%    0.43%                         about 0.43%
 fxr_top     2.0%    1.26%                         about 1.3%
 Together    3.0%    1.70%                         about 1.7%
-==========  ======  ============================  ==============
+==========  ======  ============================  ====================
 
 14.8 Port budgets
 -----------------
 
 The partition's output budgets at 0.8 ns (section 13.4) rest on the top's
 wire from the partition pin. The table below gives the top's nets on
-those pins as routed on Release 1.4 and as planned for the column.
+those pins as routed on Release 1.4 and as derived for the column.
 
 ===========  ===================  ==================================  ========
 Outputs      Release 1.4 wire     Column                              Budget
 ===========  ===================  ==================================  ========
 ``pk_*``     1.3 to 36.9 um       at most about 20 um to the deskew   400 ps
                                   channel
-``st_*``     15.4 to 49.4 um      four lanes' pins 116 um apart       560 ps
-                                  (120 um in 1.4), farthest 58 um
+``st_*``     15.4 to 49.4 um      four lanes' pins 113 um apart       560 ps
+                                  (120 um in 1.4), farthest 57 um
                                   from their centre (60 um)
 ===========  ===================  ==================================  ========
 
 The ``pk_*`` wire stays within the 50 um that the top's 80 ps allowance
-assumes, and the status path to the deskew start logic keeps its length
-within 2 um. Neither budget changes. The partition keeps ``pk_*`` at
+assumes, and the status path to the deskew start logic is about 3 um
+shorter. Neither budget changes. The partition keeps ``pk_*`` at
 0.400 ns and ``st_*`` at 0.560 ns of output delay from the mean clock
 arrival, and the top's margin for its placement stays 185 ps on
 ``pk_*``.
@@ -1881,22 +1947,22 @@ arrival, and the top's margin for its placement stays 185 ps on
 14.9 Spare cells
 ----------------
 
-Spare clusters follow section 8.1. The grids below keep the count and the
-half-pitch sum of Release 1.4, and the reach is expected near its
-measured 15.9 um and 35.9 um.
+Spare clusters follow section 8.1. Their grids are given below, as
+measured on the derivative's first layouts.
 
 ==========  ======  ==============  ========  =================  ========
 Level       Grid    Pitch um        Clusters  Half-pitch sum um  Limit um
 ==========  ======  ==============  ========  =================  ========
-fxr_lane    2 x 10  14.74 x 11.80   20        13.27 (1.4 13.28)  18
-fxr_top     5 x 9   31.04 x 29.31   30        30.18 (1.4 30.51)  40
+fxr_lane    3 x 8   9.83 x 14.75    24        12.29 (1.4 13.28)  18
+fxr_top     5 x 8   31.02 x 32.97   34        32.00 (1.4 30.51)  40
 ==========  ======  ==============  ========  =================  ========
 
-In the partition 8 clusters fall in the lane-clock strip and take
-``lclk``, and 12 take ``core_clk``, as in Release 1.4. At the top the
-lowest row of grid points moves from the partitions into the port strip
-(9.3 um, within half a pitch), and the next three rows lie on partitions
-or channels and are dropped. The five rows above the partitions hold 25
-clusters, those on an SRAM moving at most 3.9 um off it. The plain strips
-beside the partition row need none. The top's spare clock pins stay tied
-low.
+In the partition the 9 clusters in the lane-clock strip take ``lclk`` and
+the other 15 take ``core_clk``. A cluster takes its clock from registers
+of its own region, because its cells join the region that holds it. The
+clusters just north of the strip would otherwise take ``lclk`` from the
+nearest strip register. Every point of the partition's cell area lies
+within 16.3 um of a spare of each kind. At the top, clusters stand in the
+port strip, in the side strips beside the partition row, in the gap above
+the partitions and in the rows above. The top's spare clock pins stay
+tied low.
