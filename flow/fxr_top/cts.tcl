@@ -121,6 +121,58 @@ detailed_placement
 set_cts_config -skip_nets $lane_clock_nets
 
 # ============================================================================
+# Core clock trunk
+# ============================================================================
+
+# Where the outline sets core_trunk_cells, the top's own core sinks hang
+# from a held buffer chain that runs from the core_clk pin toward their
+# centre, and the pin's net keeps only the partition pins and the chain.
+# The top's registers must arrive a partition tree later than the
+# partition pins, and early arrivals at the slow corner run some 15% below
+# late ones, so that delay goes into the chain, which every top register
+# shares, rather than below the tree's first split. For the same reason
+# the root gates, whose own delay lies below the split, take the faster
+# and stronger core_gate_cell where the outline names one.
+if {[info exists core_trunk_cells]} {
+  set clock_net [[$block findBTerm core_clk] getNet]
+  set top_loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "fxr_lane"} continue
+    if {[info exists core_gate_cell] && [fxr::is_clock_gate $inst]} {
+      $inst swapMaster [[ord::get_db] findMaster $core_gate_cell]
+    }
+    lappend top_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set centre_x [fxr::um [expr {round($sum_x / [llength $top_loads])}]]
+  set centre_y [fxr::um [expr {round($sum_y / [llength $top_loads])}]]
+  set pin_box [[$block findBTerm core_clk] getBBox]
+  set pin_x [fxr::um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [fxr::um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+  # Evenly spaced from the pin to the centre; each new cell takes the
+  # sinks from the one before
+  set stages [llength $core_trunk_cells]
+  set index 0
+  foreach cell $core_trunk_cells {
+    incr index
+    set share [expr {double($index) / $stages}]
+    set location [list [expr {$pin_x + $share * ($centre_x - $pin_x)}] [expr {$pin_y + $share * ($centre_y - $pin_y)}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $top_loads -location $location \
+      -buffer_name core_trunk_$index -net_name core_trunk_$index]
+    set_dont_touch $buffer
+  }
+  detailed_placement
+  puts [format "core trunk: %d cells from (%.1f, %.1f) to the top sinks' centre (%.1f, %.1f), %d sinks" \
+    $stages $pin_x $pin_y $centre_x $centre_y [llength $top_loads]]
+}
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 

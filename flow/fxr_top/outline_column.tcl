@@ -66,3 +66,11 @@ unset -nocomplain pins_north
 # Lane port buffers in three rows of the port strip, at these distances
 # from the core's south edge, each in the column over its own pin
 set lane_buffer_columns {0.27 0.54 0.81}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Held trunk from the core_clk pin to the centre of the top's core sinks,
+# and the root clock gates' cell
+set core_trunk_cells [lrepeat 4 BUFx4_ASAP7_75t_SL]
+set core_gate_cell   ICGx4_ASAP7_75t_SL
