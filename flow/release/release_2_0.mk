@@ -163,3 +163,24 @@ lane-check-2.0-open: lane-place-2.0
 	  || { echo "lane-check-2.0 open: the check did not name $(G20_LANE_OPEN_PIN) on the south edge"; \
 	       grep -E '^(PASS|FAIL)|CHECK' $(G20_LANE_OPEN)/check.txt; exit 1; }
 	@echo "lane-check-2.0 open: $(G20_LANE_OPEN_PIN) on the west edge refused as it must be"
+
+# ----------------------------------------------------------------------------
+# Pin map
+# ----------------------------------------------------------------------------
+# Both levels' signal pins by edge with their coordinates, from the final
+# DEFs; the integration notes carry the same tables
+.PHONY: pin-map-2.0
+pin-map-2.0: runs/fxr_pin_map_2_0.rst
+
+runs/fxr_pin_map_2_0.rst: $(G20_BUILD)/fxr_top/10_final.def $(G20_BUILD)/fxr_lane/10_eco.def scripts/pin_map.py
+	@{ echo "====================================================="; \
+	   echo "Release 2.0 pin map"; \
+	   echo "====================================================="; echo; \
+	   echo "Written by make pin-map-2.0 (scripts/pin_map.py) from the final DEFs of"; \
+	   echo "the derivative's layouts. Each row is one run of pins on one edge."; echo; \
+	   echo "1. Top"; echo "======"; echo; \
+	   python3 scripts/pin_map.py $(G20_BUILD)/fxr_top/10_final.def; echo; \
+	   echo "2. Partition"; echo "============"; echo; \
+	   python3 scripts/pin_map.py $(G20_BUILD)/fxr_lane/10_eco.def; } > $@.new
+	@mv $@.new $@
+	@echo "pin map written: $@"
