@@ -107,8 +107,19 @@ pictures-2.0: runs/fxr_top_routed_2_0.png runs/fxr_lane_routed_2_0.png
 # ----------------------------------------------------------------------------
 .PHONY: handoff-2.0 handoff-readback-2.0 handoff-readback-raw-2.0 top-eq-2.0 equiv-points-2.0 \
   lane-skew-report-2.0 slice-clock-2.0
+# The set adds the per-lane capture skew report and the idle power ratio of
+# the own checks (make signoff-2.0 runs them first)
+G20_HANDOFF_REPORTS = $(G20_BUILD)/handoff/reports
+
 handoff-2.0: sources-2.0
 	$(G20_MAKE) handoff
+	@mkdir -p $(G20_HANDOFF_REPORTS)
+	$(G20_MAKE) lane-skew-report LANE_SKEW_REPORT=$(G20_HANDOFF_REPORTS)/lane_capture_skew.rst
+	@grep -E '^(CHECK idle_power|  (PASS|FAIL)|  (SS|TT) )' $(G20_BUILD)/checks/idle_power.log \
+	  > $(G20_HANDOFF_REPORTS)/idle_ratio.txt 2>/dev/null \
+	  && grep -q '^CHECK idle_power PASS ratio_SS_pct=' $(G20_HANDOFF_REPORTS)/idle_ratio.txt \
+	  || { echo "handoff-2.0: no passed idle power check in $(G20_BUILD)/checks; run make signoff-2.0 first"; exit 1; }
+	@echo "handoff-2.0: lane capture skew report and idle ratio in $(G20_HANDOFF_REPORTS)"
 
 handoff-readback-2.0: sources-2.0
 	$(G20_MAKE) handoff-readback
