@@ -73,12 +73,7 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 # levels bound it. The top's routed tree is evened out again on extracted
 # wires (empty: the ECO stage leaves the tree as routed).
 LANE_CTS_OPTIONS ?= -max_skew 40
-TOP_CTS_OPTIONS  ?= -max_skew 20 $(if $(FXR_CORE_PERIOD),-buf_list {$(TOP_CLOCK_BUFFERS)})$(TOP_CTS_OUTLINE_OPTIONS)
-
-# The column outline's top tree aims its leaves at a slew of 60 ps, where
-# the builder would take 50 ps from the libraries, so that fewer levels of
-# cells lie below the held core trunk. The clock slew limit is 64 ps.
-TOP_CTS_OUTLINE_OPTIONS := $(if $(filter column,$(FXR_OUTLINE)), -max_slew 60)
+TOP_CTS_OPTIONS  ?= -max_skew 20 $(if $(FXR_CORE_PERIOD),-buf_list {$(TOP_CLOCK_BUFFERS)})
 
 # At 0.8 ns the tree builder picks LVT buffers for the top's core tree on
 # its own, 50 ps deeper than the SLVT tree that it builds at 1.0 ns, and the
