@@ -30,7 +30,9 @@ Top 1       86201d3    Three spacing markers after detailed routing    strap pha
                        beside ``u_lane0``'s north edge (section 4)
 Top 2       a18008d    Routed clean; core register skew 49.2 ps        held trunk, 39097e6 and
                                                                        5725c83 (section 5)
-Top 3       5725c83    Routed clean; core register skew 31.2 ps on     open (signoff/pending)
+Top 3       5725c83    Routed clean on the final partition; core       leaf slew aim taken out,
+                       register skew 40.7 ps at sign-off               1a3bc10
+Top 4       1a3bc10    Routed clean; core register skew 36.7 ps on     open (signoff/pending)
                        the flow's extraction
 ==========  =========  ==============================================  ===========================
 
@@ -150,9 +152,11 @@ core clock check's method (registers only, common path removed, SS with
 5% OCV), applied to the flow's routed database and extraction, read
 49.2 ps against the 20 ps target. Three attempts followed, each on the
 one before, judged at the tree stage, after global routing and routed.
+They ran on a partition built before the scan enable fix, whose views
+differ from the final partition's.
 
 ======================================  ====================  =================  ==============
-Attempt                                 Skew, tree / global   Routed skew        Clock cells
+Attempt, partition of the attempts      Skew, tree / global   Routed skew        Clock cells
                                         route
 ======================================  ====================  =================  ==============
 Stock tree                              49.0 / 55.2 ps        49.2 ps            461
@@ -170,24 +174,40 @@ buffers gave 218 ps, and the tree builder then delayed the partitions by
 about 120 ps to match it, so four were kept. The root gates' own delay
 lies below the split, and the faster, stronger gate took about 9 ps off.
 Aiming the leaves at 60 ps of slew (the limit is 64 ps) removed a level
-below the gates; the worst clock-path slew stayed at 49.6 ps. Cloning the
-gates, larger buffer distances and cluster sizes, and a list of large
-buffers alone changed nothing or made it worse.
+below the gates on that partition. Cloning the gates, larger buffer
+distances and cluster sizes, and a list of large buffers alone changed
+nothing or made it worse.
 
-Attempt 3 is kept. Below the trunk, five to six cell levels remain (two
+On the final partition the same scripts gave other trees, as given
+below (flow extraction; the check on sign-off's extraction read the
+first at 40.7 ps). The leaf slew aim made the skew worse there and was
+taken out, so the release keeps attempts 1 and 2.
+
+======================================  ====================  =================  ==============
+Final partition                         Skew, tree stage      Routed skew        Clock cells
+======================================  ====================  =================  ==============
+Attempts 1 to 3                         38.6 ps               40.9 ps            388
+Attempts 1 and 2 (kept)                 30.9 ps               36.7 ps            403
+======================================  ====================  =================  ==============
+
+Below the trunk five to six cell levels remain (two or three
 distribution levels with padding buffers, the root gate, one or two
-levels under gates of 100 to 240 registers), about 136 ps late against
-105 ps early, which gives about 21 ps, and the nominal spread adds about
-10 ps. Reaching 20 ps needs under about 90 ps below the split, with gates
-that each clock 30 registers or fewer from one distribution level. The
-tree builder does not build that on its own, and a hand-built trunk with
-listed nets leaves gated branches unbalanced, so the target stays open
-(signoff/pending, ``core_clock``) at its best figure.
+levels under gates of 100 to 240 registers, and the buffer that each
+SRAM read gate puts ahead of the macro's clock pin), about 136 ps late
+against 105 ps early, which gives about 21 ps, and the nominal spread
+adds about 10 ps. In the stage measurement the latest sink is an SRAM
+read clock pin, behind its read gate and a buffer. Reaching 20 ps needs under about 90 ps
+below the split, with gates that each clock 30 registers or fewer from
+one distribution level. The tree builder does not build that on its
+own, and a hand-built trunk with listed nets leaves gated branches
+unbalanced, so the target stays open (signoff/pending, ``core_clock``)
+at its best figure. The figure moves by up to 10 ps with the
+partition's views, as the two partitions show.
 
 6. Not checked here
 ===================
 
 The sign-off and own-check figures of the final layouts are in the
 release record. The skew attempts were judged in the functional mode
-only; the shift mode, idle power and equivalence of attempt 3 were left
-to the whole runs of the final layouts.
+only; the shift mode, idle power and equivalence of the kept tree were
+left to the whole runs of the final layouts.
