@@ -233,7 +233,14 @@ if {$code} {
 # ----------------------------------------------------------------------------
 set code [catch {
   set commit [exec git rev-parse --short=12 HEAD]
-  set changed [exec git status --porcelain --untracked-files=no -- . ":(exclude)$report"]
+  # A report written outside the tree, as the hand-off set's copy is, has
+  # nothing to leave out of the tree's state
+  set root [file normalize [exec git rev-parse --show-toplevel]]
+  set exclude {}
+  if {[string first "$root/" [file normalize $report]] == 0} {
+    set exclude [list ":(exclude)$report"]
+  }
+  set changed [exec git status --porcelain --untracked-files=no -- . {*}$exclude]
   set state [expr {$changed eq "" ? "" : " with uncommitted changes"}]
   set inputs {}
   foreach name {CHECK_TOP_NETLIST CHECK_BLOCK_NETLIST CHECK_TOP_SPEF_SS CHECK_TOP_SPEF_FF
