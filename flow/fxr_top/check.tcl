@@ -34,6 +34,8 @@ set outline [expr {[info exists env(FLOW_OUTLINE)] ? $env(FLOW_OUTLINE) : ""}]
 set column  [expr {$outline eq "column"}]
 if {$column} {
   set target_die_area   42762.0
+  # Partition pitch 37.8 um, a whole number of the top's M5 strap pitch
+  set target_channel    7.236
 }
 
 # ----------------------------------------------------------------------------
