@@ -41,6 +41,20 @@ fxr_lane_1_4,setup_slack_ns,0.085668
 fxr_lane_1_4,synth_cells,10617
 fxr_lane_1_4,timed_endpoints,14740
 fxr_lane_1_4,wire_length_um,92105.3
+fxr_lane_2_0,bench_lane_to_pk_cycles,8
+fxr_lane_2_0,cell_area_um2,2368.7
+fxr_lane_2_0,core_area_um2,3478.82
+fxr_lane_2_0,die_area_um2,3672.26
+fxr_lane_2_0,excepted_endpoints,1264
+fxr_lane_2_0,exceptions,8
+fxr_lane_2_0,hold_slack_ns,0.014411
+fxr_lane_2_0,max_delays_ns,0.8
+fxr_lane_2_0,period_ns,0.8
+fxr_lane_2_0,power_mw,6.86261
+fxr_lane_2_0,setup_slack_ns,0.076242
+fxr_lane_2_0,synth_cells,10617
+fxr_lane_2_0,timed_endpoints,14740
+fxr_lane_2_0,wire_length_um,84177.3
 fxr_top,bench_idle_end_ns,5802
 fxr_top,bench_idle_start_ns,802
 fxr_top,bench_pin_to_slice_cycles,18
@@ -92,3 +106,20 @@ fxr_top_1_4,setup_slack_ns,0.079295
 fxr_top_1_4,synth_cells,14223
 fxr_top_1_4,timed_endpoints,23814
 fxr_top_1_4,wire_length_um,192005
+fxr_top_2_0,bench_idle_end_ns,5699
+fxr_top_2_0,bench_idle_start_ns,699
+fxr_top_2_0,bench_pin_to_slice_cycles,18
+fxr_top_2_0,bench_slice_words_per_1000,662
+fxr_top_2_0,cell_area_um2,3466.03
+fxr_top_2_0,core_area_um2,40910.7
+fxr_top_2_0,die_area_um2,41820.1
+fxr_top_2_0,excepted_endpoints,4222
+fxr_top_2_0,exceptions,12
+fxr_top_2_0,hold_slack_ns,0.007857
+fxr_top_2_0,max_delays_ns,6.65
+fxr_top_2_0,period_ns,0.8
+fxr_top_2_0,power_mw,136.199
+fxr_top_2_0,setup_slack_ns,0.02933
+fxr_top_2_0,synth_cells,13947
+fxr_top_2_0,timed_endpoints,23813
+fxr_top_2_0,wire_length_um,198767
