@@ -1445,3 +1445,271 @@ The per-lane capture skew report of the grade is not given here. Figures
 on a path into or out of an SRAM, and the IR drop, rest on the SRAM's
 typical-only view and are estimates (section 9). The other sections of
 these notes keep the figures of the 1.0 GHz releases.
+
+14. Release 2.0: the column outline
+===================================
+
+14.1 Outline
+------------
+
+Release 2.0 is the 1.25 GHz grade of section 13 (the Release 1.3
+function with ``core_clk`` at 0.8 ns) laid out anew for a slot that is a
+column: the oFEC decoder lies south of the block, the OTN framer north of
+it and the fabric east of it. Its function, registers, ports, clocks,
+constraints, port budgets and limits are those of Release 1.4.1. The
+specification (Dombay-FXR 400G FlexO-x-DSH receive frame parser, section
+14) derives the outlines, and the run record "Layouts of the column
+outline" gives the builds that led to them.
+
+The top stands 1.70 times as tall as it is wide. The four partitions
+stand unturned side by side along its south edge, ``u_lane0`` at the
+west, on a 2.43 um strip of lane port buffers, with plain channels of
+7.236 um between them. Each deskew SRAM pair stands north of its
+partition, the distributor and crossbar fill the middle band, and each
+reassembly pair stands below the north edge in its slice's quarter of the
+width. The partition stands 3.93 times as tall as it is wide, with its
+lane pins on its south edge and its core side on its north edge, and its
+lane-clock strip is a 51.57 um band along the south edge. The outlines
+are given below.
+
+==============================  ======================  ======================
+Item                            ``fxr_top``             ``fxr_lane``
+==============================  ======================  ======================
+Die (width x height)            157.248 x 265.950 um    30.564 x 120.150 um
+Die area                        41,820 um2              3,672 um2
+Core (width x height)           155.088 x 263.790 um    29.484 x 117.990 um
+Starting utilization            52.99%                  59.00%
+Partition places (x, y), R0     ``u_lane0`` to          none
+                                ``u_lane3`` at x =
+                                7.992, 45.792, 83.592
+                                and 121.392 um, y =
+                                3.51 um
+Routing layers                  M2 to M7                M2 to M6
+Supply pins                     M9 straps               M6 straps
+==============================  ======================  ======================
+
+14.2 Pins by edge
+-----------------
+
+Every lane pin lies on the M3 track of the partition pin that it feeds,
+3.51 um south of it, so that the 162 clock, valid and data wires of a
+lane are straight and of equal length. The slice pins sit at 0.240 um in
+the middle of their quarter of the north edge. The west group holds
+``core_clk`` level with the partitions' own clock pins, with the scan and
+reset pins beside it. The tables below give every signal pin by edge,
+each run of a bus as one row, with coordinates along the edge from the
+die's lower left corner. They are written by ``make pin-map-2.0`` from
+the final DEFs.
+
+=====  ==================  =====  =====  ========  =======  ========
+Edge   Pins                Count  Layer  First um  Last um  Pitch um
+=====  ==================  =====  =====  ========  =======  ========
+south  lane0_data[0:79]    80     M3     9.045     22.905   0.175
+south  lane0_valid         1      M3     23.085    23.085
+south  lclk0               1      M3     23.265    23.265
+south  lrst0_n             1      M3     23.445    23.445
+south  lane0_data[80:159]  80     M3     23.625    37.521   0.176
+south  lane1_data[0:79]    80     M3     46.845    60.705   0.175
+south  lane1_valid         1      M3     60.885    60.885
+south  lclk1               1      M3     61.065    61.065
+south  lrst1_n             1      M3     61.245    61.245
+south  lane1_data[80:159]  80     M3     61.425    75.321   0.176
+south  lane2_data[0:79]    80     M3     84.645    98.505   0.175
+south  lane2_valid         1      M3     98.685    98.685
+south  lclk2               1      M3     98.865    98.865
+south  lrst2_n             1      M3     99.045    99.045
+south  lane2_data[80:159]  80     M3     99.225    113.121  0.176
+south  lane3_data[0:79]    80     M3     122.445   136.305  0.175
+south  lane3_valid         1      M3     136.485   136.485
+south  lclk3               1      M3     136.665   136.665
+south  lrst3_n             1      M3     136.845   136.845
+south  lane3_data[80:159]  80     M3     137.025   150.921  0.176
+north  slice0_data[0:127]  128    M5     4.860     35.340   0.240
+north  slice0_valid        1      M5     35.580    35.580
+north  slice0_start        1      M5     35.820    35.820
+north  slice0_fill         1      M5     36.060    36.060
+north  slice1_data[0:127]  128    M5     43.644    74.124   0.240
+north  slice1_valid        1      M5     74.364    74.364
+north  slice1_start        1      M5     74.604    74.604
+north  slice1_fill         1      M5     74.844    74.844
+north  slice2_data[0:127]  128    M5     82.428    112.908  0.240
+north  slice2_valid        1      M5     113.148   113.148
+north  slice2_start        1      M5     113.388   113.388
+north  slice2_fill         1      M5     113.628   113.628
+north  slice3_data[0:127]  128    M5     121.164   151.644  0.240
+north  slice3_valid        1      M5     151.884   151.884
+north  slice3_start        1      M5     152.124   152.124
+north  slice3_fill         1      M5     152.364   152.364
+west   scan_in[0:19]       20     M4     113.676   124.620  0.576
+west   scan_en             1      M4     125.196   125.196
+west   scan_mode           1      M4     125.772   125.772
+west   core_clk            1      M4     126.348   126.348
+west   core_rst_n          1      M4     126.924   126.924
+west   scan_out[0:19]      20     M4     127.500   138.444  0.576
+east   hrdata[31:0]        32     M4     164.652   183.804  0.618
+east   hresp               1      M4     184.380   184.380
+east   hreadyout           1      M4     185.004   185.004
+east   hwdata[31:0]        32     M4     185.628   204.732  0.616
+east   haddr[11:0]         12     M4     205.356   212.172  0.620
+east   hsize[2:0]          3      M4     212.748   213.996  0.624
+east   htrans[1:0]         2      M4     214.620   215.244  0.624
+east   hwrite              1      M4     215.868   215.868
+east   hready              1      M4     216.492   216.492
+east   hsel                1      M4     217.068   217.068
+east   hresetn             1      M4     217.692   217.692
+east   hclk                1      M4     218.316   218.316
+=====  ==================  =====  =====  ========  =======  ========
+
+The partition's pins, from its own lower left corner, are given below.
+
+=====  =================  =====  =====  ========  =======  ========
+Edge   Pins               Count  Layer  First um  Last um  Pitch um
+=====  =================  =====  =====  ========  =======  ========
+south  lane_data[0:79]    80     M3     1.053     14.913   0.175
+south  lane_valid         1      M3     15.093    15.093
+south  lclk               1      M3     15.273    15.273
+south  lrst_n             1      M3     15.453    15.453
+south  lane_data[80:159]  80     M3     15.633    29.529   0.176
+north  pk_data[0:63]      64     M3     1.053     13.257   0.194
+north  pk_valid           1      M3     13.437    13.437
+north  pk_sof             1      M3     13.617    13.617
+north  pk_odd             1      M3     13.833    13.833
+north  st_lock            1      M3     14.013    14.013
+north  st_instance[0:1]   2      M3     14.229    14.409   0.180
+north  st_am_error        1      M3     14.589    14.589
+north  st_lock_lost       1      M3     14.805    14.805
+north  core_clk           1      M3     14.985    14.985
+north  core_rst_n         1      M3     15.201    15.201
+north  scan_en            1      M3     15.381    15.381
+north  scan_mode          1      M3     15.561    15.561
+north  scan_in[0:3]       4      M3     15.777    16.353   0.192
+north  scan_out[0:3]      4      M3     16.533    17.109   0.192
+north  pk_data[64:127]    64     M3     17.325    29.529   0.194
+=====  =================  =====  =====  ========  =======  ========
+
+14.3 What the chip sees differently
+-----------------------------------
+
+The differences from Release 1.4.1 that chip integration sees are listed
+below.
+
+* The outlines, pin sides, pin layers and coordinates of both levels
+  (sections 14.1 and 14.2), and the LEF abstracts with them. The top's
+  lane pins are on M3 and its west and east pins on M4, where Release
+  1.4.1 has M4 on the west and east edges and M5 on the north edge.
+* The supply straps of the top: M9 runs upright in 7 straps a net over the
+  265.95 um height, where Release 1.4.1 has 13 over its 159.3 um height. The
+  top's static IR drop is 1.79% against 1.26% (share 2.0%), because
+  fewer and longer straps reach the cells farthest from the pins.
+* The timing views, netlists, parasitics and GDS of both levels, which
+  are new layouts. The port budgets of section 13.3 are unchanged, and
+  the views carry them as before.
+* The core clock tree: the top's own core sinks hang from a trunk of four
+  SLVT buffers from the ``core_clk`` pin, and the root clock gates are
+  ICGx4 SLVT cells. The arrival at the slice output registers, to which
+  the OTN framer balances its tree, is given in section 14.4.
+* The scan chains of both levels are stitched anew by location; their
+  ports and lengths are given in the hand-off set's chain description.
+
+What stays: the function and register map of Release 1.3 (``ID`` reads
+``0x4658_5202``), the clocks, modes and reset behaviour, every port name
+and direction, the port budgets, the 20 scan chains and their clocks, the
+grids' layers and pitches, and the hand-off set's kinds of files.
+
+14.4 Figures
+------------
+
+The figures below come from the release runs of Release 2.0 (commit
+6f69619) and are given beside Release 1.4.1's (section 13).
+
+The figures below are those of ``make signoff-2.0`` in the release runs
+(sign-off of both levels and the project's own checks at SS with 5% OCV,
+hold also at FF), beside Release 1.4.1's. The limits are those of the
+1.25 GHz grade.
+
+============================================  ===========  ==================  ==================
+Figure                                        Limit        Release 1.4.1       Release 2.0
+============================================  ===========  ==================  ==================
+Setup slack, partition                        0            +85.7 ps            +76.2 ps
+Setup slack, top, functional / shift          0            +79.3 ps            +74.9 / +29.3 ps
+Hold slack, partition / top                   0            +17.7 / +6.7 ps     +14.4 / +7.9 ps
+Flat setup, worst of both modes / hold        0            +47.2 / +6.7 ps     +29.3 / +7.9 ps
+``core_clk``, top pin to every sink           595 ps       280.1 ps            311.0 ps
+``core_clk`` skew across both levels          100 ps       43.0 ps             53.4 ps
+Top tree, pin to the latest partition pin     235 ps       111.8 ps            142.5 ps
+Top core sinks among themselves               20 ps        34.7 ps             37.1 ps (open)
+Partition tree, pin to the latest flop        300 ps       163.7 ps            168.2 ps
+Partition core skew                           30 ps        23.4 ps             24.7 ps
+Lane capture spread, top pin to capture flop  120 ps       79.9 ps             87.4 ps
+``lclk<i>`` insertion / skew                  350 / 80 ps  177.9 / 16.1 ps     183.2 / 20.4 ps
+Clock-path transition, worst tree pin         64 ps        53.5 ps             48.6 ps
+Idle power, SS / TT                           none         3.786 / 3.927 mW    3.891 / 4.007 mW
+Full-load power, SS / TT                      none         31.216 / 38.496 mW  31.144 / 38.359 mW
+Idle over full load, SS / TT                  15%          12.1 / 10.2%        12.5 / 10.4%
+SLVT share, partition / top                   35%          1.22 / 4.86%        1.10 / 3.65%
+Static IR drop, partition / top               1.0 / 2.0%   0.43 / 1.26%        0.45 / 1.79%
+============================================  ===========  ==================  ==================
+
+The top's worst setup is the shift mode's raw core reset into the deskew
+logic of ``u_deskew3``, bounded by one core period: the ``core_rst_n`` pin
+stands on the west edge, and ``u_deskew3`` lies at the east end of the
+deskew row. The core tree reaches the partition pins 30.7 ps later than
+in Release 1.4.1, because the tree builder delays them to balance the top's
+own sinks behind the held trunk, and the insertion and the skew across
+both levels rise with it, well within their limits. The static IR drop of
+the top rises with its fewer and longer M9 straps (section 14.3). The
+other figures stay within a few picoseconds of Release 1.4.1's.
+
+The OTN framer balances its tree to the arrival of ``core_clk`` at the 524
+registers that drive the slice outputs, measured as in section 3.3 by
+``make slice-clock-2.0``.
+
+=======  ================  ===============  ================  ==============
+Corner   Nominal earliest  Nominal mean     Nominal latest    Late, 5% OCV
+=======  ================  ===============  ================  ==============
+SS       283.1 ps          286.8 ps         289.3 ps          303.8 ps
+TT       215.8 ps          217.9 ps         220.2 ps          231.2 ps
+FF       177.9 ps          180.6 ps         183.6 ps          192.8 ps
+=======  ================  ===============  ================  ==============
+
+The mean at SS is 24.3 ps later than on Release 1.4.1's layouts
+(262.5 ps, section 13.6). The framer's tree for the derivative must follow
+these figures.
+
+14.5 Hand-off set
+-----------------
+
+``make handoff-2.0`` builds the set of section 10 from the derivative's
+layouts and sign-off runs into ``build/release_2_0/handoff/fxr_lane/`` and
+``build/release_2_0/handoff/fxr_top/``, with the per-lane capture skew
+report and the idle power ratio in ``build/release_2_0/handoff/reports/``.
+The timing views carry the view correction of section 10.3. ``make
+handoff-readback-2.0`` reads the set back with the limits of section 10.3,
+with the results below in ps.
+
+========  =====  =======  ==================  ==================  ========================  ======
+Level     Mode   Corner   View above netlist  View below netlist  Netlist against sign-off  Result
+========  =====  =======  ==================  ==================  ========================  ======
+fxr_lane  func   slow     4.5                 37.5                1.2                       PASS
+fxr_lane  func   typical  2.3                 25.3                1.6                       PASS
+fxr_lane  func   fast     1.5                 19.6                1.6                       PASS
+fxr_top   func   slow     0.8                 41.5                0.7                       FAIL
+fxr_top   func   typical  0.8                 31.1                0.2                       PASS
+fxr_top   func   fast     0.8                 25.0                1.0                       PASS
+fxr_lane  shift  slow     4.5                 37.5                1.2                       PASS
+fxr_lane  shift  typical  2.3                 25.3                1.6                       PASS
+fxr_lane  shift  fast     1.5                 19.6                1.6                       PASS
+fxr_top   shift  slow     0.8                 41.5                0.7                       FAIL
+fxr_top   shift  typical  0.8                 31.1                0.2                       PASS
+fxr_top   shift  fast     0.8                 25.0                1.0                       PASS
+========  =====  =======  ==================  ==================  ========================  ======
+
+Ten of the twelve views pass. The top's views at SS, in both modes, read
+the slice and scan outputs up to 41.5 ps below the netlist, against the
+40 ps that the read-back allows; every other port of those views is
+within 18.5 ps. As section 10.3 gives, the views carry no credit for the
+clock path that an output shares with its budget's reference pin, and the
+derivative's core tree to the slice registers is deeper than Release
+1.4.1's, whose views read 39.3 ps low there. The views are pessimistic
+for these outputs, never optimistic; this miss is an open item of the
+release (signoff/pending, ``handoff_readback``).
