@@ -36,6 +36,10 @@ Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC   
 ``fxr_grade_1_4.rst``     routed       69.6    0.0     6.6      0         0           3,445
 ``fxr_release_1_4.rst``   sign-off     85.7    0.0     17.7     0         0           2,280
 ``fxr_release_1_4.rst``   sign-off     79.3    0.0     6.7      0         0           3,445
+``fxr_column_2_0.rst``    placed       -103.8  -7834   25.9     n/a       not routed  n/a
+``fxr_column_2_0.rst``    placed       -56.8   -31327  28.5     n/a       not routed  n/a
+``fxr_release_2_0.rst``   sign-off     76.2    0.0     14.4     0         0           2,369
+``fxr_release_2_0.rst``   sign-off     29.3    0.0     7.9      0         0           3,466
 ========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
@@ -56,7 +60,15 @@ generated per-lane capture skew report, ``fxr_lane_capture_skew_1_3.rst``
 the same report of the Release 1.3 layouts, and ``fxr_handoff.rst`` the
 hand-off views of both levels with their read-back against the netlists
 and sign-off, Release 1.3's included. ``fxr_release.rst`` records the
-runs of Release 1.0 from a clean checkout. ``fxr_power_breakdown.rst`` breaks Release 1.0's power
+runs of Release 1.0 from a clean checkout. ``fxr_column_2_0.rst`` records
+the builds of the column outline (Release 2.0); its placed rows are the
+partition's and the top's, failing only at the lane inputs with ideal
+clocks before the tree, as at the other releases. ``fxr_release_2_0.rst``
+records Release 2.0's release runs, whose top row's WNS is the shift
+mode's core reset bound (functional +74.9 ps).
+``fxr_pin_map_2_0.rst`` is the generated pin map of both derivative
+levels, ``fxr_lane_capture_skew_2_0.rst`` their capture skew report and
+``fxr_equiv_points_2_0.rst`` their compare points left to random runs. ``fxr_power_breakdown.rst`` breaks Release 1.0's power
 down by level, clock domain and part, the reason for the clock gates of
 Release 1.1, and ``fxr_power_release_1_1.rst`` does the same for 1.1.
 ``fxr_release_1_1.rst`` records the runs of Release 1.1 from a clean

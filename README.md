@@ -2,9 +2,10 @@
 
 Dombay-FXR is the 400G FlexO-x-DSH receive frame parser of a coherent DSP,
 in ASAP7, in two speed grades: a 1.25 GHz core clock (Release 1.4.1) and
-1.0 GHz (Release 1.3). It takes the four decoded lanes of the
-oFEC decoder (160 bits plus valid each, with its own 664 MHz forwarded
-clock), finds and locks each FlexO instance's alignment markers, deskews
+1.0 GHz (Release 1.3), and a derivative of the 1.25 GHz grade laid out
+for a column-shaped slot, fed from the south (Release 2.0). It takes the
+four decoded lanes of the oFEC decoder (160 bits plus valid each, with its
+own 664 MHz forwarded clock), finds and locks each FlexO instance's alignment markers, deskews
 the instances in SRAM buffers, re-expands the compacted tributary slots
 with an 80-entry slot map and delivers four OTUC slices of 128-bit words
 to the OTN framer. An AHB-Lite slave holds the map, lock status and error
@@ -12,6 +13,8 @@ counters. Sub-rates of 200G and 300G follow from the map alone.
 
 The lane partition `fxr_lane` is hardened once and placed four times in
 the top level `fxr_top`, which also holds 16 SRAMs (`fakeregfile_128x64`).
+
+![Routed fxr_top, Release 2.0 in the column outline](runs/fxr_top_routed_2_0.png)
 
 ![Routed fxr_top, 1.25 GHz grade](runs/fxr_top_routed_1_4.png)
 
@@ -97,6 +100,137 @@ The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
 the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
+
+## Release 2.0
+
+Release 2.0 is commit 6f69619. It is a derivative of the 1.25 GHz grade
+for a second DSP, where the block's slot is a column: the oFEC decoder
+lies south of it, the OTN framer north and the fabric east. Its function,
+clocks, constraints, port budgets and limits are those of Release 1.4.1
+(the 1.3 sources with `core_clk` at 0.8 ns); both levels are laid out
+anew in new outlines, and no RTL changed. The top stands 1.70 times as
+tall as wide (157.2 x 266.0 um), with the four partitions unturned side
+by side along its south edge, `u_lane0` at the west, slices on the north
+edge, AHB-Lite on the east edge and the core clock, reset and scan pins
+on the west edge. The partition stands 3.93 times as tall as wide
+(30.6 x 120.2 um), with its lane pins on its south edge and its core side
+on its north edge. The specification's section 14 derives the
+floorplan, one reviewer recomputed it from the floorplan and clocking
+rules alone (design review section 8, rows 54 to 63), and the
+integration notes' section 14 gives the outline, the pin map by edge with
+coordinates, and what the chip sees differently.
+
+![Routed fxr_top, Release 2.0](runs/fxr_top_routed_2_0.png)
+
+The derivative is one setting of the same flow, `FXR_OUTLINE=column`:
+each level's `config.tcl` reads `flow/<level>/outline_column.tcl` last,
+and the floorplan stage runs `floorplan_column.tcl`; every other stage
+script is shared with the other releases, whose layouts stay the same
+(the rebuilt 1.4 DEFs match `eco/release_1_4.sha1`). What the new
+geometry needed, each from a run (record `runs/fxr_column_2_0.rst`):
+
+- The capture groups stand in slot columns over their pins along the
+  south edge (`capture_south.tcl`), and the lane strip is a band along
+  it. The partition routes its flow on the upright layers M3 and M5,
+  which global routing used at 32% and 31% without overflow.
+- Design repair on the routes lifts the case analysis of the scan ports,
+  since the scan enable's tree runs the partition's height and sign-off
+  read 23 of its pins over the slew limit.
+- The partitions stand on a pitch of 37.8 um, a whole number of the top's
+  M5 strap pitch, at a phase that keeps the straps' via stacks clear of
+  the partition grid's M7 stripes, which had left three spacing faults.
+- Spare clusters take their clock from registers of their own region.
+- The top's core sinks hang from a held trunk of four buffers, with ICGx4
+  SLVT root gates, which took the top sink skew from the stock tree's
+  49.2 ps (flow extraction) to 37.1 ps at sign-off; a third attempt, a
+  leaf slew aim, helped on an earlier partition and not on the final one,
+  and was taken out.
+
+| Target | Does |
+|---|---|
+| `make layouts-2.0`, `make derivative-2.0 T=target` | the derivative's layouts in `build/release_2_0`, or any flow target there |
+| `make signoff-2.0` | layouts, sign-off of `fxr_lane_2_0` and `fxr_top_2_0`, own checks, floorplan and spare checks |
+| `make handoff-2.0 handoff-readback-2.0` | the derivative's hand-off set with its capture skew report and idle ratio, and its read-back |
+| `make lane-check-2.0`, `make lane-check-2.0-open` | the placed partition held to the column outline's rules (in CI), and the check refusing a lane pin on the west edge |
+| `make pin-map-2.0` | both levels' pins by edge with coordinates, `runs/fxr_pin_map_2_0.rst` |
+
+The derivative's targets are given below beside Release 1.4.1's (whose
+figures are Release 1.4's layouts). The 2.0 figures come from the whole
+sign-off runs of `fxr_lane_2_0` and `fxr_top_2_0` and the own checks of
+`make signoff-2.0` in the release runs from a clean checkout (record
+`runs/fxr_release_2_0.rst`, with the cause of each move). SRAM figures rest
+on the kit's typical-only view and are estimates.
+
+| Target | Limit, 1.25 GHz | Release 2.0 | Release 1.4.1 | Source |
+|---|---|---|---|---|
+| Slice words per 1,000 core cycles at 400G | at least 656 | 662 | 662 | top bench `test=workload` |
+| Lane pin to slice output | at most 28 cycles | 18 cycles | 18 cycles | top bench `test=workload` |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +76.2 ps; top +74.9 ps functional, +29.3 ps shift (the core reset bound) | +85.7 ps; +79.3 ps | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +14.4 ps; top +7.9 ps | +17.7 ps; +6.7 ps | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +29.3 ps (shift, the core reset bound); hold +7.9 ps | +47.2 ps; +6.7 ps | own check `flat_timing` |
+| Clock-path transition, every tree pin, SS/TT/FF, both modes | at most 64 ps | 48.6 ps | 53.5 ps | own check `clock_slew` |
+| Lane capture spread, end to end | at most 120 ps | 87.4 ps (partition 37.7 ps nominal) | 79.9 ps (30.6 ps) | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 183.2 ps / 20.4 ps | 177.9 ps / 16.1 ps | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 311.0 ps (top pin to partition pin 142.5 ps, partition 168.2 ps) | 280.1 ps | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 53.4 ps | 43.0 ps | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 24.7 ps | 23.4 ps | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps | 37.1 ps (open against 20 ps) | 34.7 ps (open) | own check `core_clock` |
+| Idle standard-cell power, SS (TT) | reported | 3.891 mW (4.007 mW) | 3.786 mW (3.927 mW) | own check `idle_power` |
+| Full-load standard-cell power, SS (TT) | reported | 31.144 mW (38.359 mW) | 31.216 mW (38.496 mW) | own check `idle_power` |
+| Idle power / full load, SS and TT | at most 15% | 12.5% SS, 10.4% TT | 12.1%, 10.2% | own check `idle_power` |
+| SLVT share | at most 35% | 1.10% partition, 3.65% top (1.87% of both levels) | 1.22%, 4.86% (2.37%) | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; 1.79% top | 0.43%; 1.26% | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top | 59.00%, 52.99% (final layouts 69.01%, 55.92%) | 59.03%, 53.06% | own check `utilization` |
+| Spare cells | 1% to 2%; each kind within 18 um (partition), 40 um (top) | 1.74% and 16.3 um; 1.69% and 35.6 um | 1.51%, 15.7 um; 1.49%, 35.9 um | floorplan checks |
+| Scan shift through every chain | 20 chains at the top | 20 chains shift through | 20 chains | own check `scan_shift` |
+| Four-state reset, lanes idle | no unknown control output | 6 runs pass | 6 runs pass | own check `reset` |
+| Line and branch coverage | at least 90% | partition 100%, 100%; top 99.7%, 96.6% | same | sign-off, `coverage` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | same | sign-off, `mutants` |
+| Partition cells (planned 10,623) | at most 48,000 | 10,617 synthesized, 14,486 placed | 10,617; 13,278 | sign-off, `size` |
+| Top logic cells (planned 13,915) | at most 34,000 | 13,947 synthesized, 24,851 placed | 14,223; 24,510 | sign-off, `size` |
+| Partition die area | at most 3,799 um2 | 3,672.3 um2 (30.6 x 120.2 um, 3.93:1 standing) | 3,798.7 um2 (119.2 x 31.9 um) | sign-off, `goals`; floorplan check |
+| Top die area | at most 42,762 um2 | 41,820.1 um2 (157.2 x 266.0 um, 1.70:1 standing) | 42,761.5 um2 (268.4 x 159.3 um) | sign-off, `goals`; floorplan check |
+| Plain channels between partitions | at most 10 um | 7.24 um | 8.1 um | floorplan check |
+
+The release commit was built and judged from a clean checkout into an
+empty build folder at eight threads, in the order below (record
+`runs/fxr_release_2_0.rst`). The layouts and the `--record` runs ran at
+1a3bc10, whose figures were committed as 6f69619 with the pending row's
+figures; the checkout then moved to 6f69619, where every later step ran.
+
+| Step, clean checkout, 6f69619 unless named | Result | Time |
+|---|---|---|
+| `make layouts-2.0` (1a3bc10) | exit 0 | 4 min |
+| `make layouts-1.4` (1a3bc10), beside it | exit 0; both DEFs match `eco/release_1_4.sha1` | 4 min |
+| `signoff run signoff/fxr_lane_2_0.toml --record` (1a3bc10) | SIGNOFF PASS (27 passed, 7 not applicable) | 7 min |
+| `signoff run signoff/fxr_top_2_0.toml --record` (1a3bc10) | SIGNOFF PASS (29 passed, 5 not applicable); rows committed as 6f69619 | 31 min |
+| `make signoff-2.0` | exit 0; `fxr_lane_2_0` and `fxr_top_2_0` SIGNOFF PASS (28 and 30 passed); own checks pass but `core_clock` (open); floorplan and spare checks pass | 65 min |
+| `make signoff` (Release 1.4.1) | exit 0; DEFs checked; both 1.4 levels SIGNOFF PASS (28 and 30 passed); own checks as at Release 1.4.1 | 71 min |
+| `make handoff-2.0` | exit 0; 38 files, references pass, capture skew report and idle ratio | 17 min |
+| `make handoff-readback-2.0` | exit 2; ten of twelve views pass, the top's SS views of both modes read the slice and scan outputs 41.5 ps low against 40 ps (open) | 2 min |
+| `signoff run signoff/fxr_lane_2_0.toml --release` | SIGNOFF PASS (28 passed, 6 not applicable) | 8 min |
+| `signoff run signoff/fxr_top_2_0.toml --release` | SIGNOFF PASS (30 passed, 4 not applicable) | 31 min |
+| `make equiv-points-2.0` | exit 0; the top proved equivalent to the 1.3 RTL; 12 of 17,536 compare points left to random runs (partition none) | 1 min |
+| `make slice-clock-2.0`, `lane-skew-report-2.0`, `pin-map-2.0`, `pictures-2.0` | exit 0; records written | 6 min |
+
+The rebuilt 1.2 DEFs match `eco/release_1_2.sha1` in a working build of
+the same scripts (`make base-check`). CI (`.ci/run`, empty HOME, fresh
+clone) passed in 781 s at commit 6b631dc, while the working runs shared the
+machine.
+
+Open at Release 2.0, both listed in `signoff/pending`: the hand-off
+read-back of the top's two SS views, whose slice and scan outputs read
+41.5 ps below the netlist against 40 ps, on the safe side (the views carry
+no credit for the clock path an output shares with its budget's reference
+pin, and the derivative's core tree is deeper; Release 1.4.1 read 39.3 ps;
+no fix was attempted), and the top's own core sink skew, 37.1 ps against
+20 ps after three attempts on its tree;
+limited by the five to six cell levels that stay below the held trunk,
+where early arrivals at SS run about 15% below late ones, it would need
+under about 90 ps of tree below the split. The partition's 1,240 hold
+buffers (160 in 1.4), on scan paths between FIFO entries that the placer
+spreads over the strip, cost area but no target. The other open items of
+Release 1.4.1 stand as listed there.
 
 ## Release 1.4.1
 
@@ -515,6 +649,18 @@ capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
+Release 2.0 (commit 6f69619), the 1.25 GHz grade in the column outline,
+is signed off: the whole sign-off runs of `fxr_lane_2_0` and `fxr_top_2_0`
+end in SIGNOFF PASS in `make signoff-2.0` and in their release runs from a
+clean checkout, and every target of its table is met but two, both listed
+in `signoff/pending` with their figures and causes: the top's own core
+sink skew (37.1 ps against 20 ps, after three attempts on its tree), and
+the hand-off read-back of the top's two SS views, whose slice and scan
+outputs read 41.5 ps below the netlist against the read-back's 40 ps (ten
+of twelve views pass). Its layouts come from the same flow scripts as the
+other releases, whose rebuilt DEFs still match `eco/release_1_4.sha1` and
+`eco/release_1_2.sha1`.
+
 Both grades are signed off. The 1.25 GHz grade is Release 1.4.1 (commit
 9443da2), the layouts of Release 1.4 (commit ac2bf02) with corrected top
 timing views: the whole sign-off runs of `fxr_lane_1_4` and `fxr_top_1_4`
@@ -615,10 +761,14 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Releases 1.2 and 1.3 at 1.0 GHz and of the 1.25 GHz grade (bench and coverage at 0.8 ns), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades, the early constraint checks of every level, and the timing-view correction on its smallest case with its refusals |
+| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Releases 1.2 and 1.3 at 1.0 GHz and of the 1.25 GHz grade (bench and coverage at 0.8 ns), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades and in the column outline (with the check refusing a lane pin on the west edge), the early constraint checks of every level, Release 2.0's included, and the timing-view correction on its smallest case with its refusals |
 | `make lane-signoff` | the partition from its sources to GDS, then its whole sign-off |
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
 | `make signoff` | Release 1.4.1, the 1.25 GHz grade: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4`, held to the checksums of Release 1.4's DEFs, the sign-off command on each, the project's own checks and the floorplan and spare checks |
+| `make signoff-2.0` | Release 2.0, the grade in the column outline: both levels to GDS in `build/release_2_0`, the sign-off command on each, the project's own checks and the floorplan and spare checks |
+| `make layouts-2.0`, `make derivative-2.0 T=target` | the derivative's layouts, or any flow target on its build (`FXR_OUTLINE=column`, `FXR_CORE_PERIOD=800`) |
+| `make handoff-2.0 handoff-readback-2.0` | the derivative's hand-off set in `build/release_2_0/handoff`, with its capture skew report and idle ratio, and its read-back |
+| `make lane-check-2.0`, `make lane-check-2.0-open` | the derivative's placed partition against the column outline's rules, and the check refusing a lane pin on the west edge |
 | `make signoff-1.3` | Release 1.3, the 1.0 GHz grade: the 1.2 layouts held to their checksums, the metal change, sign-off and own checks |
 | `make signoff-1.2` | Release 1.2: both levels from the sources to GDS at 1.0 GHz, sign-off and own checks |
 | `make layouts-1.4`, `make grade-1.4 T=target` | the grade's layouts, or any flow target on the grade's build (`FXR_CORE_PERIOD=800`) |
