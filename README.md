@@ -215,8 +215,7 @@ figures; the checkout then moved to 6f69619, where every later step ran.
 
 The rebuilt 1.2 DEFs match `eco/release_1_2.sha1` in a working build of
 the same scripts (`make base-check`). CI (`.ci/run`, empty HOME, fresh
-clone) passed in 781 s at commit 6b631dc, while the working runs shared the
-machine.
+clone) passed in 720 s at commit b5556c3, the declaration of this release.
 
 Open at Release 2.0, both listed in `signoff/pending`: the hand-off
 read-back of the top's two SS views, whose slice and scan outputs read
