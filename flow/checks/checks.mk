@@ -63,11 +63,18 @@ check-liberty:
 CHECK_STA_ENV = CHECK_TOP=$(CHECK_TOP) CHECK_BLOCK=$(CHECK_BLOCK) CHECK_THREADS=$(THREADS) \
   CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_BLOCK_NETLIST=$(CHECK_LANE_NETLIST) \
   CHECK_TOP_SDC=$(TOP_SDC) CHECK_BLOCK_SDC_FILE=$(LANE_SDC) \
+  $(foreach figure,$(CORE_CLOCK_FIGURES),CHECK_CORE_CLOCK_LIMIT_$(figure)=$(CHECK_CORE_CLOCK_LIMIT_$(figure))) \
   $(foreach corner,SS TT FF, \
     CHECK_LIBS_$(corner)='$(call check_libs,$(corner))' \
     CHECK_TOP_SPEF_$(corner)=$(subst CORNER,$(corner),$(CHECK_TOP_SPEF)) \
     CHECK_BLOCK_SPEF_$(corner)=$(subst CORNER,$(corner),$(CHECK_LANE_SPEF)) \
     CHECK_BLOCK_VIEW_$(corner)=$(subst CORNER,$(CHECK_VIEW_NAME_$(corner)),$(CHECK_LANE_VIEW)))
+
+# A core clock limit set as CHECK_CORE_CLOCK_LIMIT_<FIGURE>=PS on the make
+# command line replaces the specification's for one run, and only if it is
+# lower. The check prints every tightened limit.
+CORE_CLOCK_FIGURES := INSERTION_PS SKEW_PS TOP_TO_PARTITION_PS TOP_SKEW_PS \
+  PARTITION_INSERTION_PS PARTITION_SKEW_PS
 
 # $(call check_sta,NAME): one timing check, its report in the build folder
 define check_sta
@@ -106,7 +113,7 @@ check-clock_slew-open: check-liberty
 	@$(MAKE) --no-print-directory check-clock_slew CHECK_BUILD=$(CLOCK_SLEW_OPEN) \
 	  TOP_SDC=$(CLOCK_SLEW_OPEN)/$(notdir $(TOP_SDC)) LANE_SDC=$(CLOCK_SLEW_OPEN)/$(notdir $(LANE_SDC)) \
 	  && { echo "clock_slew open: a limit of $(CLOCK_SLEW_TIGHT) ps was not refused"; exit 1; } || true
-	@grep -qE '^CHECK clock_slew FAIL worst_ps=[0-9.]+ pins_over=[1-9]' $(CLOCK_SLEW_OPEN)/clock_slew.log \
+	@grep -qE '^CHECK clock_slew FAIL missed=pins_over worst_ps=[0-9.]+ pins_over=[1-9]' $(CLOCK_SLEW_OPEN)/clock_slew.log \
 	  && echo "clock_slew open: a limit of $(CLOCK_SLEW_TIGHT) ps refused as it must be" \
 	  || { echo "clock_slew open: the check did not fail on pins over $(CLOCK_SLEW_TIGHT) ps"; exit 1; }
 
@@ -143,11 +150,13 @@ check-utilization:
 	@python3 $(CHECK_SCRIPTS)/utilization.py --lef $(KIT_LEFS) $(SRAM_LEF) $(CHECK_LANE_LEF) \
 	  --level fxr_lane 59 $(CHECK_LANE_SYNTH) $(CHECK_LANE_DEF) \
 	  --level fxr_top 53 $(CHECK_TOP_SYNTH) $(CHECK_TOP_DEF) | tee $(CHECK_BUILD)/utilization.log
+	@grep -qE '^CHECK utilization PASS' $(CHECK_BUILD)/utilization.log
 
 check-slvt_share:
 	@mkdir -p $(CHECK_BUILD)
 	@python3 $(CHECK_SCRIPTS)/slvt_share.py --level fxr_lane $(CHECK_LANE_DEF) \
 	  --level fxr_top $(CHECK_TOP_DEF) | tee $(CHECK_BUILD)/slvt_share.log
+	@grep -qE '^CHECK slvt_share PASS' $(CHECK_BUILD)/slvt_share.log
 
 # ----------------------------------------------------------------------------
 # Idle power
@@ -207,17 +216,23 @@ check-scan_shift:
 	  $(addprefix --used-spares ,$(CHECK_USED_SPARES)) \
 	  --model sim/fakeregfile_128x64.v --work $(CHECK_BUILD)/scan_shift > $(CHECK_BUILD)/scan_shift.raw 2>&1; \
 	  status=$$?; grep '^used spare flop' $(CHECK_BUILD)/scan_shift.raw; tail -3 $(CHECK_BUILD)/scan_shift.raw; \
-	  if [ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(CHECK_BUILD)/scan_shift.raw; then verdict=PASS; else verdict=FAIL; fi; \
+	  if [ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(CHECK_BUILD)/scan_shift.raw; then verdict=PASS; \
+	  elif grep -qE '^[0-9]+ of [0-9]+ chains shift as described' $(CHECK_BUILD)/scan_shift.raw && \
+	       grep -q 'SCAN SHIFT FAIL' $(CHECK_BUILD)/scan_shift.raw; then verdict="FAIL missed=chains"; \
+	  else verdict="FAIL error=no_chain_verdict"; fi; \
 	  echo "CHECK scan_shift $$verdict chains=$$(grep -vc '^#' $(CHECK_CHAINS))" | tee $(CHECK_BUILD)/scan_shift.log; \
-	  [ $$verdict = PASS ]
+	  [ "$$verdict" = PASS ]
 
 check-reset:
 	@mkdir -p $(CHECK_BUILD)
 	@RESET_CHECK_DIR=$(abspath $(CHECK_BUILD))/reset_check scripts/reset_check.sh $(CHECK_RTL_ROOT) > $(CHECK_BUILD)/reset.raw 2>&1; \
 	  status=$$?; tail -3 $(CHECK_BUILD)/reset.raw; \
-	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  if [ $$status -eq 0 ]; then verdict=PASS; \
+	  elif grep -qE 'gave no verdict|no file matches' $(CHECK_BUILD)/reset.raw; then verdict="FAIL error=no_run_verdict"; \
+	  elif grep -q '^RESET CHECK FAIL fxr_' $(CHECK_BUILD)/reset.raw; then verdict="FAIL missed=runs"; \
+	  else verdict="FAIL error=no_run_verdict"; fi; \
 	  echo "CHECK reset $$verdict runs=$$(grep -c '^RESET CHECK PASS fxr_' $(CHECK_BUILD)/reset.raw)" | tee $(CHECK_BUILD)/reset.log; \
-	  [ $$verdict = PASS ]
+	  [ "$$verdict" = PASS ]
 
 # ----------------------------------------------------------------------------
 # All own checks, and sign-off with them
@@ -225,33 +240,62 @@ check-reset:
 OWN_CHECKS := utilization slvt_share clock_slew flat_timing lane_capture_skew core_clock \
   idle_power scan_shift reset
 
-# Every check runs even after one fails; the summary lists each verdict. As
-# in sign-off, a check that ran and failed but has a row in the pending list
-# is open and does not fail the target. One that gave no figures, or ended
-# in an error, fails whether listed or not.
+# Every check runs even after one fails; the summary lists each verdict. A
+# failed check names the figures that missed its limits, and it is open, not
+# failing the target, only when each of them has its own row CHECK.FIGURE in
+# the pending list. A bare CHECK row covers nothing and fails the check, and
+# so does a failure with an error or with no missed figure. The key holds no
+# colon, which sign-off would read as one of its own checks.
 CHECK_PENDING ?= signoff/pending
+OWN_OPEN       = python3 $(CHECK_SCRIPTS)/own_open.py
 
 .PHONY: own-checks
 own-checks:
-	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECK_BUILD)/$(check).log)
-	@failed=""; open=""; \
+	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECK_BUILD)/$(check).log $(CHECK_BUILD)/$(check).judged)
+	@mkdir -p $(CHECK_BUILD); failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory check-$$check && continue; \
-	  if grep -qE "^$$check[[:space:]]" $(CHECK_PENDING) && \
-	     grep -qE "^CHECK $$check FAIL [a-z_]+=" $(CHECK_BUILD)/$$check.log && \
-	     ! grep -qE "^CHECK $$check FAIL.* error=" $(CHECK_BUILD)/$$check.log; then \
-	    open="$$open $$check"; \
-	  else \
-	    failed="$$failed $$check"; \
-	  fi; \
+	  $(MAKE) --no-print-directory check-$$check; status=$$?; \
+	  $(OWN_OPEN) $$check --log $(CHECK_BUILD)/$$check.log --pending $(CHECK_PENDING) --status $$status \
+	    > $(CHECK_BUILD)/$$check.judged; \
+	  case $$? in \
+	    0) ;; \
+	    3) open="$$open $$check" ;; \
+	    *) failed="$$failed $$check" ;; \
+	  esac; \
+	  cat $(CHECK_BUILD)/$$check.judged; \
 	done; \
 	echo "== summary"; \
 	for check in $(OWN_CHECKS); do \
 	  grep -h "^CHECK $$check " $(CHECK_BUILD)/$$check.log 2>/dev/null || echo "CHECK $$check FAIL error=no_verdict"; \
 	done; \
+	cat $(foreach check,$(OWN_CHECKS),$(CHECK_BUILD)/$(check).judged); \
 	if [ -n "$$open" ]; then echo "own checks open, listed in $(CHECK_PENDING):$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# The pending rule on made-up core_clock logs and pending lists, each case
+# with the verdict it must get: a second missed figure without a row fails,
+# one missed figure under its row is open, and unreadable input fails.
+OWN_OPEN_CASES := flow/checks/own_open_cases
+
+.PHONY: own-checks-open-case
+own-checks-open-case:
+	@grep -v '^#' $(OWN_OPEN_CASES)/cases.txt | { failed=0; cases=0; \
+	while read log pending status expected words; do \
+	  cases=$$((cases + 1)); \
+	  output=$$($(OWN_OPEN) core_clock --log $(OWN_OPEN_CASES)/$$log --pending $(OWN_OPEN_CASES)/$$pending \
+	    --status $$status); code=$$?; \
+	  line=$$(printf '%s\n' "$$output" | grep '^OWN '); \
+	  echo "$$log, $$pending, exit $$status: $$line"; \
+	  case "$$expected $$code $$line" in \
+	    "PASS 0 OWN core_clock PASS: "*"$$words"* | "OPEN 3 OWN core_clock OPEN: "*"$$words"* | \
+	    "FAIL 1 OWN core_clock FAIL: "*"$$words"*) ;; \
+	    *) echo "  expected $$expected with '$$words', got exit $$code"; failed=$$((failed + 1)) ;; \
+	  esac; \
+	done; \
+	[ $$cases -gt 0 ] || { echo "own-checks-open-case: no case in $(OWN_OPEN_CASES)/cases.txt"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "own-checks-open-case: $$failed of $$cases cases got another verdict"; exit 1; }; \
+	echo "own-checks-open-case: all $$cases cases got their verdicts"; }
 
 # Sign-off of both levels on their final layouts, then the own checks. The
 # layouts come first; every step runs, and any failure fails the target.

@@ -154,14 +154,14 @@ if {$code} {
   exit 1
 }
 
-set failed 0
+set unlimited 0
 set worst 0.0
 set over 0
 set by_kind {}
 dict for {name words} $results {
   if {[dict get $words limited] == 0} {
     puts "  FAIL  $name: the constraints mention a clock slew limit, but none was set"
-    set failed 1
+    set unlimited 1
   }
   lassign $name level corner
   dict for {key value} $words {
@@ -175,7 +175,6 @@ dict for {name words} $results {
     } elseif {[string match *_over $key] && $value > 0} {
       puts "  FAIL  $name: $value pins of [string range $key 0 end-5] over the limit"
       incr over $value
-      set failed 1
     }
   }
 }
@@ -195,6 +194,13 @@ foreach level {block top flat} {
   }
 }
 
-set verdict [expr {$failed ? "FAIL" : "PASS"}]
+# A session without a limit is no figure that a pending row can cover
+if {$unlimited} {
+  set verdict "FAIL error=unset_limit"
+} elseif {$over} {
+  set verdict "FAIL missed=pins_over"
+} else {
+  set verdict "PASS"
+}
 puts [format "CHECK clock_slew %s worst_ps=%.1f pins_over=%d sessions=%d" $verdict $worst $over [dict size $results]]
-exit $failed
+exit [expr {$verdict ne "PASS"}]

@@ -14,6 +14,16 @@ set limit(top,skew)             20.0
 set limit(block,insertion)     300.0
 set limit(block,skew)           30.0
 
+# Name of each figure on the verdict line
+set figure_names {
+  flat,insertion      insertion_ps
+  flat,skew           skew_ps
+  top,block_insertion top_to_partition_ps
+  top,skew            top_skew_ps
+  block,insertion     partition_insertion_ps
+  block,skew          partition_skew_ps
+}
+
 set clock_port core_clk
 
 # ----------------------------------------------------------------------------
@@ -66,6 +76,29 @@ if {[info exists ::env(CHECK_SESSION)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Tightened limits
+# ----------------------------------------------------------------------------
+# CHECK_CORE_CLOCK_LIMIT_<FIGURE> can lower one limit, for a run that must
+# show a miss. A value above the specification's is refused.
+set tightened {}
+foreach {key name} $figure_names {
+  set setting CHECK_CORE_CLOCK_LIMIT_[string toupper $name]
+  set value [check::setting $setting $limit($key)]
+  if {![regexp {^[0-9]+(\.[0-9]+)?$} $value] || $value <= 0 || $value > $limit($key)} {
+    puts [format "core_clock: %s=%s is not a limit in ps above 0 and at most the specification's %.0f ps" \
+      $setting $value $limit($key)]
+    puts "CHECK core_clock FAIL error=setting"
+    exit 1
+  }
+  if {$value < $limit($key)} {
+    puts [format "core_clock: %s limit tightened to %.1f ps from the specification's %.0f ps by %s" \
+      $name $value $limit($key) $setting]
+    lappend tightened limit_$name=[format %.1f $value]
+    set limit($key) $value
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Both levels, the top alone and the partition alone
 # ----------------------------------------------------------------------------
 puts "core_clock: late (5% OCV) arrival of $clock_port at every sink, from the clock's own pin, at SS in"
@@ -92,23 +125,26 @@ set measured [dict create \
   block,insertion     [dict get $block insertion] \
   block,skew          [dict get $block skew]]
 
-set failed 0
+set missed {}
 dict for {key value} $measured {
   if {$value eq "none"} {
     puts "  FAIL  $key: no copy of the partition is reached"
-    set failed 1
+    lappend missed [dict get $figure_names $key]
   } elseif {$value > $limit($key)} {
-    puts [format "  FAIL  %s %.1f ps over %.0f ps" $key $value $limit($key)]
-    set failed 1
+    puts [format "  FAIL  %s %.1f ps over %g ps" $key $value $limit($key)]
+    lappend missed [dict get $figure_names $key]
   }
 }
 
 set figures {}
-foreach {key name} {flat,insertion insertion_ps flat,skew skew_ps top,block_insertion top_to_partition_ps
-                    top,skew top_skew_ps block,insertion partition_insertion_ps block,skew partition_skew_ps} {
+if {[llength $missed]} {
+  lappend figures missed=[join $missed ,]
+}
+foreach {key name} $figure_names {
   set value [dict get $measured $key]
   lappend figures $name=[expr {$value eq "none" ? $value : [format %.1f $value]}]
 }
+set failed [expr {[llength $missed] > 0}]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
-puts "CHECK core_clock $verdict [join $figures]"
+puts "CHECK core_clock $verdict [join [concat $figures $tightened]]"
 exit $failed

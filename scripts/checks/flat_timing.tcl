@@ -76,7 +76,14 @@ dict for {name words} $results {
   set hold_total  [expr {min($hold_total, [dict get $words hold_total])}]
 }
 
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+set missed {}
+if {$setup < 0} {
+  lappend missed wns_ps
+}
+if {$hold < 0} {
+  lappend missed hold_ps
+}
+set verdict [expr {[llength $missed] ? "FAIL missed=[join $missed ,]" : "PASS"}]
 puts [format "CHECK flat_timing %s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f hold_tns_ps=%.1f sessions=%d" \
   $verdict $setup $setup_total $hold $hold_total [dict size $results]]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {[llength $missed] ? 1 : 0}]

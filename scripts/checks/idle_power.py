@@ -205,7 +205,7 @@ def main():
         say("CHECK idle_power FAIL error=power_run")
         sys.exit(1)
 
-    failed = False
+    missed = []
     figures = []
     for corner in arguments.corners:
         total = {}
@@ -217,14 +217,16 @@ def main():
                 f" partition {lane_cells:7.3f} mW x {copies}, total {total[run]:8.3f} mW")
         ratio = 100.0 * total["idle"] / total["workload"]
         verdict = "PASS" if ratio <= IDLE_LIMIT_PCT else "FAIL"
-        failed |= verdict == "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"ratio_{corner}_pct")
         say(f"  {verdict}  {corner}: idle is {ratio:.1f}% of full load (limit {IDLE_LIMIT_PCT:.0f}%)")
         figures.append(f"ratio_{corner}_pct={ratio:.1f}")
         figures.append(f"idle_{corner}_mw={total['idle']:.3f}")
         figures.append(f"load_{corner}_mw={total['workload']:.3f}")
 
-    say(f"CHECK idle_power {'FAIL' if failed else 'PASS'} " + " ".join(figures))
-    sys.exit(1 if failed else 0)
+    verdict = f"FAIL missed={','.join(missed)}" if missed else "PASS"
+    say(f"CHECK idle_power {verdict} " + " ".join(figures))
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,16 @@ set limit(block,nominal)    45.0
 set limit(block,insertion) 260.0
 set limit(block,skew)       80.0
 
+# Name of each figure on the verdict line
+set figure_names {
+  flat,spread     spread_ps
+  flat,insertion  insertion_ps
+  flat,skew       skew_ps
+  block,nominal   partition_nominal_spread_ps
+  block,insertion partition_insertion_ps
+  block,skew      partition_skew_ps
+}
+
 set capture_flops 161
 
 # Clock port and lane ports of each lane, at each level
@@ -68,28 +78,42 @@ if {[catch {check::run_sessions [info script] [list [check::session flat SS func
   exit 1
 }
 
-set failed 0
+set missed {}
+set miscounted 0
 set worst {}
 foreach kind {flat block} {
   set words [dict get $results "$kind SS func"]
   foreach {clock patterns} $lanes($kind) {
     if {[dict get $words ${clock}_count] != $capture_flops} {
       puts "  FAIL  $kind $clock has [dict get $words ${clock}_count] capture flops, not $capture_flops"
-      set failed 1
+      set miscounted 1
     }
     foreach figure {spread nominal insertion skew} {
       set value [dict get $words ${clock}_$figure]
       dict set worst $kind,$figure [expr {[dict exists $worst $kind,$figure] ? max([dict get $worst $kind,$figure], $value) : $value}]
       if {[info exists limit($kind,$figure)] && $value > $limit($kind,$figure)} {
         puts [format "  FAIL  %s %s %s %.1f ps over %.0f ps" $kind $clock $figure $value $limit($kind,$figure)]
-        set failed 1
+        set name [dict get $figure_names $kind,$figure]
+        if {$name ni $missed} {
+          lappend missed $name
+        }
       }
     }
   }
 }
 
+# A wrong count of capture flops is no figure that a pending row can cover
+set figures {}
+if {$miscounted} {
+  lappend figures error=capture_flops
+}
+if {[llength $missed]} {
+  lappend figures missed=[join $missed ,]
+}
+foreach {key name} $figure_names {
+  lappend figures $name=[format %.1f [dict get $worst $key]]
+}
+set failed [expr {$miscounted || [llength $missed] > 0}]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
-puts [format "CHECK lane_capture_skew %s spread_ps=%.1f insertion_ps=%.1f skew_ps=%.1f partition_nominal_spread_ps=%.1f partition_insertion_ps=%.1f" \
-  $verdict [dict get $worst flat,spread] [dict get $worst flat,insertion] [dict get $worst flat,skew] \
-  [dict get $worst block,nominal] [dict get $worst block,insertion]]
+puts "CHECK lane_capture_skew $verdict [join $figures]"
 exit $failed

@@ -64,7 +64,7 @@ def main():
     for name, path in arguments.level:
         levels[name] = count(read_components(path))
 
-    failed = False
+    missed = []
     figures = []
     for name, (flavours, macros) in levels.items():
         total = sum(flavours.values())
@@ -72,7 +72,8 @@ def main():
             fail(f"{name}: no standard cells")
         share = 100.0 * flavours["SL"] / total
         verdict = "PASS" if share <= arguments.limit else "FAIL"
-        failed |= verdict == "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"{name}_pct")
         print(f"  {verdict}  {name:<10} {total:7d} cells  RVT {flavours['R']:7d}  LVT {flavours['L']:6d}"
               f"  SLVT {flavours['SL']:6d}  SLVT share {share:5.2f}%  (limit {arguments.limit:g}%)")
         figures.append(f"{name}_pct={share:.2f}")
@@ -88,12 +89,14 @@ def main():
         total = sum(flavours.values())
         share = 100.0 * flavours["SL"] / total
         verdict = "PASS" if share <= arguments.limit else "FAIL"
-        failed |= verdict == "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"{name}_flat_pct")
         print(f"  {verdict}  {name + ' flat':<10} {total:7d} cells  SLVT {flavours['SL']:6d}  SLVT share {share:5.2f}%")
         figures.append(f"{name}_flat_pct={share:.2f}")
 
-    print(f"CHECK slvt_share {'FAIL' if failed else 'PASS'} " + " ".join(figures))
-    sys.exit(1 if failed else 0)
+    verdict = f"FAIL missed={','.join(missed)}" if missed else "PASS"
+    print(f"CHECK slvt_share {verdict} " + " ".join(figures))
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":

@@ -160,22 +160,24 @@ def main():
     print("with every flop as its scan flop; the final one takes the placed cells, taps included and fill and")
     print("decap left out. Only the starting figure is held to the target.")
 
-    failed = False
+    missed = []
     figures = []
     for name, target, synth, final in arguments.level:
         result = measure(name, float(target), synth, final, lefs, sites)
         low = result["target"] - BELOW_TARGET_PCT
         high = result["target"] + ABOVE_TARGET_PCT
         verdict = "PASS" if low <= result["start"] <= high else "FAIL"
-        failed |= verdict == "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"{name}_start_pct")
         print(f"  {verdict}  {name:<10} target {result['target']:5.1f}%  starting {result['start']:6.2f}%"
               f"  final {result['final']:6.2f}%  core {result['core']:9.1f} um2"
               f"  {result['cells']} cells  {result['macros']} macros")
         figures.append(f"{name}_start_pct={result['start']:.2f}")
         figures.append(f"{name}_final_pct={result['final']:.2f}")
 
-    print(f"CHECK utilization {'FAIL' if failed else 'PASS'} " + " ".join(figures))
-    sys.exit(1 if failed else 0)
+    verdict = f"FAIL missed={','.join(missed)}" if missed else "PASS"
+    print(f"CHECK utilization {verdict} " + " ".join(figures))
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":
