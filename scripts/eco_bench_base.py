@@ -22,6 +22,8 @@ parser.add_argument("--out", required=True, help="folder for the copy and the ru
 parser.add_argument("--level", action="append", required=True,
                     help="CONFIG=FAILS: a level's sign-off configuration and the runs "
                          "expected to fail on the base RTL, with commas, or 'all'")
+parser.add_argument("--base-rtl", default="rtl",
+                    help="the RTL that the release changes (default: the tree's rtl/)")
 parser.add_argument("-j", "--jobs", default="4")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -36,8 +38,11 @@ out.mkdir(parents=True)
 
 # The patched copy with the base RTL in place of the patched one
 shutil.copytree(src, copy)
+base_rtl = root / args.base_rtl
+if not (base_rtl / "top").is_dir():
+    sys.exit(f"eco_bench_base: {base_rtl} holds no RTL")
 shutil.rmtree(copy / "rtl")
-shutil.copytree(root / "rtl", copy / "rtl")
+shutil.copytree(base_rtl, copy / "rtl")
 
 # Design files and configurations name the patched copy: point them here
 old_prefix = src.as_posix().rstrip("/") + "/"

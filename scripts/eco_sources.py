@@ -13,7 +13,8 @@ TREES = ["rtl", "sim", "model", "tb", "tests", "designs", "design.json"]
 JSONS = ["design.json", "designs/fxr_lane.json"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--patch", required=True)
+parser.add_argument("--patch", action="append", required=True,
+                    help="a patch of the sources; several apply in the order given")
 parser.add_argument("--out", required=True)
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                     help="a speed grade: the clock's period_ns and target_ns in both design files")
@@ -41,15 +42,17 @@ for name in TREES:
     else:
         shutil.copy2(source, out / name)
 
-# The patch must apply whole and without fuzz
-result = subprocess.run(
-    ["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
-     "-d", str(out), "-i", str(Path(args.patch).resolve())],
-    capture_output=True, text=True)
-sys.stdout.write(result.stdout)
-if result.returncode != 0 or "offset" in result.stdout:
-    sys.stderr.write(result.stderr)
-    sys.exit(f"eco_sources: {args.patch} does not apply cleanly to the base sources")
+# Each patch must apply whole and without fuzz, on the sources as the
+# patches before it left them
+for patch in args.patch:
+    result = subprocess.run(
+        ["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
+         "-d", str(out), "-i", str(Path(patch).resolve())],
+        capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    if result.returncode != 0 or "offset" in result.stdout:
+        sys.stderr.write(result.stderr)
+        sys.exit(f"eco_sources: {patch} does not apply cleanly to the sources before it")
 
 # Paths in the design files are relative to the project's root, so those
 # that name a patched tree are moved into the copy
@@ -87,4 +90,4 @@ for name in JSONS:
     path.write_text(json.dumps(design, indent=2) + "\n")
 
 grade_text = "".join(f", {port} at {period} ns" for port, period in grade.items())
-print(f"eco_sources: {args.patch} applied in {out}{grade_text}")
+print(f"eco_sources: {' then '.join(args.patch)} applied in {out}{grade_text}")

@@ -38,11 +38,16 @@ ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Release 1.4, the 1.25 GHz grade: both levels from the 1.3 sources to GDS
-# at 0.8 ns, held to the checksums of Release 1.4's DEFs, then the sign-off
-# command on each and the own checks
-.PHONY: signoff signoff-1.3 signoff-1.2
-signoff: layouts-1.4
+# Release 1.5, the 1.25 GHz grade with the 1.5 mend: both levels from the
+# mended sources to GDS at 0.8 ns, then the sign-off command on each, the
+# own checks, the floorplan checks and the partition's spare check
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2
+signoff: layouts-1.5
+	$(MAKE) --no-print-directory signoff-levels-1.5
+
+# Release 1.4.1: both levels from the 1.3 sources to GDS at 0.8 ns, held to
+# the checksums of Release 1.4's DEFs, then the same steps
+signoff-1.4: layouts-1.4
 	$(MAKE) --no-print-directory layouts-check-1.4
 	$(MAKE) --no-print-directory signoff-levels-1.4
 
