@@ -484,7 +484,11 @@ Port            Minimum low time                Effect alone
                 16 ``core_clk`` cycles          write side, counts a loss of
                                                 lock, stops the output and
                                                 flushes the top's buffers;
-                                                the other lanes keep lock
+                                                the other lanes keep lock.
+                                                A lane reset of a lane that
+                                                is not locked gives no
+                                                ``st_lock_lost`` and counts
+                                                nothing
 ``hresetn``     8 ``hclk`` cycles (20           returns the bus registers to
                 ``core_clk`` cycles follow)     their reset values; traffic,
                                                 active maps, lock and
@@ -1106,11 +1110,14 @@ mean clock arrival to those pins.
 ---------------------------
 
 The grade keeps the pipeline of Release 1.3, so a latency counted in core
-cycles is unchanged and lasts 0.8 times as long. The lane rate does not
-change, so each slice carries the same words per microsecond, spread over
-more core cycles. The figures below come from the top testbench's
-sustained 400G run (``workload``) in the sign-off runs of ``fxr_top_1_3``
-and ``fxr_top_1_4``.
+cycles at the testbench's clock phases is unchanged and lasts 0.8 times as
+long. The lane rate does not change, so each slice carries the same words
+per microsecond, spread over more core cycles. The figures below come from
+the top testbench's sustained 400G run (``workload``) in the sign-off runs
+of ``fxr_top_1_3`` and ``fxr_top_1_4``. The latency of 18 cycles is the
+testbench's figure at its clock phases. At other phases of ``lclk0``
+against ``core_clk`` the same measure reaches up to 20 cycles at 1.0 GHz and
+about 21.5 at 1.25 GHz, figures of analysis within the limit of 28.
 
 ==================================  ===============  ===============  ===================
 Figure                              Release 1.3      Release 1.4      Limit

@@ -124,7 +124,8 @@ word-aligned addresses are supported. Registers in the bus domain answer
 with no wait state. Registers in the core domain are reached through a
 request and acknowledge between the clocks and insert wait states until the
 core answers. A transfer ends with a two-cycle ERROR response in the cases
-below and changes nothing.
+below. Apart from a timed-out core-domain request (section 5.2), it changes
+nothing.
 
 =====================================================  ====================
 Case                                                   Response
@@ -154,8 +155,11 @@ map that a reset is changing.
 
 A core-register request that timed out stays raised, with its address held,
 until the core answers or is reset, so a late answer never completes a later
-transfer. A ``SNAPSHOT`` write that timed out because the core clock stopped
-is therefore carried out when the clock runs again. Writes to read-only
+transfer. A timed-out request that was raised is still carried out when the
+core answers it. An access made while an earlier timed-out request is still
+raised is not passed to the core until the core has answered that request.
+If the request is still raised at the access's own timeout, the access ends
+with ERROR and changes nothing. Writes to read-only
 core-domain registers pass through the handshake, take wait states and get
 ERROR during a core reset. The window after a core reset and before
 ``CORE_READY`` rises counts as reset. Any ``COMMIT`` write, even one that
@@ -163,8 +167,14 @@ only clears status bits, gets ERROR while a commit is pending or the core
 is in reset. ``hrdata`` is zero for writes and ERROR responses.
 
 The bus-domain registers answer with no wait state. A core-domain access
-takes three or four wait states when the handshake is idle and five or six
-when it follows another core-domain access.
+takes three or four wait states when the handshake is idle. The handshake
+must see the previous acknowledge fall before it raises a new request, so an
+access whose address phase is taken in the last data-phase cycle of another
+core-domain access takes 7 wait states with ``core_clk`` at 1.0 GHz and 5 to
+7 at 1.25 GHz. At 1.25 GHz it takes 5 in a zero-delay simulation and 7 once
+the two crossing paths together take a core period. It takes one fewer for
+each idle ``hclk`` cycle between the two accesses, down to the idle figure of
+three or four.
 
 5.3 Register map
 ----------------
@@ -191,19 +201,23 @@ Offset  Name                Type  Domain  Contents
 0x080   ``SNAPSHOT``        WO    core    any write takes a snapshot of the
                                           counters and clears them, and in
                                           Release 1.3 clears
-                                          ``STATUS.LOST``
+                                          ``STATUS.LOST``; a read returns 0
+                                          after the core wait states and
+                                          takes no snapshot
 0x0C0   ``LOCK_LOST<i>``    RO    core    at 0x0C0 + 4i: lock losses of
                                           lane i
 0x0D0   ``AM_ERROR<i>``     RO    core    at 0x0D0 + 4i: AM errors of lane i
-0x0E0   ``MISMATCH<i>``     RO    core    at 0x0E0 + 4i: lane i locked to
-                                          another instance
+0x0E0   ``MISMATCH<i>``     RO    core    at 0x0E0 + 4i: counts each time
+                                          lane i locks to another instance
+                                          than i
 0x0F0   ``SKEW_OVF``        RO    core    deskew buffer overflows
 0x0F4   ``REASM_OVF``       RO    core    reassembly buffer overflows
 0x0F8   ``ALIGN_ERR``       RO    core    alignment errors at a multiframe
                                           start
 ======  ==================  ====  ======  ==================================
 
-Counters are 16 bits wide and stop at 0xFFFF.
+Counters are 16 bits wide and stop at 0xFFFF. Bits 31:20 of ``MAP<s>`` and
+``ACTIVE<s>`` read 0 and are ignored when written.
 
 ``ID`` is a constant. Its revision field tells the releases apart, as the
 table below gives.
@@ -221,11 +235,17 @@ The fields of ``COMMIT`` are given below.
 Bits    Field           Type  Meaning
 ======  ==============  ====  ==============================================
 0       ``PENDING``     RW    write 1 to commit the shadow maps; reads 1
-                              until the read side has loaded the map
-1       ``REFUSED``     W1C   the last commit was refused, because its
-                              in-use count does not divide 41,040
+                              until the map is loaded, with the times of
+                              Dombay-FXR 400G FlexO-x-DSH receive frame
+                              parser, section 5.5
+1       ``REFUSED``     W1C   set when a commit is refused, because its
+                              in-use count does not divide 41,040, held
+                              until written 1; a refused commit in the same
+                              write leaves it set
 2       ``CANCELLED``   W1C   a pending commit was cancelled by a core reset
-3       ``CORE_READY``  RO    the core domain is out of reset and answers
+3       ``CORE_READY``  RO    the core domain is out of reset and answers;
+                              reads 1 within 10 ``hclk`` cycles after
+                              ``core_rst_n`` rises
 14:8    ``IN_USE``      RO    in-use count of the shadow maps
 ======  ==============  ====  ==============================================
 
@@ -234,7 +254,8 @@ The fields of ``STATUS`` are given below.
 ======  ===============  ==================================================
 Bits    Field            Meaning
 ======  ===============  ==================================================
-3:0     ``IN_SERVICE``   lane ``i`` locked to instance ``i``
+3:0     ``IN_SERVICE``   lane ``i`` locked to instance ``i``, one core cycle
+                         after ``LOCK`` and ``INSTANCE``
 7:4     ``LOCK``         ``st_lock`` of lane ``i``
 15:8    ``INSTANCE``     ``st_instance`` of lane ``i`` at bits 8 + 2i
 16      ``RUNNING``      the output is running
@@ -282,7 +303,9 @@ core cycle (Release 1.3)                         and ``LOCK_LOST<i>``
                                                  counts the loss in the new
                                                  interval
 ``STATUS`` read taken by the core in the cycle   the read returns ``LOCK``
-of a lock loss (Release 1.3)                     low for that lane and
+of a lock loss                                   low with ``IN_SERVICE``
+                                                 still set for that lane;
+                                                 in Release 1.3 it returns
                                                  ``LOST`` as it stood
                                                  before the loss, and later
                                                  reads show the loss until

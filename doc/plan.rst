@@ -203,8 +203,9 @@ Lane reset.
   an immediate loss of lock of that lane (counted), empties the FIFO by the
   two-sided clear, and the top stops the output and flushes its buffers. The
   other lanes keep their lock. In Release 1.3 the loss of a locked lane also
-  sets ``STATUS.LOST``. The output restarts at the next multiframe that all
-  four instances hold after the lane locks again.
+  sets ``STATUS.LOST``. A lane reset of a lane that is not locked gives no
+  ``st_lock_lost`` and counts nothing. The output restarts at the next
+  multiframe that all four instances hold after the lane locks again.
 
 Bus reset.
   The bus registers (shadow maps, ``COMMIT`` status bits) return to their
@@ -275,6 +276,10 @@ writing, and the core side resumes reading when it sees the acknowledge
 fall. A lane reset seen by the core restarts the handshake. If ``lclk``
 stops during a lane reset, the core side waits in the handshake until the
 clock runs again and the write side has cleared.
+
+Words captured before the clear ends are dropped. Every word captured from
+the 16th ``lclk<i>`` cycle after ``lrst<i>_n`` and ``core_rst_n`` are both
+high is kept.
 
 4.4 Hunt and lock
 -----------------
@@ -388,8 +393,11 @@ The output is stopped after the word in flight and every buffer is flushed
 when a lane leaves service, a deskew buffer overflows (including a buffer
 that fills in Sync, which is a skew overflow), a reassembly buffer
 overflows, or an instance's next word is not its even-frame start when the
-distributor begins a multiframe (alignment error). Each cause is counted.
-The output then restarts from Stopped.
+distributor begins a multiframe (alignment error). Each stop is counted
+once under each of its causes, however many buffers overflow in it. The
+output then restarts from Stopped. Where a start reaches its buffer within 32
+core cycles of a stop cause or of that buffer filling, the output may take
+that multiframe or the next.
 
 5.3 Distributor
 ---------------
@@ -426,17 +434,20 @@ once, ``COMMIT.REFUSED`` is set and the old map stays. Divisors of 41,040 up
 to 80 are accepted: 1 to 6, 8 to 10, 12, 15, 16, 18 to 20, 24, 27, 30, 36,
 38, 40, 45, 48, 54, 57, 60, 72, 76 and 80. An accepted commit is pending
 until the read side has loaded it. While the distributor has not started
-(Stopped, or Sync before all four instances hold a start) the map becomes
-active at once. ``MAP_VALID``, the ``ACTIVE`` registers and the release of
-``PENDING`` follow the read side's load of the start tag.
+(Stopped, or Sync before all four instances hold a start) the map is active
+(``MAP_VALID``, ``ACTIVE``) within 8 ``core_clk`` cycles after the
+``COMMIT`` write ends, and ``PENDING`` reads 0 within 6 ``hclk`` cycles
+after that. Otherwise ``MAP_VALID``, the ``ACTIVE`` registers and the
+release of ``PENDING`` follow the read side's load of the start tag.
 
 6. Pipeline and latency
 =======================
 
 The lane-pin to slice-output latency is at most 28 core cycles with no lane
 skew and no contention. It is measured from the ``lclk0`` edge that
-captures the first payload word of an even frame to the ``core_clk`` edge
-that presents ``slice0_start``. The budget is given below.
+captures the lane word holding the last bit of packed word 0 of an even
+frame to the ``core_clk`` edge that presents ``slice0_start``. The budget is
+given below.
 
 ==================================================  ===========
 Stage                                               Core cycles
@@ -449,6 +460,8 @@ Crossbar pipeline                                   3
 Reassembly write and read, fill, output register    4
 Total                                               21
 ==================================================  ===========
+
+No other latency, within the partition or the top, is specified.
 
 7. Memories and sizes
 =====================

@@ -44,7 +44,7 @@ estimates.
 | Target | Limit, 1.25 GHz (1.0 GHz) | Release 1.4, 1.25 GHz | Release 1.3, 1.0 GHz | Source |
 |---|---|---|---|---|
 | Slice words per 1,000 core cycles at 400G | at least 656 (820) | 662 | 828 | top bench `test=workload` |
-| Lane pin to slice output | at most 28 cycles | 18 cycles (14.4 ns) | 18 cycles (18 ns) | top bench `test=workload` |
+| Lane pin to slice output | at most 28 cycles | 18 cycles (14.4 ns) at the bench's clock phases; up to about 21.5 at other phases of `lclk0` against `core_clk`, by analysis | 18 cycles (18 ns) at the bench's clock phases; up to 20 at other phases, by analysis | top bench `test=workload`; analysis for other phases |
 | Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +85.7 ps; top +79.3 ps | +84.4 ps; +107.0 ps | sign-off, `slack` |
 | Hold, every mode, SS/TT/FF | slack at least 0 | partition +17.7 ps; top +6.7 ps | +18.9 ps; +7.7 ps | sign-off, `slack` |
 | Flat timing across both levels, SS and FF | slack at least 0 | setup +79.3 ps functional, +47.2 ps shift (the core reset bound); hold +6.7 ps | +111.4 ps, +138.1 ps; +7.7 ps | own check `flat_timing` |
@@ -164,7 +164,7 @@ on the kit's typical-only view and are estimates.
 | Target | Limit, 1.25 GHz | Release 2.0 | Release 1.4.1 | Source |
 |---|---|---|---|---|
 | Slice words per 1,000 core cycles at 400G | at least 656 | 662 | 662 | top bench `test=workload` |
-| Lane pin to slice output | at most 28 cycles | 18 cycles | 18 cycles | top bench `test=workload` |
+| Lane pin to slice output | at most 28 cycles | 18 cycles at the bench's clock phases; up to about 21.5 at other phases of `lclk0` against `core_clk`, by analysis | 18 cycles at the bench's clock phases; up to about 21.5 at other phases, by analysis | top bench `test=workload`; analysis for other phases |
 | Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +76.2 ps; top +74.9 ps functional, +29.3 ps shift (the core reset bound) | +85.7 ps; +79.3 ps | sign-off, `slack` |
 | Hold, every mode, SS/TT/FF | slack at least 0 | partition +14.4 ps; top +7.9 ps | +17.7 ps; +6.7 ps | sign-off, `slack` |
 | Flat timing across both levels, SS and FF | slack at least 0 | setup +29.3 ps (shift, the core reset bound); hold +7.9 ps | +47.2 ps; +6.7 ps | own check `flat_timing` |
@@ -330,7 +330,10 @@ The 1.0 GHz grade keeps its constraints' values and its layouts: the
 rebuilt 1.2 DEFs still match `eco/release_1_2.sha1`.
 
 Chip integration sees the same pins, outlines, LEF abstracts, registers
-and `ID` as in Release 1.3, and a latency of 18 core cycles, now 14.4 ns.
+and `ID` as in Release 1.3, and a latency of 18 core cycles at the
+testbench's clock phases, now 14.4 ns. At other phases of `lclk0` against
+`core_clk` the same measure reaches up to about 21.5 cycles at 1.25 GHz,
+against 20 at 1.0 GHz, figures of analysis within the 28.
 The 1.3 status register `u_regs.lock_lost_seen` is an ordinary scan flop
 of the grade's chain 16 (chains 16 to 18 hold 1,494, 1,494 and 1,492
 flops), so test patterns come from the grade's netlists. The `core_clk`
