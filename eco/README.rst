@@ -1,6 +1,14 @@
-=========================================
-Dombay-FXR Release 1.3 change of function
-=========================================
+=======================================
+Dombay-FXR changes after the RTL freeze
+=======================================
+
+The tree's ``rtl/``, ``sim/``, ``model/``, ``tb/`` and ``tests/`` are the
+sources of Release 1.2. Each later change of function is a patch of its
+own here, applied in order to a copy of the sources by
+``scripts/eco_sources.py``, without fuzz.
+
+Release 1.3
+===========
 
 ``release_1_3.patch`` holds the change of function of Release 1.3 against
 the sources of Release 1.2 (``rtl/``, ``sim/``, ``model/``, ``tb/``,
@@ -26,5 +34,20 @@ function. The expected files under ``tests/cases`` are the same for both
 releases.
 
 ``release_1_2.sha1`` holds the checksums of the final DEFs of Release 1.2,
-which ``make base-check`` compares with the rebuilt base before the
-metal-only change is made on it (specification, section 12).
+which the metal-only change of Release 1.3 compared with the rebuilt base
+before it was made on it (specification, section 12). The scripts of that
+change are kept in ``release_1_3/`` and ran at commit 1884e19.
+``release_1_4.sha1`` holds those of Release 1.4's layouts, which
+``make signoff-1.4`` compares with the rebuilt ones.
+
+Release 1.5
+===========
+
+``release_1_5.patch`` applies after ``release_1_3.patch`` and mends two
+faults of the 1.3 function (specification, section 15): a deskew buffer
+that fills in Sync holding a start taken while the output was stopped
+lets it go instead of counting a skew overflow (``fxr_deskew.v``), and the
+core's read answer loads only when the core takes a request and has no
+reset (``fxr_regs.v``). The top bench gains the runs ``skew_start`` and
+``read_reset``, which fail on the 1.3 RTL (``make fix-bench-base``).
+``make sources-1.5`` applies both patches to ``build/release_1_5/src``.

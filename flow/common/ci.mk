@@ -41,7 +41,7 @@ ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 # Release 1.5, the 1.25 GHz grade with the 1.5 mend: both levels from the
 # mended sources to GDS at 0.8 ns, then the sign-off command on each, the
 # own checks, the floorplan checks and the partition's spare check
-.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2
+.PHONY: signoff signoff-1.4 signoff-1.2
 signoff: layouts-1.5
 	$(MAKE) --no-print-directory signoff-levels-1.5
 
@@ -50,12 +50,6 @@ signoff: layouts-1.5
 signoff-1.4: layouts-1.4
 	$(MAKE) --no-print-directory layouts-check-1.4
 	$(MAKE) --no-print-directory signoff-levels-1.4
-
-# Release 1.3: the 1.2 layouts rebuilt from the sources and held to their
-# checksums, the metal change on both levels, then the sign-off command on
-# each changed level and the project's own checks on the changed layouts
-signoff-1.3: lane-views top-final base-check eco-layouts
-	$(MAKE) --no-print-directory signoff-levels-1.3
 
 # Release 1.2: both levels from their sources to GDS, then the sign-off
 # command on each and the project's own checks

@@ -92,3 +92,10 @@ signoff-levels-1.3:
 	@$(MAKE) --no-print-directory eco-lane-check || echo eco-lane-check >> $(ECO_FAILED)
 	@$(MAKE) --no-print-directory eco-top-check || echo eco-top-check >> $(ECO_FAILED)
 	@! test -f $(ECO_FAILED) || { echo "sign-off of Release 1.3 failed: $$(cat $(ECO_FAILED))"; exit 1; }
+
+# Release 1.3: the 1.2 layouts rebuilt from the sources and held to their
+# checksums, the metal change on both levels, then the sign-off command on
+# each changed level and the project's own checks on the changed layouts
+.PHONY: signoff-1.3
+signoff-1.3: lane-views top-final base-check eco-layouts
+	$(MAKE) --no-print-directory signoff-levels-1.3
