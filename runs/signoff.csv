@@ -41,6 +41,20 @@ fxr_lane_1_4,setup_slack_ns,0.085668
 fxr_lane_1_4,synth_cells,10617
 fxr_lane_1_4,timed_endpoints,14740
 fxr_lane_1_4,wire_length_um,92105.3
+fxr_lane_1_5,bench_lane_to_pk_cycles,8
+fxr_lane_1_5,cell_area_um2,2279.52
+fxr_lane_1_5,core_area_um2,3477.04
+fxr_lane_1_5,die_area_um2,3798.73
+fxr_lane_1_5,excepted_endpoints,1264
+fxr_lane_1_5,exceptions,8
+fxr_lane_1_5,hold_slack_ns,0.017667
+fxr_lane_1_5,max_delays_ns,0.8
+fxr_lane_1_5,period_ns,0.8
+fxr_lane_1_5,power_mw,6.95828
+fxr_lane_1_5,setup_slack_ns,0.085668
+fxr_lane_1_5,synth_cells,10617
+fxr_lane_1_5,timed_endpoints,14740
+fxr_lane_1_5,wire_length_um,92105.3
 fxr_lane_2_0,bench_lane_to_pk_cycles,8
 fxr_lane_2_0,cell_area_um2,2368.7
 fxr_lane_2_0,core_area_um2,3478.82
