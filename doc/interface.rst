@@ -151,7 +151,12 @@ and acknowledge) read low, so a commit written after a bus reset that cut
 short an offer stays ``PENDING`` until the core has finished the old one.
 The shadow flip-flops clear at least 5 ns after ``hresetn`` falls, and the
 core stops taking requests within 3 ns of it, so the core never copies a
-map that a reset is changing.
+map that a reset is changing. In Release 1.5 the core's answer to a read is
+held from the cycle the core takes the request until its next request, and
+a core reset leaves it alone, so a read ends OKAY with the value that the
+core read, or ERROR when the bus sees the core in reset before the answer.
+In earlier releases a core reset that reaches the register block after the
+answer and before the bus copies it can end the read OKAY with zero.
 
 A core-register request that timed out stays raised, with its address held,
 until the core answers or is reset, so a late answer never completes a later

@@ -29,6 +29,9 @@ This specification covers Release 1.3 and names the behaviour of Release
 AM error in a row instead of the third (section 4.4). Its register block
 holds any loss of lock in ``STATUS.LOST`` until the next snapshot and reads
 revision 0x02 in ``ID`` (Dombay-FXR interface and registers, section 5.3).
+Release 1.5 mends two faults of the 1.3 function at the 1.25 GHz grade: a
+false skew overflow at start and a read answer cleared by a core reset
+(section 15).
 
 2. Frame format
 ===============
@@ -387,11 +390,15 @@ Running    The distributor and the read side move the words to the slices.
 
 A write into a full buffer is dropped and counted as an overflow, so an
 SRAM address is never read and written in one cycle. A buffer that fills
-while the output is stopped only drops its frame start.
+while the output is stopped only drops its frame start. In Release 1.5 so
+does a buffer that fills in Sync, before the distributor starts, holding a
+start taken while the output was stopped; one that fills holding a start
+taken in Sync overflows (section 15.1). In earlier releases every buffer
+that fills in Sync overflows.
 
 The output is stopped after the word in flight and every buffer is flushed
-when a lane leaves service, a deskew buffer overflows (including a buffer
-that fills in Sync, which is a skew overflow), a reassembly buffer
+when a lane leaves service, a deskew buffer overflows (a skew overflow), a
+reassembly buffer
 overflows, or an instance's next word is not its even-frame start when the
 distributor begins a multiframe (alignment error). Each stop is counted
 once under each of its causes, however many buffers overflow in it. The
@@ -838,7 +845,11 @@ a sustained 400G workload without skew, which prints
 ``FIGURE slice_words_per_1000`` and ``FIGURE pin_to_slice_cycles``, and
 runs for sub-rates with bursts at the limit and 100 ns of skew, map
 changes, lock loss and recovery, each reset alone and at its minimum
-length, bus resets and errors, and an idle run. The partition has its own
+length, bus resets and errors, and an idle run. From Release 1.5 the
+mapsweep run also sweeps a commit across the filling of lane 0's buffer
+with lane 0 80 ns ahead, after skew beyond the buffer, and the core_reset
+run sweeps a core reset across the answer to an ``ACTIVE0`` read in 100 ps
+steps (section 15). The partition has its own
 bench for capture, hunt, lock and the FIFO, and the FIFO pointer code is
 proved for every depth from 6 to 12.
 
@@ -1979,3 +1990,76 @@ within 16.3 um of a spare of each kind. At the top, clusters stand in the
 port strip, in the side strips beside the partition row, in the gap above
 the partitions and in the rows above. The top's spare clock pins stay
 tied low.
+
+15. Release 1.5: deskew start and read answer
+=============================================
+
+Release 1.5 is the 1.25 GHz grade of section 13 with two faults of the
+Release 1.3 function mended. The partition's RTL does not change, and its
+layout is that of Release 1.4. The top is laid out anew by the flow of
+section 13, in the outline of section 8.
+
+15.1 A start taken while stopped
+--------------------------------
+
+While the output is stopped, a deskew buffer that fills lets go of its
+start (section 5.2). In the releases before 1.5 any buffer that filled in
+Sync was a skew overflow. When one buffer had let go of its start while
+the output was stopped, the starts that the other buffers held had no
+partner in it that any skew could bring, so they filled in Sync and
+stopped the output again with a count in ``SKEW_OVF``. With lane 0 sent
+80 ns ahead of the others, this follows every commit made between lane 0's
+buffer filling and the others' (the first commit after power-up or after
+a core reset), and the return to service after a lane reset.
+
+Each deskew buffer records, with its start, whether the output was in
+Sync when it took it (one flop, cleared with the buffer). In Sync, before
+the distributor starts, a buffer that fills holding a start taken while
+the output was stopped lets it go, uncounted, and keeps no words until its
+next even-frame start. A buffer that fills holding a start taken in Sync,
+or any buffer that fills once the distributor has started, overflows.
+Skew beyond the buffer is therefore still counted: the leading lane's
+next start is taken in Sync and fills its buffer before the other lanes'
+starts arrive. The mend adds four flops and their gates to the top.
+
+15.2 The read answer and a core reset
+-------------------------------------
+
+The core's answer to a register read (``core_read_data``, 20 bits) crosses
+to ``hclk`` as held data, qualified by the acknowledge. The bus side copies
+it one ``hclk`` edge after the acknowledge has passed its synchronizer.
+Before Release 1.5 the answer was cleared by the core reset, so a core
+reset that reached the register block after the answer and before the copy
+cleared the word under the copy: the read ended OKAY with zero, and on
+silicon the response flops could sample a word changing asynchronously to
+``hclk``.
+
+The answer now loads only when the core takes a request and has no reset;
+its clock gate opens for that load alone. It is held from the take until
+the next take, which comes only after the bus side has seen the
+acknowledge fall, and so after the copy. A read ends OKAY with the value
+that the core read, or ERROR when the bus side sees the core in reset
+before the acknowledge (Dombay-FXR interface and registers, section 5.2).
+
+Every other crossing whose held data a reset of its source domain can
+change was examined for the same cause, and none has it:
+
+================================  ================================================
+Crossing                          Why the other side never copies it while it
+                                  changes
+================================  ================================================
+Shadow map, request word and      A bus reset clears them at least 5 ns after
+write flag, ``hclk`` to the core  ``hresetn`` falls, and the core takes no request
+                                  from 3 ns after the fall at either grade
+                                  (Dombay-FXR interface and registers, section
+                                  5.2)
+Lane FIFO entries, ``lclk`` to    A lane reset loads every entry from the third
+the core                          ``lclk`` edge after ``lrst<i>_n`` falls; the
+                                  core reads no entry after the second or third
+                                  core edge, and the word read at that edge is
+                                  dropped with ``lane_down`` (section 4.3)
+FIFO pointers                     Cleared by the two-sided clear, not by either
+                                  reset (section 4.3)
+Request, acknowledge and status   Single levels, each through a two-stage
+levels                            synchronizer
+================================  ================================================

@@ -48,6 +48,10 @@ faults of the 1.3 function (specification, section 15): a deskew buffer
 that fills in Sync holding a start taken while the output was stopped
 lets it go instead of counting a skew overflow (``fxr_deskew.v``), and the
 core's read answer loads only when the core takes a request and has no
-reset (``fxr_regs.v``). The top bench gains the runs ``skew_start`` and
-``read_reset``, which fail on the 1.3 RTL (``make fix-bench-base``).
+reset (``fxr_regs.v``). Two cases end two of the top bench's runs, which
+holds twelve at most: ``mapsweep`` sweeps a commit across the filling of
+lane 0's buffer with lane 0 80 ns ahead (after skew beyond the buffer,
+which must count), and ``core_reset`` sweeps a core reset across the answer
+to an ``ACTIVE0`` read. Both runs fail on the 1.3 RTL and every other run
+passes (``make fix-bench-base``).
 ``make sources-1.5`` applies both patches to ``build/release_1_5/src``.

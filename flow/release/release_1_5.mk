@@ -57,10 +57,13 @@ sources-1.5-1g: $(G15_BUILD)/sources_1g.applied
 # The new tests against the RTL that the mend changes
 # ----------------------------------------------------------------------------
 # The 1.5 benches run on the 1.3 RTL through sign-off's bench check: the
-# runs listed here must fail there and every other run pass. The bench check
-# on the mended RTL is sign-off's.
+# runs listed here must fail there and every other run pass. The new cases
+# end two runs, since the bench holds twelve at most: mapsweep sweeps a
+# commit across lane 0's buffer filling with lane 0 ahead, and core_reset
+# sweeps a core reset across a read's answer. The bench check on the
+# mended RTL is sign-off's.
 G15_BENCH_BASE = $(G15_BUILD)/bench_on_1_3
-G15_NEW_TOP_RUNS := skew_start,read_reset
+G15_NEW_TOP_RUNS := mapsweep,core_reset
 
 .PHONY: fix-bench-base fix-bench-base-open
 fix-bench-base: $(G15_BUILD)/sources.applied $(ECO_BUILD)/sources.applied
@@ -68,12 +71,13 @@ fix-bench-base: $(G15_BUILD)/sources.applied $(ECO_BUILD)/sources.applied
 	  -j $(THREADS) --level signoff/fxr_top_1_5.toml=$(G15_NEW_TOP_RUNS) --report $(G15_BENCH_BASE).txt
 
 # The comparison seen failing: the top's runs against a wrong list (idle
-# expected to fail, the new runs to pass)
+# expected to fail, the runs with the new cases to pass)
 fix-bench-base-open: $(G15_BUILD)/sources.applied $(ECO_BUILD)/sources.applied
 	@python3 scripts/eco_bench_base.py --src $(G15_SRC) --base-rtl $(ECO_SRC)/rtl --out $(G15_BENCH_BASE)_open \
 	  -j $(THREADS) --level signoff/fxr_top_1_5.toml=idle --report $(G15_BENCH_BASE)_open.txt \
 	  && { echo "fix-bench-base open: a wrong list was not refused"; exit 1; } || true
-	@grep -q '^  BAD  skew_start .* expected PASS' $(G15_BENCH_BASE)_open.txt \
+	@grep -q '^  BAD  mapsweep .* expected PASS' $(G15_BENCH_BASE)_open.txt \
+	  && grep -q '^  BAD  core_reset .* expected PASS' $(G15_BENCH_BASE)_open.txt \
 	  && grep -q '^  BAD  idle .* expected FAIL' $(G15_BENCH_BASE)_open.txt \
 	  || { echo "fix-bench-base open: the comparison did not name both runs"; exit 1; }
 	@echo "fix-bench-base open: the wrong list refused as it must be"
