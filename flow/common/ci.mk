@@ -32,6 +32,9 @@ ci-early: lane-place top-synth
 	signoff run signoff/fxr_lane.toml --early $(LANE_BUILD)/5_place.def --out $(CI_OUT)/ci-fxr_lane-early
 	signoff run signoff/fxr_top.toml --early $(TOP_SYNTH)/fxr_top.v $(CI_TOP_NO_VIEWS) --out $(CI_OUT)/ci-fxr_top-early
 
+# The own checks' pending rule on its hand-written cases
+ci: own-checks-open-case
+
 ci: ci-model formal ci-function-lane ci-function-top ci-flow ci-early
 	@echo "ci: every step passed"
 

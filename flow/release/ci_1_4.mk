@@ -31,6 +31,8 @@ ci-early-1.4: ci-flow-1.4
 	signoff run signoff/fxr_top_1_4.toml --early $(G14_BUILD)/synth/fxr_top/fxr_top.v $(CI_TOP_NO_VIEWS) \
 	  --out $(CI_OUT)/ci-fxr_top_1_4-early
 
-ci-release-1.4: ci-function-lane-1.4 ci-function-top-1.4 ci-early-1.4 ci-views
+# The partition's sources are those of Release 1.5, whose CI runs its bench,
+# coverage and mutants (ci-function-lane-1.5)
+ci-release-1.4: ci-function-top-1.4 ci-early-1.4 ci-views
 
 ci: ci-release-1.4
