@@ -120,6 +120,23 @@ fxr_top_1_4,setup_slack_ns,0.079295
 fxr_top_1_4,synth_cells,14223
 fxr_top_1_4,timed_endpoints,23814
 fxr_top_1_4,wire_length_um,192005
+fxr_top_1_5,bench_idle_end_ns,5699
+fxr_top_1_5,bench_idle_start_ns,699
+fxr_top_1_5,bench_pin_to_slice_cycles,18
+fxr_top_1_5,bench_slice_words_per_1000,662
+fxr_top_1_5,cell_area_um2,3393.28
+fxr_top_1_5,core_area_um2,41842.3
+fxr_top_1_5,die_area_um2,42761.5
+fxr_top_1_5,excepted_endpoints,4188
+fxr_top_1_5,exceptions,12
+fxr_top_1_5,hold_slack_ns,0.009393
+fxr_top_1_5,max_delays_ns,6.65
+fxr_top_1_5,period_ns,0.8
+fxr_top_1_5,power_mw,136.06
+fxr_top_1_5,setup_slack_ns,0.094304
+fxr_top_1_5,synth_cells,13956
+fxr_top_1_5,timed_endpoints,23829
+fxr_top_1_5,wire_length_um,193309
 fxr_top_2_0,bench_idle_end_ns,5699
 fxr_top_2_0,bench_idle_start_ns,699
 fxr_top_2_0,bench_pin_to_slice_cycles,18
