@@ -273,23 +273,24 @@ own-checks:
 	if [ -n "$$open" ]; then echo "own checks open, listed in $(CHECK_PENDING):$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# The pending rule on made-up core_clock logs and pending lists, each case
-# with the verdict it must get: a second missed figure without a row fails,
-# one missed figure under its row is open, and unreadable input fails.
+# The pending rule on made-up core_clock and idle_power logs and pending
+# lists, each case with the verdict it must get: a second missed figure
+# without a row fails, one missed figure under its row is open, figure
+# names in capitals are read, and unreadable input fails.
 OWN_OPEN_CASES := flow/checks/own_open_cases
 
 .PHONY: own-checks-open-case
 own-checks-open-case:
 	@grep -v '^#' $(OWN_OPEN_CASES)/cases.txt | { failed=0; cases=0; \
-	while read log pending status expected words; do \
+	while read check log pending status expected words; do \
 	  cases=$$((cases + 1)); \
-	  output=$$($(OWN_OPEN) core_clock --log $(OWN_OPEN_CASES)/$$log --pending $(OWN_OPEN_CASES)/$$pending \
+	  output=$$($(OWN_OPEN) $$check --log $(OWN_OPEN_CASES)/$$log --pending $(OWN_OPEN_CASES)/$$pending \
 	    --status $$status); code=$$?; \
 	  line=$$(printf '%s\n' "$$output" | grep '^OWN '); \
 	  echo "$$log, $$pending, exit $$status: $$line"; \
 	  case "$$expected $$code $$line" in \
-	    "PASS 0 OWN core_clock PASS: "*"$$words"* | "OPEN 3 OWN core_clock OPEN: "*"$$words"* | \
-	    "FAIL 1 OWN core_clock FAIL: "*"$$words"*) ;; \
+	    "PASS 0 OWN $$check PASS: "*"$$words"* | "OPEN 3 OWN $$check OPEN: "*"$$words"* | \
+	    "FAIL 1 OWN $$check FAIL: "*"$$words"*) ;; \
 	    *) echo "  expected $$expected with '$$words', got exit $$code"; failed=$$((failed + 1)) ;; \
 	  esac; \
 	done; \

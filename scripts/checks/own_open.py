@@ -28,7 +28,7 @@ def verdict_line(check, log):
     fields = {}
     for word in words[1:]:
         name, equals, value = word.partition("=")
-        if not equals or not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in fields:
+        if not equals or not re.fullmatch(r"[A-Za-z][A-Za-z0-9_]*", name) or name in fields:
             raise ValueError(f"unreadable field '{word}' in {log}")
         fields[name] = value
     return words[0], fields
@@ -52,7 +52,7 @@ def pending_rows(check, pending):
             raise ValueError(f"row '{key}' ({pending} line {number}) is not keyed {check}.FIGURE")
         if key.startswith(check + "."):
             figure = key[len(check) + 1:]
-            if not re.fullmatch(r"[a-z][a-z0-9_]*", figure):
+            if not re.fullmatch(r"[A-Za-z][A-Za-z0-9_]*", figure):
                 raise ValueError(f"row '{key}' ({pending} line {number}) names no single figure")
             covered[figure] = key
     return covered
