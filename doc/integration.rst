@@ -1720,3 +1720,93 @@ derivative's core tree to the slice registers is deeper than Release
 1.4.1's, whose views read 39.3 ps low there. The views are pessimistic
 for these outputs, never optimistic; this miss is an open item of the
 release (signoff/pending, ``handoff_readback``).
+
+15. Release 1.5
+===============
+
+15.1 What the chip sees differently
+-----------------------------------
+
+Release 1.5 mends two faults of the Release 1.3 function at the 1.25 GHz
+grade (Dombay-FXR 400G FlexO-x-DSH receive frame parser, section 15). The
+differences from Release 1.4.1 that chip integration sees are listed
+below.
+
+* With the lanes skewed within the deskew buffers, the output no longer
+  stops a second time, and ``SKEW_OVF`` no longer counts, when a buffer
+  that took its start while the output was stopped fills in Sync: at the
+  first commit after power-up or a core reset, or at the return to service
+  after a lane reset. The output still starts at the next multiframe there.
+* A core-domain read that a core reset meets ends OKAY with the register's
+  value or with ERROR, never OKAY with zero (Dombay-FXR interface and
+  registers, section 5.2).
+* The top's netlist, layout, GDS, parasitics and timing views, which are a
+  new layout of the same floorplan; the top adds four flip-flops to the
+  deskew buffers. The partition's hand-off files are those of Release 1.4.
+* The scan chains of the top are stitched anew by location; their ports
+  and lengths are given in the hand-off set's chain description.
+
+What stays: the pins, outlines and LEF abstracts of both levels, the
+register map and ``ID`` (``0x4658_5202``, so software cannot tell Release
+1.5 from 1.4.1 by it), the clocks, modes and reset behaviour, the port
+budgets of section 13.3, the 20 scan chains and their clocks, the grids,
+and the hand-off set's kinds of files.
+
+15.2 Figures
+------------
+
+The figures below come from the release runs of Release 1.5 (record
+``runs/fxr_release_1_5.rst``), beside Release 1.4.1's (section 13). The
+limits are those of the 1.25 GHz grade.
+
+============================================  ===========  ==================  ==================
+Figure                                        Limit        Release 1.4.1       Release 1.5
+============================================  ===========  ==================  ==================
+Setup slack, partition / top                  0            +85.7 / +79.3 ps    +85.7 / +94.3 ps
+Hold slack, partition / top                   0            +17.7 / +6.7 ps     +17.7 / +9.4 ps
+Flat setup, worst of both modes / hold        0            +47.2 / +6.7 ps     +60.0 / +9.4 ps
+``core_clk``, top pin to every sink           595 ps       280.1 ps            253.9 ps
+``core_clk`` skew across both levels          100 ps       43.0 ps             45.3 ps
+Top tree, pin to the latest partition pin     235 ps       111.8 ps            96.4 ps
+Top core sinks among themselves               20 ps        34.7 ps (open)      40.2 ps (open)
+Partition tree, pin to the latest flop        300 ps       163.7 ps            163.7 ps
+Partition core skew                           30 ps        23.4 ps             23.4 ps
+Lane capture spread, top pin to capture flop  120 ps       79.9 ps             79.9 ps
+``lclk<i>`` insertion / skew                  350 / 80 ps  177.9 / 16.1 ps     177.9 / 16.1 ps
+Clock-path transition, worst tree pin         64 ps        53.5 ps             47.1 ps
+Idle power, SS / TT                           none         3.786 / 3.927 mW    3.758 / 3.904 mW
+Full-load power, SS / TT                      none         31.216 / 38.496 mW  31.105 / 38.373 mW
+Idle over full load, SS / TT                  15%          12.1 / 10.2%        12.1 / 10.2%
+SLVT share, partition / top                   35%          1.22 / 4.86%        1.22 / 4.52%
+Static IR drop, partition / top               1.0 / 2.0%   0.43 / 1.26%        0.43 / 1.26%
+============================================  ===========  ==================  ==================
+
+The OTN framer balances its tree to the arrival of ``core_clk`` at the 524
+registers that drive the slice outputs, measured as in section 3.3 by
+``make slice-clock-1.5``. The top's core tree is new, so these figures
+replace those of section 13.6 for this release.
+
+=======  ================  ===============  ================  ==============
+Corner   Nominal earliest  Nominal mean     Nominal latest    Late, 5% OCV
+=======  ================  ===============  ================  ==============
+SS       224.7 ps          230.0 ps         233.7 ps          245.3 ps
+TT       170.7 ps          173.2 ps         176.2 ps          185.0 ps
+FF       140.2 ps          142.9 ps         145.6 ps          152.9 ps
+=======  ================  ===============  ================  ==============
+
+The mean at SS is 32.5 ps earlier than on Release 1.4.1's layouts
+(262.5 ps).
+
+15.3 Hand-off set
+-----------------
+
+``make handoff-1.5`` builds the set of section 10 from the release's
+layouts and sign-off runs into ``build/release_1_5/handoff/``, and ``make
+handoff-readback-1.5`` reads it back with the limits of section 10.3. All
+twelve views pass: the partition's views read at most 3.0 ps above the
+netlist (SS) and the top's at most 1.1 ps (SS), and the top's SS views
+read the slice and scan outputs up to 36.7 ps below the netlist, against
+the 40 ps allowed. ``make top-eq-1.5`` proves the top's final netlist
+equivalent to the mended RTL, and sign-off's RTL check leaves 12 of the
+top's 17,548 compare points to random runs, as ``make equiv-points-1.5``
+lists (none of the partition's).

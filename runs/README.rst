@@ -40,6 +40,8 @@ Run                       Stage        WNS ps  TNS ps  Hold ps  Overflow  DRC   
 ``fxr_column_2_0.rst``    placed       -56.8   -31327  28.5     n/a       not routed  n/a
 ``fxr_release_2_0.rst``   sign-off     76.2    0.0     14.4     0         0           2,369
 ``fxr_release_2_0.rst``   sign-off     29.3    0.0     7.9      0         0           3,466
+``fxr_release_1_5.rst``   sign-off     85.7    0.0     17.7     0         0           2,280
+``fxr_release_1_5.rst``   sign-off     94.3    0.0     9.4      0         0           3,393
 ========================  ===========  ======  ======  =======  ========  ==========  =============
 
 Overflow is the global placement's density overflow at its end, and for a
@@ -66,6 +68,12 @@ partition's and the top's, failing only at the lane inputs with ideal
 clocks before the tree, as at the other releases. ``fxr_release_2_0.rst``
 records Release 2.0's release runs, whose top row's WNS is the shift
 mode's core reset bound (functional +74.9 ps).
+``fxr_release_1_5.rst`` records Release 1.5's runs: the mend's cases on
+the mended and the 1.3 RTL, the release runs from a clean checkout and the
+own checks' pending rule seen failing ``make signoff`` on a missed core
+clock figure; ``fxr_equiv_points_1_5.rst`` and
+``fxr_lane_capture_skew_1_5.rst`` are its generated compare points and
+capture skew report.
 ``fxr_pin_map_2_0.rst`` is the generated pin map of both derivative
 levels, ``fxr_lane_capture_skew_2_0.rst`` their capture skew report and
 ``fxr_equiv_points_2_0.rst`` their compare points left to random runs. ``fxr_power_breakdown.rst`` breaks Release 1.0's power
