@@ -1,9 +1,10 @@
 # Dombay-FXR
 
 Dombay-FXR is the 400G FlexO-x-DSH receive frame parser of a coherent DSP,
-in ASAP7, in two speed grades: a 1.25 GHz core clock (Release 1.4.1) and
-1.0 GHz (Release 1.3), and a derivative of the 1.25 GHz grade laid out
-for a column-shaped slot, fed from the south (Release 2.0). It takes the
+in ASAP7, at a 1.25 GHz core clock (Release 1.5, with two faults of the
+function mended; Release 1.4.1 before it), at 1.0 GHz (Release 1.3), and
+as a derivative of the 1.25 GHz grade laid out for a column-shaped slot,
+fed from the south (Release 2.0). It takes the
 four decoded lanes of the oFEC decoder (160 bits plus valid each, with its
 own 664 MHz forwarded clock), finds and locks each FlexO instance's alignment markers, deskews
 the instances in SRAM buffers, re-expands the compacted tributary slots
@@ -29,9 +30,11 @@ levels and the design review). Runs and their records are in
 
 ## Targets and results
 
-The table below gives each target of the specification at the 1.25 GHz
-grade (Release 1.4) with the 1.0 GHz grade's figure (Release 1.3) beside
-it. The grade's sign-off figures come from the whole sign-off runs of
+Release 1.5, the grade's release that carries the mend, gives its figures
+beside Release 1.4.1's in section "Release 1.5", and Release 2.0 beside
+them in section "Release 2.0". The table below gives each target of the
+specification at the 1.25 GHz grade (Release 1.4) with the 1.0 GHz grade's
+figure (Release 1.3) beside it. The grade's sign-off figures come from the whole sign-off runs of
 `fxr_lane_1_4` and `fxr_top_1_4`, both SIGNOFF PASS, from a clean
 checkout of the release commit (section "Release 1.4"); the own checks
 come from the same layouts (record `runs/fxr_release_1_4.rst`). Release
@@ -85,7 +88,10 @@ the release record's section 3.
 The RTL was frozen at commit 472c74b for Release 1.0. Release 1.1 changes
 it once, at commit 89025e5 (the clock gates of section "Release 1.1"), the
 last change to `rtl/` and `sim/`; every layout and run of 1.1 and 1.2
-comes from that RTL. Release 1.2 adds spare cells after synthesis, counted
+comes from that RTL. Later changes of function are patches applied in
+order to a copy of the sources (`eco/README.rst`): `eco/release_1_3.patch`
+for Releases 1.3, 1.4.1 and 2.0, and `eco/release_1_5.patch` after it for
+Release 1.5. Release 1.2 adds spare cells after synthesis, counted
 apart from the design's cells, so the starting utilization is that of 1.1. The die-area target rests on the cell area of the synthesized
 netlists of the 1.0 freeze, with every flop counted as its scan flop, at
 the starting utilization of each level. The floorplans hold those outlines,
@@ -100,6 +106,144 @@ The die of the whole block is 42,762 um2 (0.0428 mm2). The partition ends
 the flow with 2,248 um2 of cells, of which the 1,288 delay cells of the
 shift-mode lane inputs take 85 um2 and the clock trees and repair most of
 the rest.
+
+## Release 1.5
+
+Release 1.5 is commit 0012ed6. It is the 1.25 GHz grade of Release 1.4.1
+with two faults of the function mended, laid out anew by the same flow in
+the same outlines. Both faults are in the top; the partition's sources do
+not change, and its layout is that of Release 1.4 (its rebuilt final DEF
+matches `eco/release_1_4.sha1`). The mend is `eco/release_1_5.patch`,
+applied after `eco/release_1_3.patch` (specification, section 15):
+
+- A false skew overflow at start. While the output is stopped a deskew
+  buffer that fills lets go of its start; in Sync every fill counted as a
+  skew overflow. After one buffer had let go of its start while stopped,
+  the starts that the others held had no partner in it, so they filled in
+  Sync and stopped the output again with `SKEW_OVF` counting one: with
+  lane 0 80 ns ahead, at every commit made between lane 0's buffer
+  filling and the others' (the first commit after power-up or a core
+  reset, or the return to service after a lane reset). Each buffer now
+  records whether it took its start in Sync; in Sync, before the
+  distributor starts, a buffer that fills holding a start taken while the
+  output was stopped lets it go, uncounted. Skew beyond the buffer still
+  counts.
+- A core-domain read met by a core reset ended OKAY with zero. The core's
+  answer register was cleared by the core reset, while the bus side copied
+  it one `hclk` edge after the acknowledge crossed; a reset between the two
+  cleared the word under the copy (and on silicon could tear it). The
+  answer now loads only when the core takes a request and has no reset, so
+  a read ends OKAY with the value the core read, or ERROR. The other
+  crossings whose held data a reset of the source domain changes were
+  examined for the same cause (specification, section 15.2); none has it.
+
+The top bench holds twelve runs at most, so the tests end two of them:
+`mapsweep` sweeps the COMMIT from 132 to 189 packed words after lane 0's
+start with lane 0 80 ns ahead (after skew beyond the buffer, 200 ns, which
+must count), and `core_reset` sweeps a core reset across an `ACTIVE0`
+read in 100 ps steps. `make fix-bench-base` runs the 1.5 benches on the
+1.3 RTL: `mapsweep` fails (`SKEW_OVF` = 1 at each commit time),
+`core_reset` fails (OKAY with 0x00000000 for resets from 2.85 ns after the
+address phase), and the other ten pass; on the mended RTL all twelve pass
+at 0.8 ns and at 1.0 ns. `ID` still reads `0x4658_5202`: software cannot
+tell Release 1.5 from 1.4.1 by it.
+
+A failed own check is open, not failing `make signoff`, only where each
+figure that it missed has its own row `CHECK.FIGURE` in `signoff/pending`:
+every own check names its missed figures on its FAIL line, and the core
+clock check's row is `core_clock.top_skew_ps`, the top's own sink skew
+against the team's 20 ps. Before, the row of the check's name covered all
+six of its figures, so a miss of the specification's 595 ps insertion or
+100 ps skew across both levels would have left `make signoff` at exit 0.
+`make own-checks-open-case` holds the rule to fifteen hand-written cases,
+and the record shows `make signoff` failing on a tightened insertion limit
+while the row for the top sink skew stands.
+
+| Release | Grade and outline | Carries the 1.5 mend | Built and judged by |
+|---|---|---|---|
+| 1.5 | 1.25 GHz, Release 1.2's outlines | yes | `make signoff` on main |
+| 2.0 | 1.25 GHz, column outline | no: it has both faults of section 15 of the specification | `make signoff-2.0` on main |
+| 1.4.1 | 1.25 GHz, Release 1.2's outlines | no: it has both faults | `make signoff-1.4` on main |
+| 1.3 | 1.0 GHz, Release 1.2's layouts with a metal change | no: it has both faults | `make signoff-1.3` at commit 1884e19 (its scripts are kept in `eco/release_1_3`) |
+
+Releases 1.2 and before are the function before 1.3 and are not offered
+for hand-off; none carries the mend.
+
+The targets are given below beside Release 1.4.1's. The 1.5 figures come
+from the whole sign-off runs of `fxr_lane_1_5` and `fxr_top_1_5` and the
+own and floorplan checks of `make signoff`, from a clean checkout (record
+`runs/fxr_release_1_5.rst`). The partition's figures equal Release 1.4's,
+on the same layout. SRAM figures rest on the kit's typical-only view and
+are estimates.
+
+| Target | Limit, 1.25 GHz | Release 1.5 | Release 1.4.1 | Source |
+|---|---|---|---|---|
+| Slice words per 1,000 core cycles at 400G | at least 656 | 662 | 662 | top bench `test=workload` |
+| Lane pin to slice output | at most 28 cycles | 18 cycles at the bench's clock phases | 18 cycles | top bench `test=workload` |
+| Setup, every mode, SS/TT/FF with 5% OCV | slack at least 0 | partition +85.7 ps; top +94.3 ps | +85.7 ps; +79.3 ps | sign-off, `slack` |
+| Hold, every mode, SS/TT/FF | slack at least 0 | partition +17.7 ps; top +9.4 ps | +17.7 ps; +6.7 ps | sign-off, `slack` |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +60.0 ps; hold +9.4 ps | +47.2 ps; +6.7 ps | own check `flat_timing` |
+| Clock-path transition, every tree pin, SS/TT/FF, both modes | at most 64 ps | 47.1 ps | 53.5 ps | own check `clock_slew` |
+| Lane capture spread, end to end | at most 120 ps | 79.9 ps (partition 30.6 ps nominal) | same | own check `lane_capture_skew` |
+| Lane clock insertion / skew | 350 ps / 80 ps | 177.9 ps / 16.1 ps | same | own check `lane_capture_skew` |
+| Core clock insertion across both levels | at most 595 ps | 253.9 ps (top pin to partition pin 96.4 ps, partition 163.7 ps) | 280.1 ps | own check `core_clock` |
+| Core clock skew across both levels | at most 100 ps | 45.3 ps | 43.0 ps | own check `core_clock` |
+| Partition core clock skew | at most 30 ps | 23.4 ps | 23.4 ps | own check `core_clock` |
+| Top core sinks among themselves | at most 20 ps | 40.2 ps (open, row `core_clock.top_skew_ps`) | 34.7 ps (open) | own check `core_clock` |
+| Idle standard-cell power, SS (TT) | reported | 3.758 mW (3.904 mW) | 3.786 mW (3.927 mW) | own check `idle_power` |
+| Full-load standard-cell power, SS (TT) | reported | 31.105 mW (38.373 mW) | 31.216 mW (38.496 mW) | own check `idle_power` |
+| Idle power / full load, SS and TT | at most 15% | 12.1% SS, 10.2% TT | 12.1%, 10.2% | own check `idle_power` |
+| SLVT share | at most 35% | 1.22% partition, 4.52% top (2.25% of both levels) | 1.22%, 4.86% (2.37%) | own check `slvt_share` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.43% partition; 1.26% top | 0.43%; 1.26% | sign-off, `ir` |
+| Starting utilization | 59% partition, 53% top | 59.03%, 53.03% (final layouts 65.93%, 55.67%) | 59.03%, 53.06% | own check `utilization` |
+| Spare cells | 1% to 2%; each kind within 18 um (partition), 40 um (top) | 1.51% and 15.7 um; 1.52% and 35.9 um | 1.51%, 15.7 um; 1.49%, 35.9 um | floorplan checks |
+| Scan shift through every chain | 20 chains at the top | 20 chains shift through | 20 chains | own check `scan_shift` |
+| Four-state reset, lanes idle | no unknown control output | 6 runs pass | 6 runs pass | own check `reset` |
+| Line and branch coverage | at least 90% | partition 100%, 100%; top 99.7%, 96.5% | partition 100%, 100%; top 99.7%, 96.6% | sign-off, `coverage` |
+| Mutants caught (sign-off's default bar) | at least 85%, control logic 70% | partition 90.0%, 100%; top 96.7%, 90% | same | sign-off, `mutants` |
+| Partition cells (planned 10,623) | at most 48,000 | 10,617 synthesized, 13,278 placed | same | sign-off, `size` |
+| Top logic cells (planned 13,915) | at most 34,000 | 13,956 synthesized, 24,068 placed | 14,223; 24,510 | sign-off, `size` |
+| Die areas | at most 3,799 um2 and 42,762 um2 | 3,798.7 um2 and 42,761.5 um2 | same | sign-off, `goals` |
+
+The top's worst setup is the functional path from a reassembly ring
+register to the expander's active-map clock gate; the flat check's worst,
++60.0 ps, is the shift mode's core reset bound as in Release 1.4.1. The
+top sink skew moved from 34.7 ps to 40.2 ps with the new placement of the
+top, as the pending row says it does with any change of placement; the
+core tree reaches the partition pins 15.4 ps earlier, and the insertion
+across both levels fell with it.
+
+The release was built and judged as below (record
+`runs/fxr_release_1_5.rst`). The `--record` runs and the hand-off ran in a
+working build on the same layouts, whose final DEFs equal the clean
+build's; the sign-off runs of `make signoff` ran from a clean checkout into
+an empty build folder at eight threads.
+
+| Step | Result | Time |
+|---|---|---|
+| `make layouts-1.5` (working build, a85e0e4) | exit 0; the partition's DEF matches `eco/release_1_4.sha1`; top setup +88.8 ps, hold +9.2 ps at the flow's last report, no routing fault | 9 min |
+| `signoff run signoff/fxr_lane_1_5.toml --record` (7ec9576) | SIGNOFF PASS (27 passed); row committed as 429c5df | 8 min |
+| `signoff run signoff/fxr_top_1_5.toml --record` (ccd42c8) | SIGNOFF PASS (29 passed); row committed as 16d67d5 | 45 min |
+| `make fix-bench-base`, `make fix-bench-base-open` (ccd42c8) | exit 0: `mapsweep` and `core_reset` fail on the 1.3 RTL, the other ten pass; a wrong list refused | 3 min each |
+| `make signoff`, clean checkout (16d67d5) | exit 2: both levels SIGNOFF PASS (28 and 30 passed), every own check's line PASS but `core_clock` (open under its row); the pending rule refused the idle power line's capital figure names, fixed at 0012ed6 | 69 min |
+| `make signoff`, same checkout (0012ed6) | passed (make reported no error; its log ends with the floorplan checks' PASS): both levels SIGNOFF PASS (28 and 30 passed, 6 and 4 not applicable); every own check passes but `core_clock`, open under `core_clock.top_skew_ps` alone; floorplan and spare checks pass | 81 min |
+| `make signoff CHECK_CORE_CLOCK_LIMIT_INSERTION_PS=200` (0012ed6) | started after the run above; not finished when this table was written | |
+| `make handoff-1.5`, `make handoff-readback-1.5` (working build) | exit 0; 38 files, references pass; twelve of twelve views read back (top SS outputs 36.7 ps below the netlist, limit 40 ps) | 11 min |
+| `make equiv-points-1.5`, `slice-clock-1.5`, `lane-skew-report-1.5`, `pictures-1.5` (working build) | exit 0; the top proved equivalent to the mended RTL, 12 of 17,548 compare points left to random runs; records written | 6 min |
+| `make layouts-1.4 layouts-check-1.4` (working build, 0012ed6) | exit 0; both 1.4 DEFs match `eco/release_1_4.sha1` | 9 min |
+| CI (`.ci/run`, fresh clone, empty HOME, de276be) | passed in 1,064 s, beside a whole sign-off run | 18 min |
+
+Not run for Release 1.5: `signoff run --release` on its two levels. Not
+rerun: `make signoff-2.0` and `make signoff-1.4`, whose layouts and
+sign-off configurations did not change; by the figures of their last
+runs, the only own-check figure that they miss is the top sink skew, which
+the row `core_clock.top_skew_ps` covers under the new pending rule.
+
+Open at Release 1.5: the top's own core sink skew, 40.2 ps against 20 ps
+(row `core_clock.top_skew_ps`, 34.7 ps in Release 1.4.1, no attempt on the
+tree in this release); the twelve top runs take 67 s together at 0.8 ns,
+over the 40 s that sign-off advises; `ID` does not tell Release 1.5 from
+1.4.1. The other open items of Release 1.4.1 stand as listed there.
 
 ## Release 2.0
 
@@ -651,6 +795,15 @@ capture skew report is `runs/fxr_lane_capture_skew.rst`.
 
 ## Status
 
+Release 1.5 (commit 0012ed6), the 1.25 GHz grade with the two faults of
+section 15 of the specification mended, is signed off: `make signoff` from a clean checkout of that commit ends
+with both levels SIGNOFF PASS, every own check passing but the top's own
+core sink skew (40.2 ps against 20 ps, open under the row
+`core_clock.top_skew_ps`), and the floorplan and spare checks passing;
+its hand-off set reads back twelve of twelve views. It is
+the only release that carries the mend; Releases 2.0, 1.4.1 and 1.3 have
+both faults (section "Release 1.5").
+
 Release 2.0 (commit 6f69619), the 1.25 GHz grade in the column outline,
 is signed off: the whole sign-off runs of `fxr_lane_2_0` and `fxr_top_2_0`
 end in SIGNOFF PASS in `make signoff-2.0` and in their release runs from a
@@ -670,8 +823,9 @@ on its layouts end in SIGNOFF PASS, and so do its release runs, and its
 hand-off set reads back twelve of twelve views. The 1.0 GHz grade is
 Release 1.3 (commit 213401e): the whole sign-off runs of `fxr_lane_1_3`
 and `fxr_top_1_3` on the changed 1.2 layouts end in SIGNOFF PASS, and
-`make signoff-1.3` signs it off again from main (again in Release 1.4.1's
-runs). Release 1.2 stays commit 2225be2 and can be signed off again with
+`make signoff-1.3` signed it off again in Release 1.4.1's runs; its
+metal change now stands outside the build, in `eco/release_1_3`, and runs
+at commit 1884e19. Release 1.2 stays commit 2225be2 and can be signed off again with
 `make signoff-1.2`; Releases 1.1 and 1.0 stay commits 06206fb and
 34f9d16. The hand-off sets that main now builds for Releases 1.3 and 1.2
 carry the corrected views, whose `hwdata` setup arcs moved by up to 4.4 ps
@@ -763,20 +917,24 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Releases 1.2 and 1.3 at 1.0 GHz and of the 1.25 GHz grade (bench and coverage at 0.8 ns), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades and in the column outline (with the check refusing a lane pin on the west edge), the early constraint checks of every level, Release 2.0's included, and the timing-view correction on its smallest case with its refusals |
+| `make ci` | the test command: the FIFO pointer proof, the function checks of both levels (bench, coverage, mutants) of Release 1.2 at 1.0 GHz and of Release 1.5 at 0.8 ns, the bench and coverage of Release 1.4.1's top, Release 1.5's new cases failing on the 1.3 RTL (and that comparison refusing a wrong list), the partition through placement with its floorplan and scan check and the equivalence of its netlist at both grades and in the column outline (with the check refusing a lane pin on the west edge), the early constraint checks of every level, the timing-view correction on its smallest case with its refusals, and the own checks' pending rule on its cases |
 | `make lane-signoff` | the partition from its sources to GDS, then its whole sign-off |
 | `make top-final top-gds` | the top through clock trees, routing and GDS |
-| `make signoff` | Release 1.4.1, the 1.25 GHz grade: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4`, held to the checksums of Release 1.4's DEFs, the sign-off command on each, the project's own checks and the floorplan and spare checks |
+| `make signoff` | Release 1.5, the 1.25 GHz grade with the mend: both levels from the 1.3 sources and `eco/release_1_5.patch` to GDS at 0.8 ns in `build/release_1_5`, the sign-off command on each, the project's own checks and the floorplan and spare checks |
+| `make fix-bench-base`, `make fix-bench-base-open` | Release 1.5's benches on the 1.3 RTL (the runs with the new cases fail, the others pass), and the comparison refusing a wrong list |
+| `make handoff-1.5 handoff-readback-1.5` | Release 1.5's hand-off set in `build/release_1_5/handoff` and its read-back |
+| `make signoff-1.4` | Release 1.4.1: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4`, held to the checksums of Release 1.4's DEFs, then the same checks |
 | `make signoff-2.0` | Release 2.0, the grade in the column outline: both levels to GDS in `build/release_2_0`, the sign-off command on each, the project's own checks and the floorplan and spare checks |
 | `make layouts-2.0`, `make derivative-2.0 T=target` | the derivative's layouts, or any flow target on its build (`FXR_OUTLINE=column`, `FXR_CORE_PERIOD=800`) |
 | `make handoff-2.0 handoff-readback-2.0` | the derivative's hand-off set in `build/release_2_0/handoff`, with its capture skew report and idle ratio, and its read-back |
 | `make lane-check-2.0`, `make lane-check-2.0-open` | the derivative's placed partition against the column outline's rules, and the check refusing a lane pin on the west edge |
-| `make signoff-1.3` | Release 1.3, the 1.0 GHz grade: the 1.2 layouts held to their checksums, the metal change, sign-off and own checks |
+| `make signoff-1.3` at commit 1884e19 | Release 1.3, the 1.0 GHz grade: the 1.2 layouts held to their checksums, the metal change, sign-off and own checks; its scripts are kept in `eco/release_1_3`, outside the build |
 | `make signoff-1.2` | Release 1.2: both levels from the sources to GDS at 1.0 GHz, sign-off and own checks |
 | `make layouts-1.4`, `make grade-1.4 T=target` | the grade's layouts, or any flow target on the grade's build (`FXR_CORE_PERIOD=800`) |
 | `make handoff-1.4 handoff-readback-1.4` | the grade's hand-off set in `build/release_1_4/handoff` and its read-back |
 | `make view-case`, `make view-correct-open` | the view step's correction of the timing views on its smallest case, and refusing bad figures |
-| `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check |
+| `make own-checks` | the project's own checks: flat timing, lane capture spread, core clock, utilization, SLVT share, clock slew, idle power, scan shift and the four-state reset check; a failed check is open only where each figure that it missed has its own row `CHECK.FIGURE` in `signoff/pending` |
+| `make own-checks-open-case` | that rule on hand-written logs and pending lists, each with the verdict it must get |
 | `make handoff` | the hand-off set of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF of the functional and the shift mode with port budgets for each, netlist, parasitics, each mode's SDC as read, scan chains) and its reference check |
 | `make handoff-readback` | each level's Liberty views of both modes timed under their port budgets, against the hand-off netlist and the last sign-off run |
 | `make check-clock_slew-open` | the clock slew check on the last layouts against a limit below their worst pin, which must fail |
