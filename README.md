@@ -398,7 +398,7 @@ fault stays in `signoff/pending` under a 'tool:' row). At the 1.25 GHz
 grade the top's views move 33 to 35 `hwdata` setup arcs each, by at most
 14.9 ps (SS), 11.5 ps (TT) and 8.6 ps (FF); the partition's views are
 unchanged byte for byte, so nothing that a layout, a sign-off run or an
-own check reads changed. `make signoff` now holds the grade's final DEFs
+own check reads changed. `make signoff-1.4` holds the grade's final DEFs
 to `eco/release_1_4.sha1`, the checksums of Release 1.4's clean build.
 Against Release 1.4's hand-off set only the top's six timing views
 change. Record `runs/fxr_release_1_4_1.rst`: the cause with its report
@@ -408,7 +408,7 @@ after, and the release runs.
 | Target | Does |
 |---|---|
 | `make view-case`, `make view-correct-open` | the view step's correction on one full adder whose sum comes through its loaded carry (52.6 ps left out by the writer), and the correction refusing bad figures (both in CI) |
-| `make layouts-check-1.4`, `make layouts-check-1.4-open` | the grade's final DEFs against `eco/release_1_4.sha1` (in `make signoff`), and the check refusing a changed DEF |
+| `make layouts-check-1.4`, `make layouts-check-1.4-open` | the grade's final DEFs against `eco/release_1_4.sha1` (in `make signoff-1.4`), and the check refusing a changed DEF |
 | `make handoff-readback-raw-1.4` (`-1.3`, and `handoff-readback-raw` for 1.2) | the set read back with the views as the writer wrote them, and the table beside the corrected |
 
 The release commit was built and judged from a clean checkout into an
@@ -486,8 +486,8 @@ framer balances to (integration notes, section 13).
 
 | Target | Does |
 |---|---|
-| `make signoff` | Release 1.4: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4` (`make layouts-1.4`), sign-off on `signoff/fxr_lane_1_4.toml` and `signoff/fxr_top_1_4.toml`, the own checks, the floorplan checks and the partition's spare check on the grade's layouts |
-| `make signoff-1.3` | Release 1.3 (1.0 GHz) as before: the 1.2 layouts held to their checksums, the metal change, sign-off on the 1.3 configurations, own and spare checks |
+| `make signoff-1.4` (until Release 1.5: `make signoff`) | Release 1.4: both levels from the 1.3 sources to GDS at 0.8 ns in `build/release_1_4` (`make layouts-1.4`), sign-off on `signoff/fxr_lane_1_4.toml` and `signoff/fxr_top_1_4.toml`, the own checks, the floorplan checks and the partition's spare check on the grade's layouts |
+| `make signoff-1.3` (at commit 1884e19) | Release 1.3 (1.0 GHz) as before: the 1.2 layouts held to their checksums, the metal change, sign-off on the 1.3 configurations, own and spare checks |
 | `make signoff-1.2` | Release 1.2 as before |
 | `make handoff-1.4 handoff-readback-1.4` | the grade's hand-off set in `build/release_1_4/handoff`, read back |
 | `make top-eq-1.4 equiv-points-1.4` | the grade's final top against the 1.3 RTL, and `runs/fxr_equiv_points_1_4.rst` |
@@ -570,7 +570,10 @@ through; the findings are rows 30 to 37 of the design review.
 The sources of 1.2 (`rtl/`, `sim/`, `model/`, `tb/`, `tests/`) stay in the
 tree. The change of RTL, model, benches and design runs is
 `eco/release_1_3.patch` (note beside it), which `make eco-sources` applies
-to a copy in `build/release_1_3/src`.
+to a copy in `build/release_1_3/src`. The targets below, but for
+`make eco-sources`, `make eco-bench-base` and `make signoff-1.2`, run at
+commit 1884e19; their scripts are kept in `eco/release_1_3`, outside the
+build and CI.
 
 | Target | Does |
 |---|---|
@@ -816,8 +819,8 @@ of twelve views pass). Its layouts come from the same flow scripts as the
 other releases, whose rebuilt DEFs still match `eco/release_1_4.sha1` and
 `eco/release_1_2.sha1`.
 
-Both grades are signed off. The 1.25 GHz grade is Release 1.4.1 (commit
-9443da2), the layouts of Release 1.4 (commit ac2bf02) with corrected top
+Both grades are signed off. Before Release 1.5 the 1.25 GHz grade was
+Release 1.4.1 (commit 9443da2), the layouts of Release 1.4 (commit ac2bf02) with corrected top
 timing views: the whole sign-off runs of `fxr_lane_1_4` and `fxr_top_1_4`
 on its layouts end in SIGNOFF PASS, and so do its release runs, and its
 hand-off set reads back twelve of twelve views. The 1.0 GHz grade is
