@@ -44,8 +44,10 @@ Step                                                            Result          
                                                                 every own check passes but ``core_clock``,
                                                                 open under ``core_clock.top_skew_ps``;
                                                                 floorplan and spare checks pass
-``make signoff`` with the lowered limit (0012ed6)               started at 17:59, not finished when this
-                                                                record was written
+``make signoff`` with the lowered limit (0012ed6)               both levels SIGNOFF PASS; core_clock fails
+                                                                on the missed insertion with the row of the
+                                                                top sink skew standing (section 3); in its
+                                                                last own checks when written
 ``make handoff-1.5``, ``handoff-readback-1.5`` (working build)  exit 0; 38 files, references pass; twelve of  11 min
                                                                 twelve views read back
 ``make equiv-points-1.5``, ``slice-clock-1.5`` and the rest     exit 0; records written (working build)       6 min
@@ -147,8 +149,24 @@ limit across both levels is lowered from the specification's 595 ps to
 200 ps for this run alone (``CHECK_CORE_CLOCK_LIMIT_INSERTION_PS=200``),
 under the measured 253.9 ps.
 
-The run started at 17:59 and had not finished when this record was
-written.
+The run's log up to its core clock check, excerpted::
+
+  SIGNOFF PASS fxr_lane_1_5: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fxr_top_1_5: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  OWN utilization PASS: passed
+  OWN slvt_share PASS: passed
+  OWN clock_slew PASS: passed
+  OWN flat_timing PASS: passed
+  OWN lane_capture_skew PASS: passed
+  core_clock: insertion_ps limit tightened to 200.0 ps from the specification's 595 ps by CHECK_CORE_CLOCK_LIMIT_INSERTION_PS
+  CHECK core_clock FAIL missed=insertion_ps,top_skew_ps insertion_ps=253.9 skew_ps=45.3 top_to_partition_ps=96.4 top_skew_ps=40.2 partition_insertion_ps=163.7 partition_skew_ps=23.4 limit_insertion_ps=200.0
+  OWN core_clock FAIL: missed insertion_ps with no row core_clock.insertion_ps in signoff/pending
+
+The tightened limit is printed with the check's line, the missed insertion
+has no row, and the rule fails the check while the row of the top sink
+skew stands; the own-checks target then fails, and with it ``make
+signoff``. The run was in its idle power check when this record was
+written, so its exit status is not given here.
 
 4. Figures that moved
 =====================
