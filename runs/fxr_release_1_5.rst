@@ -44,10 +44,10 @@ Step                                                            Result          
                                                                 every own check passes but ``core_clock``,
                                                                 open under ``core_clock.top_skew_ps``;
                                                                 floorplan and spare checks pass
-``make signoff`` with the lowered limit (0012ed6)               both levels SIGNOFF PASS; core_clock fails
-                                                                on the missed insertion with the row of the
-                                                                top sink skew standing (section 3); in its
-                                                                last own checks when written
+``make signoff`` with the lowered limit (0012ed6)               exit 2: both levels SIGNOFF PASS; core_clock  65 min
+                                                                fails on the missed insertion with the row
+                                                                of the top sink skew standing; every other
+                                                                check passes (section 3)
 ``make handoff-1.5``, ``handoff-readback-1.5`` (working build)  exit 0; 38 files, references pass; twelve of  11 min
                                                                 twelve views read back
 ``make equiv-points-1.5``, ``slice-clock-1.5`` and the rest     exit 0; records written (working build)       6 min
@@ -164,9 +164,9 @@ The run's log up to its core clock check, excerpted::
 
 The tightened limit is printed with the check's line, the missed insertion
 has no row, and the rule fails the check while the row of the top sink
-skew stands; the own-checks target then fails, and with it ``make
-signoff``. The run was in its idle power check when this record was
-written, so its exit status is not given here.
+skew stands. Every other own check passed (``idle_power``, ``scan_shift``
+and ``reset`` after the excerpt), the summary ended ``own checks failed:
+core_clock``, and ``make signoff`` ended with exit 2 after 65 minutes.
 
 4. Figures that moved
 =====================

@@ -227,7 +227,7 @@ an empty build folder at eight threads.
 | `make fix-bench-base`, `make fix-bench-base-open` (ccd42c8) | exit 0: `mapsweep` and `core_reset` fail on the 1.3 RTL, the other ten pass; a wrong list refused | 3 min each |
 | `make signoff`, clean checkout (16d67d5) | exit 2: both levels SIGNOFF PASS (28 and 30 passed), every own check's line PASS but `core_clock` (open under its row); the pending rule refused the idle power line's capital figure names, fixed at 0012ed6 | 69 min |
 | `make signoff`, same checkout (0012ed6) | passed (make reported no error; its log ends with the floorplan checks' PASS): both levels SIGNOFF PASS (28 and 30 passed, 6 and 4 not applicable); every own check passes but `core_clock`, open under `core_clock.top_skew_ps` alone; floorplan and spare checks pass | 81 min |
-| `make signoff CHECK_CORE_CLOCK_LIMIT_INSERTION_PS=200` (0012ed6) | both levels SIGNOFF PASS; `core_clock` fails on `insertion_ps` (253.9 ps over the lowered 200 ps), which has no row, while the row `core_clock.top_skew_ps` stands; the run was in its last own checks when this table was written | |
+| `make signoff CHECK_CORE_CLOCK_LIMIT_INSERTION_PS=200` (0012ed6) | both levels SIGNOFF PASS; `core_clock` fails on `insertion_ps` (253.9 ps over the lowered 200 ps), which has no row, while the row `core_clock.top_skew_ps` stands; every other check passes; exit 2 | 65 min |
 | `make handoff-1.5`, `make handoff-readback-1.5` (working build) | exit 0; 38 files, references pass; twelve of twelve views read back (top SS outputs 36.7 ps below the netlist, limit 40 ps) | 11 min |
 | `make equiv-points-1.5`, `slice-clock-1.5`, `lane-skew-report-1.5`, `pictures-1.5` (working build) | exit 0; the top proved equivalent to the mended RTL, 12 of 17,548 compare points left to random runs; records written | 6 min |
 | `make layouts-1.4 layouts-check-1.4` (working build, 0012ed6) | exit 0; both 1.4 DEFs match `eco/release_1_4.sha1` | 9 min |
