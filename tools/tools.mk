@@ -65,6 +65,8 @@ endef
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST,TOP,SEED,EXTRA)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
+# one simulation thread, for runs that go side by side
+SIM_SERIAL ?= --threads 1
 
 # ----------------------------------------------------------------------------
 # Layout tool options beyond OpenROAD's
