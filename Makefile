@@ -91,7 +91,7 @@ help:
 	@echo "  make signoff-1.2         Release 1.2: both levels to GDS, the sign-off command on each, own checks"
 	@echo "  make own-checks          the project's own checks on the last sign-off runs of 1.2"
 	@echo "  make own-checks-open-case  the pending rule of the own checks on hand-written logs; each case gets its verdict"
-	@echo "  make wait-states       wait states of a core-domain access behind another, over clock phase and crossing delay (about 4 min)"
+	@echo "  make wait-states         wait states of a core-domain access behind another, over clock phase and crossing delay (about 3 min)"
 	@echo "  make layouts-check-1.4   the grade's final DEFs against eco/release_1_4.sha1 (make signoff runs it)"
 	@echo "  make layouts-check-1.4-open   the same check on a copy of the top DEF moved by one unit; passes when it fails"
 	@echo "  make view-case           the view step's correction on one full adder whose sum comes through its carry"

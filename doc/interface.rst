@@ -175,11 +175,13 @@ The bus-domain registers answer with no wait state. A core-domain access
 takes three or four wait states when the handshake is idle. The handshake
 must see the previous acknowledge fall before it raises a new request, so an
 access whose address phase is taken in the last data-phase cycle of another
-core-domain access takes 7 wait states with ``core_clk`` at 1.0 GHz and 5 to
-7 at 1.25 GHz. At 1.25 GHz it takes 5 in a zero-delay simulation and 7 once
-the two crossing paths together take a core period. It takes one fewer for
-each idle ``hclk`` cycle between the two accesses, down to the idle figure of
-three or four.
+core-domain access takes 6 or 7 wait states with ``core_clk`` at 1.0 GHz and
+5 to 7 at 1.25 GHz. At 1.0 GHz it takes 6 only where the phase between the
+clocks lies at the sampling point of the request's or the acknowledge's
+synchronizer. At 1.25 GHz it takes 5 in a zero-delay simulation and 7 once
+the two crossing paths together take about 1.2 core periods or more. It
+takes one fewer for each idle ``hclk`` cycle between the two accesses, down
+to the idle figure of three or four.
 
 5.3 Register map
 ----------------

@@ -74,6 +74,10 @@ own checks' pending rule seen failing ``make signoff`` on a missed core
 clock figure; ``fxr_equiv_points_1_5.rst`` and
 ``fxr_lane_capture_skew_1_5.rst`` are its generated compare points and
 capture skew report.
+``fxr_wait_states.rst`` records the analysis of the wait states of a
+core-domain access behind another over clock phase and crossing delay
+(``make wait-states``), behind the figures of section 5.2 of the
+interface document.
 ``fxr_pin_map_2_0.rst`` is the generated pin map of both derivative
 levels, ``fxr_lane_capture_skew_2_0.rst`` their capture skew report and
 ``fxr_equiv_points_2_0.rst`` their compare points left to random runs. ``fxr_power_breakdown.rst`` breaks Release 1.0's power

@@ -946,6 +946,7 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 | `make slice-clock` | the `core_clk` arrival at the slice output registers at SS, TT and FF |
 | `make formal` | the FIFO pointer code proof at every depth from 6 to 12, and the packer output gate proof with its three refused copies |
 | `make power-breakdown` | power of both levels by clock domain and part, from the idle power check's runs |
+| `make wait-states` | the wait states of a core-domain access behind another over clock phase and crossing delay, on Release 1.5's RTL (about 1,400 short simulations; an analysis, not a test; `runs/fxr_wait_states.rst`) |
 | `make help` | every target |
 
 CI runs `bash .ci/run`, which calls `make ci`.
