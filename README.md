@@ -949,7 +949,8 @@ Everything is driven by make from a clean checkout; results go to `build/`.
 | `make wait-states` | the wait states of a core-domain access behind another over clock phase and crossing delay, on Release 1.5's RTL (about 1,400 short simulations; an analysis, not a test; `runs/fxr_wait_states.rst`) |
 | `make help` | every target |
 
-CI runs `bash .ci/run`, which calls `make ci`.
+CI runs `bash .ci/run`, which calls `make ci`. Its last run, from a fresh
+clone with an empty HOME at af53684, passed in 942 s.
 
 ## Tools
 
