@@ -55,10 +55,23 @@ Step                                                            Result          
                                                                 ``eco/release_1_4.sha1``
 ``.ci/run``, fresh clone, empty HOME (de276be)                  passed in 1,064 s, beside a whole sign-off    18 min
                                                                 run
+``signoff run signoff/fxr_lane_1_5.toml --release`` (d0622e1,   SIGNOFF PASS (28 passed, 6 not applicable);   6 min
+working build, ``-j 12``)                                       record 16 of 16
+``signoff run signoff/fxr_top_1_5.toml --release`` (d0622e1,    SIGNOFF PASS (30 passed, 4 not applicable);   24 min
+working build, ``-j 12``)                                       record 19 of 19
 ==============================================================  ============================================  ========
 
 The hand-off and the generated records came from the working build's
 ``--record`` runs, on layouts whose DEFs equal the clean build's.
+
+The release runs ended as below (last lines of their logs):
+
+::
+
+    --release fxr_lane_1_5: PASS  record       16 of 16 items passed
+    SIGNOFF PASS fxr_lane_1_5: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    --release fxr_top_1_5:  PASS  record       19 of 19 items passed
+    SIGNOFF PASS fxr_top_1_5: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 2. The mend and its tests
 =========================
@@ -191,8 +204,6 @@ Against Release 1.4.1, on the same flow, outlines and partition:
 5. Not run
 ==========
 
-* ``signoff run --release`` on ``fxr_lane_1_5`` and ``fxr_top_1_5``: not
-  run, for time.
 * ``make signoff-2.0`` and ``make signoff-1.4``: not rerun. Their layouts
   and sign-off configurations did not change; the rebuilt 1.4 DEFs match
   their checksums. By the figures of their last runs the only own-check

@@ -232,9 +232,10 @@ an empty build folder at eight threads.
 | `make equiv-points-1.5`, `slice-clock-1.5`, `lane-skew-report-1.5`, `pictures-1.5` (working build) | exit 0; the top proved equivalent to the mended RTL, 12 of 17,548 compare points left to random runs; records written | 6 min |
 | `make layouts-1.4 layouts-check-1.4` (working build, 0012ed6) | exit 0; both 1.4 DEFs match `eco/release_1_4.sha1` | 9 min |
 | CI (`.ci/run`, fresh clone, empty HOME, de276be) | passed in 1,064 s, beside a whole sign-off run | 18 min |
+| `signoff run signoff/fxr_lane_1_5.toml --release` (working build, d0622e1) | SIGNOFF PASS (28 passed, 6 not applicable) | 6 min |
+| `signoff run signoff/fxr_top_1_5.toml --release` (working build, d0622e1) | SIGNOFF PASS (30 passed, 4 not applicable) | 24 min |
 
-Not run for Release 1.5: `signoff run --release` on its two levels. Not
-rerun: `make signoff-2.0` and `make signoff-1.4`, whose layouts and
+Not rerun: `make signoff-2.0` and `make signoff-1.4`, whose layouts and
 sign-off configurations did not change; by the figures of their last
 runs, the only own-check figure that they miss is the top sink skew, which
 the row `core_clock.top_skew_ps` covers under the new pending rule.
